@@ -1,0 +1,618 @@
+Interface
+=========
+
+Sneezeweed-LTL moves packets between the switch crossbar and eight link PCS
+lanes. Each port packs 128-bit crossbar slots into 256-byte flits, sends them
+over its PCS with sequence numbers and a CRC, keeps every flit in a retry window
+until the far end acknowledges it, and unpacks received flits back into slots for
+the crossbar. This document gives everything that can be seen at the ports and
+registers of the top ``ltl_top`` and of the partition ``ltl_port``. A testbench
+written from it alone should be able to check the design.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (top / partition)
+     - frequency
+     - period
+     - source
+   * - ``core_clk`` / ``core_clk``
+     - 1.0625 GHz
+     - 941 ps
+     - switch PLL
+   * - ``pN_tx_clk`` / ``tx_clk``
+     - 830.08 MHz
+     - 1204.7 ps
+     - SerDes transmit PLL of port N
+   * - ``pN_rx_clk`` / ``rx_clk``
+     - 830.08 MHz +/-200 ppm
+     - 1204.4 ps at the fastest
+     - CDR of port N
+
+The seventeen clocks are mutually asynchronous. In scan shift every clock runs
+at 100 MHz with ``scan_en`` held at 1.
+
+Top ports
+---------
+
+All wide interfaces are on the north edge. For port N (0 to 7) the groups are
+in the order ingress, PCS transmit, PCS receive, egress, and the ports go from
+west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - core
+     - core clock and core reset (active low, synchronous)
+   * - ``pN_tx_clk``, ``pN_tx_rst_n``
+     - in
+     - 1
+     - tx of port N
+     - transmit clock and reset
+   * - ``pN_rx_clk``, ``pN_rx_rst_n``
+     - in
+     - 1
+     - rx of port N
+     - receive clock and reset
+   * - ``pN_xbi_valid``, ``pN_xbi_vc``, ``pN_xbi_last``, ``pN_xbi_slot``
+     - in
+     - 1, 2, 1, 128
+     - core
+     - crossbar ingress slot
+   * - ``pN_xbi_ready``
+     - out
+     - 4
+     - core
+     - ingress ready, one bit per VC
+   * - ``pN_xbe_valid``, ``pN_xbe_vc``, ``pN_xbe_last``, ``pN_xbe_slot``
+     - out
+     - 1, 2, 1, 128
+     - core
+     - crossbar egress slot
+   * - ``pN_xbe_abort``
+     - out
+     - 4
+     - core
+     - ends a partly delivered packet, one bit per VC
+   * - ``pN_xbe_credit``
+     - in
+     - 4
+     - core
+     - one egress credit per cycle and bit, one bit per VC
+   * - ``pN_ptx_valid``, ``pN_ptx_sof``, ``pN_ptx_data``
+     - out
+     - 1, 1, 128
+     - tx of port N
+     - PCS transmit word
+   * - ``pN_prx_valid``, ``pN_prx_sof``, ``pN_prx_data``
+     - in
+     - 1, 1, 128
+     - rx of port N
+     - PCS receive word
+   * - ``mci_valid``, ``mci_mask``, ``mci_vc``, ``mci_last``, ``mci_slot``
+     - in
+     - 1, 8, 2, 1, 128
+     - core
+     - multicast slot with its port mask
+   * - ``mci_ready``
+     - out
+     - 1
+     - core
+     - multicast ready
+   * - ``mgi_valid``, ``mgi_slot``
+     - in
+     - 1, 128
+     - core
+     - management request
+   * - ``mgi_ready``
+     - out
+     - 1
+     - core
+     - management request ready
+   * - ``mgo_valid``, ``mgo_slot``
+     - out
+     - 1, 128
+     - core
+     - management response
+   * - ``mgo_ready``
+     - in
+     - 1
+     - core
+     - management response ready
+   * - ``scan_en``
+     - in
+     - 1
+     - all
+     - scan enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 52
+     - per chain
+     - bit 6N+k is chain k of port N (k 0 to 3 core, 4 tx, 5 rx); bits 48 to
+       51 are the top's own core chains
+
+Partition ports
+---------------
+
+``ltl_port`` has the crossbar and PCS ports of one port without the ``pN_``
+prefix (``xbi_``, ``xbe_``, ``ptx_``, ``prx_``, ``core_clk``, ``tx_clk``,
+``rx_clk``, ``core_rst_n``, ``tx_rst_n``, ``rx_rst_n``) and the ports below.
+Every partition port is registered at the boundary. Its parameter
+``PCS_FIFO_DEPTH`` (default 6, legal 4 to 8) sets the depth of both PCS
+clock-crossing FIFOs and changes nothing else that can be seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``win0_ce``, ``win0_we``, ``win0_addr``, ``win0_wdata``
+     - out
+     - 1, 1, 8, 128
+     - window bank 0 request
+   * - ``win0_rdata``
+     - in
+     - 128
+     - window bank 0 read data
+   * - ``win1_ce``, ``win1_we``, ``win1_addr``, ``win1_wdata``, ``win1_rdata``
+     - out, in
+     - as bank 0
+     - window bank 1
+   * - ``mc_valid``, ``mc_vc``, ``mc_last``, ``mc_slot``
+     - in
+     - 1, 2, 1, 128
+     - multicast slot offered to this port
+   * - ``mc_ready``
+     - out
+     - 1
+     - multicast ready
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 4, 32
+     - register request
+   * - ``cfg_rvalid``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - register answer
+   * - ``link_up``
+     - out
+     - 1
+     - the link is up
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 6, 6
+     - chains 0 to 3 on core_clk, 4 on tx_clk, 5 on rx_clk
+
+All ports but ``ptx_``, ``prx_``, the resets and scan are on ``core_clk``.
+
+Crossbar ingress
+----------------
+
+A slot is taken in a cycle in which ``xbi_valid`` is high and
+``xbi_ready[xbi_vc]`` is high. ``xbi_ready`` is registered, so the crossbar
+sees it a cycle before it uses it. Each VC has a queue of two slots, and one VC
+alone can be sent a slot in every cycle. A packet is a run of slots on one VC
+that ends with ``xbi_last``. Packets on different VCs may interleave slot by
+slot at the ingress. ``xbi_ready`` is low while the port is in core reset or in
+link reset.
+
+Crossbar egress and credits
+---------------------------
+
+The egress has no ready. A slot is delivered in each cycle with ``xbe_valid``
+high. Slots of one packet are delivered in order on their VC with ``xbe_last``
+on the last one. The crossbar gives one credit for VC v in each cycle in which
+``xbe_credit[v]`` is high, including its initial grant after reset. It grants
+at most 255 credits per VC beyond the slots it has received. The port never
+delivers a slot on VC v without a credit for it.
+
+When a link reset cuts a packet that was partly delivered on VC v, the port
+pulses ``xbe_abort[v]`` for one cycle, after the last slot of that packet that
+it delivers. The crossbar drops the partial packet and returns its credits
+later in the usual way. Slots of a packet that was lost whole are never
+delivered, and their credits stay with the port.
+
+PCS transmit and receive
+------------------------
+
+A flit is sent as 16 words on 16 consecutive ``tx_clk`` cycles with
+``ptx_valid`` high, and ``ptx_sof`` high on the first word. Between flits
+``ptx_valid`` may be low. ``ptx_valid`` is low during a link reset.
+
+On the receive side every cycle with ``prx_valid`` high carries one word, and
+``prx_sof`` marks word 0 of a flit. Words of a flit need not be consecutive. A
+flit that is cut short by a new ``prx_sof`` is dropped as a bad flit. Words
+that arrive while the receive side is in link reset are dropped. The receive
+side can't be stalled.
+
+Window ports
+------------
+
+The retry window of a port is held at the top in two single-port SRAMs of 256
+words of 128 bits. Flit i of the window (i from 0 to 31) lives in bank i[0] at
+address {i[4:1], w[3:0]}, where w is the word. Word 0 holds the slot
+descriptors of the header, words 1 to 14 the slots, and word 15 is not used.
+
+The partition drives ``winB_ce``, ``winB_we``, ``winB_addr`` and
+``winB_wdata`` from registers (cycle C0). The top's bank register captures them
+at the next edge and drives the SRAM (C1), the SRAM samples them at the edge
+after that (C2), and its read data reaches ``winB_rdata`` in that cycle and is
+captured by the partition at the next edge (C3). ``winB_ce`` is high only on an
+access. A read returns the word last written to that address.
+
+Multicast port bus
+------------------
+
+``mc_valid``, ``mc_vc``, ``mc_last`` and ``mc_slot`` offer one multicast slot
+to the port, which takes it in a cycle with ``mc_valid`` and ``mc_ready`` high.
+``mc_ready`` is registered and backed by a skid of two slots. It is low in core
+reset, and from a link reset until ``link_up`` rises again.
+
+Configuration bus
+-----------------
+
+A request is one cycle of ``cfg_valid`` with ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata``. Every request, read or write, is answered by exactly one cycle
+of ``cfg_rvalid``, three cycles after the cycle in which ``cfg_valid`` is high
+at the port, with the read data on ``cfg_rdata`` (zero for a write). Requests
+are sent one at a time. A request during core reset is ignored and not
+answered. Requests during a link reset are served normally.
+
+Flit format
+-----------
+
+A flit is 16 words of 128 bits. W0 is the header, W1 to W14 are slots, and W15
+is the trailer. The trailer holds the CRC-32 of W0 to W14 in bits [31:0] and
+zeros above. The CRC is the IEEE 802.3 one (reflected, preset 0xFFFFFFFF,
+final inversion), taken over the 240 bytes of W0 to W14, word by word, with
+byte 0 of a word being its bits [7:0]. It equals zlib's ``crc32`` of that byte
+string.
+
+.. list-table:: Header (W0)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [1:0]
+     - type
+     - 1 data, 2 control, 3 init, 0 reserved
+   * - [15:8]
+     - seq
+     - sequence number of a data flit, zero otherwise
+   * - [23:16]
+     - ack
+     - last data flit received in sequence
+   * - [24]
+     - nak
+     - the receiver asks for a replay from ack+1
+   * - [31:28]
+     - epoch
+     - the sender's own link epoch
+   * - [35:32]
+     - echo
+     - the far epoch that the sender holds
+   * - [36]
+     - echo_valid
+     - the sender holds a far epoch
+   * - [47:40], [55:48], [63:56], [71:64]
+     - credit0 to credit3
+     - cumulative credit counts for VC 0 to 3
+   * - [72+4(s-1)+3 : 72+4(s-1)]
+     - descriptor of slot s (1 to 14)
+     - bit 0 valid, bits 2:1 VC, bit 3 last
+
+All other header bits are zero. A flit of the reserved type is dropped without
+a NAK. Slots whose descriptor is not valid are zero and are not delivered.
+Valid slots of a data flit come first: slot s is valid only if slot s-1 is.
+
+Link protocol
+-------------
+
+States
+~~~~~~
+
+A link is DOWN while it is in link reset, INIT while it brings itself up, and
+UP when it carries data. ``link_up`` is high only in UP.
+
+Every port holds its own link epoch, a 4-bit number that it increments at
+each local link reset, and the far epoch of the port at the other end, with a
+flag saying whether it holds one. Every flit carries the sender's epoch and the
+far epoch that it holds. The epochs let each end tell a repeated init flit
+from a new reset of the far end, and stale flits of an earlier link from
+current ones.
+
+Bringing the link up
+~~~~~~~~~~~~~~~~~~~~
+
+A local link reset comes from the port's tx or rx reset, from the replay limit,
+or from a write of REINIT. It increments the own epoch, forgets the far
+epoch, empties the window, and restarts the transmit sequence number and the
+count of credits used at 0, the last good received sequence at 255 (so 0 is
+expected next), and the advertised credit counts at the credit balance. The
+link then enters INIT and sends init flits. These carry the epochs, an ack of
+255 and the advertised credit counts, and have no slots.
+
+A good init flit whose epoch differs from the held far epoch, or that arrives
+while none is held, announces a new far link. The port holds its epoch and, if
+it was UP, re-initialises: it clears the same state as a link reset and
+returns to INIT, but keeps its own epoch. A good init flit that repeats the
+held far epoch changes nothing.
+
+A port in INIT goes UP on any good flit whose epoch is the held far epoch and
+whose echo is its own epoch. Once UP it sends data and control flits, which
+echo the far epoch and bring the far end up in turn.
+
+Data, acknowledge and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flit is good when its CRC is correct and its type is not reserved. In UP a
+good data or control flit is used only if its epoch is the held far epoch and
+its echo is the own epoch. Anything else is dropped.
+
+A used data flit whose sequence number is one more than the last good one is
+accepted: its valid slots are delivered and the last good sequence number
+advances. Any other used data flit has its slots dropped. The ack, nak and
+credit fields of every used flit are applied, even when its slots are dropped.
+
+The receiver answers a bad flit, or a data flit ahead of sequence, with one
+NAK that carries the last good sequence number. It sends no further NAK until
+it accepts a data flit in sequence. A duplicate (at or before the last good
+sequence number) makes it send a fresh acknowledge.
+
+The transmitter gives each data flit the next sequence number and keeps it in
+the window until it is acknowledged. The window holds 32 flits, and packing
+stops while it is full. An ack of a frees every flit up to a. A NAK with ack a
+frees the same flits and makes the transmitter go back and send again from
+a+1. If the oldest unacknowledged flit is not acknowledged within TIMEOUT core
+cycles, counted from its last progress (a new ack or the start of a replay),
+the transmitter also goes back to ack+1. A replayed flit keeps its sequence
+number and slots and gets fresh ack, nak, credit and epoch fields and a fresh
+CRC. A flit that has started at the PCS is always sent whole, so a replay
+starts at the next flit boundary. After REPLAY_LIMIT timeouts in a row without
+ack progress, the port takes a local link reset.
+
+Control flits
+~~~~~~~~~~~~~
+
+Control flits carry only the ack, nak, credit and epoch fields. They take no
+sequence number and are never replayed. When no data flit is ready, the port
+sends a control flit as soon as a header update is due (a new ack, a NAK, a
+changed credit count or a dropped duplicate), and in any case after KEEPALIVE
+core cycles without a header. A lost control flit is therefore followed by
+another, and a one-way link still returns its credits and acks.
+
+Credits
+~~~~~~~
+
+Credit counts are cumulative modulo 256. The transmitter counts the slots it
+has packed on each VC since the link came up (used[v]) and packs a slot on VC v
+only while the far end's latest count minus used[v], modulo 256, is not zero.
+The far count is taken as 0 after init until the first good header of the new
+link arrives.
+
+The receiver advertises count A[v]. At init A[v] restarts at the credit
+balance of VC v, which is the number of credits taken on ``xbe_credit[v]``
+minus the slots delivered on VC v. After that every ``xbe_credit[v]`` pulse
+adds one to A[v]. The balance survives link resets and is cleared only by the
+core reset.
+
+Packets across a link reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A link reset loses the window, so packets that were in it are lost. If the
+first slot of a crossbar packet was already packed when the link reset, the
+port discards the rest of that packet up to its last slot as it arrives. A
+multicast packet cut by a link reset is ended by the port itself, because the
+multicast fork stops offering it: the multicast skid is emptied and
+``mc_ready`` stays low until ``link_up`` rises. The next multicast packet on
+that VC arrives whole.
+
+Multicast
+---------
+
+``ltl_mcast`` takes ``mci_`` slots into a queue of two, with ``mci_ready``
+registered. The slot at the head is offered to every port still in its
+packet's mask. It is done when each of those ports has taken it. A port whose
+``link_up`` is low when the packet's first slot reaches the head, or that
+drops ``link_up`` during the packet, is removed from that packet's mask from
+then on, and its MC_DROPS count increases by one. A slot whose mask is empty
+is discarded. A multicast packet with an empty mask is therefore dropped
+whole.
+
+Registers
+---------
+
+Port registers
+~~~~~~~~~~~~~~
+
+Registers are 32 bits wide. Unused bits read 0. Other addresses read 0 and
+ignore writes. Counters saturate at 0xFFFF, and a write to a counter clears
+it; a clear and an increment in the same cycle leave 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0
+     - CTRL
+     - W
+     - 0
+     - bit 0 REINIT: writing 1 starts a local link reset in any link state
+       (reads 0)
+   * - 1
+     - TIMEOUT
+     - RW
+     - 1024
+     - [15:0] replay timeout in core cycles (0 acts as 1)
+   * - 2
+     - REPLAY_LIMIT
+     - RW
+     - 8
+     - [3:0] timeouts in a row without ack progress before a local link reset
+       (0 acts as 1)
+   * - 3
+     - KEEPALIVE
+     - RW
+     - 128
+     - [11:0] longest gap between headers while UP, in core cycles (0 acts as
+       1)
+   * - 4
+     - STATUS
+     - R
+     - 
+     - [1:0] link state (0 DOWN, 1 INIT, 2 UP), [7:4] own epoch, [11:8] held
+       far epoch, [12] far epoch held
+   * - 5
+     - CRC_ERRORS
+     - R, write clears
+     - 0
+     - [15:0] flits dropped for a bad CRC
+   * - 6
+     - REPLAYS
+     - R, write clears
+     - 0
+     - [15:0] replays started by a NAK or a timeout
+   * - 7
+     - LINK_RESETS
+     - R, write clears
+     - 0
+     - [15:0] link resets and re-inits of any cause
+   * - 8
+     - SEQ
+     - R
+     - 
+     - [7:0] next transmit sequence number, [15:8] last acknowledged, [23:16]
+       last good received
+
+Management
+~~~~~~~~~~
+
+A management request is one ``mgi_`` slot, taken with ``mgi_valid`` and
+``mgi_ready`` high. ``mgi_ready`` is registered. Each request gets one
+response on ``mgo_``, held until ``mgo_ready`` is high. Requests are answered
+in order, one at a time.
+
+.. list-table:: Request and response slot
+   :header-rows: 1
+
+   * - bits
+     - request
+     - response
+   * - [3:0]
+     - op: 1 write, 2 read
+     - op as requested
+   * - [7:4]
+     - target: 0 to 7 port N, 8 the top
+     - target as requested
+   * - [11:8]
+     - register address
+     - register address as requested
+   * - [16]
+     - zero
+     - error: unknown op or target
+   * - [23:16]
+     - tag
+     - tag as requested
+   * - [63:32]
+     - write data
+     - read data, zero for a write or an error
+
+All other bits are zero. The top's registers (target 8) are MC_DROPS of port N
+at address N (0 to 7): [15:0] multicast packets from which port N was removed,
+saturating, cleared by a write.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - scope
+     - minimum length
+   * - ``core_rst_n``
+     - everything: the whole of every port, the top's multicast, management
+       and bank registers
+     - 16 core_clk cycles
+   * - ``pN_tx_rst_n``
+     - link reset of port N
+     - 8 tx_clk cycles
+   * - ``pN_rx_rst_n``
+     - link reset of port N
+     - 8 rx_clk cycles
+
+All resets are active low and synchronous to their own clock, and all clocks
+run during a reset. A link reset clears only the link-facing state of its
+port: the retry window and its pointers, the transmit framer, the receive
+checker, the unpack buffers, both PCS clock-crossing FIFOs on both of their
+sides, and the link state. The ingress queues and packet state, the credit
+balance and the configuration registers keep their values. Both sides of each
+clock-crossing FIFO are held in reset together, so the link reset lasts until
+the reset has passed into all three clock domains and back.
+
+No port takes a transfer while the logic behind it is in reset. An
+``xbe_credit`` pulse in the first cycle in which ``core_rst_n`` is high again at
+the top's port is counted, because the reset and the inputs that it guards pass
+through the same number of registers.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - The packer writes and the sender reads one window bank in a cycle
+     - The sender reads; the packer waits a cycle. Nothing is seen at the
+       ports.
+   * - A credit pulse on VC v in the cycle a slot on VC v is delivered
+     - Both count: the balance is unchanged.
+   * - A NAK arrives during a replay or in the middle of a flit
+     - The flit in progress is sent whole; sending then restarts at the NAK's
+       ack+1.
+   * - An ack and the timeout in one cycle
+     - The ack is applied first. If it makes progress there is no replay.
+   * - A NAK and the timeout in one cycle
+     - One replay from ack+1, counted once in REPLAYS.
+   * - A management write to a port in link reset
+     - Served as usual; the value is kept through the link reset.
+   * - REINIT written while the link is DOWN or INIT
+     - A new local link reset with a new epoch.
+   * - A multicast and a crossbar packet on one VC
+     - The order between the two packets is free. A packet's slots are never
+       interleaved with another packet's on its VC.
+   * - Slots waiting on several VCs or sources in one cycle
+     - One slot is packed per cycle; the order between VCs is free.
+   * - A counter increments in the cycle it is written
+     - The counter reads 0 afterwards.
+   * - A counter is read in the cycle it increments
+     - Either value may be returned.
+   * - ``link_up`` falls while a multicast slot is offered to the port
+     - The port is removed from that packet's mask; a slot it already took is
+       discarded with the cut packet.
+
+Throughput
+----------
+
+Each port sends one flit per 16 ``tx_clk`` cycles in each direction while it
+has data, which is 106.25 Gb/s, and at most 14 slots of payload in each, which
+is 92.97 Gb/s. The core side handles a word a cycle, 1.28 times the line rate.
