@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who saw only the
+requirements and the plan and worked concrete cases through it. Each fault
+below was shown with a failing case. The fix is in the plan and the
+specification, and the last column names the test or run that covers it. A
+cover marked "planned" has no result yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - A flit written as 16 words on consecutive core cycles into a 6-entry
+       TX FIFO overflows it: word 15 is written at 14.1 ns, when at most 10
+       words have been read. Per-word flow control can't keep a 4-entry FIFO
+       full, since the round trip through two synchronizers is 4.8 to 6.0 ns.
+     - serious
+     - The sender is paced at four words in five core cycles and starts a
+       flit only while the synchronized FIFO level is at or below a threshold
+       (Partition, Pacing).
+     - Bench run ``workload`` at depth 6 and ``make bench-depths`` at 4 and 8,
+       with the FIFO overflow assertion. Planned.
+   * - R2
+     - Credits restarted at zero at a far-end reset leave the far transmitter
+       with none while the crossbar has free space and nothing to return them
+       for, so the VC stops. Keeping the old count overruns the crossbar.
+     - serious
+     - At init the advertised count restarts at the credit balance (credits
+       taken minus slots delivered), which only the core reset clears
+       (Interface, Credits).
+     - Message model; bench run ``resets`` (far-end reset on each VC).
+       Planned.
+   * - R3
+     - A tx or rx reset passed to the whole port (a CDR relock) cleared the
+       ingress packet state, the balance and the configuration while the
+       crossbar kept running.
+     - serious
+     - Two reset scopes. A link reset clears only the link-facing units, and
+       ingress ready is low during it (Interface, Resets).
+     - Bench run ``resets``. Planned.
+   * - R4
+     - A multicast slot with mask 0x0F waits for ever for port 3 while port 3
+       is in reset, and blocks all multicast.
+     - serious
+     - A port whose link is down at a packet's first slot, or that goes down
+       during it, is removed from the packet's mask and counted (Interface,
+       Multicast).
+     - Bench run ``mcast``. Planned.
+   * - R5
+     - A 9-slot packet split over two flits had five slots delivered when a
+       far-end reset lost the second flit. The next packet on that VC was
+       joined to it.
+     - serious
+     - ``xbe_abort[v]`` ends a partly delivered packet, and the packer
+       discards the unsent rest of a packet whose head was lost.
+     - Message model; bench run ``resets``. Planned.
+   * - R6
+     - Two partition rows with one pin footprint land on two adjacent pin
+       groups. In column 0 that is 346 jogs in an 8 um band with about 218
+       usable tracks.
+     - serious
+     - The footprint, the column positions and the band height are chosen
+       together from the jog count (Specification, Floorplan).
+     - Top global route without overflow in the pin band; the floorplan
+       check of pin sides and order. Planned.
+   * - R7
+     - With a boundary flop ahead of a 2-entry queue and a registered ready,
+       one VC gets 0.667 slots a cycle against 0.684 needed.
+     - moderate
+     - The queue entries are the boundary registers. ``mc_`` has a 2-entry
+       skid and the multicast fork a 2-entry queue.
+     - Bench run ``onevc``. Planned.
+   * - R8
+     - An ack restarting at 0 acknowledges flit 0 before it exists, so the
+       window looks full or flit 0 is never sent.
+     - moderate
+     - The last good sequence number starts at 255.
+     - Message model; the first flit after every init in the bench. Planned.
+   * - R9
+     - Mean insertion figures of 300 and 260 ps leave the latest flop at
+       600 ps, over the 595 ps limit.
+     - moderate
+     - Budgets are latest arrivals: 300 ps to the latest partition clock pin
+       and 275 ps inside. Core skew is 60 ps in the partition and 40 ps at
+       the top.
+     - The insertion and skew script on the flat routed design. Planned.
+   * - R10
+     - The units already hold about 8,500 flops, so the size and area
+       estimate was 15 to 20% short.
+     - moderate
+     - The floorplan is derived from the first synthesis.
+     - First synthesis cell and area count, in the run records.
+   * - R11
+     - Scaled to the SRAM row at 3.6 W/mm2, the top's drop is about 2.9%,
+       over its share.
+     - moderate (estimate)
+     - The 3% is split 0.5% partition and 2.5% top, with feed points over
+       each SRAM pair, an M5 grid on the SRAMs and denser M7 to M9 straps.
+     - signoff's ir check at both levels. Planned.
+   * - C1
+     - A link reset cuts a multicast packet on VC1 after three slots. The fork
+       stops offering it, but the packer waits for its last slot, so the next
+       multicast packet is discarded whole, or joined to slots still in the
+       skid.
+     - serious
+     - The port ends a cut multicast packet itself: it empties the skid,
+       clears the packet and VC lock, and holds ``mc_ready`` low until
+       ``link_up`` rises.
+     - Bench run ``mcast`` (the next packet arrives whole). Planned.
+   * - C2
+     - With traffic one way, a corrupted control flit carrying new credits is
+       never sent again, so the far end waits at zero credits for ever. A lost
+       final ack makes the far end replay for ever.
+     - serious
+     - Control flits are sent whenever a header update is due and at least
+       every KEEPALIVE cycles, and after a dropped duplicate.
+     - Message model; bench run ``errors``. Planned.
+   * - C3
+     - Init flits without a reset number can't tell a repeated init from a
+       second reset, so a far end that resets twice quickly gets old flits
+       replayed and delivered twice.
+     - serious
+     - Each flit carries the sender's link epoch and the far epoch it holds. A
+       new epoch restarts the link, and a port comes up only when its own
+       epoch is echoed (Interface, Link protocol).
+     - Message model with resets at either end. Planned.
+   * - C4
+     - A far end that loses power leaves ``link_up`` high, since nothing takes
+       the link down, so multicast to all eight ports stops.
+     - serious
+     - After REPLAY_LIMIT timeouts without ack progress the port takes a link
+       reset and drops ``link_up``.
+     - Bench run ``resets`` (dead far end). Planned.

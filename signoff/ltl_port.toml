@@ -1,0 +1,2 @@
+include = "signoff/ltl_port.limits.toml"
+design = "designs/ltl_port.json"

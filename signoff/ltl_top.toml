@@ -1,0 +1,5 @@
+include = "signoff/ltl_top.limits.toml"
+design = "designs/ltl_top.json"
+
+[[macro]]
+name = "fakeram_256x128"
