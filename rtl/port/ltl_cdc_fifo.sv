@@ -104,6 +104,12 @@ module ltl_cdc_fifo #(
   assign rd_lap_next = (rd_index == 3'(DEPTH - 1)) ? ~rd_lap : rd_lap;
 
   if (BURST) begin : g_burst
+    // the burst reader takes no ready
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic ready_unused;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign ready_unused = rd_ready;
     assign do_read = burst_word != 4'd0 || !empty;
 
     always_ff @(posedge rd_clk) begin

@@ -12,7 +12,10 @@ module ltl_cfg (
   input  logic        cfg_valid,
   input  logic        cfg_write,
   input  logic [3:0]  cfg_addr,
+  // No register has a field above bit 15, so the upper half of the write data is unread.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] cfg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        cfg_rvalid,
   output logic [31:0] cfg_rdata,
 
@@ -49,17 +52,17 @@ module ltl_cfg (
   logic        port_valid;
   logic        port_write;
   logic [3:0]  port_addr;
-  logic [31:0] port_wdata;
+  logic [15:0] port_wdata;
   logic        request_valid;
   logic        request_write;
   logic [3:0]  request_addr;
-  logic [31:0] request_wdata;
+  logic [15:0] request_wdata;
 
   always_ff @(posedge clk) begin
     port_valid <= cfg_valid;
     port_write <= cfg_write;
     port_addr <= cfg_addr;
-    port_wdata <= cfg_wdata;
+    port_wdata <= cfg_wdata[15:0];
     request_valid <= port_valid && !rst_early;
     request_write <= port_write;
     request_addr <= port_addr;

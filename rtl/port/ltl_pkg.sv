@@ -4,8 +4,6 @@ package ltl_pkg;
   localparam int SLOT_W = 128;
   localparam int NUM_VC = 4;
   localparam int FLIT_SLOTS = 14;
-  localparam int FLIT_WORDS = 16;
-  localparam int WIN_FLITS = 32;
 
   // flit types
   localparam logic [1:0] TYPE_DATA = 2'd1;

@@ -71,6 +71,12 @@ module ltl_port
   output logic [5:0]        scan_out
 );
 
+  // The flow stitches the chains, so the RTL leaves scan_in unread.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0] scan_chain_in;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign scan_chain_in = scan_in;
   assign scan_out = 6'd0;
 
   // resets and link state
@@ -189,6 +195,7 @@ module ltl_port
   logic                   claim_bank;
   logic [7:0]             claim_addr;
   logic                   sender_wants;
+  logic                   flit_pending;
 
   ltl_pack u_pack (
     .clk             (core_clk),
@@ -207,10 +214,10 @@ module ltl_port
     .mc_ready        (mc_ready),
     .far_credit_valid(far_credit_valid),
     .far_credit      (far_credit),
-    .next_seq        (next_seq),
+    .next_seq        (next_seq[4:0]),
     .window_open     (window_open),
-    .data_ready      (data_ready),
     .flit_closed     (flit_closed),
+    .flit_pending    (flit_pending),
     .claim_valid     (claim_valid),
     .claim_bank      (claim_bank),
     .claim_addr      (claim_addr),
@@ -273,6 +280,7 @@ module ltl_port
     .data_ready    (data_ready),
     .send_seq      (send_seq),
     .data_start    (data_start),
+    .flit_pending  (flit_pending),
     .last_good     (last_good),
     .nak_pending   (nak_pending),
     .ack_pending   (ack_pending),

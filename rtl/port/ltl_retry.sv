@@ -1,4 +1,7 @@
-// Retry window pointers
+// Retry window pointers. next_seq is the flit the packer fills, send_seq the next one
+// the framer sends and last_acked the newest flit freed by the far end. A NAK or an
+// expired timer moves send_seq back to last_acked+1; the framer always finishes the
+// flit it has started, so the replay begins at the next flit boundary.
 module ltl_retry (
   input  logic        clk,
   input  logic        rst,
@@ -18,6 +21,51 @@ module ltl_retry (
   output logic        replay_start,
   output logic        replay_limit_hit
 );
+
+  // ack check against the window
+  logic [7:0] ack_distance;
+  logic [7:0] filled_distance;
+  logic [7:0] sent_distance;
+  logic       ack_in_window;
+  logic       ack_progress;
+  logic       nak_replay;
+
+  assign ack_distance = ack_seq - last_acked;
+  assign filled_distance = next_seq - last_acked;
+  assign sent_distance = send_seq - last_acked;
+  assign ack_in_window = ack_valid && ack_distance < filled_distance;
+  assign ack_progress = ack_in_window && ack_distance != 8'd0;
+  assign nak_replay = ack_in_window && ack_nak;
+
+  // replay timer
+  logic [15:0] timer;
+  logic [3:0]  timeouts_in_row;
+  logic        outstanding;
+  logic        timer_expired;
+  logic        limit_reached;
+  logic        timeout_replay;
+
+  assign outstanding = last_acked + 8'd1 != next_seq;
+  assign timer_expired = link_up && outstanding && timer + 16'd1 >= timeout;
+  assign limit_reached = timeouts_in_row + 4'd1 >= replay_limit;
+  assign timeout_replay = timer_expired && !ack_progress && !limit_reached;
+
+  // pointers
+  logic [7:0] next_seq_next;
+  logic [7:0] send_seq_next;
+  logic [7:0] last_acked_next;
+
+  always_comb begin
+    next_seq_next = next_seq + {7'd0, flit_closed};
+    last_acked_next = ack_in_window ? ack_seq : last_acked;
+    send_seq_next = send_seq + {7'd0, data_start};
+    if (nak_replay || (ack_progress && ack_distance >= sent_distance)) begin
+      send_seq_next = ack_seq + 8'd1;
+    end else if (timeout_replay) begin
+      send_seq_next = last_acked + 8'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       next_seq <= 8'd0;
@@ -25,8 +73,29 @@ module ltl_retry (
       last_acked <= 8'd255;
       window_open <= 1'b0;
       data_ready <= 1'b0;
+      timer <= 16'd0;
+      timeouts_in_row <= 4'd0;
       replay_start <= 1'b0;
       replay_limit_hit <= 1'b0;
+    end else begin
+      next_seq <= next_seq_next;
+      send_seq <= send_seq_next;
+      last_acked <= last_acked_next;
+      window_open <= next_seq_next - last_acked_next <= 8'd32;
+      data_ready <= send_seq_next != next_seq_next;
+      replay_start <= nak_replay || timeout_replay;
+      replay_limit_hit <= timer_expired && !ack_progress && limit_reached;
+      if (ack_progress || nak_replay || timer_expired || !outstanding) begin
+        timer <= 16'd0;
+      end else if (link_up) begin
+        timer <= timer + 16'd1;
+      end
+      if (ack_progress) begin
+        timeouts_in_row <= 4'd0;
+      end else if (timer_expired) begin
+        timeouts_in_row <= timeouts_in_row + 4'd1;
+      end
     end
   end
+
 endmodule
