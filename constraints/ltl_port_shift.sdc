@@ -1,0 +1,66 @@
+# ltl_port, scan shift mode (times in ps, capacitance in fF)
+
+# clocks, 100 MHz in shift
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name tx_clk -period 10000 [get_ports tx_clk]
+create_clock -name rx_clk -period 10000 [get_ports rx_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Hold every scan flop in shift for the whole mode.
+set_case_analysis 1 [get_ports scan_en]
+
+# drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 8 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Every port takes 40% of its clock's period in shift, counted from the mean arrival.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set tx [at_mean_arrival tx_clk]
+set rx [at_mean_arrival rx_clk]
+
+# core_clk ports
+set core_in [get_ports {core_rst_n xbi_valid xbi_vc[*] xbi_last xbi_slot[*] xbe_credit[*]
+    win0_rdata[*] win1_rdata[*] mc_valid mc_vc[*] mc_last mc_slot[*]
+    cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_out [get_ports {xbi_ready[*] xbe_valid xbe_vc[*] xbe_last xbe_slot[*] xbe_abort[*]
+    win0_ce win0_we win0_addr[*] win0_wdata[*] win1_ce win1_we win1_addr[*] win1_wdata[*]
+    mc_ready cfg_rvalid cfg_rdata[*] link_up
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$core -max 4000 $core_in
+set_input_delay {*}$core -min 0 $core_in
+set_output_delay {*}$core -max 4000 $core_out
+set_output_delay {*}$core -min 0 $core_out
+
+# tx_clk ports
+set tx_in [get_ports {tx_rst_n scan_in[4]}]
+set tx_out [get_ports {ptx_valid ptx_sof ptx_data[*] scan_out[4]}]
+set_input_delay {*}$tx -max 4000 $tx_in
+set_input_delay {*}$tx -min 0 $tx_in
+set_output_delay {*}$tx -max 4000 $tx_out
+set_output_delay {*}$tx -min 0 $tx_out
+
+# rx_clk ports
+set rx_in [get_ports {rx_rst_n prx_valid prx_sof prx_data[*] scan_in[5]}]
+set rx_out [get_ports {scan_out[5]}]
+set_input_delay {*}$rx -max 4000 $rx_in
+set_input_delay {*}$rx -min 0 $rx_in
+set_output_delay {*}$rx -max 4000 $rx_out
+set_output_delay {*}$rx -min 0 $rx_out
+
+# scan_en, held by case analysis above, still gets its budget on every clock
+set_input_delay {*}$core -max 4000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$tx -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$tx -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$rx -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$rx -min 0 -add_delay [get_ports scan_en]

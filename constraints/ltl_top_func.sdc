@@ -1,0 +1,131 @@
+# ltl_top, functional mode (times in ps, capacitance in fF)
+
+# clocks
+create_clock -name core_clk -period 941 [get_ports core_clk]
+foreach n {0 1 2 3 4 5 6 7} {
+    create_clock -name p${n}_tx_clk -period 1204.7 [get_ports p${n}_tx_clk]
+    # CDR clock at 830.08 MHz + 200 ppm, its fastest
+    create_clock -name p${n}_rx_clk -period 1204.4 [get_ports p${n}_rx_clk]
+}
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Functional mode holds every scan flop on its D input.
+set_case_analysis 0 [get_ports scan_en]
+
+# drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 8 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The window SRAMs have a typical view only, so they take 10% both ways.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# crossbar ingress and egress of every port, across a channel
+set xbar_in [get_ports {p*_xbi_valid p*_xbi_vc[*] p*_xbi_last p*_xbi_slot[*] p*_xbe_credit[*]}]
+set xbar_out [get_ports {p*_xbi_ready[*] p*_xbe_valid p*_xbe_vc[*] p*_xbe_last p*_xbe_slot[*]
+    p*_xbe_abort[*]}]
+set_input_delay {*}$core -max 470 $xbar_in
+set_input_delay {*}$core -min 0 $xbar_in
+set_output_delay {*}$core -max 470 $xbar_out
+set_output_delay {*}$core -min 0 $xbar_out
+
+# multicast and management slots, across the same channel
+set mgmt_in [get_ports {mci_valid mci_mask[*] mci_vc[*] mci_last mci_slot[*] mgi_valid mgi_slot[*]
+    mgo_ready}]
+set mgmt_out [get_ports {mci_ready mgi_ready mgo_valid mgo_slot[*]}]
+set_input_delay {*}$core -max 470 $mgmt_in
+set_input_delay {*}$core -min 0 $mgmt_in
+set_output_delay {*}$core -max 470 $mgmt_out
+set_output_delay {*}$core -min 0 $mgmt_out
+
+# core reset and the top's own scan chains, 40% of the period
+set core_ctl_in [get_ports {core_rst_n scan_in[48] scan_in[49] scan_in[50] scan_in[51]}]
+set core_ctl_out [get_ports {scan_out[48] scan_out[49] scan_out[50] scan_out[51]}]
+set_input_delay {*}$core -max 376.4 $core_ctl_in
+set_input_delay {*}$core -min 0 $core_ctl_in
+set_output_delay {*}$core -max 376.4 $core_ctl_out
+set_output_delay {*}$core -min 0 $core_ctl_out
+
+# scan_en reaches flops of all seventeen clocks. Its budget stands for the flow,
+# which reads this file with scan_en free.
+set_input_delay {*}$core -max 376.4 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# per port: PCS ports, abutted, then its resets and partition scan chains
+foreach n {0 1 2 3 4 5 6 7} {
+    set tx [at_mean_arrival p${n}_tx_clk]
+    set rx [at_mean_arrival p${n}_rx_clk]
+
+    set pcs_tx [get_ports "p${n}_ptx_valid p${n}_ptx_sof p${n}_ptx_data\[*\]"]
+    set_output_delay {*}$tx -max 420 $pcs_tx
+    set_output_delay {*}$tx -min 0 $pcs_tx
+
+    set pcs_rx [get_ports "p${n}_prx_valid p${n}_prx_sof p${n}_prx_data\[*\]"]
+    set_input_delay {*}$rx -max 420 $pcs_rx
+    set_input_delay {*}$rx -min 0 $pcs_rx
+
+    set_input_delay {*}$tx -max 481.9 [get_ports p${n}_tx_rst_n]
+    set_input_delay {*}$tx -min 0 [get_ports p${n}_tx_rst_n]
+    set_input_delay {*}$rx -max 481.8 [get_ports p${n}_rx_rst_n]
+    set_input_delay {*}$rx -min 0 [get_ports p${n}_rx_rst_n]
+
+    set base [expr {6 * $n}]
+    set chain_in {}
+    set chain_out {}
+    foreach k {0 1 2 3} {
+        lappend chain_in [get_ports "scan_in\[[expr {$base + $k}]\]"]
+        lappend chain_out [get_ports "scan_out\[[expr {$base + $k}]\]"]
+    }
+    set_input_delay {*}$core -max 376.4 $chain_in
+    set_input_delay {*}$core -min 0 $chain_in
+    set_output_delay {*}$core -max 376.4 $chain_out
+    set_output_delay {*}$core -min 0 $chain_out
+
+    set tx_chain [expr {$base + 4}]
+    set_input_delay {*}$tx -max 481.9 [get_ports "scan_in\[$tx_chain\]"]
+    set_input_delay {*}$tx -min 0 [get_ports "scan_in\[$tx_chain\]"]
+    set_output_delay {*}$tx -max 481.9 [get_ports "scan_out\[$tx_chain\]"]
+    set_output_delay {*}$tx -min 0 [get_ports "scan_out\[$tx_chain\]"]
+
+    set rx_chain [expr {$base + 5}]
+    set_input_delay {*}$rx -max 481.8 [get_ports "scan_in\[$rx_chain\]"]
+    set_input_delay {*}$rx -min 0 [get_ports "scan_in\[$rx_chain\]"]
+    set_output_delay {*}$rx -max 481.8 [get_ports "scan_out\[$rx_chain\]"]
+    set_output_delay {*}$rx -min 0 [get_ports "scan_out\[$rx_chain\]"]
+
+    set_input_delay {*}$tx -max 481.9 -add_delay [get_ports scan_en]
+    set_input_delay {*}$tx -min 0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$rx -max 481.8 -add_delay [get_ports scan_en]
+    set_input_delay {*}$rx -min 0 -add_delay [get_ports scan_en]
+}
+
+# port crossings, seen only when the partitions are read flat
+# Inside each partition the PCS FIFOs, the link reset and the tx and rx resets cross
+# between core_clk and the port's own tx_clk and rx_clk. They take the partition's
+# bounds: the core period, and no hold check between asynchronous clocks.
+if {[llength [all_registers -clock p0_tx_clk]]} {
+    foreach n {0 1 2 3 4 5 6 7} {
+        foreach phy [list p${n}_tx_clk p${n}_rx_clk] {
+            # core to the port's PCS clock
+            set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $phy]
+            # no hold check between asynchronous clocks
+            set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $phy]
+            # the port's PCS clock to core
+            set_max_delay 941 -ignore_clock_latency -from [get_clocks $phy] -to [get_clocks core_clk]
+            # no hold check between asynchronous clocks
+            set_false_path -hold -from [get_clocks $phy] -to [get_clocks core_clk]
+        }
+    }
+}

@@ -1,0 +1,62 @@
+# Physical flow of the ltl_port partition (OpenROAD-flow-scripts with the hooks in flow/ltl_port)
+
+FLOW_HOME ?= /opt/orfs/flow
+PORT_CONFIG := $(CURDIR)/flow/ltl_port/config.mk
+PORT_BUILD := $(CURDIR)/build/ltl_port
+
+# Eight threads, fixed, so that runs repeat. The platform sets DONT_USE_CELLS itself,
+# so the list goes on the command line: DFFHQx4 has no scan twin.
+PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# $(1): databases, $(2): logs, reports and scratch
+port_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PORT_CONFIG) \
+    NUM_CORES=8 DONT_USE_CELLS='$(PORT_DONT_USE)' WORK_HOME=$(2) \
+    RESULTS_DIR=$(1) LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports OBJECTS_DIR=$(2)/objects
+
+PORT_RESULTS := $(PORT_BUILD)/results
+CI_RESULTS := $(PORT_BUILD)/ci
+port_run = $(call port_orfs,$(PORT_RESULTS),$(PORT_BUILD))
+ci_run = $(call port_orfs,$(CI_RESULTS),$(CI_RESULTS))
+
+.PHONY: port-synth port-place ci-flow check-floorplan check-floorplan-fails
+
+# synthesis, with the first cell count
+port-synth:
+	$(port_run) synth
+	$(port_run) run RUN_SCRIPT=$(CURDIR)/flow/ltl_port/synth_stat.tcl \
+	    RUN_LOG_NAME_STEM=synth_stat
+	cp $(PORT_RESULTS)/synth_stat.txt $(PORT_BUILD)/synth_stat.txt
+
+# synthesis through detailed placement, then setup at SS per clock
+port-place: port-synth
+	$(port_run) place
+	$(port_run) run RUN_SCRIPT=$(CURDIR)/flow/ltl_port/report_place.tcl \
+	    RUN_LOG_NAME_STEM=place_timing
+	cp $(PORT_RESULTS)/scan_chains.txt $(PORT_BUILD)/scan_chains.txt
+
+# What CI runs: synthesis through global placement, then the flow's own checks
+ci-flow:
+	$(ci_run) $(CI_RESULTS)/3_3_place_gp.odb
+	$(ci_run) run RUN_SCRIPT=$(CURDIR)/flow/ltl_port/ci_check.tcl \
+	    RUN_LOG_NAME_STEM=ci_check_func CI_MODE=func
+	$(ci_run) run RUN_SCRIPT=$(CURDIR)/flow/ltl_port/ci_check.tcl \
+	    RUN_LOG_NAME_STEM=ci_check_shift CI_MODE=shift
+
+# Floorplan and scan targets on a placed database (the CI one unless CHECK_ODB is given)
+CHECK_ODB ?= $(CI_RESULTS)/3_3_place_gp.odb
+check-floorplan:
+	$(ci_run) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	    RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CHECK_ODB)
+
+# The check must fail on a wrong routing layer and on a pin moved to the wrong edge.
+check-floorplan-fails:
+	if $(ci_run) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	    RUN_LOG_NAME_STEM=check_floorplan_layer CHECK_ODB=$(CHECK_ODB) MAX_ROUTING_LAYER=M7; then \
+	    echo "check-floorplan-fails: M7 was not rejected"; exit 1; fi
+	grep -q "FAIL routing_layer" $(CI_RESULTS)/logs/check_floorplan_layer.log
+	$(ci_run) run RUN_SCRIPT=$(CURDIR)/flow/ltl_port/move_pin.tcl RUN_LOG_NAME_STEM=move_pin \
+	    CHECK_SOURCE=$(CHECK_ODB) CHECK_ODB=$(CI_RESULTS)/moved_pin.odb
+	if $(ci_run) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_pin \
+	    CHECK_ODB=$(CI_RESULTS)/moved_pin.odb CHECK_CHAINS=$(dir $(CHECK_ODB))scan_chains.txt; then \
+	    echo "check-floorplan-fails: the moved pin was not rejected"; exit 1; fi
+	grep -q "FAIL pin_sides.*scan_en on north" $(CI_RESULTS)/logs/check_floorplan_pin.log
+	@echo "check-floorplan-fails: both bad inputs rejected"
