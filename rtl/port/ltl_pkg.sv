@@ -63,13 +63,7 @@ package ltl_pkg;
   // Start threshold of the transmit pacing for each FIFO depth (derived in the
   // partition description): words scheduled and not yet seen read at the PCS side.
   function automatic int tx_start_threshold(int depth);
-    case (depth)
-      4: return 9;
-      5: return 9;
-      6: return 10;
-      7: return 10;
-      default: return 11;
-    endcase
+    return (depth == 4) ? 9 : 10;
   endfunction
 
 endpackage

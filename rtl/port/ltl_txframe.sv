@@ -101,8 +101,10 @@ module ltl_txframe
     end
   end
 
-  // pacing: a word in every cycle of five but the last, 20 cycles a flit
-  assign token = start || (active && offset != 5'd4 && offset != 5'd9 && offset != 5'd14 && offset != 5'd19);
+  // Pacing: four words in every five cycles, 20 cycles a flit. The idle cycle is the
+  // second of each five; that keeps the words closest to the PCS rate over the flit,
+  // which the FIFO depth of 4 needs (see the partition description).
+  assign token = start || (active && offset != 5'd1 && offset != 5'd6 && offset != 5'd11 && offset != 5'd16);
 
   always_ff @(posedge clk) begin
     if (rst) begin
