@@ -1,9 +1,8 @@
-// Multicast fork. A slot from mci_ enters the head register, or the skid
-// register behind it while the head is busy, and the head is shown on one bus
-// to all ports with a valid for each port that still has to take it. The head
-// moves on once every such port has taken it. A packet's ports come from its
-// first slot, and a port whose link is down while it still owes slots of the
-// packet leaves it for good and counts one drop.
+// Multicast fork. Slots from mci_ enter a two-entry queue, and the slot at its
+// head is shown on one bus to all ports, with a valid for each port that
+// still has to take it. The head is popped once every such port has taken it.
+// A packet's ports come from its first slot, and a port whose link is down
+// while it still owes slots of the packet leaves it for good and counts a drop.
 module ltl_mcast (
   input  logic         clk,
   input  logic         rst_n,
@@ -26,39 +25,48 @@ module ltl_mcast (
   output logic [127:0] drop_count
 );
 
-  logic         skid_valid;
-  logic [7:0]   skid_mask;
-  logic [1:0]   skid_vc;
-  logic         skid_last;
-  logic [127:0] skid_slot;
+  // queue
+  logic [1:0]   entry_valid;
+  logic [7:0]   entry_mask [2];
+  logic [1:0]   entry_vc   [2];
+  logic         entry_last [2];
+  logic [127:0] entry_slot [2];
+  logic         read_ptr;
+  logic         write_ptr;
+  logic         head_valid;
+  logic         second_valid;
 
-  logic [7:0]   offer;
-  logic [7:0]   member;
-  logic         packet_open;
+  assign head_valid   = entry_valid[read_ptr];
+  assign second_valid = entry_valid[~read_ptr];
+
+  assign mc_vc   = entry_vc[read_ptr];
+  assign mc_last = entry_last[read_ptr];
+  assign mc_slot = entry_slot[read_ptr];
 
   // head progress
+  logic [7:0] offer;
+  logic [7:0] member;
+  logic       packet_open;
   logic [7:0] taken;
   logic [7:0] removed;
   logic [7:0] left;
-  logic       head_free;
-
-  assign taken     = offer & mc_ready;
-  assign removed   = member & ~link_up;
-  assign left      = offer & ~taken & ~removed;
-  assign head_free = ~|left;
-
-  // queue moves
+  logic       pop;
   logic       push;
+
+  assign taken   = offer & mc_ready;
+  assign removed = member & ~link_up;
+  assign left    = offer & ~taken & ~removed;
+  assign pop     = head_valid & ~|left;
+  assign push    = mci_valid & mci_ready;
+
+  // next head
   logic       load;
-  logic       skid_next;
   logic [7:0] load_mask;
   logic       load_last;
 
-  assign push      = mci_valid & mci_ready;
-  assign load      = head_free & (skid_valid | push);
-  assign skid_next = ~head_free & (skid_valid | push);
-  assign load_mask = skid_valid ? skid_mask : mci_mask;
-  assign load_last = skid_valid ? skid_last : mci_last;
+  assign load      = (pop | ~head_valid) & (second_valid | push);
+  assign load_mask = second_valid ? entry_mask[~read_ptr] : mci_mask;
+  assign load_last = second_valid ? entry_last[~read_ptr] : mci_last;
 
   // packet membership
   logic [7:0] member_next;
@@ -71,16 +79,32 @@ module ltl_mcast (
   end
 
   // control
+  logic [1:0] valid_next;
+
+  always_comb begin
+    valid_next = entry_valid;
+    if (pop) begin
+      valid_next[read_ptr] = 1'b0;
+    end
+    if (push) begin
+      valid_next[write_ptr] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      entry_valid <= '0;
+      read_ptr    <= 1'b0;
+      write_ptr   <= 1'b0;
       mci_ready   <= 1'b0;
-      skid_valid  <= 1'b0;
       offer       <= '0;
       member      <= '0;
       packet_open <= 1'b0;
     end else begin
-      mci_ready   <= ~skid_next;
-      skid_valid  <= skid_next;
+      entry_valid <= valid_next;
+      read_ptr    <= read_ptr ^ pop;
+      write_ptr   <= write_ptr ^ push;
+      mci_ready   <= ~&valid_next;
       offer       <= load ? member_next : left;
       member      <= member_next;
       if (load) begin
@@ -94,15 +118,10 @@ module ltl_mcast (
   // slot data
   always_ff @(posedge clk) begin
     if (push) begin
-      skid_mask <= mci_mask;
-      skid_vc   <= mci_vc;
-      skid_last <= mci_last;
-      skid_slot <= mci_slot;
-    end
-    if (load) begin
-      mc_vc   <= skid_valid ? skid_vc : mci_vc;
-      mc_last <= load_last;
-      mc_slot <= skid_valid ? skid_slot : mci_slot;
+      entry_mask[write_ptr] <= mci_mask;
+      entry_vc[write_ptr]   <= mci_vc;
+      entry_last[write_ptr] <= mci_last;
+      entry_slot[write_ptr] <= mci_slot;
     end
   end
 

@@ -102,6 +102,8 @@ module ltl_mgmt (
   assign drop_clear = (decode && top_reg && req_op == OP_WRITE) ? 8'd1 << req_addr[2:0] : 8'd0;
 
   // response
+  // While waiting, the data register takes the port's answer bus on every
+  // cycle, so the late cfg_rvalid only steers the three state flops.
   logic        resp_error;
   logic [31:0] resp_data;
 
@@ -112,18 +114,20 @@ module ltl_mgmt (
       if (top_reg && req_op == OP_READ) begin
         resp_data <= {16'd0, drop_count[16*req_addr[2:0] +: 16]};
       end
-    end else if (waiting && answer) begin
+    end else if (waiting) begin
       resp_data <= cfg_rdata[32*req_target[2:0] +: 32];
     end
   end
 
+  // The response format puts the error flag on bit 16, which is also the low
+  // bit of the tag, so an error sets that bit and a good answer echoes the tag.
   always_comb begin
     mgo_slot         = '0;
     mgo_slot[3:0]    = req_op;
     mgo_slot[7:4]    = req_target;
     mgo_slot[11:8]   = req_addr;
-    mgo_slot[12]     = resp_error;
     mgo_slot[23:16]  = req_tag;
+    mgo_slot[16]     = req_tag[0] | resp_error;
     mgo_slot[63:32]  = resp_data;
   end
 

@@ -1,0 +1,271 @@
+Top
+===
+
+The top ``ltl_top`` holds the eight link ports and the little that they share.
+Each port is a copy of the hardened partition ``ltl_port``. Next to the ports
+the top keeps each port's retry window in two SRAMs with a bank register in
+front of each, forks multicast slots to the ports, serves management requests,
+and stages the core reset. Everything at the top runs on ``core_clk``. The
+ports' own clocks and link resets go straight from the top's pins to the
+partitions.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - instance
+     - module
+     - job
+   * - ``u_port0`` to ``u_port7``
+     - ``ltl_port``
+     - one link port each, placed from its own layout
+   * - ``u_win<N>_<b>``
+     - ``ltl_win_bank``
+     - bank register and SRAM of window bank b (0 or 1) of port N
+   * - ``u_win<N>_<b>/u_sram``
+     - ``ltl_sram_256x128``
+     - SRAM wrapper, the only module that names the macro
+   * - ``u_win<N>_<b>/u_sram/u_macro``
+     - ``fakeram_256x128``
+     - the kit's 256 x 128 single-port SRAM
+   * - ``u_mcast``
+     - ``ltl_mcast``
+     - multicast fork and the per-port drop counters
+   * - ``u_mgmt``
+     - ``ltl_mgmt``
+     - management requests, the ports' configuration buses and the top's
+       registers
+   * - ``u_rst``
+     - ``ltl_rst``
+     - the core reset stage and the matching stage on the egress credits
+
+The crossbar and PCS ports of port N (``pN_xbi_``, ``pN_xbe_``, ``pN_ptx_``,
+``pN_prx_``) connect straight to the partition, except for ``pN_xbe_credit``,
+which passes through ``u_rst`` as described under Reset.
+
+Floorplan assumptions
+---------------------
+
+The die is about 860 x 215 um. The partitions sit in two rows of four under
+the north pin band, the 16 SRAMs sit along the south edge, and the bank
+registers, the multicast fork and the management decoder are placed in the
+band between row B and the SRAMs. A partition has its window, multicast,
+configuration and core clock pins on its south edge, so everything that the
+top adds sits below the partitions. The longest wire of the top's own logic
+runs from the middle of the band to the south edge of a corner partition in
+row A, about 480 um. A buffered wire on the middle layers takes roughly 60 ps
+per 100 um at SS by an estimate from the kit's layer resistance and
+capacitance, so about 300 ps for that distance. That fits in one cycle with
+the logic at either end, and we add no pipeline stage on the multicast or
+configuration buses. The top's timing runs will confirm the estimate.
+
+Window banks
+------------
+
+A port drives ``win0_`` and ``win1_`` from its window request registers. Each
+``ltl_win_bank`` captures ``ce``, ``we``, ``addr`` and ``wdata`` in its bank
+register on every cycle and drives the SRAM pins from it, and the SRAM's
+``rd_out`` goes straight back to the port's ``winB_rdata``. The read takes the
+three cycles C0 to C3 of the window read pipeline (Specification, Timing
+budgets).
+
+The bank register has neither an enable nor a reset. It follows the port's
+request registers one cycle later, so ``ce_in`` is high only in the cycle after
+the port asked for an access, and the port's request registers are cleared by
+its core reset. A random ``ce_in`` in the first cycles after power-up can
+write one random word before the reset reaches the port. Nothing reads that
+word, because a core reset empties the window.
+
+The SRAM clock pins lead the bank registers by the offset in the skew
+schedule. The RTL doesn't see the offset.
+
+SRAM model
+~~~~~~~~~~
+
+Simulation uses our own model of the macro, with the macro's port names and
+the following behaviour on a rising ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ce_in``
+     - ``we_in``
+     - array
+     - ``rd_out``
+   * - 1
+     - 0
+     - unchanged
+     - the word at ``addr_in``
+   * - 1
+     - 1
+     - ``wd_in`` stored at ``addr_in``
+     - the old word at ``addr_in`` (read before write)
+   * - 0
+     - any
+     - unchanged
+     - holds its last value
+
+Read before write is what the kit's own model does. Its model also ORs the
+new data into the old word and shows X on ``rd_out`` when ``ce_in`` is low,
+and ours does neither. The port uses ``winB_rdata`` only in the cycle after a
+read, so it sees no difference between the two models.
+
+Multicast fork
+--------------
+
+``ltl_mcast`` holds a queue of two slot entries, written in turn by ``mci_``
+and read in turn through a read pointer. The entry at the read pointer is the
+head, which drives the shared bus to all eight ports (``mc_vc``, ``mc_last``,
+``mc_slot``), and a per-port ``mc_valid`` is high for each port that still has
+to take the head slot. ``mci_ready`` is a register that is high while at least
+one entry is free. The head is popped in the cycle in which its last port
+takes it, and the next slot, whether it waits in the other entry or arrives in
+that cycle, is offered from the next cycle on. One slot a cycle thus moves
+through the fork while every port takes its slot at once, and ``mci_ready``
+stays high.
+
+The ports' ``mc_ready`` and ``link_up`` come from far across the die, so the
+logic behind them only moves the pointers and the masks below. The slot data
+is written by ``mci_`` alone, and the read pointer selects the head after the
+entries.
+
+The fork keeps two masks of eight bits for the packet at the head.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mask
+     - a bit is set while the port
+   * - ``offer``
+     - still has to take the head slot (this is ``mc_valid``)
+   * - ``member``
+     - still belongs to the packet and has not taken its last slot
+
+A packet's ports come from ``mci_mask`` of its first slot. The masks of its
+later slots are not used. When a first slot enters the head, both masks are
+loaded with its port mask. When a later slot of the packet enters the head,
+``offer`` is loaded from ``member``. A port that takes a slot leaves
+``offer``, and leaves ``member`` too if the slot was the packet's last.
+
+A port is removed from the packet in any cycle in which its ``member`` bit is
+set and its ``link_up`` is low. Removal clears both of its bits for the rest
+of the packet and adds one to its MC_DROPS counter. Because ``member`` stays
+set between slots, a port whose link goes down while the fork waits for the
+crossbar's next slot is removed as well, and it stays removed even if its link
+comes back before the packet ends. The port is also removed, and counted, if
+its link is low in the cycle in which it takes a slot, the last one included.
+
+A port that is down when a packet's first slot reaches the head still sees
+``mc_valid`` for that one cycle. It can't take the slot, because its
+``mc_ready`` is low while its link is down, and it is removed in the same
+cycle. A slot whose ``offer`` mask is empty is popped in its first cycle at the
+head, which is how the fork discards the slots of a packet whose ports were
+all removed.
+
+Example: a three-slot packet with mask 0x21 (ports 0 and 5) reaches the head
+while both links are up. Port 0 takes slot 0 at once, port 5 takes it two
+cycles later, and slot 1 enters the head. Port 5's link goes down before it
+takes slot 1. In that cycle port 5 leaves the packet and its MC_DROPS goes to
+1, port 0 takes slots 1 and 2 alone, and the next packet starts with its own
+mask.
+
+The drop counters are 16 bits, saturate at 0xFFFF, and are cleared by the
+management decoder. A clear wins over a removal in the same cycle.
+
+Management decoder
+------------------
+
+``ltl_mgmt`` takes one request at a time. ``mgi_ready`` is high only while the
+decoder is idle, so a request is taken, served and answered before the next
+is taken. The request fields are held in registers until the answer has been
+taken. The op, target, address and write data drive the shared configuration
+bus (``cfg_write``, ``cfg_addr``, ``cfg_wdata``) to all ports, and a single
+``cfg_valid`` pulse goes to the target port.
+
+.. list-table:: Request sequence, counted from the edge that takes the request
+   :header-rows: 1
+
+   * - edge
+     - port target
+     - top target or error
+   * - 0
+     - the request is taken, ``mgi_ready`` falls
+     - the same
+   * - 1
+     - decode, ``cfg_valid`` of the port is set
+     - decode, the answer is loaded and ``mgo_valid`` rises
+   * - 2
+     - the port's boundary register takes the request
+     -
+   * - 5
+     - the answer is captured from ``cfg_rvalid`` and ``cfg_rdata``, and
+       ``mgo_valid`` rises
+     -
+
+``mgi_ready`` rises one cycle after ``mgo_valid`` and ``mgo_ready`` are both
+high. The decoder waits for the port's ``cfg_rvalid`` and doesn't count the
+three cycles itself, so the answer is taken correctly whatever the wire
+between the two. A port answers every request outside its core reset, and
+the top's logic leaves the core reset before the ports do, so a request is
+never sent to a port that would ignore it.
+
+An op other than 1 or 2, or a target above 8, is answered at once with the
+error flag and read data 0, and nothing is sent to a port. Target 8 reads the
+drop counters of ``ltl_mcast`` (MC_DROPS of port N at address N), and a write
+clears the counter. Addresses 8 to 15 of the top read 0 and ignore writes.
+
+The response format places the error flag on bit 16, which is also the low bit
+of the tag. The decoder returns the tag unchanged and sets bit 16 on an error.
+A requester that must tell errors apart uses even tags.
+
+Reset
+-----
+
+``core_rst_n`` passes through one register in ``u_rst`` before it reaches the
+ports and the top's own logic. The reset pin has 40% of the period as its
+input delay, and a partition's reset pin has the same budget, so the reset
+can't cross from the pin to a far partition in the same cycle. With the
+register, the reset has a whole cycle to spread over the die.
+
+Every partition registers ``core_rst_n`` and ``xbe_credit`` alike at its
+boundary, and counts a credit pulse that arrives with its first cycle out of
+reset. At the top, ``pN_xbe_credit`` therefore passes through a register in
+``u_rst`` too, so the reset and the credits stay aligned from the top's pins.
+The credit is the only core input that the reset guards without a handshake.
+The crossbar ports and the ``mci_`` and ``mgi_`` ports have a ready that is
+low during reset, the configuration and multicast buses come from the top's
+own logic, and ``winB_rdata`` answers the port's own requests.
+
+.. list-table:: Leaving core reset, cycle 0 being the first with core_rst_n high at the pin
+   :header-rows: 1
+
+   * - cycle
+     - what happens
+   * - 0
+     - a credit pulse on ``pN_xbe_credit`` is captured by the credit stage
+   * - 1
+     - the reset stage is high, the top's logic runs from the edge ending
+       this cycle, and each partition captures its reset and the credit
+       together
+   * - 2
+     - ``mci_ready`` and ``mgi_ready`` rise, and the partitions' own logic
+       runs from the edge ending this cycle
+
+The ``pN_tx_rst_n`` and ``pN_rx_rst_n`` resets belong to the clocks of port N,
+so they go straight to the partition, which synchronizes them itself.
+
+Scan
+----
+
+``scan_in[6N+k]`` and ``scan_out[6N+k]`` connect to chain k of port N. Bits 48
+to 51 are the top's own four chains on ``core_clk``. The flow stitches them,
+so the RTL ties ``scan_out[51:48]`` low and leaves ``scan_in[51:48]``
+unconnected.
+
+Known limits
+------------
+
+Response bit 16 carries both the error flag and the tag's low bit, as the
+response format places them, so an odd tag can't show an error. The fork
+relies on each port holding ``mc_ready`` low in every cycle in which its
+``link_up`` is low. If a port let ``mc_ready`` lag ``link_up`` by a cycle, it
+could take a slot of a packet from which it had just been removed.
