@@ -60,6 +60,10 @@
       "rtl/top/ltl_rst.sv",
       "rtl/top/ltl_top.sv",
       "tb/models/fakeram_256x128.sv",
+      "tb/ltl_tb_pkg.sv",
+      "tb/ltl_tb_link.sv",
+      "tb/ltl_tb_xbar.sv",
+      "tb/ltl_tb_mcast.sv",
       "tb/ltl_tb.sv"
     ],
     "inc": [],

@@ -200,6 +200,10 @@
     "top": "ltl_tb",
     "files": [
       "tb/models/fakeram_256x128.sv",
+      "tb/ltl_tb_pkg.sv",
+      "tb/ltl_tb_link.sv",
+      "tb/ltl_tb_xbar.sv",
+      "tb/ltl_tb_mcast.sv",
       "tb/ltl_tb.sv"
     ],
     "inc": [],

@@ -1,0 +1,1585 @@
+// Top-level testbench of ltl_top
+module ltl_tb;
+  import ltl_tb_pkg::*;
+
+  localparam real TX_NOMINAL = 1.2047;
+  localparam int R_CTRL = 0;
+  localparam int R_TIMEOUT = 1;
+  localparam int R_LIMIT = 2;
+  localparam int R_KEEPALIVE = 3;
+  localparam int R_STATUS = 4;
+  localparam int R_CRC = 5;
+  localparam int R_REPLAYS = 6;
+  localparam int R_RESETS = 7;
+  localparam int R_SEQ = 8;
+  localparam int TOP = 8;
+
+  // tx_clk offsets in ppm, one for each port
+  localparam int PPM [8] = '{-180, 120, -60, 200, -200, 40, 150, -110};
+
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic tx_clk [8];
+  logic rx_clk [8];
+  logic tx_rst_n [8];
+  logic rx_rst_n [8];
+
+  logic         xbi_valid [8];
+  logic [1:0]   xbi_vc [8];
+  logic         xbi_last [8];
+  logic [127:0] xbi_slot [8];
+  logic [3:0]   xbi_ready [8];
+  logic         xbe_valid [8];
+  logic [1:0]   xbe_vc [8];
+  logic         xbe_last [8];
+  logic [127:0] xbe_slot [8];
+  logic [3:0]   xbe_abort [8];
+  logic [3:0]   xbe_credit [8];
+  logic         ptx_valid [8];
+  logic         ptx_sof [8];
+  logic [127:0] ptx_data [8];
+  logic         prx_valid [8];
+  logic         prx_sof [8];
+  logic [127:0] prx_data [8];
+
+  logic         mci_valid;
+  logic [7:0]   mci_mask;
+  logic [1:0]   mci_vc;
+  logic         mci_last;
+  logic [127:0] mci_slot;
+  logic         mci_ready;
+  logic         mgi_valid = 1'b0;
+  logic [127:0] mgi_slot = '0;
+  logic         mgi_ready;
+  logic         mgo_valid;
+  logic [127:0] mgo_slot;
+  logic         mgo_ready = 1'b1;
+  logic         scan_en = 1'b0;
+  logic [51:0]  scan_in = '0;
+  logic [51:0]  scan_out;
+
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real watchdog_ns = 20000.0;
+
+  // Clocks
+  //
+  // Edges are placed from an exact running time, so each clock keeps its
+  // period to the ppm although the simulator rounds every delay to 1 ps.
+
+  initial begin
+    real next;
+    #0.001;
+    next = real'(urange(RS_CLOCK, 0, 999)) * core_period / 1000.0 + 0.001;
+    forever begin
+      #(next - $realtime);
+      core_clk = ~core_clk;
+      next += core_period / 2.0;
+    end
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : g_clock
+    initial begin
+      real next;
+      tx_clk[p] = 1'b0;
+      tx_period[p] = TX_NOMINAL * (1.0 + real'(PPM[p]) * 1.0e-6);
+      #0.001;
+      next = real'(urange(RS_CLOCK + 1 + p, 0, 999)) * tx_period[p] / 1000.0 + 0.001;
+      forever begin
+        #(next - $realtime);
+        tx_clk[p] = ~tx_clk[p];
+        next += tx_period[p] / 2.0;
+      end
+    end
+    // CDR: the receive clock is the far end's transmit clock
+    assign rx_clk[p] = tx_clk[p ^ 1];
+  end
+
+  // Resets
+  //
+  // core_rst_n follows the schedule in the package. A tx or rx reset is
+  // requested with a length in its own cycles and, optionally, the word of a
+  // flit at which it starts.
+
+  always @(posedge core_clk) begin
+    cyc <= cyc + 1;
+    core_rst_n <= !core_reset_in(cyc + 1);
+  end
+
+  // every tx and rx reset is held from time 0 deadline the test sets its length
+  int  tx_req_len [8] = '{default: 0};
+  int  tx_req_phase [8] = '{default: -1};
+  bit  tx_hold [8] = '{default: 0};
+  int  tx_left [8] = '{default: 100000};
+  int  tx_word [8] = '{default: 0};
+  real tx_started_at [8] = '{default: 0.0};
+  real tx_released_at [8] = '{default: 0.0};
+  int  rx_req_len [8] = '{default: 0};
+  int  rx_req_phase [8] = '{default: -1};
+  int  rx_left [8] = '{default: 100000};
+  int  rx_word [8] = '{default: 0};
+  real rx_started_at [8] = '{default: 0.0};
+  real rx_released_at [8] = '{default: 0.0};
+
+  for (genvar p = 0; p < 8; p++) begin : g_reset
+    initial begin
+      tx_rst_n[p] = 1'b0;
+      rx_rst_n[p] = 1'b0;
+    end
+
+    always @(posedge tx_clk[p]) begin
+      tx_word[p] = ptx_valid[p] ? (ptx_sof[p] ? 1 : tx_word[p] + 1) : 0;
+      if (tx_left[p] > 0) begin
+        tx_left[p]--;
+        if (tx_left[p] == 0 && !tx_hold[p]) begin
+          tx_rst_n[p] <= 1'b1;
+          tx_released_at[p] = $realtime;
+        end
+      end else if (tx_hold[p]) begin
+        tx_rst_n[p] <= 1'b0;
+      end else if (!tx_rst_n[p]) begin
+        tx_rst_n[p] <= 1'b1;
+        tx_released_at[p] = $realtime;
+      end else if (tx_req_len[p] > 0 && (tx_req_phase[p] < 0 || tx_word[p] == tx_req_phase[p])) begin
+        tx_rst_n[p] <= 1'b0;
+        tx_left[p] = tx_req_len[p];
+        tx_req_len[p] = 0;
+        tx_started_at[p] = $realtime;
+      end
+    end
+
+    always @(posedge rx_clk[p]) begin
+      rx_word[p] = prx_valid[p] ? (prx_sof[p] ? 1 : rx_word[p] + 1) : 0;
+      if (rx_left[p] > 0) begin
+        rx_left[p]--;
+        if (rx_left[p] == 0) begin
+          rx_rst_n[p] <= 1'b1;
+          rx_released_at[p] = $realtime;
+        end
+      end else if (rx_req_len[p] > 0 && (rx_req_phase[p] < 0 || rx_word[p] == rx_req_phase[p])) begin
+        rx_rst_n[p] <= 1'b0;
+        rx_left[p] = rx_req_len[p];
+        rx_req_len[p] = 0;
+        rx_started_at[p] = $realtime;
+      end
+    end
+  end
+
+  // Design
+
+  ltl_top dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .p0_tx_clk      (tx_clk[0]),
+    .p0_tx_rst_n    (tx_rst_n[0]),
+    .p0_rx_clk      (rx_clk[0]),
+    .p0_rx_rst_n    (rx_rst_n[0]),
+    .p0_xbi_valid   (xbi_valid[0]),
+    .p0_xbi_vc      (xbi_vc[0]),
+    .p0_xbi_last    (xbi_last[0]),
+    .p0_xbi_slot    (xbi_slot[0]),
+    .p0_xbi_ready   (xbi_ready[0]),
+    .p0_ptx_valid   (ptx_valid[0]),
+    .p0_ptx_sof     (ptx_sof[0]),
+    .p0_ptx_data    (ptx_data[0]),
+    .p0_prx_valid   (prx_valid[0]),
+    .p0_prx_sof     (prx_sof[0]),
+    .p0_prx_data    (prx_data[0]),
+    .p0_xbe_valid   (xbe_valid[0]),
+    .p0_xbe_vc      (xbe_vc[0]),
+    .p0_xbe_last    (xbe_last[0]),
+    .p0_xbe_slot    (xbe_slot[0]),
+    .p0_xbe_abort   (xbe_abort[0]),
+    .p0_xbe_credit  (xbe_credit[0]),
+    .p1_tx_clk      (tx_clk[1]),
+    .p1_tx_rst_n    (tx_rst_n[1]),
+    .p1_rx_clk      (rx_clk[1]),
+    .p1_rx_rst_n    (rx_rst_n[1]),
+    .p1_xbi_valid   (xbi_valid[1]),
+    .p1_xbi_vc      (xbi_vc[1]),
+    .p1_xbi_last    (xbi_last[1]),
+    .p1_xbi_slot    (xbi_slot[1]),
+    .p1_xbi_ready   (xbi_ready[1]),
+    .p1_ptx_valid   (ptx_valid[1]),
+    .p1_ptx_sof     (ptx_sof[1]),
+    .p1_ptx_data    (ptx_data[1]),
+    .p1_prx_valid   (prx_valid[1]),
+    .p1_prx_sof     (prx_sof[1]),
+    .p1_prx_data    (prx_data[1]),
+    .p1_xbe_valid   (xbe_valid[1]),
+    .p1_xbe_vc      (xbe_vc[1]),
+    .p1_xbe_last    (xbe_last[1]),
+    .p1_xbe_slot    (xbe_slot[1]),
+    .p1_xbe_abort   (xbe_abort[1]),
+    .p1_xbe_credit  (xbe_credit[1]),
+    .p2_tx_clk      (tx_clk[2]),
+    .p2_tx_rst_n    (tx_rst_n[2]),
+    .p2_rx_clk      (rx_clk[2]),
+    .p2_rx_rst_n    (rx_rst_n[2]),
+    .p2_xbi_valid   (xbi_valid[2]),
+    .p2_xbi_vc      (xbi_vc[2]),
+    .p2_xbi_last    (xbi_last[2]),
+    .p2_xbi_slot    (xbi_slot[2]),
+    .p2_xbi_ready   (xbi_ready[2]),
+    .p2_ptx_valid   (ptx_valid[2]),
+    .p2_ptx_sof     (ptx_sof[2]),
+    .p2_ptx_data    (ptx_data[2]),
+    .p2_prx_valid   (prx_valid[2]),
+    .p2_prx_sof     (prx_sof[2]),
+    .p2_prx_data    (prx_data[2]),
+    .p2_xbe_valid   (xbe_valid[2]),
+    .p2_xbe_vc      (xbe_vc[2]),
+    .p2_xbe_last    (xbe_last[2]),
+    .p2_xbe_slot    (xbe_slot[2]),
+    .p2_xbe_abort   (xbe_abort[2]),
+    .p2_xbe_credit  (xbe_credit[2]),
+    .p3_tx_clk      (tx_clk[3]),
+    .p3_tx_rst_n    (tx_rst_n[3]),
+    .p3_rx_clk      (rx_clk[3]),
+    .p3_rx_rst_n    (rx_rst_n[3]),
+    .p3_xbi_valid   (xbi_valid[3]),
+    .p3_xbi_vc      (xbi_vc[3]),
+    .p3_xbi_last    (xbi_last[3]),
+    .p3_xbi_slot    (xbi_slot[3]),
+    .p3_xbi_ready   (xbi_ready[3]),
+    .p3_ptx_valid   (ptx_valid[3]),
+    .p3_ptx_sof     (ptx_sof[3]),
+    .p3_ptx_data    (ptx_data[3]),
+    .p3_prx_valid   (prx_valid[3]),
+    .p3_prx_sof     (prx_sof[3]),
+    .p3_prx_data    (prx_data[3]),
+    .p3_xbe_valid   (xbe_valid[3]),
+    .p3_xbe_vc      (xbe_vc[3]),
+    .p3_xbe_last    (xbe_last[3]),
+    .p3_xbe_slot    (xbe_slot[3]),
+    .p3_xbe_abort   (xbe_abort[3]),
+    .p3_xbe_credit  (xbe_credit[3]),
+    .p4_tx_clk      (tx_clk[4]),
+    .p4_tx_rst_n    (tx_rst_n[4]),
+    .p4_rx_clk      (rx_clk[4]),
+    .p4_rx_rst_n    (rx_rst_n[4]),
+    .p4_xbi_valid   (xbi_valid[4]),
+    .p4_xbi_vc      (xbi_vc[4]),
+    .p4_xbi_last    (xbi_last[4]),
+    .p4_xbi_slot    (xbi_slot[4]),
+    .p4_xbi_ready   (xbi_ready[4]),
+    .p4_ptx_valid   (ptx_valid[4]),
+    .p4_ptx_sof     (ptx_sof[4]),
+    .p4_ptx_data    (ptx_data[4]),
+    .p4_prx_valid   (prx_valid[4]),
+    .p4_prx_sof     (prx_sof[4]),
+    .p4_prx_data    (prx_data[4]),
+    .p4_xbe_valid   (xbe_valid[4]),
+    .p4_xbe_vc      (xbe_vc[4]),
+    .p4_xbe_last    (xbe_last[4]),
+    .p4_xbe_slot    (xbe_slot[4]),
+    .p4_xbe_abort   (xbe_abort[4]),
+    .p4_xbe_credit  (xbe_credit[4]),
+    .p5_tx_clk      (tx_clk[5]),
+    .p5_tx_rst_n    (tx_rst_n[5]),
+    .p5_rx_clk      (rx_clk[5]),
+    .p5_rx_rst_n    (rx_rst_n[5]),
+    .p5_xbi_valid   (xbi_valid[5]),
+    .p5_xbi_vc      (xbi_vc[5]),
+    .p5_xbi_last    (xbi_last[5]),
+    .p5_xbi_slot    (xbi_slot[5]),
+    .p5_xbi_ready   (xbi_ready[5]),
+    .p5_ptx_valid   (ptx_valid[5]),
+    .p5_ptx_sof     (ptx_sof[5]),
+    .p5_ptx_data    (ptx_data[5]),
+    .p5_prx_valid   (prx_valid[5]),
+    .p5_prx_sof     (prx_sof[5]),
+    .p5_prx_data    (prx_data[5]),
+    .p5_xbe_valid   (xbe_valid[5]),
+    .p5_xbe_vc      (xbe_vc[5]),
+    .p5_xbe_last    (xbe_last[5]),
+    .p5_xbe_slot    (xbe_slot[5]),
+    .p5_xbe_abort   (xbe_abort[5]),
+    .p5_xbe_credit  (xbe_credit[5]),
+    .p6_tx_clk      (tx_clk[6]),
+    .p6_tx_rst_n    (tx_rst_n[6]),
+    .p6_rx_clk      (rx_clk[6]),
+    .p6_rx_rst_n    (rx_rst_n[6]),
+    .p6_xbi_valid   (xbi_valid[6]),
+    .p6_xbi_vc      (xbi_vc[6]),
+    .p6_xbi_last    (xbi_last[6]),
+    .p6_xbi_slot    (xbi_slot[6]),
+    .p6_xbi_ready   (xbi_ready[6]),
+    .p6_ptx_valid   (ptx_valid[6]),
+    .p6_ptx_sof     (ptx_sof[6]),
+    .p6_ptx_data    (ptx_data[6]),
+    .p6_prx_valid   (prx_valid[6]),
+    .p6_prx_sof     (prx_sof[6]),
+    .p6_prx_data    (prx_data[6]),
+    .p6_xbe_valid   (xbe_valid[6]),
+    .p6_xbe_vc      (xbe_vc[6]),
+    .p6_xbe_last    (xbe_last[6]),
+    .p6_xbe_slot    (xbe_slot[6]),
+    .p6_xbe_abort   (xbe_abort[6]),
+    .p6_xbe_credit  (xbe_credit[6]),
+    .p7_tx_clk      (tx_clk[7]),
+    .p7_tx_rst_n    (tx_rst_n[7]),
+    .p7_rx_clk      (rx_clk[7]),
+    .p7_rx_rst_n    (rx_rst_n[7]),
+    .p7_xbi_valid   (xbi_valid[7]),
+    .p7_xbi_vc      (xbi_vc[7]),
+    .p7_xbi_last    (xbi_last[7]),
+    .p7_xbi_slot    (xbi_slot[7]),
+    .p7_xbi_ready   (xbi_ready[7]),
+    .p7_ptx_valid   (ptx_valid[7]),
+    .p7_ptx_sof     (ptx_sof[7]),
+    .p7_ptx_data    (ptx_data[7]),
+    .p7_prx_valid   (prx_valid[7]),
+    .p7_prx_sof     (prx_sof[7]),
+    .p7_prx_data    (prx_data[7]),
+    .p7_xbe_valid   (xbe_valid[7]),
+    .p7_xbe_vc      (xbe_vc[7]),
+    .p7_xbe_last    (xbe_last[7]),
+    .p7_xbe_slot    (xbe_slot[7]),
+    .p7_xbe_abort   (xbe_abort[7]),
+    .p7_xbe_credit  (xbe_credit[7]),
+    .mci_valid      (mci_valid),
+    .mci_mask       (mci_mask),
+    .mci_vc         (mci_vc),
+    .mci_last       (mci_last),
+    .mci_slot       (mci_slot),
+    .mci_ready      (mci_ready),
+    .mgi_valid      (mgi_valid),
+    .mgi_slot       (mgi_slot),
+    .mgi_ready      (mgi_ready),
+    .mgo_valid      (mgo_valid),
+    .mgo_slot       (mgo_slot),
+    .mgo_ready      (mgo_ready),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Crossbar models and links
+
+  for (genvar p = 0; p < 8; p++) begin : g_port
+    ltl_tb_xbar #(.P(p)) u_xbar (
+      .clk        (core_clk),
+      .xbi_valid  (xbi_valid[p]),
+      .xbi_vc     (xbi_vc[p]),
+      .xbi_last   (xbi_last[p]),
+      .xbi_slot   (xbi_slot[p]),
+      .xbi_ready  (xbi_ready[p]),
+      .xbe_valid  (xbe_valid[p]),
+      .xbe_vc     (xbe_vc[p]),
+      .xbe_last   (xbe_last[p]),
+      .xbe_slot   (xbe_slot[p]),
+      .xbe_abort  (xbe_abort[p]),
+      .xbe_credit (xbe_credit[p])
+    );
+
+    ltl_tb_link #(.D(p)) u_link (
+      .clk      (tx_clk[p]),
+      .tx_rst_n (tx_rst_n[p]),
+      .tx_valid (ptx_valid[p]),
+      .tx_sof   (ptx_sof[p]),
+      .tx_data  (ptx_data[p]),
+      .rx_valid (prx_valid[p ^ 1]),
+      .rx_sof   (prx_sof[p ^ 1]),
+      .rx_data  (prx_data[p ^ 1])
+    );
+  end
+
+  ltl_tb_mcast u_mcast (
+    .clk       (core_clk),
+    .mci_valid (mci_valid),
+    .mci_mask  (mci_mask),
+    .mci_vc    (mci_vc),
+    .mci_last  (mci_last),
+    .mci_slot  (mci_slot),
+    .mci_ready (mci_ready)
+  );
+
+  // Management
+  //
+  // One request at a time through mg(); several test processes share it
+  // through mg_busy. The monitor checks that a response holds deadline it is
+  // taken and that none comes unasked.
+
+  bit mg_busy = 0;
+  bit mg_backpressure = 0;
+  int mg_outstanding = 0;
+  longint mg_responses = 0;
+  logic [127:0] mg_response = '0;
+  bit mgo_stalled = 0;
+  logic [127:0] mgo_held = '0;
+  int tag_next = 2;
+
+  always @(posedge core_clk) begin
+    if (core_reset_settled(cyc) && (mgi_ready || mgo_valid))
+      fail("management interface active in core reset");
+    if (core_reset_in(cyc)) begin
+      mg_outstanding = 0;
+      mgo_stalled = 0;
+    end else begin
+      if (mgo_stalled && (!mgo_valid || mgo_slot != mgo_held))
+        fail("mgo_ response changed before mgo_ready took it");
+      if (mgo_valid && mgo_ready) begin
+        if (mg_outstanding == 0)
+          fail($sformatf("management response %h with no request outstanding", mgo_slot));
+        else
+          mg_outstanding--;
+        mg_response = mgo_slot;
+        mg_responses++;
+      end
+      mgo_stalled = mgo_valid && !mgo_ready;
+      mgo_held = mgo_slot;
+    end
+    mgo_ready <= mg_backpressure ? chance(RS_MGMT, 600) : 1'b1;
+  end
+
+  // Sends one request from cycle start_cycle on and waits for its response.
+  // The tag is even, so that bit 16 of the response is the error flag alone.
+  task automatic mg_at(input longint start_cycle, input int op, input int target, input int addr,
+                       input logic [31:0] wdata, output logic [31:0] rdata, output bit err);
+    logic [127:0] request;
+    logic [127:0] response;
+    logic [127:0] expected;
+    int tag;
+    longint count;
+    longint limit;
+    bit bad;
+
+    while (mg_busy)
+      @(posedge core_clk);
+    mg_busy = 1;
+    tag = tag_next;
+    tag_next = (tag_next + 2) % 256;
+    request = '0;
+    request[3:0] = 4'(op);
+    request[7:4] = 4'(target);
+    request[11:8] = 4'(addr);
+    request[23:16] = 8'(tag);
+    request[63:32] = wdata;
+    bad = op != 1 && op != 2 || target > 8;
+    rdata = '0;
+    err = 0;
+
+    @(posedge core_clk);
+    while (cyc + 1 < start_cycle)
+      @(posedge core_clk);
+    mgi_valid <= 1'b1;
+    mgi_slot <= request;
+    limit = cyc + 4000;
+    do begin
+      @(posedge core_clk);
+      if (cyc > limit) begin
+        fail($sformatf("management request %h never taken", request));
+        mgi_valid <= 1'b0;
+        mg_busy = 0;
+        return;
+      end
+    end while (core_reset_in(cyc) || !mgi_ready);
+    mgi_valid <= 1'b0;
+    mgi_slot <= '0;
+    mg_outstanding++;
+    count = mg_responses;
+    limit = cyc + 4000;
+    while (mg_responses == count) begin
+      @(posedge core_clk);
+      if (cyc > limit) begin
+        fail($sformatf("management request %h never answered", request));
+        mg_busy = 0;
+        return;
+      end
+    end
+    response = mg_response;
+    mg_busy = 0;
+
+    err = response[16];
+    rdata = response[63:32];
+    expected = '0;
+    expected[3:0] = 4'(op);
+    expected[7:4] = 4'(target);
+    expected[11:8] = 4'(addr);
+    expected[23:16] = 8'(tag);
+    expected[16] = bad;
+    if (response[127:64] != '0 || response[31:0] != expected[31:0])
+      fail($sformatf("management response %h to request %h, expected fields %h", response, request,
+                     expected[31:0]));
+    if ((op != 2 || bad) && response[63:32] != '0)
+      fail($sformatf("management response %h carries data for a write or an error", response));
+  endtask
+
+  task automatic mg(input int op, input int target, input int addr, input logic [31:0] wdata,
+                    output logic [31:0] rdata, output bit err);
+    mg_at(0, op, target, addr, wdata, rdata, err);
+  endtask
+
+  task automatic reg_read(input int target, input int addr, output logic [31:0] value);
+    bit err;
+    mg(2, target, addr, 32'h0, value, err);
+  endtask
+
+  task automatic reg_expect(input int target, input int addr, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(target, addr, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %0d of target %0d reads %h, expected %h", what, addr, target, value, expected));
+  endtask
+
+  // Writes keep the register model up to date; REINIT is logged as a link event.
+  task automatic reg_write(input int target, input int addr, input logic [31:0] value);
+    logic [31:0] unused;
+    bit err;
+    int n;
+    if (target < 8 && addr == R_CTRL && value[0])
+      n = event_open(target);
+    mg(1, target, addr, value, unused, err);
+    if (target < 8) begin
+      case (addr)
+        R_CTRL:
+          if (value[0]) begin
+            lm_expect_init_after[target] = $realtime + 40.0;
+            event_close(target, n, LOSS_SETTLE_NS);
+          end
+        R_TIMEOUT: reg_timeout[target] = int'(value[15:0]);
+        R_LIMIT: reg_limit[target] = int'(value[3:0]);
+        R_KEEPALIVE: begin
+          reg_keepalive[target] = int'(value[11:0]);
+          reg_keepalive_since[target] = $realtime + 200.0;
+        end
+        default: ;
+      endcase
+    end
+  endtask
+
+  function automatic void reg_model_defaults();
+    for (int p = 0; p < 8; p++) begin
+      reg_timeout[p] = 1024;
+      reg_limit[p] = 8;
+      reg_keepalive[p] = 128;
+      reg_keepalive_since[p] = $realtime + 200.0;
+    end
+  endfunction
+
+  // Watchdog
+
+  always @(posedge core_clk)
+    if ($realtime > watchdog_ns) begin
+      $display("BENCH FAIL watchdog: test %s still running at %0.1f ns", test_name, $realtime);
+      $finish;
+    end
+
+  // Port monitors
+
+  bit  ready_must_be_low [8] = '{default: 0};
+  real ready_low_at [8] = '{default: -1.0};
+
+  always @(posedge core_clk)
+    for (int p = 0; p < 8; p++) begin
+      if (xbi_ready[p] == 4'b0)
+        ready_low_at[p] = $realtime;
+      else if (ready_must_be_low[p] && !core_reset_in(cyc))
+        fail($sformatf("port %0d xbi_ready %b while its link is held in reset", p, xbi_ready[p]));
+    end
+
+  // Egress payload in the steady window, counted between the first slots of
+  // delivery bursts so that a partial burst at either end does not count
+
+  real    pl_first [8];
+  real    pl_last [8];
+  longint pl_slots [8];
+  longint pl_at_last [8];
+  int     pl_idle [8];
+
+  function automatic void payload_clear();
+    for (int p = 0; p < 8; p++) begin
+      pl_first[p] = -1.0;
+      pl_last[p] = -1.0;
+      pl_slots[p] = 0;
+      pl_at_last[p] = 0;
+      pl_idle[p] = 0;
+    end
+  endfunction
+
+  always @(posedge core_clk)
+    for (int p = 0; p < 8; p++) begin
+      if (xbe_valid[p] && !core_reset_in(cyc)) begin
+        if ($realtime >= steady_from && $realtime <= steady_to && pl_idle[p] >= 2) begin
+          if (pl_first[p] < 0.0) begin
+            pl_first[p] = $realtime;
+            pl_slots[p] = 0;
+          end
+          pl_last[p] = $realtime;
+          pl_at_last[p] = pl_slots[p];
+        end
+        if (pl_first[p] >= 0.0 && $realtime <= steady_to)
+          pl_slots[p]++;
+        pl_idle[p] = 0;
+      end else begin
+        pl_idle[p]++;
+      end
+    end
+
+  function automatic real payload_gbps(int p);
+    if (pl_first[p] < 0.0 || pl_last[p] <= pl_first[p])
+      return 0.0;
+    return real'(pl_at_last[p]) * 128.0 / (pl_last[p] - pl_first[p]);
+  endfunction
+
+  function automatic real link_gbps(int d);
+    if (lm_win_count[d] < 2)
+      return 0.0;
+    return real'(lm_win_count[d] - 1) * 2048.0 / (lm_win_last[d] - lm_win_first[d]);
+  endfunction
+
+  // Common steps
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ns(input real t);
+    real deadline;
+    deadline = $realtime + t;
+    while ($realtime < deadline)
+      @(posedge core_clk);
+  endtask
+
+  task automatic power_up();
+    reset_from = 0;
+    reset_to = urange(RS_TEST, 16, 40);
+    for (int p = 0; p < 8; p++) begin
+      tx_left[p] = urange(RS_TEST, 8, 48);
+      rx_left[p] = urange(RS_TEST, 8, 48);
+    end
+    reg_model_defaults();
+    while (core_reset_in(cyc))
+      @(posedge core_clk);
+  endtask
+
+  // The port and its far end are both up again after anything that took the
+  // link down. The port goes up only on a flit that echoes its new epoch, so
+  // the far end has re-initialised by then.
+  task automatic wait_up(input int p, input real timeout_ns);
+    logic [31:0] status;
+    real limit;
+    limit = $realtime + timeout_ns;
+    forever begin
+      reg_read(p, R_STATUS, status);
+      if (status[1:0] == 2'd2) begin
+        reg_read(p ^ 1, R_STATUS, status);
+        if (status[1:0] == 2'd2)
+          return;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("link of port %0d not up after %0.1f ns (STATUS %h)", p, timeout_ns, status));
+        return;
+      end
+      wait_ns(40.0);
+    end
+  endtask
+
+  task automatic wait_all_up(input logic [7:0] ports, input real timeout_ns);
+    for (int q = 0; q < 4; q++)
+      if (ports[2 * q] || ports[2 * q + 1])
+        wait_up(2 * q, timeout_ns);
+  endtask
+
+  // Every listed VC of every listed port delivers n more packets
+  task automatic wait_traffic(input logic [7:0] ports, input logic [3:0] vcs, input int n,
+                              input real timeout_ns, input string what);
+    longint base [8][4];
+    real limit;
+    bit done;
+    for (int p = 0; p < 8; p++)
+      for (int v = 0; v < 4; v++)
+        base[p][v] = sb_packets[p][v];
+    limit = $realtime + timeout_ns;
+    do begin
+      wait_ns(20.0);
+      done = 1;
+      for (int p = 0; p < 8; p++)
+        for (int v = 0; v < 4; v++)
+          if (ports[p] && vcs[v] && sb_packets[p][v] < base[p][v] + n)
+            done = 0;
+    end while (!done && $realtime < limit);
+    if (!done)
+      for (int p = 0; p < 8; p++)
+        for (int v = 0; v < 4; v++)
+          if (ports[p] && vcs[v] && sb_packets[p][v] < base[p][v] + n)
+            fail($sformatf("%s: port %0d VC %0d delivered %0d packets in %0.1f ns, expected %0d",
+                           what, p, v, sb_packets[p][v] - base[p][v], timeout_ns, n));
+  endtask
+
+  task automatic mcast_idle(input real timeout_ns);
+    real limit;
+    bit done;
+    mc_finish = 1;
+    limit = $realtime + timeout_ns;
+    do begin
+      wait_ns(10.0);
+      done = 1;
+      for (int v = 0; v < 4; v++)
+        if (mc_done[v] != mc_count[v])
+          done = 0;
+    end while (!done && $realtime < limit);
+    if (!done)
+      fail("multicast packet not taken whole by mci_");
+    mc_on = 0;
+    mc_finish = 0;
+  endtask
+
+  // Credit audit
+  //
+  // The sinks stop returning credits while every source keeps offering on
+  // every VC. A port that kept its credit balance exactly hands every credit
+  // on to the far transmitter, which then uses all of them: each VC must end
+  // with as many slots delivered as credits given.
+  task automatic audit(input logic [7:0] ports);
+    real limit;
+    bit done;
+    for (int p = 0; p < 8; p++)
+      if (ports[p]) begin
+        src_on[p] = 1;
+        src_vcs[p] = 4'hF;
+        src_rate[p] = 1000;
+        src_finish[p] = 0;
+        sink_hold[p] = 1;
+      end
+    limit = $realtime + 6000.0;
+    do begin
+      wait_ns(20.0);
+      done = 1;
+      for (int p = 0; p < 8; p++)
+        for (int v = 0; v < 4; v++)
+          if (ports[p] && cr_granted[p][v] != cr_delivered[p][v])
+            done = 0;
+    end while (!done && $realtime < limit);
+    if (!done)
+      for (int p = 0; p < 8; p++)
+        for (int v = 0; v < 4; v++)
+          if (ports[p] && cr_granted[p][v] != cr_delivered[p][v])
+            fail($sformatf("credit audit: port %0d VC %0d was given %0d credits and delivered %0d slots",
+                           p, v, cr_granted[p][v], cr_delivered[p][v]));
+    for (int p = 0; p < 8; p++)
+      sink_hold[p] = 0;
+  endtask
+
+  // Sources finish their packets, then everything in flight is delivered
+  task automatic drain(input logic [7:0] live);
+    real limit;
+    bit done;
+    for (int p = 0; p < 8; p++)
+      src_finish[p] = 1;
+    limit = $realtime + 4000.0;
+    do begin
+      wait_ns(20.0);
+      done = 1;
+      for (int p = 0; p < 8; p++)
+        for (int v = 0; v < 4; v++)
+          if (live[p] && uc_done[p][v] != uc_count[p][v])
+            done = 0;
+    end while (!done && $realtime < limit);
+    if (!done)
+      fail("sources could not finish their packets");
+    limit = $realtime + 6000.0;
+    do begin
+      wait_ns(50.0);
+      done = 1;
+      for (int p = 0; p < 8; p++)
+        if (sb_last_time[p] > $realtime - 800.0)
+          done = 0;
+    end while (!done && $realtime < limit);
+    for (int p = 0; p < 8; p++) begin
+      src_on[p] = 0;
+      src_finish[p] = 0;
+    end
+  endtask
+
+  task automatic close_run(input logic [7:0] live);
+    string msg;
+    mcast_idle(4000.0);
+    audit(live);
+    drain(live);
+    for (int p = 0; p < 8; p++) begin
+      msg = sb_final(p);
+      if (msg != "")
+        fail(msg);
+    end
+  endtask
+
+  task automatic summary();
+    for (int p = 0; p < 8; p++)
+      $display("port %0d egress: %0d/%0d/%0d/%0d packets on VC 0-3, %0d multicast, %0d slots, %0d aborts",
+               p, sb_packets[p][0], sb_packets[p][1], sb_packets[p][2], sb_packets[p][3],
+               sb_mc_packets[p][0] + sb_mc_packets[p][1] + sb_mc_packets[p][2] + sb_mc_packets[p][3],
+               sb_slots[p][0] + sb_slots[p][1] + sb_slots[p][2] + sb_slots[p][3],
+               sb_aborts[p][0] + sb_aborts[p][1] + sb_aborts[p][2] + sb_aborts[p][3]);
+    for (int d = 0; d < 8; d++)
+      $display("link %0d>%0d: %0d flits, %0d new data, %0d replayed, %0d go-backs (%0d in a replay), %0d NAKs, %0d inits, %0d cut short; channel %0d corrupted, %0d dropped, %0d bad at far end",
+               d, d ^ 1, lm_flits_sent[d], lm_data_new[d], lm_replayed[d], lm_gobacks[d], lm_goback_in_replay[d],
+               lm_naks[d], lm_inits[d], lm_truncated[d], lm_corrupted[d], lm_dropped[d], lm_bad_delivered[d]);
+  endtask
+
+  task automatic verdict();
+    summary();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+    $finish;
+  endtask
+
+  // Core reset of exactly 16 cycles from cycle start. A management read is
+  // offered in the first cycle after it, and the sinks give their first credit
+  // in that cycle too.
+  task automatic core_reset(input longint start);
+    int n [4];
+    real t;
+    logic [31:0] value;
+    bit err;
+    int target;
+    reset_from = start;
+    reset_to = start + 16;
+    while (cyc + 1 < start)
+      @(posedge core_clk);
+    t = $realtime;
+    for (int q = 0; q < 4; q++)
+      n[q] = event_open(2 * q);
+    for (int p = 0; p < 8; p++)
+      lm_expect_init_after[p] = t + 30.0;
+    reg_model_defaults();
+    target = urange(RS_TEST, 0, 7);
+    mg_at(reset_to, 2, target, R_TIMEOUT, 32'h0, value, err);
+    if (value != 32'd1024)
+      fail($sformatf("TIMEOUT of port %0d reads %0d in the first cycle after core reset", target, value));
+    for (int q = 0; q < 4; q++)
+      event_close(2 * q, n[q], LOSS_SETTLE_NS + 2000.0);
+  endtask
+
+  task automatic check_defaults(input string what);
+    for (int p = 0; p < 8; p++) begin
+      reg_expect(p, R_CTRL, 32'd0, what);
+      reg_expect(p, R_TIMEOUT, 32'd1024, what);
+      reg_expect(p, R_LIMIT, 32'd8, what);
+      reg_expect(p, R_KEEPALIVE, 32'd128, what);
+      reg_expect(p, R_CRC, 32'd0, what);
+      reg_expect(p, R_REPLAYS, 32'd0, what);
+    end
+  endtask
+
+  task automatic report_figures(input string prefix, input bit links);
+    real low;
+    real rate;
+    if (links) begin
+      low = 1.0e9;
+      for (int d = 0; d < 8; d++) begin
+        rate = link_gbps(d);
+        $display("port %0d to port %0d: %0d data flits in the window, %0.3f Gb/s", d, d ^ 1, lm_win_count[d], rate);
+        if (rate < low)
+          low = rate;
+      end
+      $display("FIGURE link_gbps %0.2f", low);
+    end
+    low = 1.0e9;
+    for (int p = 0; p < 8; p++) begin
+      rate = payload_gbps(p);
+      $display("port %0d egress: %0d slots between bursts, %0.3f Gb/s", p, pl_at_last[p], rate);
+      if (rate < low)
+        low = rate;
+    end
+    $display("FIGURE %s %0.2f", prefix, low);
+  endtask
+
+  // Runs
+
+  task automatic test_workload();
+    watchdog_ns = 12000.0;
+    for (int p = 0; p < 8; p++)
+      src_on[p] = 1;
+    power_up();
+    wait_all_up(8'hFF, 4000.0);
+    wait_ns(1200.0);
+    payload_clear();
+    steady_from = $realtime;
+    steady_to = steady_from + 4000.0;
+    $display("FIGURE steady_from_ns %0.1f", steady_from);
+    $display("FIGURE steady_to_ns %0.1f", steady_to);
+    wait_ns(4050.0);
+    report_figures("payload_gbps", 1);
+    for (int p = 0; p < 8; p++) begin
+      reg_expect(p, R_CRC, 32'd0, "sustained workload");
+      reg_expect(p, R_REPLAYS, 32'd0, "sustained workload");
+    end
+    close_run(8'hFF);
+    verdict();
+  endtask
+
+  // Corrupted, dropped and chopped flits, NAK and timeout replays, replays hit
+  // again during a replay, and enough traffic for every 8-bit count to wrap
+  task automatic test_errors();
+    logic [31:0] resets [8];
+    logic [31:0] value;
+    real cut;
+    real timeout;
+    longint total;
+    watchdog_ns = 18000.0;
+    for (int p = 0; p < 8; p++)
+      src_on[p] = 1;
+    power_up();
+    wait_all_up(8'hFF, 4000.0);
+    for (int p = 0; p < 8; p++) begin
+      reg_write(p, R_TIMEOUT, 32'd300);
+      reg_read(p, R_RESETS, resets[p]);
+    end
+
+    for (int d = 0; d < 8; d++) begin
+      lm_corrupt[d] = 15;
+      lm_drop[d] = 10;
+      lm_corrupt_replay[d] = 200;
+      lm_chop[d] = d % 2 == 1 ? 5 : 0;
+      lm_gap[d] = d < 4 ? 150 : 0;
+    end
+    wait_ns(2000.0);
+
+    // acknowledges to port 0 cut for 2.5 timeouts, after a clean stretch
+    lm_corrupt[0] = 0;
+    lm_drop[0] = 0;
+    lm_chop[0] = 0;
+    lm_corrupt[1] = 0;
+    lm_drop[1] = 0;
+    lm_chop[1] = 0;
+    wait_ns(1000.0);
+    timeout = 300.0 * core_period;
+    cut = $realtime;
+    lm_timeout_lo[0] = cut + timeout - 60.0;
+    lm_timeout_hi[0] = cut + timeout + 200.0;
+    lm_timeout_until[0] = cut + 2.5 * timeout;
+    lm_timeout_from[0] = cut;
+    lm_cut[1] = 1;
+    wait_ns(2.5 * timeout);
+    lm_cut[1] = 0;
+    lm_timeout_from[0] = NEVER_NS;
+    lm_corrupt[0] = 15;
+    lm_drop[0] = 10;
+    lm_corrupt[1] = 15;
+    lm_drop[1] = 10;
+    lm_chop[1] = 5;
+
+    // deadline the sequence numbers have wrapped on every link
+    do begin
+      wait_ns(100.0);
+      total = 1000000;
+      for (int d = 0; d < 8; d++)
+        if (lm_session_new[d] < total)
+          total = lm_session_new[d];
+    end while (total < 300 && $realtime < 15000.0);
+    for (int d = 0; d < 8; d++) begin
+      lm_corrupt[d] = 0;
+      lm_drop[d] = 0;
+      lm_corrupt_replay[d] = 0;
+      lm_chop[d] = 0;
+    end
+    wait_ns(1000.0);
+
+    close_run(8'hFF);
+
+    for (int p = 0; p < 8; p++) begin
+      reg_expect(p, R_RESETS, resets[p], "no link reset below the replay limit");
+      reg_read(p, R_CRC, value);
+      if (longint'(value) < lm_bad_delivered[p ^ 1] || longint'(value) > lm_bad_delivered[p ^ 1] + lm_cut_delivered[p ^ 1])
+        fail($sformatf("CRC_ERRORS of port %0d is %0d, the link delivered %0d bad and %0d cut-short flits",
+                       p, value, lm_bad_delivered[p ^ 1], lm_cut_delivered[p ^ 1]));
+      reg_read(p, R_REPLAYS, value);
+      if (longint'(value) < lm_gobacks[p])
+        fail($sformatf("REPLAYS of port %0d is %0d, %0d replays were seen on its link", p, value, lm_gobacks[p]));
+    end
+
+    // what the run had to go through
+    for (int d = 0; d < 8; d++) begin
+      if (lm_session_max[d] < 256)
+        fail($sformatf("link %0d sent %0d data flits, short of a sequence wrap", d, lm_session_max[d]));
+      if (lm_gobacks[d] == 0 || lm_naks[d ^ 1] == 0)
+        fail($sformatf("link %0d saw no NAK replay", d));
+      for (int v = 0; v < 4; v++)
+        if (sb_slots[d][v] < 256)
+          fail($sformatf("port %0d VC %0d moved %0d slots, short of a credit count wrap", d, v, sb_slots[d][v]));
+    end
+    total = 0;
+    for (int d = 0; d < 8; d++)
+      total += lm_goback_in_replay[d];
+    if (total == 0)
+      fail("no replay was restarted during a replay");
+    if (lm_timeouts_seen[0] < 2)
+      fail($sformatf("port 0 made %0d timeout replays while its acknowledges were cut, expected 2", lm_timeouts_seen[0]));
+    verdict();
+  endtask
+
+  // One VC alone at full rate on each pair, then multicast alone
+  task automatic test_onevc();
+    watchdog_ns = 16000.0;
+    for (int p = 0; p < 8; p++) begin
+      src_on[p] = 1;
+      src_vcs[p] = 4'(1 << (p / 2));
+      sink_buffer[p] = 255;
+    end
+    power_up();
+    wait_all_up(8'hFF, 4000.0);
+    wait_ns(1200.0);
+    payload_clear();
+    steady_from = $realtime;
+    steady_to = steady_from + 2500.0;
+    wait_ns(2550.0);
+    report_figures("onevc_payload_gbps", 0);
+    for (int p = 0; p < 8; p++)
+      if (payload_gbps(p) < 92.0)
+        fail($sformatf("port %0d carries %0.2f Gb/s of payload on VC %0d alone, below 92.0",
+                       p, payload_gbps(p), p / 2));
+
+    drain(8'hFF);
+    mc_mask = 8'hFF;
+    mc_vcs = 4'b0100;
+    mc_on = 1;
+    wait_ns(1200.0);
+    payload_clear();
+    steady_from = $realtime;
+    steady_to = steady_from + 2500.0;
+    wait_ns(2550.0);
+    report_figures("mcast_payload_gbps", 0);
+    for (int p = 0; p < 8; p++)
+      if (payload_gbps(p) < 92.0)
+        fail($sformatf("port %0d carries %0.2f Gb/s of multicast payload, below 92.0", p, payload_gbps(p)));
+    close_run(8'hFF);
+    verdict();
+  endtask
+
+  // Multicast with port 3 held in tx reset and port 5 reset mid-packet
+  task automatic test_mcast();
+    int held;
+    int expected [8];
+    int pkt;
+    longint delivered_before;
+    logic [31:0] value;
+    watchdog_ns = 16000.0;
+    held = event_open(3);
+    tx_hold[3] = 1;
+    for (int p = 0; p < 8; p++) begin
+      src_on[p] = 1;
+      src_rate[p] = 300;
+    end
+    power_up();
+    ready_must_be_low[3] = 1;
+    wait_up(0, 4000.0);
+    wait_up(4, 4000.0);
+    wait_up(6, 4000.0);
+
+    mc_mask = 8'hFF;
+    mc_mask_random = 1;
+    mc_on = 1;
+    wait_ns(2500.0);
+    mcast_idle(3000.0);
+
+    // a long packet to ports 0, 1 and 5 on VC 1, held after its sixth slot
+    mc_mask_random = 0;
+    mc_mask = 8'h23;
+    mc_vcs = 4'b0010;
+    mc_len_min = 16;
+    mc_on = 1;
+    while (mc_cur_len == 0 || mc_cur_taken < 6)
+      @(posedge core_clk);
+    mc_pause = 1;
+    pkt = mc_cur_pkt;
+    wait_ns(30.0);
+    link_reset(5, 0, 8, -1);
+    mc_pause = 0;
+    mcast_idle(3000.0);
+
+    // the next multicast packet on VC 1 reaches port 5's far end whole
+    delivered_before = sb_mc_packets[4][1];
+    mc_len_min = 1;
+    mc_budget = 1;
+    mc_on = 1;
+    while (mc_budget != 0)
+      @(posedge core_clk);
+    mcast_idle(3000.0);
+    wait_ns(800.0);
+    if (sb_mc_packets[4][1] != delivered_before + 1 || sb_last_mc[4][1] != pkt + 1 || sb_open[4][1])
+      fail($sformatf("multicast packet %0d after the cut did not reach port 4 whole (last %0d, %0d packets)",
+                     pkt + 1, sb_last_mc[4][1], sb_mc_packets[4][1] - delivered_before));
+    mc_budget = -1;
+
+    // drop counts: ports 2 and 3 were never up, port 5 went down once
+    for (int p = 0; p < 8; p++)
+      expected[p] = 0;
+    for (int v = 0; v < 4; v++)
+      for (int k = 0; k < mc_count[v]; k++) begin
+        if (mc_masks[v][k % MC_MAX][2])
+          expected[2]++;
+        if (mc_masks[v][k % MC_MAX][3])
+          expected[3]++;
+      end
+    expected[5] = 1;
+    for (int p = 0; p < 8; p++)
+      reg_expect(TOP, p, 32'(expected[p]), "MC_DROPS");
+    reg_write(TOP, 3, 32'hFFFF_FFFF);
+    reg_expect(TOP, 3, 32'd0, "MC_DROPS after a write");
+    reg_expect(TOP, 2, 32'(expected[2]), "MC_DROPS of another port after a write");
+
+    close_run(8'hF3);
+    verdict();
+  endtask
+
+  // Every register of every port and of the top
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [31:0] status [8];
+    logic [31:0] resets [8];
+    logic [31:0] other;
+    logic [31:0] next;
+    bit err;
+    longint corrupted;
+    watchdog_ns = 14000.0;
+    for (int p = 0; p < 8; p++) begin
+      src_on[p] = 1;
+      src_rate[p] = 150;
+    end
+    mg_backpressure = 1;
+    power_up();
+    wait_all_up(8'hFF, 4000.0);
+
+    // values after reset, and the read-only registers
+    check_defaults("after reset");
+    for (int p = 0; p < 8; p++) begin
+      reg_read(p, R_STATUS, status[p]);
+      reg_read(p, R_RESETS, resets[p]);
+      if (status[p][1:0] != 2'd2 || !status[p][12] || status[p][31:13] != '0 || status[p][3:2] != '0)
+        fail($sformatf("STATUS of port %0d is %h while up", p, status[p]));
+      if (status[p][7:4] != lm_epoch[p])
+        fail($sformatf("STATUS of port %0d gives epoch %0d, its flits carry %0d", p, status[p][7:4], lm_epoch[p]));
+      reg_read(p, R_SEQ, value);
+      if (value[31:24] != '0)
+        fail($sformatf("SEQ of port %0d is %h", p, value));
+      for (int a = 9; a < 16; a++)
+        reg_expect(p, a, 32'd0, "unused address");
+    end
+    for (int p = 0; p < 8; p++)
+      if (status[p][11:8] != status[p ^ 1][7:4])
+        fail($sformatf("port %0d holds far epoch %0d, port %0d has epoch %0d", p, status[p][11:8], p ^ 1, status[p ^ 1][7:4]));
+    for (int a = 0; a < 16; a++)
+      reg_expect(TOP, a, 32'd0, "top register after reset");
+
+    // writes with every bit set above the fields, different for each port
+    for (int p = 0; p < 8; p++) begin
+      reg_write(p, R_TIMEOUT, {16'hA5A5, 16'(200 + 37 * p)});
+      reg_write(p, R_LIMIT, {28'hFFFFFFF, 4'(3 + p % 5)});
+      reg_write(p, R_KEEPALIVE, {20'hFFFFF, 12'(100 + 9 * p)});
+      reg_write(p, R_CTRL, 32'hFFFF_FFFE);
+      reg_write(p, R_STATUS, 32'hFFFF_FFFF);
+      for (int a = 9; a < 16; a++)
+        reg_write(p, a, 32'hFFFF_FFFF);
+    end
+    for (int p = 0; p < 8; p++) begin
+      reg_expect(p, R_CTRL, 32'd0, "CTRL after a write");
+      reg_expect(p, R_TIMEOUT, 32'(200 + 37 * p), "TIMEOUT after a write");
+      reg_expect(p, R_LIMIT, 32'(3 + p % 5), "REPLAY_LIMIT after a write");
+      reg_expect(p, R_KEEPALIVE, 32'(100 + 9 * p), "KEEPALIVE after a write");
+      reg_expect(p, R_STATUS, status[p], "STATUS after a write");
+      for (int a = 9; a < 16; a++)
+        reg_expect(p, a, 32'd0, "unused address after a write");
+    end
+    for (int a = 8; a < 16; a++)
+      reg_write(TOP, a, 32'hFFFF_FFFF);
+    for (int a = 0; a < 16; a++)
+      reg_expect(TOP, a, 32'd0, "top register after a write");
+
+    // unknown operations and targets
+    for (int op = 0; op < 16; op++)
+      if (op != 1 && op != 2)
+        mg(op, op % 9, op, 32'hDEAD_BEEF, value, err);
+    for (int target = 9; target < 16; target++) begin
+      mg(2, target, 1, 32'h0, value, err);
+      mg(1, target, 1, 32'h1234_5678, value, err);
+    end
+    reg_expect(1, R_TIMEOUT, 32'(200 + 37), "TIMEOUT after requests with errors");
+
+    // one corrupted flit from port 6 to port 7
+    wait_ns(300.0);
+    corrupted = lm_corrupted[6];
+    lm_corrupt[6] = 1000;
+    while (lm_corrupted[6] == corrupted)
+      @(posedge core_clk);
+    lm_corrupt[6] = 0;
+    wait_ns(600.0);
+    reg_expect(7, R_CRC, 32'(lm_bad_delivered[6]), "CRC_ERRORS after one bad flit");
+    reg_read(6, R_REPLAYS, value);
+    if (value == 0)
+      fail("REPLAYS of port 6 did not count the replay after a NAK");
+    reg_write(7, R_CRC, 32'd0);
+    reg_expect(7, R_CRC, 32'd0, "CRC_ERRORS after a write");
+    reg_write(6, R_REPLAYS, 32'h5);
+    reg_expect(6, R_REPLAYS, 32'd0, "REPLAYS after a write");
+    reg_expect(6, R_CRC, 32'd0, "CRC_ERRORS of the sender");
+
+    // short and zero keepalive on idle ports, checked on the wire
+    src_on[2] = 0;
+    src_on[3] = 0;
+    reg_write(2, R_KEEPALIVE, 32'd20);
+    reg_write(3, R_KEEPALIVE, 32'd0);
+    wait_ns(800.0);
+    reg_write(3, R_KEEPALIVE, 32'd128);
+    src_on[2] = 1;
+    src_on[3] = 1;
+
+    // REINIT from UP, then twice in a row
+    reg_read(5, R_STATUS, other);
+    reg_write(4, R_CTRL, 32'd1);
+    wait_up(4, 4000.0);
+    reg_read(4, R_STATUS, value);
+    if (value[7:4] != status[4][7:4] + 4'd1)
+      fail($sformatf("REINIT moved the epoch of port 4 from %0d to %0d", status[4][7:4], value[7:4]));
+    reg_expect(4, R_RESETS, resets[4] + 1, "LINK_RESETS after REINIT");
+    reg_expect(5, R_RESETS, resets[5] + 1, "LINK_RESETS of the far end after REINIT");
+    reg_read(5, R_STATUS, next);
+    if (next[11:8] != value[7:4] || next[7:4] != other[7:4])
+      fail($sformatf("port 5 STATUS %h after port 4 re-initialised with epoch %0d", next, value[7:4]));
+    reg_expect(4, R_TIMEOUT, 32'(200 + 37 * 4), "TIMEOUT after REINIT");
+    reg_expect(4, R_KEEPALIVE, 32'(100 + 9 * 4), "KEEPALIVE after REINIT");
+
+    reg_write(6, R_CTRL, 32'd1);
+    reg_write(6, R_CTRL, 32'd1);
+    wait_up(6, 4000.0);
+    reg_read(6, R_STATUS, value);
+    if (value[7:4] != status[6][7:4] + 4'd2)
+      fail($sformatf("two REINITs moved the epoch of port 6 from %0d to %0d", status[6][7:4], value[7:4]));
+    reg_expect(6, R_RESETS, resets[6] + 2, "LINK_RESETS after two REINITs");
+    wait_traffic(8'hF0, 4'hF, 1, 3000.0, "traffic after REINIT");
+
+    // sequence numbers once everything is acknowledged
+    for (int p = 0; p < 8; p++)
+      src_on[p] = 0;
+    drain(8'hFF);
+    wait_ns(400.0);
+    for (int p = 0; p < 8; p++) begin
+      reg_read(p, R_SEQ, value);
+      if (value[7:0] != 8'(lm_next_seq[p]) || value[15:8] != 8'(lm_next_seq[p] - 1) ||
+          value[23:16] != 8'(lm_next_seq[p ^ 1] - 1) || value[31:24] != '0)
+        fail($sformatf("SEQ of port %0d is %h, the link carried next %0d and the far end's next %0d",
+                       p, value, lm_next_seq[p], lm_next_seq[p ^ 1]));
+    end
+    reg_write(0, R_SEQ, 32'hFFFF_FFFF);
+    reg_read(0, R_SEQ, value);
+    if (value[7:0] != 8'(lm_next_seq[0]))
+      fail("a write changed SEQ");
+
+    close_run(8'hFF);
+    verdict();
+  endtask
+
+  // tx or rx reset of port p at its minimum length, at a word of a flit
+  task automatic link_reset(input int p, input bit rx, input int length, input int phase);
+    int n;
+    real t;
+    real release_at;
+    n = event_open(p);
+    if (rx) begin
+      rx_req_phase[p] = phase;
+      rx_req_len[p] = length;
+      while (rx_req_len[p] != 0)
+        @(posedge core_clk);
+      t = rx_started_at[p];
+      release_at = t + real'(length) * tx_period[p ^ 1];
+      lm_expect_init_after[p] = t + 30.0;
+    end else begin
+      tx_req_phase[p] = phase;
+      tx_req_len[p] = length;
+      while (tx_req_len[p] != 0)
+        @(posedge core_clk);
+      t = tx_started_at[p];
+      release_at = t + real'(length) * tx_period[p];
+      lm_expect_init_after[p] = t + 4.0 * tx_period[p];
+    end
+    while ($realtime < release_at)
+      @(posedge core_clk);
+    event_close(p, n, LOSS_SETTLE_NS);
+  endtask
+
+  // One link reset in mid-traffic on one VC, with management requests to the
+  // port across its end, then the checks of what the reset must keep
+  task automatic episode(input int p, input bit rx, input int vc, input int phase, input real delay);
+    int f;
+    logic [31:0] status_p;
+    logic [31:0] status_f;
+    logic [31:0] resets_p;
+    logic [31:0] resets_f;
+    logic [31:0] value;
+    real t;
+    f = p ^ 1;
+    wait_ns(delay);
+    src_vcs[p] = 4'(1 << vc);
+    src_vcs[f] = 4'(1 << vc);
+    wait_ns(600.0);
+    reg_read(p, R_STATUS, status_p);
+    reg_read(f, R_STATUS, status_f);
+    reg_read(p, R_RESETS, resets_p);
+    reg_read(f, R_RESETS, resets_f);
+    t = $realtime;
+    fork
+      link_reset(p, rx, 8, phase);
+      begin
+        wait_ns(4.0);
+        while ($realtime < t + 60.0) begin
+          reg_expect(p, R_TIMEOUT, 32'(reg_timeout[p]), "TIMEOUT across a link reset");
+          reg_write(p, R_KEEPALIVE, 32'(reg_keepalive[p] ^ 1));
+        end
+      end
+    join
+    if (ready_low_at[p] < t)
+      fail($sformatf("port %0d xbi_ready never fell during its %s reset", p, rx ? "rx" : "tx"));
+    wait_up(p, 4000.0);
+    reg_read(p, R_STATUS, value);
+    if (value[7:4] != status_p[7:4] + 4'd1 || value[11:8] != status_f[7:4])
+      fail($sformatf("port %0d STATUS %h after its reset, before %h", p, value, status_p));
+    reg_read(f, R_STATUS, value);
+    if (value[7:4] != status_f[7:4] || value[11:8] != status_p[7:4] + 4'd1)
+      fail($sformatf("port %0d STATUS %h after the far end's reset, before %h", f, value, status_f));
+    reg_expect(p, R_RESETS, resets_p + 1, "LINK_RESETS after a link reset");
+    reg_expect(f, R_RESETS, resets_f + 1, "LINK_RESETS of the far end after a link reset");
+    reg_expect(p, R_KEEPALIVE, 32'(reg_keepalive[p]), "KEEPALIVE written during a link reset");
+    reg_expect(p, R_LIMIT, 32'(reg_limit[p]), "REPLAY_LIMIT after a link reset");
+    src_vcs[p] = 4'hF;
+    src_vcs[f] = 4'hF;
+    wait_traffic(8'(3 << (p & 6)), 4'hF, 2, 3000.0, "traffic after a link reset");
+  endtask
+
+  task automatic test_link_resets(input bit rx);
+    longint aborts;
+    watchdog_ns = 16000.0;
+    for (int p = 0; p < 8; p++) begin
+      src_on[p] = 1;
+      sink_buffer[p] = 24;
+    end
+    power_up();
+    wait_all_up(8'hFF, 4000.0);
+    for (int p = 0; p < 8; p++) begin
+      reg_write(p, R_TIMEOUT, 32'(900 + p));
+      reg_write(p, R_LIMIT, 32'd6);
+      reg_write(p, R_KEEPALIVE, 32'(100 + p));
+    end
+    fork
+      episode(0, rx, 0, 0, 0.0);
+      episode(3, rx, 1, 5, 250.0);
+      episode(4, rx, 2, 10, 500.0);
+      episode(7, rx, 3, 15, 750.0);
+    join
+    fork
+      episode(1, rx, 2, 2, 0.0);
+      episode(2, rx, 3, 7, 250.0);
+      episode(5, rx, 0, 12, 500.0);
+      episode(6, rx, 1, 3, 750.0);
+    join
+    aborts = 0;
+    for (int p = 0; p < 8; p++)
+      for (int v = 0; v < 4; v++)
+        aborts += sb_aborts[p][v];
+    if (aborts == 0)
+      fail("no partly delivered packet was cut by a link reset, so xbe_abort went untested");
+    close_run(8'hFF);
+    verdict();
+  endtask
+
+  task automatic test_core_reset();
+    watchdog_ns = 14000.0;
+    for (int p = 0; p < 8; p++) begin
+      src_on[p] = 1;
+      sink_buffer[p] = 48;
+    end
+    power_up();
+    wait_all_up(8'hFF, 4000.0);
+    mc_mask = 8'hFF;
+    mc_mask_random = 1;
+    mc_rate = 200;
+    mc_on = 1;
+    for (int p = 0; p < 8; p++) begin
+      reg_write(p, R_TIMEOUT, 32'd777);
+      reg_write(p, R_KEEPALIVE, 32'd99);
+    end
+    wait_ns(600.0);
+    mc_on = 0;
+
+    // in full traffic
+    core_reset(cyc + longint'(urange(RS_TEST, 10, 200)));
+    for (int p = 0; p < 8; p++)
+      reg_expect(TOP, p, 32'd0, "MC_DROPS after core reset");
+    wait_all_up(8'hFF, 4000.0);
+    wait_traffic(8'hFF, 4'hF, 2, 3000.0, "traffic after core reset");
+    check_defaults("after core reset");
+
+    // again while the links are coming up
+    mc_on = 1;
+    core_reset(cyc + longint'(urange(RS_TEST, 100, 600)));
+    mc_on = 0;
+    wait_all_up(8'hFF, 4000.0);
+    mc_on = 1;
+    wait_traffic(8'hFF, 4'hF, 2, 3000.0, "traffic after a core reset during link init");
+    close_run(8'hFF);
+    verdict();
+  endtask
+
+  // core, tx and rx resets of every port at once, at their minimum lengths
+  task automatic all_resets(input int delay);
+    longint start;
+    start = cyc + longint'(delay);
+    fork
+      core_reset(start);
+      begin
+        while (cyc + 1 < start)
+          @(posedge core_clk);
+        for (int p = 0; p < 8; p++) begin
+          tx_req_phase[p] = -1;
+          tx_req_len[p] = 8;
+          rx_req_phase[p] = -1;
+          rx_req_len[p] = 8;
+        end
+      end
+    join
+  endtask
+
+  task automatic test_all_resets();
+    watchdog_ns = 14000.0;
+    for (int p = 0; p < 8; p++) begin
+      src_on[p] = 1;
+      sink_buffer[p] = 32;
+    end
+    power_up();
+    wait_all_up(8'hFF, 4000.0);
+    for (int p = 0; p < 8; p++)
+      reg_write(p, R_TIMEOUT, 32'd500);
+    wait_ns(real'(urange(RS_TEST, 200, 800)));
+    all_resets(urange(RS_TEST, 3, 40));
+    wait_ns(real'(urange(RS_TEST, 50, 400)));
+    all_resets(urange(RS_TEST, 3, 40));
+    wait_all_up(8'hFF, 4000.0);
+    check_defaults("after all resets");
+    wait_traffic(8'hFF, 4'hF, 2, 3000.0, "traffic after all resets");
+    wait_ns(real'(urange(RS_TEST, 100, 600)));
+    all_resets(urange(RS_TEST, 3, 40));
+    wait_all_up(8'hFF, 4000.0);
+    wait_traffic(8'hFF, 4'hF, 2, 3000.0, "traffic after all resets");
+    close_run(8'hFF);
+    verdict();
+  endtask
+
+  // Port 2's PCS output cut for good: port 3 must reach its replay limit and
+  // leave UP, and multicast to the other ports goes on. Port 6's output is cut
+  // for a while with REPLAY_LIMIT 0, which acts as 1.
+  task automatic test_dead_link();
+    int n;
+    real t;
+    real timeout;
+    longint inits;
+    longint gobacks;
+    logic [31:0] value;
+    watchdog_ns = 16000.0;
+    for (int p = 0; p < 8; p++) begin
+      src_on[p] = 1;
+      src_rate[p] = 700;
+    end
+    power_up();
+    wait_all_up(8'hFF, 4000.0);
+    for (int p = 0; p < 8; p++)
+      reg_write(p, R_TIMEOUT, 32'd300);
+    reg_write(2, R_LIMIT, 32'd3);
+    reg_write(3, R_LIMIT, 32'd3);
+    reg_write(6, R_LIMIT, 32'd0);
+    reg_write(7, R_LIMIT, 32'd0);
+    timeout = 300.0 * core_period;
+    mc_mask = 8'hFF;
+    mc_rate = 500;
+    mc_on = 1;
+    wait_ns(800.0);
+
+    n = event_open(2);
+    inits = lm_inits[3];
+    gobacks = lm_gobacks[3];
+    t = $realtime;
+    lm_cut[2] = 1;
+    while (lm_inits[3] == inits && $realtime < t + 4.0 * timeout + 400.0)
+      @(posedge core_clk);
+    if (lm_inits[3] == inits)
+      fail("port 3 did not take a link reset after REPLAY_LIMIT timeouts");
+    else if ($realtime < t + 3.0 * timeout - 100.0)
+      fail($sformatf("port 3 took a link reset %0.1f ns after its acknowledges stopped, before 3 timeouts",
+                     $realtime - t));
+    if (lm_gobacks[3] - gobacks < 2 || lm_gobacks[3] - gobacks > 3)
+      fail($sformatf("port 3 replayed %0d times before its link reset, REPLAY_LIMIT is 3", lm_gobacks[3] - gobacks));
+    wait_ns(1000.0);
+    reg_read(2, R_STATUS, value);
+    if (value[1:0] == 2'd2)
+      fail("port 2 is still UP with a dead transmit side");
+    reg_read(3, R_STATUS, value);
+    if (value[1:0] == 2'd2)
+      fail("port 3 is still UP with a dead far end");
+    wait_traffic(8'h33, 4'hF, 2, 3000.0, "multicast and traffic with one link dead");
+    for (int p = 0; p < 8; p++)
+      if (p == 0 || p == 1 || p == 4 || p == 5)
+        reg_expect(TOP, p, 32'd0, "MC_DROPS of a port that stayed up");
+    reg_read(TOP, 2, value);
+    if (value == 0)
+      fail("MC_DROPS of port 2 did not count");
+    reg_read(TOP, 3, value);
+    if (value == 0)
+      fail("MC_DROPS of port 3 did not count");
+
+    n = event_open(6);
+    inits = lm_inits[7];
+    gobacks = lm_gobacks[7];
+    t = $realtime;
+    lm_cut[6] = 1;
+    while (lm_inits[7] == inits && $realtime < t + 2.0 * timeout + 400.0)
+      @(posedge core_clk);
+    if (lm_inits[7] == inits)
+      fail("port 7 with REPLAY_LIMIT 0 did not take a link reset after one timeout");
+    if (lm_gobacks[7] - gobacks > 1)
+      fail($sformatf("port 7 replayed %0d times with REPLAY_LIMIT 0", lm_gobacks[7] - gobacks));
+    wait_ns(300.0);
+    lm_cut[6] = 0;
+    wait_up(6, 4000.0);
+    event_close(6, n, LOSS_SETTLE_NS);
+    wait_traffic(8'hC0, 4'hF, 2, 3000.0, "traffic after the cut link came back");
+    close_run(8'hF3);
+    verdict();
+  endtask
+
+  // Test selection
+
+  initial begin
+    string name;
+    int value;
+    if ($value$plusargs("test=%s", name))
+      test_name = name;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("period_ns=%f", core_period))
+      ;
+    rng_seed(seed);
+    settings_default();
+    records_reset();
+    lm_reset_stats();
+    payload_clear();
+    $display("RUN test=%s seed=%0d core_clk %0.4f ns", test_name, seed, core_period);
+    case (test_name)
+      "workload": test_workload();
+      "errors": test_errors();
+      "onevc": test_onevc();
+      "mcast": test_mcast();
+      "regs": test_regs();
+      "reset_core": test_core_reset();
+      "reset_tx": test_link_resets(0);
+      "reset_rx": test_link_resets(1);
+      "reset_all": test_all_resets();
+      "deadlink": test_dead_link();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,371 @@
+// One direction of a link: port D's PCS transmit to port D^1's PCS receive
+//
+// The receiving end's rx_clk is the sender's tx_clk, so every word is passed
+// on one cycle later in the same clock. The model checks what port D sends
+// against the flit format and link protocol, then corrupts, drops, chops or
+// cuts flits as the run asks, and counts what reaches the far end.
+module ltl_tb_link #(
+  parameter int D = 0
+) (
+  input  logic         clk,
+  input  logic         tx_rst_n,
+  input  logic         tx_valid,
+  input  logic         tx_sof,
+  input  logic [127:0] tx_data,
+  output logic         rx_valid,
+  output logic         rx_sof,
+  output logic [127:0] rx_data
+);
+  import ltl_tb_pkg::*;
+
+  localparam int QDEPTH = 16;
+  localparam int RS = RS_LINK + D;
+
+  // Sender checks
+
+  logic [127:0] words [16];
+  int count = 0;
+  bit cut_pending = 0;
+  int reset_cycles = 0;
+  real last_sof = -1.0;
+  bit last_was_up = 0;
+
+  bit up = 0;
+  int next_new = 0;
+  longint session_new = 0;
+  int last_data = 255;
+  logic [127:0] store [256][15];
+  int ack_last = 255;
+  longint ack_progress = 0;
+  bit nak_seen = 0;
+  real timeout_prev = -1.0;
+  bit timeout_first = 1;
+  real watch_from = NEVER_NS;
+  real sof_time = 0.0;
+
+  function automatic void new_session();
+    up = 0;
+    next_new = 0;
+    session_new = 0;
+    last_data = 255;
+    ack_last = 255;
+    ack_progress = 0;
+    nak_seen = 0;
+    lm_sessions[D]++;
+    lm_session_new[D] = 0;
+    lm_next_seq[D] = 0;
+  endfunction
+
+  function automatic void check_flit(real flit_time);
+    logic [127:0] h;
+    logic [31:0] crc;
+    logic [1:0] kind;
+    int seq;
+    int valid_slots;
+    bit ended;
+    int distance;
+    int ack;
+    int delta;
+    logic [3:0] desc;
+    real limit;
+
+    h = words[0];
+    crc = 32'hFFFFFFFF;
+    for (int w = 0; w < 15; w++)
+      crc = crc_word(crc, words[w]);
+    crc = ~crc;
+    lm_flits_sent[D]++;
+    if (words[15] != {96'h0, crc}) begin
+      fail($sformatf("port %0d sent a flit with trailer %h, CRC should be %h", D, words[15], crc));
+      return;
+    end
+
+    kind = h_type(h);
+    seq = int'(h_seq(h));
+    if (kind == 2'd0)
+      fail($sformatf("port %0d sent a flit of the reserved type, header %h", D, h));
+    if ((h & h_reserved_mask()) != '0)
+      fail($sformatf("port %0d sent a header with reserved bits set: %h", D, h));
+    if (kind != T_DATA && seq != 0)
+      fail($sformatf("port %0d sent a type %0d flit with sequence number %0d", D, kind, seq));
+    if (cut_pending && kind != T_INIT)
+      fail($sformatf("port %0d cut a flit short and then sent a type %0d flit, not an init flit", D, kind));
+    cut_pending = 0;
+    if (flit_time > lm_expect_init_after[D]) begin
+      if (kind != T_INIT)
+        fail($sformatf("first flit of port %0d after its link reset is of type %0d, not init", D, kind));
+      lm_expect_init_after[D] = NEVER_NS;
+    end
+
+    // slots and descriptors
+    valid_slots = 0;
+    ended = 0;
+    for (int s = 1; s <= 14; s++) begin
+      desc = h_desc(h, s);
+      if (desc[0]) begin
+        if (ended)
+          fail($sformatf("port %0d sent slot %0d valid after an invalid one, header %h", D, s, h));
+        valid_slots++;
+      end else begin
+        ended = 1;
+        if (words[s] != '0)
+          fail($sformatf("port %0d sent a non-zero slot %0d without a valid descriptor", D, s));
+      end
+    end
+    if (kind != T_DATA && valid_slots != 0)
+      fail($sformatf("port %0d sent a type %0d flit with %0d slots", D, kind, valid_slots));
+
+    // epochs and sessions
+    lm_epoch[D] = h_epoch(h);
+    lm_epoch_known[D] = 1;
+    if (kind == T_INIT) begin
+      lm_inits[D]++;
+      if (h_ack(h) != 8'd255 || h_nak(h))
+        fail($sformatf("port %0d sent an init flit with ack %0d nak %0d", D, h_ack(h), h_nak(h)));
+      if (up || lm_sessions[D] == 0)
+        new_session();
+      lm_up[D] = 0;
+      last_sof = flit_time;
+      last_was_up = 0;
+      return;
+    end
+
+    // header gap while up
+    if (last_was_up && lm_check_gap[D] && last_sof > reg_keepalive_since[D] && last_sof > port_event_at[D]) begin
+      limit = real'(reg_keepalive[D] == 0 ? 1 : reg_keepalive[D]) * core_period + 32.0 * tx_period[D];
+      if (flit_time - last_sof > limit)
+        fail($sformatf("port %0d sent no header for %0.1f ns while up, KEEPALIVE %0d allows %0.1f ns",
+                       D, flit_time - last_sof, reg_keepalive[D], limit));
+    end
+    last_sof = flit_time;
+    last_was_up = 1;
+    up = 1;
+    lm_up[D] = 1;
+
+    // acknowledges and NAKs sent by this port as a receiver
+    ack = int'(h_ack(h));
+    delta = (ack - ack_last + 256) % 256;
+    if (delta > 32)
+      fail($sformatf("port %0d acknowledge went from %0d to %0d", D, ack_last, ack));
+    ack_progress += delta;
+    ack_last = ack;
+    if (h_nak(h)) begin
+      lm_naks[D]++;
+      if (nak_seen && ack_progress == 0)
+        fail($sformatf("port %0d sent a second NAK (ack %0d) without accepting a data flit in between", D, ack));
+      nak_seen = 1;
+      ack_progress = 0;
+    end
+
+    if (kind != T_DATA)
+      return;
+
+    // sequence numbers, replays and timeouts
+    if (seq == next_new) begin
+      for (int w = 0; w < 15; w++)
+        store[seq][w] = words[w];
+      next_new = (next_new + 1) % 256;
+      lm_next_seq[D] = next_new;
+      session_new++;
+      lm_data_new[D]++;
+      lm_session_new[D] = session_new;
+      if (session_new > lm_session_max[D])
+        lm_session_max[D] = session_new;
+      last_data = seq;
+      return;
+    end
+    distance = (next_new - seq + 256) % 256;
+    if (distance > 32 || longint'(distance) > session_new) begin
+      fail($sformatf("port %0d sent data flit %0d, next new is %0d after %0d in this link",
+                     D, seq, next_new, session_new));
+      last_data = seq;
+      return;
+    end
+    lm_replayed[D]++;
+    if (words[0][127:72] != store[seq][0][127:72])
+      fail($sformatf("port %0d replayed flit %0d with other slot descriptors", D, seq));
+    for (int w = 1; w < 15; w++)
+      if (words[w] != store[seq][w])
+        fail($sformatf("port %0d replayed flit %0d with a different slot %0d", D, seq, w));
+    if (seq != (last_data + 1) % 256) begin
+      lm_gobacks[D]++;
+      if (last_data != (next_new + 255) % 256)
+        lm_goback_in_replay[D]++;
+      if (flit_time >= lm_timeout_from[D] && flit_time <= lm_timeout_until[D]) begin
+        if (timeout_first) begin
+          if (flit_time < lm_timeout_lo[D] || flit_time > lm_timeout_hi[D])
+            fail($sformatf("port %0d replayed at %0.1f ns, the timeout allows %0.1f to %0.1f ns",
+                           D, flit_time, lm_timeout_lo[D], lm_timeout_hi[D]));
+          timeout_first = 0;
+        end else begin
+          limit = real'(reg_timeout[D] == 0 ? 1 : reg_timeout[D]) * core_period;
+          if (flit_time - timeout_prev < limit - 60.0 || flit_time - timeout_prev > limit + 100.0)
+            fail($sformatf("port %0d replayed again %0.1f ns after the last replay, TIMEOUT is %0.1f ns",
+                           D, flit_time - timeout_prev, limit));
+        end
+        timeout_prev = flit_time;
+        lm_timeouts_seen[D]++;
+      end
+    end
+    last_data = seq;
+  endfunction
+
+  always @(posedge clk) begin
+    // ptx_valid is low during a link reset
+    if (!tx_rst_n) begin
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 3 && tx_valid)
+        fail($sformatf("port %0d ptx_valid high in tx reset", D));
+    end else begin
+      reset_cycles <= 0;
+    end
+
+    // timeout watch, armed by the test for one cut of acknowledges
+    if (lm_timeout_from[D] != watch_from) begin
+      watch_from = lm_timeout_from[D];
+      timeout_first = 1;
+    end
+    if (watch_from < NEVER_NS && timeout_first && $realtime > lm_timeout_hi[D]) begin
+      fail($sformatf("port %0d did not replay by %0.1f ns after its acknowledges stopped", D, lm_timeout_hi[D]));
+      timeout_first = 0;
+    end
+
+    if (tx_valid) begin
+      if (tx_sof) begin
+        if (count != 0) begin
+          lm_truncated[D]++;
+          cut_pending = 1;
+        end
+        words[0] = tx_data;
+        sof_time = $realtime;
+        count = 1;
+      end else if (count == 0) begin
+        fail($sformatf("port %0d sent a word outside a flit", D));
+      end else begin
+        words[count] = tx_data;
+        count++;
+      end
+      if (count == 16) begin
+        check_flit(sof_time);
+        count = 0;
+      end
+    end else if (count != 0) begin
+      lm_truncated[D]++;
+      cut_pending = 1;
+      count = 0;
+    end
+  end
+
+  // Channel
+
+  logic [128:0] queue [QDEPTH];
+  int qhead = 0;
+  int qcount = 0;
+  bit in_flit = 0;
+  bit flit_drop = 0;
+  bit flit_cut = 0;
+  int corrupt_word = -1;
+  int corrupt_bit = 0;
+  int chop_at = 16;
+  int word_index = 0;
+
+  always @(posedge clk) begin
+    logic [127:0] data;
+    bit keep;
+    bit replay;
+    data = tx_data;
+    keep = 0;
+    if (tx_valid) begin
+      if (tx_sof) begin
+        word_index = 0;
+        replay = h_type(tx_data) == T_DATA && int'(h_seq(tx_data)) != next_new;
+        flit_cut = lm_cut[D];
+        flit_drop = !flit_cut && chance(RS, lm_drop[D]);
+        corrupt_word = -1;
+        if (!flit_cut && !flit_drop &&
+            (chance(RS, lm_corrupt[D]) || (replay && chance(RS, lm_corrupt_replay[D])))) begin
+          corrupt_word = urange(RS, 0, 15);
+          corrupt_bit = corrupt_word == 15 ? urange(RS, 0, 31) : urange(RS, 0, 127);
+        end
+        chop_at = (!flit_cut && !flit_drop && corrupt_word < 0 && chance(RS, lm_chop[D])) ?
+                  urange(RS, 1, 15) : 16;
+        if (flit_drop)
+          lm_dropped[D]++;
+        if (corrupt_word >= 0)
+          lm_corrupted[D]++;
+      end else begin
+        word_index++;
+      end
+      if (word_index == corrupt_word)
+        data[corrupt_bit] = ~data[corrupt_bit];
+      keep = !flit_cut && !flit_drop && word_index < chop_at;
+    end
+    if (keep) begin
+      if (qcount == QDEPTH)
+        fail($sformatf("link model queue of port %0d overflowed", D));
+      else begin
+        queue[(qhead + qcount) % QDEPTH] = {tx_sof, data};
+        qcount++;
+      end
+    end
+    if (qcount > 0 && !(qcount < 3 && chance(RS, lm_gap[D]))) begin
+      rx_valid <= 1'b1;
+      rx_sof <= queue[qhead][128];
+      rx_data <= queue[qhead][127:0];
+      receive(queue[qhead][128], queue[qhead][127:0]);
+      qhead = (qhead + 1) % QDEPTH;
+      qcount--;
+    end else begin
+      rx_valid <= 1'b0;
+      rx_sof <= 1'b0;
+      rx_data <= '0;
+    end
+  end
+
+  // What the far end receives
+
+  logic [127:0] rx_words [16];
+  int rx_count = 0;
+  real rx_sof_time = 0.0;
+
+  function automatic void receive(logic sof, logic [127:0] data);
+    logic [31:0] crc;
+    if (sof) begin
+      if (rx_count != 0)
+        lm_cut_delivered[D]++;
+      rx_count = 0;
+      rx_sof_time = $realtime;
+    end else if (rx_count == 0) begin
+      return;
+    end
+    rx_words[rx_count] = data;
+    rx_count++;
+    if (rx_count < 16)
+      return;
+    rx_count = 0;
+    crc = 32'hFFFFFFFF;
+    for (int w = 0; w < 15; w++)
+      crc = crc_word(crc, rx_words[w]);
+    crc = ~crc;
+    if (rx_words[15][31:0] != crc) begin
+      lm_bad_delivered[D]++;
+      return;
+    end
+    if (h_type(rx_words[0]) != T_DATA)
+      return;
+    lm_good_data_rx[D]++;
+    if (rx_sof_time >= steady_from && rx_sof_time <= steady_to) begin
+      if (lm_win_count[D] == 0)
+        lm_win_first[D] = rx_sof_time;
+      lm_win_last[D] = rx_sof_time;
+      lm_win_count[D]++;
+    end
+  endfunction
+
+  initial begin
+    rx_valid = 1'b0;
+    rx_sof = 1'b0;
+    rx_data = '0;
+  end
+
+endmodule

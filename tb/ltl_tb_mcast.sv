@@ -1,0 +1,96 @@
+// Multicast source on mci_, one packet at a time
+module ltl_tb_mcast (
+  input  logic         clk,
+  output logic         mci_valid,
+  output logic [7:0]   mci_mask,
+  output logic [1:0]   mci_vc,
+  output logic         mci_last,
+  output logic [127:0] mci_slot,
+  input  logic         mci_ready
+);
+  import ltl_tb_pkg::*;
+
+  bit active = 0;
+  int vc = 0;
+  int pkt = 0;
+  int len = 0;
+  int idx = 0;
+  logic [7:0] mask = 8'h0;
+
+  always @(posedge clk) begin
+    int pick;
+
+    if (core_reset_settled(cyc) && mci_ready)
+      fail("mci_ready high in core reset");
+    if (!core_reset_in(cyc) && mci_valid && mci_ready) begin
+      if (idx == 0)
+        mc_taken[vc][pkt % MC_MAX] = $realtime;
+      idx++;
+      mc_cur_taken = idx;
+      if (idx == len) begin
+        active = 0;
+        mc_cur_len = 0;
+        mc_done[vc] = pkt + 1;
+      end
+    end
+
+    if (cyc + 1 == reset_from) begin
+      active = 0;
+      for (int v = 0; v < VCS; v++) begin
+        mc_base[v] = mc_count[v];
+        mc_done[v] = mc_count[v];
+      end
+    end
+
+    if (!active && mc_on && !mc_finish && mc_budget != 0 && mc_vcs != 4'b0 && mc_mask != 8'h0) begin
+      if (mc_budget > 0)
+        mc_budget--;
+      pick = urange(RS_MCAST, 0, 3);
+      while (!mc_vcs[pick])
+        pick = (pick + 1) % VCS;
+      vc = pick;
+      if (mc_count[vc] - mc_base[vc] >= MC_MAX)
+        fail("multicast packet record full");
+      pkt = mc_count[vc];
+      mc_count[vc]++;
+      len = urange(RS_MCAST, mc_len_min, src_len_max);
+      idx = 0;
+      mc_cur_taken = 0;
+      mc_cur_len = len;
+      mc_cur_vc = vc;
+      mc_cur_pkt = pkt;
+      mask = mc_mask;
+      if (mc_mask_random) begin
+        mask = 8'(rnd(RS_MCAST)) & mc_mask;
+        if (mask == 8'h0)
+          mask = mc_mask;
+      end
+      mc_len[vc][pkt % MC_MAX] = byte'(len);
+      mc_masks[vc][pkt % MC_MAX] = mask;
+      active = 1;
+    end
+
+    if (active && !mc_pause && chance(RS_MCAST, mc_rate)) begin
+      mci_valid <= 1'b1;
+      mci_mask <= mask;
+      mci_vc <= 2'(vc);
+      mci_last <= idx == len - 1;
+      mci_slot <= slot_make(K_MCAST, 0, vc, len, idx, pkt, {mask, 12'(rnd(RS_MCAST))});
+    end else begin
+      mci_valid <= 1'b0;
+      mci_mask <= 8'h0;
+      mci_vc <= 2'd0;
+      mci_last <= 1'b0;
+      mci_slot <= '0;
+    end
+  end
+
+  initial begin
+    mci_valid = 1'b0;
+    mci_mask = 8'h0;
+    mci_vc = 2'd0;
+    mci_last = 1'b0;
+    mci_slot = '0;
+  end
+
+endmodule
