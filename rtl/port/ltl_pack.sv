@@ -137,7 +137,9 @@ module ltl_pack
 
   assign bank = next_seq[0];
   assign stall = claim_valid && claim_bank == bank;
-  assign can_write = open && !closing && !stall;
+  // nothing is granted in the cycle a link reset starts, so that no packet head is
+  // popped without leaving its VC locked for the discard
+  assign can_write = open && !closing && !stall && !protocol_reset;
 
   // VC locks and discards
   logic [NUM_VC-1:0] lock_ingress;
