@@ -111,17 +111,23 @@ module ltl_pack
     assign credit_ok[v] = balance[v] != 8'd0;
     assign fresh_balance = far_credit[v] - used[v];
 
+    // The grant only selects between values worked out from registers, to keep the
+    // credit loop short.
+    logic [7:0] base;
+    logic [7:0] base_less;
+    logic [7:0] used_more;
+
+    assign base = far_credit_valid ? fresh_balance : balance[v];
+    assign base_less = base - 8'd1;
+    assign used_more = used[v] + 8'd1;
+
     always_ff @(posedge clk) begin
       if (rst || protocol_reset) begin
         used[v] <= 8'd0;
         balance[v] <= 8'd0;
       end else begin
-        used[v] <= used[v] + {7'd0, vc_granted[v]};
-        if (far_credit_valid) begin
-          balance[v] <= fresh_balance - {7'd0, vc_granted[v]};
-        end else begin
-          balance[v] <= balance[v] - {7'd0, vc_granted[v]};
-        end
+        used[v] <= vc_granted[v] ? used_more : used[v];
+        balance[v] <= vc_granted[v] ? base_less : base;
       end
     end
   end

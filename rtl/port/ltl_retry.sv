@@ -1,7 +1,9 @@
 // Retry window pointers. next_seq is the flit the packer fills, send_seq the next one
-// the framer sends and last_acked the newest flit freed by the far end. A NAK or an
-// expired timer moves send_seq back to last_acked+1; the framer always finishes the
-// flit it has started, so the replay begins at the next flit boundary.
+// the framer sends and last_acked the newest flit freed by the far end. An ack is
+// checked against the window in one cycle and applied in the next, which is safe
+// because acks come at most once a received flit. A NAK or an expired timer moves
+// send_seq back to last_acked+1; the framer always finishes the flit it has started,
+// so the replay begins at the next flit boundary.
 module ltl_retry (
   input  logic        clk,
   input  logic        rst,
@@ -22,22 +24,44 @@ module ltl_retry (
   output logic        replay_limit_hit
 );
 
-  // ack check against the window
+  // ack check: the ack must name a flit that has been filled
   logic [7:0] ack_distance;
   logic [7:0] filled_distance;
-  logic [7:0] sent_distance;
-  logic       ack_in_window;
-  logic       ack_progress;
-  logic       nak_replay;
+  logic       checked_valid;
+  logic       checked_moves;
+  logic       checked_nak;
+  logic [7:0] checked_ack;
+  logic [7:0] checked_next;
 
   assign ack_distance = ack_seq - last_acked;
   assign filled_distance = next_seq - last_acked;
-  assign sent_distance = send_seq - last_acked;
-  assign ack_in_window = ack_valid && ack_distance < filled_distance;
-  assign ack_progress = ack_in_window && ack_distance != 8'd0;
-  assign nak_replay = ack_in_window && ack_nak;
 
-  // replay timer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked_valid <= 1'b0;
+    end else begin
+      checked_valid <= ack_valid && ack_distance < filled_distance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    checked_moves <= ack_distance != 8'd0;
+    checked_nak <= ack_nak;
+    checked_ack <= ack_seq;
+    checked_next <= ack_seq + 8'd1;
+  end
+
+  // ack apply
+  logic       ack_progress;
+  logic       nak_replay;
+  logic       send_behind;
+
+  assign ack_progress = checked_valid && checked_moves;
+  assign nak_replay = checked_valid && checked_nak;
+  // send_seq lies before the acked flit when the difference wraps negative
+  assign send_behind = send_seq - checked_next >= 8'd128;
+
+  // replay timer, counting down from TIMEOUT-1 since the last progress
   logic [15:0] timer;
   logic [3:0]  timeouts_in_row;
   logic        outstanding;
@@ -45,22 +69,23 @@ module ltl_retry (
   logic        limit_reached;
   logic        timeout_replay;
 
-  assign outstanding = last_acked + 8'd1 != next_seq;
-  assign timer_expired = link_up && outstanding && timer + 16'd1 >= timeout;
+  assign outstanding = filled_distance != 8'd1;
+  assign timer_expired = link_up && outstanding && timer == 16'd0;
   assign limit_reached = timeouts_in_row + 4'd1 >= replay_limit;
   assign timeout_replay = timer_expired && !ack_progress && !limit_reached;
 
   // pointers
   logic [7:0] next_seq_next;
   logic [7:0] send_seq_next;
-  logic [7:0] last_acked_next;
+  logic [7:0] window_used;
+
+  assign next_seq_next = next_seq + {7'd0, flit_closed};
+  assign window_used = next_seq - last_acked;
 
   always_comb begin
-    next_seq_next = next_seq + {7'd0, flit_closed};
-    last_acked_next = ack_in_window ? ack_seq : last_acked;
     send_seq_next = send_seq + {7'd0, data_start};
-    if (nak_replay || (ack_progress && ack_distance >= sent_distance)) begin
-      send_seq_next = ack_seq + 8'd1;
+    if (nak_replay || (ack_progress && send_behind)) begin
+      send_seq_next = checked_next;
     end else if (timeout_replay) begin
       send_seq_next = last_acked + 8'd1;
     end
@@ -80,15 +105,19 @@ module ltl_retry (
     end else begin
       next_seq <= next_seq_next;
       send_seq <= send_seq_next;
-      last_acked <= last_acked_next;
-      window_open <= next_seq_next - last_acked_next <= 8'd32;
+      if (checked_valid) begin
+        last_acked <= checked_ack;
+      end
+
+      // An ack only frees flits, so judging the window before this cycle's ack is safe.
+      window_open <= flit_closed ? window_used <= 8'd31 : window_used <= 8'd32;
       data_ready <= send_seq_next != next_seq_next;
       replay_start <= nak_replay || timeout_replay;
       replay_limit_hit <= timer_expired && !ack_progress && limit_reached;
       if (ack_progress || nak_replay || timer_expired || !outstanding) begin
-        timer <= 16'd0;
+        timer <= timeout - 16'd1;
       end else if (link_up) begin
-        timer <= timer + 16'd1;
+        timer <= timer - 16'd1;
       end
       if (ack_progress) begin
         timeouts_in_row <= 4'd0;
