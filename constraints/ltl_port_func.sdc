@@ -10,7 +10,8 @@ create_clock -name rx_clk -period 1204.4 [get_ports rx_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# Functional mode holds every scan flop on its D input.
+# Functional mode holds every scan flop on its D input. The SI pins keep their
+# setup and hold checks, so the flow still repairs hold on the shift paths.
 set_case_analysis 0 [get_ports scan_en]
 
 # drive and load
@@ -84,8 +85,7 @@ set_input_delay {*}$rx -min 0 [get_ports {scan_in[5]}]
 set_output_delay {*}$rx -max 481.8 [get_ports {scan_out[5]}]
 set_output_delay {*}$rx -min 0 [get_ports {scan_out[5]}]
 
-# scan_en reaches flops of all three clocks. Its budget stands for the flow, which
-# reads this file with scan_en free.
+# scan_en reaches flops of all three clocks.
 set_input_delay {*}$core -max 376.4 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$tx -max 481.9 -add_delay [get_ports scan_en]
@@ -100,7 +100,7 @@ set_input_delay {*}$rx -min 0 -add_delay [get_ports scan_en]
 # at most one bit per sample and settles a FIFO word before its pointer arrives.
 # Hold between unrelated edges has no meaning, so it is dropped on the same paths.
 
-# core to tx: TX FIFO words, its write pointer and the link reset
+# core to tx: TX FIFO words, their write pointer and the link reset request
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk]
 # core to tx: no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
@@ -110,12 +110,12 @@ set_max_delay 941 -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clock
 # tx to core: no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
 
-# core to rx: RX FIFO read pointer and the link reset
+# core to rx: the link reset request
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
 # core to rx: no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
-# rx to core: RX FIFO words, its write pointer and the rx reset
+# rx to core: RX FIFO words, their write pointer and the rx reset
 set_max_delay 941 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 # rx to core: no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]

@@ -1,20 +1,4 @@
-# ltl_top as the flow reads it: the functional constraints with scan_en left free,
-# so that placement and hold repair also see the shift paths into every SI pin
+# ltl_top as the flow reads it: the functional constraints. The SI pins keep their
+# checks with scan_en held low, so shift paths get their hold repair all the same.
 
 source $::env(LTL_ROOT)/constraints/ltl_top_func.sdc
-
-# scan_en free in the flow
-unset_case_analysis [get_ports scan_en]
-
-# scan_en between clocks
-# scan_en has a budget on every clock, so its delay on one clock also reaches the
-# registers of the other sixteen. Those paths are bounded by the core period, which
-# is the fastest, and not checked for hold, because the clocks are asynchronous.
-set clock_names [lsort [lmap clock [all_clocks] {get_name $clock}]]
-foreach launch $clock_names {
-    set others [get_clocks [lsearch -all -inline -not -exact $clock_names $launch]]
-    # scan_en from one clock's budget to another clock's registers
-    set_max_delay 941 -ignore_clock_latency -from [get_clocks $launch] -through [get_ports scan_en] -to $others
-    # no hold check between asynchronous clocks
-    set_false_path -hold -from [get_clocks $launch] -through [get_ports scan_en] -to $others
-}

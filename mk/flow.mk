@@ -17,7 +17,7 @@ CI_RESULTS := $(PORT_BUILD)/ci
 port_run = $(call port_orfs,$(PORT_RESULTS),$(PORT_BUILD))
 ci_run = $(call port_orfs,$(CI_RESULTS),$(CI_RESULTS))
 
-.PHONY: port-synth port-place ci-flow check-floorplan check-floorplan-fails
+.PHONY: port-synth port-place ci-flow ci-check-fails check-floorplan check-floorplan-fails
 
 # synthesis, with the first cell count
 port-synth:
@@ -41,6 +41,24 @@ ci-flow:
 	$(ci_run) run RUN_SCRIPT=$(CURDIR)/flow/ltl_port/ci_check.tcl \
 	    RUN_LOG_NAME_STEM=ci_check_shift CI_MODE=shift
 
+# The CI gate must fail on a name that matches nothing, an unconstrained output and a
+# cut supply pin.
+ci-check-fails:
+	{ cat constraints/ltl_port_func.sdc; echo 'set_load 8 [get_ports no_such_port]'; \
+	  echo 'unset_output_delay -clock core_clk [get_ports link_up]'; } > $(CI_RESULTS)/bad_func.sdc
+	if $(ci_run) run RUN_SCRIPT=$(CURDIR)/flow/ltl_port/ci_check.tcl RUN_LOG_NAME_STEM=ci_check_bad_sdc \
+	    CI_MODE=func CI_SDC=$(CI_RESULTS)/bad_func.sdc; then \
+	    echo "ci-check-fails: the bad constraints were not rejected"; exit 1; fi
+	grep -q "FAIL func: .*no_such_port" $(CI_RESULTS)/logs/ci_check_bad_sdc.log
+	grep -q "FAIL func: output link_up is unconstrained" $(CI_RESULTS)/logs/ci_check_bad_sdc.log
+	$(ci_run) run RUN_SCRIPT=$(CURDIR)/flow/ltl_port/bad_input.tcl RUN_LOG_NAME_STEM=cut_supply \
+	    BAD_INPUT=supply BAD_SOURCE=$(CI_RESULTS)/3_3_place_gp.odb BAD_ODB=$(CI_RESULTS)/cut_supply.odb
+	if $(ci_run) run RUN_SCRIPT=$(CURDIR)/flow/ltl_port/ci_check.tcl RUN_LOG_NAME_STEM=ci_check_cut_supply \
+	    CI_MODE=func CI_ODB=$(CI_RESULTS)/cut_supply.odb; then \
+	    echo "ci-check-fails: the cut supply was not rejected"; exit 1; fi
+	grep -q "FAIL .*/VDD is not on VDD" $(CI_RESULTS)/logs/ci_check_cut_supply.log
+	@echo "ci-check-fails: every bad input rejected"
+
 # Floorplan and scan targets on a placed database (the CI one unless CHECK_ODB is given)
 CHECK_ODB ?= $(CI_RESULTS)/3_3_place_gp.odb
 check-floorplan:
@@ -53,8 +71,8 @@ check-floorplan-fails:
 	    RUN_LOG_NAME_STEM=check_floorplan_layer CHECK_ODB=$(CHECK_ODB) MAX_ROUTING_LAYER=M7; then \
 	    echo "check-floorplan-fails: M7 was not rejected"; exit 1; fi
 	grep -q "FAIL routing_layer" $(CI_RESULTS)/logs/check_floorplan_layer.log
-	$(ci_run) run RUN_SCRIPT=$(CURDIR)/flow/ltl_port/move_pin.tcl RUN_LOG_NAME_STEM=move_pin \
-	    CHECK_SOURCE=$(CHECK_ODB) CHECK_ODB=$(CI_RESULTS)/moved_pin.odb
+	$(ci_run) run RUN_SCRIPT=$(CURDIR)/flow/ltl_port/bad_input.tcl RUN_LOG_NAME_STEM=move_pin \
+	    BAD_INPUT=pin BAD_SOURCE=$(CHECK_ODB) BAD_ODB=$(CI_RESULTS)/moved_pin.odb
 	if $(ci_run) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_pin \
 	    CHECK_ODB=$(CI_RESULTS)/moved_pin.odb CHECK_CHAINS=$(dir $(CHECK_ODB))scan_chains.txt; then \
 	    echo "check-floorplan-fails: the moved pin was not rejected"; exit 1; fi

@@ -107,6 +107,7 @@ set wrong_side {}
 set wrong_layer {}
 set spans {}
 set buses {}
+set north_xs {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -131,6 +132,9 @@ foreach bterm [$block getBTerms] {
     if {$group ne ""} {
         dict lappend spans $group $x
     }
+    if {$side eq "north"} {
+        lappend north_xs $x
+    }
     if {[regexp {^(.*)\[([0-9]+)\]$} $name -> stem bit]} {
         dict lappend buses $stem [list $bit $x]
     }
@@ -149,6 +153,20 @@ foreach group $north_groups {
     set previous [lindex $xs end]
 }
 result $order_ok north_order "groups [join $north_groups {, }] from west to east"
+
+# The top sets each partition row under its own north pin group: packed at 0.144 um
+# and centred on the edge.
+set north_xs [lsort -integer $north_xs]
+set gaps {}
+foreach left [lrange $north_xs 0 end-1] right [lrange $north_xs 1 end] {
+    lappend gaps [expr {$right - $left}]
+}
+set packed [expr {[lsort -unique $gaps] eq [expr {round(0.144 * $micron)}]}]
+set middle [expr {([lindex $north_xs 0] + [lindex $north_xs end]) / 2.0}]
+set offset [um [expr {$middle - ([$die xMin] + [$die xMax]) / 2.0}]]
+result [expr {$packed && abs($offset) <= 0.144}] north_footprint \
+    [format "gaps %s um, centre %+.3f um off the middle, target 0.144 and centred" \
+        [lmap gap [lsort -unique $gaps] {um $gap}] $offset]
 set unordered {}
 dict for {stem bits} $buses {
     set xs [lmap entry [lsort -integer -index 0 $bits] {lindex $entry 1}]

@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+read_db [expr {[info exists ::env(CI_ODB)] ? $::env(CI_ODB) : "$::env(RESULTS_DIR)/3_3_place_gp.odb"}]
 set block [ord::get_db_block]
 
 set failures {}
@@ -15,7 +15,7 @@ proc fail {message} {
 # The mode's own constraints. Every object they name must exist, every endpoint must
 # be constrained, and every exception must cover some path.
 set mode $::env(CI_MODE)
-set sdc $::env(LTL_ROOT)/constraints/ltl_port_$mode.sdc
+set sdc [expr {[info exists ::env(CI_SDC)] ? $::env(CI_SDC) : "$::env(LTL_ROOT)/constraints/ltl_port_$mode.sdc"}]
 utl::redirectStringBegin
 set read_error [catch {read_sdc $sdc} message]
 set log [utl::redirectStringEnd]
@@ -39,6 +39,15 @@ if {$mode eq "shift"} {
 
 if {![check_setup -verbose]} {
     fail "$mode: check_setup reports unconstrained or unclocked logic"
+}
+
+# check_setup passes over an output that has lost its delay, so every output with a
+# timing path must also have a constrained one. Tied outputs have no path at all.
+foreach port [all_outputs] {
+    if {[llength [find_timing_paths -to $port -path_delay max -group_path_count 1]]} continue
+    if {[llength [find_timing_paths -to $port -path_delay max -unconstrained -group_path_count 1]]} {
+        fail "$mode: output [get_full_name $port] is unconstrained"
+    }
 }
 
 # Exceptions as the timer holds them. A hold-only false path is looked up among the

@@ -13,7 +13,7 @@ export VERILOG_FILES = $(addprefix $(LTL_ROOT)/,$(shell python3 -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
     $(LTL_ROOT)/designs/ltl_port.json))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(LTL_ROOT)/constraints/ltl_port_flow.sdc
+export SDC_FILE = $(LTL_ROOT)/constraints/ltl_port_func.sdc
 
 # corners: synthesis maps at SS, every later step times SS and FF together
 export CORNER = WC

@@ -64,7 +64,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# M5 tracks, evenly shared out and centred, 2 um clear of each corner
+# M5 tracks. The north pins are packed three tracks apart and centred, so that the top
+# can set each partition row under its own pin group and keep the north nets straight.
+# The south pins are shared out evenly over the edge, 2 um clear of each corner.
 set track_offset 0.012
 set track_pitch 0.048
 set corner_clearance 2.0
@@ -73,8 +75,12 @@ set last_track [expr {int(floor(($die_width - $corner_clearance - $track_offset)
 set track_count [expr {$last_track - $first_track + 1}]
 
 foreach {edge names y} [list north $north $die_height south $south 0.0] {
-    set step [expr {$track_count / [llength $names]}]
-    if {$step < 2} {
+    if {$edge eq "north"} {
+        set step 3
+    } else {
+        set step [expr {$track_count / [llength $names]}]
+    }
+    if {$step < 2 || $step * [llength $names] > $track_count} {
         error "pins.tcl: [llength $names] pins do not fit the $edge edge"
     }
     set track [expr {$first_track + ($track_count - $step * [llength $names] + $step) / 2}]
