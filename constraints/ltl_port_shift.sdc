@@ -64,3 +64,28 @@ set_input_delay {*}$tx -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$tx -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$rx -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$rx -min 0 -add_delay [get_ports scan_en]
+
+# clock crossings
+# The functional crossings still reach D pins in shift, where the flops ignore them
+# behind scan_en. They keep the functional bound, the core period, and no hold check
+# between asynchronous clocks.
+
+# core to tx: TX FIFO words, their write pointer and the link reset request
+set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk]
+# core to tx: no hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
+
+# tx to core: TX FIFO read pointer and the tx reset
+set_max_delay 941 -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clocks core_clk]
+# tx to core: no hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
+
+# core to rx: the link reset request
+set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+# core to rx: no hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+
+# rx to core: RX FIFO words, their write pointer and the rx reset
+set_max_delay 941 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
+# rx to core: no hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]

@@ -89,3 +89,23 @@ foreach n {0 1 2 3 4 5 6 7} {
     set_input_delay {*}$rx -max 4000 -add_delay [get_ports scan_en]
     set_input_delay {*}$rx -min 0 -add_delay [get_ports scan_en]
 }
+
+# port crossings, seen only when the partitions are read flat
+# Inside each partition the PCS FIFOs, the link reset and the tx and rx resets cross
+# between core_clk and the port's own tx_clk and rx_clk, and still reach D pins in
+# shift. They take the partition's bounds: the core period, and no hold check between
+# asynchronous clocks.
+if {[llength [all_registers -clock p0_tx_clk]]} {
+    foreach n {0 1 2 3 4 5 6 7} {
+        foreach phy [list p${n}_tx_clk p${n}_rx_clk] {
+            # core to the port's PCS clock
+            set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $phy]
+            # no hold check between asynchronous clocks
+            set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $phy]
+            # the port's PCS clock to core
+            set_max_delay 941 -ignore_clock_latency -from [get_clocks $phy] -to [get_clocks core_clk]
+            # no hold check between asynchronous clocks
+            set_false_path -hold -from [get_clocks $phy] -to [get_clocks core_clk]
+        }
+    }
+}

@@ -19,12 +19,13 @@ ci_run = $(call port_orfs,$(CI_RESULTS),$(CI_RESULTS))
 
 .PHONY: port-synth port-place ci-flow ci-check-fails check-floorplan check-floorplan-fails
 
-# synthesis, with the first cell count
+# synthesis with its cell count; synth_stat.txt keeps the first one
 port-synth:
 	$(port_run) synth
 	$(port_run) run RUN_SCRIPT=$(CURDIR)/flow/ltl_port/synth_stat.tcl \
 	    RUN_LOG_NAME_STEM=synth_stat
-	cp $(PORT_RESULTS)/synth_stat.txt $(PORT_BUILD)/synth_stat.txt
+	cp -n $(PORT_RESULTS)/synth_stat.txt $(PORT_BUILD)/synth_stat.txt
+	cp $(PORT_RESULTS)/synth_stat.txt $(PORT_BUILD)/synth_stat_latest.txt
 
 # synthesis through detailed placement, then setup at SS per clock
 port-place: port-synth

@@ -23,6 +23,34 @@ foreach clock {core_clk tx_clk rx_clk} {
     }
     puts $report [format "%-10s %9.1f %7.1f %8.1f  %d" $clock $period $worst $total $failing]
 }
+
+# Worst path families for the RTL: register names without their bit index, the worst
+# slack of each family and how many endpoints it has among the worst 2,000.
+proc family {pin} {
+    regsub {/[A-Z]+$} [get_full_name $pin] {} name
+    regsub -all {\[[0-9]+\]} $name {[*]} name
+    regsub {\$_.*$} $name {} name
+    return $name
+}
+foreach clock {core_clk tx_clk rx_clk} {
+    set families {}
+    foreach path [find_timing_paths -path_group $clock -path_delay max -scenes slow \
+                      -group_path_count 2000 -endpoint_path_count 1] {
+        set key "[family [get_property $path startpoint]] -> [family [get_property $path endpoint]]"
+        set slack [get_property $path slack]
+        if {![dict exists $families $key]} {
+            dict set families $key [list $slack 0]
+        }
+        lassign [dict get $families $key] worst count
+        dict set families $key [list [expr {min($worst, $slack)}] [incr count]]
+    }
+    puts $report "\n$clock: worst path families (slack ps, endpoints)"
+    set ranked [lsort -real -index 1 [lmap {key value} $families {list $key [lindex $value 0] [lindex $value 1]}]]
+    foreach entry [lrange $ranked 0 9] {
+        lassign $entry key slack count
+        puts $report [format "%7.1f %5d  %s" $slack $count $key]
+    }
+}
 close $report
 
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \

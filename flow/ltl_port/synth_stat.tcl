@@ -12,6 +12,7 @@ proc master_area {master micron} {
 set cells 0
 set area 0.0
 set flops 0
+set clock_gates 0
 set scan_growth 0.0
 set vt_count {R 0 L 0 SL 0}
 foreach inst [$block getInsts] {
@@ -21,6 +22,9 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [master_area $master $micron]}]
     if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt]} {
         dict incr vt_count $vt
+    }
+    if {[string match ICG* $name]} {
+        incr clock_gates
     }
     if {[regexp {^DFF(H|L)QN(x[0-9]+)_ASAP7_75t_(R|L|SL)$} $name -> edge size vt]} {
         incr flops
@@ -46,7 +50,9 @@ puts $report "ltl_port synthesis, [file tail $::env(RESULTS_DIR)]/1_synth.odb"
 puts $report [format "cells                 %d" $cells]
 puts $report [format "area_um2              %.1f" $area]
 puts $report [format "flops                 %d" $flops]
+puts $report [format "clock_gates           %d" $clock_gates]
 puts $report [format "cells_rvt_lvt_slvt    %d %d %d" [dict get $vt_count R] [dict get $vt_count L] [dict get $vt_count SL]]
+puts $report [format "slvt_share            %.3f" [expr {double([dict get $vt_count SL]) / $cells}]]
 puts $report [format "scan_area_um2         %.1f" [expr {$area + $scan_growth}]]
 puts $report [format "core_target_um2       %.1f" $core_target]
 puts $report [format "die_um                %.3f x %.3f" $die_width $die_height]
