@@ -19,8 +19,17 @@ ci_run = $(call port_orfs,$(CI_RESULTS),$(CI_RESULTS))
 
 .PHONY: port-synth port-place ci-flow ci-check-fails check-floorplan check-floorplan-fails
 
+# The stage hooks and settings are not among the flow's own dependencies, so a change
+# to one of them clears its results and the next run starts again from synthesis.
+PORT_STAGE_FILES := $(addprefix flow/ltl_port/,config.mk pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl \
+    repair_place.tcl)
+%/flow.stamp: $(PORT_STAGE_FILES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	touch $@
+
 # synthesis with its cell count; synth_stat.txt keeps the first one
-port-synth:
+port-synth: $(PORT_RESULTS)/flow.stamp
 	$(port_run) synth
 	$(port_run) run RUN_SCRIPT=$(CURDIR)/flow/ltl_port/synth_stat.tcl \
 	    RUN_LOG_NAME_STEM=synth_stat
@@ -35,7 +44,7 @@ port-place: port-synth
 	cp $(PORT_RESULTS)/scan_chains.txt $(PORT_BUILD)/scan_chains.txt
 
 # What CI runs: synthesis through global placement, then the flow's own checks
-ci-flow:
+ci-flow: $(CI_RESULTS)/flow.stamp
 	$(ci_run) $(CI_RESULTS)/3_3_place_gp.odb
 	$(ci_run) run RUN_SCRIPT=$(CURDIR)/flow/ltl_port/ci_check.tcl \
 	    RUN_LOG_NAME_STEM=ci_check_func CI_MODE=func
