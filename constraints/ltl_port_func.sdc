@@ -49,9 +49,9 @@ set_input_delay {*}$rx -max 420 $pcs_rx
 set_input_delay {*}$rx -min 0 $pcs_rx
 
 # Window, multicast, configuration and link_up face the top's own registers. The top
-# keeps 565 ps (60% of the period) because its side holds the SRAM access and the
-# wires across the other partition row, while every one of these ports is registered
-# here and needs only a register and a port buffer.
+# keeps 565 ps (60% of the period), because its side holds the SRAM access and the
+# wires across the other partition row. Here each of these ports meets its register
+# behind a port buffer and a few gates at most.
 set top_in [get_ports {win0_rdata[*] win1_rdata[*] mc_valid mc_vc[*] mc_last mc_slot[*]
     cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set top_out [get_ports {win0_ce win0_we win0_addr[*] win0_wdata[*] win1_ce win1_we win1_addr[*]
@@ -85,7 +85,7 @@ set_input_delay {*}$rx -min 0 [get_ports {scan_in[5]}]
 set_output_delay {*}$rx -max 481.8 [get_ports {scan_out[5]}]
 set_output_delay {*}$rx -min 0 [get_ports {scan_out[5]}]
 
-# scan_en reaches flops of all three clocks.
+# scan_en, on all three clocks
 set_input_delay {*}$core -max 376.4 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$tx -max 481.9 -add_delay [get_ports scan_en]
