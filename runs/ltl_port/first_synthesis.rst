@@ -36,9 +36,9 @@ An earlier synthesis, of a working tree in which most units were still being wri
 gave 7,223 cells, 1,141.8 um2 and 2,497 flops. It does not stand for the design and
 set nothing.
 
-The plan's estimate was 26,000 cells and about 5,000 um2. The cell count is 17% over
-it and the area 6% under, because the flops are as planned (8,708 against about
-8,500) and the logic between them is made of small cells.
+The plan's estimate was 26,000 cells and about 5,000 um2 with scan flops. The cell
+count is 17% over it and the area with scan flops 6% over (5,316 um2), while the
+flops are as planned (8,708 against about 8,500).
 
 Outline
 -------
@@ -49,8 +49,8 @@ area of its scan twin, since the flow swaps them all before placement. That give
 side, so with a die height H the core is (4H - 2.16)(H - 2.16) um2, which gives
 H = 50.08 um. Rounded up to whole 0.27 um rows in the core, the die is
 **200.88 x 50.22 um** and the core 198.72 x 48.06 um, for a starting utilization of
-55.7% (55.8% at 1239ff6). The plan's 189 x 47 um assumed 5,000 um2 of cells without
-the scan flop growth.
+55.7% (55.8% at 1239ff6). The plan's 189 x 47 um came from its 5,000 um2 at the same
+56%, with no inset.
 
 What was not checked
 --------------------
