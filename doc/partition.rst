@@ -1,0 +1,592 @@
+Partition ltl_port
+==================
+
+``ltl_port`` is one link port. On the transmit side it takes crossbar slots into
+per-VC queues, packs them into flits in the retry window held at the top, and
+sends every flit, new or replayed, by reading it back from the window through a
+paced framer and a clock-crossing FIFO to the PCS. On the receive side a second
+FIFO brings the PCS words into the core domain, where the receive checker judges
+each flit and the unpacker delivers its slots to the crossbar egress. The link
+state, the epochs and the reset handshake between the three clock domains sit in
+one small unit. The transmit path is placed in the west half and the receive
+path in the east half, so that each half sits under its own pins.
+
+The ports and the protocol are given in the interface specification. This
+description covers how the partition implements them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - holds
+     - flip-flops
+   * - ``ltl_xbi``
+     - core
+     - four ingress queues of two slots, registered ``xbi_ready``
+     - 1,052
+   * - ``ltl_pack``
+     - core
+     - multicast skid, credit balances, VC locks, open flit, window request
+       registers
+     - 684
+   * - ``ltl_retry``
+     - core
+     - window pointers, ack check, replay timer
+     - 67
+   * - ``ltl_txframe``
+     - core
+     - pacing, read tags, window read data registers, header, CRC
+     - 590
+   * - ``ltl_cdc_fifo`` (transmit)
+     - core, tx
+     - 6 entries of 128 bits, Gray pointers, PCS output register
+     - 938
+   * - ``ltl_cdc_fifo`` (receive)
+     - rx, core
+     - 6 entries of 129 bits, Gray pointers, read register
+     - 928
+   * - ``ltl_rxcheck``
+     - core
+     - framing, CRC, header, acknowledge and NAK state
+     - 275
+   * - ``ltl_unpack``
+     - core
+     - two buffers of 14 slots, egress registers, credit balance and advertised
+       counts
+     - 3,895
+   * - ``ltl_link``
+     - all three
+     - reset pipelines, handshake, link state, epochs
+     - 38
+   * - ``ltl_cfg``
+     - core
+     - register bus pipeline, settings, counters
+     - 126
+
+The counts are from a Yosys synthesis at the default FIFO depth of 6, which gives
+8,727 flip-flops and 26,047 cells in all (the PCS receive port registers, 130
+flip-flops, sit in ``ltl_port`` itself). Each depth step changes both FIFOs by
+257 flip-flops. ``ltl_sync`` and ``ltl_icg`` wrap the synchronizer chains and
+the kit's clock gate.
+
+Every input goes into a register before it meets any other logic, apart from
+the valid and VC of the ingress and multicast ports, which pass one AND gate and
+the occupancy update on their way into the queue registers. Every output comes
+straight from a register. ``scan_out`` is tied low in the RTL because the flow
+stitches the chains. ``scan_in`` is therefore unread in the RTL, and so is
+``cfg_wdata[31:16]``, since no register has a field above bit 15.
+
+Transmit path
+-------------
+
+Ingress queues
+~~~~~~~~~~~~~~
+
+Each VC has two entries that capture the port directly, so the entries are the
+boundary registers. ``xbi_ready[v]`` is registered from the occupancy after this
+cycle's push and pop. When the packer drains a VC in every cycle, the occupancy
+stays at one and the ready never falls, so one VC alone can take a slot in every
+cycle. The ready is low while the port is in core reset or in link reset.
+
+Packing
+~~~~~~~
+
+In each cycle the packer grants one slot among five sources: the four queue
+heads and the head of the two-entry multicast skid. A source may be granted when
+its VC has a credit (the far count minus the slots packed on that VC since
+init, modulo 256, is not zero), when its VC is not locked to the other source,
+and when the open flit can take a slot. The grant is round robin, starting after
+the last winner. The granted slot goes in the same cycle into the window request
+register of the bank that holds the open flit, at address
+{seq[4:1], slot}. A VC is locked to its source from a packet's first slot to
+its last.
+
+The open flit is flit ``next_seq`` of the window and lives in bank
+``next_seq[0]``. It is closed when it holds 14 slots, or as soon as it holds
+any slot while the framer could start a flit and has no data flit to send. The
+close writes word 0 of the entry with the slot descriptors in bits [127:72],
+where the header carries them, and hands the flit to the retry window. Opening
+the next flit takes one more cycle, so a full flit takes 16 cycles against the
+20.5 cycles that the PCS needs to send one.
+
+The framer claims a bank one cycle before its read reaches the request
+register. A packer write to the claimed bank waits that cycle.
+
+A link reset or re-init clears the open flit, the credits and the locks. A VC
+that was locked to the ingress at that moment keeps discarding the rest of that
+packet, up to its last slot, as it comes out of the queue. The multicast skid
+is emptied and ``mc_ready`` stays low until the link is UP again, because the
+multicast fork has taken the port out of the cut packet's mask. No slot is
+granted in the cycle a link reset starts, so a packet head is never popped
+without leaving its VC locked.
+
+Retry window
+~~~~~~~~~~~~
+
+``ltl_retry`` holds three 8-bit pointers: ``next_seq`` (the flit being filled),
+``send_seq`` (the next flit to send) and ``last_acked``. An ack is checked
+against the window in one cycle (it must name a filled flit) and applied in the
+next. This is safe because a used flit brings at most one ack, and flits arrive
+at least 16 PCS words apart. An ack frees the flits up to it and moves
+``send_seq`` forward if the ack passes it. A NAK moves ``send_seq`` to its
+ack+1. The timer counts down from TIMEOUT-1 while a flit is unacknowledged and
+is reloaded at every ack progress and replay. When it runs out the framer goes
+back to ``last_acked``+1, unless an ack with progress arrives in the same cycle.
+The REPLAY_LIMIT-th expiry in a row takes a local link reset instead of a
+replay, since the window is lost anyway. The packer may open a flit while fewer
+than 32 flits are held.
+
+Framer
+~~~~~~
+
+The framer sends init flits in INIT and, in UP, a data flit whenever
+``send_seq`` differs from ``next_seq``. Without a data flit it sends a control
+flit when a header update is due (the ack or an advertised count differs from
+the last header sent, a NAK is pending, or a duplicate was dropped) or when
+KEEPALIVE cycles have passed since the last flit start. While the packer holds a
+partly filled flit, a control flit waits for it.
+
+A flit is sent as 16 words at four words in five core cycles, with the idle
+cycle second in every five. The decision cycle issues word 0, and the flit
+takes 20 cycles. Data flit words 0 to 14 are read back from the window. The
+header is built fresh from the stored descriptors, the sequence number and the
+current ack, NAK, credit counts and epochs. Slots whose descriptor is not valid
+are sent as zeros. Word 15 carries the CRC.
+
+Window read pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+The table follows word 0 of a data flit whose start is decided in cycle n.
+Edge k is the clock edge at the end of cycle n+k-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - what it holds
+   * - 1
+     - framer claim (partition)
+     - bank and address of the read, seen by the packer during cycle n+1
+   * - 2 (C0)
+     - window request register (partition)
+     - ``winB_ce``, ``winB_we`` low, ``winB_addr`` launched
+   * - 3 (C1)
+     - bank register (top)
+     - drives the SRAM pins
+   * - 4 (C2)
+     - SRAM
+     - samples the request, ``rd_out`` valid about 220 ps later
+   * - 5 (C3)
+     - ``winB_rdata`` register (partition)
+     - read data, clocked only when a read returns
+   * - 6
+     - word register (partition)
+     - header assembled, or slot masked by its descriptor
+   * - 7
+     - FIFO entry and write pointer
+     - word written, CRC updated
+
+From the request register to the data register the read takes three cycles, so
+the fourth cycle that the architecture allows stays in reserve. Tags (valid,
+word, flit type, bank) travel beside the read so that every stage knows what it
+holds. The CRC covers the words as they leave the word register, and the
+trailer is selected from the CRC at the FIFO input, because words 14 and 15 go
+out in consecutive cycles.
+
+Pacing of the transmit FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tx side starts a flit once its first word is visible through the two-flop
+synchronizer of the write pointer, and then reads 16 words on 16 consecutive
+``tx_clk`` cycles without looking at the FIFO again. The framer must therefore
+write every word before it is read, make each flit's first word visible in time
+for a gap-free start, and never write an entry whose word has not been read.
+The core knows how far the tx side has got only through the synchronized read
+pointer. It counts the words scheduled and not yet seen read (``in_flight``)
+and starts a flit only while that count is at or below a threshold TH.
+
+We use Tc = 941 ps, T = 1204.7 ps, and an aperture e = 40 ps within which a
+synchronizer may take a change one edge late. Word j of a flit is issued o_j
+cycles after the decision (o = 0, 2, 3, 4, 5, 7, 8, 9, 10, 12, 13, 14, 15, 17,
+18, 19) and written at edge 7 after its issue, so its write time is
+w_j = w_0 + o_j Tc. The tx side reads word j at r_j = r_0 + j T. The lead of a
+flit is D0 = r_0 - w_0, and g_j = j T - o_j Tc is how far the writes run ahead
+of the reads within the flit.
+
+.. list-table:: Write advance within a flit (ps)
+   :header-rows: 1
+
+   * - j
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - g_j
+     - 0
+     - -677
+     - -414
+     - -150
+     - 114
+     - -563
+     - -300
+     - -36
+     - 228
+     - -450
+     - -186
+     - 78
+     - 341
+     - -336
+     - -72
+     - 191
+
+The conditions are:
+
+- No gap between flits: the next flit's word 0 must be written an aperture
+  before the edge two periods ahead of its read, so D0 >= 2T + e = 2449 ps.
+- No overflow: word j is written after word j-D has been read, so
+  D0 + g_j < D T for every j, which needs D0 < D T - 341 ps.
+- No underflow inside a flit: D0 + g_j > 0, which holds for any D0 above 677 ps.
+
+Steady state. After the 16 words of a flit are issued, ``in_flight`` falls to
+15-j once the read of word j has been seen. That read is taken by the first
+synchronizer stage at the first core edge after r_j, or one edge later when it
+falls within the aperture, so between 0 and Tc + e after r_j. The counter falls
+two edges later and the decision cycle starts there, so the next flit's word 0
+is written 9 Tc after that first stage. The next flit is read from
+r_j + (16-j) T with j = 15-TH, which gives
+
+  D0 = (TH+1) T - 9 Tc - s, with s from 0 to Tc + e.
+
+For TH = 9 this is 2597 ps to 3578 ps, and for TH = 10 it is 3802 ps to 4783 ps.
+
+Start from an empty FIFO. The first flit is read as soon as its word 0 is
+visible, two or three tx periods after the write, so D0 is between 2T and
+3T + e (2409 ps to 3654 ps). The framer can issue a flit only every 20 core
+cycles, which is 455 ps shorter than a flit at the PCS, so the second flit of a
+burst has at least 2409 + 455 = 2864 ps of lead. From then on the threshold
+governs every start. The framer is faster than the line, so whenever a flit is
+ready it starts at the threshold and the tx side never waits.
+
+.. list-table:: Margins at each depth (ps)
+   :header-rows: 1
+
+   * - depth
+     - TH
+     - largest lead
+     - smallest lead after the first flit
+     - gap margin
+     - overflow margin
+   * - 4
+     - 9
+     - 3654
+     - 2597
+     - 148
+     - 824
+   * - 5
+     - 10
+     - 4783
+     - 2864
+     - 415
+     - 900
+   * - 6
+     - 10
+     - 4783
+     - 2864
+     - 415
+     - 2104
+   * - 7
+     - 10
+     - 4783
+     - 2864
+     - 415
+     - 3309
+   * - 8
+     - 10
+     - 4783
+     - 2864
+     - 415
+     - 4514
+
+TH = 9 is the lowest threshold that gives a gap-free stream, and TH = 10 would
+overflow depth 4 by 306 ps, so depth 4 uses 9 and the other depths use 10.
+Depth 4 is also why the idle cycle is the second of every five: with the idle
+cycle last, g_15 is 1132 ps and a flit started from an empty FIFO would leave
+only 33 ps between the read and the overwrite of an entry.
+
+The margins hold for every phase between the clocks, because the derivation
+only bounds where the edges fall within a period. An event model of the same
+registers, run over 33 phases with synchronizers that always resolve early,
+always late or at random, gives the same margins within a few picoseconds. A
+simulation of two ports back to back at every depth from 4 to 8 and twelve
+phases showed no gap inside or between flits and no failed FIFO assertion.
+
+Receive path
+------------
+
+Receive FIFO
+~~~~~~~~~~~~
+
+The PCS words pass the port register and are written whenever ``prx_valid`` is
+high and the rx side is not in link reset, with their ``sof`` stored beside
+them. The core side reads a word in every cycle in which one is visible. The
+writer never waits, because the PCS cannot be stalled. A word is visible to the
+core at most 2 Tc + e after it is written and is read at the next edge, so it
+leaves the FIFO within about 2.9 ns, during which at most three words arrive.
+An entry is reused after D T, at least 4.8 ns later, so the receive FIFO never
+overflows at any depth from 4 to 8.
+
+Both FIFOs carry an assertion on the live pointers of both domains: no write
+into an unread entry, and no burst read of an empty FIFO.
+
+Receive checker
+~~~~~~~~~~~~~~~
+
+Words are framed by ``sof``. A word without ``sof`` outside a flit is dropped,
+and a ``sof`` inside a flit ends the cut flit as a bad one. The CRC runs over
+words 0 to 14 as they arrive, the header fields are registered from word 0, and
+words 1 to 14 go straight into the unpack buffer being filled. In the cycle
+after the trailer the flit is judged, and the results are registered:
+
+- A good init flit whose epoch differs from the held far epoch, or that comes
+  while none is held, announces a new far link. In UP it causes a re-init.
+- A good flit matches when its echo is valid and equal to the own epoch and its
+  epoch is the held far epoch (or the one that the same init flit announces).
+  A matching flit in INIT moves the link to UP.
+- A matching flit is used in INIT, and in UP unless it is an init flit. Its ack,
+  NAK and credit counts go to the transmit side.
+- A used data flit one ahead of the last good sequence number commits its
+  buffer. One further ahead, or a bad flit in UP, raises one NAK, and no other
+  NAK is raised until a flit is accepted. A used data flit at or before the last
+  good one raises a fresh acknowledge.
+- A bad CRC or a cut flit counts in CRC_ERRORS.
+
+Unpacking and egress
+~~~~~~~~~~~~~~~~~~~~
+
+The two buffers of 14 slots take turns. The checker fills one while the other is
+delivered, a slot a cycle, up to its last valid slot. Delivery of a full flit
+takes 14 cycles and the next flit needs at least 16 PCS words, so a buffer is
+always free before its next flit arrives. The checker still holds the FIFO
+reader if it ever is not.
+
+The credit balance per VC counts ``xbe_credit`` pulses up and delivered slots
+down. The advertised count A[v] follows the balance during a link reset or
+re-init and then grows with each credit pulse. ``xbe_credit`` passes two
+registers before it is counted, the same number as the core reset, so a pulse in
+the first cycle after reset is counted. A VC with a packet partly delivered
+when a link reset or re-init starts gets a one-cycle ``xbe_abort`` after its
+last delivered slot, because delivery stops in the first cycle of the reset.
+
+Link state and resets
+---------------------
+
+Reset pipelines
+~~~~~~~~~~~~~~~
+
+Each reset passes a port register in its own domain. In the core domain a
+second register drives all core logic, so the core reset and every input that it
+guards pass two registers. The register bus qualifies its request register with
+the first reset stage instead, so that a request in the first cycle after reset
+is served within its three cycles. In the tx and rx domains the second register
+is the side's link reset, which is the port reset or the synchronized request of
+the core.
+
+Handshake
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - link
+     - core link-facing logic
+     - request to the tx and rx sides
+     - leaves when
+   * - ASSERT
+     - DOWN
+     - in reset
+     - high
+     - no reset source is active and both sides report that they are in reset
+   * - DRAIN
+     - DOWN
+     - in reset
+     - low
+     - both sides report that they have left reset
+   * - INIT
+     - INIT
+     - running
+     - low
+     - a matching flit arrives (UP), or a reset source
+   * - UP
+     - UP
+     - running
+     - low
+     - a new far link (re-init to INIT), or a reset source
+
+The reset sources are the core reset, the synchronized tx and rx port resets,
+the replay limit and REINIT, and any of them leads to ASSERT from any state.
+Each side's report is its link reset register, synchronized into the core. The
+core lets its own half of each FIFO go only after both far halves have been held
+in reset and released, so every pointer and every synchronized copy of a
+pointer starts from the same empty state. Pointer synchronizers need no reset
+for the same reason. A link reset from a tx reset of 8 cycles takes about 10
+core cycles more than the reset itself, for the round trip through the
+synchronizers.
+
+A re-init is a one-cycle clear of the retry window, the packer's flit and
+credits, the checker's sequence state and the unpack buffers, without the FIFOs
+and without a new epoch. The framer finishes the flit it is sending, because
+the PCS must see every flit whole.
+
+The own epoch is 0 after the core reset and increments at each rising tx or rx
+reset (seen in the core domain), each replay limit and each REINIT, even when a
+link reset is already in progress. The core reset itself takes no epoch.
+LINK_RESETS counts the same events and every re-init.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - specified
+     - needed by the partition
+     - why
+   * - ``core_rst_n``
+     - 16 core cycles
+     - 9 core cycles
+     - from an unknown start, the acknowledge from each side must be true
+       before ASSERT may be left, which takes the two reset stages, up to three
+       tx periods into the side and three core cycles back
+   * - ``tx_rst_n``
+     - 8 tx cycles
+     - 1 tx cycle
+     - the core synchronizer samples a one-period pulse, and the handshake
+       holds the link reset from then on
+   * - ``rx_rst_n``
+     - 8 rx cycles
+     - 1 rx cycle
+     - as for ``tx_rst_n``
+
+Single-cycle loops
+------------------
+
+Two loops close in one cycle. The CRC-32 update over 128 bits is a fixed XOR
+matrix. The widest of its 32 rows has 89 inputs, which is seven levels of
+two-input XOR, plus the select of the preset value at word 0. Its inputs come
+from registers (the word register in the framer, the FIFO read register in the
+checker).
+
+The credit check and grant starts at the balance registers. A zero test of 8
+bits (two levels), the request AND (two), the round-robin pick among five
+(about five) and the select of the new balance (one or two) make about eleven
+levels. The balance update itself is worked out from registers beside the loop,
+so the grant only selects between the kept and the decremented value. The same
+grant selects the slot for the window write data and updates the queue
+occupancy and ready, which adds the one-hot select of 128 bits (about five
+levels with its buffering) outside the loop.
+
+Everything else is one register decision a cycle ahead: the framer's claim,
+the retry ack check, the window-open flag, the judgement of a received flit and
+the register bus request.
+
+Clock gates
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - gates
+     - enable
+   * - ingress queue entries
+     - 8
+     - push into that entry
+   * - transmit FIFO entries (core)
+     - 6 at depth 6
+     - write of that entry
+   * - receive FIFO entries (rx)
+     - 6 at depth 6
+     - write of that entry
+   * - unpack slot registers
+     - 28
+     - slot write into that buffer and slot
+   * - window read data
+     - 2
+     - read returning from that bank
+   * - window write data
+     - 2
+     - open flit in that bank
+
+Every gate is ``ltl_icg`` around ``ICGx1_ASAP7_75t_R`` with its test enable on
+``scan_en``. Every enable comes from registers through at most a decoder, so it
+settles early in the cycle. No synchronizer is gated.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - scheme
+   * - ``u_tx_fifo.wr_gray``
+     - tx
+     - two-flop synchronizer ``u_wr_gray_sync``
+   * - ``u_tx_fifo.rd_gray``
+     - core
+     - two-flop synchronizer ``u_rd_gray_sync``
+   * - ``u_rx_fifo.wr_gray``
+     - core
+     - two-flop synchronizer ``u_wr_gray_sync``
+   * - ``u_rx_fifo.rd_gray``
+     - rx
+     - two-flop synchronizer ``u_rd_gray_sync``
+   * - FIFO entries
+     - read side
+     - qualified by the read pointer; the transmit burst words after the
+       first rest on the pacing above
+   * - ``u_link.request_to_sides``
+     - tx, rx
+     - two-flop synchronizers ``u_request_tx_sync``, ``u_request_rx_sync``
+   * - ``u_link`` tx and rx port resets and side resets
+     - core
+     - two-flop synchronizer ``u_side_sync``
+
+Choices left open by the specification
+--------------------------------------
+
+- The own epoch after the core reset is 0, and the core reset takes no epoch of
+  its own. A tx or rx reset that starts while a link reset is in progress still
+  takes a new epoch.
+- A good init flit that announces a new far link and already echoes the own
+  epoch moves a port in INIT straight to UP, and its credit counts are used.
+  Matching data and control flits are used in INIT as in UP.
+- SEQ[7:0] shows ``next_seq``, the sequence number that the next new data flit
+  gets.
+- A flit cut short by ``sof`` counts in CRC_ERRORS.
+- The timeout that reaches REPLAY_LIMIT takes the link reset and starts no
+  replay, so it is not counted in REPLAYS.
+- Every NAK that names a flit in the window starts a replay and counts in
+  REPLAYS, even when nothing has been sent beyond its ack.
+- A sequence distance of 2 to 127 beyond the last good number is ahead of
+  sequence. Any other distance but 1 is a duplicate.
