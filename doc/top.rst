@@ -106,8 +106,8 @@ the following behaviour on a rising ``clk``.
 
 Read before write is what the kit's own model does. Its model also ORs the
 new data into the old word and shows X on ``rd_out`` when ``ce_in`` is low,
-and ours does neither. The port uses ``winB_rdata`` only in the cycle after a
-read, so it sees no difference between the two models.
+and ours does neither. The port captures ``winB_rdata`` only after its own
+reads, so it sees no difference between the two models.
 
 Multicast fork
 --------------
@@ -203,10 +203,9 @@ bus (``cfg_write``, ``cfg_addr``, ``cfg_wdata``) to all ports, and a single
 
 ``mgi_ready`` rises one cycle after ``mgo_valid`` and ``mgo_ready`` are both
 high. The decoder waits for the port's ``cfg_rvalid`` and doesn't count the
-three cycles itself, so the answer is taken correctly whatever the wire
-between the two. A port answers every request outside its core reset, and
-the top's logic leaves the core reset before the ports do, so a request is
-never sent to a port that would ignore it.
+three cycles itself. A port ignores requests during its core reset, but the
+earliest request after a core reset reaches a port's boundary register three
+cycles after that port has left its reset (see Reset).
 
 An op other than 1 or 2, or a target above 8, is answered at once with the
 error flag and read data 0, and nothing is sent to a port. Target 8 reads the
@@ -222,8 +221,9 @@ Reset
 
 ``core_rst_n`` passes through one register in ``u_rst`` before it reaches the
 ports and the top's own logic. The reset pin has 40% of the period as its
-input delay, and a partition's reset pin has the same budget, so the reset
-can't cross from the pin to a far partition in the same cycle. With the
+input delay, and the partition's constraints give its own ``core_rst_n`` the
+same budget, so the reset can't cross from the pin to a far partition in the
+same cycle. With the
 register, the reset has a whole cycle to spread over the die.
 
 Every partition registers ``core_rst_n`` and ``xbe_credit`` alike at its
@@ -265,7 +265,10 @@ Known limits
 ------------
 
 Response bit 16 carries both the error flag and the tag's low bit, as the
-response format places them, so an odd tag can't show an error. The fork
-relies on each port holding ``mc_ready`` low in every cycle in which its
-``link_up`` is low. If a port let ``mc_ready`` lag ``link_up`` by a cycle, it
-could take a slot of a packet from which it had just been removed.
+response format places them, so an odd tag can't show an error.
+
+A port's ``mc_ready`` can still be high in the first cycle in which its
+``link_up`` is low. A slot that the port takes in that cycle belongs to a
+packet from which the fork removes it, and the fork counts on the port to
+discard it, which the port does because the link reset empties its multicast
+skid in the same cycle.
