@@ -1,0 +1,50 @@
+# ltl_top on ASAP7, read by OpenROAD-flow-scripts through mk/flow_top.mk
+
+LTL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export LTL_ROOT
+TOP_FLOW := $(LTL_ROOT)/flow/ltl_top
+
+export PLATFORM = asap7
+export DESIGN_NAME = ltl_top
+export DESIGN_NICKNAME = ltl_top
+
+# sources, as the design description lists them; the partition is a hard macro
+export VERILOG_FILES = $(addprefix $(LTL_ROOT)/,$(shell python3 -c \
+    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(LTL_ROOT)/designs/ltl_top.json))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = ltl_port
+export SDC_FILE = $(LTL_ROOT)/constraints/ltl_top_flow.sdc
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_blackbox.tcl
+
+# partition views: LEF always, Liberty per corner once the partition has cells
+PORT_VIEWS ?= $(LTL_ROOT)/build/ltl_top/port_views
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+PORT_SLOW_LIB = $(wildcard $(PORT_VIEWS)/ltl_port_slow.lib)
+PORT_FAST_LIB = $(wildcard $(PORT_VIEWS)/ltl_port_fast.lib)
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(PORT_VIEWS)/ltl_port.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(PORT_SLOW_LIB)
+
+# corners: synthesis maps at SS, later steps time SS and FF together
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_FAST_LIB)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/set_rc.tcl
+
+# synthesis, as in the partition
+export ASAP7_USE_VT = RVT LVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# floorplan: outline, partitions, SRAMs and pins derived in flow/ltl_top/plan.tcl
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100

@@ -1,0 +1,182 @@
+# ltl_top partitions, window SRAMs and top pins
+
+source [file join [file dirname [info script]] plan.tcl]
+
+set block [ord::get_db_block]
+set die_box [$block getDieArea]
+set core_box [$block getCoreArea]
+set die [list [ltl::um [$die_box xMin]] [ltl::um [$die_box yMin]] [ltl::um [$die_box xMax]] [ltl::um [$die_box yMax]]]
+set core [list [ltl::um [$core_box xMin]] [ltl::um [$core_box yMin]] [ltl::um [$core_box xMax]] [ltl::um [$core_box yMax]]]
+lassign $die die_x0 die_y0 die_x1 die_y1
+set plan [ltl::plan $die $core]
+
+# partitions
+# Row A holds the even ports and row B the odd ones, column c ports 2c and 2c+1.
+set partitions 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $ltl::partition_master} {
+        continue
+    }
+    if {![regexp {^u_port([0-7])$} [$inst getName] -> n]} {
+        error "floorplan.tcl: partition [$inst getName] has no port number"
+    }
+    set column [expr {$n / 2}]
+    if {$n % 2} {
+        set location [list [dict get $plan b$column] [dict get $plan row_b]]
+    } else {
+        set location [list [dict get $plan a$column] [dict get $plan row_a]]
+    }
+    place_macro -macro_name [$inst getName] -location $location -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+    incr partitions
+}
+
+# window SRAMs
+# A port's two banks face each other across one gap under its window pins: the bank
+# whose window pins are west is mirrored (MY), so both pin edges face the gap.
+lassign [ltl::window_gap] gap_x west_bank
+lassign [ltl::size [ltl::master $ltl::sram_master]] sram_width sram_height
+set sram_y [lindex $core 1]
+set srams 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $ltl::sram_master} {
+        continue
+    }
+    if {![regexp {^u_win([0-7])_([01])[./]} [$inst getName] -> n bank]} {
+        error "floorplan.tcl: SRAM [$inst getName] has no port and bank"
+    }
+    set column [expr {$n / 2}]
+    set part_x [dict get $plan [expr {$n % 2 ? "b" : "a"}]$column]
+    set centre [expr {$part_x + $gap_x}]
+    if {$bank == $west_bank} {
+        set x [expr {$centre - $ltl::sram_gap / 2 - $sram_width}]
+        set orient MY
+    } else {
+        set x [expr {$centre + $ltl::sram_gap / 2}]
+        set orient R0
+    }
+    set x [ltl::snap_down $x $ltl::site_width]
+    place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    lappend pair_spans($n) [list $x [expr {$x + $sram_width}]]
+    incr srams
+}
+if {$partitions != 8 || $srams != 16} {
+    error "floorplan.tcl: placed $partitions partitions and $srams SRAMs, expected 8 and 16"
+}
+
+# north pin groups of the ports
+set ltl::placed {}
+proc place_top_pin {name x y} {
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.192} \
+        -force_to_die_boundary
+    lappend ltl::placed $name
+}
+set group_ends {}
+for {set n 0} {$n < 8} {incr n} {
+    set group [ltl::north_group $n $plan]
+    foreach pin $group {
+        place_top_pin [lindex $pin 0] [lindex $pin 1] $die_y1
+    }
+    lappend group_ends [list [lindex $group 0 1] [lindex $group end 1]]
+}
+
+# Multicast slots go to every port from the fork in the middle of the logic band,
+# so mci_ sits between the groups of ports 3 and 4, over the die's centre.
+set mci [lsearch -all -inline [ltl::shared_north_ports] mci_*]
+set centre [expr {([lindex $group_ends 3 1] + [lindex $group_ends 4 0]) / 2}]
+set x [ltl::m5_track [expr {$centre - ([llength $mci] - 1) * $ltl::group_pitch / 2}]]
+if {$x < [lindex $group_ends 3 1] + $ltl::group_gap} {
+    error "floorplan.tcl: mci_ does not fit between the groups of ports 3 and 4"
+}
+foreach name $mci {
+    place_top_pin $name $x $die_y1
+    set x [expr {$x + $ltl::group_pitch}]
+}
+if {$x - $ltl::group_pitch > [lindex $group_ends 4 0] - $ltl::group_gap} {
+    error "floorplan.tcl: mci_ does not fit between the groups of ports 3 and 4"
+}
+
+# The management decoder serves no port's data path, so mgi_ and mgo_ take the free
+# east end of the north edge, over the space east of port 6 in row A.
+set management [lsearch -all -inline -regexp [ltl::shared_north_ports] {^mg[io]_}]
+set east_start [expr {[lindex $group_ends 7 1] + $ltl::group_gap}]
+set east_end [expr {$die_x1 - $ltl::edge_clearance}]
+set width [expr {([llength $management] - 1) * $ltl::group_pitch}]
+if {$east_end - $east_start < $width} {
+    error "floorplan.tcl: mgi_ and mgo_ need $width um, the east end has [expr {$east_end - $east_start}]"
+}
+set x [ltl::m5_track [expr {($east_start + $east_end - $width) / 2}]]
+foreach name $management {
+    place_top_pin $name $x $die_y1
+    set x [expr {$x + $ltl::group_pitch}]
+}
+
+# South edge, between the SRAMs: clocks, resets, scan enable and the top's own
+# chains in the middle, each partition's chains below its own scan pins.
+# A pair and its gap are blocked as one span.
+set ltl::blocked {}
+foreach {n spans} [array get pair_spans] {
+    set xs [concat {*}$spans]
+    lappend ltl::blocked [list [expr {[tcl::mathfunc::min {*}$xs] - 1.0}] [expr {[tcl::mathfunc::max {*}$xs] + 1.0}]]
+}
+proc south_run {names target die_x1} {
+    set width [expr {([llength $names] - 1) * $ltl::group_pitch}]
+    set free_from $ltl::edge_clearance
+    set best ""
+    foreach span [concat [lsort -real -index 0 $ltl::blocked] [list [list [expr {$die_x1 - $ltl::edge_clearance}] $die_x1]]] {
+        lassign $span lo hi
+        if {$lo - $free_from >= $width} {
+            set start [expr {min(max($target - $width / 2, $free_from), $lo - $width)}]
+            set distance [expr {abs($start + $width / 2 - $target)}]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $start $distance]
+            }
+        }
+        set free_from [expr {max($free_from, $hi)}]
+    }
+    if {$best eq ""} {
+        error "floorplan.tcl: no room on the south edge for $names"
+    }
+    set x [ltl::m5_track [lindex $best 0]]
+    foreach name $names {
+        place_top_pin $name $x 0
+        set x [expr {$x + $ltl::group_pitch}]
+    }
+    lappend ltl::blocked [list [expr {[lindex $best 0] - 1.0}] [expr {[lindex $best 0] + $width + 1.0}]]
+}
+
+set shared [ltl::expand_ports {core_clk core_rst_n scan_en}]
+foreach bit {48 49 50 51} {
+    lappend shared "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+south_run $shared [expr {($die_x0 + $die_x1) / 2}] $die_x1
+
+set scan_pins [lsearch -all -inline -regexp [ltl::edge_pins [ltl::master $ltl::partition_master] south] {scan_(in|out)\[}]
+for {set n 0} {$n < 8} {incr n} {
+    set names {}
+    set xs {}
+    foreach pin $scan_pins {
+        set top [ltl::top_port $n [lindex $pin 1]]
+        if {$top ni $ltl::placed} {
+            lappend names $top
+            lappend xs [lindex $pin 0]
+        }
+    }
+    if {[llength $names]} {
+        set column [expr {$n / 2}]
+        set part_x [dict get $plan [expr {$n % 2 ? "b" : "a"}]$column]
+        south_run $names [expr {$part_x + ([lindex $xs 0] + [lindex $xs end]) / 2}] $die_x1
+    }
+}
+
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] ni $ltl::placed} {
+        error "floorplan.tcl: top port [$bterm getName] has no place"
+    }
+}
+
+puts "floorplan.tcl: row offset [dict get $plan delta] um, pin band [format %.2f [dict get $plan band]] um,\
+    A-to-B channel [format %.2f [dict get $plan channel]] um, logic band [format %.2f [dict get $plan logic_band]] um"
+puts "floorplan.tcl: jogs in the pin band [dict get $plan band_jogs] ([dict get $plan band_tracks] tracks),\
+    in the A-to-B channel [dict get $plan channel_jogs] ([dict get $plan channel_tracks] tracks)"

@@ -1,0 +1,55 @@
+# Physical flow of the top ltl_top (OpenROAD-flow-scripts with the hooks in flow/ltl_top)
+
+FLOW_HOME ?= /opt/orfs/flow
+TOP_CONFIG := $(CURDIR)/flow/ltl_top/config.mk
+TOP_BUILD := $(CURDIR)/build/ltl_top
+
+# Six threads while the partition runs beside it. The platform sets DONT_USE_CELLS
+# itself, so the list goes on the command line: DFFHQx4 has no scan twin.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+    NUM_CORES=6 DONT_USE_CELLS='$(TOP_DONT_USE)' WORK_HOME=$(TOP_BUILD) \
+    RESULTS_DIR=$(TOP_BUILD)/results LOG_DIR=$(TOP_BUILD)/logs \
+    REPORTS_DIR=$(TOP_BUILD)/reports OBJECTS_DIR=$(TOP_BUILD)/objects PORT_VIEWS=$(PORT_VIEWS)
+
+# Partition views. The partition's own abstract wins once it exists; until then the
+# stand-in is written from its newest database.
+PORT_VIEWS ?= $(TOP_BUILD)/port_views
+PORT_STAGES := 6_final 5_route 4_cts 3_place 3_3_place_gp 2_floorplan 2_4_floorplan_pdn 2_3_floorplan_tapcell
+PORT_DB ?= $(firstword $(wildcard $(foreach stage,$(PORT_STAGES),$(CURDIR)/build/ltl_port/results/$(stage).odb)))
+
+.PHONY: top-port-views top-synth top-floorplan top-place top-report
+
+top-port-views:
+	@test -n "$(PORT_DB)" || { echo "top-port-views: no ltl_port database under build/ltl_port/results"; exit 1; }
+	mkdir -p $(PORT_VIEWS)
+	for corner in lef slow fast; do \
+	    $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/port_views.tcl \
+	        RUN_LOG_NAME_STEM=port_views_$$corner VIEW_CORNER=$$corner \
+	        PORT_DB=$(PORT_DB) PORT_VIEWS=$(PORT_VIEWS) || exit 1; \
+	done
+	echo "$(PORT_DB)" > $(PORT_VIEWS)/source.txt
+
+$(PORT_VIEWS)/ltl_port.lef:
+	@echo "no ltl_port abstract at $@: run make top-port-views or give PORT_VIEWS"; exit 1
+
+# synthesis with the partition as a hard macro; the netlist is where CI's early check reads it
+top-synth: $(PORT_VIEWS)/ltl_port.lef
+	$(top_orfs) synth
+	mkdir -p $(TOP_BUILD)/synth
+	cp $(TOP_BUILD)/results/1_2_yosys.v $(TOP_BUILD)/synth/1_synth.v
+	cp $(TOP_BUILD)/results/1_2_yosys.sdc $(TOP_BUILD)/synth/1_synth.sdc
+
+top-floorplan: top-synth
+	$(top_orfs) floorplan
+
+# floorplan, macros, pins and grid, then global and detailed placement
+top-place: top-floorplan
+	$(top_orfs) place
+	$(MAKE) --no-print-directory top-report
+
+# setup at SS per clock, and a picture of the placed top
+top-report:
+	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/report_place.tcl \
+	    RUN_LOG_NAME_STEM=place_report
+	cp $(TOP_BUILD)/reports/place_timing.txt $(TOP_BUILD)/place_timing.txt
