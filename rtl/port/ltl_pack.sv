@@ -31,7 +31,7 @@ module ltl_pack
   input  logic [NUM_VC-1:0][7:0]        far_credit,
 
   // retry window
-  input  logic [4:0]                    next_seq,
+  input  logic [4:1]                    next_seq,
   input  logic                          window_open,
   output logic                          flit_closed,
   output logic                          flit_pending,
@@ -90,8 +90,10 @@ module ltl_pack
     end
   end
 
+  // The free entry takes the port in every cycle, so mc_valid only steers the
+  // pointers. That keeps the late port input off the enables of 262 flops.
   always_ff @(posedge clk) begin
-    if (mc_push) begin
+    if (mc_count != 2'd2) begin
       mc_entry[mc_write_select] <= {mc_vc, mc_last, mc_slot};
     end
   end
@@ -141,10 +143,10 @@ module ltl_pack
   logic                stall;
   logic                can_write;
 
-  assign bank = next_seq[0];
   assign stall = claim_valid && claim_bank == bank;
-  // nothing is granted in the cycle a link reset starts, so that no packet head is
-  // popped without leaving its VC locked for the discard
+
+  // Nothing is granted in the cycle a link reset starts, so that no packet head is
+  // popped without leaving its VC locked for the discard.
   assign can_write = open && !closing && !stall && !protocol_reset;
 
   // VC locks and discards
@@ -212,6 +214,16 @@ module ltl_pack
   logic [3:0] fill_next;
 
   assign close_write = closing && !stall;
+
+  // The bank of the open flit is kept here, a copy of next_seq[0] that sits next to
+  // the grant logic.
+  always_ff @(posedge clk) begin
+    if (rst || protocol_reset) begin
+      bank <= 1'b0;
+    end else if (close_write) begin
+      bank <= ~bank;
+    end
+  end
   assign fill_next = fill + {3'd0, granted};
   assign flit_closed = close_write;
   assign flit_pending = open && fill != 4'd0;

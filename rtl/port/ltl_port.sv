@@ -214,7 +214,7 @@ module ltl_port
     .mc_ready        (mc_ready),
     .far_credit_valid(far_credit_valid),
     .far_credit      (far_credit),
-    .next_seq        (next_seq[4:0]),
+    .next_seq        (next_seq[4:1]),
     .window_open     (window_open),
     .flit_closed     (flit_closed),
     .flit_pending    (flit_pending),
