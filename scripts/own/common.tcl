@@ -1,0 +1,240 @@
+# Arguments, results and design loading shared by the own checks
+
+namespace eval own {
+    variable failures 0
+    variable results 0
+    variable check [file rootname [file tail $::argv0]]
+}
+
+# key=value arguments over a dict of defaults; a default of {} marks a required key
+proc own::arguments {defaults} {
+    set values $defaults
+    foreach argument $::argv {
+        if {![regexp {^([a-z_]+)=(.*)$} $argument -> key value]} {
+            own::stop "argument '$argument' is not key=value"
+        }
+        if {![dict exists $defaults $key]} {
+            own::stop "unknown argument '$key', known: [dict keys $defaults]"
+        }
+        dict set values $key $value
+    }
+    dict for {key value} $values {
+        if {$value eq "" && [dict get $defaults $key] eq ""} {
+            own::stop "argument '$key' is missing"
+        }
+    }
+    return $values
+}
+
+proc own::figure {name value} {
+    puts "FIGURE $name $value"
+}
+
+proc own::note {text} {
+    puts "note: $text"
+}
+
+proc own::result {ok item detail} {
+    variable failures
+    variable results
+    incr results
+    if {$ok} {
+        puts "PASS $item: $detail"
+    } else {
+        incr failures
+        puts "FAIL $item: $detail"
+    }
+}
+
+# A check that cannot run fails at once.
+proc own::stop {reason} {
+    variable check
+    puts "FAIL $check: $reason"
+    exit 1
+}
+
+proc own::finish {} {
+    variable failures
+    variable results
+    variable check
+    if {!$results} {
+        own::stop "nothing was judged"
+    }
+    if {$failures} {
+        puts "$check: $failures of $results items missed"
+        exit 1
+    }
+    puts "$check: all $results items met"
+    exit 0
+}
+
+proc own::need_file {path what} {
+    if {$path eq "" || ![file readable $path]} {
+        own::stop "$what '$path' is not there"
+    }
+}
+
+# Liberty of every cell flavour and the window SRAM at one corner (slow or fast)
+proc own::libraries {corner} {
+    set directory $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    set tag [dict get {slow SS fast FF} $corner]
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend files $directory/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$version.lib.gz
+        }
+        lappend files $directory/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    lappend files $directory/fakeram_256x128.lib
+    foreach file $files {
+        own::need_file $file "Liberty file"
+    }
+    return $files
+}
+
+# The kit's Liberty warns about output timing groups in every file.
+proc own::read_libraries {corner} {
+    suppress_message STA 1212
+    foreach file [own::libraries $corner] {
+        read_liberty $file
+    }
+}
+
+# One level's database with its constraints and parasitics (openroad)
+proc own::load_database {database sdc spef corner} {
+    own::need_file $database database
+    own::need_file $sdc constraints
+    read_db $database
+    own::read_libraries $corner
+    read_sdc $sdc
+    if {$spef ne ""} {
+        own::need_file $spef SPEF
+        read_spef $spef
+    } else {
+        source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+        estimate_parasitics -placement
+        own::note "no SPEF given, parasitics estimated from placement"
+    }
+}
+
+# Both levels' netlists linked flat at the top (sta), each partition copy with its
+# own SPEF path
+proc own::load_flat {top_netlist port_netlist top_spef port_spef sdc corner {view ""}} {
+    own::need_file $top_netlist "top netlist"
+    own::need_file $port_netlist "partition netlist"
+    own::need_file $sdc constraints
+    own::read_libraries $corner
+    read_verilog $port_netlist
+    read_verilog $top_netlist
+    link_design ltl_top
+    set partitions [get_cells -filter "ref_name == ltl_port" *]
+    if {[llength $partitions] != 8} {
+        own::stop "expected 8 ltl_port instances at the top, linked [llength $partitions]"
+    }
+    read_sdc $sdc
+    if {$top_spef ne "" || $port_spef ne ""} {
+        own::need_file $top_spef "top SPEF"
+        own::need_file $port_spef "partition SPEF"
+        read_spef $top_spef
+        foreach cell $partitions {
+            read_spef -path [get_full_name $cell] $port_spef
+        }
+    } else {
+        own::note "no SPEF given, nets are timed without parasitics"
+    }
+    return $partitions
+}
+
+# Skew schedule: one offset a line under the header, tab separated. Sinks and
+# references are clock-pin globs; <n> stands for the same text in both, so that a
+# sink is paired with its own references.
+proc own::read_schedule {path} {
+    own::need_file $path "skew schedule"
+    set header [list group sinks references offset_ps reason]
+    set groups {}
+    set seen_header 0
+    set number 0
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+        incr number
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+        set fields [split $line "\t"]
+        if {!$seen_header} {
+            if {$fields ne $header} {
+                own::stop "$path:$number: header is '$line', expected [join $header {, }]"
+            }
+            set seen_header 1
+            continue
+        }
+        if {[llength $fields] != 5} {
+            own::stop "$path:$number: [llength $fields] fields, expected 5"
+        }
+        lassign $fields group sinks references offset reason
+        if {![regexp {^[a-z][a-z0-9_]*$} $group] || [dict exists $groups $group]} {
+            own::stop "$path:$number: group '$group' is not a new lower-case name"
+        }
+        if {![string is double -strict $offset]} {
+            own::stop "$path:$number: offset '$offset' is not a number"
+        }
+        if {[string trim $reason] eq ""} {
+            own::stop "$path:$number: group $group has no reason"
+        }
+        foreach pattern [list $sinks $references] {
+            if {![regexp {^[^\s]+/[^\s/]+$} $pattern]} {
+                own::stop "$path:$number: '$pattern' is not INSTANCE/PIN"
+            }
+        }
+        dict set groups $group [dict create sinks $sinks references $references offset $offset \
+            reason $reason line $number]
+    }
+    close $file
+    if {!$seen_header} {
+        own::stop "$path has no header line"
+    }
+    return $groups
+}
+
+# Pins that a schedule pattern names, as a dict of pairing key to pins
+proc own::schedule_pins {pattern} {
+    set regex ^
+    set rest $pattern
+    while {$rest ne ""} {
+        if {[string match <n>* $rest]} {
+            append regex {([^/.]+)}
+            set rest [string range $rest 3 end]
+            continue
+        }
+        set char [string index $rest 0]
+        set rest [string range $rest 1 end]
+        switch -- $char {
+            * { append regex .* }
+            ? { append regex . }
+            default {
+                if {[string is alnum $char] || $char eq "_"} {
+                    append regex $char
+                } else {
+                    append regex \\$char
+                }
+            }
+        }
+    }
+    append regex {$}
+    set by_key {}
+    foreach pin [get_pins -quiet [string map {<n> *} $pattern]] {
+        set name [string map {\\ {}} [get_full_name $pin]]
+        if {![regexp $regex $name -> key]} {
+            set key ""
+        }
+        dict lappend by_key $key $pin
+    }
+    return $by_key
+}
+
+# Nominal clock arrival at a pin, the late rising edge
+proc own::arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value]} {
+        own::stop "no clock arrival at [get_full_name $pin] ('$value')"
+    }
+    return $value
+}
