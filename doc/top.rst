@@ -52,11 +52,34 @@ band between row B and the SRAMs. A partition has its window, multicast,
 configuration and core clock pins on its south edge, so everything that the
 top adds sits below the partitions. The longest wire of the top's own logic
 runs from the middle of the band to the south edge of a corner partition in
-row A, about 480 um. A buffered wire on the middle layers takes roughly 60 ps
-per 100 um at SS by an estimate from the kit's layer resistance and
-capacitance, so about 300 ps for that distance. That fits in one cycle with
-the logic at either end, and we add no pipeline stage on the multicast or
-configuration buses. The top's timing runs will confirm the estimate.
+row A, about 480 um. By our estimate from the kit's layer resistance and
+capacitance and its SS buffer timing, a wire repeated every 100 um with
+BUFx12f takes about 62 ps per 100 um on M5 and 47 ps on M7, so about 300 ps
+for that distance on M5. The partition's constraints leave 565 ps of the cycle
+to the top's side of its window, multicast and configuration ports, and we add
+no pipeline stage on the multicast or configuration buses.
+
+.. list-table:: Longest top paths at SS (estimates)
+   :header-rows: 1
+
+   * - path
+     - wire
+     - logic
+     - total against 565 ps
+   * - multicast entry through the head select to a port's ``mc_slot``
+     - 300 ps
+     - clock to output, select fan-out and the head select, about 150 ps
+     - 450 ps
+   * - a port's ``mc_ready`` or ``link_up`` to the fork's pointers and masks
+     - 300 ps
+     - about five gates and the setup time, about 160 ps
+     - 460 ps
+   * - a port's ``cfg_rdata`` to the answer register
+     - 300 ps
+     - the 8 to 1 select and the setup time, about 130 ps
+     - 430 ps
+
+The top's timing runs will replace these estimates.
 
 Window banks
 ------------

@@ -213,6 +213,7 @@ module ltl_top (
 
   // core reset and credits
   logic        rst_n;
+  logic [7:0]  port_rst_n;
   logic [31:0] xbe_credit;
   logic [31:0] xbe_credit_q;
 
@@ -224,6 +225,7 @@ module ltl_top (
     .core_rst_n   (core_rst_n),
     .xbe_credit   (xbe_credit),
     .rst_n        (rst_n),
+    .port_rst_n   (port_rst_n),
     .xbe_credit_q (xbe_credit_q)
   );
 
@@ -259,7 +261,7 @@ module ltl_top (
     .core_clk   (core_clk),
     .tx_clk     (p0_tx_clk),
     .rx_clk     (p0_rx_clk),
-    .core_rst_n (rst_n),
+    .core_rst_n (port_rst_n[0]),
     .tx_rst_n   (p0_tx_rst_n),
     .rx_rst_n   (p0_rx_rst_n),
     .xbi_valid  (p0_xbi_valid),
@@ -329,7 +331,7 @@ module ltl_top (
     .core_clk   (core_clk),
     .tx_clk     (p1_tx_clk),
     .rx_clk     (p1_rx_clk),
-    .core_rst_n (rst_n),
+    .core_rst_n (port_rst_n[1]),
     .tx_rst_n   (p1_tx_rst_n),
     .rx_rst_n   (p1_rx_rst_n),
     .xbi_valid  (p1_xbi_valid),
@@ -399,7 +401,7 @@ module ltl_top (
     .core_clk   (core_clk),
     .tx_clk     (p2_tx_clk),
     .rx_clk     (p2_rx_clk),
-    .core_rst_n (rst_n),
+    .core_rst_n (port_rst_n[2]),
     .tx_rst_n   (p2_tx_rst_n),
     .rx_rst_n   (p2_rx_rst_n),
     .xbi_valid  (p2_xbi_valid),
@@ -469,7 +471,7 @@ module ltl_top (
     .core_clk   (core_clk),
     .tx_clk     (p3_tx_clk),
     .rx_clk     (p3_rx_clk),
-    .core_rst_n (rst_n),
+    .core_rst_n (port_rst_n[3]),
     .tx_rst_n   (p3_tx_rst_n),
     .rx_rst_n   (p3_rx_rst_n),
     .xbi_valid  (p3_xbi_valid),
@@ -539,7 +541,7 @@ module ltl_top (
     .core_clk   (core_clk),
     .tx_clk     (p4_tx_clk),
     .rx_clk     (p4_rx_clk),
-    .core_rst_n (rst_n),
+    .core_rst_n (port_rst_n[4]),
     .tx_rst_n   (p4_tx_rst_n),
     .rx_rst_n   (p4_rx_rst_n),
     .xbi_valid  (p4_xbi_valid),
@@ -609,7 +611,7 @@ module ltl_top (
     .core_clk   (core_clk),
     .tx_clk     (p5_tx_clk),
     .rx_clk     (p5_rx_clk),
-    .core_rst_n (rst_n),
+    .core_rst_n (port_rst_n[5]),
     .tx_rst_n   (p5_tx_rst_n),
     .rx_rst_n   (p5_rx_rst_n),
     .xbi_valid  (p5_xbi_valid),
@@ -679,7 +681,7 @@ module ltl_top (
     .core_clk   (core_clk),
     .tx_clk     (p6_tx_clk),
     .rx_clk     (p6_rx_clk),
-    .core_rst_n (rst_n),
+    .core_rst_n (port_rst_n[6]),
     .tx_rst_n   (p6_tx_rst_n),
     .rx_rst_n   (p6_rx_rst_n),
     .xbi_valid  (p6_xbi_valid),
@@ -749,7 +751,7 @@ module ltl_top (
     .core_clk   (core_clk),
     .tx_clk     (p7_tx_clk),
     .rx_clk     (p7_rx_clk),
-    .core_rst_n (rst_n),
+    .core_rst_n (port_rst_n[7]),
     .tx_rst_n   (p7_tx_rst_n),
     .rx_rst_n   (p7_rx_rst_n),
     .xbi_valid  (p7_xbi_valid),
