@@ -246,8 +246,14 @@ Reset
 ports and the top's own logic. The reset pin has 40% of the period as its
 input delay, and the partition's constraints give its own ``core_rst_n`` the
 same budget, so the reset can't cross from the pin to a far partition in the
-same cycle. With the
-register, the reset has a whole cycle to spread over the die.
+same cycle. The register has nine copies, one for each port and one for the
+multicast fork and the management decoder, and each is marked to be kept in
+synthesis, which would otherwise merge them. Each copy can then be placed near
+its loads. The pin has the rest of the cycle to reach every copy, about 530
+ps, and a copy next to its partition reaches the partition's reset pin well
+within the 376 ps that the partition leaves to the top. A single register in
+the middle of the band would need about 65 ps of clock to output and 300 ps of
+wire to reach the corner partitions, too close to that budget.
 
 Every partition registers ``core_rst_n`` and ``xbe_credit`` alike at its
 boundary, and counts a credit pulse that arrives with its first cycle out of
