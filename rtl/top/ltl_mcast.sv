@@ -1,8 +1,8 @@
-// Multicast fork. Slots from mci_ enter a two-entry queue, and the slot at its
-// head is shown on one bus to all ports, with a valid for each port that
-// still has to take it. The head is popped once every such port has taken it.
-// A packet's ports come from its first slot, and a port whose link is down
-// while it still owes slots of the packet leaves it for good and counts a drop.
+// The multicast fork takes slots from mci_ into a two-entry queue and shows
+// the head slot on one bus to all ports, with a valid for each port that still
+// has to take it, and pops the head once every such port has. A packet's ports
+// come from its first slot. A port whose link is down while it still owes
+// slots of the packet leaves it for good and counts a drop.
 module ltl_mcast (
   input  logic         clk,
   input  logic         rst_n,

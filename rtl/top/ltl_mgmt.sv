@@ -1,7 +1,7 @@
-// Management decoder. One request at a time is taken from mgi_, sent to its
-// port as a cfg_ request or served here for the top's own registers, and
-// answered on mgo_. A port answers on cfg_rvalid three cycles after the
-// request reaches it, and we simply wait for that answer.
+// The management decoder takes one request at a time from mgi_, sends it to
+// its port as a cfg_ request or serves it from the top's own registers, and
+// answers on mgo_. A port answers on cfg_rvalid three cycles after the request
+// reaches it, and we simply wait for that answer.
 module ltl_mgmt (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,5 +1,4 @@
-// Top level: eight link ports, their window banks, the multicast fork and the
-// management decoder
+// Link transport layer top: eight ports and what they share
 
 module ltl_top (
   input  logic         core_clk,
