@@ -525,7 +525,7 @@ in order, one at a time.
    * - [11:8]
      - register address
      - register address as requested
-   * - [16]
+   * - [12]
      - zero
      - error: unknown op or target
    * - [23:16]

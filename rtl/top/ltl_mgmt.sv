@@ -119,15 +119,13 @@ module ltl_mgmt (
     end
   end
 
-  // The response format puts the error flag on bit 16, which is also the low
-  // bit of the tag, so an error sets that bit and a good answer echoes the tag.
   always_comb begin
     mgo_slot         = '0;
     mgo_slot[3:0]    = req_op;
     mgo_slot[7:4]    = req_target;
     mgo_slot[11:8]   = req_addr;
+    mgo_slot[12]     = resp_error;
     mgo_slot[23:16]  = req_tag;
-    mgo_slot[16]     = req_tag[0] | resp_error;
     mgo_slot[63:32]  = resp_data;
   end
 
