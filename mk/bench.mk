@@ -16,7 +16,7 @@ bench_cells = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
 
 # $(1): build folder, $(2): files, $(3): top module
 bench_build = mkdir -p $(1) && $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps --top-module $(3) --build-jobs $(BENCH_JOBS) -O2 \
+    --timescale 1ns/1ps --x-initial unique --x-assign unique --top-module $(3) --build-jobs $(BENCH_JOBS) -O2 \
     -Mdir $(1) -o $(3) $(2)
 
 .PHONY: bench bench-port bench-run bench-depths bench-selftest
@@ -29,7 +29,7 @@ bench-port:
 
 bench-run:
 	$(call bench_build,$(BENCH_OUT)/obj,$(bench_cells) $(bench_files),ltl_tb)
-	time $(BENCH_OUT)/obj/ltl_tb $(RUN) +period_ns=$(CORE_PERIOD_NS)
+	time $(BENCH_OUT)/obj/ltl_tb +verilator+seed+1 $(RUN) +period_ns=$(CORE_PERIOD_NS)
 
 # The workload at PCS_FIFO_DEPTH 4 and 8. The bench may not override a
 # parameter, so each depth builds a copy of the RTL with only the default
@@ -48,6 +48,10 @@ bench-depths:
 	  tail -n 1 $$dir/workload.log | grep -qx 'BENCH PASS'; \
 	done
 
+CRC_VECTORS := tests/cases/model/crc_vectors.txt
+
 bench-selftest:
 	$(call bench_build,$(BENCH_OUT)/selftest,tb/ltl_tb_pkg.sv tb/ltl_tb_selftest.sv,ltl_tb_selftest)
-	$(BENCH_OUT)/selftest/ltl_tb_selftest +vectors=tests/cases/model/crc_vectors.txt
+	$(BENCH_OUT)/selftest/ltl_tb_selftest $(if $(wildcard $(CRC_VECTORS)),+vectors=$(CRC_VECTORS)) | tee $(BENCH_OUT)/selftest.log
+	$(if $(wildcard $(CRC_VECTORS)),,@echo "note: $(CRC_VECTORS) is not there, only the built-in CRC vectors were checked")
+	grep -q '^SELFTEST PASS' $(BENCH_OUT)/selftest.log

@@ -398,12 +398,18 @@ module ltl_tb;
   // Management
   //
   // One request at a time through mg(); several test processes share it
-  // through mg_busy. The monitor checks that a response holds deadline it is
-  // taken and that none comes unasked.
+  // through mg_busy. The request itself is driven from a clocked block,
+  // because Verilator lets a nonblocking write from a suspended task reach
+  // the design at the same edge. The monitor checks that a response holds
+  // until it is taken and that none comes unasked.
 
   bit mg_busy = 0;
   bit mg_backpressure = 0;
   int mg_outstanding = 0;
+  bit mg_pending = 0;
+  logic [127:0] mg_request = '0;
+  longint mg_start = 0;
+  longint mg_taken = 0;
   longint mg_responses = 0;
   logic [127:0] mg_response = '0;
   bit mgo_stalled = 0;
@@ -417,6 +423,11 @@ module ltl_tb;
       mg_outstanding = 0;
       mgo_stalled = 0;
     end else begin
+      if (mgi_valid && mgi_ready) begin
+        mg_pending = 0;
+        mg_outstanding++;
+        mg_taken++;
+      end
       if (mgo_stalled && (!mgo_valid || mgo_slot != mgo_held))
         fail("mgo_ response changed before mgo_ready took it");
       if (mgo_valid && mgo_ready) begin
@@ -431,6 +442,13 @@ module ltl_tb;
       mgo_held = mgo_slot;
     end
     mgo_ready <= mg_backpressure ? chance(RS_MGMT, 600) : 1'b1;
+    if (mg_pending && cyc + 1 >= mg_start) begin
+      mgi_valid <= 1'b1;
+      mgi_slot <= mg_request;
+    end else begin
+      mgi_valid <= 1'b0;
+      mgi_slot <= '0;
+    end
   end
 
   // Sends one request from cycle start_cycle on and waits for its response.
@@ -460,25 +478,20 @@ module ltl_tb;
     rdata = '0;
     err = 0;
 
-    @(posedge core_clk);
-    while (cyc + 1 < start_cycle)
-      @(posedge core_clk);
-    mgi_valid <= 1'b1;
-    mgi_slot <= request;
+    count = mg_responses;
+    mg_request = request;
+    mg_start = start_cycle;
+    mg_pending = 1;
     limit = cyc + 4000;
-    do begin
+    while (mg_pending) begin
       @(posedge core_clk);
       if (cyc > limit) begin
         fail($sformatf("management request %h never taken", request));
-        mgi_valid <= 1'b0;
+        mg_pending = 0;
         mg_busy = 0;
         return;
       end
-    end while (core_reset_in(cyc) || !mgi_ready);
-    mgi_valid <= 1'b0;
-    mgi_slot <= '0;
-    mg_outstanding++;
-    count = mg_responses;
+    end
     limit = cyc + 4000;
     while (mg_responses == count) begin
       @(posedge core_clk);
@@ -587,6 +600,9 @@ module ltl_tb;
   longint pl_slots [8];
   longint pl_at_last [8];
   int     pl_idle [8];
+  real    pl_any_first [8];
+  real    pl_any_last [8];
+  longint pl_any [8];
 
   function automatic void payload_clear();
     for (int p = 0; p < 8; p++) begin
@@ -595,6 +611,9 @@ module ltl_tb;
       pl_slots[p] = 0;
       pl_at_last[p] = 0;
       pl_idle[p] = 0;
+      pl_any_first[p] = -1.0;
+      pl_any_last[p] = -1.0;
+      pl_any[p] = 0;
     end
   endfunction
 
@@ -611,16 +630,25 @@ module ltl_tb;
         end
         if (pl_first[p] >= 0.0 && $realtime <= steady_to)
           pl_slots[p]++;
+        if ($realtime >= steady_from && $realtime <= steady_to) begin
+          if (pl_any_first[p] < 0.0)
+            pl_any_first[p] = $realtime;
+          pl_any_last[p] = $realtime;
+          pl_any[p]++;
+        end
         pl_idle[p] = 0;
       end else begin
         pl_idle[p]++;
       end
     end
 
+  // A steady stream with no gaps between bursts is counted slot to slot.
   function automatic real payload_gbps(int p);
-    if (pl_first[p] < 0.0 || pl_last[p] <= pl_first[p])
+    if (pl_first[p] >= 0.0 && pl_last[p] - pl_first[p] > 0.5 * (steady_to - steady_from))
+      return real'(pl_at_last[p]) * 128.0 / (pl_last[p] - pl_first[p]);
+    if (pl_any[p] < 2)
       return 0.0;
-    return real'(pl_at_last[p]) * 128.0 / (pl_last[p] - pl_first[p]);
+    return real'(pl_any[p] - 1) * 128.0 / (pl_any_last[p] - pl_any_first[p]);
   endfunction
 
   function automatic real link_gbps(int d);
@@ -872,6 +900,8 @@ module ltl_tb;
       low = 1.0e9;
       for (int d = 0; d < 8; d++) begin
         rate = link_gbps(d);
+        if (lm_win_count[d] < 2)
+          fail($sformatf("no data flit from port %0d reached port %0d in the steady window", d, d ^ 1));
         $display("port %0d to port %0d: %0d data flits in the window, %0.3f Gb/s", d, d ^ 1, lm_win_count[d], rate);
         if (rate < low)
           low = rate;
@@ -881,7 +911,9 @@ module ltl_tb;
     low = 1.0e9;
     for (int p = 0; p < 8; p++) begin
       rate = payload_gbps(p);
-      $display("port %0d egress: %0d slots between bursts, %0.3f Gb/s", p, pl_at_last[p], rate);
+      if (pl_any[p] < 2)
+        fail($sformatf("port %0d delivered no payload in the steady window", p));
+      $display("port %0d egress: %0d slots in the window, %0.3f Gb/s", p, pl_any[p], rate);
       if (rate < low)
         low = rate;
     end

@@ -581,6 +581,10 @@ package ltl_tb_pkg;
       lm_corrupted[d] = 0;
       lm_timeouts_seen[d] = 0;
       lm_win_count[d] = 0;
+      lm_next_seq[d] = 0;
+      lm_epoch[d] = 4'h0;
+      lm_epoch_known[d] = 0;
+      lm_up[d] = 0;
       lm_win_first[d] = 0.0;
       lm_win_last[d] = 0.0;
     end
