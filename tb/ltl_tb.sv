@@ -451,8 +451,7 @@ module ltl_tb;
     end
   end
 
-  // Sends one request from cycle start_cycle on and waits for its response.
-  // The tag is even, so that bit 16 of the response is the error flag alone.
+  // Sends one request from cycle start_cycle on and waits for its response
   task automatic mg_at(input longint start_cycle, input int op, input int target, input int addr,
                        input logic [31:0] wdata, output logic [31:0] rdata, output bit err);
     logic [127:0] request;
@@ -467,7 +466,7 @@ module ltl_tb;
       @(posedge core_clk);
     mg_busy = 1;
     tag = tag_next;
-    tag_next = (tag_next + 2) % 256;
+    tag_next = (tag_next + 37) % 256;
     request = '0;
     request[3:0] = 4'(op);
     request[7:4] = 4'(target);
@@ -504,14 +503,14 @@ module ltl_tb;
     response = mg_response;
     mg_busy = 0;
 
-    err = response[16];
+    err = response[12];
     rdata = response[63:32];
     expected = '0;
     expected[3:0] = 4'(op);
     expected[7:4] = 4'(target);
     expected[11:8] = 4'(addr);
     expected[23:16] = 8'(tag);
-    expected[16] = bad;
+    expected[12] = bad;
     if (response[127:64] != '0 || response[31:0] != expected[31:0])
       fail($sformatf("management response %h to request %h, expected fields %h", response, request,
                      expected[31:0]));

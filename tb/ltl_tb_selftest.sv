@@ -63,6 +63,7 @@ module ltl_tb_selftest;
     logic [127:0] s;
     string msg;
     string path;
+    string text;
     int fd;
     int n;
     int line;
@@ -94,18 +95,17 @@ module ltl_tb_selftest;
         $display("MISS cannot read %s", path);
       end else begin
         line = 0;
-        while (!$feof(fd)) begin
-          n = 0;
-          for (int i = 0; i < 15; i++)
-            n += $fscanf(fd, " %h", w[i]);
-          n += $fscanf(fd, " %h", expected);
-          if (n == 16) begin
-            line++;
-            expect_crc($sformatf("%s line %0d", path, line), w, expected);
-          end else if (n != 0 && n != -1) begin
+        while ($fgets(text, fd) > 0) begin
+          if (text.len() < 2 || text[0] == "#")
+            continue;
+          n = $sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", w[0], w[1], w[2], w[3],
+                      w[4], w[5], w[6], w[7], w[8], w[9], w[10], w[11], w[12], w[13], w[14], expected);
+          line++;
+          if (n != 16) begin
             misses++;
-            $display("MISS %s: unreadable vector after line %0d", path, line);
-            break;
+            $display("MISS %s: unreadable vector %0d", path, line);
+          end else begin
+            expect_crc($sformatf("%s vector %0d", path, line), w, expected);
           end
         end
         $fclose(fd);
