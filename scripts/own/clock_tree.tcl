@@ -56,6 +56,7 @@ switch -- $level {
 # taken off before arrivals are read.
 set_propagated_clock [all_clocks]
 unset_timing_derate
+own::update_timing
 
 # Scheduled sinks keep their insertion but stay out of the skew.
 set scheduled {}
@@ -82,21 +83,6 @@ proc ps {value} {
     format %.1f $value
 }
 
-# A clock port that still drives its sinks directly has no tree yet.
-proc check_tree {clock} {
-    foreach source [get_property $clock sources] {
-        set net [get_nets -quiet [get_full_name $source]]
-        if {$net eq ""} {
-            own::stop "no net on the source [get_full_name $source] of [get_name $clock]"
-        }
-        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-        set loads [lsearch -all -inline -exact [lmap pin $loads {get_property $pin is_hierarchical}] 0]
-        if {[llength $loads] > 64} {
-            own::stop "[get_name $clock] drives [llength $loads] pins from its port, no clock tree is built"
-        }
-    }
-}
-
 # partition clock pin of a top clock: core_clk reaches all eight, a PHY clock one
 proc partition_port {clock} {
     if {$clock eq "core_clk"} {
@@ -114,7 +100,7 @@ proc skew_limit {clock} {
 
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    check_tree $clock
+    own::check_tree $clock
     set registers {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
         dict set registers [get_full_name $pin] [own::arrival $pin]

@@ -94,27 +94,51 @@ proc own::libraries {corner} {
 
 # The kit's Liberty warns about output timing groups in every file.
 proc own::read_libraries {corner} {
-    suppress_message STA 1212
+    if {[info commands suppress_message] ne ""} {
+        suppress_message STA 1212
+    } else {
+        suppress_msg 1212
+    }
     foreach file [own::libraries $corner] {
         read_liberty $file
     }
 }
 
-# One level's database with its constraints and parasitics (openroad)
+# One level's database with its constraints and parasitics (openroad), clocks
+# propagated. The placement estimate leaves out ideal clock nets, so the clocks are
+# propagated first.
 proc own::load_database {database sdc spef corner} {
     own::need_file $database database
     own::need_file $sdc constraints
     read_db $database
     own::read_libraries $corner
     read_sdc $sdc
+    set_propagated_clock [all_clocks]
     if {$spef ne ""} {
-        own::need_file $spef SPEF
-        read_spef $spef
+        own::read_spef $spef ""
     } else {
         source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
         estimate_parasitics -placement
         own::note "no SPEF given, parasitics estimated from placement"
     }
+}
+
+# The names hold dots from synthesis, so a SPEF is read with its own divider.
+proc own::read_spef {spef path} {
+    own::need_file $spef SPEF
+    set divider /
+    set file [open $spef]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+    }
+    close $file
+    sta::set_path_divider $divider
+    if {$path eq ""} {
+        read_spef $spef
+    } else {
+        read_spef -path $path $spef
+    }
+    sta::set_path_divider /
 }
 
 # Both levels' netlists linked flat at the top (sta), each partition copy with its
@@ -133,11 +157,9 @@ proc own::load_flat {top_netlist port_netlist top_spef port_spef sdc corner {vie
     }
     read_sdc $sdc
     if {$top_spef ne "" || $port_spef ne ""} {
-        own::need_file $top_spef "top SPEF"
-        own::need_file $port_spef "partition SPEF"
-        read_spef $top_spef
+        own::read_spef $top_spef ""
         foreach cell $partitions {
-            read_spef -path [get_full_name $cell] $port_spef
+            own::read_spef $port_spef [get_full_name $cell]
         }
     } else {
         own::note "no SPEF given, nets are timed without parasitics"
@@ -230,6 +252,12 @@ proc own::schedule_pins {pattern} {
     return $by_key
 }
 
+# Arrivals are read only once timing is up to date; openroad crashes otherwise.
+proc own::update_timing {} {
+    find_timing_paths -path_delay max -group_path_count 1
+    return
+}
+
 # Nominal clock arrival at a pin, the late rising edge
 proc own::arrival {pin} {
     set value [get_property $pin arrival_max_rise]
@@ -237,4 +265,19 @@ proc own::arrival {pin} {
         own::stop "no clock arrival at [get_full_name $pin] ('$value')"
     }
     return $value
+}
+
+# A clock port that still drives its sinks directly has no tree yet.
+proc own::check_tree {clock} {
+    foreach source [get_property $clock sources] {
+        set net [get_nets -quiet [get_full_name $source]]
+        if {$net eq ""} {
+            own::stop "no net on the source [get_full_name $source] of [get_name $clock]"
+        }
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        set loads [lsearch -all -inline -exact [lmap pin $loads {get_property $pin is_hierarchical}] 0]
+        if {[llength $loads] > 64} {
+            own::stop "[get_name $clock] drives [llength $loads] pins from its port, no clock tree is built"
+        }
+    }
 }
