@@ -6,6 +6,9 @@ const
   SLOTS : 2;
   WORDS : 4;
   PACE : 5;
+
+  -- The drain liveness pass is slow, so it runs in its own configuration
+  -- with the TX FIFO threshold always met.
   FIFO_STALLS : true;
   CHECK_DRAIN : false;
 
