@@ -385,6 +385,12 @@ CRC. A flit that has started at the PCS is always sent whole, so a replay
 starts at the next flit boundary. After REPLAY_LIMIT timeouts in a row without
 ack progress, the port takes a local link reset.
 
+A far end that stops while the window is empty causes no timeout. Since an UP
+port sends a header at least every KEEPALIVE cycles, a port that is UP and
+receives no used flit for REPLAY_LIMIT times KEEPALIVE core cycles in a row
+also takes a local link reset. Both ends of a link must therefore be given the
+same KEEPALIVE.
+
 Control flits
 ~~~~~~~~~~~~~
 
@@ -466,8 +472,8 @@ it; a clear and an increment in the same cycle leave 0.
      - REPLAY_LIMIT
      - RW
      - 8
-     - [3:0] timeouts in a row without ack progress before a local link reset
-       (0 acts as 1)
+     - [3:0] timeouts in a row without ack progress, or keepalive intervals
+       without a used flit, before a local link reset (0 acts as 1)
    * - 3
      - KEEPALIVE
      - RW
@@ -593,6 +599,9 @@ Where requests meet
      - The ack is applied first. If it makes progress there is no replay.
    * - A NAK and the timeout in one cycle
      - One replay from ack+1, counted once in REPLAYS.
+   * - An ack frees the flit that the sender is reading for a replay
+     - The flit is still sent whole and unchanged; the packer does not reuse
+       its window entry until the last word has been read.
    * - A management write to a port in link reset
      - Served as usual; the value is kept through the link reset.
    * - REINIT written while the link is DOWN or INIT
