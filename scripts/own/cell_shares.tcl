@@ -8,7 +8,7 @@ set options [own::arguments {
     max_slvt_pct 25
     hold_prefix hold
 }]
-own::need_file [dict get $options database] database
+own::input database [dict get $options database]
 read_db [dict get $options database]
 
 set block [ord::get_db_block]

@@ -74,6 +74,12 @@ proc own::need_file {path what} {
     }
 }
 
+# Name each input in the log, so a figure can be traced to its run.
+proc own::input {what path} {
+    own::need_file $path $what
+    puts "input: $what $path"
+}
+
 # Liberty of every cell flavour and the window SRAM at one corner (slow or fast)
 proc own::libraries {corner} {
     set directory $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -108,8 +114,8 @@ proc own::read_libraries {corner} {
 # propagated. The placement estimate leaves out ideal clock nets, so the clocks are
 # propagated first.
 proc own::load_database {database sdc spef corner} {
-    own::need_file $database database
-    own::need_file $sdc constraints
+    own::input database $database
+    own::input constraints $sdc
     read_db $database
     own::read_libraries $corner
     read_sdc $sdc
@@ -125,7 +131,7 @@ proc own::load_database {database sdc spef corner} {
 
 # The names hold dots from synthesis, so a SPEF is read with its own divider.
 proc own::read_spef {spef path} {
-    own::need_file $spef SPEF
+    own::input SPEF $spef
     set divider /
     set file [open $spef]
     while {[gets $file line] >= 0} {
@@ -144,9 +150,9 @@ proc own::read_spef {spef path} {
 # Both levels' netlists linked flat at the top (sta), each partition copy with its
 # own SPEF path
 proc own::load_flat {top_netlist port_netlist top_spef port_spef sdc corner {view ""}} {
-    own::need_file $top_netlist "top netlist"
-    own::need_file $port_netlist "partition netlist"
-    own::need_file $sdc constraints
+    own::input "top netlist" $top_netlist
+    own::input "partition netlist" $port_netlist
+    own::input constraints $sdc
     own::read_libraries $corner
     read_verilog $port_netlist
     read_verilog $top_netlist
@@ -171,7 +177,7 @@ proc own::load_flat {top_netlist port_netlist top_spef port_spef sdc corner {vie
 # references are clock-pin globs; <n> stands for the same text in both, so that a
 # sink is paired with its own references.
 proc own::read_schedule {path} {
-    own::need_file $path "skew schedule"
+    own::input "skew schedule" $path
     set header [list group sinks references offset_ps reason]
     set groups {}
     set seen_header 0

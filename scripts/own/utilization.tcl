@@ -12,7 +12,7 @@ set options [own::arguments {
     partitions 0
     max_channel_um 10
 }]
-own::need_file [dict get $options database] database
+own::input database [dict get $options database]
 read_db [dict get $options database]
 
 set block [ord::get_db_block]

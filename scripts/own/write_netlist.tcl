@@ -6,7 +6,7 @@ set options [own::arguments {
     database {}
     netlist {}
 }]
-own::need_file [dict get $options database] database
+own::input database [dict get $options database]
 read_db [dict get $options database]
 
 set physical {}

@@ -84,8 +84,10 @@ module ltl_scan_tb;
       failed = 0;
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (errors[chain] == 0) begin
+          string polarity;
+          polarity = invert[chain] ? "inverted" : "as shifted";
           $display("PASS chain%0d: %0d stages, %0d bits returned %s after %0d cycles", chain,
-                   length[chain], WINDOW, invert[chain] ? "inverted" : "as shifted", length[chain]);
+                   length[chain], WINDOW, polarity, length[chain]);
         end else begin
           failed++;
           $display("FAIL chain%0d: %0d stages, %0d of %0d bits wrong, first at edge %0d (scan_out %b)",

@@ -90,6 +90,8 @@ def main():
     for path in (netlist, Path(args.chains)):
         if not path.is_file():
             fail(f"{path} is not there")
+    print(f"input: netlist {netlist}")
+    print(f"input: chains {args.chains}")
     chains = read_chains(args.chains)
     if len(chains) != 6:
         fail(f"the testbench drives 6 chains, the list has {len(chains)}")

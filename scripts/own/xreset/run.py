@@ -37,6 +37,7 @@ def main():
     for path in sources:
         if not path.is_file():
             fail(f"{path} is not there")
+    print(f"input: design {design}, RTL under {args.root}")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
