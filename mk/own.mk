@@ -1,5 +1,4 @@
-# Own checks of what signoff does not measure, one target each; own-checks runs
-# those whose inputs exist, own-selftest shows each failing on a bad input
+# Own checks of the targets that signoff does not measure
 
 OWN_OUT := build/own
 OWN_LOGS := $(OWN_OUT)/logs

@@ -1,4 +1,4 @@
-# Hold-buffer share of the standard-cell area and SLVT share of the cells of one level
+# Hold-buffer and SLVT shares of one level's standard cells
 
 source [file join [file dirname [info script]] common.tcl]
 

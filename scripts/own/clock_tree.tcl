@@ -1,5 +1,4 @@
-# Clock insertion and skew at SS against the budgets, on one level's database or
-# on both levels read flat
+# Clock insertion and skew at SS against the budgets, per level or flat
 
 source [file join [file dirname [info script]] common.tcl]
 

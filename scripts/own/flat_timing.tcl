@@ -1,4 +1,4 @@
-# Setup and hold per clock with both levels read flat, one mode and one corner a session
+# Setup and hold per clock with both levels read flat, one mode and corner
 
 source [file join [file dirname [info script]] common.tcl]
 

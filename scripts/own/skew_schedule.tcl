@@ -1,5 +1,4 @@
-# Scheduled clock offsets at SS against the skew schedule, on the top's database or
-# on both levels read flat
+# Scheduled clock offsets at SS against the skew schedule
 
 source [file join [file dirname [info script]] common.tcl]
 

@@ -1,5 +1,4 @@
-# Hold repair of this OpenROAD on two flops with a short path: the buffers that
-# repair_timing -hold adds must carry the name that cell_shares.tcl counts.
+# Names that this OpenROAD's hold repair gives its buffers
 
 source [file join [file dirname [info script]] ../../../scripts/own/common.tcl]
 
@@ -7,6 +6,8 @@ set options [own::arguments {
     out {}
     prefix hold
 }]
+# Every cell that repair_timing -hold adds must carry the name that cell_shares.tcl
+# counts, or hold buffers would go uncounted.
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir [dict get $options out]
 set netlist [file join [dict get $options out] hold_names.v]

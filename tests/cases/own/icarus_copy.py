@@ -1,15 +1,12 @@
 #!/usr/bin/env python3
-"""Copy the RTL with the constructs that Icarus 13 cannot elaborate written out.
-
-The copy serves only the self-test of the reset bench, which needs RTL that Icarus
-reads in order to show the bench failing on a reset that never comes. Each rewrite
-keeps the logic and applies only where its line is still found.
-"""
+"""Copy the RTL with the constructs that Icarus 13 cannot elaborate written out."""
 
 import shutil
 import sys
 from pathlib import Path
 
+# The copy serves only the reset bench's self-test. Each rewrite keeps the logic
+# and applies only where its line is still found.
 REWRITES = {
     "port/ltl_pkg.sv": [
         ("function automatic logic [31:0][CRC_IN_W-1:0] crc_masks();\n    logic [31:0][CRC_IN_W-1:0] masks;",

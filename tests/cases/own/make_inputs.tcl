@@ -1,10 +1,4 @@
-# Inputs for the own checks' self-test, each made from a database of the flow:
-#   cts         a quick clock tree and hold repair on a placed partition
-#   outline     the partition floorplan on a 3:1 die
-#   channel     the top floorplan with u_port1 moved 6 um south
-#   slvt        every cell of a placed partition swapped to its SLVT twin
-#   hold        hold repair at 40 ps of margin on top of a clock tree
-#   late_clock  one register of a clock tree behind eight more buffers
+# Bad inputs for the own checks' self-test, made from the flow's databases
 
 source [file join [file dirname [info script]] ../../../scripts/own/common.tcl]
 
@@ -33,6 +27,7 @@ proc timing_setup {} {
 
 switch -- $kind {
     cts {
+        # quick clock tree and hold repair on the placed partition
         timing_setup
         clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} \
             -sink_clustering_enable
@@ -43,6 +38,7 @@ switch -- $kind {
         detailed_placement
     }
     outline {
+        # the partition on a 3:1 die
         set die [$block getDieArea]
         set height [expr {round([$die dx] / 3.0)}]
         set outline [odb::Rect]
@@ -50,6 +46,7 @@ switch -- $kind {
         $block setDieArea $outline
     }
     channel {
+        # u_port1 moved 6 um south
         set inst [$block findInst u_port1]
         if {$inst eq "NULL"} {
             own::stop "no u_port1 in [dict get $options database]"
@@ -60,6 +57,7 @@ switch -- $kind {
         $inst setPlacementStatus FIRM
     }
     slvt {
+        # every cell swapped to its SLVT twin
         read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
         set swapped 0
         foreach inst [$block getInsts] {
@@ -74,12 +72,14 @@ switch -- $kind {
         own::note "$swapped cells swapped to SLVT"
     }
     hold {
+        # hold repair at 40 ps of margin
         timing_setup
         set_propagated_clock [all_clocks]
         estimate_parasitics -placement
         repair_timing -hold -hold_margin 40 -allow_setup_violations -max_buffer_percent 40
     }
     late_clock {
+        # one register behind eight more clock buffers
         set flop ""
         foreach inst [$block getInsts] {
             if {[string match SDFH* [[$inst getMaster] getName]] && [string match u_pack.* [$inst getName]]} {
