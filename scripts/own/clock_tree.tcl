@@ -190,7 +190,7 @@ foreach clock [all_clocks] {
             own::result [expr {$skew <= [skew_limit $name]}] ${name}_skew \
                 "[ps $skew] ps over [dict size $free] registers ($excluded scheduled), limit [skew_limit $name] ps"
 
-            # The core skew is shared: the spread inside each partition, and the spread of
+            # The core skew is split: the spread inside each partition, and the spread of
             # the top's registers against each partition's pin plus its mean inside delay.
             if {$name eq "core_clk"} {
                 set partition_skew [tcl::mathfunc::max {*}[lmap {instance values} $inside {spread $values}]]

@@ -1,4 +1,4 @@
-# Arguments, results and design loading shared by the own checks
+# Arguments, results and design loading for every own check
 
 namespace eval own {
     variable failures 0
