@@ -138,7 +138,14 @@ is reloaded at every ack progress and replay. When it runs out the framer goes
 back to ``last_acked``+1, unless an ack with progress arrives in the same cycle.
 The REPLAY_LIMIT-th expiry in a row takes a local link reset instead of a
 replay, since the window is lost anyway. The packer may open a flit while fewer
-than 32 flits are held.
+than 32 flits are held, and never in the entry of a data flit that the framer is
+still sending, even when an ack has freed it, so a replayed flit always goes out
+whole and unchanged.
+
+The far end also counts as gone when no used flit has arrived for REPLAY_LIMIT
+keepalive intervals in a row while UP. That takes the same local link reset as
+the replay limit and covers a far end that stops while the window is empty, when
+no timer runs.
 
 Framer
 ~~~~~~
@@ -155,7 +162,9 @@ cycle second in every five. The decision cycle issues word 0, and the flit
 takes 20 cycles. Data flit words 0 to 14 are read back from the window. The
 header is built fresh from the stored descriptors, the sequence number and the
 current ack, NAK, credit counts and epochs. Slots whose descriptor is not valid
-are sent as zeros. Word 15 carries the CRC.
+are sent as zeros. Word 15 carries the CRC. A re-init that comes between a
+flit's start and its header turns that flit into an init flit with empty slots,
+so that no flit built for the old link goes out with a header of the new one.
 
 Window read pipeline
 ~~~~~~~~~~~~~~~~~~~~
@@ -441,12 +450,21 @@ Handshake
      - a new far link (re-init to INIT), or a reset source
 
 The reset sources are the core reset, the synchronized tx and rx port resets,
-the replay limit and REINIT, and any of them leads to ASSERT from any state.
-Each side's report is its link reset register, synchronized into the core. The
-core lets its own half of each FIFO go only after both far halves have been held
-in reset and released, so every pointer and every synchronized copy of a
-pointer starts from the same empty state. Pointer synchronizers need no reset
-for the same reason. A link reset from a tx reset of 8 cycles takes about 10
+the replay limit, a silent far end and REINIT, and any of them leads to ASSERT
+from any state. Each side's report is its link reset register, synchronized into
+the core. ASSERT lasts at least 8 core cycles before the reports count, which
+covers the round trip of up to three tx periods into a side and three core
+cycles back, so a report left over from before the request can't end it early.
+
+The core releases its half of the transmit FIFO only after the tx half has been
+held in reset and released, so the framer never writes while the reader is
+held. The core half of the receive FIFO is released three cycles into DRAIN,
+while the rx half is still held, because the rx writer never waits and must find
+the reader running when it starts. The three cycles let the reset write pointer
+reach the core through its synchronizer first. Words read during DRAIN are
+dropped by the receive checker, which is still in reset. Either way every
+pointer and every synchronized copy of a pointer starts from the same empty
+state, and the pointer synchronizers need no reset. A link reset from a tx reset of 8 cycles takes about 10
 core cycles more than the reset itself, for the round trip through the
 synchronizers.
 
@@ -456,8 +474,8 @@ and without a new epoch. The framer finishes the flit it is sending, because
 the PCS must see every flit whole.
 
 The own epoch is 0 after the core reset and increments at each rising tx or rx
-reset (seen in the core domain), each replay limit and each REINIT, even when a
-link reset is already in progress. The core reset itself takes no epoch.
+reset (seen in the core domain), each replay limit, each silent far end and
+each REINIT, even when a link reset is already in progress. The core reset itself takes no epoch.
 LINK_RESETS counts the same events and every re-init.
 
 Minimum reset lengths
@@ -472,10 +490,10 @@ Minimum reset lengths
      - why
    * - ``core_rst_n``
      - 16 core cycles
-     - 9 core cycles
-     - from an unknown start, the acknowledge from each side must be true
-       before ASSERT may be left, which takes the two reset stages, up to three
-       tx periods into the side and three core cycles back
+     - 1 core cycle
+     - the port register takes it and the second stage resets the core logic,
+       and the handshake then holds the link reset for at least 8 more cycles
+       whatever state the synchronizers started in
    * - ``tx_rst_n``
      - 8 tx cycles
      - 1 tx cycle

@@ -29,6 +29,7 @@ module ltl_link
   output logic       link_reset,
   output logic       protocol_reset,
   output logic       link_restart,
+  output logic       rx_read_reset,
   output logic       tx_reset,
   output logic       rx_reset,
 
@@ -108,14 +109,22 @@ module ltl_link
   logic [2:0] state;
   logic [2:0] state_next;
   logic       reinit_far;
+  logic [3:0] assert_cycles;
+  logic [1:0] drain_cycles;
+  logic       sides_held;
 
   assign reinit_far = new_far && state == STATE_UP;
+
+  // An acknowledge counts only after ASSERT has lasted a full round trip through the
+  // synchronizers (three tx periods in, three core cycles back), so a stale one from
+  // before the request can't end the reset early.
+  assign sides_held = assert_cycles == 4'd8 && tx_acknowledge && rx_acknowledge;
 
   always_comb begin
     state_next = state;
     case (state)
       STATE_ASSERT: begin
-        if (!tx_source && !rx_source && tx_acknowledge && rx_acknowledge) begin
+        if (!tx_source && !rx_source && sides_held) begin
           state_next = STATE_DRAIN;
         end
       end
@@ -143,6 +152,9 @@ module ltl_link
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       state <= STATE_ASSERT;
+      assert_cycles <= 4'd0;
+      drain_cycles <= 2'd0;
+      rx_read_reset <= 1'b1;
       request_to_sides <= 1'b1;
       link_reset <= 1'b1;
       protocol_reset <= 1'b1;
@@ -153,6 +165,21 @@ module ltl_link
       far_held <= 1'b0;
     end else begin
       state <= state_next;
+      if (state_next != STATE_ASSERT || state != STATE_ASSERT) begin
+        assert_cycles <= 4'd0;
+      end else if (assert_cycles != 4'd8) begin
+        assert_cycles <= assert_cycles + 4'd1;
+      end
+      if (state != STATE_DRAIN) begin
+        drain_cycles <= 2'd0;
+      end else if (drain_cycles != 2'd3) begin
+        drain_cycles <= drain_cycles + 2'd1;
+      end
+
+      // The core half of the receive FIFO starts shortly into DRAIN, before the rx
+      // half can leave reset, because the rx writer never waits. The delay lets the
+      // reset write pointer reach the core through its synchronizer first.
+      rx_read_reset <= state_next == STATE_ASSERT || (state_next == STATE_DRAIN && drain_cycles < 2'd2);
       request_to_sides <= state_next == STATE_ASSERT;
       link_reset <= state_next == STATE_ASSERT || state_next == STATE_DRAIN;
       protocol_reset <= state_next == STATE_ASSERT || state_next == STATE_DRAIN || reinit_far;

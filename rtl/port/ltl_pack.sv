@@ -41,6 +41,8 @@ module ltl_pack
   input  logic                          claim_bank,
   input  logic [7:0]                    claim_addr,
   input  logic                          sender_wants,
+  input  logic                          sender_reading,
+  input  logic [4:0]                    sender_entry,
 
   // window banks
   output logic                          win0_ce,
@@ -247,7 +249,7 @@ module ltl_pack
         fill <= 4'd0;
         closing <= 1'b0;
       end else if (!open) begin
-        open <= window_open && link_up;
+        open <= window_open && link_up && !(sender_reading && sender_entry == {next_seq, bank});
         desc <= '0;
       end else if (fill_next == 4'(FLIT_SLOTS) || (fill_next != 4'd0 && sender_wants)) begin
         closing <= 1'b1;

@@ -85,6 +85,7 @@ module ltl_port
   logic       link_reset;
   logic       protocol_reset;
   logic       link_restart;
+  logic       rx_read_reset;
   logic       tx_reset;
   logic       rx_reset;
   logic [1:0] link_state;
@@ -92,6 +93,7 @@ module ltl_port
   logic [3:0] far_epoch;
   logic       far_held;
   logic       replay_limit_hit;
+  logic       silence_hit;
   logic       reinit;
   logic       new_far;
   logic [3:0] new_far_epoch;
@@ -104,7 +106,7 @@ module ltl_port
     .core_rst_n      (core_rst_n),
     .tx_rst_n        (tx_rst_n),
     .rx_rst_n        (rx_rst_n),
-    .replay_limit_hit(replay_limit_hit),
+    .replay_limit_hit(replay_limit_hit || silence_hit),
     .reinit          (reinit),
     .new_far         (new_far),
     .new_far_epoch   (new_far_epoch),
@@ -114,6 +116,7 @@ module ltl_port
     .link_reset      (link_reset),
     .protocol_reset  (protocol_reset),
     .link_restart    (link_restart),
+    .rx_read_reset   (rx_read_reset),
     .tx_reset        (tx_reset),
     .rx_reset        (rx_reset),
     .link_state      (link_state),
@@ -196,6 +199,8 @@ module ltl_port
   logic [7:0]             claim_addr;
   logic                   sender_wants;
   logic                   flit_pending;
+  logic                   sender_reading;
+  logic [4:0]             sender_entry;
 
   ltl_pack u_pack (
     .clk             (core_clk),
@@ -222,6 +227,8 @@ module ltl_port
     .claim_bank      (claim_bank),
     .claim_addr      (claim_addr),
     .sender_wants    (sender_wants),
+    .sender_reading  (sender_reading),
+    .sender_entry    (sender_entry),
     .win0_ce         (win0_ce),
     .win0_we         (win0_we),
     .win0_addr       (win0_addr),
@@ -249,13 +256,15 @@ module ltl_port
     .ack_nak         (ack_nak),
     .timeout         (timeout),
     .replay_limit    (replay_limit),
+    .keepalive       (keepalive),
     .next_seq        (next_seq),
     .send_seq        (send_seq),
     .last_acked      (last_acked),
     .window_open     (window_open),
     .data_ready      (data_ready),
     .replay_start    (replay_start),
-    .replay_limit_hit(replay_limit_hit)
+    .replay_limit_hit(replay_limit_hit),
+    .silence_hit     (silence_hit)
   );
 
   // transmit framer
@@ -294,6 +303,8 @@ module ltl_port
     .claim_bank    (claim_bank),
     .claim_addr    (claim_addr),
     .sender_wants  (sender_wants),
+    .reading       (sender_reading),
+    .reading_entry (sender_entry),
     .fifo_write    (fifo_write),
     .fifo_data     (fifo_data),
     .fifo_read_seen(fifo_read_seen)
@@ -344,7 +355,7 @@ module ltl_port
     .wr_data     ({prx_sof_port, prx_data_port}),
     .wr_read_seen(rx_unused_seen),
     .rd_clk      (core_clk),
-    .rd_rst      (link_reset),
+    .rd_rst      (rx_read_reset),
     .rd_ready    (rx_word_ready),
     .rd_valid    (rx_word_valid),
     .rd_first    (rx_unused_first),

@@ -15,13 +15,15 @@ module ltl_retry (
   input  logic        ack_nak,
   input  logic [15:0] timeout,
   input  logic [3:0]  replay_limit,
+  input  logic [11:0] keepalive,
   output logic [7:0]  next_seq,
   output logic [7:0]  send_seq,
   output logic [7:0]  last_acked,
   output logic        window_open,
   output logic        data_ready,
   output logic        replay_start,
-  output logic        replay_limit_hit
+  output logic        replay_limit_hit,
+  output logic        silence_hit
 );
 
   // ack check: the ack must name a flit that has been filled
@@ -113,7 +115,8 @@ module ltl_retry (
       window_open <= flit_closed ? window_used <= 8'd31 : window_used <= 8'd32;
       data_ready <= send_seq_next != next_seq_next;
       replay_start <= nak_replay || timeout_replay;
-      replay_limit_hit <= timer_expired && !ack_progress && limit_reached;
+      // one request per limit, even when a timeout of 1 expires again at once
+      replay_limit_hit <= timer_expired && !ack_progress && limit_reached && !replay_limit_hit;
       if (ack_progress || nak_replay || timer_expired || !outstanding) begin
         timer <= timeout - 16'd1;
       end else if (link_up) begin
@@ -123,6 +126,30 @@ module ltl_retry (
         timeouts_in_row <= 4'd0;
       end else if (timer_expired) begin
         timeouts_in_row <= timeouts_in_row + 4'd1;
+      end
+    end
+  end
+
+  // A far end that has gone quiet: no used flit for REPLAY_LIMIT keepalive intervals
+  // while UP. The far end sends a header at least once an interval.
+  logic [11:0] quiet_cycles;
+  logic [3:0]  quiet_intervals;
+  logic        interval_done;
+
+  assign interval_done = quiet_cycles + 12'd1 >= keepalive;
+
+  always_ff @(posedge clk) begin
+    if (rst || !link_up || ack_valid) begin
+      quiet_cycles <= 12'd0;
+      quiet_intervals <= 4'd0;
+      silence_hit <= 1'b0;
+    end else begin
+      silence_hit <= interval_done && quiet_intervals + 4'd1 >= replay_limit && !silence_hit;
+      if (interval_done) begin
+        quiet_cycles <= 12'd0;
+        quiet_intervals <= quiet_intervals + {3'd0, quiet_intervals != 4'd15};
+      end else begin
+        quiet_cycles <= quiet_cycles + 12'd1;
       end
     end
   end

@@ -42,6 +42,8 @@ module ltl_txframe
   output logic                   claim_bank,
   output logic [7:0]             claim_addr,
   output logic                   sender_wants,
+  output logic                   reading,
+  output logic [4:0]             reading_entry,
 
   // transmit FIFO
   output logic                   fifo_write,
@@ -138,6 +140,11 @@ module ltl_txframe
     end
   end
 
+  // The entry of a data flit being sent stays out of the packer's reach until the
+  // flit is done, even when an ack frees it during a replay.
+  assign reading = active && flit_type == TYPE_DATA;
+  assign reading_entry = flit_seq[4:0];
+
   // schedule stage: the window claim goes to the packer a cycle ahead of the request
   logic [3:0] token_word;
   logic [1:0] token_type;
@@ -214,8 +221,22 @@ module ltl_txframe
   logic [7:0]         header_seq;
 
   assign read_word = rdata[tag_bank[4]];
-  assign is_data = tag_type[4] == TYPE_DATA;
-  assign is_init = tag_type[4] == TYPE_INIT;
+  // A re-init between a flit's start and its header turns the flit into an init
+  // flit, so that nothing built for the old link goes out under the new header.
+  logic       flit_void;
+  logic [1:0] header_type;
+
+  always_ff @(posedge clk) begin
+    if (rst || protocol_reset) begin
+      flit_void <= 1'b1;
+    end else if (start) begin
+      flit_void <= 1'b0;
+    end
+  end
+
+  assign header_type = flit_void ? TYPE_INIT : tag_type[4];
+  assign is_data = header_type == TYPE_DATA;
+  assign is_init = header_type == TYPE_INIT;
   assign word_desc = is_data ? read_word[SLOT_W-1:HDR_DESC] : '0;
   assign header_nak_bit = !is_init && nak_pending;
   assign header_ack = is_init ? 8'd255 : last_good;
@@ -224,14 +245,14 @@ module ltl_txframe
 
   assign header = {word_desc, advertised[3], advertised[2], advertised[1], advertised[0],
                    3'd0, far_held, far_epoch, own_epoch, 3'd0, header_nak_bit,
-                   header_ack, header_seq, 6'd0, tag_type[4]};
+                   header_ack, header_seq, 6'd0, header_type};
 
 
   always_comb begin
     assembled = '0;
     if (tag_word[4] == 4'd0) begin
       assembled = header;
-    end else if (is_data && tag_word[4] != 4'd15 && flit_valid[tag_word[4]]) begin
+    end else if (tag_type[4] == TYPE_DATA && tag_word[4] != 4'd15 && flit_valid[tag_word[4]]) begin
       assembled = read_word;
     end
   end
