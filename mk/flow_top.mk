@@ -18,7 +18,7 @@ PORT_VIEWS ?= $(TOP_BUILD)/port_views
 PORT_STAGES := 6_final 5_route 4_cts 3_place 3_3_place_gp 2_floorplan 2_4_floorplan_pdn 2_3_floorplan_tapcell
 PORT_DB ?= $(firstword $(wildcard $(foreach stage,$(PORT_STAGES),$(CURDIR)/build/ltl_port/results/$(stage).odb)))
 
-.PHONY: top-port-views top-synth top-floorplan top-place top-report
+.PHONY: top-port-views top-synth top-floorplan top-place top-report top-groute
 
 top-port-views:
 	@test -n "$(PORT_DB)" || { echo "top-port-views: no ltl_port database under build/ltl_port/results"; exit 1; }
@@ -53,3 +53,7 @@ top-report:
 	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/report_place.tcl \
 	    RUN_LOG_NAME_STEM=place_report
 	cp $(TOP_BUILD)/reports/place_timing.txt $(TOP_BUILD)/place_timing.txt
+
+# global route of the placed top, for the overflow before the clock tree
+top-groute:
+	$(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/groute.tcl RUN_LOG_NAME_STEM=place_groute

@@ -24,9 +24,10 @@ SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 PORT_SLOW_LIB = $(wildcard $(PORT_VIEWS)/ltl_port_slow.lib)
 PORT_FAST_LIB = $(wildcard $(PORT_VIEWS)/ltl_port_fast.lib)
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(PORT_VIEWS)/ltl_port.lef
-export ADDITIONAL_LIBS = $(SRAM_LIB) $(PORT_SLOW_LIB)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
 
-# corners: synthesis maps at SS, later steps time SS and FF together
+# Corners: synthesis maps at SS, later steps time SS and FF together. Synthesis keeps
+# the partition as a black box from its RTL and never reads its Liberty.
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_SLOW_LIB)
@@ -44,6 +45,11 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
+
+# Rows stop 1.08 um from every macro, half the platform's 2 um, so that the pin band
+# and the channels keep rows for the port buffers.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
 
 # placement
 export PLACE_DENSITY = 0.60

@@ -81,35 +81,22 @@ for {set n 0} {$n < 8} {incr n} {
     lappend group_ends [list [lindex $group 0 1] [lindex $group end 1]]
 }
 
-# Multicast slots go to every port from the fork in the middle of the logic band,
-# so mci_ sits between the groups of ports 3 and 4, over the die's centre.
-set mci [lsearch -all -inline [ltl::shared_north_ports] mci_*]
-set centre [expr {([lindex $group_ends 3 1] + [lindex $group_ends 4 0]) / 2}]
-set x [ltl::m5_track [expr {$centre - ([llength $mci] - 1) * $ltl::group_pitch / 2}]]
-if {$x < [lindex $group_ends 3 1] + $ltl::group_gap} {
-    error "floorplan.tcl: mci_ does not fit between the groups of ports 3 and 4"
+# The multicast fork and the management decoder serve all eight ports from the middle
+# of the logic band, so mci_, mgi_ and mgo_ sit between the groups of ports 3 and 4,
+# over the die's centre, at the widest pitch of whole M5 tracks that fits the gap.
+set shared_north [ltl::shared_north_ports]
+set gap_start [expr {[lindex $group_ends 3 1] + $ltl::group_gap}]
+set gap_end [expr {[lindex $group_ends 4 0] - $ltl::group_gap}]
+set tracks [expr {int(floor(($gap_end - $gap_start) / ([llength $shared_north] - 1) / $ltl::m5_pitch))}]
+if {$tracks < 2} {
+    error "floorplan.tcl: mci_, mgi_ and mgo_ do not fit between the groups of ports 3 and 4"
 }
-foreach name $mci {
+set shared_pitch [expr {$tracks * $ltl::m5_pitch}]
+set width [expr {([llength $shared_north] - 1) * $shared_pitch}]
+set x [ltl::m5_track [expr {($gap_start + $gap_end - $width) / 2}]]
+foreach name $shared_north {
     place_top_pin $name $x $die_y1
-    set x [expr {$x + $ltl::group_pitch}]
-}
-if {$x - $ltl::group_pitch > [lindex $group_ends 4 0] - $ltl::group_gap} {
-    error "floorplan.tcl: mci_ does not fit between the groups of ports 3 and 4"
-}
-
-# The management decoder serves no port's data path, so mgi_ and mgo_ take the free
-# east end of the north edge, over the space east of port 6 in row A.
-set management [lsearch -all -inline -regexp [ltl::shared_north_ports] {^mg[io]_}]
-set east_start [expr {[lindex $group_ends 7 1] + $ltl::group_gap}]
-set east_end [expr {$die_x1 - $ltl::edge_clearance}]
-set width [expr {([llength $management] - 1) * $ltl::group_pitch}]
-if {$east_end - $east_start < $width} {
-    error "floorplan.tcl: mgi_ and mgo_ need $width um, the east end has [expr {$east_end - $east_start}]"
-}
-set x [ltl::m5_track [expr {($east_start + $east_end - $width) / 2}]]
-foreach name $management {
-    place_top_pin $name $x $die_y1
-    set x [expr {$x + $ltl::group_pitch}]
+    set x [expr {$x + $shared_pitch}]
 }
 
 # South edge, between the SRAMs: clocks, resets, scan enable and the top's own

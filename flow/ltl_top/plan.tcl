@@ -26,9 +26,10 @@ namespace eval ltl {
     # M2 is left out because the port buffers sit on it.
     variable tracks_per_um [expr {(1 / 0.048 + 1 / 0.064) * 0.75}]
 
-    # port buffers: BUFx2 footprint, placed at half density
+    # Port buffers (BUFx2) under their own pin group, at a third of the rows' area. At
+    # half density the global placer already spilled them into the channels.
     variable buffer_area 0.0729
-    variable buffer_density 0.5
+    variable buffer_density 0.33
 
     # logic band and SRAM pairs
     variable logic_band_min 10.8
@@ -187,8 +188,7 @@ proc ltl::plan {die core} {
     }
 
     set jogs [ltl::jog_counts $plan]
-    set north_ports [expr {8 * [llength $footprint] + [llength [ltl::shared_north_ports]]}]
-    set band [ltl::band_height [expr {$die_x1 - $die_x0}] $jogs $north_ports]
+    set band [ltl::band_height $jogs [llength $footprint]]
     set plan [dict merge $plan $jogs]
 
     # Row B is rounded up to a row, so the channel never grows past its value.
@@ -256,12 +256,15 @@ proc ltl::jog_counts {plan} {
         channel_jogs $jogs_b channel_tracks [ltl::max_cut $channel]]
 }
 
-# Pin band height: core margin, the port buffers at half density, and the band's
-# jog tracks on M4 and M6, rounded up to whole rows.
-proc ltl::band_height {die_width jogs north_ports} {
-    set buffers [expr {$north_ports * $ltl::buffer_area / ($ltl::buffer_density * $die_width)}]
+# Pin band height: the core margin, the rows kept clear above the partitions, the
+# port buffers of one group under that group, and the band's jog tracks on M4 and M6,
+# rounded up to whole rows.
+proc ltl::band_height {jogs group_ports} {
+    set group_width [expr {$group_ports * $ltl::group_pitch}]
+    set buffers [expr {$group_ports * $ltl::buffer_area / ($ltl::buffer_density * $group_width)}]
     set tracks [expr {[dict get $jogs band_tracks] / $ltl::tracks_per_um}]
-    return [ltl::snap_up [expr {$ltl::core_margin + $buffers + $tracks}] $ltl::row_height]
+    set height [expr {$ltl::core_margin + $::env(MACRO_ROWS_HALO_Y) + $buffers + $tracks}]
+    return [ltl::snap_up $height $ltl::row_height]
 }
 
 # x of the gap between a partition's two window groups on its south edge, and the

@@ -20,15 +20,42 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # plain transition instead.
 set_input_transition 10 [all_inputs]
 
-set placed 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isPlaced]} {
-        set placed 1
-        break
-    }
-}
-if {$placed} {
+# Before the partition's clock tree its clock nets are unbuffered, and their placed
+# wires would give the model clock-tree paths of several ns. Such a database is then
+# modelled with ideal clocks and without wire delays.
+if {[regexp {^[456]_} [file tail $::env(PORT_DB)]]} {
     estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
-write_timing_model $::env(PORT_VIEWS)/ltl_port_$corner.lib
+set lib $::env(PORT_VIEWS)/ltl_port_$corner.lib
+write_timing_model $lib
+
+# The unbuffered clock nets still load the clock gates, whose delays the model adds as
+# clock-tree paths of up to 3.6 ns. Those arcs are dropped before the tree exists, so
+# the top sees the partition's registers at its clock pins.
+if {![regexp {^[456]_} [file tail $::env(PORT_DB)]]} {
+    set in [open $lib]
+    set lines [split [read $in] "\n"]
+    close $in
+    set kept {}
+    set group {}
+    foreach line $lines {
+        if {$group ne ""} {
+            lappend group $line
+            if {$line eq "      \}"} {
+                if {![string match *_clock_tree_path* [join $group]]} {
+                    lappend kept {*}$group
+                }
+                set group {}
+            }
+        } elseif {$line eq "      timing() \{"} {
+            set group [list $line]
+        } else {
+            lappend kept $line
+        }
+    }
+    set out [open $lib w]
+    puts -nonewline $out [join $kept "\n"]
+    close $out
+}
