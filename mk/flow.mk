@@ -5,8 +5,9 @@ PORT_CONFIG := $(CURDIR)/flow/ltl_port/config.mk
 PORT_BUILD := $(CURDIR)/build/ltl_port
 
 # Eight threads, fixed, so that runs repeat. The platform sets DONT_USE_CELLS itself,
-# so the list goes on the command line: DFFHQx4 has no scan twin.
-PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# so the list goes on the command line: DFFHQx4 has no scan twin, and SLVT cells are
+# taken only by the clock tree, which names its buffers.
+PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 # $(1): databases, $(2): logs, reports and scratch
 port_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PORT_CONFIG) \
     NUM_CORES=8 DONT_USE_CELLS='$(PORT_DONT_USE)' WORK_HOME=$(2) \
@@ -17,16 +18,30 @@ CI_RESULTS := $(PORT_BUILD)/ci
 port_run = $(call port_orfs,$(PORT_RESULTS),$(PORT_BUILD))
 ci_run = $(call port_orfs,$(CI_RESULTS),$(CI_RESULTS))
 
-.PHONY: port-synth port-place ci-flow ci-check-fails check-floorplan check-floorplan-fails
+.PHONY: port-synth port-place port-cts port-grt port-route port-final port-views port-picture \
+    ci-flow ci-check-fails check-floorplan check-floorplan-fails
 
 # The stage hooks and settings are not among the flow's own dependencies, so a change
-# to one of them clears its results and the next run starts again from synthesis.
+# to one of them clears the results of its stage and of every later one, and the next
+# run starts again there. A change to the RTL restarts synthesis by the flow's own rules.
 PORT_STAGE_FILES := $(addprefix flow/ltl_port/,config.mk pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl \
     repair_place.tcl)
 %/flow.stamp: $(PORT_STAGE_FILES)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	touch $@
+
+PORT_CTS_FILES := $(addprefix flow/ltl_port/,cts.mk clock_tree.tcl repair_cts.tcl)
+$(PORT_RESULTS)/cts.stamp: $(PORT_CTS_FILES) $(PORT_RESULTS)/flow.stamp
+	rm -f $(PORT_RESULTS)/[456]_*
+	touch $@
+
+# Stage figures: timing per clock at SS and FF, the tree, cells and shares. Each is
+# written again only when its database changes.
+PORT_REPORTS := $(PORT_BUILD)/reports
+$(PORT_REPORTS)/%_summary.txt: $(PORT_RESULTS)/%.odb
+	$(port_run) run RUN_SCRIPT=$(CURDIR)/flow/ltl_port/report_stage.tcl \
+	    RUN_LOG_NAME_STEM=report_$* REPORT_STAGE=$*
 
 # synthesis with its cell count; synth_stat.txt keeps the first one
 port-synth: $(PORT_RESULTS)/flow.stamp
@@ -36,12 +51,54 @@ port-synth: $(PORT_RESULTS)/flow.stamp
 	cp -n $(PORT_RESULTS)/synth_stat.txt $(PORT_BUILD)/synth_stat.txt
 	cp $(PORT_RESULTS)/synth_stat.txt $(PORT_BUILD)/synth_stat_latest.txt
 
-# synthesis through detailed placement, then setup at SS per clock
+# synthesis through detailed placement
 port-place: port-synth
 	$(port_run) place
-	$(port_run) run RUN_SCRIPT=$(CURDIR)/flow/ltl_port/report_place.tcl \
-	    RUN_LOG_NAME_STEM=place_timing
+	$(MAKE) --no-print-directory $(PORT_REPORTS)/3_place_summary.txt
 	cp $(PORT_RESULTS)/scan_chains.txt $(PORT_BUILD)/scan_chains.txt
+
+# clock tree, with setup and hold repair against the built tree
+port-cts: port-place $(PORT_RESULTS)/cts.stamp
+	$(port_run) cts
+	$(MAKE) --no-print-directory $(PORT_REPORTS)/4_cts_summary.txt
+
+# global route, judged before detailed routing
+port-grt: port-cts
+	$(port_run) $(PORT_RESULTS)/5_1_grt.odb
+	$(MAKE) --no-print-directory $(PORT_REPORTS)/5_1_grt_summary.txt
+	grep -h "overflow" $(PORT_BUILD)/logs/5_1_grt.log | tail -n 3
+
+# detailed route and fill cells
+port-route: port-grt
+	$(port_run) route
+	$(MAKE) --no-print-directory $(PORT_REPORTS)/5_route_summary.txt
+
+# final database, netlist and GDS
+port-final: port-route
+	$(port_run) finish
+	$(MAKE) --no-print-directory $(PORT_REPORTS)/6_final_summary.txt
+
+# Hand-off views under build/ltl_port/views: GDS, abstract LEF, netlist, both modes'
+# SDC, and SPEF and Liberty per corner, each corner in an openroad session of its own.
+PORT_VIEWS := $(PORT_BUILD)/views
+port-views: port-final
+	rm -rf $(PORT_VIEWS)
+	mkdir -p $(PORT_VIEWS)
+	grep -v '^set_driving_cell' constraints/ltl_port_func.sdc > $(PORT_VIEWS)/timing_model.sdc
+	for corner in lef slow fast typ; do \
+	    $(port_run) run RUN_SCRIPT=$(CURDIR)/flow/ltl_port/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	        VIEW_CORNER=$$corner PORT_VIEWS=$(PORT_VIEWS) \
+	        VIEW_SDC=$(PORT_VIEWS)/timing_model.sdc || exit 1; \
+	done
+	cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/ltl_port.gds
+	cp $(PORT_RESULTS)/6_final.v $(PORT_VIEWS)/ltl_port.v
+	cp constraints/ltl_port_func.sdc constraints/ltl_port_shift.sdc $(PORT_VIEWS)/
+	cd $(PORT_VIEWS) && sha1sum * > manifest.sha1
+
+# Picture of the routed partition for the run records (klayout, headless)
+port-picture: port-final
+	klayout -zz -rd gds=$(PORT_RESULTS)/6_final.gds -rd image=runs/ltl_port/layout.png \
+	    -r flow/ltl_port/picture.py
 
 # What CI runs: synthesis through global placement, then the flow's own checks
 ci-flow: $(CI_RESULTS)/flow.stamp

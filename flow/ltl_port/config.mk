@@ -22,9 +22,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # synthesis
+# SLVT is read only for the clock tree's buffers; flow.mk keeps it out of every other step.
+export ASAP7_USE_VT = RVT LVT SLVT
+
 # No adder map and no ABC pass inside synth, so that the final ABC pass maps the
 # whole netlist, carry chains included, for delay against the core period.
-export ASAP7_USE_VT = RVT LVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 941
@@ -45,3 +47,6 @@ export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(PORT_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PORT_FLOW)/repair_place.tcl
 export TNS_END_PERCENT = 100
+
+# clock tree, in a file of its own so that a change to it restarts the run there
+include $(PORT_FLOW)/cts.mk

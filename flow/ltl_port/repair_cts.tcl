@@ -1,0 +1,18 @@
+# ltl_port after the clock tree: port budgets against the built tree, then repair
+
+# The port delays count from the mean clock arrival at the registers (at_mean_arrival
+# in the SDC), which gets a reference pin only once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(PORT_SDC_FILE)
+estimate_parasitics -placement
+
+# setup and hold at both corners, with the flow's margins
+repair_timing_helper
+report_tns
+report_wns
+report_worst_slack -min
+
+# legalize the repair buffers and resized cells
+detailed_placement
+check_placement -verbose
+global_connect
