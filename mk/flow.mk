@@ -36,6 +36,11 @@ $(PORT_RESULTS)/cts.stamp: $(PORT_CTS_FILES) $(PORT_RESULTS)/flow.stamp
 	rm -f $(PORT_RESULTS)/[456]_*
 	touch $@
 
+PORT_ROUTE_FILES := $(addprefix flow/ltl_port/,route.mk)
+$(PORT_RESULTS)/route.stamp: $(PORT_ROUTE_FILES) $(PORT_RESULTS)/cts.stamp
+	rm -f $(PORT_RESULTS)/[56]_*
+	touch $@
+
 # Stage figures: timing per clock at SS and FF, the tree, cells and shares. Each is
 # written again only when its database changes.
 PORT_REPORTS := $(PORT_BUILD)/reports
@@ -63,10 +68,10 @@ port-cts: port-place $(PORT_RESULTS)/cts.stamp
 	$(MAKE) --no-print-directory $(PORT_REPORTS)/4_cts_summary.txt
 
 # global route, judged before detailed routing
-port-grt: port-cts
+port-grt: port-cts $(PORT_RESULTS)/route.stamp
 	$(port_run) $(PORT_RESULTS)/5_1_grt.odb
 	$(MAKE) --no-print-directory $(PORT_REPORTS)/5_1_grt_summary.txt
-	grep -h "overflow" $(PORT_BUILD)/logs/5_1_grt.log | tail -n 3
+	grep -h -A 11 "Final congestion report" $(PORT_BUILD)/logs/5_1_grt.log | tail -n 12
 
 # detailed route and fill cells
 port-route: port-grt

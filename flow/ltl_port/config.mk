@@ -48,5 +48,7 @@ export POST_GLOBAL_PLACE_TCL = $(PORT_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PORT_FLOW)/repair_place.tcl
 export TNS_END_PERCENT = 100
 
-# clock tree, in a file of its own so that a change to it restarts the run there
+# Clock tree, routing and finishing, each in a file of its own so that a change to
+# one restarts the run at its stage
 include $(PORT_FLOW)/cts.mk
+include $(PORT_FLOW)/route.mk
