@@ -210,7 +210,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=onevc",
+      "+test=mcast",
+      "+test=regs",
+      "+test=reset_core",
+      "+test=reset_tx",
+      "+test=reset_rx",
+      "+test=reset_all",
+      "+test=deadlink"
     ]
   },
   "spec": "doc/interface.rst",

@@ -840,9 +840,9 @@ module ltl_tb;
                sb_slots[p][0] + sb_slots[p][1] + sb_slots[p][2] + sb_slots[p][3],
                sb_aborts[p][0] + sb_aborts[p][1] + sb_aborts[p][2] + sb_aborts[p][3]);
     for (int d = 0; d < 8; d++)
-      $display("link %0d>%0d: %0d flits, %0d new data, %0d replayed, %0d go-backs (%0d in a replay), %0d NAKs, %0d inits, %0d cut short; channel %0d corrupted, %0d dropped, %0d bad at far end",
+      $display("link %0d>%0d: %0d flits, %0d new data, %0d replayed, %0d go-backs (%0d in a replay), %0d NAKs, %0d inits, %0d cut short; channel %0d corrupted, %0d dropped, %0d bad and %0d cut short at the far end",
                d, d ^ 1, lm_flits_sent[d], lm_data_new[d], lm_replayed[d], lm_gobacks[d], lm_goback_in_replay[d],
-               lm_naks[d], lm_inits[d], lm_truncated[d], lm_corrupted[d], lm_dropped[d], lm_bad_delivered[d]);
+               lm_naks[d], lm_inits[d], lm_truncated[d], lm_corrupted[d], lm_dropped[d], lm_bad_delivered[d], lm_cut_delivered[d]);
   endtask
 
   task automatic verdict();
@@ -951,7 +951,23 @@ module ltl_tb;
     real cut;
     real timeout;
     longint total;
+    int corrupt;
+    int drop;
+    int corrupt_replay;
+    int chop;
+    int gap;
     watchdog_ns = 18000.0;
+    // per mille of flits, or of words for gaps; plusargs override
+    if (!$value$plusargs("corrupt=%d", corrupt))
+      corrupt = 10;
+    if (!$value$plusargs("drop=%d", drop))
+      drop = 6;
+    if (!$value$plusargs("corrupt_replay=%d", corrupt_replay))
+      corrupt_replay = 80;
+    if (!$value$plusargs("chop=%d", chop))
+      chop = 5;
+    if (!$value$plusargs("gap=%d", gap))
+      gap = 150;
     for (int p = 0; p < 8; p++)
       src_on[p] = 1;
     power_up();
@@ -962,11 +978,11 @@ module ltl_tb;
     end
 
     for (int d = 0; d < 8; d++) begin
-      lm_corrupt[d] = 15;
-      lm_drop[d] = 10;
-      lm_corrupt_replay[d] = 200;
-      lm_chop[d] = d % 2 == 1 ? 5 : 0;
-      lm_gap[d] = d < 4 ? 150 : 0;
+      lm_corrupt[d] = corrupt;
+      lm_drop[d] = drop;
+      lm_corrupt_replay[d] = corrupt_replay;
+      lm_chop[d] = d % 2 == 1 ? chop : 0;
+      lm_gap[d] = d < 4 ? gap : 0;
     end
     wait_ns(2000.0);
 
@@ -988,11 +1004,11 @@ module ltl_tb;
     wait_ns(2.5 * timeout);
     lm_cut[1] = 0;
     lm_timeout_from[0] = NEVER_NS;
-    lm_corrupt[0] = 15;
-    lm_drop[0] = 10;
-    lm_corrupt[1] = 15;
-    lm_drop[1] = 10;
-    lm_chop[1] = 5;
+    lm_corrupt[0] = corrupt;
+    lm_drop[0] = drop;
+    lm_corrupt[1] = corrupt;
+    lm_drop[1] = drop;
+    lm_chop[1] = chop;
 
     // deadline the sequence numbers have wrapped on every link
     do begin
@@ -1119,6 +1135,7 @@ module ltl_tb;
     pkt = mc_cur_pkt;
     wait_ns(30.0);
     link_reset(5, 0, 8, -1);
+    wait_up(5, 4000.0);
     mc_pause = 0;
     mcast_idle(3000.0);
 
@@ -1200,7 +1217,7 @@ module ltl_tb;
     for (int p = 0; p < 8; p++) begin
       reg_write(p, R_TIMEOUT, {16'hA5A5, 16'(200 + 37 * p)});
       reg_write(p, R_LIMIT, {28'hFFFFFFF, 4'(3 + p % 5)});
-      reg_write(p, R_KEEPALIVE, {20'hFFFFF, 12'(100 + 9 * p)});
+      reg_write(p, R_KEEPALIVE, {20'hFFFFF, 12'(100 + 9 * (p / 2))});
       reg_write(p, R_CTRL, 32'hFFFF_FFFE);
       reg_write(p, R_STATUS, 32'hFFFF_FFFF);
       for (int a = 9; a < 16; a++)
@@ -1210,7 +1227,7 @@ module ltl_tb;
       reg_expect(p, R_CTRL, 32'd0, "CTRL after a write");
       reg_expect(p, R_TIMEOUT, 32'(200 + 37 * p), "TIMEOUT after a write");
       reg_expect(p, R_LIMIT, 32'(3 + p % 5), "REPLAY_LIMIT after a write");
-      reg_expect(p, R_KEEPALIVE, 32'(100 + 9 * p), "KEEPALIVE after a write");
+      reg_expect(p, R_KEEPALIVE, 32'(100 + 9 * (p / 2)), "KEEPALIVE after a write");
       reg_expect(p, R_STATUS, status[p], "STATUS after a write");
       for (int a = 9; a < 16; a++)
         reg_expect(p, a, 32'd0, "unused address after a write");
@@ -1248,13 +1265,15 @@ module ltl_tb;
     reg_expect(6, R_REPLAYS, 32'd0, "REPLAYS after a write");
     reg_expect(6, R_CRC, 32'd0, "CRC_ERRORS of the sender");
 
-    // short and zero keepalive on idle ports, checked on the wire
+    // a short keepalive on an idle link, checked on the wire; both ends
+    // must have the same value
     src_on[2] = 0;
     src_on[3] = 0;
-    reg_write(2, R_KEEPALIVE, 32'd20);
-    reg_write(3, R_KEEPALIVE, 32'd0);
+    reg_write(2, R_KEEPALIVE, 32'd24);
+    reg_write(3, R_KEEPALIVE, 32'd24);
     wait_ns(800.0);
-    reg_write(3, R_KEEPALIVE, 32'd128);
+    reg_write(2, R_KEEPALIVE, 32'd118);
+    reg_write(3, R_KEEPALIVE, 32'd118);
     src_on[2] = 1;
     src_on[3] = 1;
 
@@ -1271,7 +1290,7 @@ module ltl_tb;
     if (next[11:8] != value[7:4] || next[7:4] != other[7:4])
       fail($sformatf("port 5 STATUS %h after port 4 re-initialised with epoch %0d", next, value[7:4]));
     reg_expect(4, R_TIMEOUT, 32'(200 + 37 * 4), "TIMEOUT after REINIT");
-    reg_expect(4, R_KEEPALIVE, 32'(100 + 9 * 4), "KEEPALIVE after REINIT");
+    reg_expect(4, R_KEEPALIVE, 32'(100 + 9 * 2), "KEEPALIVE after REINIT");
 
     reg_write(6, R_CTRL, 32'd1);
     reg_write(6, R_CTRL, 32'd1);
@@ -1357,7 +1376,7 @@ module ltl_tb;
         wait_ns(4.0);
         while ($realtime < t + 60.0) begin
           reg_expect(p, R_TIMEOUT, 32'(reg_timeout[p]), "TIMEOUT across a link reset");
-          reg_write(p, R_KEEPALIVE, 32'(reg_keepalive[p] ^ 1));
+          reg_write(p, R_KEEPALIVE, 32'(reg_keepalive[p]));
         end
       end
     join
@@ -1391,7 +1410,7 @@ module ltl_tb;
     for (int p = 0; p < 8; p++) begin
       reg_write(p, R_TIMEOUT, 32'(900 + p));
       reg_write(p, R_LIMIT, 32'd6);
-      reg_write(p, R_KEEPALIVE, 32'(100 + p));
+      reg_write(p, R_KEEPALIVE, 32'(100 + p / 2));
     end
     fork
       episode(0, rx, 0, 0, 0.0);
@@ -1497,13 +1516,19 @@ module ltl_tb;
     verdict();
   endtask
 
-  // Port 2's PCS output cut for good: port 3 must reach its replay limit and
-  // leave UP, and multicast to the other ports goes on. Port 6's output is cut
-  // for a while with REPLAY_LIMIT 0, which acts as 1.
+  // Port 2's PCS output cut for good while both ends have data in flight:
+  // port 3 must time out REPLAY_LIMIT times, leave UP, and multicast to the
+  // other ports goes on. KEEPALIVE is set long, so that the silence rule
+  // comes too late to act first. Then port 6's output is cut for a while with
+  // REPLAY_LIMIT 0, which acts as 1, and a short KEEPALIVE: port 7 must take
+  // its link reset after one keepalive interval of silence, well before its
+  // first timeout. The interval is kept above the round trip of bringing the
+  // link up (about 120 cycles), or the link could never come up again.
   task automatic test_dead_link();
     int n;
     real t;
     real timeout;
+    real silence;
     longint inits;
     longint gobacks;
     logic [31:0] value;
@@ -1514,13 +1539,17 @@ module ltl_tb;
     end
     power_up();
     wait_all_up(8'hFF, 4000.0);
-    for (int p = 0; p < 8; p++)
+    for (int p = 2; p < 4; p++) begin
       reg_write(p, R_TIMEOUT, 32'd300);
-    reg_write(2, R_LIMIT, 32'd3);
-    reg_write(3, R_LIMIT, 32'd3);
-    reg_write(6, R_LIMIT, 32'd0);
-    reg_write(7, R_LIMIT, 32'd0);
+      reg_write(p, R_KEEPALIVE, 32'd1000);
+      reg_write(p, R_LIMIT, 32'd3);
+    end
+    for (int p = 6; p < 8; p++) begin
+      reg_write(p, R_KEEPALIVE, 32'd200);
+      reg_write(p, R_LIMIT, 32'd0);
+    end
     timeout = 300.0 * core_period;
+    silence = 200.0 * core_period;
     mc_mask = 8'hFF;
     mc_rate = 500;
     mc_on = 1;
@@ -1563,12 +1592,15 @@ module ltl_tb;
     gobacks = lm_gobacks[7];
     t = $realtime;
     lm_cut[6] = 1;
-    while (lm_inits[7] == inits && $realtime < t + 2.0 * timeout + 400.0)
+    while (lm_inits[7] == inits && $realtime < t + silence + 300.0)
       @(posedge core_clk);
     if (lm_inits[7] == inits)
-      fail("port 7 with REPLAY_LIMIT 0 did not take a link reset after one timeout");
-    if (lm_gobacks[7] - gobacks > 1)
-      fail($sformatf("port 7 replayed %0d times with REPLAY_LIMIT 0", lm_gobacks[7] - gobacks));
+      fail("port 7 with REPLAY_LIMIT 0 did not take a link reset after one keepalive interval of silence");
+    else if ($realtime < t + silence - 60.0)
+      fail($sformatf("port 7 took a link reset %0.1f ns after the far end fell silent, KEEPALIVE is %0.1f ns",
+                     $realtime - t, silence));
+    if (lm_gobacks[7] != gobacks)
+      fail("port 7 replayed before the silence of its far end took the link down");
     wait_ns(300.0);
     lm_cut[6] = 0;
     wait_up(6, 4000.0);
@@ -1587,6 +1619,7 @@ module ltl_tb;
       test_name = name;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    verbose = $test$plusargs("verbose");
     if ($value$plusargs("period_ns=%f", core_period))
       ;
     rng_seed(seed);

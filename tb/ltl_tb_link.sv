@@ -122,8 +122,10 @@ module ltl_tb_link #(
       lm_inits[D]++;
       if (h_ack(h) != 8'd255 || h_nak(h))
         fail($sformatf("port %0d sent an init flit with ack %0d nak %0d", D, h_ack(h), h_nak(h)));
-      if (up || lm_sessions[D] == 0)
+      if (up || lm_sessions[D] == 0) begin
+        note($sformatf("port %0d sends init flits, epoch %0d echo %0d/%0d", D, h_epoch(h), h_echo_valid(h), h_echo(h)));
         new_session();
+      end
       lm_up[D] = 0;
       last_sof = flit_time;
       last_was_up = 0;
@@ -139,6 +141,8 @@ module ltl_tb_link #(
     end
     last_sof = flit_time;
     last_was_up = 1;
+    if (!up)
+      note($sformatf("port %0d sends its first flit of type %0d after init, epoch %0d echo %0d", D, kind, h_epoch(h), h_echo(h)));
     up = 1;
     lm_up[D] = 1;
 

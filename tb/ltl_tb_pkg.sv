@@ -32,8 +32,11 @@ package ltl_tb_pkg;
     end
   endfunction
 
+  bit verbose = 0;
+
   function automatic void note(string msg);
-    $display("NOTE %0.3f ns: %s", $realtime, msg);
+    if (verbose)
+      $display("NOTE %0.3f ns: %s", $realtime, msg);
   endfunction
 
   // Random streams
