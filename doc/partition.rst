@@ -142,10 +142,14 @@ than 32 flits are held, and never in the entry of a data flit that the framer is
 still sending, even when an ack has freed it, so a replayed flit always goes out
 whole and unchanged.
 
-The far end also counts as gone when no used flit has arrived for REPLAY_LIMIT
-keepalive intervals in a row while UP. That takes the same local link reset as
-the replay limit and covers a far end that stops while the window is empty, when
-no timer runs.
+The far end also counts as gone when no good flit of the held far link has
+arrived for REPLAY_LIMIT keepalive intervals in a row while UP. That takes the
+same local link reset as the replay limit and covers a far end that stops while
+the window is empty, when no timer runs. The init flits that the far end repeats
+while it comes up after us count as signs of life. Without them a link with a
+short KEEPALIVE and a REPLAY_LIMIT of 1 would reset itself at every bring-up,
+because the far end needs about two flit flights after our UP before it sends a
+used flit.
 
 Framer
 ~~~~~~
@@ -154,7 +158,9 @@ The framer sends init flits in INIT and, in UP, a data flit whenever
 ``send_seq`` differs from ``next_seq``. Without a data flit it sends a control
 flit when a header update is due (the ack or an advertised count differs from
 the last header sent, a NAK is pending, or a duplicate was dropped) or when
-KEEPALIVE cycles have passed since the last flit start. While the packer holds a
+KEEPALIVE cycles less four have passed since the last flit start. The four
+cycles cover the jitter of the two clock crossings on the way, so the far end
+sees a header within every KEEPALIVE cycles. While the packer holds a
 partly filled flit, a control flit waits for it.
 
 A flit is sent as 16 words at four words in five core cycles, with the idle
@@ -608,3 +614,6 @@ Choices left open by the specification
   REPLAYS, even when nothing has been sent beyond its ack.
 - A sequence distance of 2 to 127 beyond the last good number is ahead of
   sequence. Any other distance but 1 is a duplicate.
+- For the silence rule every good flit whose epoch is the held far epoch counts,
+  init flits included, rather than only used flits.
+- Keepalive headers leave four cycles before KEEPALIVE is reached.

@@ -31,8 +31,8 @@ package ltl_pkg;
   // worked out once here from the bit-serial form, so the hardware is a plain XOR tree.
   localparam int CRC_IN_W = 32 + SLOT_W;
 
-  function automatic logic [31:0][CRC_IN_W-1:0] crc_masks();
-    logic [31:0][CRC_IN_W-1:0] masks;
+  function automatic logic [32*CRC_IN_W-1:0] crc_masks();
+    logic [32*CRC_IN_W-1:0] masks;
     logic [31:0] remainder;
     logic feedback;
     masks = '0;
@@ -44,18 +44,18 @@ package ltl_pkg;
         if (feedback) remainder = remainder ^ 32'hEDB88320;
       end
       for (int out_bit = 0; out_bit < 32; out_bit++) begin
-        masks[out_bit][input_bit] = remainder[out_bit];
+        masks[out_bit * CRC_IN_W + input_bit] = remainder[out_bit];
       end
     end
     return masks;
   endfunction
 
-  localparam logic [31:0][CRC_IN_W-1:0] CRC_MASK = crc_masks();
+  localparam logic [32*CRC_IN_W-1:0] CRC_MASK = crc_masks();
 
   function automatic logic [31:0] crc_step(logic [31:0] remainder, logic [SLOT_W-1:0] data);
     logic [31:0] next;
     for (int out_bit = 0; out_bit < 32; out_bit++) begin
-      next[out_bit] = ^(CRC_MASK[out_bit] & {data, remainder});
+      next[out_bit] = ^(CRC_MASK[out_bit * CRC_IN_W +: CRC_IN_W] & {data, remainder});
     end
     return next;
   endfunction

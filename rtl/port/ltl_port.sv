@@ -98,6 +98,7 @@ module ltl_port
   logic       new_far;
   logic [3:0] new_far_epoch;
   logic       far_match;
+  logic       far_alive;
 
   ltl_link u_link (
     .core_clk        (core_clk),
@@ -254,6 +255,7 @@ module ltl_port
     .ack_valid       (ack_valid),
     .ack_seq         (ack_seq),
     .ack_nak         (ack_nak),
+    .far_alive       (far_alive),
     .timeout         (timeout),
     .replay_limit    (replay_limit),
     .keepalive       (keepalive),
@@ -387,6 +389,7 @@ module ltl_port
     .new_far         (new_far),
     .new_far_epoch   (new_far_epoch),
     .far_match       (far_match),
+    .far_alive       (far_alive),
     .ack_valid       (ack_valid),
     .ack_seq         (ack_seq),
     .ack_nak         (ack_nak),

@@ -13,6 +13,7 @@ module ltl_retry (
   input  logic        ack_valid,
   input  logic [7:0]  ack_seq,
   input  logic        ack_nak,
+  input  logic        far_alive,
   input  logic [15:0] timeout,
   input  logic [3:0]  replay_limit,
   input  logic [11:0] keepalive,
@@ -130,8 +131,9 @@ module ltl_retry (
     end
   end
 
-  // A far end that has gone quiet: no used flit for REPLAY_LIMIT keepalive intervals
-  // while UP. The far end sends a header at least once an interval.
+  // A far end that has gone quiet: no good flit of the far link for REPLAY_LIMIT
+  // keepalive intervals while UP. The far end sends a header at least once an
+  // interval.
   logic [11:0] quiet_cycles;
   logic [3:0]  quiet_intervals;
   logic        interval_done;
@@ -139,7 +141,7 @@ module ltl_retry (
   assign interval_done = quiet_cycles + 12'd1 >= keepalive;
 
   always_ff @(posedge clk) begin
-    if (rst || !link_up || ack_valid) begin
+    if (rst || !link_up || far_alive) begin
       quiet_cycles <= 12'd0;
       quiet_intervals <= 4'd0;
       silence_hit <= 1'b0;

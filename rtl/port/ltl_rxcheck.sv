@@ -24,6 +24,7 @@ module ltl_rxcheck
   output logic                   new_far,
   output logic [3:0]             new_far_epoch,
   output logic                   far_match,
+  output logic                   far_alive,
 
   // transmit side
   output logic                   ack_valid,
@@ -177,6 +178,7 @@ module ltl_rxcheck
     if (rst || protocol_reset) begin
       new_far <= 1'b0;
       far_match <= 1'b0;
+      far_alive <= 1'b0;
       ack_valid <= 1'b0;
       far_credit_valid <= 1'b0;
       flit_commit <= 1'b0;
@@ -189,6 +191,10 @@ module ltl_rxcheck
     end else begin
       new_far <= announce;
       far_match <= match && state_init;
+
+      // Any good flit of the held far link shows that the far end is alive, also
+      // the init flits it repeats while it comes up after us.
+      far_alive <= good && far_held && hdr_epoch == far_epoch;
       ack_valid <= used;
       far_credit_valid <= used;
       flit_commit <= accept && commit_desc_valid;

@@ -73,7 +73,9 @@ module ltl_txframe
   logic                   keepalive_due;
 
   assign update_due = last_good != sent_ack || advertised != sent_credit || nak_pending || ack_pending;
-  assign keepalive_due = quiet_cycles + 12'd1 >= keepalive;
+  // Keepalive headers go out four cycles early, so that the far end sees one within
+  // every KEEPALIVE cycles even with the jitter of the two clock crossings.
+  assign keepalive_due = 13'(quiet_cycles) + 13'd5 >= 13'(keepalive);
 
   // flit start
   logic       active;

@@ -31,8 +31,11 @@ module ltl_unpack
   output logic [NUM_VC-1:0][7:0] advertised
 );
 
-  // slot buffers, one clock gate per slot
-  logic [1:0][FLIT_SLOTS:1][SLOT_W-1:0] slots;
+  // Slot buffers, one clock gate per slot. Buffer b, slot s sits at index 16b+s of
+  // the flat vectors, so the delivery select is a plain mux on {buffer, slot}.
+  logic [32*SLOT_W-1:0] slots;
+  logic [32*3-1:0]      slot_info;
+  logic [2*4-1:0]       slot_count;
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar s = 1; s <= FLIT_SLOTS; s++) begin : g_slot
@@ -50,15 +53,13 @@ module ltl_unpack
         stored <= slot_data;
       end
 
-      assign slots[b][s] = stored;
+      assign slots[(16 * b + s) * SLOT_W +: SLOT_W] = stored;
     end
   end
 
   // committed flits: valid slots come first, so the last valid one ends the buffer
-  logic [1:0]                   full;
-  logic [1:0][FLIT_SLOTS:1][2:0] slot_info;
-  logic [1:0][3:0]              slot_count;
-  logic [3:0]                   commit_count;
+  logic [1:0] full;
+  logic [3:0] commit_count;
 
   always_comb begin
     commit_count = 4'd0;
@@ -74,9 +75,11 @@ module ltl_unpack
   logic [3:0] read_slot;
   logic       deliver;
   logic       buffer_done;
+  logic [2:0] info;
+  logic [3:0] last_slot;
 
   assign deliver = full[read_buffer] && !protocol_reset;
-  assign buffer_done = deliver && read_slot == slot_count[read_buffer];
+  assign buffer_done = deliver && read_slot == last_slot;
 
   always_ff @(posedge clk) begin
     if (rst || protocol_reset) begin
@@ -97,11 +100,23 @@ module ltl_unpack
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flit_commit) begin
-      slot_count[commit_buffer] <= commit_count;
-      for (int s = 1; s <= FLIT_SLOTS; s++) begin
-        slot_info[commit_buffer][s] <= commit_desc[4 * (s - 1) + 1 +: 3];
+  for (genvar b = 0; b < 2; b++) begin : g_info
+    always_ff @(posedge clk) begin
+      if (flit_commit && commit_buffer == 1'(b)) begin
+        slot_count[4 * b +: 4] <= commit_count;
+      end
+    end
+
+    for (genvar s = 0; s < 16; s++) begin : g_slot_info
+      if (s >= 1 && s <= FLIT_SLOTS) begin : g_used
+        always_ff @(posedge clk) begin
+          if (flit_commit && commit_buffer == 1'(b)) begin
+            slot_info[(16 * b + s) * 3 +: 3] <= commit_desc[4 * (s - 1) + 1 +: 3];
+          end
+        end
+      end else begin : g_unused
+        assign slot_info[(16 * b + s) * 3 +: 3] = 3'd0;
+        assign slots[(16 * b + s) * SLOT_W +: SLOT_W] = '0;
       end
     end
   end
@@ -109,8 +124,11 @@ module ltl_unpack
   assign buffer_busy = full;
 
   // egress registers
-  logic [2:0] info;
-  assign info = slot_info[read_buffer][read_slot];
+  logic [SLOT_W-1:0] slot_out;
+
+  assign info = slot_info[{read_buffer, read_slot} * 3 +: 3];
+  assign slot_out = slots[{read_buffer, read_slot} * SLOT_W +: SLOT_W];
+  assign last_slot = slot_count[{read_buffer, 2'd0} +: 4];
 
   always_ff @(posedge clk) begin
     if (rst || protocol_reset) begin
@@ -124,7 +142,7 @@ module ltl_unpack
     if (deliver) begin
       xbe_vc <= info[1:0];
       xbe_last <= info[2];
-      xbe_slot <= slots[read_buffer][read_slot];
+      xbe_slot <= slot_out;
     end
   end
 

@@ -72,8 +72,7 @@ module ltl_xbi
     end
 
     assign head_valid[v] = count != 2'd0;
-    assign head_last[v] = entry[read_select][SLOT_W];
-    assign head_slot[v] = entry[read_select][SLOT_W-1:0];
+    assign {head_last[v], head_slot[v]} = read_select ? entry[1] : entry[0];
   end
 
 endmodule
