@@ -32,15 +32,15 @@ Units
      - core
      - multicast skid, credit balances, VC locks, open flit, window request
        registers
-     - 684
+     - 685
    * - ``ltl_retry``
      - core
      - window pointers, ack check, replay timer
-     - 67
+     - 84
    * - ``ltl_txframe``
      - core
      - pacing, read tags, window read data registers, header, CRC
-     - 590
+     - 567
    * - ``ltl_cdc_fifo`` (transmit)
      - core, tx
      - 6 entries of 128 bits, Gray pointers, PCS output register
@@ -52,7 +52,7 @@ Units
    * - ``ltl_rxcheck``
      - core
      - framing, CRC, header, acknowledge and NAK state
-     - 275
+     - 276
    * - ``ltl_unpack``
      - core
      - two buffers of 14 slots, egress registers, credit balance and advertised
@@ -61,16 +61,17 @@ Units
    * - ``ltl_link``
      - all three
      - reset pipelines, handshake, link state, epochs
-     - 38
+     - 44
    * - ``ltl_cfg``
      - core
      - register bus pipeline, settings, counters
-     - 126
+     - 150
 
-The counts are from a Yosys synthesis at the default FIFO depth of 6, which gives
-8,727 flip-flops and 26,047 cells in all (the PCS receive port registers, 130
-flip-flops, sit in ``ltl_port`` itself). Each depth step changes both FIFOs by
-257 flip-flops. ``ltl_sync`` and ``ltl_icg`` wrap the synchronizer chains and
+The counts are from a Yosys synthesis at the default FIFO depth of 6, mapped to
+the RVT cells at the slow corner, which gives 8,751 flip-flops and 25,275 cells
+in all. The other 132 flip-flops, mostly the PCS receive port registers, sit in
+``ltl_port`` itself. Each depth step changes both FIFOs by 257 flip-flops.
+``ltl_sync`` and ``ltl_icg`` wrap the synchronizer chains and
 the kit's clock gate.
 
 Every input goes into a register before it meets any other logic, apart from
