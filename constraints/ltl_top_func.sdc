@@ -115,7 +115,7 @@ foreach n {0 1 2 3 4 5 6 7} {
 # Inside each partition the PCS FIFOs, the link reset and the tx and rx resets cross
 # between core_clk and the port's own tx_clk and rx_clk. They take the partition's
 # bounds: the core period, and no hold check between asynchronous clocks.
-if {[llength [all_registers -clock p0_tx_clk]]} {
+if {[get_property [get_cells u_port0] is_hierarchical]} {
     foreach n {0 1 2 3 4 5 6 7} {
         foreach phy [list p${n}_tx_clk p${n}_rx_clk] {
             # core to the port's PCS clock

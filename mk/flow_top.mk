@@ -10,31 +10,33 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
     NUM_CORES=6 DONT_USE_CELLS='$(TOP_DONT_USE)' WORK_HOME=$(TOP_BUILD) \
     RESULTS_DIR=$(TOP_BUILD)/results LOG_DIR=$(TOP_BUILD)/logs \
-    REPORTS_DIR=$(TOP_BUILD)/reports OBJECTS_DIR=$(TOP_BUILD)/objects PORT_VIEWS=$(PORT_VIEWS)
+    REPORTS_DIR=$(TOP_BUILD)/reports OBJECTS_DIR=$(TOP_BUILD)/objects PORT_VIEWS=$(TOP_PORT_VIEWS)
 
-# Partition views. The partition's own abstract wins once it exists; until then the
-# stand-in is written from its newest database.
-PORT_VIEWS ?= $(TOP_BUILD)/port_views
-PORT_STAGES := 6_final 5_route 4_cts 3_place 3_3_place_gp 2_floorplan 2_4_floorplan_pdn 2_3_floorplan_tapcell
-PORT_DB ?= $(firstword $(wildcard $(foreach stage,$(PORT_STAGES),$(CURDIR)/build/ltl_port/results/$(stage).odb)))
+# Partition views. The partition's own hand-off views win once they exist; until then
+# a stand-in is written from its newest database.
+STANDIN_VIEWS := $(TOP_BUILD)/port_views
+HANDOFF_VIEWS := $(CURDIR)/build/ltl_port/views
+TOP_PORT_VIEWS ?= $(if $(wildcard $(HANDOFF_VIEWS)/manifest.sha1),$(HANDOFF_VIEWS),$(STANDIN_VIEWS))
+PORT_STAGES := 6_final 5_route 5_1_grt 4_cts 3_place 3_3_place_gp 2_floorplan
+PORT_DB ?= $(firstword $(foreach stage,$(PORT_STAGES),$(wildcard $(CURDIR)/build/ltl_port/results/$(stage).odb)))
 
 .PHONY: top-port-views top-synth top-floorplan top-place top-report top-groute
 
 top-port-views:
 	@test -n "$(PORT_DB)" || { echo "top-port-views: no ltl_port database under build/ltl_port/results"; exit 1; }
-	mkdir -p $(PORT_VIEWS)
-	for corner in lef slow fast; do \
+	mkdir -p $(STANDIN_VIEWS)
+	for corner in lef slow fast typ; do \
 	    $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/port_views.tcl \
 	        RUN_LOG_NAME_STEM=port_views_$$corner VIEW_CORNER=$$corner \
-	        PORT_DB=$(PORT_DB) PORT_VIEWS=$(PORT_VIEWS) || exit 1; \
+	        PORT_DB=$(PORT_DB) PORT_VIEWS=$(STANDIN_VIEWS) || exit 1; \
 	done
-	echo "$(PORT_DB)" > $(PORT_VIEWS)/source.txt
+	echo "$(PORT_DB)" > $(STANDIN_VIEWS)/source.txt
 
-$(PORT_VIEWS)/ltl_port.lef:
-	@echo "no ltl_port abstract at $@: run make top-port-views or give PORT_VIEWS"; exit 1
+$(STANDIN_VIEWS)/ltl_port.lef:
+	@echo "no ltl_port abstract at $@: run make top-port-views or give TOP_PORT_VIEWS"; exit 1
 
 # synthesis with the partition as a hard macro; the netlist is where CI's early check reads it
-top-synth: $(PORT_VIEWS)/ltl_port.lef
+top-synth: $(TOP_PORT_VIEWS)/ltl_port.lef
 	$(top_orfs) synth
 	mkdir -p $(TOP_BUILD)/synth
 	cp $(TOP_BUILD)/results/1_2_yosys.v $(TOP_BUILD)/synth/1_synth.v

@@ -3,6 +3,7 @@ design = "designs/ltl_top.json"
 
 [vars]
 stage = "6_final"
+port_views = "build/ltl_port/views"
 
 [files]
 synth = "build/ltl_top/results/1_2_yosys.v"
@@ -19,6 +20,12 @@ sdc = ["constraints/ltl_top_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+
+[[macro]]
+name = "ltl_port"
+lef = "$port_views/ltl_port.lef"
+gds = "build/ltl_port/results/6_final.gds"
+lib = { slow = "$port_views/ltl_port_slow.lib", typical = "$port_views/ltl_port_typ.lib", fast = "$port_views/ltl_port_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

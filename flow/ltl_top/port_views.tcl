@@ -9,8 +9,9 @@ if {$corner eq "lef"} {
     exit
 }
 
-set libs [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
-foreach lib $::env($libs) {
+# every threshold flavour of the corner, since the partition may use any of them
+set process [dict get {slow SS fast FF typ TT} $corner]
+foreach lib [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_${process}_nldm_*]] {
     read_liberty $lib
 }
 read_sdc $::env(LTL_ROOT)/constraints/ltl_port_func.sdc
