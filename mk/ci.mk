@@ -2,22 +2,28 @@
 
 SIGNOFF ?= signoff
 CI_OUT := build/ci
+CI_VIEWS := $(CURDIR)/build/ci/port_views
 
-.PHONY: test lock function early-port early-top
+.PHONY: test lock function early-port early-top ci-port-views
 
-test: lock function ci-flow early-port early-top check-floorplan refmodel-test
+test: lock function ci-flow ci-check-fails early-port early-top check-floorplan check-floorplan-fails refmodel-test
 
 lock:
 	$(SIGNOFF) lock
 
 # Bench, design description and mutants at both levels
 function:
-	$(SIGNOFF) run signoff/ltl_port.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_port
-	$(SIGNOFF) run signoff/ltl_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_top
+	$(SIGNOFF) run signoff/ltl_port.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_port -j 8
+	$(SIGNOFF) run signoff/ltl_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_top -j 8
 
 # Constraints and taps before routing
 early-port: ci-flow
-	$(SIGNOFF) run signoff/ltl_port.toml --early build/ltl_port/ci/3_3_place_gp.odb --out $(CI_OUT)/early_port
+	$(SIGNOFF) run signoff/ltl_port.toml --early build/ltl_port/ci/3_3_place_gp.odb --out $(CI_OUT)/early_port -j 4
 
-early-top: top-synth
-	$(SIGNOFF) run signoff/ltl_top.toml --early build/ltl_top/synth/1_synth.v --out $(CI_OUT)/early_top
+# Partition views from the CI placement, so that the top can be synthesized against them
+ci-port-views: ci-flow
+	$(MAKE) --no-print-directory top-port-views PORT_DB=$(CURDIR)/build/ltl_port/ci/3_3_place_gp.odb PORT_VIEWS=$(CI_VIEWS)
+
+early-top: ci-port-views
+	$(MAKE) --no-print-directory top-synth PORT_VIEWS=$(CI_VIEWS)
+	$(SIGNOFF) run signoff/ltl_top.toml -D port_views=build/ci/port_views --early build/ltl_top/synth/1_synth.v --out $(CI_OUT)/early_top -j 4
