@@ -44,6 +44,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/feed_points.tcl
 export MAX_ROUTING_LAYER = M7
 
 # Rows stop 1.08 um from every macro, half the platform's 2 um, so that the pin band
@@ -52,5 +53,10 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
 # placement
+# Port buffers are made before global placement and held in the pin band. They keep
+# dont_touch through the placer's own buffer removal and lose it after placement.
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_buffers.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100

@@ -26,10 +26,10 @@ namespace eval ltl {
     # M2 is left out because the port buffers sit on it.
     variable tracks_per_um [expr {(1 / 0.048 + 1 / 0.064) * 0.75}]
 
-    # Port buffers (BUFx2) under their own pin group, at a third of the rows' area. At
-    # half density the global placer already spilled them into the channels.
+    # Port buffers (BUFx2) under their own pin group, at a quarter of the rows' area.
+    # A band sized at a third overflowed at global route.
     variable buffer_area 0.0729
-    variable buffer_density 0.33
+    variable buffer_density 0.25
 
     # logic band and SRAM pairs
     variable logic_band_min 10.8
