@@ -60,8 +60,9 @@ package ltl_pkg;
     return next;
   endfunction
 
-  // Start threshold of the transmit pacing for each FIFO depth (derived in the
-  // partition description): words scheduled and not yet seen read at the PCS side.
+  // Start threshold of the transmit pacing, in words scheduled and not yet seen read
+  // at the PCS side. 9 is the lowest that keeps the PCS stream gap-free, and depth 4
+  // has no room for 10 (Partition ltl_port, Pacing of the transmit FIFO).
   function automatic int tx_start_threshold(int depth);
     return (depth == 4) ? 9 : 10;
   endfunction

@@ -106,8 +106,8 @@ module ltl_txframe
   end
 
   // Pacing: four words in every five cycles, 20 cycles a flit. The idle cycle is the
-  // second of each five; that keeps the words closest to the PCS rate over the flit,
-  // which the FIFO depth of 4 needs (see the partition description).
+  // second of each five, which keeps the words closest to the PCS rate over the flit.
+  // Depth 4 needs that (Partition ltl_port, Pacing of the transmit FIFO).
   assign token = start || (active && offset != 5'd1 && offset != 5'd6 && offset != 5'd11 && offset != 5'd16);
 
   always_ff @(posedge clk) begin
