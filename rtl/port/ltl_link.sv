@@ -95,8 +95,9 @@ module ltl_link
     rx_source_seen <= rx_source;
   end
 
-  // A new local link reset is a rising tx or rx reset, the replay limit or REINIT.
-  // Each one takes a new epoch, even while an earlier one is still in progress.
+  // A new local link reset is a rising tx or rx reset, the replay limit (or a silent
+  // far end) or REINIT. Each one takes a new epoch, even while an earlier one is
+  // still in progress.
   logic local_reset;
   assign local_reset = (tx_source && !tx_source_seen) || (rx_source && !rx_source_seen) || replay_limit_hit || reinit;
 
