@@ -387,8 +387,10 @@ ack progress, the port takes a local link reset.
 
 A far end that stops while the window is empty causes no timeout. Since an UP
 port sends a header at least every KEEPALIVE cycles, a port that is UP and
-receives no used flit for REPLAY_LIMIT times KEEPALIVE core cycles in a row
-also takes a local link reset. Both ends of a link must therefore be given the
+receives no good flit carrying the held far epoch for REPLAY_LIMIT times
+KEEPALIVE core cycles in a row also takes a local link reset. Repeated init
+flits of the far end count as well, since the far end may still be in INIT
+for some time after the near end comes up. Both ends of a link must therefore be given the
 same KEEPALIVE.
 
 Control flits
