@@ -16,7 +16,8 @@ bench_cells = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
 
 # $(1): build folder, $(2): files, $(3): top module
 bench_build = mkdir -p $(1) && $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps --x-initial unique --x-assign unique --top-module $(3) --build-jobs $(BENCH_JOBS) -O2 \
+    --timescale 1ns/1ps --x-initial unique --x-assign unique --top-module $(3) --build-jobs $(BENCH_JOBS) \
+    --output-groups $(BENCH_JOBS) --output-split-cfuncs 1000 -CFLAGS -O1 \
     -Mdir $(1) -o $(3) $(2)
 
 .PHONY: bench bench-port bench-run bench-depths bench-selftest
@@ -45,7 +46,7 @@ bench-depths:
 	  $(call bench_build,$$dir/obj,$$files,ltl_tb) > $$dir/build.log; \
 	  echo "PCS_FIFO_DEPTH $$depth"; \
 	  $$dir/obj/ltl_tb +test=workload +period_ns=$(CORE_PERIOD_NS) | tee $$dir/workload.log | grep -E '^(FIGURE|BENCH|ERROR)'; \
-	  tail -n 1 $$dir/workload.log | grep -qx 'BENCH PASS'; \
+	  grep -E '^BENCH' $$dir/workload.log | tail -n 1 | grep -qx 'BENCH PASS'; \
 	done
 
 CRC_VECTORS := tests/cases/model/crc_vectors.txt

@@ -101,9 +101,26 @@ module ltl_tb;
   // requested with a length in its own cycles and, optionally, the word of a
   // flit at which it starts.
 
+  // Every input of the design is computed at a rising edge and applied at the
+  // falling edge that follows, so that no zero-delay clock path in the design
+  // (a clock gate, a buffered tree in a netlist) can take it early.
+  logic core_rst_n_d = 1'b0;
+  logic mgo_ready_d = 1'b1;
+  logic mgi_valid_d = 1'b0;
+  logic [127:0] mgi_slot_d = '0;
+  logic tx_rst_n_d [8] = '{default: 1'b0};
+  logic rx_rst_n_d [8] = '{default: 1'b0};
+
+  always @(negedge core_clk) begin
+    core_rst_n = core_rst_n_d;
+    mgo_ready = mgo_ready_d;
+    mgi_valid = mgi_valid_d;
+    mgi_slot = mgi_slot_d;
+  end
+
   always @(posedge core_clk) begin
     cyc <= cyc + 1;
-    core_rst_n <= !core_reset_in(cyc + 1);
+    core_rst_n_d <= !core_reset_in(cyc + 1);
   end
 
   // every tx and rx reset is held from time 0 deadline the test sets its length
@@ -127,21 +144,27 @@ module ltl_tb;
       rx_rst_n[p] = 1'b0;
     end
 
+    always @(negedge tx_clk[p])
+      tx_rst_n[p] = tx_rst_n_d[p];
+
+    always @(negedge rx_clk[p])
+      rx_rst_n[p] = rx_rst_n_d[p];
+
     always @(posedge tx_clk[p]) begin
       tx_word[p] = ptx_valid[p] ? (ptx_sof[p] ? 1 : tx_word[p] + 1) : 0;
       if (tx_left[p] > 0) begin
         tx_left[p]--;
         if (tx_left[p] == 0 && !tx_hold[p]) begin
-          tx_rst_n[p] <= 1'b1;
+          tx_rst_n_d[p] <= 1'b1;
           tx_released_at[p] = $realtime;
         end
       end else if (tx_hold[p]) begin
-        tx_rst_n[p] <= 1'b0;
+        tx_rst_n_d[p] <= 1'b0;
       end else if (!tx_rst_n[p]) begin
-        tx_rst_n[p] <= 1'b1;
+        tx_rst_n_d[p] <= 1'b1;
         tx_released_at[p] = $realtime;
       end else if (tx_req_len[p] > 0 && (tx_req_phase[p] < 0 || tx_word[p] == tx_req_phase[p])) begin
-        tx_rst_n[p] <= 1'b0;
+        tx_rst_n_d[p] <= 1'b0;
         tx_left[p] = tx_req_len[p];
         tx_req_len[p] = 0;
         tx_started_at[p] = $realtime;
@@ -153,11 +176,11 @@ module ltl_tb;
       if (rx_left[p] > 0) begin
         rx_left[p]--;
         if (rx_left[p] == 0) begin
-          rx_rst_n[p] <= 1'b1;
+          rx_rst_n_d[p] <= 1'b1;
           rx_released_at[p] = $realtime;
         end
       end else if (rx_req_len[p] > 0 && (rx_req_phase[p] < 0 || rx_word[p] == rx_req_phase[p])) begin
-        rx_rst_n[p] <= 1'b0;
+        rx_rst_n_d[p] <= 1'b0;
         rx_left[p] = rx_req_len[p];
         rx_req_len[p] = 0;
         rx_started_at[p] = $realtime;
@@ -441,13 +464,13 @@ module ltl_tb;
       mgo_stalled = mgo_valid && !mgo_ready;
       mgo_held = mgo_slot;
     end
-    mgo_ready <= mg_backpressure ? chance(RS_MGMT, 600) : 1'b1;
+    mgo_ready_d <= mg_backpressure ? chance(RS_MGMT, 600) : 1'b1;
     if (mg_pending && cyc + 1 >= mg_start) begin
-      mgi_valid <= 1'b1;
-      mgi_slot <= mg_request;
+      mgi_valid_d <= 1'b1;
+      mgi_slot_d <= mg_request;
     end else begin
-      mgi_valid <= 1'b0;
-      mgi_slot <= '0;
+      mgi_valid_d <= 1'b0;
+      mgi_slot_d <= '0;
     end
   end
 

@@ -261,6 +261,19 @@ module ltl_tb_link #(
   end
 
   // Channel
+  //
+  // Words are applied to the far end at the falling edge, as every input of
+  // the design is.
+
+  logic         rx_valid_d = 1'b0;
+  logic         rx_sof_d = 1'b0;
+  logic [127:0] rx_data_d = '0;
+
+  always @(negedge clk) begin
+    rx_valid = rx_valid_d;
+    rx_sof = rx_sof_d;
+    rx_data = rx_data_d;
+  end
 
   logic [128:0] queue [QDEPTH];
   int qhead = 0;
@@ -313,16 +326,16 @@ module ltl_tb_link #(
       end
     end
     if (qcount > 0 && !(qcount < 3 && chance(RS, lm_gap[D]))) begin
-      rx_valid <= 1'b1;
-      rx_sof <= queue[qhead][128];
-      rx_data <= queue[qhead][127:0];
+      rx_valid_d <= 1'b1;
+      rx_sof_d <= queue[qhead][128];
+      rx_data_d <= queue[qhead][127:0];
       receive(queue[qhead][128], queue[qhead][127:0]);
       qhead = (qhead + 1) % QDEPTH;
       qcount--;
     end else begin
-      rx_valid <= 1'b0;
-      rx_sof <= 1'b0;
-      rx_data <= '0;
+      rx_valid_d <= 1'b0;
+      rx_sof_d <= 1'b0;
+      rx_data_d <= '0;
     end
   end
 

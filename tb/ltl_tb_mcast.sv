@@ -10,6 +10,21 @@ module ltl_tb_mcast (
 );
   import ltl_tb_pkg::*;
 
+  logic         mci_valid_d = 1'b0;
+  logic [7:0]   mci_mask_d = 8'h0;
+  logic [1:0]   mci_vc_d = 2'd0;
+  logic         mci_last_d = 1'b0;
+  logic [127:0] mci_slot_d = '0;
+
+  // applied at the falling edge, as in the crossbar model
+  always @(negedge clk) begin
+    mci_valid = mci_valid_d;
+    mci_mask = mci_mask_d;
+    mci_vc = mci_vc_d;
+    mci_last = mci_last_d;
+    mci_slot = mci_slot_d;
+  end
+
   bit active = 0;
   int vc = 0;
   int pkt = 0;
@@ -71,17 +86,17 @@ module ltl_tb_mcast (
     end
 
     if (active && !mc_pause && chance(RS_MCAST, mc_rate)) begin
-      mci_valid <= 1'b1;
-      mci_mask <= mask;
-      mci_vc <= 2'(vc);
-      mci_last <= idx == len - 1;
-      mci_slot <= slot_make(K_MCAST, 0, vc, len, idx, pkt, {mask, 12'(rnd(RS_MCAST))});
+      mci_valid_d <= 1'b1;
+      mci_mask_d <= mask;
+      mci_vc_d <= 2'(vc);
+      mci_last_d <= idx == len - 1;
+      mci_slot_d <= slot_make(K_MCAST, 0, vc, len, idx, pkt, {mask, 12'(rnd(RS_MCAST))});
     end else begin
-      mci_valid <= 1'b0;
-      mci_mask <= 8'h0;
-      mci_vc <= 2'd0;
-      mci_last <= 1'b0;
-      mci_slot <= '0;
+      mci_valid_d <= 1'b0;
+      mci_mask_d <= 8'h0;
+      mci_vc_d <= 2'd0;
+      mci_last_d <= 1'b0;
+      mci_slot_d <= '0;
     end
   end
 

@@ -22,11 +22,13 @@ package ltl_tb_pkg;
   string first_error = "";
 
   function automatic void fail(string msg);
+    if (errors >= ERROR_LIMIT)
+      return;
     errors++;
     if (first_error == "")
       first_error = msg;
     $display("ERROR %0.3f ns: %s", $realtime, msg);
-    if (errors >= ERROR_LIMIT) begin
+    if (errors == ERROR_LIMIT) begin
       $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
       $finish;
     end

@@ -20,6 +20,23 @@ module ltl_tb_xbar #(
   localparam int RS_IN = RS_SOURCE + P;
   localparam int RS_OUT = RS_SINK + P;
 
+  // Inputs of the design are computed at the rising edge and applied at the
+  // falling one, so that no zero-delay clock path in the design can take them
+  // at the edge where they were computed.
+  logic         xbi_valid_d = 1'b0;
+  logic [1:0]   xbi_vc_d = 2'd0;
+  logic         xbi_last_d = 1'b0;
+  logic [127:0] xbi_slot_d = '0;
+  logic [3:0]   xbe_credit_d = 4'b0;
+
+  always @(negedge clk) begin
+    xbi_valid = xbi_valid_d;
+    xbi_vc = xbi_vc_d;
+    xbi_last = xbi_last_d;
+    xbi_slot = xbi_slot_d;
+    xbe_credit = xbe_credit_d;
+  end
+
   // Source
 
   bit active [VCS];
@@ -101,15 +118,15 @@ module ltl_tb_xbar #(
           if (v < 0 && active[(pick + k) % VCS])
             v = (pick + k) % VCS;
       end
-      xbi_valid <= 1'b1;
-      xbi_vc <= 2'(v);
-      xbi_last <= idx[v] == len[v] - 1;
-      xbi_slot <= slot_make(K_UNICAST, P, v, len[v], idx[v], pkt[v], 20'(rnd(RS_IN)));
+      xbi_valid_d <= 1'b1;
+      xbi_vc_d <= 2'(v);
+      xbi_last_d <= idx[v] == len[v] - 1;
+      xbi_slot_d <= slot_make(K_UNICAST, P, v, len[v], idx[v], pkt[v], 20'(rnd(RS_IN)));
     end else begin
-      xbi_valid <= 1'b0;
-      xbi_vc <= 2'(urange(RS_IN, 0, 3));
-      xbi_last <= 1'b0;
-      xbi_slot <= '0;
+      xbi_valid_d <= 1'b0;
+      xbi_vc_d <= 2'(urange(RS_IN, 0, 3));
+      xbi_last_d <= 1'b0;
+      xbi_slot_d <= '0;
     end
   end
 
@@ -146,7 +163,8 @@ module ltl_tb_xbar #(
         end
       if (xbe_valid) begin
         v = int'(xbe_vc);
-        if (cr_granted[P][v] - cr_delivered[P][v] <= 0)
+        // a credit given in the same cycle cannot have paid for this slot
+        if (cr_granted[P][v] - longint'(xbe_credit[v]) - cr_delivered[P][v] <= 0)
           fail($sformatf("port %0d delivered a slot on VC %0d without a credit", P, v));
         cr_delivered[P][v]++;
         sb_last_time[P] = $realtime;
@@ -182,7 +200,7 @@ module ltl_tb_xbar #(
         if (credit[w])
           cr_granted[P][w]++;
       end
-    xbe_credit <= credit;
+    xbe_credit_d <= credit;
   end
 
   initial begin
