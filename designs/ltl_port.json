@@ -79,7 +79,9 @@
       "+test=reset_tx",
       "+test=reset_rx",
       "+test=reset_all",
-      "+test=deadlink"
+      "+test=deadlink",
+      "+test=errors +seed=2",
+      "+test=reset_all +seed=2"
     ],
     "instance": "dut.u_port0"
   },

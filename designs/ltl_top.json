@@ -219,13 +219,16 @@
       "+test=reset_tx",
       "+test=reset_rx",
       "+test=reset_all",
-      "+test=deadlink"
+      "+test=deadlink",
+      "+test=errors +seed=2",
+      "+test=reset_all +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ltl_ref.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "ltl_port"
   ],
   "platform": "asap7",
   "flow": {

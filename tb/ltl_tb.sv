@@ -1545,8 +1545,9 @@ module ltl_tb;
   // comes too late to act first. Then port 6's output is cut for a while with
   // REPLAY_LIMIT 0, which acts as 1, and a short KEEPALIVE: port 7 must take
   // its link reset after one keepalive interval of silence, well before its
-  // first timeout. The interval is kept above the round trip of bringing the
-  // link up (about 120 cycles), or the link could never come up again.
+  // first timeout. The interval is below the round trip of bringing the link
+  // up (about 120 cycles), so the link comes back only because the far end's
+  // repeated init flits count as well.
   task automatic test_dead_link();
     int n;
     real t;
@@ -1568,11 +1569,11 @@ module ltl_tb;
       reg_write(p, R_LIMIT, 32'd3);
     end
     for (int p = 6; p < 8; p++) begin
-      reg_write(p, R_KEEPALIVE, 32'd200);
+      reg_write(p, R_KEEPALIVE, 32'd100);
       reg_write(p, R_LIMIT, 32'd0);
     end
     timeout = 300.0 * core_period;
-    silence = 200.0 * core_period;
+    silence = 100.0 * core_period;
     mc_mask = 8'hFF;
     mc_rate = 500;
     mc_on = 1;

@@ -52,6 +52,7 @@ module ltl_tb_link #(
     ack_progress = 0;
     nak_seen = 0;
     lm_sessions[D]++;
+    lm_session_from[D] = $realtime;
     lm_session_new[D] = 0;
     lm_next_seq[D] = 0;
   endfunction
@@ -153,6 +154,13 @@ module ltl_tb_link #(
       fail($sformatf("port %0d acknowledge went from %0d to %0d", D, ack_last, ack));
     ack_progress += delta;
     ack_last = ack;
+
+    // An acknowledge covers only flits that the far end has sent in its
+    // current link. This holds when our link started after the far end's.
+    if (lm_session_from[D] >= lm_session_from[D ^ 1] && lm_session_new[D ^ 1] < 200 &&
+        ack != 255 && longint'(ack) >= lm_session_new[D ^ 1])
+      fail($sformatf("port %0d acknowledged flit %0d, port %0d has sent %0d data flits since its init",
+                     D, ack, D ^ 1, lm_session_new[D ^ 1]));
     if (h_nak(h)) begin
       lm_naks[D]++;
       if (nak_seen && ack_progress == 0)
