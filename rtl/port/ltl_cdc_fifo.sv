@@ -176,14 +176,31 @@ module ltl_cdc_fifo #(
   assign pointer_gap = {1'b0, position(wr_lap, wr_index)} - {1'b0, position(rd_lap, rd_index)};
   assign occupancy = pointer_gap[4] ? pointer_gap + 5'(2 * DEPTH) : pointer_gap;
 
+  // The resets are flops themselves, so the checks wait until both sides have been
+  // through one.
+  bit wr_reset_seen = 1'b0;
+  bit rd_reset_seen = 1'b0;
+
   always_ff @(posedge wr_clk) begin
-    if (!wr_rst && !rd_rst && wr_en) begin
+    if (wr_rst) begin
+      wr_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst) begin
+      rd_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_reset_seen && rd_reset_seen && !wr_rst && !rd_rst && wr_en) begin
       assert (occupancy < 5'(DEPTH));
     end
   end
 
   always_ff @(posedge rd_clk) begin
-    if (!wr_rst && !rd_rst && do_read) begin
+    if (wr_reset_seen && rd_reset_seen && !wr_rst && !rd_rst && do_read) begin
       assert (occupancy != 5'd0);
     end
   end

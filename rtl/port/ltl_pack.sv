@@ -241,7 +241,11 @@ module ltl_pack
     end else begin
       if (granted) begin
         last_winner <= (grant[MC]) ? 3'(MC) : 3'(granted_vc);
-        desc[4 * 32'(fill) +: 4] <= {granted_last, granted_vc, 1'b1};
+        for (int s = 0; s < FLIT_SLOTS; s++) begin
+          if (fill == 4'(s)) begin
+            desc[4 * s +: 4] <= {granted_last, granted_vc, 1'b1};
+          end
+        end
       end
       fill <= fill_next;
       if (close_write) begin
