@@ -242,7 +242,9 @@ module ltl_tb_link #(
       timeout_first = 0;
     end
 
-    if (tx_valid) begin
+    if (!tx_rst_n) begin
+      count = 0;
+    end else if (tx_valid) begin
       if (tx_sof) begin
         if (count != 0) begin
           lm_truncated[D]++;
