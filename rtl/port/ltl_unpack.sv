@@ -138,10 +138,19 @@ module ltl_unpack
     end
   end
 
+  // vc and last are reset because the crossbar may decode them without valid
   always_ff @(posedge clk) begin
-    if (deliver) begin
+    if (rst) begin
+      xbe_vc <= '0;
+      xbe_last <= 1'b0;
+    end else if (deliver) begin
       xbe_vc <= info[1:0];
       xbe_last <= info[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (deliver) begin
       xbe_slot <= slot_out;
     end
   end
