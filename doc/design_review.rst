@@ -5,7 +5,7 @@ The plan was reviewed twice before design work, by reviewers who saw only the
 requirements and the plan and worked concrete cases through it. Each fault
 below was shown with a failing case. The fix is in the plan and the
 specification, and the last column names the test or run that covers it. A
-cover marked "planned" has no result yet.
+cover marked "not run yet" has no result yet.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +25,9 @@ cover marked "planned" has no result yet.
      - The sender is paced at four words in five core cycles and starts a
        flit only while the synchronized FIFO level is at or below a threshold
        (Partition, Pacing).
-     - Bench run ``workload`` at depth 6 and ``make bench-depths`` at 4 and 8,
-       with the FIFO overflow assertion. Planned.
+     - Bench run ``workload`` at depth 6 passes at 106.23 Gb/s with the FIFO
+       overflow assertion on. ``make bench-depths`` (4 and 8) gave the same
+       rate on the RTL of 52d86bc.
    * - R2
      - Credits restarted at zero at a far-end reset leave the far transmitter
        with none while the crossbar has free space and nothing to return them
@@ -35,8 +36,9 @@ cover marked "planned" has no result yet.
      - At init the advertised count restarts at the credit balance (credits
        taken minus slots delivered), which only the core reset clears
        (Interface, Credits).
-     - Message model; bench run ``resets`` (far-end reset on each VC).
-       Planned.
+     - Message model (``link_credit_zero`` and ``link_credit_kept`` fail as
+       expected, ``link_main`` passes); bench runs ``reset_tx``, ``reset_rx``
+       and ``reset_all`` pass.
    * - R3
      - A tx or rx reset passed to the whole port (a CDR relock) cleared the
        ingress packet state, the balance and the configuration while the
@@ -44,7 +46,8 @@ cover marked "planned" has no result yet.
      - serious
      - Two reset scopes. A link reset clears only the link-facing units, and
        ingress ready is low during it (Interface, Resets).
-     - Bench run ``resets``. Planned.
+     - Bench runs ``reset_core``, ``reset_tx``, ``reset_rx`` and
+       ``reset_all`` pass.
    * - R4
      - A multicast slot with mask 0x0F waits for ever for port 3 while port 3
        is in reset, and blocks all multicast.
@@ -52,7 +55,7 @@ cover marked "planned" has no result yet.
      - A port whose link is down at a packet's first slot, or that goes down
        during it, is removed from the packet's mask and counted (Interface,
        Multicast).
-     - Bench run ``mcast``. Planned.
+     - Bench run ``mcast`` passes.
    * - R5
      - A 9-slot packet split over two flits had five slots delivered when a
        far-end reset lost the second flit. The next packet on that VC was
@@ -60,7 +63,8 @@ cover marked "planned" has no result yet.
      - serious
      - ``xbe_abort[v]`` ends a partly delivered packet, and the packer
        discards the unsent rest of a packet whose head was lost.
-     - Message model; bench run ``resets``. Planned.
+     - Message model (``link_no_abort`` and ``link_no_discard`` fail as
+       expected); bench run ``reset_all`` passes.
    * - R6
      - Two partition rows with one pin footprint land on two adjacent pin
        groups. In column 0 that is 346 jogs in an 8 um band with about 218
@@ -69,20 +73,22 @@ cover marked "planned" has no result yet.
      - The footprint, the column positions and the band height are chosen
        together from the jog count (Specification, Floorplan).
      - Top global route without overflow in the pin band; the floorplan
-       check of pin sides and order. Planned.
+       check of pin sides and order. The floorplan check passes on the
+       partition; the top's global route is not judged yet.
    * - R7
      - With a boundary flop ahead of a 2-entry queue and a registered ready,
        one VC gets 0.667 slots a cycle against 0.684 needed.
      - moderate
      - The queue entries are the boundary registers. ``mc_`` has a 2-entry
        skid and the multicast fork a 2-entry queue.
-     - Bench run ``onevc``. Planned.
+     - Bench run ``onevc`` passes at 92.93 Gb/s of payload.
    * - R8
      - An ack restarting at 0 acknowledges flit 0 before it exists, so the
        window looks full or flit 0 is never sent.
      - moderate
      - The last good sequence number starts at 255.
-     - Message model; the first flit after every init in the bench. Planned.
+     - Message model (``link_last_good_zero`` fails as expected); the bench
+       checks the first flit after every init.
    * - R9
      - Mean insertion figures of 300 and 260 ps leave the latest flop at
        600 ps, over the 595 ps limit.
@@ -90,7 +96,8 @@ cover marked "planned" has no result yet.
      - Budgets are latest arrivals: 300 ps to the latest partition clock pin
        and 275 ps inside. Core skew is 60 ps in the partition and 40 ps at
        the top.
-     - The insertion and skew script on the flat routed design. Planned.
+     - The insertion and skew script on the flat routed design. Not run yet:
+       the top has no clock tree. The partition alone reaches 229.6 ps.
    * - R10
      - The units already hold about 8,500 flops, so the size and area
        estimate was 15 to 20% short.
@@ -103,7 +110,7 @@ cover marked "planned" has no result yet.
      - moderate (estimate)
      - The 3% is split 0.5% partition and 2.5% top, with feed points over
        each SRAM pair, an M5 grid on the SRAMs and denser M7 to M9 straps.
-     - signoff's ir check at both levels. Planned.
+     - signoff's ir check at both levels. Not run yet.
    * - C1
      - A link reset cuts a multicast packet on VC1 after three slots. The fork
        stops offering it, but the packer waits for its last slot, so the next
@@ -113,7 +120,7 @@ cover marked "planned" has no result yet.
      - The port ends a cut multicast packet itself: it empties the skid,
        clears the packet and VC lock, and holds ``mc_ready`` low until
        ``link_up`` rises.
-     - Bench run ``mcast`` (the next packet arrives whole). Planned.
+     - Bench run ``mcast`` (the next packet arrives whole) passes.
    * - C2
      - With traffic one way, a corrupted control flit carrying new credits is
        never sent again, so the far end waits at zero credits for ever. A lost
@@ -121,7 +128,8 @@ cover marked "planned" has no result yet.
      - serious
      - Control flits are sent whenever a header update is due and at least
        every KEEPALIVE cycles, and after a dropped duplicate.
-     - Message model; bench run ``errors``. Planned.
+     - Message model (``link_no_keepalive`` deadlocks as expected); bench
+       run ``errors`` passes.
    * - C3
      - Init flits without a reset number can't tell a repeated init from a
        second reset, so a far end that resets twice quickly gets old flits
@@ -130,11 +138,41 @@ cover marked "planned" has no result yet.
      - Each flit carries the sender's link epoch and the far epoch it holds. A
        new epoch restarts the link, and a port comes up only when its own
        epoch is echoed (Interface, Link protocol).
-     - Message model with resets at either end. Planned.
+     - Message model with resets at either end (``link_init_always`` fails
+       as expected, ``link_main`` passes).
    * - C4
      - A far end that loses power leaves ``link_up`` high, since nothing takes
        the link down, so multicast to all eight ports stops.
      - serious
      - After REPLAY_LIMIT timeouts without ack progress the port takes a link
        reset and drops ``link_up``.
-     - Bench run ``resets`` (dead far end). Planned.
+     - Model ``link_dead`` passes with the silence rule below; bench run
+       ``deadlink`` passes.
+
+Found by the protocol models
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - M1
+     - All flits are acknowledged and the far end dies. With the window empty
+       no timeout runs, so ``link_up`` stays high and multicast stops again.
+     - serious
+     - A port that is UP and hears no good flit of its far link for
+       REPLAY_LIMIT keepalive intervals takes a link reset.
+     - Model ``link_dead`` (``link_dead_replay_only`` fails as expected);
+       bench run ``deadlink`` passes.
+   * - M2
+     - An ack frees the flit that the sender is replaying, and the packer
+       writes the next flit's first slot into that entry before its last word
+       is read.
+     - moderate
+     - The packer does not reuse an entry until the sender's last read of it.
+     - Model ``txpipe_main`` (``txpipe_no_hold`` fails as expected).
