@@ -26,8 +26,8 @@ cover marked "not run yet" has no result yet.
        flit only while the synchronized FIFO level is at or below a threshold
        (Partition, Pacing).
      - Bench run ``workload`` at depth 6 passes at 106.23 Gb/s with the FIFO
-       overflow assertion on. ``make bench-depths`` (4 and 8) gave the same
-       rate on the RTL of 52d86bc.
+       overflow assertion on. The workload on copies of the RTL of 52d86bc
+       with the default depth set to 4 and 8 gave the same rate.
    * - R2
      - Credits restarted at zero at a far-end reset leave the far transmitter
        with none while the crossbar has free space and nothing to return them
