@@ -19,20 +19,20 @@ the partition's placed database of 200.88 x 50.22 um and move with it.
      - y (um)
      - height (um)
    * - pin band
-     - 221.94 to 226.80
-     - 4.86
+     - 221.40 to 226.80
+     - 5.40
    * - row A
-     - 171.72 to 221.94
+     - 171.18 to 221.40
      - 50.22
    * - A-to-B channel
-     - 161.73 to 171.72
+     - 161.19 to 171.18
      - 9.99
    * - row B
-     - 111.51 to 161.73
+     - 110.97 to 161.19
      - 50.22
    * - logic band
-     - 86.16 to 111.51
-     - 25.35
+     - 86.16 to 110.97
+     - 24.81
    * - SRAM row
      - 2.16 to 86.16
      - 84.00
@@ -45,9 +45,9 @@ The partitions and SRAMs take 8 x 200.88 x 50.22 + 16 x 16.72 x 84.0 =
 utilization of 52%, that needs 200,648 um2 of core. With the die at exactly 4:1
 and the core inset 2.16 um on every side, the die is 907.2 x 226.8 um (51.9%).
 The inset is a multiple of both the 0.27 um row and the 0.048 um M4 pitch, so the
-SRAMs' M4 pins sit on tracks. The stack needs 4.86 + 2 x 50.22 + 9.99 + 84.0 um
+SRAMs' M4 pins sit on tracks. The stack needs 5.40 + 2 x 50.22 + 9.99 + 84.0 um
 plus the smallest logic band of 10.8 um, which leaves room, so the logic band
-takes the remaining 25.35 um.
+takes the remaining 24.81 um.
 
 Rows and columns
 ----------------
@@ -135,11 +135,14 @@ and margins. The offset removes that band.
 
 The pin band holds the core margin (2.16 um), the rows kept clear of the
 partitions (1.08 um), and the port buffers of one group under that group. At a
-third of the rows' area these take 540 x 0.0729 um2 / (0.33 x 77.76 um) =
-1.53 um. With no jog tracks the band is 4.77 um, rounded up to 4.86 um
-(18 rows). A first run with the rows 2 um from the partitions left the band no
-rows at all, and the global placer moved port buffers 130 um away from their
-pins.
+quarter of the rows' area these take 540 x 0.0729 um2 / (0.25 x 77.76 um) =
+2.03 um. With no jog tracks the band is 5.27 um, rounded up to 5.40 um
+(20 rows). After global placement the flow moves the cell on each north pin's
+net (its buffer, or the tie of a constant output) under its pin, in four band
+rows taken in turn, so that neighbours at the 0.144 um pin pitch stand 0.576 um
+apart. Left to the global placer, half of row B's port buffers went into the
+A-to-B channel. A first run with the rows 2 um from the partitions left the band
+no rows at all, and port buffers landed 130 um from their pins.
 
 .. list-table:: North edge from west to east (um)
    :header-rows: 1

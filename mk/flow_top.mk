@@ -35,14 +35,15 @@ top-port-views:
 $(STANDIN_VIEWS)/ltl_port.lef:
 	@echo "no ltl_port abstract at $@: run make top-port-views or give TOP_PORT_VIEWS"; exit 1
 
-# synthesis with the partition as a hard macro; the netlist is where CI's early check reads it
-top-synth: $(TOP_PORT_VIEWS)/ltl_port.lef
-	$(top_orfs) synth
+# Synthesis with the partition as a black box, on its own so that CI's early check
+# can read the netlist without any partition view.
+top-synth:
+	$(top_orfs) $(TOP_BUILD)/results/1_2_yosys.v
 	mkdir -p $(TOP_BUILD)/synth
 	cp $(TOP_BUILD)/results/1_2_yosys.v $(TOP_BUILD)/synth/1_synth.v
 	cp $(TOP_BUILD)/results/1_2_yosys.sdc $(TOP_BUILD)/synth/1_synth.sdc
 
-top-floorplan: top-synth
+top-floorplan: top-synth $(TOP_PORT_VIEWS)/ltl_port.lef
 	$(top_orfs) floorplan
 
 # floorplan, macros, pins and grid, then global and detailed placement

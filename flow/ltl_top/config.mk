@@ -33,6 +33,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_FAST_LIB)
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/set_rc.tcl
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 
 # synthesis, as in the partition
 export ASAP7_USE_VT = RVT LVT
@@ -53,10 +54,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
 # placement
-# Port buffers are made before global placement and held in the pin band. They keep
-# dont_touch through the placer's own buffer removal and lose it after placement.
-export DONT_BUFFER_PORTS = 1
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_buffers.tcl
+# The north pins' port buffers go under their pins after global placement.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100

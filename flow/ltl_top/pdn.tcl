@@ -12,7 +12,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+# M7 straps are kept to 0.16 um. At 0.544 um each strap filled a whole 0.57 um gcell
+# column over the partitions, where no horizontal layer lets a crossing wire step
+# aside, and global routing overflowed in every such column.
+add_pdn_stripe -grid core -layer M7 -width 0.16 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 
@@ -36,7 +39,7 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 # the densest load of the die up to M8 and M9.
 define_pdn_grid -macro -name sram -cells fakeram_256x128 -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
-add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram -layer M7 -width 0.16 -spacing 0.096 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078

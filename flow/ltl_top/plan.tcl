@@ -27,7 +27,8 @@ namespace eval ltl {
     variable tracks_per_um [expr {(1 / 0.048 + 1 / 0.064) * 0.75}]
 
     # Port buffers (BUFx2) under their own pin group, at a quarter of the rows' area.
-    # A band sized at a third overflowed at global route.
+    # Sized at a third, the band's horizontal tracks ran 1 to 3 over capacity at
+    # global route.
     variable buffer_area 0.0729
     variable buffer_density 0.25
 
