@@ -17,7 +17,7 @@ bench_cells = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
 # $(1): build folder, $(2): files, $(3): top module
 bench_build = mkdir -p $(1) && $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps --x-initial unique --x-assign unique --top-module $(3) --build-jobs $(BENCH_JOBS) \
-    --output-groups $(BENCH_JOBS) --output-split-cfuncs 1000 -CFLAGS -O1 \
+    --output-groups $(BENCH_JOBS) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     -Mdir $(1) -o $(3) $(2)
 
 .PHONY: bench bench-port bench-run bench-depths bench-selftest

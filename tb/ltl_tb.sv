@@ -999,6 +999,10 @@ module ltl_tb;
       reg_write(p, R_TIMEOUT, 32'd300);
       reg_read(p, R_RESETS, resets[p]);
     end
+    mc_mask = 8'hFF;
+    mc_mask_random = 1;
+    mc_rate = 300;
+    mc_on = 1;
 
     for (int d = 0; d < 8; d++) begin
       lm_corrupt[d] = corrupt;
@@ -1288,17 +1292,49 @@ module ltl_tb;
     reg_expect(6, R_REPLAYS, 32'd0, "REPLAYS after a write");
     reg_expect(6, R_CRC, 32'd0, "CRC_ERRORS of the sender");
 
-    // a short keepalive on an idle link, checked on the wire; both ends
-    // must have the same value
+    // A short keepalive on an idle link, checked on the wire, and a short
+    // timeout there: with nothing unacknowledged it must never fire. Both
+    // ends must have the same keepalive.
     src_on[2] = 0;
     src_on[3] = 0;
+    wait_ns(400.0);
+    reg_read(2, R_RESETS, resets[2]);
+    reg_read(3, R_RESETS, resets[3]);
     reg_write(2, R_KEEPALIVE, 32'd24);
     reg_write(3, R_KEEPALIVE, 32'd24);
+    reg_write(2, R_TIMEOUT, 32'd40);
+    reg_write(3, R_TIMEOUT, 32'd40);
+    reg_write(2, R_REPLAYS, 32'd0);
+    reg_write(3, R_REPLAYS, 32'd0);
     wait_ns(800.0);
+    for (int p = 2; p < 4; p++) begin
+      reg_expect(p, R_REPLAYS, 32'd0, "REPLAYS of an idle link with a short TIMEOUT");
+      reg_expect(p, R_RESETS, resets[p], "LINK_RESETS of an idle link with a short TIMEOUT");
+      reg_write(p, R_TIMEOUT, 32'(200 + 37 * p));
+    end
     reg_write(2, R_KEEPALIVE, 32'd118);
     reg_write(3, R_KEEPALIVE, 32'd118);
     src_on[2] = 1;
     src_on[3] = 1;
+
+    // Idle links with a trickle of packets: an acknowledge or a new credit
+    // count goes out promptly, and a keepalive with nothing new no sooner
+    // than KEEPALIVE
+    for (int p = 0; p < 8; p++) begin
+      reg_write(p, R_TIMEOUT, 32'd1024);
+      reg_write(p, R_KEEPALIVE, 32'd1000);
+      src_rate[p] = 3;
+    end
+    wait_ns(300.0);
+    for (int p = 0; p < 8; p++)
+      lm_check_idle[p] = 1;
+    wait_ns(2500.0);
+    for (int p = 0; p < 8; p++) begin
+      lm_check_idle[p] = 0;
+      src_rate[p] = 150;
+      reg_write(p, R_TIMEOUT, 32'(200 + 37 * p));
+      reg_write(p, R_KEEPALIVE, 32'(100 + 9 * (p / 2)));
+    end
 
     // REINIT from UP, then twice in a row
     reg_read(5, R_STATUS, other);
@@ -1435,6 +1471,10 @@ module ltl_tb;
       reg_write(p, R_LIMIT, 32'd6);
       reg_write(p, R_KEEPALIVE, 32'(100 + p / 2));
     end
+    mc_mask = 8'hFF;
+    mc_mask_random = 1;
+    mc_rate = 300;
+    mc_on = 1;
     fork
       episode(0, rx, 0, 0, 0.0);
       episode(3, rx, 1, 5, 250.0);
@@ -1483,6 +1523,9 @@ module ltl_tb;
     wait_all_up(8'hFF, 4000.0);
     wait_traffic(8'hFF, 4'hF, 2, 3000.0, "traffic after core reset");
     check_defaults("after core reset");
+    // bringing the links up after a core reset alone is no link reset
+    for (int p = 0; p < 8; p++)
+      reg_expect(p, R_RESETS, 32'd0, "LINK_RESETS after a core reset");
 
     // again while the links are coming up
     mc_on = 1;
@@ -1524,6 +1567,10 @@ module ltl_tb;
     wait_all_up(8'hFF, 4000.0);
     for (int p = 0; p < 8; p++)
       reg_write(p, R_TIMEOUT, 32'd500);
+    mc_mask = 8'hFF;
+    mc_mask_random = 1;
+    mc_rate = 300;
+    mc_on = 1;
     wait_ns(real'(urange(RS_TEST, 200, 800)));
     all_resets(urange(RS_TEST, 3, 40));
     wait_ns(real'(urange(RS_TEST, 50, 400)));
@@ -1556,13 +1603,71 @@ module ltl_tb;
     longint inits;
     longint gobacks;
     logic [31:0] value;
-    watchdog_ns = 16000.0;
+    logic [31:0] resets [8];
+    int events [4];
+    real seen [4];
+    longint quiet_inits [4];
+    watchdog_ns = 24000.0;
     for (int p = 0; p < 8; p++) begin
       src_on[p] = 1;
       src_rate[p] = 700;
     end
     power_up();
     wait_all_up(8'hFF, 4000.0);
+
+    // Silence rule on every port, with KEEPALIVE 200 and REPLAY_LIMIT 3 (600
+    // cycles). A cut of 300 cycles, shorter than that and than TIMEOUT, must
+    // pass with no link reset and no lost packet. A cut of 900 cycles must
+    // take the silent end down after 600 cycles, and the link comes back.
+    for (int p = 0; p < 8; p++) begin
+      reg_write(p, R_KEEPALIVE, 32'd200);
+      reg_write(p, R_LIMIT, 32'd3);
+    end
+    silence = 600.0 * core_period;
+    for (int half = 0; half < 2; half++) begin
+      for (int p = 0; p < 8; p++)
+        reg_read(p, R_RESETS, resets[p]);
+      for (int q = 0; q < 4; q++)
+        lm_cut[2 * q + half] = 1;
+      wait_ns(300.0 * core_period);
+      for (int q = 0; q < 4; q++)
+        lm_cut[2 * q + half] = 0;
+      wait_ns(600.0);
+      for (int p = 0; p < 8; p++)
+        reg_expect(p, R_RESETS, resets[p], "LINK_RESETS after a cut shorter than REPLAY_LIMIT keepalives");
+
+      for (int q = 0; q < 4; q++) begin
+        events[q] = event_open(2 * q);
+        seen[q] = -1.0;
+        quiet_inits[q] = lm_inits[2 * q + 1 - half];
+      end
+      t = $realtime;
+      for (int q = 0; q < 4; q++)
+        lm_cut[2 * q + half] = 1;
+      while ($realtime < t + silence + 300.0) begin
+        @(posedge core_clk);
+        for (int q = 0; q < 4; q++)
+          if (seen[q] < 0.0 && lm_inits[2 * q + 1 - half] != quiet_inits[q])
+            seen[q] = $realtime;
+      end
+      for (int q = 0; q < 4; q++) begin
+        lm_cut[2 * q + half] = 0;
+        if (seen[q] < 0.0)
+          fail($sformatf("port %0d took no link reset after %0.1f ns of silence", 2 * q + 1 - half, silence));
+        else if (seen[q] < t + silence - 60.0)
+          fail($sformatf("port %0d took its link reset %0.1f ns into a silence, REPLAY_LIMIT x KEEPALIVE is %0.1f ns",
+                         2 * q + 1 - half, seen[q] - t, silence));
+      end
+      wait_all_up(8'hFF, 4000.0);
+      for (int q = 0; q < 4; q++)
+        event_close(2 * q, events[q], LOSS_SETTLE_NS);
+      wait_traffic(8'hFF, 4'hF, 1, 3000.0, "traffic after a silence");
+    end
+
+    for (int p = 0; p < 8; p++) begin
+      reg_write(p, R_KEEPALIVE, 32'd128);
+      reg_write(p, R_LIMIT, 32'd8);
+    end
     for (int p = 2; p < 4; p++) begin
       reg_write(p, R_TIMEOUT, 32'd300);
       reg_write(p, R_KEEPALIVE, 32'd1000);

@@ -41,6 +41,7 @@ module ltl_tb_link #(
   real timeout_prev = -1.0;
   bit timeout_first = 1;
   real watch_from = NEVER_NS;
+  logic [127:0] prev_header = '0;
   real sof_time = 0.0;
 
   function automatic void new_session();
@@ -69,6 +70,7 @@ module ltl_tb_link #(
     int delta;
     logic [3:0] desc;
     real limit;
+    bit same;
 
     h = words[0];
     crc = 32'hFFFFFFFF;
@@ -133,6 +135,19 @@ module ltl_tb_link #(
       return;
     end
 
+    // on an idle link, a control flit with nothing new is a keepalive and
+    // comes no sooner than KEEPALIVE after the last header
+    same = kind == T_CONTROL && h[71:16] == prev_header[71:16];
+    if (lm_check_idle[D] && last_was_up && same && last_sof > reg_keepalive_since[D] &&
+        flit_time - last_sof < real'(reg_keepalive[D]) * core_period - 40.0)
+      fail($sformatf("port %0d sent a control flit with nothing new %0.1f ns after its last header, KEEPALIVE %0d",
+                     D, flit_time - last_sof, reg_keepalive[D]));
+    if (h[71:40] != prev_header[71:40])
+      lm_credit_due_at[D] = NEVER_NS;
+    if (lm_ack_due_at[D] < NEVER_NS && (int'(h_ack(h)) - lm_ack_due_seq[D] + 256) % 256 < 32)
+      lm_ack_due_at[D] = NEVER_NS;
+    prev_header = h;
+
     // header gap while up
     if (last_was_up && lm_check_gap[D] && last_sof > reg_keepalive_since[D] && last_sof > port_event_at[D]) begin
       limit = real'(reg_keepalive[D] == 0 ? 1 : reg_keepalive[D]) * core_period + 32.0 * tx_period[D];
@@ -142,8 +157,14 @@ module ltl_tb_link #(
     end
     last_sof = flit_time;
     last_was_up = 1;
-    if (!up)
+    if (!up) begin
       note($sformatf("port %0d sends its first flit of type %0d after init, epoch %0d echo %0d", D, kind, h_epoch(h), h_echo(h)));
+      // only an UP port sends data and control flits, and it goes UP only
+      // on a good flit that echoes its own epoch
+      if (lm_echo_at[D] < lm_session_from[D])
+        fail($sformatf("port %0d sent a type %0d flit after its init before any flit echoing its epoch %0d reached it",
+                       D, kind, h_epoch(h)));
+    end
     up = 1;
     lm_up[D] = 1;
 
@@ -230,6 +251,16 @@ module ltl_tb_link #(
         fail($sformatf("port %0d ptx_valid high in tx reset", D));
     end else begin
       reset_cycles <= 0;
+    end
+
+    // header updates owed by this port on an idle link
+    if (lm_check_idle[D] && $realtime > lm_ack_due_at[D] + UPDATE_NS) begin
+      fail($sformatf("port %0d did not acknowledge data flit %0d within %0.0f ns", D, lm_ack_due_seq[D], UPDATE_NS));
+      lm_ack_due_at[D] = NEVER_NS;
+    end
+    if (lm_check_idle[D] && $realtime > lm_credit_due_at[D] + UPDATE_NS) begin
+      fail($sformatf("port %0d did not send its new credit count within %0.0f ns", D, UPDATE_NS));
+      lm_credit_due_at[D] = NEVER_NS;
     end
 
     // timeout watch, armed by the test for one cut of acknowledges
@@ -378,8 +409,14 @@ module ltl_tb_link #(
       lm_bad_delivered[D]++;
       return;
     end
+    if (h_echo_valid(rx_words[0]) && h_echo(rx_words[0]) == lm_epoch[D ^ 1] && h_type(rx_words[0]) != 2'd0)
+      lm_echo_at[D ^ 1] = $realtime;
     if (h_type(rx_words[0]) != T_DATA)
       return;
+    if (lm_check_idle[D ^ 1] && lm_ack_due_at[D ^ 1] >= NEVER_NS) begin
+      lm_ack_due_at[D ^ 1] = $realtime;
+      lm_ack_due_seq[D ^ 1] = int'(h_seq(rx_words[0]));
+    end
     lm_good_data_rx[D]++;
     if (rx_sof_time >= steady_from && rx_sof_time <= steady_to) begin
       if (lm_win_count[D] == 0)

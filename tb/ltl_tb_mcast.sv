@@ -40,6 +40,7 @@ module ltl_tb_mcast (
     if (!core_reset_in(cyc) && mci_valid && mci_ready) begin
       if (idx == 0)
         mc_taken[vc][pkt % MC_MAX] = $realtime;
+      mc_ended[vc][pkt % MC_MAX] = $realtime;
       idx++;
       mc_cur_taken = idx;
       if (idx == len) begin

@@ -287,6 +287,10 @@ package ltl_tb_pkg;
       lm_gap[p] = 0;
       lm_cut[p] = 0;
       lm_check_gap[p] = 1;
+      lm_check_idle[p] = 0;
+      lm_ack_due_at[p] = NEVER_NS;
+      lm_ack_due_seq[p] = 0;
+      lm_credit_due_at[p] = NEVER_NS;
       lm_timeout_from[p] = NEVER_NS;
       lm_timeout_lo[p] = 0.0;
       lm_timeout_hi[p] = 0.0;
@@ -331,9 +335,12 @@ package ltl_tb_pkg;
     ev_to[port / 2][n] = $realtime + settle;
   endfunction
 
-  function automatic bit loss_ok(int pair, real taken);
+  // A packet can be lost if its first slot was taken before an event had
+  // settled and its last slot (or the packet's end so far) not long before
+  // the event started.
+  function automatic bit loss_ok(int pair, real first, real last);
     for (int e = 0; e < ev_count[pair]; e++)
-      if (taken > ev_from[pair][e] - LOSS_HORIZON_NS && taken < ev_to[pair][e])
+      if (last > ev_from[pair][e] - LOSS_HORIZON_NS && first < ev_to[pair][e])
         return 1;
     return 0;
   endfunction
@@ -341,12 +348,14 @@ package ltl_tb_pkg;
   // Source records
 
   real uc_taken[PORTS][VCS][PKT_MAX];
+  real uc_ended[PORTS][VCS][PKT_MAX];
   byte uc_len[PORTS][VCS][PKT_MAX];
   int uc_count[PORTS][VCS];
   int uc_done[PORTS][VCS];
   int uc_base[PORTS][VCS];
 
   real mc_taken[VCS][MC_MAX];
+  real mc_ended[VCS][MC_MAX];
   byte mc_len[VCS][MC_MAX];
   logic [7:0] mc_masks[VCS][MC_MAX];
   int mc_count[VCS];
@@ -391,11 +400,11 @@ package ltl_tb_pkg;
     src = far_port(dst);
     for (int k = from_pkt; k < to_pkt; k++) begin
       if (is_mc) begin
-        if (mc_masks[vc][k % MC_MAX][src] && !loss_ok(dst / 2, mc_taken[vc][k % MC_MAX]))
+        if (mc_masks[vc][k % MC_MAX][src] && !loss_ok(dst / 2, mc_taken[vc][k % MC_MAX], mc_ended[vc][k % MC_MAX]))
           return $sformatf("multicast packet %0d on VC %0d (taken at %0.1f ns) never delivered to port %0d",
                            k, vc, mc_taken[vc][k % MC_MAX], dst);
       end else begin
-        if (!loss_ok(dst / 2, uc_taken[src][vc][k % PKT_MAX]))
+        if (!loss_ok(dst / 2, uc_taken[src][vc][k % PKT_MAX], uc_ended[src][vc][k % PKT_MAX]))
           return $sformatf("packet %0d of port %0d on VC %0d (taken at %0.1f ns) never delivered to port %0d",
                            k, src, vc, uc_taken[src][vc][k % PKT_MAX], dst);
       end
@@ -483,13 +492,15 @@ package ltl_tb_pkg;
   function automatic string sb_abort(int dst, int vc);
     int pkt;
     real taken;
+    real ended;
     if (!sb_open[dst][vc])
       return $sformatf("port %0d: xbe_abort[%0d] with no partly delivered packet", dst, vc);
     pkt = sb_open_pkt[dst][vc];
     taken = sb_open_mc[dst][vc] ? mc_taken[vc][pkt % MC_MAX] : uc_taken[far_port(dst)][vc][pkt % PKT_MAX];
+    ended = sb_open_mc[dst][vc] ? mc_ended[vc][pkt % MC_MAX] : uc_ended[far_port(dst)][vc][pkt % PKT_MAX];
     sb_open[dst][vc] = 0;
     sb_aborts[dst][vc]++;
-    if (!loss_ok(dst / 2, taken))
+    if (!loss_ok(dst / 2, taken, ended))
       return $sformatf("port %0d: xbe_abort[%0d] of packet %0d with no link reset", dst, vc, pkt);
     return "";
   endfunction
@@ -559,6 +570,15 @@ package ltl_tb_pkg;
   longint lm_timeouts_seen[PORTS];
   int lm_next_seq[PORTS];
   real lm_session_from[PORTS];
+  real lm_echo_at[PORTS];
+
+  // idle-link checks: header updates come promptly and keepalives no sooner
+  // than KEEPALIVE
+  bit lm_check_idle[PORTS];
+  real lm_ack_due_at[PORTS];
+  int lm_ack_due_seq[PORTS];
+  real lm_credit_due_at[PORTS];
+  localparam real UPDATE_NS = 250.0;
   logic [3:0] lm_epoch[PORTS];
   bit lm_epoch_known[PORTS];
   bit lm_up[PORTS];
@@ -589,6 +609,7 @@ package ltl_tb_pkg;
       lm_win_count[d] = 0;
       lm_next_seq[d] = 0;
       lm_session_from[d] = 0.0;
+      lm_echo_at[d] = -NEVER_NS;
       lm_epoch[d] = 4'h0;
       lm_epoch_known[d] = 0;
       lm_up[d] = 0;

@@ -49,6 +49,7 @@ module ltl_tb_selftest;
     int pkt;
     pkt = uc_count[src][vc];
     uc_taken[src][vc][pkt] = $realtime;
+    uc_ended[src][vc][pkt] = $realtime;
     uc_len[src][vc][pkt] = byte'(len);
     uc_count[src][vc] = pkt + 1;
     uc_done[src][vc] = pkt + 1;

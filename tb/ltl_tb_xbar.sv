@@ -68,6 +68,7 @@ module ltl_tb_xbar #(
         fail($sformatf("port %0d source state lost on VC %0d", P, v));
       if (idx[v] == 0)
         uc_taken[P][v][pkt[v] % PKT_MAX] = $realtime;
+      uc_ended[P][v][pkt[v] % PKT_MAX] = $realtime;
       idx[v]++;
       if (idx[v] == len[v]) begin
         active[v] = 0;
@@ -197,8 +198,11 @@ module ltl_tb_xbar #(
           rq_head[w] = (rq_head[w] + 1) % RQ;
           rq_count[w]--;
         end
-        if (credit[w])
+        if (credit[w]) begin
           cr_granted[P][w]++;
+          if (lm_check_idle[P] && lm_credit_due_at[P] >= NEVER_NS)
+            lm_credit_due_at[P] = $realtime;
+        end
       end
     xbe_credit_d <= credit;
   end
