@@ -3,14 +3,14 @@ Top floorplan
 
 ``ltl_top`` is a 4:1 rectangle with its long side north. From north to south it
 holds a pin band, partition row A (ports 0, 2, 4, 6), a channel, row B (ports 1,
-3, 5, 7), the logic band with the multicast fork, the management decoder and the
-reset stage, and the row of window SRAMs along the south edge. Every wide port
+3, 5, 7), a logic band for the bank registers, the multicast fork, the management
+decoder and the reset stage, and the row of window SRAMs along the south edge. Every wide port
 is on the north edge, port 0 at the west end and port 7 at the east end.
 
 The flow derives every position below from the partition's LEF, the SRAM's LEF
 and the synthesized netlist each time it runs (``flow/ltl_top/plan.tcl``), and
 prints the figures in the floorplan log. The numbers in this document come from
-the partition's placed database of 200.88 x 50.22 um and move with it.
+the partition's present outline of 200.88 x 50.22 um and move with it.
 
 .. list-table:: Stack from north to south
    :header-rows: 1
@@ -179,7 +179,7 @@ no rows at all, and port buffers landed 130 um from their pins.
      - u_port6's east part
 
 The multicast fork and the management decoder serve all eight ports from the
-middle of the logic band, so ``mci_``, ``mgi_`` and ``mgo_`` (401 pins) sit in
+middle of the die, so ``mci_``, ``mgi_`` and ``mgo_`` (401 pins) sit in
 the gap between the groups of ports 3 and 4, over the die's centre, at the widest
 pitch of whole M5 tracks that fits (0.096 um). They cross u_port4 on M7, where no
 other top wire runs. An earlier run put ``mgi_`` and ``mgo_`` at the east end:
@@ -269,27 +269,43 @@ top M7 strap that crosses a partition drops a via array on each of them.
      - 5.4
    * - M7
      - whole die
-     - 0.544
-     - 10.8
+     - 0.16
+     - 5.4
    * - M5
      - over each SRAM, on its M4 rails
      - 0.12
      - 2.16
    * - M7
      - over each SRAM, added
-     - 0.544
-     - 5.4
+     - 0.16
+     - 2.7
    * - M8, M9
      - whole die
      - 1.6
      - 21.6
 
 The SRAM row is the densest load, about 3.6 W/mm2 at a port's pair, so the SRAMs
-get their own M5 grid on their rails and twice the M7 straps. V6 arrays use a
+get their own M5 grid on their rails and twice the M7 straps. The M7 straps are
+narrow and close, because M7 is the only layer on which top wires cross a
+partition and a 0.544 um strap would fill a whole 0.57 um global-routing cell
+there. At 5.4 um they also meet each of the partitions' M6 straps twice as often. V6 arrays use a
 cut pitch of 0.078 um and V8 arrays 0.114 um, because pdngen's own V6 cuts stand
 34 nm apart where the deck wants 45, and its V8 arrays break the GDS check. The
 platform gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm
 per um, the extraction rules' values.
+
+Routing layers
+--------------
+
+Signals and clocks use M2 to M7. The global router is given M8 as well, at zero
+capacity, so that no wire is routed on it. With M7 as the top of its range, the
+router treats M7 over a partition as a single layer boxed in by the partition's M6
+obstruction and the end of the range, blocks it, and finds no way across a
+partition. On the placed top this took the overflow after five rip-up rounds from
+190,444 to 16,230.
+
+Feed points
+-----------
 
 Feed points are on the M9 straps: a bump array at 43.2 um and one point for each
 rail over the middle of every SRAM pair, 113 points per rail. The flow writes

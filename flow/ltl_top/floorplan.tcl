@@ -82,8 +82,8 @@ for {set n 0} {$n < 8} {incr n} {
 }
 
 # The multicast fork and the management decoder serve all eight ports from the middle
-# of the logic band, so mci_, mgi_ and mgo_ sit between the groups of ports 3 and 4,
-# over the die's centre, at the widest pitch of whole M5 tracks that fits the gap.
+# of the die, so mci_, mgi_ and mgo_ sit between the groups of ports 3 and 4, over the
+# die's centre, at the widest pitch of whole M5 tracks that fits the gap.
 set shared_north [ltl::shared_north_ports]
 set gap_start [expr {[lindex $group_ends 3 1] + $ltl::group_gap}]
 set gap_end [expr {[lindex $group_ends 4 0] - $ltl::group_gap}]

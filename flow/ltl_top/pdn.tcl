@@ -12,9 +12,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 straps are kept to 0.16 um. At 0.544 um each strap filled a whole 0.57 um gcell
-# column over the partitions, where no horizontal layer lets a crossing wire step
-# aside, and global routing overflowed in every such column.
+# M7 straps are narrow and close. Over a partition M7 is the only layer for crossing
+# wires, and a 0.544 um strap would fill a whole 0.57 um routing cell there. At 5.4 um
+# they also meet each of the partitions' M6 straps twice as often.
 add_pdn_stripe -grid core -layer M7 -width 0.16 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
