@@ -2,7 +2,6 @@
 
 SIGNOFF ?= signoff
 CI_OUT := build/ci
-CI_VIEWS := $(CURDIR)/build/ci/port_views
 
 .PHONY: test lock function early-port early-top ci-port-views
 
@@ -22,8 +21,8 @@ early-port: ci-flow
 
 # Partition views from the CI placement, so that the top can be synthesized against them
 ci-port-views: ci-flow
-	$(MAKE) --no-print-directory top-port-views PORT_DB=$(CURDIR)/build/ltl_port/ci/3_3_place_gp.odb PORT_VIEWS=$(CI_VIEWS)
+	$(MAKE) --no-print-directory top-port-views PORT_DB=$(CURDIR)/build/ltl_port/ci/3_3_place_gp.odb
 
 early-top: ci-port-views
-	$(MAKE) --no-print-directory top-synth PORT_VIEWS=$(CI_VIEWS)
-	$(SIGNOFF) run signoff/ltl_top.toml -D port_views=build/ci/port_views --early build/ltl_top/synth/1_synth.v --out $(CI_OUT)/early_top -j 4
+	$(MAKE) --no-print-directory top-synth
+	$(SIGNOFF) run signoff/ltl_top.toml -D port_views=build/ltl_top/port_views --early build/ltl_top/synth/1_synth.v --out $(CI_OUT)/early_top -j 4
