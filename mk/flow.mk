@@ -15,7 +15,12 @@ port_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PORT_CO
 
 PORT_RESULTS := $(PORT_BUILD)/results
 CI_RESULTS := $(PORT_BUILD)/ci
-port_run = $(call port_orfs,$(PORT_RESULTS),$(PORT_BUILD))
+
+# PORT_KEEP_SYNTHESIS=1 finishes a run on the netlist that it has, however the RTL
+# has moved since. Without it, an RTL edit restarts the run from synthesis at the
+# next target, even in the middle of make port-final.
+port_keep = $(if $(filter 1,$(PORT_KEEP_SYNTHESIS)),-o $(PORT_RESULTS)/1_2_yosys.v -o $(PORT_RESULTS)/1_2_yosys.sdc)
+port_run = $(call port_orfs,$(PORT_RESULTS),$(PORT_BUILD)) $(port_keep)
 ci_run = $(call port_orfs,$(CI_RESULTS),$(CI_RESULTS))
 
 .PHONY: port-synth port-place port-cts port-grt port-route port-final port-views port-picture \
@@ -85,8 +90,11 @@ port-final: port-route
 
 # Hand-off views under build/ltl_port/views: GDS, abstract LEF, netlist, both modes'
 # SDC, and SPEF and Liberty per corner, each corner in an openroad session of its own.
+# They are written from the final database as it stands, without the flow's own
+# checks of its sources, so that an RTL edit after the run does not restart it.
 PORT_VIEWS := $(PORT_BUILD)/views
-port-views: port-final
+port-views:
+	@test -f $(PORT_RESULTS)/6_final.gds || { echo "port-views: no final database, run make port-final"; exit 1; }
 	rm -rf $(PORT_VIEWS)
 	mkdir -p $(PORT_VIEWS)
 	grep -v '^set_driving_cell' constraints/ltl_port_func.sdc > $(PORT_VIEWS)/timing_model.sdc
@@ -101,7 +109,8 @@ port-views: port-final
 	cd $(PORT_VIEWS) && sha1sum * > manifest.sha1
 
 # Picture of the routed partition for the run records (klayout, headless)
-port-picture: port-final
+port-picture:
+	@test -f $(PORT_RESULTS)/6_final.gds || { echo "port-picture: no final database, run make port-final"; exit 1; }
 	klayout -zz -rd gds=$(PORT_RESULTS)/6_final.gds -rd image=runs/ltl_port/layout.png \
 	    -r flow/ltl_port/picture.py
 

@@ -16,6 +16,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PORT_FLOW)/repair_cts.tcl
 export PORT_SDC_FILE = $(SDC_FILE)
 
-# margins in ps, for every repair from the tree on
-export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 8
+# repair margins after the tree, in ps (route.mk has global routing's)
+export CTS_SETUP_MARGIN = 5
+export CTS_HOLD_MARGIN = 8

@@ -6,8 +6,9 @@ set ::clock_tree_built 1
 read_sdc $::env(PORT_SDC_FILE)
 estimate_parasitics -placement
 
-# setup and hold at both corners, with the flow's margins
-repair_timing_helper
+# setup and hold at both corners
+repair_timing -setup_margin $::env(CTS_SETUP_MARGIN) -hold_margin $::env(CTS_HOLD_MARGIN) \
+    -repair_tns $::env(TNS_END_PERCENT) -verbose
 report_tns
 report_wns
 report_worst_slack -min

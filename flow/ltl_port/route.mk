@@ -4,3 +4,10 @@
 # has nothing to fix and only costs time.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Repair margins at global routing, in ps. Extraction after detailed routing read
+# long wires slower than the global-route estimate: with 5 and 8 ps here, an output
+# path with 7 ps of setup slack failed by 6 ps at sign-off, and the tightest scan
+# hold at FF kept 0.9 ps.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
