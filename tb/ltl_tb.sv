@@ -1302,10 +1302,10 @@ module ltl_tb;
     reg_read(3, R_RESETS, resets[3]);
     reg_write(2, R_KEEPALIVE, 32'd24);
     reg_write(3, R_KEEPALIVE, 32'd24);
-    reg_write(2, R_TIMEOUT, 32'd40);
-    reg_write(3, R_TIMEOUT, 32'd40);
     reg_write(2, R_REPLAYS, 32'd0);
     reg_write(3, R_REPLAYS, 32'd0);
+    reg_write(2, R_TIMEOUT, 32'd40);
+    reg_write(3, R_TIMEOUT, 32'd40);
     wait_ns(800.0);
     for (int p = 2; p < 4; p++) begin
       reg_expect(p, R_REPLAYS, 32'd0, "REPLAYS of an idle link with a short TIMEOUT");
@@ -1661,6 +1661,9 @@ module ltl_tb;
       wait_all_up(8'hFF, 4000.0);
       for (int q = 0; q < 4; q++)
         event_close(2 * q, events[q], LOSS_SETTLE_NS);
+      // one link reset at the silent end, one re-init at the other
+      for (int p = 0; p < 8; p++)
+        reg_expect(p, R_RESETS, resets[p] + 1, "LINK_RESETS after a silence");
       wait_traffic(8'hFF, 4'hF, 1, 3000.0, "traffic after a silence");
     end
 

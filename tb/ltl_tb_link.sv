@@ -54,6 +54,9 @@ module ltl_tb_link #(
     nak_seen = 0;
     lm_sessions[D]++;
     lm_session_from[D] = $realtime;
+    lm_ack_seen[D] = 255;
+    for (int q = 0; q < 256; q++)
+      lm_acked_at[D][q] = NEVER_NS;
     lm_session_new[D] = 0;
     lm_next_seq[D] = 0;
   endfunction
@@ -195,6 +198,7 @@ module ltl_tb_link #(
 
     // sequence numbers, replays and timeouts
     if (seq == next_new) begin
+      lm_acked_at[D][seq] = NEVER_NS;
       for (int w = 0; w < 15; w++)
         store[seq][w] = words[w];
       next_new = (next_new + 1) % 256;
@@ -215,6 +219,10 @@ module ltl_tb_link #(
       return;
     end
     lm_replayed[D]++;
+    // an acknowledged flit is freed, so a replay never reaches back to it
+    if (flit_time > lm_acked_at[D][seq] + 150.0)
+      fail($sformatf("port %0d replayed flit %0d, acknowledged to it %0.1f ns before", D, seq,
+                     flit_time - lm_acked_at[D][seq]));
     if (words[0][127:72] != store[seq][0][127:72])
       fail($sformatf("port %0d replayed flit %0d with other slot descriptors", D, seq));
     for (int w = 1; w < 15; w++)
@@ -388,6 +396,7 @@ module ltl_tb_link #(
 
   function automatic void receive(logic sof, logic [127:0] data);
     logic [31:0] crc;
+    int ack;
     if (sof) begin
       if (rx_count != 0)
         lm_cut_delivered[D]++;
@@ -409,8 +418,19 @@ module ltl_tb_link #(
       lm_bad_delivered[D]++;
       return;
     end
-    if (h_echo_valid(rx_words[0]) && h_echo(rx_words[0]) == lm_epoch[D ^ 1] && h_type(rx_words[0]) != 2'd0)
+    if (h_echo_valid(rx_words[0]) && h_echo(rx_words[0]) == lm_epoch[D ^ 1] && h_type(rx_words[0]) != 2'd0) begin
       lm_echo_at[D ^ 1] = $realtime;
+      // acknowledges of the receiving port's current link
+      if (h_type(rx_words[0]) != T_INIT && $realtime > lm_session_from[D ^ 1]) begin
+        ack = int'(h_ack(rx_words[0]));
+        if (ack != lm_ack_seen[D ^ 1] && (ack - lm_ack_seen[D ^ 1] + 256) % 256 <= 32) begin
+          for (int q = (lm_ack_seen[D ^ 1] + 1) % 256; q != (ack + 1) % 256; q = (q + 1) % 256)
+            if (lm_acked_at[D ^ 1][q] >= NEVER_NS)
+              lm_acked_at[D ^ 1][q] = $realtime;
+          lm_ack_seen[D ^ 1] = ack;
+        end
+      end
+    end
     if (h_type(rx_words[0]) != T_DATA)
       return;
     if (lm_check_idle[D ^ 1] && lm_ack_due_at[D ^ 1] >= NEVER_NS) begin

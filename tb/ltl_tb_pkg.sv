@@ -571,6 +571,10 @@ package ltl_tb_pkg;
   int lm_next_seq[PORTS];
   real lm_session_from[PORTS];
   real lm_echo_at[PORTS];
+  // when each sequence number of a port's current link was first
+  // acknowledged to it
+  real lm_acked_at[PORTS][256];
+  int lm_ack_seen[PORTS];
 
   // idle-link checks: header updates come promptly and keepalives no sooner
   // than KEEPALIVE
@@ -610,6 +614,9 @@ package ltl_tb_pkg;
       lm_next_seq[d] = 0;
       lm_session_from[d] = 0.0;
       lm_echo_at[d] = -NEVER_NS;
+      lm_ack_seen[d] = 255;
+      for (int q = 0; q < 256; q++)
+        lm_acked_at[d][q] = NEVER_NS;
       lm_epoch[d] = 4'h0;
       lm_epoch_known[d] = 0;
       lm_up[d] = 0;

@@ -1,0 +1,382 @@
+Verification
+============
+
+The top-level testbench ``ltl_tb`` checks ``ltl_top`` from its ports alone,
+against the Interface document. It was written from that document and not from
+the RTL. The same bench covers the partition: ``designs/ltl_port.json`` names
+``dut.u_port0`` as its instance, so every copy of ``ltl_port`` is tested where
+it stands in the top.
+
+Every run is self-checking. It ends with ``BENCH PASS`` as its last line, or
+prints ``BENCH FAIL`` with the first error and stops after twenty errors. A
+watchdog on simulated time ends a run that hangs. Randomness comes from an own
+generator seeded by ``+seed`` (default 1), so a run repeats exactly on any
+simulator seed. The bench reads no file, writes none, and reaches into nothing
+inside ``dut``.
+
+Testbench
+---------
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``core_clk`` runs at the period that sign-off passes in ``+period_ns``
+(0.941 ns). Each port's ``tx_clk`` runs at 1204.7 ps with its own offset
+between -200 and +200 ppm, and each ``rx_clk`` is the far end's ``tx_clk``, as
+a CDR would recover it. Every clock starts at a random phase. Edges are placed
+from an exact running time, so the ppm offsets hold although the simulator
+rounds each delay to 1 ps.
+
+Resets are driven as the Interface document's Resets section gives them, each
+in its own clock. The core reset follows a schedule counted in core cycles, so
+every model knows in advance which cycle is the first one after it. A tx or rx
+reset is asked for with a length in its own cycles and, if wanted, the word of
+a flit at which it starts.
+
+Every design input is computed at a rising edge and applied at the falling
+edge after it. We do this because Verilator lets a nonblocking write from a
+suspended task reach the design at the edge where it was made, and because a
+zero-delay clock path in a netlist (a clock gate, a buffered tree) could
+otherwise take an input a cycle early.
+
+Ports are paired 0-1, 2-3, 4-5 and 6-7. The examples below use port A and its
+far end B.
+
+Link model
+~~~~~~~~~~
+
+One model per direction carries A's ``ptx_`` words to B's ``prx_`` one
+``tx_clk`` cycle later. On the way it checks what A sends:
+
+* every flit is 16 words on consecutive cycles with ``sof`` on the first, and
+  a flit cut short is followed by an init flit (a link reset is the only
+  excuse);
+* the trailer holds the CRC-32 of W0 to W14 and zeros above;
+* the header has no reserved type and no reserved bit set, a non-data flit has
+  sequence 0, valid slots come first, a slot without a valid descriptor is
+  zero, and control and init flits carry no slot;
+* an init flit has ack 255 and no NAK;
+* after every init the data flits start at sequence 0 and run on by one
+  (Design review, R8), a replay stays within the last 32 flits and repeats the
+  stored descriptors and slots exactly;
+* an acknowledge from A never covers a flit that B has not sent since its
+  init;
+* after an init, A sends no data or control flit before a good flit echoing
+  its new epoch has reached it;
+* A sends no second NAK before its acknowledge has moved on;
+* while A is up, no two headers are further apart than KEEPALIVE core cycles
+  plus 32 ``tx_clk`` cycles;
+* ``ptx_valid`` is low from the fourth cycle of a tx reset on;
+* on an idle link, when the run asks for it, A acknowledges a data flit and
+  sends a changed credit count within 250 ns, and a control flit with nothing
+  new in it comes no sooner than KEEPALIVE after the last header;
+* when the run arms it, the first replay after A's acknowledges stop comes one
+  TIMEOUT later (within -60 and +200 ns), and the next one TIMEOUT after that
+  (within -60 and +100 ns).
+
+The model can then corrupt one bit of a flit, drop a whole flit, cut a flit
+short, hold the link down for a while or for good, and insert idle cycles
+inside a flit (a small queue keeps the line rate). Rates are per mille of
+flits, set by the run or by ``+corrupt``, ``+drop``, ``+corrupt_replay``,
+``+chop`` and ``+gap``. At B's side it counts the flits delivered with a bad
+CRC or cut short, and the CRC-good data flits in the steady window, from which
+``link_gbps`` is taken. Control and init flits are not counted.
+
+Crossbar model and scoreboard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port has a source of packets on four VCs with random lengths of 1 to 20
+slots. A slot carries its source port, VC, packet number, slot index and
+length in its low 64 bits and a hash of them in the high 64 bits, so that any
+lost, duplicated, reordered or corrupted slot is seen. The source offers a
+slot whenever it has one, on a VC whose ``xbi_ready`` was high if there is
+one, and otherwise on any VC, which checks that the port takes nothing without
+``xbi_ready``. Packets on different VCs interleave slot by slot.
+
+B's sink checks each delivered slot against A's source records. On each VC the
+slots of a packet come in order with ``xbe_last`` on the last one, packet
+numbers only grow, and a missing packet is allowed only if its first slot was
+taken before a link event on that pair had settled (1.5 us after its end) and
+its last slot no more than 3 us before the event started. A link event is any reset, REINIT or cut that the bench
+itself causes. ``xbe_abort[v]`` must come only for a partly delivered packet
+and only across a link event, and the next packet on that VC must start at
+slot 0. At the end of a run no packet may be left open or undelivered without
+an event to excuse it.
+
+The sink gives its initial grant (24 to 255 credits per VC, as the run sets
+it) from the first cycle after the core reset, and returns one credit per
+delivered slot after 1 to 6 cycles, also during link resets. It fails when a
+slot arrives on a VC for which the port holds no credit, not counting a credit
+given in the same cycle. Since the grant is also the buffer size, this is the
+check that the crossbar's buffers are never exceeded.
+
+Credit audit
+~~~~~~~~~~~~
+
+Every run ends with an audit of the credit balance (Design review, R2). The
+sinks stop returning credits while every source keeps offering on every VC. A
+port that kept its balance exactly through all the resets of the run hands
+each credit on to the far transmitter, which then uses all of them, so each VC
+must end with exactly as many slots delivered as credits given. A balance
+restarted at zero leaves credits unused, and a count kept too high overruns the
+sink. The sources then finish their packets and the run waits until all is
+delivered.
+
+Multicast and management
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The multicast source sends whole packets on ``mci_`` with a mask, one packet
+at a time. Multicast packets reach the far ends of the masked ports and go
+through the same scoreboard, so a multicast packet and a crossbar packet on
+one VC may come in either order but never interleave.
+
+Management requests go out one at a time on ``mgi_`` with a register model
+behind them. Each response must carry the op, target, address and tag of its
+request, the error flag for an unknown op or target, read data only for a good
+read, and zeros elsewhere. ``mgo_ready`` is toggled at random in the register
+run, and the response must hold until it is taken. A response with no request
+outstanding fails.
+
+Runs
+----
+
+The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
+
+   * - run
+     - what it does and checks
+     - covers
+   * - ``test=workload``
+     - All eight ports both ways at full rate on all four VCs, 160 credits per
+       VC. Over a 4 us steady window from 1.4 us it prints ``link_gbps`` (the
+       lowest port and direction) and ``payload_gbps`` (the lowest egress,
+       counted between the starts of delivery bursts), and the window itself
+       for the power run. CRC_ERRORS and REPLAYS must stay 0.
+     - Throughput; R1 at depth 6 (no gap or overflow shows on the wire)
+   * - ``test=errors``, and again with ``+seed=2``
+     - TIMEOUT 300. Corrupted, dropped and cut-short flits and idle words
+       inside flits on every link, replays corrupted again, until every link
+       has sent 300 data flits in one link, so that every 8-bit sequence and
+       credit count wraps. Multicast with random masks runs alongside. Port 0's acknowledges are cut for 2.5 timeouts to
+       time its timeout replays. Checks no loss at all, LINK_RESETS unchanged,
+       CRC_ERRORS against the bad flits delivered, REPLAYS at least the
+       replays seen, and that every case occurred.
+     - Link protocol, data, acknowledge and replay; credits wrap
+   * - ``test=onevc``
+     - Each pair on one VC alone at full rate with 255 credits, then
+       multicast alone to all ports on one VC. Every egress must carry at
+       least 92.0 Gb/s in both halves.
+     - R7
+   * - ``test=mcast``
+     - Port 3 held in tx reset for the whole run, random masks at full rate.
+       Then a 16 to 20-slot packet to ports 0, 1 and 5 is held after its sixth
+       slot while port 5 takes a tx reset. The next packet on that VC must
+       reach port 5's far end whole. MC_DROPS must be exact for every port
+       (ports 2 and 3 for every packet masked to them, port 5 once) and clear
+       on a write. ``xbi_ready`` of port 3 must stay low.
+     - R4; Multicast; Packets across a link reset
+   * - ``test=regs``
+     - Reset values of every register of every port and of the top, writes
+       with all bits set above the fields, different for each port, writes to
+       read-only and unused addresses, unknown ops and targets. One corrupted
+       flit makes CRC_ERRORS 1 and REPLAYS count, and writes clear them. A
+       KEEPALIVE of 24 on an idle link is checked on the wire, and a TIMEOUT
+       of 40 there must never fire. With a trickle of packets on every link
+       for 2.5 us the idle-link checks of the link model are on. REINIT from UP
+       and twice in a row moves the epoch by one and two and counts
+       LINK_RESETS at both ends. SEQ is checked against the link once all is
+       acknowledged.
+     - Registers; Management
+   * - ``test=reset_core``
+     - A 16-cycle core reset in full traffic, with a management read of
+       TIMEOUT and the first credit of every sink in the first cycle after it
+       and slots offered throughout. A second one while the links are still
+       coming up. Registers are back at their reset values, and LINK_RESETS
+       reads 0, since bringing a link up after a core reset is no link reset.
+     - Resets; R3
+   * - ``test=reset_tx``, ``test=reset_rx``
+     - Each port's tx (or rx) reset alone at 8 cycles in mid-traffic, at word
+       0 to 15 of a flit, with all traffic of the pair on one VC (each VC
+       twice), 24 credits per VC. Management reads and writes go to the port
+       across the end of the reset. ``xbi_ready`` must fall, the configuration
+       must survive, the epoch must move by one, LINK_RESETS must count once
+       at each end, and every VC must carry traffic again. Partly delivered
+       packets must be aborted, and at least one must occur. Multicast with
+       random masks runs alongside.
+     - R2, R3, R5, R8; Resets
+   * - ``test=reset_all``, and again with ``+seed=2``
+     - Core, tx and rx resets of every port together at their minimum
+       lengths, at random times: in traffic, while the links come up, and
+       again later, with multicast alongside. Registers are back at their
+       reset values and every VC carries traffic again.
+     - Resets, from a random start state
+   * - ``test=deadlink``
+     - First the silence rule on every port, with KEEPALIVE 200 and
+       REPLAY_LIMIT 3: a cut of each port's output for 300 cycles must pass
+       with no link reset and no lost packet, and a cut of 900 cycles must take
+       the silent far end down no sooner than 600 cycles, after which the link
+       comes back. Then port 2's PCS output cut for good with TIMEOUT 300, KEEPALIVE 1000 and
+       REPLAY_LIMIT 3: port 3 must replay two or three times and take its link
+       reset after three timeouts, ports 2 and 3 must leave UP, multicast to
+       the other ports goes on, and MC_DROPS counts ports 2 and 3 only. Then
+       port 6's output is cut for a while with KEEPALIVE 100 and REPLAY_LIMIT
+       0 (acts as 1): port 7 must take its link reset after one keepalive
+       interval of silence without replaying, and the link must come back.
+     - Data, acknowledge and replay; the silence rule; R4
+
+Results
+-------
+
+``make bench`` runs all twelve through ``signoff run signoff/ltl_top.toml
+--only design,bench``. On the RTL of this commit every run passes. Wall times
+are those of the sign-off build on a shared machine; together the runs take
+18.6 s of the 40 s allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated
+     - wall time
+     - result
+   * - ``test=workload``
+     - 7 us
+     - 1.9 s
+     - pass
+   * - ``test=errors``
+     - 12 us
+     - 2.3 s
+     - pass
+   * - ``test=errors +seed=2``
+     - 12 us
+     - 1.7 s
+     - pass
+   * - ``test=onevc``
+     - 11 us
+     - 1.7 s
+     - pass
+   * - ``test=mcast``
+     - 6 us
+     - 0.7 s
+     - pass
+   * - ``test=regs``
+     - 13 us
+     - 2.5 s
+     - pass
+   * - ``test=reset_core``
+     - 4 us
+     - 1.3 s
+     - pass
+   * - ``test=reset_tx``
+     - 5 us
+     - 1.4 s
+     - pass
+   * - ``test=reset_rx``
+     - 5 us
+     - 1.2 s
+     - pass
+   * - ``test=reset_all``
+     - 4 us
+     - 0.8 s
+     - pass
+   * - ``test=reset_all +seed=2``
+     - 4 us
+     - 1.2 s
+     - pass
+   * - ``test=deadlink``
+     - 11 us
+     - 1.8 s
+     - pass
+
+The figures, against the throughput of the Interface document (106.25 and
+92.97 Gb/s at the nominal clock) and the locked goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - goal
+   * - ``link_gbps`` (``test=workload``)
+     - 106.23
+     - 106.0 min
+   * - ``payload_gbps`` (``test=workload``)
+     - 92.94
+     - 92.0 min
+   * - ``onevc_payload_gbps`` (``test=onevc``)
+     - 92.93
+     - 92.0 min (R7)
+   * - ``mcast_payload_gbps`` (``test=onevc``)
+     - 92.93
+     - 92.0 min (R7)
+
+The lowest link is port 3 to port 2, whose ``tx_clk`` is 200 ppm slow, so
+106.25 x (1 - 200e-6) = 106.229 Gb/s is the most it can carry. Every
+direction carried 207 or 208 data flits in the 4 us window with no control
+flit between them, and no egress had a gap inside a burst.
+
+The workload prints ``FIGURE steady_from_ns 1428.2`` and ``FIGURE
+steady_to_ns 5428.2``, the window in which all eight ports run at line rate
+both ways. A power run can take its activity from that window.
+
+Questions the Interface document leaves open
+--------------------------------------------
+
+Where the document allows more than one reading, the bench accepts each of
+them and says so here.
+
+* Whether a flit cut short by a new ``prx_sof`` counts in CRC_ERRORS
+  (Interface, PCS transmit and receive). The errors run accepts any count
+  between the whole bad flits delivered and those plus the cut-short ones.
+* What target 8 returns at addresses 8 to 15 (Interface, Management). The
+  register run expects 0 and ignored writes, as for unused port addresses.
+* Whether the timeout that reaches REPLAY_LIMIT also starts a replay
+  (Interface, Data, acknowledge and replay). The dead-link run accepts
+  REPLAY_LIMIT - 1 or REPLAY_LIMIT replays before the link reset.
+* With the silence rule, KEEPALIVE 0 (which acts as 1) cannot be kept by any
+  port, since a flit takes about 20 core cycles, so the link would go down
+  again and again. The bench does not use it.
+
+What is not checked
+-------------------
+
+* Counters at their 0xFFFF saturation, and a clear in the same cycle as an
+  increment. Neither is reachable in a run of a few microseconds, nor can the
+  cycle be hit from the ports.
+* The partition's own ports (``cfg_`` answer three cycles after a request,
+  the two-slot ``mc_`` skid, ``link_up``). The bench sees each partition only
+  through the top.
+* A good flit of the reserved type. The link model only corrupts flits, so
+  such a flit always has a bad CRC.
+* TIMEOUT 0 (acts as 1).
+* The TX FIFO itself (Design review, R1). The bench cannot look inside the
+  design, so an overflow or underrun is seen only as it shows on the wire: a
+  gap inside a flit, a bad CRC from the sender, or a lower ``link_gbps``.
+* Scan. ``scan_en`` is held at 0 in every run.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make bench``
+     - all runs through ``signoff run signoff/ltl_top.toml --only
+       design,bench``, into ``build/tb/signoff_top``
+   * - ``make bench-port``
+     - the same for ``signoff/ltl_port.toml``
+   * - ``make bench-run RUN="+test=errors +seed=2"``
+     - one run, built with Verilator under ``build/tb/obj``; ``+verbose``
+       prints every link bring-up
+   * - ``make bench-depths``
+     - the workload at ``PCS_FIFO_DEPTH`` 4 and 8, each on a copy of the RTL
+       under ``build/tb`` in which only the parameter's default is changed
+   * - ``make bench-selftest``
+     - the bench's CRC against built-in vectors and those of the reference
+       model, and its scoreboard against a list of good and bad slot
+       sequences
