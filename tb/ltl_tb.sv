@@ -573,7 +573,11 @@ module ltl_tb;
             lm_expect_init_after[target] = $realtime + 40.0;
             event_close(target, n, LOSS_SETTLE_NS);
           end
-        R_TIMEOUT: reg_timeout[target] = int'(value[15:0]);
+        R_TIMEOUT: begin
+          reg_timeout_before[target] = reg_timeout[target];
+          reg_timeout_since[target] = $realtime;
+          reg_timeout[target] = int'(value[15:0]);
+        end
         R_LIMIT: reg_limit[target] = int'(value[3:0]);
         R_KEEPALIVE: begin
           reg_keepalive[target] = int'(value[11:0]);
@@ -1321,7 +1325,7 @@ module ltl_tb;
     // count goes out promptly, and a keepalive with nothing new no sooner
     // than KEEPALIVE
     for (int p = 0; p < 8; p++) begin
-      reg_write(p, R_TIMEOUT, 32'd1024);
+      reg_write(p, R_TIMEOUT, 32'd300);
       reg_write(p, R_KEEPALIVE, 32'd1000);
       src_rate[p] = 3;
     end

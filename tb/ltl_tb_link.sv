@@ -42,6 +42,7 @@ module ltl_tb_link #(
   bit timeout_first = 1;
   real watch_from = NEVER_NS;
   logic [127:0] prev_header = '0;
+  real first_sent [256];
   real sof_time = 0.0;
 
   function automatic void new_session();
@@ -74,6 +75,7 @@ module ltl_tb_link #(
     logic [3:0] desc;
     real limit;
     bit same;
+    int oldest;
 
     h = words[0];
     crc = 32'hFFFFFFFF;
@@ -199,6 +201,7 @@ module ltl_tb_link #(
     // sequence numbers, replays and timeouts
     if (seq == next_new) begin
       lm_acked_at[D][seq] = NEVER_NS;
+      first_sent[seq] = flit_time;
       for (int w = 0; w < 15; w++)
         store[seq][w] = words[w];
       next_new = (next_new + 1) % 256;
@@ -230,6 +233,18 @@ module ltl_tb_link #(
         fail($sformatf("port %0d replayed flit %0d with a different slot %0d", D, seq, w));
     if (seq != (last_data + 1) % 256) begin
       lm_gobacks[D]++;
+      // with no NAK to explain it, a replay is a timeout, which cannot come
+      // sooner than TIMEOUT after the oldest unacknowledged flit was sent
+      oldest = (lm_ack_seen[D] + 1) % 256;
+      limit = real'(reg_timeout[D] == 0 ? 1 : reg_timeout[D]);
+      if (flit_time < reg_timeout_since[D] + 2000.0 && reg_timeout_before[D] < reg_timeout[D])
+        limit = real'(reg_timeout_before[D] == 0 ? 1 : reg_timeout_before[D]);
+      limit = limit * core_period - 60.0;
+      if (flit_time - lm_nak_at[D] > 400.0 && lm_acked_at[D][oldest] >= NEVER_NS &&
+          (next_new - oldest + 256) % 256 <= longint'(session_new) &&
+          flit_time - first_sent[oldest] < limit)
+        fail($sformatf("port %0d replayed from flit %0d %0.1f ns after sending flit %0d, with no NAK and TIMEOUT %0d",
+                       D, seq, flit_time - first_sent[oldest], oldest, reg_timeout[D]));
       if (last_data != (next_new + 255) % 256)
         lm_goback_in_replay[D]++;
       if (flit_time >= lm_timeout_from[D] && flit_time <= lm_timeout_until[D]) begin
@@ -429,6 +444,8 @@ module ltl_tb_link #(
               lm_acked_at[D ^ 1][q] = $realtime;
           lm_ack_seen[D ^ 1] = ack;
         end
+        if (h_nak(rx_words[0]))
+          lm_nak_at[D ^ 1] = $realtime;
       end
     end
     if (h_type(rx_words[0]) != T_DATA)

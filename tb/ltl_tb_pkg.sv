@@ -250,6 +250,8 @@ package ltl_tb_pkg;
 
   // register model
   int reg_timeout[PORTS];
+  int reg_timeout_before[PORTS];
+  real reg_timeout_since[PORTS];
   int reg_limit[PORTS];
   int reg_keepalive[PORTS];
   real reg_keepalive_since[PORTS];
@@ -298,6 +300,8 @@ package ltl_tb_pkg;
       lm_chop[p] = 0;
       lm_expect_init_after[p] = NEVER_NS;
       reg_timeout[p] = 1024;
+      reg_timeout_before[p] = 1024;
+      reg_timeout_since[p] = 0.0;
       reg_limit[p] = 8;
       reg_keepalive[p] = 128;
       reg_keepalive_since[p] = 0.0;
@@ -574,6 +578,7 @@ package ltl_tb_pkg;
   // when each sequence number of a port's current link was first
   // acknowledged to it
   real lm_acked_at[PORTS][256];
+  real lm_nak_at[PORTS];
   int lm_ack_seen[PORTS];
 
   // idle-link checks: header updates come promptly and keepalives no sooner
@@ -615,6 +620,7 @@ package ltl_tb_pkg;
       lm_session_from[d] = 0.0;
       lm_echo_at[d] = -NEVER_NS;
       lm_ack_seen[d] = 255;
+      lm_nak_at[d] = -NEVER_NS;
       for (int q = 0; q < 256; q++)
         lm_acked_at[d][q] = NEVER_NS;
       lm_epoch[d] = 4'h0;
