@@ -70,6 +70,10 @@ One model per direction carries A's ``ptx_`` words to B's ``prx_`` one
 * on an idle link, when the run asks for it, A acknowledges a data flit and
   sends a changed credit count within 250 ns, and a control flit with nothing
   new in it comes no sooner than KEEPALIVE after the last header;
+* a replay with no NAK delivered to A in the last 400 ns is a timeout, and
+  comes no sooner than TIMEOUT (less 60 ns) after the oldest unacknowledged
+  flit was first sent, and never reaches back to a flit acknowledged to A
+  more than 150 ns before;
 * when the run arms it, the first replay after A's acknowledges stop comes one
   TIMEOUT later (within -60 and +200 ns), and the next one TIMEOUT after that
   (within -60 and +100 ns).
@@ -185,7 +189,8 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
        flit makes CRC_ERRORS 1 and REPLAYS count, and writes clear them. A
        KEEPALIVE of 24 on an idle link is checked on the wire, and a TIMEOUT
        of 40 there must never fire. With a trickle of packets on every link
-       for 2.5 us the idle-link checks of the link model are on. REINIT from UP
+       and TIMEOUT 300 for 2.5 us the idle-link checks of the link model are
+       on. REINIT from UP
        and twice in a row moves the epoch by one and two and counts
        LINK_RESETS at both ends. SEQ is checked against the link once all is
        acknowledged.
@@ -233,7 +238,7 @@ Results
 ``make bench`` runs all twelve through ``signoff run signoff/ltl_top.toml
 --only design,bench``. On the RTL of this commit every run passes. Wall times
 are those of the sign-off build on a shared machine; together the runs take
-18.6 s of the 40 s allowed.
+17.4 s of the 40 s allowed.
 
 .. list-table::
    :header-rows: 1
@@ -244,27 +249,27 @@ are those of the sign-off build on a shared machine; together the runs take
      - result
    * - ``test=workload``
      - 7 us
-     - 1.9 s
+     - 1.7 s
      - pass
    * - ``test=errors``
      - 12 us
-     - 2.3 s
+     - 2.1 s
      - pass
    * - ``test=errors +seed=2``
      - 12 us
-     - 1.7 s
+     - 2.1 s
      - pass
    * - ``test=onevc``
      - 11 us
-     - 1.7 s
+     - 1.9 s
      - pass
    * - ``test=mcast``
      - 6 us
-     - 0.7 s
+     - 1.1 s
      - pass
    * - ``test=regs``
      - 13 us
-     - 2.5 s
+     - 1.9 s
      - pass
    * - ``test=reset_core``
      - 4 us
@@ -272,23 +277,23 @@ are those of the sign-off build on a shared machine; together the runs take
      - pass
    * - ``test=reset_tx``
      - 5 us
-     - 1.4 s
+     - 0.8 s
      - pass
    * - ``test=reset_rx``
      - 5 us
-     - 1.2 s
+     - 0.7 s
      - pass
    * - ``test=reset_all``
      - 4 us
-     - 0.8 s
+     - 1.1 s
      - pass
    * - ``test=reset_all +seed=2``
      - 4 us
-     - 1.2 s
+     - 0.7 s
      - pass
    * - ``test=deadlink``
      - 11 us
-     - 1.8 s
+     - 2.0 s
      - pass
 
 The figures, against the throughput of the Interface document (106.25 and
@@ -321,6 +326,51 @@ flit between them, and no egress had a gap inside a burst.
 The workload prints ``FIGURE steady_from_ns 1428.2`` and ``FIGURE
 steady_to_ns 5428.2``, the window in which all eight ports run at line rate
 both ways. A power run can take its activity from that window.
+
+FIFO depths
+~~~~~~~~~~~
+
+``make bench-depths`` runs the workload on copies of the RTL with
+``PCS_FIFO_DEPTH`` 4 and 8 (Design review, R1). Both pass with the same
+figures as depth 6, so line rate holds over the accepted range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - depth
+     - ``link_gbps``
+     - ``payload_gbps``
+   * - 4
+     - 106.23
+     - 92.94
+   * - 6
+     - 106.23
+     - 92.94
+   * - 8
+     - 106.23
+     - 92.94
+
+Mutants
+~~~~~~~
+
+``signoff run signoff/ltl_top.toml --only mutants`` caught 27 of the 30
+mutants drawn over all modules (one more was set aside as changing only idle
+RAM pins) and 20 of 20 in control logic. For ``signoff/ltl_port.toml`` it was
+27 of 30 and 17 of 20. Both pass their bars. The first draws left survivors,
+and each was answered with a test from the Interface document: a short
+TIMEOUT on an idle link, LINK_RESETS after a core reset, the silence rule on
+every port, multicast mixed with crossbar traffic on every port, the idle-link
+checks of prompt header updates, and replays that come sooner than TIMEOUT
+or reach back to an acknowledged flit.
+
+The survivors left change nothing that the ports show in any run, as far as
+we could see by running each of them against every run and comparing the
+output. They are a clock-gate enable that is wider than needed (two, in the
+packer and the unpacker), the round-robin order between VCs (free by the
+Interface document), a sequence register whose reset is redundant, the bring-up
+drain counter, a data path that is never used in INIT, a one-cycle silence
+pulse, a header flag of the framer, and bit 11 of LINK_RESETS, which needs
+2048 link resets.
 
 Questions the Interface document leaves open
 --------------------------------------------
