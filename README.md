@@ -32,10 +32,11 @@ come from its flow on the RTL of commit b61d425; the bench figures from
 | hold buffers, partition | under 8% of cell area | 3.74% | `make port-cts` |
 | SLVT cells, partition | at most 25% | 3.69% | `make port-cts` |
 | top outline | 4:1, 52% at the start, channels at most 10 um | 907.2 x 226.8 um, 51.94%, 9.99 um | `make own-utilization-top` on the top floorplan |
-| top setup at placement | within 5% of the period | core_clk -71.9 ps, tx and rx met | `make top-place` |
+| top setup at placement | within 5% of the period | core_clk -84.5 ps, tx and rx met | `make top-place` on a stand-in partition abstract |
+| top global route | no overflow | 15,811 overflow, core_clk left out | `make top-groute` |
 | four-state reset simulation | no control output unknown | 0 unknown of 51 | `make own-xreset` at 0204ad7 |
 | scan shift, partition | every chain flushes | 6 of 6 chains | `make own-scan` on the placed partition |
-| mutants | 26 of 30 and 14 of 20 | partition passes; top 25 of 30 (open) | `signoff run --only mutants` at 753f339 |
+| mutants | 26 of 30 and 14 of 20 | partition 27 and 17, top 27 and 20 | `signoff run --only mutants` at 1cf7426 |
 | flat insertion, skew schedule, IR drop, DRC, LVS | see the specification | not yet run | |
 
 ## Status
@@ -50,12 +51,12 @@ the partition through the clock tree and global route with setup and hold met
 on estimated parasitics; the top through placement; the project's own checks
 with their failing inputs.
 
-Open, each with its figure in `signoff/pending` where signoff judges it:
+Open (no check that CI runs fails, so `signoff/pending` is empty):
 
-- The top's mutant score is 25 of 30 against a bar of 26. The survivors are
-  listed in the Verification document.
-- The top misses setup at placement by 71.9 ps on core_clk and has no clock
-  tree or routing yet, so flat insertion, the skew schedule, IR drop, DRC, LVS
+- The top misses setup at placement by 84.5 ps on core_clk on three die-wide
+  paths (management response, `link_up` into the multicast fork, the fork's
+  slot bus), global route overflows by 15,811, and it has no clock tree or
+  detailed routing yet, so flat insertion, the skew schedule, IR drop, DRC, LVS
   and the whole sign-off runs have no figure.
 - The partition's detailed route, its hand-off views from the routed layout
   and its whole sign-off run are still to be run.
