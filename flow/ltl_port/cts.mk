@@ -18,4 +18,4 @@ export PORT_SDC_FILE = $(SDC_FILE)
 
 # repair margins after the tree, in ps (route.mk has global routing's)
 export CTS_SETUP_MARGIN = 5
-export CTS_HOLD_MARGIN = 8
+export CTS_HOLD_MARGIN = 10

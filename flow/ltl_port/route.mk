@@ -6,8 +6,10 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Repair margins at global routing, in ps. Extraction after detailed routing read
-# long wires slower than the global-route estimate: with 5 and 8 ps here, an output
-# path with 7 ps of setup slack failed by 6 ps at sign-off, and the tightest scan
-# hold at FF kept 0.9 ps.
+# long wires slower than the global-route estimate: with 5 ps here, an output path
+# with 7 ps of setup slack failed by 6 ps at sign-off. The hold margin must not
+# exceed the tree's (cts.mk), because the tree's repair leaves some 5,000 scan paths
+# just above its own margin. At 15 ps against the tree's 8 they took 5,220 more
+# buffers (9.3% of cell area) and gained 1.4 ps at sign-off.
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
