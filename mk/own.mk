@@ -18,9 +18,11 @@ OWN_PLACED_STAGES := $(OWN_TREE_STAGES) 3_place 3_5_place_dp 3_4_place_resized 3
 OWN_PORT_FLOORPLAN ?= $(call own_newest,$(OWN_PORT),$(OWN_FLOORPLAN_STAGES))
 OWN_TOP_FLOORPLAN ?= $(call own_newest,$(OWN_TOP),$(OWN_FLOORPLAN_STAGES))
 OWN_PORT_TREE ?= $(call own_newest,$(OWN_PORT),$(OWN_TREE_STAGES))
-OWN_TOP_TREE ?= $(call own_newest,$(OWN_TOP),$(OWN_TREE_STAGES))
+# The top's ECO stage, once it has run, stands in for its routed database.
+OWN_TOP_ECO := build/ltl_top/eco/results
+OWN_TOP_TREE ?= $(or $(wildcard $(OWN_TOP_ECO)/6_final.odb),$(call own_newest,$(OWN_TOP),$(OWN_TREE_STAGES)))
 OWN_PORT_PLACED ?= $(call own_newest,$(OWN_PORT),$(OWN_PLACED_STAGES))
-OWN_TOP_PLACED ?= $(call own_newest,$(OWN_TOP),$(OWN_PLACED_STAGES))
+OWN_TOP_PLACED ?= $(or $(wildcard $(OWN_TOP_ECO)/6_final.odb),$(call own_newest,$(OWN_TOP),$(OWN_PLACED_STAGES)))
 
 # Parasitics are signoff's own extraction, by corner, once a run has made them.
 own_spef = $(firstword $(wildcard $(foreach spelling,$(2),build/signoff/$(1)/parasitics/*$(spelling)*.spef)))
@@ -33,7 +35,7 @@ OWN_TOP_SPEF_FAST ?= $(call own_spef,ltl_top,ff fast bc FF)
 # The top falls back to its synthesized netlist, in which the partitions are boxes.
 own_written = $(if $(2),$(OWN_OUT)/netlists/$(1)_$(basename $(notdir $(2))).v)
 OWN_PORT_NETLIST ?= $(or $(wildcard $(OWN_PORT)/6_final.v),$(call own_written,ltl_port,$(OWN_PORT_PLACED)))
-OWN_TOP_NETLIST ?= $(or $(wildcard $(OWN_TOP)/6_final.v),$(call own_written,ltl_top,$(OWN_TOP_PLACED)),$(wildcard $(OWN_TOP)/1_2_yosys.v))
+OWN_TOP_NETLIST ?= $(or $(wildcard $(OWN_TOP_ECO)/6_final.v),$(wildcard $(OWN_TOP)/6_final.v),$(call own_written,ltl_top,$(OWN_TOP_PLACED)),$(wildcard $(OWN_TOP)/1_2_yosys.v))
 OWN_CHAINS ?= $(OWN_PORT)/scan_chains.txt
 
 $(OWN_OUT)/netlists/ltl_port_%.v: $(OWN_PORT)/%.odb

@@ -16,5 +16,5 @@ signoff-port: port-final
 # The top is built on the partition's hand-off views and signed off after it, since
 # its check of the levels needs the partition's own whole run.
 signoff-top: signoff-port
-	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-eco
 	$(SIGNOFF) run signoff/ltl_top.toml --out build/signoff/ltl_top -j 8 || echo ltl_top >> build/signoff/failed.txt

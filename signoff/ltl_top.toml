@@ -1,14 +1,16 @@
 include = ["signoff/ltl_top.limits.toml", "signoff/ltl_top_power.toml"]
 design = "designs/ltl_top.json"
 
+# The routed top after its ECO stage (make top-eco)
 [vars]
 stage = "6_final"
+routed = "build/ltl_top/eco/results"
 port_views = "build/ltl_port/views"
 
 [files]
 synth = "build/ltl_top/results/1_2_yosys.v"
-odb = "build/ltl_top/results/$stage.odb"
-gds = "build/ltl_top/results/6_final.gds"
+odb = "$routed/$stage.odb"
+gds = "$routed/6_final.gds"
 
 [[mode]]
 name = "func"
