@@ -323,6 +323,11 @@ obstruction and the end of the range, blocks it, and finds no way across a
 partition. On the placed top this took the overflow after five rip-up rounds from
 190,444 to 16,230.
 
+The detailed router takes its range from the same setting, so in the first
+route it put 307 nets on M8. The ECO step routes the whole top again from its
+guides with M7 as the top of the range, and the column channels then carry
+what those nets had taken over the partitions.
+
 Feed points
 -----------
 

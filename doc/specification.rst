@@ -175,7 +175,7 @@ Inside the partition the tree builder makes one tree per clock from SLVT
 buffers, with the clock gates clustered by unit. At the top, ``core_clk`` has
 three kinds of sinks, and each gets its own branch:
 
-* The top's 2,775 registers hang on a tree that the builder makes alone, with a
+* The top's 4,622 registers hang on a tree that the builder makes alone, with a
   buffer every 100 um. Its leaves are then padded with delay buffers until they
   lie within about 25 ps of each other.
 * Each partition's clock pin hangs on a trunk that runs from a buffer at the
@@ -189,6 +189,13 @@ three kinds of sinks, and each gets its own branch:
   clock pins came 40 to 60 ps over their 300 ps budget.
 * Each SRAM hangs on the trunk station nearest it, with delay buffers in front of
   its pin, at its bank register's mean arrival less the scheduled lead.
+
+The tree step balances all three at placement parasitics. Once the top is
+routed, its ECO step extracts it and balances the same three kinds of branch
+again: register leaves more than 15 ps off the registers' mean gain or lose
+delay buffers, then each partition tap and each SRAM pin is padded or unpadded
+to its target. A register clock pin left with over 70 ps of slew gets a leaf
+buffer of its own.
 
 The PHY clocks have no register at the top, so the top counts the PCS budgets of
 ``pN_prx_`` and the tx and rx resets from the edge at its own pin, about 150 ps

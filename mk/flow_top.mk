@@ -22,7 +22,7 @@ PORT_STAGES := 6_final 5_route 5_1_grt 4_cts 3_place 3_3_place_gp 2_floorplan
 PORT_DB ?= $(firstword $(foreach stage,$(PORT_STAGES),$(wildcard $(CURDIR)/build/ltl_port/results/$(stage).odb)))
 
 .PHONY: top-port-views top-synth top-floorplan top-place top-report top-groute top-cts top-grt \
-    top-route top-final top-eco
+    top-route top-final top-eco top-views
 
 # Stage stamps by content, as in the partition's flow (content_sum and stamp_due are
 # defined there). A change to the partition's abstract restarts the top at its
@@ -133,6 +133,23 @@ $(TOP_ECO)/results/eco.stamp: $(call stamp_due,$(TOP_ECO)/results/eco.stamp,$(TO
 
 top-eco: top-final
 	$(MAKE) --no-print-directory $(TOP_ECO)/results/eco.stamp
+
+# Hand-off views of the top after its ECO, as the partition's: LEF, Liberty and SPEF
+# per corner, each in a session of its own, and the GDS, netlist and constraints
+TOP_VIEWS := $(CURDIR)/build/ltl_top/views
+top-views:
+	@test -f $(TOP_ECO)/results/6_final.gds || { echo "top-views: no ECO database, run make top-eco"; exit 1; }
+	rm -rf $(TOP_VIEWS)
+	mkdir -p $(TOP_VIEWS)
+	grep -v '^set_driving_cell' constraints/ltl_top_func.sdc > $(TOP_VIEWS)/timing_model.sdc
+	for corner in lef slow fast typ; do \
+	    $(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	        VIEW_CORNER=$$corner TOP_VIEWS=$(TOP_VIEWS) VIEW_SDC=$(TOP_VIEWS)/timing_model.sdc || exit 1; \
+	done
+	cp $(TOP_ECO)/results/6_final.gds $(TOP_VIEWS)/ltl_top.gds
+	cp $(TOP_ECO)/results/6_final.v $(TOP_VIEWS)/ltl_top.v
+	cp constraints/ltl_top_func.sdc constraints/ltl_top_shift.sdc $(TOP_VIEWS)/
+	cd $(TOP_VIEWS) && sha1sum * > manifest.sha1
 
 # The feed points that the grid step wrote, as sign-off's power sources (committed)
 top-power-sources:

@@ -18,3 +18,20 @@ ltl_port,setup_slack_ns,0.028109
 ltl_port,synth_cells,30715
 ltl_port,timed_endpoints,36266
 ltl_port,wire_length_um,224198
+ltl_top,bench_link_gbps,106.23
+ltl_top,bench_mcast_payload_gbps,92.95
+ltl_top,bench_onevc_payload_gbps,92.93
+ltl_top,bench_payload_gbps,92.95
+ltl_top,bench_steady_from_ns,1438.5
+ltl_top,bench_steady_to_ns,5438.5
+ltl_top,cell_area_um2,3767.52
+ltl_top,core_area_um2,202814
+ltl_top,die_area_um2,207717
+ltl_top,excepted_endpoints,0
+ltl_top,exceptions,2
+ltl_top,hold_slack_ns,-0.236789
+ltl_top,period_ns,0.941
+ltl_top,setup_slack_ns,-0.455079
+ltl_top,synth_cells,16318
+ltl_top,timed_endpoints,38384
+ltl_top,wire_length_um,1.27452e+06
