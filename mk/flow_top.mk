@@ -113,11 +113,11 @@ top-route: top-grt
 top-final: top-route
 	$(top_run) finish
 
-# ECO on the routed top, then the flow's detailed route, final report and GDS on a
-# results folder of its own. The stage runs again when its script or the stamps of
-# the stages before it change.
+# ECO on the routed top, then the flow's final report and GDS on a results folder
+# of its own. The stage runs again when its script or the stamps of the stages
+# before it change.
 TOP_ECO := $(TOP_BUILD)/eco
-TOP_ECO_FILES := flow/ltl_top/eco.tcl flow/ltl_top/eco_route.tcl \
+TOP_ECO_FILES := flow/ltl_top/eco.tcl \
     $(wildcard $(TOP_RESULTS)/flow.stamp $(TOP_RESULTS)/cts.stamp $(TOP_RESULTS)/route.stamp)
 top_eco_orfs = $(top_orfs) RESULTS_DIR=$(TOP_ECO)/results LOG_DIR=$(TOP_ECO)/logs \
     REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects
@@ -126,9 +126,9 @@ $(TOP_ECO)/results/eco.stamp: $(call stamp_due,$(TOP_ECO)/results/eco.stamp,$(TO
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO)/results $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
 	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco.tcl RUN_LOG_NAME_STEM=eco \
-	    ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
-	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route
-	$(top_eco_orfs) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	    ECO_INPUT=$(TOP_RESULTS)/6_final.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/results/6_1_fill.sdc
+	$(top_eco_orfs) do-6_report do-gds
 	cat $(TOP_ECO_FILES) | sha1sum | cut -c1-40 > $@
 
 top-eco: top-final

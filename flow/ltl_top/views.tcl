@@ -18,8 +18,9 @@ foreach library $::env($libraries) {
 read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 read_liberty $::env(PORT_VIEWS)/ltl_port_$corner.lib
 
-# One set of extraction rules, so the three SPEF files differ only in name. The cuts
-# take the platform's resistances, as in the ECO step.
+# One set of extraction rules, so the three SPEF files differ only in name. The
+# technology LEF gives the cuts no resistance, so they take the platform's values
+# (V9 as V8).
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
