@@ -397,14 +397,15 @@ module ltl_tb;
     );
 
     ltl_tb_link #(.D(p)) u_link (
-      .clk      (tx_clk[p]),
-      .tx_rst_n (tx_rst_n[p]),
-      .tx_valid (ptx_valid[p]),
-      .tx_sof   (ptx_sof[p]),
-      .tx_data  (ptx_data[p]),
-      .rx_valid (prx_valid[p ^ 1]),
-      .rx_sof   (prx_sof[p ^ 1]),
-      .rx_data  (prx_data[p ^ 1])
+      .clk          (tx_clk[p]),
+      .tx_rst_n     (tx_rst_n[p]),
+      .far_rx_rst_n (rx_rst_n[p ^ 1]),
+      .tx_valid     (ptx_valid[p]),
+      .tx_sof       (ptx_sof[p]),
+      .tx_data      (ptx_data[p]),
+      .rx_valid     (prx_valid[p ^ 1]),
+      .rx_sof       (prx_sof[p ^ 1]),
+      .rx_data      (prx_data[p ^ 1])
     );
   end
 

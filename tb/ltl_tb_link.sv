@@ -9,6 +9,7 @@ module ltl_tb_link #(
 ) (
   input  logic         clk,
   input  logic         tx_rst_n,
+  input  logic         far_rx_rst_n,
   input  logic         tx_valid,
   input  logic         tx_sof,
   input  logic [127:0] tx_data,
@@ -471,6 +472,13 @@ module ltl_tb_link #(
   function automatic void receive(logic sof, logic [127:0] data);
     logic [31:0] crc;
     int ack;
+    // The far end drops what reaches it in its rx reset, and with it the flit
+    // in progress. At power-up a netlist can send a few words before its tx
+    // reset acts, and these must not be counted as a flit cut short.
+    if (!far_rx_rst_n) begin
+      rx_count = 0;
+      return;
+    end
     if (sof) begin
       if (rx_count != 0)
         lm_cut_delivered[D]++;
