@@ -88,7 +88,20 @@ set by the run or by ``+corrupt``, ``+drop``, ``+corrupt_replay``, ``+chop``,
 ``+gap`` and ``+reserved``. At B's side it counts the flits delivered with a
 bad CRC, cut short or of the reserved type, and the CRC-good data flits in the
 steady window, from which ``link_gbps`` is taken. Control and init flits are
-not counted there.
+not counted there. Words that reach B while its ``rx_rst_n`` is asserted are
+not counted either, because B drops them together with the flit they belong
+to (Interface, PCS transmit and receive). This matters at power-up in
+gate-level simulation, where a netlist that starts from random or all-ones
+flop values can send a word or two in the first cycles of its tx reset.
+
+For the register run the model can also send B a late duplicate, which is a
+copy of A's last data flit while it still carries A's latest header fields, so
+B can't tell it from a replay. B's sink returns a held credit as word 6 of
+the copy goes out, so B starts a credit header about 6 ns before the copy's
+last word and is still sending that flit when it judges the copy. B must then
+send another header within 250 ns to acknowledge the duplicate. The model
+also checks that B did start a header while the copy arrived, so a change of
+timing can't quietly turn the phase into one more idle-link duplicate.
 
 Crossbar model and scoreboard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -202,7 +215,9 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
        type with a good CRC must leave port 7's REPLAYS and CRC_ERRORS as they
        are and draw no NAK, and the same NAK in a control flit must start
        exactly one replay. With a trickle of packets on every link and
-       TIMEOUT 300 for 2.5 us the idle-link checks of the link model are on.
+       TIMEOUT 300 for 2.5 us the idle-link checks of the link model are on,
+       and they stay on for the back-to-back duplicate bursts and for one late
+       duplicate into every port (see Link model).
        REINIT from UP and twice in a row moves the epoch by one and two and
        counts LINK_RESETS at both ends. SEQ is checked against the link once
        all is acknowledged. Last, the saturation phase (below).
@@ -274,11 +289,15 @@ Results
 -------
 
 ``make bench`` runs all twelve through ``signoff run signoff/ltl_top.toml
---only design,bench``. With the bench of this commit on the RTL of commit
-99c9459 every run passes. Wall times are those of the sign-off build on a
-shared machine, and together the runs take 26.2 s of the 40 s allowed. The
-register run alone takes 12.3 s, of which about 10 s go to the 79 us of its
-saturation phase.
+--only design,bench``. The table was taken on the RTL of commit 99c9459 with
+the bench as it was before the late duplicates, and every run passed. Wall
+times are those of the sign-off build on a shared machine, and together the
+runs took 26.2 s of the 40 s allowed. The register run alone took 12.3 s, of
+which about 10 s go to the 79 us of its saturation phase. With the late
+duplicates, on the RTL of 75eff43, the register run simulates 102 us in
+12.0 s, and ``signoff run signoff/ltl_top.toml --only
+lock,design,bench,coverage,mutants`` reported 30.9 s for all twelve runs
+(``rtl_simulation_s``).
 
 .. list-table::
    :header-rows: 1
@@ -397,8 +416,8 @@ Coverage
 ``signoff/ltl_top.toml`` measure the lines and branches of the RTL that the
 twelve runs reach, each module counted once however many times it is
 instantiated. Both levels need 90% of each. With the bench of this commit on
-the RTL of commit 99c9459 every line and branch is reached, so no code is
-excluded.
+the RTL of commit 75eff43 every line and branch is reached, so no code is
+excluded. The figures are from the mutant runs named under Latest draws.
 
 .. list-table::
    :header-rows: 1
@@ -410,28 +429,79 @@ excluded.
      - 626 of 626 (100%)
      - 292 of 292 (100%)
    * - ``ltl_top``
-     - 716 of 716 (100%)
-     - 326 of 326 (100%)
+     - 755 of 755 (100%)
+     - 344 of 344 (100%)
 
 A line can be reached without its corner case being checked. The saturating
 compare of REPLAYS, for example, sits on a line that every run passes,
 although no run drives REPLAYS to 0xFFFF.
 
 The coverage check runs in CI (``make test``, target ``function``) at both
-levels. On four CPUs of a shared machine ``make function`` took 20.1 min with
-the bench and coverage of this commit, against 14.7 min before on the same RTL.
+levels. On four CPUs of a shared machine ``make function`` took 20.1 min once
+coverage and the saturation phase came in, against 14.7 min before on the same
+RTL.
 The coverage check reports 155 s and 166 s at the two levels, and the longer
 register run lengthens the bench and mutant checks (the partition's mutants
 went from 274 s to 444 s, the top's from 601 s to 756 s). Since the rest of
 ``make test`` also runs the partition's flow, CI is now over its aim of 20
 minutes.
 
+Gate-level simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ltl_port.toml --only lock,design,gatesim`` runs the
+twelve runs on the partition's synthesized netlist and on its final one, each
+from three random starts and from all ones, with every ``ltl_port`` of the top
+replaced by the netlist. Before commit 3c75a11 the errors runs failed on both
+netlists from every start, with CRC_ERRORS of one port or more one below the
+link model's count of bad and cut-short flits, while the RTL passed.
+
+The extra flit is one that the bench made up. A netlist that starts with
+``ptx_valid`` and ``ptx_sof`` high sends a word or two before its tx reset
+acts, and the link model passed them on to the far end, whose ``rx_rst_n``
+was still low. The far end dropped them, as the Interface document requires,
+but the model took them as the start of a flit and counted it as cut short
+when the first init flit arrived. A copy of the bench that prints these events
+gave, on the synthesized netlist from the first random start:
+
+.. code-block:: text
+
+   DBG 0.225 port 4 ptx_valid 1 sof 1 tx_rst_n 0 data[31:0] b317551a
+   DBG 0.225 link 4>5 passes word sof 1 (applied at the next falling edge); sender tx_rst_n 0, receiver rx_rst_n 0
+   DBG 49.608 link 4>5 passes word sof 1 (applied at the next falling edge); sender tx_rst_n 1, receiver rx_rst_n 1
+   DBG 49.608 link 4>5 model counts a cut-short flit (1 words before this sof), total 1
+   DBG 288.631 after bring-up port 5 CRC_ERRORS 0, model 0 bad 1 cut
+   ERROR 12340.018 ns: CRC_ERRORS of port 5 is 13, the link delivered 13 bad, 1 cut-short and 2 reserved flits
+
+The RTL shows the same when it starts from random values (Verilator's
+``+verilator+rand+reset+2``), so the netlists behave as the RTL does. The model
+now drops every word that reaches a port while its ``rx_rst_n`` is low,
+together with the flit in progress.
+
+.. list-table:: Partition gate-level simulation, ``-j 4``
+   :header-rows: 1
+
+   * - bench
+     - runs passed
+     - errors runs
+   * - before (bench of 0a8813d)
+     - 20 of 24
+     - fail on both netlists from all four starts
+   * - with the link model change
+     - 24 of 24
+     - pass
+
+After the change the check's only failure is the pending row for gatesim,
+which signoff asks to remove because nothing fails under it. The RTL errors
+runs pass from three random starts and from all ones. Gate-level simulation of
+the top was not run.
+
 Mutants
 ~~~~~~~
 
 ``make function`` runs ``signoff run ... --only
-lock,design,bench,coverage,mutants`` at both levels. With the bench of this
-commit on the RTL of commit 99c9459, ``signoff/ltl_top.toml`` caught 27 of the
+lock,design,bench,coverage,mutants`` at both levels. With the bench of that
+time on the RTL of commit 99c9459, ``signoff/ltl_top.toml`` caught 27 of the
 30 mutants drawn over all modules (one more was set aside as changing only
 idle RAM pins) and 20 of 20 in control logic. For ``signoff/ltl_port.toml`` it
 was 27 of 30 and 16 of 20. Both pass their bars.
@@ -457,20 +527,28 @@ output. They are a clock-gate enable that is wider than needed (two, in the
 packer and the unpacker), the round-robin order between VCs (free by the
 Interface document), a sequence register whose reset is redundant, the bring-up
 drain counter, a data path that is never used in INIT, a one-cycle silence
-pulse, a header flag of the framer, bit 11 of LINK_RESETS, which needs
+pulse, bit 11 of LINK_RESETS, which needs
 2048 link resets, and the window flag above.
 
 Latest draws
 ~~~~~~~~~~~~
 
-On the RTL of 75eff43 (the split multicast fork) and the bench of 0a8813d,
-``signoff run ... --only lock,design,bench,coverage,mutants`` caught 29 of 30
-and 20 of 20 at the top, and 27 of 30 and 16 of 20 in the partition (the
-partition's run was on the RTL before the fork split, which its draws do not
-touch). The bench of 0a8813d added idle-link acknowledge checks for every data
-flit, back-to-back duplicate bursts, 2,050 REINITs in a row (past bit 11 of
-LINK_RESETS), the silence rule at KEEPALIVE 0, and multicast ahead of one-VC
-traffic.
+On the RTL of 75eff43 (the split multicast fork) and the bench of this
+commit, ``signoff run signoff/ltl_top.toml --only
+lock,design,bench,coverage,mutants -j 4`` caught 30 of 30 and 20 of 20 (one
+mutant set aside as changing only idle RAM pins and redrawn), and the same
+with ``signoff/ltl_port.toml`` caught 27 of 30 and 17 of 20. The
+``header_sent`` mutant of the top is now caught by the register run's late
+duplicates. The partition's window flag mutant (``ltl_retry.sv:116``,
+``window_used <= 8'd31`` stuck at 0) is caught as well, but only by the
+register run's watchdog, which stops it at 20 us before its saturation phase.
+The late duplicates bring the register run closer to that limit, so this
+catch rests on a margin of time and not on a check. Before them, the bench of
+0a8813d caught 29 of 30 and 20 of 20 at the top and 27 of 30 and 16 of 20 in
+the partition. That bench added
+idle-link acknowledge checks for every data flit, back-to-back duplicate
+bursts, 2,050 REINITs in a row (past bit 11 of LINK_RESETS), the silence rule
+at KEEPALIVE 0, and multicast ahead of one-VC traffic.
 
 .. list-table:: Survivors of the latest draws
    :header-rows: 1
@@ -478,16 +556,6 @@ traffic.
    * - mutant
      - level
      - why it survives
-   * - ``ltl_txframe.sv:266``, ``header_sent`` inverted
-     - top
-     - Missed by the bench. A fresh acknowledge owed for a duplicate is then
-       remembered for one cycle only. Back-to-back duplicates come every 16
-       rx cycles, and the port's answer frees its framer in about 20 core
-       cycles, so every duplicate finds the framer idle. Only a duplicate that
-       arrives while the port is sending a flit of its own, with nothing else
-       reaching the port for 250 ns, shows the fault. A phase that sends one
-       copy of the last data flit into a busy port was started and is not in
-       the bench.
    * - ``ltl_link.sv:133``, ``!tx_acknowledge`` stuck at 1
      - partition
      - By reading the RTL: in DRAIN the tx acknowledge trails the rx one by
@@ -502,6 +570,10 @@ traffic.
        (drain counter)
      - partition
      - As before, a redundant reset and a longer hold of the rx FIFO reader.
+   * - ``ltl_txframe.sv:125``, ``link_state == LINK_UP`` stuck at 1 in
+       ``sender_wants``
+     - partition
+     - As before, the data path that is never used in INIT.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -541,6 +613,22 @@ copy failed in the runs listed and passed the others.
    * - ``ltl_mcast``: MC_DROPS counts without its 0xFFFF limit
      - regs
      - MC_DROPS at saturation reads 0x003F, expected 0xFFFF
+
+The late duplicates of the register run were added later. Their checks were
+seen to fail in the register run on the RTL of 75eff43, built as ``make
+bench-run`` builds the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - first error
+   * - ``ltl_txframe``: ``header_sent`` inverted in ``u_port4`` alone, as the
+       mutant has it (flop reset to 1, loaded with ``!header_now``)
+     - port 4 started no header within 250 ns of receiving data flit 111
+   * - the bench with no credit returned during the copy (``RELEASE_WORD``
+       16), so that every copy finds its port idle
+     - port 1 sent no header of its own while a late duplicate reached it
 
 Rules settled from the design
 -----------------------------
@@ -586,18 +674,26 @@ What is not checked
   design, so an overflow or underrun is seen only as it shows on the wire: a
   gap inside a flit, a bad CRC from the sender, or a lower ``link_gbps``.
 * Scan. ``scan_en`` is held at 0 in every run.
-* A duplicate that reaches a port while it sends a flit of its own (the
-  ``header_sent`` survivor). The 250 ns answer limit is also about as long as
-  the replay spacing at TIMEOUT 300 in the register run's idle phase, so a
-  replay can hide a missing answer there.
-* Gate-level simulation fails the ``errors`` run on both partition netlists,
-  from all four starts (three random and all ones), while the RTL passes:
-  CRC_ERRORS of one port reads one below the link model's count of bad and
-  cut-short flits (on the synthesized netlist port 5 reads 12 with 12 bad and 1
-  cut short; on the final one port 0 reads 16 with 13 bad and 4 cut short). The
-  equivalence and RTL checks pass on both netlists, so either the model counts a
-  cut flit whose timing differs at gate level, or a register's start value
-  decides whether a cut flit is counted. Which it is has not been found.
+* A duplicate that reaches a port while it sends a flit of its own is checked
+  once per port, with the copy's last word about 6 ns after the port started
+  that flit. Other offsets are not tried. The 250 ns answer limit is also about as long as the
+  replay spacing at TIMEOUT 300 in the register run's idle phase, so a replay
+  can hide a missing answer there.
+* The idle-link checks take the first header that starts more than 10 ns
+  after a data flit's last word as its answer. A port that judges a duplicate
+  just after building a header, whose flit starts later than that, answers it
+  again with a control flit that carries nothing new, and the keepalive check
+  then fails. The register run with ``+seed=3`` (not one of the twelve) fails
+  in the back-to-back duplicate bursts in a way that fits this, with and
+  without the late duplicates (port 1, a control flit with nothing new
+  19.3 ns after its last header). The late duplicates keep out of that window
+  on purpose.
+* The first replay of the errors run's port 0 after its acknowledges are cut
+  must come one TIMEOUT later, even if a NAK that reached port 0 just before
+  the cut would explain an earlier one. A copy of the bench with eight
+  register reads added after bring-up, which shifts the run, failed there
+  (port 0 replayed 38 ns after the cut, and the check's window opens 222 ns
+  after it). Whether a NAK started that replay has not been traced.
 
 Running
 -------

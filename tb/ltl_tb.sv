@@ -1344,6 +1344,74 @@ module ltl_tb;
     end
   endtask
 
+  // Late duplicates. Half the ports at a time send one data flit of one slot,
+  // whose credit the far end's sink holds back. The link model then sends a
+  // copy of that flit and has the sink return the credit before the copy
+  // ends, so the far end is sending its credit header when it judges the
+  // copy. It must still answer the copy with a header of its own once that
+  // flit is done, well within the 250 ns of the idle-link check.
+  task automatic late_duplicates();
+    real limit;
+    bit done;
+    int b;
+    for (int p = 0; p < 8; p++) begin
+      src_on[p] = 0;
+      src_rate[p] = 1000;
+    end
+    limit = $realtime + 1000.0;
+    do begin
+      wait_ns(20.0);
+      done = 1;
+      for (int p = 0; p < 8; p++)
+        for (int v = 0; v < 4; v++)
+          if (uc_done[p][v] != uc_count[p][v])
+            done = 0;
+    end while (!done && $realtime < limit);
+    wait_ns(400.0);
+    src_len_max = 1;
+    for (int p = 0; p < 8; p++)
+      sink_hold[p] = 1;
+
+    for (int half = 0; half < 2; half++) begin
+      for (int q = 0; q < 4; q++) begin
+        b = 2 * q + half;
+        src_budget[b] = 1;
+        src_on[b] = 1;
+      end
+      wait_ns(200.0);
+      for (int q = 0; q < 4; q++) begin
+        b = 2 * q + half;
+        lm_late_dup[b] = 1;
+        lm_late_busy[b] = 0;
+      end
+      limit = $realtime + 1500.0;
+      do begin
+        wait_ns(20.0);
+        done = 1;
+        for (int q = 0; q < 4; q++)
+          if (lm_late_dup[2 * q + half] != 0)
+            done = 0;
+      end while (!done && $realtime < limit);
+      for (int q = 0; q < 4; q++) begin
+        b = 2 * q + half;
+        if (lm_late_dup[b] != 0)
+          fail($sformatf("the link from port %0d found no quiet time for a late duplicate", b));
+        lm_late_dup[b] = 0;
+        src_on[b] = 0;
+        src_budget[b] = -1;
+      end
+      wait_ns(400.0);
+      for (int q = 0; q < 4; q++)
+        if (lm_late_busy[2 * q + half] != 1)
+          fail($sformatf("port %0d sent no header of its own while a late duplicate reached it",
+                         (2 * q + half) ^ 1));
+    end
+
+    for (int p = 0; p < 8; p++)
+      sink_hold[p] = 0;
+    src_len_max = 20;
+  endtask
+
   // Every register of every port and of the top
   task automatic test_regs();
     logic [31:0] value;
@@ -1505,7 +1573,9 @@ module ltl_tb;
       lm_check_idle[p] = 1;
     wait_ns(1000.0);
     duplicate_bursts();
+    late_duplicates();
     for (int p = 0; p < 8; p++) begin
+      src_on[p] = 1;
       lm_check_idle[p] = 0;
       src_rate[p] = 150;
       reg_write(p, R_TIMEOUT, 32'(200 + 37 * p));

@@ -19,8 +19,12 @@ module ltl_tb_link #(
 );
   import ltl_tb_pkg::*;
 
-  localparam int QDEPTH = 16;
+  localparam int QDEPTH = 48;
   localparam int RS = RS_LINK + D;
+  // The far end's sink returns a held credit as word 6 of a late duplicate
+  // goes out. Its credit header then starts about 6 ns before the copy ends,
+  // so the copy is judged while that header's flit is still being sent.
+  localparam int RELEASE_WORD = 6;
 
   // Sender checks
 
@@ -373,6 +377,12 @@ module ltl_tb_link #(
   bit rewrite_nak = 0;
   logic [31:0] rewrite_crc = '0;
   int delivered_index = 0;
+  logic [127:0] copy_words [16];
+  bit copy_clean = 0;
+  bit copy_ready = 0;
+  int copy_left = 0;
+  real copy_start = 0.0;
+  real copy_end = NEVER_NS;
 
   always @(posedge clk) begin
     logic [127:0] data;
@@ -415,6 +425,9 @@ module ltl_tb_link #(
           end
         end
         rewrite_crc = 32'hFFFFFFFF;
+        copy_clean = !flit_cut && !flit_drop && corrupt_word < 0 && chop_at == 16 && !rewrite;
+        copy_ready = 0;
+        lm_header_at[D] = $realtime;
       end else begin
         word_index++;
       end
@@ -431,7 +444,33 @@ module ltl_tb_link #(
           data = {96'h0, ~rewrite_crc};
       end
       keep = !flit_cut && !flit_drop && word_index < chop_at;
+      if (keep && word_index < 16)
+        copy_words[word_index] = data;
+      if (keep && word_index == 15 && copy_clean)
+        copy_ready = h_type(copy_words[0]) == T_DATA && !h_nak(copy_words[0]);
     end
+
+    // A late duplicate is a copy of the last flit, which was a data flit and
+    // still carries the sender's latest header fields, so the far end can't
+    // tell it from a replay. It goes out only while both ends are quiet.
+    if (lm_late_dup[D] > 0 && copy_ready && !tx_valid && qcount == 0 &&
+        $realtime - lm_header_at[D] > 60.0 && $realtime - lm_header_at[D ^ 1] > 60.0) begin
+      for (int w = 0; w < 16; w++)
+        queue[(qhead + w) % QDEPTH] = {w == 0, copy_words[w]};
+      qcount = 16;
+      copy_left = 16;
+      copy_start = $realtime;
+      lm_late_dup[D]--;
+    end
+
+    // The case is reached only if the far end started a header of its own
+    // while the copy arrived, early enough that it can't answer the copy.
+    if ($realtime > copy_end + ANSWER_NS) begin
+      if (lm_header_at[D ^ 1] > copy_start)
+        lm_late_busy[D]++;
+      copy_end = NEVER_NS;
+    end
+
     if (keep) begin
       if (qcount == QDEPTH)
         fail($sformatf("link model queue of port %0d overflowed", D));
@@ -441,6 +480,13 @@ module ltl_tb_link #(
       end
     end
     if (qcount > 0 && !(qcount < 3 && chance(RS, lm_gap[D]))) begin
+      if (copy_left > 0) begin
+        if (copy_left == 16 - RELEASE_WORD)
+          lm_credit_release[D ^ 1] = 1;
+        copy_left--;
+        if (copy_left == 0)
+          copy_end = $realtime;
+      end
       rx_valid_d <= 1'b1;
       rx_sof_d <= queue[qhead][128];
       rx_data_d <= queue[qhead][127:0];

@@ -1,4 +1,4 @@
-// Shared state, stimulus helpers and scoreboard of the ltl_top testbench
+// Shared state, stimulus functions and scoreboard of the ltl_top testbench
 package ltl_tb_pkg;
 
   localparam int PORTS = 8;
@@ -258,6 +258,11 @@ package ltl_tb_pkg;
   int lm_forge[PORTS];
   logic [1:0] lm_forge_type[PORTS];
   int lm_flood[PORTS];
+  // copies of the sender's last data flit still to be sent, each timed to
+  // end while the far end sends a header for a credit that its sink returns
+  // on lm_credit_release
+  int lm_late_dup[PORTS];
+  bit lm_credit_release[PORTS];
 
   // register model
   int reg_timeout[PORTS];
@@ -315,6 +320,8 @@ package ltl_tb_pkg;
       lm_forge[p] = 0;
       lm_forge_type[p] = T_CONTROL;
       lm_flood[p] = 0;
+      lm_late_dup[p] = 0;
+      lm_credit_release[p] = 0;
       reg_timeout[p] = 1024;
       reg_timeout_before[p] = 1024;
       reg_timeout_since[p] = 0.0;
@@ -587,6 +594,10 @@ package ltl_tb_pkg;
   longint lm_reserved_delivered[PORTS];
   longint lm_forged[PORTS];
   longint lm_flooded[PORTS];
+  // late duplicates that arrived while the far end sent a header, and the
+  // start of each port's last flit
+  longint lm_late_busy[PORTS];
+  real lm_header_at[PORTS];
   longint lm_good_data_rx[PORTS];
   longint lm_dropped[PORTS];
   longint lm_corrupted[PORTS];
@@ -640,6 +651,8 @@ package ltl_tb_pkg;
       lm_reserved_delivered[d] = 0;
       lm_forged[d] = 0;
       lm_flooded[d] = 0;
+      lm_late_busy[d] = 0;
+      lm_header_at[d] = -NEVER_NS;
       lm_good_data_rx[d] = 0;
       lm_dropped[d] = 0;
       lm_corrupted[d] = 0;

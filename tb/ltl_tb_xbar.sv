@@ -154,6 +154,7 @@ module ltl_tb_xbar #(
     int v;
     string msg;
     logic [3:0] credit;
+    int release_vc;
 
     if (core_reset_settled(cyc) && (xbe_valid || xbe_abort != 4'b0))
       fail($sformatf("port %0d egress active in core reset", P));
@@ -189,13 +190,22 @@ module ltl_tb_xbar #(
       for (int w = 0; w < VCS; w++)
         grant_left[w] = sink_buffer[P];
 
+    // one held credit returned at once when the link model asks for it
+    release_vc = -1;
+    if (lm_credit_release[P]) begin
+      lm_credit_release[P] = 0;
+      for (int w = VCS - 1; w >= 0; w--)
+        if (rq_count[w] > 0)
+          release_vc = w;
+    end
+
     credit = 4'b0;
     if (!core_reset_in(cyc + 1))
       for (int w = 0; w < VCS; w++) begin
         if (grant_left[w] > 0) begin
           credit[w] = 1'b1;
           grant_left[w]--;
-        end else if (!sink_hold[P] && rq_count[w] > 0 && due[w][rq_head[w]] <= cyc) begin
+        end else if (rq_count[w] > 0 && ((!sink_hold[P] && due[w][rq_head[w]] <= cyc) || w == release_vc)) begin
           credit[w] = 1'b1;
           rq_head[w] = (rq_head[w] + 1) % RQ;
           rq_count[w]--;
