@@ -19,3 +19,5 @@ ltl_top,split fork placement,75eff43,placement,-55.3,-97.4,,,,,runs/ltl_top/rout
 ltl_top,split fork clock tree,75eff43,clock tree,-17.8,,,,,,runs/ltl_top/routing.rst
 ltl_top,split fork global route,75eff43,global route,,,,70,,,runs/ltl_top/routing.rst
 ltl_top,split fork detailed route,75eff43,GDS,-455,,-237,0,0,,runs/ltl_top/routing.rst
+ltl_top,rebalancing and repair ECO (lost),75eff43,detailed route (35 violations; database lost),-42.7,-80366,,,35,,runs/ltl_top/eco.rst
+ltl_top,names-only ECO and whole sign-off,75eff43,GDS,-381.7,-39300,-243.8,0,6,3767.5,runs/ltl_top/eco.rst

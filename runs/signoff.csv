@@ -29,9 +29,10 @@ ltl_top,core_area_um2,202814
 ltl_top,die_area_um2,207717
 ltl_top,excepted_endpoints,0
 ltl_top,exceptions,2
-ltl_top,hold_slack_ns,-0.236789
+ltl_top,hold_slack_ns,-0.24383
 ltl_top,period_ns,0.941
-ltl_top,setup_slack_ns,-0.455079
+ltl_top,power_mw,288.761
+ltl_top,setup_slack_ns,-0.381668
 ltl_top,synth_cells,16318
 ltl_top,timed_endpoints,38384
 ltl_top,wire_length_um,1.27452e+06

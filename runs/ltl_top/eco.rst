@@ -128,3 +128,60 @@ With the time left, ``flow/ltl_top/eco.tcl`` only renames the nets, which
 leaves the routing as it is, and hands the database to the flow's final report
 and GDS in ``build/ltl_top/eco``. Sign-off then reads every net's parasitics and
 can read the netlist.
+
+Whole run after the names-only ECO
+----------------------------------
+
+``make top-eco`` (commit e10e73b), then ``signoff run signoff/ltl_top.toml
+--record -j 10`` in 45 minutes::
+
+    SIGNOFF FAIL ltl_top (not signed off): 21 passed; failed: ir, drc,
+    parasitics; open: routing, slack, clocks, electrical, levels
+
+The parasitics check now finds every net annotated, and failed only on its
+pending row, which has gone. The levels check read the partition's report while
+the partition's own whole run was still going; once that run ended with SIGNOFF
+PASS, ``signoff run signoff/ltl_top.toml --only levels`` found the partition
+passing and failed only on the stale pending row, which has gone too.
+
+.. list-table:: Top, before and after the names-only ECO (whole runs)
+   :header-rows: 1
+
+   * - check
+     - before
+     - after
+   * - rtl, structure, crossings, equiv, power, gatesim
+     - could not run
+     - pass (gatesim 24 of 24)
+   * - ir
+     - could not run
+     - 21.4% on VDD, 64.5% on VSS (fail)
+   * - parasitics
+     - 1,946 nets without
+     - every net annotated
+   * - setup at SS
+     - -455 ps, 1,189 endpoints
+     - -381.7 ps, 729 endpoints
+   * - hold at FF
+     - -237 ps, 2,304 endpoints
+     - -243.8 ps, 1,318 endpoints
+   * - clock slew, port-register skew
+     - 421 ps, 230 ps
+     - 421 ps, 228 ps
+   * - routing, drc
+     - 307 nets on M8, 6 M8.S.5 markers
+     - unchanged
+   * - bench, coverage, mutants, lvs, grid, sdc and the rest
+     - pass
+     - pass (mutants 30 of 30 and 20 of 20)
+
+The IR figures are far over the 2.5% share, with the worst drop at a hold buffer
+in the north pin band. They have not been traced yet; a band cell whose rails
+reach the grid only through long rows is the first suspect.
+
+Own checks on the same database (``make own-checks``): utilization, cell shares,
+the partition's clock tree, four-state reset and scan shift pass. The top's clock
+tree, the flat clock tree, the skew schedule and flat timing fail, with the figures
+in ``signoff/pending``. Flat timing's core_clk misses (setup -693.6 ps, hold
+-724.7 ps) are larger than either level's own and have not been traced to their
+paths.

@@ -9,18 +9,21 @@ against credits on four virtual channels. The design is in ASAP7 at a
 top `ltl_top` with the 16 window SRAMs, the multicast fork and the management
 decoder.
 
-![Placed top](runs/ltl_top/ltl_top_place.png)
+![Routed top](runs/ltl_top/ltl_top_routed.png)
 
 ## Targets and results
 
 Figures are from the runs named beside them; the runs table is
 [runs/runs.csv](runs/runs.csv). The partition's physical figures come from its fourth
 routing run (partition RTL 0204ad7, flow of commit 023240e) and its sign-off figures
-from the whole `signoff run` on that layout, repeated on commit a351037. The top's
-figures come from its flow on the top RTL of 75eff43 (the split multicast fork) with
-the partition's hand-off views of that run, at commits 27ac8cc to a351037 (see
-[the top's routing record](runs/ltl_top/routing.rst)). Bench, coverage and mutant
-figures are from `signoff run --only lock,design,bench,coverage,mutants` on 75eff43.
+from the whole `signoff run --record` on that layout at commit 9e45a92 (bench of
+364e267). The top's figures come from its flow on the top RTL of 75eff43 (the split
+multicast fork) with the partition's hand-off views, routed at commit 27ac8cc and
+renamed by the ECO stage of commit e10e73b (see [the top's routing
+record](runs/ltl_top/routing.rst) and [its ECO record](runs/ltl_top/eco.rst)), and its
+sign-off figures from the whole `signoff run --record` on that database. Bench,
+coverage and mutant figures are from `signoff run --only lock,design,bench,coverage,mutants`
+on the bench of 364e267.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -28,11 +31,11 @@ figures are from `signoff run --only lock,design,bench,coverage,mutants` on 75ef
 | payload rate, lowest port | at least 92.0 Gb/s | 92.95 Gb/s | bench `workload` |
 | one VC alone, multicast alone | full payload rate | 92.95 and 92.93 Gb/s | bench `onevc`, `mcast` |
 | coverage | 90% of lines and branches | 100% at both levels | `signoff run --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | partition 27 and 16, top 29 and 20 | `signoff run --only mutants` |
+| mutants | 26 of 30 and 14 of 20 | partition 27 and 17, top 30 and 20 | `signoff run --only mutants` |
 | partition cells | 26,000 planned, 52,000 ceiling | 30,715 at synthesis, 38,315 routed | `make port-final` |
 | partition outline | 4:1, 56% at the start | 200.88 x 50.22 um, 55.87% | `make own-utilization-port` |
 | partition setup and hold, extracted | slack at least 0 | setup +28.1 ps at SS, hold +4.5 ps at FF | `make port-final` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (every layout, timing and logic check, bench, coverage, mutants), gatesim open (`errors` run) | `signoff run --record` whole |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks pass, gatesim included) | `signoff run --record` whole |
 | partition IR drop | its 0.5% share of 3% | 0.46% | `signoff run` (ir) |
 | partition clock insertion | latest flop within 275 ps of its pin | core 229.6, tx 91.7, rx 165.0 ps | `make port-final` |
 | partition skew | core 60 ps, tx and rx 80 ps | 32.2, 9.4, 15.7 ps | `make port-final` |
@@ -44,14 +47,22 @@ figures are from `signoff run --only lock,design,bench,coverage,mutants` on 75ef
 | top partition clock pins | latest at most 300 ps | 324 to 344 ps (miss) | `make top-cts` |
 | top global route | no overflow | 70 routing cells one wire over after 30 rounds (miss) | `make top-grt` |
 | top detailed route | no violation | 0 after 67 minutes, GDS written | `make top-final` |
-| top setup and hold, routed | slack at least 0 | setup -455 ps at SS, hold -237 ps at FF, before any ECO (miss) | `signoff run --only timing` |
+| top setup and hold, routed | slack at least 0 | setup -381.7 ps at SS (729 endpoints), hold -243.8 ps at FF (1,318) (miss) | `signoff run --record` whole |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (gatesim, LVS, equivalence, power included); ir and drc fail; routing, slack, clocks and electrical open | `signoff run --record` whole |
+| top clock insertion and skew | 300 ps to the partition pins, top skew 40 ps | pins up to 391.3 ps, skew 274.9 ps over 4,622 registers (miss) | `make own-clock-tree-top` |
+| flat insertion and skew | 595 ps, 100 ps | 788.1 ps, 307.3 ps (miss) | `make own-clock-tree-flat` |
+| skew schedule | SRAM lead of 80 ps within 15 ps | worst -142.6 ps (miss) | `make own-skew-schedule` |
+| flat timing | slack at least 0 | core_clk setup -693.6 ps at SS, hold -724.7 ps (miss, not yet traced) | `make own-flat-timing` |
+| hold buffers, top | under 10% of cell area | 3.34% | `make own-cell-shares-top` |
+| SLVT cells, top | at most 25% | 1.09% | `make own-cell-shares-top` |
 | four-state reset simulation | no control output unknown | 0 unknown of 51 | `make own-xreset` |
 | scan shift, partition | every chain flushes | 6 of 6 chains | `make own-scan` |
-| flat insertion and skew, skew schedule, top IR drop, DRC and LVS, top sign-off | see the specification | not run on the routed top | |
 
 ## Status
 
-Neither level is signed off: no whole `signoff run` has given SIGNOFF PASS.
+The partition is signed off: its whole `signoff run` gives SIGNOFF PASS. The top
+is not: its whole run gives SIGNOFF FAIL (ir and drc fail, and routing, slack,
+clocks and electrical are open).
 
 RTL freeze is declared at commit a59b606: the partition's RTL as of 0204ad7, with
 an outline of 200.88 x 50.22 um (10,088 um2). Later RTL changes need a reason from a
@@ -64,34 +75,33 @@ independent plan review that an architecture change calls for.
 
 Closed: the specification, interface and review table; the protocol models; the
 reference model; the RTL of both levels; the bench, with 100% line and branch
-coverage at both levels; the partition through GDS, whose whole sign-off run
-passes every layout, timing and logic check; the top's own clock structure
-(specification, Clock trees) and its scan chains; the top through its clock tree
-and global route, and its detailed route.
+coverage at both levels; the partition through GDS and sign-off; the top through
+detailed route to GDS, with a whole sign-off run and every own check run on it;
+the hand-off views of both levels (`make port-views`, `make top-views`).
 
-Open (each miss of a sign-off check is also in `signoff/pending`):
+Open (each miss of a sign-off check is also in `signoff/pending`, and each own
+check's miss under its own key there):
 
-- Gate-level simulation of the partition fails the `errors` run on both netlists
-  from every start, while the RTL passes: CRC_ERRORS of one port reads one below
-  the bench's count of bad and cut-short flits. The cause is not found
-  (Verification document, What is not checked).
-- Mutant survivors: `header_sent` inverted at the top, which the bench misses
-  (a duplicate arriving while the port sends a flit of its own), and five in the
-  partition judged invisible at the ports by reading the RTL.
-- The top misses its placement target by 8 ps (-55.3 ps against about -47 ps; the
-  management decoder's configuration bus to port 0, with the partition's own
-  148.6 ps of clock-tree delay charged to the top under ideal clocks), setup after
-  the clock tree by 17.8 ps, and the 300 ps budget at the partitions' clock pins by
-  up to 44 ps (the register tree's latest leaf sets the registers' mean, which the
-  partitions are delayed to meet; the latest flop of either level is at about
-  534 ps, inside the 595 ps allowed flat, not yet measured flat).
-- The top is routed with no router violation and has a GDS, but only its timing
-  group has been judged: setup -455 ps and hold -237 ps before any ECO (the
-  crossbar credit registers in ``u_rst``, with no repair after the clock tree's),
-  684 pins over the slew limit, and 1,946 nets that sign-off's extraction leaves
-  without parasitics (cause not found). ECO, IR analysis, the whole sign-off run,
-  the hand-off views, flat timing, flat insertion and skew and the skew schedule
-  check are still to come.
+- Top timing. After renaming the nets that shared their buffers' names (the ECO
+  stage), setup is -381.7 ps at SS and hold -243.8 ps at FF, 684 pins exceed the
+  slew limit, and the crossbar credit registers in `u_rst` see 421 ps of clock
+  slew. Their cells sit in the 3.24 um north pin band, whose wires the router took
+  round the partitions. The clock branches are off balance at the routed
+  parasitics: partition pins up to 391.3 ps (budget 300 ps), 274.9 ps of skew
+  over the top's registers (40 ps), 788.1 ps flat insertion (595 ps), and the
+  SRAMs up to 142.6 ps ahead of their banks (80 ps scheduled). Flat timing reads
+  setup -693.6 ps and hold -724.7 ps on `core_clk`, not yet traced to its paths.
+- An ECO that rebalanced the clock branches and repaired slew, setup and hold,
+  then routed within M7, reached 35 router violations after 58 passes and was lost
+  at its own end check (ECO record). It is not in the flow.
+- Routing: 307 nets of the first route use M8, above the top's M7, and six of their
+  wires break M8 spacing in the DRC deck.
+- Top IR drop: 21.4% on VDD and 64.5% on VSS against the 2.5% share, worst in the
+  north pin band; not yet traced.
+- The top misses its placement target by 8 ps (-55.3 ps against about -47 ps).
+- Mutant survivors: six in the partition, judged invisible at the ports by
+  reading the RTL (Verification document); the two in `ltl_link` have not been
+  run against the bench.
 
 ## Building and testing
 
@@ -113,7 +123,7 @@ Other targets:
 | `make bench-depths` | the workload at `PCS_FIFO_DEPTH` 4 and 8 |
 | `make model` | the Murphi models of the link protocol and the transmit pipeline (outside CI, needs rumur) |
 | `make port-place`, `port-cts`, `port-route`, `port-final`, `port-views` | the partition through each stage and its hand-off views |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top through each stage, on the partition's hand-off views |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-views` | the top through each stage, on the partition's hand-off views, its ECO stage and its hand-off views |
 | `make top-power-sources` | the top's feed points into the sign-off configuration |
 | `make own-checks`, `make own-selftest` | the project's own checks and their failing inputs |
 | `make signoff` | every level from a clean checkout, then signoff and the own checks |
