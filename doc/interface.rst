@@ -1,46 +1,29 @@
 Interface
 =========
 
-Sneezeweed-LTL moves packets between the switch crossbar and eight link PCS
-lanes. Each port packs 128-bit crossbar slots into 256-byte flits, sends them
-over its PCS with sequence numbers and a CRC, keeps every flit in a retry
-window until the far end acknowledges it, and unpacks received flits back into
-slots for the crossbar. This document gives everything that can be seen at the
-ports and registers of the top ``ltl_top`` and of the partition ``ltl_port``,
-so that a testbench can be written from it alone.
+Each port of ``ltl_top`` packs 128-bit crossbar slots into 256-byte flits for
+its PCS, keeps each flit in a retry window until the far end acknowledges it,
+and unpacks received flits for the crossbar. This document gives what can be
+seen at the ports and registers of ``ltl_top`` and of the partition
+``ltl_port``, enough to write a testbench from.
 
 Clocks
 ------
 
-.. list-table::
-   :header-rows: 1
-
-   * - clock (top / partition)
-     - frequency
-     - period
-     - source
-   * - ``core_clk`` / ``core_clk``
-     - 1.0625 GHz
-     - 941 ps
-     - switch PLL
-   * - ``pN_tx_clk`` / ``tx_clk``
-     - 830.08 MHz
-     - 1204.7 ps
-     - SerDes transmit PLL of port N
-   * - ``pN_rx_clk`` / ``rx_clk``
-     - 830.08 MHz +/-200 ppm
-     - 1204.4 ps at the fastest
-     - CDR of port N
-
+``core_clk`` runs at 1.0625 GHz (941 ps) from the switch PLL. Port N has its
+own ``pN_tx_clk`` at 830.08 MHz (1204.7 ps) from its SerDes transmit PLL and
+``pN_rx_clk`` at 830.08 MHz +/-200 ppm (1204.4 ps at the fastest) from its CDR.
 The seventeen clocks are mutually asynchronous. In scan shift every clock runs
 at 100 MHz with ``scan_en`` held at 1.
 
 Top ports
 ---------
 
-All wide interfaces are on the north edge. For port N (0 to 7) the groups are
-in the order ingress, PCS transmit, PCS receive, egress, and the ports go from
-west to east.
+Ports of port N (0 to 7) carry the prefix ``pN_``, and their pin positions are
+in the Integration notes. The ``pN_ptx_`` ports and ``pN_tx_rst_n`` are on
+``pN_tx_clk``, the ``pN_prx_`` ports and ``pN_rx_rst_n`` on ``pN_rx_clk``.
+``scan_en`` serves every clock and each scan chain is on its own clock. All
+other ports are on ``core_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -48,109 +31,91 @@ west to east.
    * - port
      - dir
      - width
-     - clock
      - function
    * - ``core_clk``, ``core_rst_n``
      - in
      - 1
-     - core
      - core clock and core reset (active low, synchronous)
    * - ``pN_tx_clk``, ``pN_tx_rst_n``
      - in
      - 1
-     - tx of port N
      - transmit clock and reset
    * - ``pN_rx_clk``, ``pN_rx_rst_n``
      - in
      - 1
-     - rx of port N
      - receive clock and reset
    * - ``pN_xbi_valid``, ``pN_xbi_vc``, ``pN_xbi_last``, ``pN_xbi_slot``
      - in
      - 1, 2, 1, 128
-     - core
      - crossbar ingress slot
    * - ``pN_xbi_ready``
      - out
      - 4
-     - core
      - ingress ready, one bit per VC
    * - ``pN_xbe_valid``, ``pN_xbe_vc``, ``pN_xbe_last``, ``pN_xbe_slot``
      - out
      - 1, 2, 1, 128
-     - core
      - crossbar egress slot
    * - ``pN_xbe_abort``
      - out
      - 4
-     - core
      - ends a partly delivered packet, one bit per VC
    * - ``pN_xbe_credit``
      - in
      - 4
-     - core
      - one egress credit per cycle and bit, one bit per VC
    * - ``pN_ptx_valid``, ``pN_ptx_sof``, ``pN_ptx_data``
      - out
      - 1, 1, 128
-     - tx of port N
      - PCS transmit word
    * - ``pN_prx_valid``, ``pN_prx_sof``, ``pN_prx_data``
      - in
      - 1, 1, 128
-     - rx of port N
      - PCS receive word
    * - ``mci_valid``, ``mci_mask``, ``mci_vc``, ``mci_last``, ``mci_slot``
      - in
      - 1, 8, 2, 1, 128
-     - core
      - multicast slot with its port mask
    * - ``mci_ready``
      - out
      - 1
-     - core
      - multicast ready
    * - ``mgi_valid``, ``mgi_slot``
      - in
      - 1, 128
-     - core
      - management request
    * - ``mgi_ready``
      - out
      - 1
-     - core
      - management request ready
    * - ``mgo_valid``, ``mgo_slot``
      - out
      - 1, 128
-     - core
      - management response
    * - ``mgo_ready``
      - in
      - 1
-     - core
      - management response ready
    * - ``scan_en``
      - in
      - 1
-     - all
      - scan enable
    * - ``scan_in``, ``scan_out``
      - in, out
      - 52
-     - per chain
      - bit 6N+k is chain k of port N (k 0 to 3 core, 4 tx, 5 rx); bits 48 to
        51 are the top's own core chains
 
 Partition ports
 ---------------
 
-``ltl_port`` has the crossbar and PCS ports of one port without the ``pN_``
-prefix (``xbi_``, ``xbe_``, ``ptx_``, ``prx_``, ``core_clk``, ``tx_clk``,
-``rx_clk``, ``core_rst_n``, ``tx_rst_n``, ``rx_rst_n``) and the ports below.
-Every partition port is registered at the boundary. Its parameter
-``PCS_FIFO_DEPTH`` (default 6, legal 4 to 8) sets the depth of both PCS
-clock-crossing FIFOs and changes nothing else that can be seen at the ports.
+``ltl_port`` has the ports of one port without the ``pN_`` prefix (``xbi_``,
+``xbe_``, ``ptx_``, ``prx_``, ``tx_clk``, ``rx_clk``, ``tx_rst_n``,
+``rx_rst_n``), ``core_clk``, ``core_rst_n`` and the ports below, which are on
+``core_clk`` apart from scan. Every partition port is registered at the
+boundary. The parameter ``PCS_FIFO_DEPTH`` (default 6, legal 4 to 8) sets the
+depth of both PCS clock-crossing FIFOs and changes nothing else that can be
+seen at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -196,70 +161,61 @@ clock-crossing FIFOs and changes nothing else that can be seen at the ports.
      - 1, 6, 6
      - chains 0 to 3 on core_clk, 4 on tx_clk, 5 on rx_clk
 
-All ports but ``ptx_``, ``prx_``, the resets and scan are on ``core_clk``.
-
 Crossbar ingress
 ----------------
 
-A slot is taken in a cycle in which ``xbi_valid`` is high and
-``xbi_ready[xbi_vc]`` is high. ``xbi_ready`` is registered, so the crossbar
-sees it a cycle before it uses it. Each VC has a queue of two slots, and one VC
-alone can be sent a slot in every cycle. A packet is a run of slots on one VC
-that ends with ``xbi_last``. Packets on different VCs may interleave slot by
-slot at the ingress. ``xbi_ready`` is low while the port is in core reset or in
-link reset.
+A slot is taken in a cycle with ``xbi_valid`` and ``xbi_ready[xbi_vc]`` high.
+``xbi_ready`` is registered, so the crossbar sees it a cycle before it uses it.
+Each VC has a queue of two slots, and one VC alone can be sent a slot in every
+cycle. A packet is a run of slots on one VC ending with ``xbi_last``, and
+packets on different VCs may interleave slot by slot. ``xbi_ready`` is low in
+core reset and in link reset.
 
 Crossbar egress and credits
 ---------------------------
 
-The egress has no ready. A slot is delivered in each cycle with ``xbe_valid``
-high. Slots of one packet are delivered in order on their VC with ``xbe_last``
-on the last one. The crossbar gives one credit for VC v in each cycle in which
-``xbe_credit[v]`` is high, including its initial grant after reset. It grants
-at most 255 credits per VC beyond the slots it has received. The port never
-delivers a slot on VC v without a credit for it.
+The egress has no ready. Each cycle with ``xbe_valid`` high delivers a slot,
+and a packet's slots come in order on their VC with ``xbe_last`` on the last.
+Each cycle with ``xbe_credit[v]`` high gives one credit for VC v, the initial
+grant after reset included, and the crossbar grants at most 255 credits per VC
+beyond the slots it has received. The port never delivers a slot on VC v
+without a credit for it.
 
-When a link reset cuts a packet that was partly delivered on VC v, the port
-pulses ``xbe_abort[v]`` for one cycle, after the last slot of that packet that
-it delivers. The crossbar drops the partial packet and returns its credits
-later in the usual way. Slots of a packet that was lost whole are never
-delivered, and their credits stay with the port.
+When a link reset cuts a packet partly delivered on VC v, the port pulses
+``xbe_abort[v]`` for one cycle after the last slot of it that it delivers. The
+crossbar drops the partial packet and returns its credits as usual. Slots of a
+packet lost whole are never delivered, and their credits stay with the port.
 
 PCS transmit and receive
 ------------------------
 
 A flit is sent as 16 words on 16 consecutive ``tx_clk`` cycles with
-``ptx_valid`` high, and ``ptx_sof`` high on the first word. Between flits
-``ptx_valid`` may be low. ``ptx_valid`` is low during a link reset.
+``ptx_valid`` high and ``ptx_sof`` on the first word. ``ptx_valid`` may be low
+between flits and is low during a link reset.
 
-On the receive side every cycle with ``prx_valid`` high carries one word, and
-``prx_sof`` marks word 0 of a flit. Words of a flit need not be consecutive. A
-flit that is cut short by a new ``prx_sof`` is dropped as a bad flit. Words
-that arrive while the receive side is in link reset are dropped. The receive
-side can't be stalled.
-
-A cut-short flit counts once in CRC_ERRORS when the next ``prx_sof``
-arrives, whatever cut it short. A flit that the far end's link reset cuts off
-on the wire is therefore counted by the receiver once the far end's first init
-flit arrives. A flit cut by the port's own link reset is dropped with the reset
-and not counted, and neither is a partial flit that no later ``prx_sof``
-follows. For example, a receiver that sees three lone ``prx_sof`` words and
-then a whole flit counts three.
+Each receive cycle with ``prx_valid`` high carries one word, and ``prx_sof``
+marks word 0. The words of a flit need not be consecutive, and the receive side
+can't be stalled. Words that arrive in link reset are dropped. A flit cut short
+by a new ``prx_sof`` is dropped as a bad flit and counts once in CRC_ERRORS when
+that ``prx_sof`` arrives, whatever cut it short. A flit cut on the wire by the
+far end's link reset is therefore counted when the far end's first init flit
+arrives. A flit cut by the port's own link reset is dropped with it and not
+counted, nor is a partial flit that no later ``prx_sof`` follows. For example,
+three lone ``prx_sof`` words followed by a whole flit count three.
 
 Window ports
 ------------
 
-The retry window of a port is held at the top in two single-port SRAMs of 256
-words of 128 bits. Flit i of the window (i from 0 to 31) lives in bank i[0] at
-address {i[4:1], w[3:0]}, where w is the word. Word 0 holds the slot
-descriptors of the header, words 1 to 14 the slots, and word 15 is not used.
+A port's retry window is held at the top in two single-port SRAMs of 256 words
+of 128 bits. Word w of flit i (0 to 31) lives in bank i[0] at address
+{i[4:1], w[3:0]}. Word 0 holds the header's slot descriptors, words 1 to 14 the
+slots, and word 15 is unused.
 
-The partition drives ``winB_ce``, ``winB_we``, ``winB_addr`` and
-``winB_wdata`` from registers (cycle C0). The top's bank register captures them
-at the next edge and drives the SRAM (C1), the SRAM samples them at the edge
-after that (C2), and its read data reaches ``winB_rdata`` in that cycle and is
-captured by the partition at the next edge (C3). ``winB_ce`` is high only on an
-access. A read returns the word last written to that address.
+The partition drives ``winB_ce``, ``winB_we``, ``winB_addr`` and ``winB_wdata``
+from registers (cycle C0). The top's bank register captures them and drives the
+SRAM (C1), the SRAM samples them at the next edge (C2), and the partition
+captures ``winB_rdata`` at the edge after that (C3). ``winB_ce`` is high only
+on an access, and a read returns the word last written to that address.
 
 Multicast port bus
 ------------------
@@ -274,21 +230,19 @@ Configuration bus
 -----------------
 
 A request is one cycle of ``cfg_valid`` with ``cfg_write``, ``cfg_addr`` and
-``cfg_wdata``. Every request, read or write, is answered by exactly one cycle
-of ``cfg_rvalid``, three cycles after the cycle in which ``cfg_valid`` is high
-at the port, with the read data on ``cfg_rdata`` (zero for a write). Requests
-are sent one at a time. A request during core reset is ignored and not
-answered.
+``cfg_wdata``, and requests are sent one at a time. Every request, read or
+write, is answered by exactly one cycle of ``cfg_rvalid`` three cycles after
+``cfg_valid`` is high at the port, with the read data on ``cfg_rdata`` (zero for
+a write). A request during core reset is ignored and not answered.
 
 Flit format
 -----------
 
 A flit is 16 words of 128 bits. W0 is the header, W1 to W14 are slots, and W15
-is the trailer. The trailer holds the CRC-32 of W0 to W14 in bits [31:0] and
-zeros above. The CRC is the IEEE 802.3 one (reflected, preset 0xFFFFFFFF,
-final inversion), taken over the 240 bytes of W0 to W14, word by word, with
-byte 0 of a word being its bits [7:0]. It equals zlib's ``crc32`` of that byte
-string.
+is the trailer, which holds the CRC-32 of W0 to W14 in bits [31:0] and zeros
+above. The CRC is that of IEEE 802.3 (reflected, preset 0xFFFFFFFF, final
+inversion) over the 240 bytes of W0 to W14, word by word, with byte 0 of a word
+being its bits [7:0]. It equals zlib's ``crc32`` of that byte string.
 
 .. list-table:: Header (W0)
    :header-rows: 1
@@ -326,7 +280,7 @@ string.
 
 All other header bits are zero. A flit of the reserved type is dropped without
 a NAK. Slots whose descriptor is not valid are zero and are not delivered.
-Valid slots of a data flit come first: slot s is valid only if slot s-1 is.
+Valid slots of a data flit come first, so slot s is valid only if slot s-1 is.
 
 Link protocol
 -------------
@@ -334,85 +288,78 @@ Link protocol
 States
 ~~~~~~
 
-A link is DOWN while it is in link reset, INIT while it brings itself up, and
-UP when it carries data. ``link_up`` is high only in UP.
-
-Every port holds its own link epoch, a 4-bit number that it increments at
-each local link reset, and the far epoch of the port at the other end, with a
-flag saying whether it holds one. Every flit carries the sender's epoch and the
-far epoch that it holds. The epochs let each end tell a repeated init flit
-from a new reset of the far end, and stale flits of an earlier link from
-current ones.
+A link is DOWN in link reset, INIT while it comes up, and UP when it carries
+data, and ``link_up`` is high only in UP. Each port holds its own 4-bit link
+epoch, incremented at each local link reset, and the far epoch of the other end
+with a flag saying whether one is held. Every flit carries the sender's epoch
+and the far epoch it holds, so an end can tell a repeated init flit from a new
+reset of the far end, and stale flits of an earlier link from current ones.
 
 Bringing the link up
 ~~~~~~~~~~~~~~~~~~~~
 
-A local link reset comes from the port's tx or rx reset, from the replay limit,
-or from a write of REINIT. It increments the own epoch, forgets the far
-epoch, empties the window, and restarts the transmit sequence number and the
-count of credits used at 0, the last good received sequence at 255 (so 0 is
+A local link reset comes from the port's tx or rx reset, the replay limit, the
+silence rule or a write of REINIT. It increments the own epoch, forgets the far
+epoch and empties the window. The transmit sequence number and the count of
+credits used restart at 0, the last good received sequence at 255 (so 0 is
 expected next), and the advertised credit counts at the credit balance. The
-link then enters INIT and sends init flits. These carry the epochs, an ack of
-255 and the advertised credit counts, and have no slots.
+link then enters INIT and sends init flits, which carry the epochs, an ack of
+255 and the advertised counts, and no slots.
 
 A good init flit whose epoch differs from the held far epoch, or that arrives
-while none is held, announces a new far link. The port holds its epoch and, if
-it was UP, re-initialises: it clears the same state as a link reset and
-returns to INIT, but keeps its own epoch. A good init flit that repeats the
-held far epoch changes nothing.
-
-A port in INIT goes UP on any good flit whose epoch is the held far epoch and
-whose echo is its own epoch. Once UP it sends data and control flits, which
-echo the far epoch and bring the far end up in turn.
+while none is held, announces a new far link. The port holds that epoch and, if
+it was UP, re-initialises: it clears the same state as a link reset and returns
+to INIT, but keeps its own epoch. A good init flit that repeats the held far
+epoch changes nothing. A port in INIT goes UP on any good flit whose epoch is
+the held far epoch and whose echo is its own epoch. It then sends data and
+control flits, which echo the far epoch and bring the far end up in turn.
 
 Data, acknowledge and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A flit is good when its CRC is correct and its type is not reserved. In UP a
 good data or control flit is used only if its epoch is the held far epoch and
-its echo is the own epoch. Anything else is dropped.
+its echo is the own epoch, and anything else is dropped. A used data flit whose
+sequence number is one more than the last good one is accepted: its valid slots
+are delivered and the last good number advances. Any other used data flit has
+its slots dropped, but the ack, nak and credit fields of every used flit are
+applied.
 
-A used data flit whose sequence number is one more than the last good one is
-accepted: its valid slots are delivered and the last good sequence number
-advances. Any other used data flit has its slots dropped. The ack, nak and
-credit fields of every used flit are applied, even when its slots are dropped.
-
-The receiver answers a bad flit, or a data flit ahead of sequence, with one
-NAK that carries the last good sequence number. It sends no further NAK until
-it accepts a data flit in sequence. A duplicate (at or before the last good
-sequence number) makes it send a fresh acknowledge.
+The receiver answers a bad flit, or a data flit ahead of sequence, with one NAK
+carrying the last good sequence number, and sends no further NAK until it
+accepts a data flit in sequence. A duplicate (at or before the last good
+number) makes it send a fresh acknowledge.
 
 The transmitter gives each data flit the next sequence number and keeps it in
-the window until it is acknowledged. The window holds 32 flits, and packing
-stops while it is full. An ack of a frees every flit up to a. A NAK with ack a
-frees the same flits and makes the transmitter go back and send again from
-a+1. If the oldest unacknowledged flit is not acknowledged within TIMEOUT core
-cycles, counted from its last progress (a new ack or the start of a replay),
-the transmitter also goes back to ack+1. A replayed flit keeps its sequence
-number and slots and gets fresh ack, nak, credit and epoch fields and a fresh
-CRC. A flit that has started at the PCS is always sent whole, so a replay
-starts at the next flit boundary. After REPLAY_LIMIT timeouts in a row without
-ack progress, the port takes a local link reset. The timeout that reaches the
-limit starts no replay and is not counted in REPLAYS, so a port whose acks stop
-makes exactly REPLAY_LIMIT - 1 timeout replays before its link reset (none at
-REPLAY_LIMIT 1).
+the window, which holds 32 flits, until it is acknowledged. Packing stops while
+the window is full. An ack of a frees every flit up to a, and a NAK with ack a
+also makes the transmitter send again from a+1. If the oldest unacknowledged
+flit is not acknowledged within TIMEOUT core cycles of its last progress (a new
+ack or the start of a replay), the transmitter goes back to ack+1 as well. A
+replayed flit keeps its sequence number and slots and gets fresh ack, nak,
+credit and epoch fields and a fresh CRC. A flit that has started at the PCS is
+always sent whole, so a replay starts at the next flit boundary.
 
-A far end that stops while the window is empty causes no timeout. Since an UP
-port sends a header at least every KEEPALIVE cycles, a port that is UP and
-receives no good flit carrying the held far epoch for REPLAY_LIMIT times
-KEEPALIVE core cycles in a row also takes a local link reset. Repeated init
-flits of the far end count as well, since the far end may still be in INIT
-for some time after the near end comes up. Both ends of a link must be given
-the same KEEPALIVE.
+After REPLAY_LIMIT timeouts in a row without ack progress the port takes a
+local link reset. The timeout that reaches the limit starts no replay and is
+not counted in REPLAYS, so a port whose acks stop makes exactly REPLAY_LIMIT - 1
+timeout replays before its link reset (none at REPLAY_LIMIT 1).
+
+A far end that stops while the window is empty causes no timeout, so a silence
+rule applies too. A port that is UP and receives no good flit carrying the held
+far epoch for REPLAY_LIMIT times KEEPALIVE core cycles in a row takes a local
+link reset. Repeated init flits of the far end count, since the far end may
+stay in INIT for a while after the near end comes up. Both ends of a link must
+be given the same KEEPALIVE.
 
 Control flits
 ~~~~~~~~~~~~~
 
-Control flits carry only the ack, nak, credit and epoch fields. They take no
+Control flits carry only the ack, nak, credit and epoch fields, take no
 sequence number and are never replayed. When no data flit is ready, the port
-sends a control flit as soon as a header update is due (a new ack, a NAK, a
-changed credit count or a dropped duplicate), and in any case after KEEPALIVE
-core cycles without a header.
+sends one as soon as a header update is due (a new ack, a NAK, a changed credit
+count or a dropped duplicate), and in any case after KEEPALIVE core cycles
+without a header.
 
 Credits
 ~~~~~~~
@@ -423,67 +370,54 @@ only while the far end's latest count minus used[v], modulo 256, is not zero.
 The far count is taken as 0 after init until the first good header of the new
 link arrives.
 
-The receiver advertises count A[v]. At init A[v] restarts at the credit
-balance of VC v, which is the number of credits taken on ``xbe_credit[v]``
-minus the slots delivered on VC v. After that every ``xbe_credit[v]`` pulse
-adds one to A[v]. The balance survives link resets and is cleared only by the
-core reset.
+The receiver advertises count A[v]. At init A[v] restarts at the credit balance
+of VC v, the credits taken on ``xbe_credit[v]`` less the slots delivered on
+VC v, and every later ``xbe_credit[v]`` pulse adds one. The balance survives
+link resets and is cleared only by the core reset.
 
 Packets across a link reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A link reset loses the window, so packets that were in it are lost. If the
-first slot of a crossbar packet was already packed when the link reset, the
-port discards the rest of that packet up to its last slot as it arrives. A
-multicast packet cut by a link reset is ended by the port itself, since the
-fork stops offering it to the port (Multicast). The multicast skid is emptied,
-and the next multicast packet on that VC arrives whole.
+A link reset loses the window and the packets in it. If the first slot of a
+crossbar packet was already packed when the link reset, the port discards the
+rest of that packet up to its last slot as it arrives. A multicast packet cut
+by a link reset is ended by the port itself, since the fork stops offering it
+to the port (Multicast). The multicast skid is emptied, and the next multicast
+packet on that VC arrives whole.
 
 Multicast
 ---------
 
-``ltl_mcast`` takes ``mci_`` slots into a central queue of two, with
-``mci_ready`` registered, and passes them on to one queue of three for each
-column of ports. Column c serves ports 2c and 2c+1, which share its
-``mc_vc``, ``mc_last`` and ``mc_slot``. The central queue sends a slot to all
-four columns in the same cycle, and only when each of them has room for it.
-Each column offers the slot at its head to every one of its ports still in the
-packet, and pops it when each of them has taken it or has been removed. A slot
-that no port of the column has to take is popped in its first cycle at the
-column's head.
+The fork ``ltl_mcast`` takes ``mci_`` slots, with ``mci_ready`` registered, and
+passes each to a queue for each column of ports (Top, Multicast fork). Column c
+serves ports 2c and 2c+1, which share its ``mc_vc``, ``mc_last`` and
+``mc_slot``. A column offers the slot at its head to each of its ports still in
+the packet, and pops it once each has taken it or been removed. A slot that no
+port of the column has to take is popped in its first cycle at the head.
 
-.. list-table:: Multicast timing
-   :header-rows: 1
-
-   * - figure
-     - value
-   * - a slot taken on ``mci_`` in cycle t is offered on ``mc_valid``
-     - in cycle t+2 if the fork holds no other slot, later otherwise
-   * - slots through the fork while every port is ready
-     - one a cycle, ``mci_ready`` stays high
-   * - how far the columns can run apart
-     - 3 slots (while a column offers slot n, no column has been sent slot
-       n+3)
+A slot taken on ``mci_`` in cycle t is offered on ``mc_valid`` in cycle t+2 if
+the fork holds no other slot, later otherwise. While every port is ready, one
+slot a cycle passes and ``mci_ready`` stays high. The columns can run up to
+3 slots apart: while a column offers slot n, no column has been sent slot n+3.
 
 A packet's ports are the bits set in the ``mci_mask`` of its first slot. The
 masks of its later slots are not used, whatever they hold, so a later slot with
 an empty mask goes to the same ports as the first. A packet whose first slot
 has an empty mask goes to no port and is dropped whole.
 
-A port belongs to a packet from the cycle in which the packet's first slot
-reaches the head of its column's queue, if it is one of the packet's ports,
-until it takes the packet's last slot. The fork acts on each port's
-``link_up`` of the same cycle. A port is removed from the packet in the first
-cycle in which it still belongs to it and its ``link_up`` is low, and its
-MC_DROPS count increases by one. Membership and removal are both decided at the
-head of the port's own column, so they apply to the packet that this column
-offers, which can be behind the packets that other columns offer. A removed
-port stays out of the packet even if its link comes back.
+A port belongs to a packet from the cycle in which its first slot reaches the
+head of the port's column, if it is one of the packet's ports, until it takes
+the last slot. The fork acts on each port's ``link_up`` of the same cycle. A
+port is removed in the first cycle in which it still belongs to the packet and
+its ``link_up`` is low, and its MC_DROPS count increases by one. A removed port
+stays out of the packet even if its link comes back. Membership and removal are
+decided at the head of the port's own column, so they apply to the packet that
+this column offers, which can be behind those that other columns offer.
 
 Since a port never takes a slot while its link is down (Multicast port bus),
 every port of a packet either takes all of its slots or is counted once in
-MC_DROPS. Slots that a port took before its link reset are lost with the
-reset, together with the flits in its window, and are not counted.
+MC_DROPS. Slots that a port took before its link reset are lost with its window
+and are not counted.
 
 Registers
 ---------
@@ -491,9 +425,8 @@ Registers
 Port registers
 ~~~~~~~~~~~~~~
 
-Registers are 32 bits wide. Unused bits read 0. Other addresses read 0 and
-ignore writes. Counters saturate at 0xFFFF, and a write to a counter clears
-it.
+Registers are 32 bits wide. Unused bits read 0, and other addresses read 0 and
+ignore writes. Counters saturate at 0xFFFF, and a write to a counter clears it.
 
 .. list-table::
    :header-rows: 1
@@ -557,10 +490,9 @@ it.
 Management
 ~~~~~~~~~~
 
-A management request is one ``mgi_`` slot, taken with ``mgi_valid`` and
-``mgi_ready`` high. ``mgi_ready`` is registered. Each request gets one
-response on ``mgo_``, held until ``mgo_ready`` is high. Requests are answered
-in order, one at a time.
+A management request is one ``mgi_`` slot, taken with ``mgi_valid`` and the
+registered ``mgi_ready`` high. Requests are answered in order, one at a time,
+each with one response on ``mgo_`` held until ``mgo_ready`` is high.
 
 .. list-table:: Request and response slot
    :header-rows: 1
@@ -590,8 +522,8 @@ in order, one at a time.
 All other bits are zero. The top's registers (target 8) are MC_DROPS of port N
 at address N (0 to 7): [15:0] multicast packets from which port N was removed,
 saturating, cleared by a write. Addresses 8 to 15 of target 8 read 0 and ignore
-writes, as unused port addresses do, and their responses carry no error. A
-write to address 8 + N leaves MC_DROPS of port N as it is.
+writes without an error, so a write to address 8 + N leaves MC_DROPS of port N
+as it is.
 
 Resets
 ------
@@ -614,28 +546,28 @@ Resets
      - 8 rx_clk cycles
 
 All resets are active low and synchronous to their own clock, and all clocks
-run during a reset. A link reset clears only the link-facing state of its
-port: the retry window and its pointers, the transmit framer, the receive
-checker, the unpack buffers, both PCS clock-crossing FIFOs on both of their
-sides, and the link state. The ingress queues and packet state, the credit
-balance and the configuration registers keep their values. Both sides of each
-clock-crossing FIFO are held in reset together, so the link reset lasts until
-the reset has passed into all three clock domains and back.
+run during a reset. A link reset clears only the link-facing state of its port:
+the retry window and its pointers, the transmit framer, the receive checker, the
+unpack buffers, both sides of both PCS clock-crossing FIFOs, and the link state.
+The ingress queues and packet state, the credit balance and the configuration
+registers keep their values. Both sides of each FIFO are held in reset together,
+so the link reset lasts until the reset has passed into all three clock domains
+and back.
 
 No port takes a transfer while the logic behind it is in reset. An
-``xbe_credit`` pulse in the first cycle in which ``core_rst_n`` is high again at
-the top's port is counted, because the reset and the inputs that it guards pass
-through the same number of registers.
+``xbe_credit`` pulse in the first cycle with ``core_rst_n`` high again at the
+top's port is counted, because the reset and the inputs it guards pass through
+the same number of registers.
 
 End of a link reset
 ~~~~~~~~~~~~~~~~~~~
 
-A link reset is a handshake between the core side of the port and its tx and
-rx sides. In its first phase (ASSERT) the core side asks both sides to reset.
-In the second (DRAIN) it has withdrawn the request and waits until both sides
-have left reset, and the link then enters INIT. Every signal that crosses
-between the clocks goes through two flops of the receiving clock, so a change
-is seen on the second edge of that clock after it. The steps are:
+A link reset is a handshake between the core side of the port and its tx and rx
+sides. In ASSERT the core side asks both sides to reset. In DRAIN it has
+withdrawn the request and waits until both sides have left reset, and the link
+then enters INIT. Every signal that crosses between the clocks passes two flops
+of the receiving clock, so a change is seen on the second edge of that clock
+after it.
 
 .. list-table::
    :header-rows: 1
@@ -662,19 +594,18 @@ is seen on the second edge of that clock after it. The steps are:
 
 ``link_up`` and ``mc_ready`` fall on the edge on which ASSERT starts, and
 ``xbi_ready`` on the edge after it. A core reset holds the handshake in ASSERT
-with the request raised. At the top, ``core_rst_n`` passes through one
-register on its way to each partition, which passes it through two more.
+with the request raised. At the top, ``core_rst_n`` passes through one register
+on its way to each partition, which passes it through two more.
 
-For example, take a tx or rx reset input that rises at time R. Its register
-clears on the next edge of its clock, within 1.2 ns, and the first
-``core_clk`` edge after that (edge 1) is the first to third one after R. The
-core side sees the release on edge 2 and starts DRAIN on edge 3. Each side
-leaves reset on the third edge of its own clock after that, 2.6 to 3.8 core
-cycles later, so the later side is seen on edge 7 or 8. INIT then starts on
-edge 8 or 9 and ``xbi_ready`` rises on edge 9 or 10. Counted from R, that is
-the 9th to 12th ``core_clk`` edge, between 7.6 and 10.6 ns at the nominal
-clocks. This assumes that ASSERT has lasted at least nine cycles by edge 2,
-which a tx or rx reset of minimum length already gives.
+For example, a tx or rx reset input rises at time R. Its register clears on
+the next edge of its clock, within 1.2 ns, and the first ``core_clk`` edge after
+that (edge 1) is the first to third one after R. The core side sees the release
+on edge 2 and starts DRAIN on edge 3. Each side leaves reset on the third edge
+of its own clock after that, 2.6 to 3.8 core cycles later, so the later side is
+seen on edge 7 or 8, INIT starts on edge 8 or 9 and ``xbi_ready`` rises on edge
+9 or 10. That is the 9th to 12th ``core_clk`` edge after R, 7.6 to 10.6 ns at
+the nominal clocks, provided that ASSERT has lasted nine cycles by edge 2, as it
+has after a tx or rx reset of minimum length.
 
 Where requests meet
 -------------------
@@ -685,19 +616,19 @@ Where requests meet
    * - case
      - outcome
    * - The packer writes and the sender reads one window bank in a cycle
-     - The sender reads; the packer waits a cycle. Nothing is seen at the
+     - The sender reads and the packer waits a cycle. Nothing is seen at the
        ports.
    * - A credit pulse on VC v in the cycle a slot on VC v is delivered
-     - Both count: the balance is unchanged.
+     - Both count, and the balance is unchanged.
    * - A NAK arrives during a replay or in the middle of a flit
-     - The flit in progress is sent whole; sending then restarts at the NAK's
-       ack+1.
+     - The flit in progress is sent whole, and sending then restarts at the
+       NAK's ack+1.
    * - An ack and the timeout in one cycle
      - The ack is applied first. If it makes progress there is no replay.
    * - A NAK and the timeout in one cycle
      - One replay from ack+1, counted once in REPLAYS.
    * - An ack frees the flit that the sender is reading for a replay
-     - The flit is still sent whole and unchanged; the packer does not reuse
+     - The flit is still sent whole and unchanged. The packer does not reuse
        its window entry until the last word has been read.
    * - A management request to a port in link reset
      - Served as usual. A written value is kept through the link reset.
@@ -707,7 +638,7 @@ Where requests meet
      - The order between the two packets is free. A packet's slots are never
        interleaved with another packet's on its VC.
    * - Slots waiting on several VCs or sources in one cycle
-     - One slot is packed per cycle; the order between VCs is free.
+     - One slot is packed per cycle, and the order between VCs is free.
    * - A counter increments in the cycle it is written
      - The counter reads 0 afterwards.
    * - A counter is read in the cycle it increments
@@ -721,5 +652,5 @@ Throughput
 ----------
 
 Each port sends one flit per 16 ``tx_clk`` cycles in each direction while it
-has data, which is 106.25 Gb/s, and at most 14 slots of payload in each, which
-is 92.97 Gb/s. The core side handles a word a cycle, 1.28 times the line rate.
+has data, with at most 14 slots of payload. The Specification (Throughput)
+gives the rates.
