@@ -1,13 +1,11 @@
 Top
 ===
 
-The top ``ltl_top`` holds the eight link ports and the little that they share.
-Each port is a copy of the hardened partition ``ltl_port``. Next to the ports
-the top keeps each port's retry window in two SRAMs with a bank register in
-front of each, forks multicast slots to the ports, serves management requests,
-and stages the core reset. Everything at the top runs on ``core_clk``. The
-ports' own clocks and link resets go straight from the top's pins to the
-partitions.
+The top ``ltl_top`` holds eight copies of the hardened partition ``ltl_port``
+and the little that they share. It keeps each port's retry window in two SRAMs
+behind bank registers, forks multicast slots to the ports, serves management
+requests and stages the core reset, all on ``core_clk``. The ports' own clocks
+and link resets go straight from the pins to the partitions.
 
 .. list-table:: Units
    :header-rows: 1
@@ -39,30 +37,22 @@ partitions.
      - the core reset stage and the matching stage on the egress credits
 
 The crossbar and PCS ports of port N (``pN_xbi_``, ``pN_xbe_``, ``pN_ptx_``,
-``pN_prx_``) connect straight to the partition, except ``pN_xbe_credit``,
-which passes through ``u_rst`` (see Reset).
+``pN_prx_``) connect straight to the partition, except ``pN_xbe_credit``, which
+passes through ``u_rst`` (see Reset).
 
-Floorplan assumptions
----------------------
+Long wires
+----------
 
-The partitions sit in two rows of four under the north pin band (Floorplan
-document), and column c holds port 2c in row A and port 2c+1 in row B. The 16
-SRAMs sit along the south edge with the bank registers above them, and the
-multicast fork and the management decoder are placed near the die centre under
-their own pins. A partition has its window, multicast, configuration and core
-clock pins on its south edge. A wire from the centre to the south edge of a
-corner partition in row A is about 480 um long. By our estimate from the kit's
+The fork and the management decoder sit near the die centre under their own
+pins, and the partitions' window, multicast, configuration and core clock pins
+are on their south edges (Floorplan document). From the centre to the south edge
+of a corner partition in row A is about 480 um. By our estimate from the kit's
 layer resistance and capacitance and its SS buffer timing, a wire repeated
-every 100 um with BUFx12f takes about 62 ps per 100 um on M5 and 47 ps on M7,
-so about 300 ps for that distance on M5. The partition's constraints leave
-565 ps of the cycle to the top's side of its window, multicast and
-configuration ports.
-
-A wire that crosses half the die can't share its cycle with logic at both
-ends, which is where the first placements of the top failed (run records
-"ltl_top: placement and global route" and "ltl_top: split fork, pin gaps and
-the first route"). Each such wire therefore ends in a register, and the multicast fork is
-split so that a port's handshake stays inside its column.
+every 100 um with BUFx12f takes about 62 ps per 100 um on M5 and 47 ps on M7, so
+about 300 ps for that distance on M5, while the partition's constraints leave
+565 ps of the cycle to the top's side of those ports. Such a wire can't share
+its cycle with logic at both ends, so each ends in a register, and the
+multicast fork is split so that a port's handshake stays inside its column.
 
 .. list-table:: Register stages on the long wires
    :header-rows: 1
@@ -75,44 +65,41 @@ split so that a port's handshake stays inside its column.
      - one more cycle on every request to a port
    * - the slot sent from the fork's central queue to each column
      - the column queues in ``u_mcast`` (4 x 3 x 133 flops)
-     - one more cycle from ``mci_`` to ``mc_valid``, and 1,115 more flops
-       than a single queue with head copies
+     - one more cycle from ``mci_`` to ``mc_valid``
    * - each column's credit return to the centre
      - the credit counts at the centre (4 x 2 flops), fed from a register
        in each column
      - none in cycles, with three entries in each column
 
 The fork's wires between the centre and a column run up to about 450 um,
-280 ps on M5. The slowest is the send decision, which leaves the centre's
-credit counts and valid bits through a five-input AND and reaches the write
-index, valid bits and offer masks of each column through about two gates of
-load select. With about 150 ps for clock to output and the logic at the two
-ends, that is about 430 ps from the clock edge, under half the cycle. These
-figures are estimates until the next placement of the top.
+280 ps on M5. The slowest is the send decision, from the centre's credit counts
+and valid bits through a five-input AND to the write index, valid bits and offer
+masks of each column through about two gates of load select. With about 150 ps
+for clock to output and the logic at the two ends, we estimated about 430 ps,
+under half the cycle. Since each column removes a port on its ``link_up``
+directly, the removal joins the column's pop and load terms in that cycle, and
+the placed path is longer (run record "ltl_top: fourth route").
 
 Window banks
 ------------
 
-A port drives ``win0_`` and ``win1_`` from its window request registers. Each
-``ltl_win_bank`` captures ``ce``, ``we``, ``addr`` and ``wdata`` in its bank
-register on every cycle and drives the SRAM pins from it, and the SRAM's
-``rd_out`` goes straight back to the port's ``winB_rdata``. The read takes the
-three cycles C0 to C3 of the window read pipeline (Specification, Timing
-budgets).
+Each ``ltl_win_bank`` captures the port's ``ce``, ``we``, ``addr`` and
+``wdata`` in its bank register on every cycle and drives the SRAM pins from it,
+and the SRAM's ``rd_out`` goes straight back to the port's ``winB_rdata``, for
+the read cycles C0 to C3 (Specification, Timing budgets). The SRAM clock pins
+run ahead of the bank registers by the offset in the skew schedule, which the
+RTL doesn't see.
 
 The bank register has neither an enable nor a reset. It follows the port's
 request registers, which the core reset clears, one cycle later. A random
-``ce_in`` after power-up can write one random word before the reset reaches
-the port, which nothing reads, because a core reset empties the window.
-
-The SRAM clock pins run ahead of the bank registers by the offset in the skew
-schedule, which the RTL doesn't see.
+``ce_in`` after power-up can write one random word before the reset reaches the
+port, which nothing reads, because a core reset empties the window.
 
 SRAM model
 ~~~~~~~~~~
 
-Simulation uses our own model of the macro, with the macro's port names and
-the following behaviour on a rising ``clk``.
+Simulation uses our own model of the macro, with its port names, which does
+the following on a rising ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -134,71 +121,49 @@ the following behaviour on a rising ``clk``.
      - unchanged
      - holds its last value
 
-Read before write is what the kit's own model does. Its model also ORs the
-new data into the old word and shows X on ``rd_out`` when ``ce_in`` is low,
-and ours does neither. The port captures ``winB_rdata`` only after its own
-reads, so it sees no difference between the two models.
+Read before write is what the kit's own model does. That model also ORs the new
+data into the old word and shows X on ``rd_out`` when ``ce_in`` is low, and ours
+does neither. The port captures ``winB_rdata`` only after its own reads, so it
+sees no difference between the two.
 
 Multicast fork
 --------------
 
 ``ltl_mcast`` holds a central queue of two slot entries next to the ``mci_``
-pins and a queue of three entries for each column of partitions. The central
-queue sends its oldest slot to all four column queues in the same cycle. Each
-column offers the slot at its head to its two ports, 2c and 2c+1, and pops it
-once both are done with it. A column drives ``mc_vc``, ``mc_last`` and
-``mc_slot`` of its pair from the entry at its read index, and ``mc_valid`` of
-its two ports from its own ``offer`` register.
+pins and a queue of three entries for each column of partitions, which behave
+as the Interface document gives (Multicast). The central queue sends its oldest
+slot to all four column queues in the same cycle. Each column offers the slot at
+its head to its ports 2c and 2c+1 and pops it once both are done with it. It
+drives ``mc_vc``, ``mc_last`` and ``mc_slot`` of the pair from the entry at its
+read index, and ``mc_valid`` of each port from its own ``offer`` register. The
+ports' ``mc_ready`` and ``link_up`` stay inside their column, which reads each
+``link_up`` as it arrives from the partition.
 
 ``mci_ready`` is a register that is high while at least one central entry is
-free. The entry at the write pointer loads ``mci_`` in every cycle in which it
-is free, and ``mci_valid`` only moves the write pointer and the valid bits,
-which keeps that late input off the enables of the 278 entry flops.
+free. The entry at the write pointer loads ``mci_`` in every cycle in which it is
+free, and ``mci_valid`` only moves the write pointer and the valid bits, which
+keeps that late input off the enables of the 278 entry flops.
 
 The centre keeps a two-bit credit count for each column, 3 after reset, and
-sends in every cycle in which its oldest entry is valid and all four counts
-are above zero, so the decision comes from its own registers only. Each send
-takes one from every count. A column loads the sent slot (vc, last,
-slot, and the two mask bits of its own ports) into the entry at its write
-index in every cycle in which that entry is free, and the send only moves the
-write index. The credits make sure that this entry is free whenever the centre
-sends. A column returns a credit from a register in the cycle after each pop.
+sends in every cycle in which its oldest entry is valid and all four counts are
+above zero, so the decision comes from its own registers only. Each send takes
+one from every count. A column loads the sent slot (vc, last, slot and its own
+ports' two mask bits) into the entry at its write index in every cycle in which
+that entry is free, which the credits ensure whenever the centre sends, and the
+send only moves the write index. A column returns a credit from a register in
+the cycle after each pop.
 
-.. list-table:: One slot through the fork with every port ready
-   :header-rows: 1
+With every port ready, a slot written into the centre in cycle t is sent in
+t+1, reaches the column's head in t+2, where ``mc_valid`` is high for its member
+ports and it is taken and popped, and its credit returns in t+3 to be used from
+t+4. A credit is away for three cycles, so three entries carry a slot a cycle.
+A column whose port waits takes slots until its three entries are full, and the
+centre then stops sending to every column, so the columns run at most three
+slots apart.
 
-   * - cycle
-     - centre
-     - column
-   * - t
-     - ``mci_valid`` and ``mci_ready`` are high, and the slot is written into
-       the free entry
-     -
-   * - t+1
-     - the slot is the oldest entry and is sent, and every count drops by one
-     - the entry at the write index takes the slot
-   * - t+2
-     -
-     - the slot is at the head, ``mc_valid`` is high for its member ports,
-       they take it and the column pops it
-   * - t+3
-     -
-     - the credit return is high
-   * - t+4
-     - the count is back up and can be used again
-     -
-
-A credit is away for three cycles, so three entries in a column carry one
-slot a cycle while every port takes its slot at once. A column whose port
-waits goes on taking slots until its three entries are full, and the centre
-then stops sending to every column, which is how the columns can run up to
-three slots apart.
-
-The fork holds 1,874 slot flops, 278 in the central queue and 4 x 3 x 133 in
-the columns. The column queues have the same data inputs but enables of their
-own, so synthesis keeps each of them without a ``keep`` attribute. The ports'
-``mc_ready`` and ``link_up`` stay inside their own column, which reads each
-``link_up`` as it arrives from the partition.
+The fork holds 1,874 slot flops, 278 in the central queue and 4 x 3 x 133 in the
+columns. The column queues have the same data inputs but enables of their own,
+so synthesis keeps each of them without a ``keep`` attribute.
 
 Each column keeps two masks of two bits for the packet at its head.
 
@@ -213,38 +178,30 @@ Each column keeps two masks of two bits for the packet at its head.
      - still belongs to the packet and has not taken its last slot
 
 When a packet's first slot enters a column's head, both masks are loaded with
-the column's two bits of its port mask. When a later slot enters the head,
-``offer`` is loaded from ``member``, and the slot's own mask is not used. A
-port that takes a slot leaves ``offer``, and leaves ``member`` too if the slot
-was the packet's last. A column pops its head in the cycle in which every port
-still in ``offer`` takes the slot or is removed, so a slot with no member port
-in the column is popped in its first cycle at the head, which costs that
-column one cycle.
+the column's two bits of its port mask, and for each later slot ``offer`` is
+loaded from ``member``. A port that takes a slot leaves ``offer``, and leaves
+``member`` too if the slot was the packet's last. A column pops its head in the
+cycle in which every port still in ``offer`` takes the slot or is removed, so a
+slot with no member port in the column costs that column one cycle.
 
 A port is removed in any cycle in which its ``member`` bit is set and its
-``link_up`` is low. Removal clears both of its bits for the rest of the packet
-and adds one to its MC_DROPS counter. Because ``member`` stays set between
-slots, a port whose link goes down while its column waits for the next slot is
-removed as well. A port whose ``link_up`` is already low when the first slot
-reaches the head sees ``mc_valid`` for that one cycle and is removed in it. A
-slot whose ``offer`` mask is empty in every column is popped by all of them in
-its first cycle at their heads, which is how the slots of a packet whose ports
-were all removed are discarded.
+``link_up`` is low, also while its column waits for the next slot. Removal
+clears both of its bits for the rest of the packet and adds one to its MC_DROPS
+counter. A port whose ``link_up`` is already low when the first slot reaches the
+head sees ``mc_valid`` for that one cycle and is removed in it. A packet whose
+ports were all removed is discarded, since a slot whose ``offer`` mask is empty
+in every column is popped by all of them in its first cycle at their heads. The
+partition registers ``mc_ready`` and ``link_up`` from the same next value of its
+link state (``link_up_next`` from ``ltl_link``), so a port is never both taking
+a slot and being removed.
 
-The partition registers ``mc_ready`` and ``link_up`` from the same next value
-of its link state (``link_up_next`` from ``ltl_link``), so ``mc_ready`` is low
-in every cycle in which ``link_up`` is low. A port is therefore never both
-taking a slot and being removed.
-
-Example: a three-slot packet with mask 0x21 (ports 0 and 5) is sent while both
-links are up. Column 0 offers it to port 0, column 2 to port 5, and columns 1
-and 3 pop each slot in its first cycle. Port 0 takes the three slots in three
-cycles. Port 5 takes slot 0 two cycles later. With a slot on ``mci_`` in every
-cycle, column 2 by then holds slots 0, 1 and 2, so the centre keeps the next
-packet's first slot until column 2 has popped slot 0 and its credit is back.
-Port 5's link goes down before it takes slot 1. In the cycle in which its
-``link_up`` falls, port 5 leaves the packet and its MC_DROPS goes to 1, column
-2 pops slots 1 and 2 in one cycle each, and the next packet starts in column 2
+For example, take a three-slot packet with mask 0x21 (ports 0 and 5) and a slot
+on ``mci_`` in every cycle. Columns 1 and 3 pop each slot in its first cycle.
+Port 0 takes the three slots in three cycles, and port 5 takes slot 0 two cycles
+later, when column 2 already holds slots 0 to 2, so the centre holds back the
+next packet until column 2's credit returns. If port 5's ``link_up`` falls
+before it takes slot 1, port 5 leaves the packet in that cycle with MC_DROPS at
+1, column 2 pops slots 1 and 2 in a cycle each, and the next packet starts there
 with its own mask.
 
 The drop counters are 16 bits, saturate at 0xFFFF, and are cleared by the
@@ -254,10 +211,10 @@ Management decoder
 ------------------
 
 ``ltl_mgmt`` takes one request at a time. ``mgi_ready`` is high only while the
-decoder is idle, and the request fields are held in registers until the answer
-has been taken. The op, target, address and write data drive the shared
-configuration bus (``cfg_write``, ``cfg_addr``, ``cfg_wdata``) to all ports,
-and a single ``cfg_valid`` pulse goes to the target port.
+decoder is idle, and the request is held in registers until the answer has been
+taken. Its fields drive the configuration bus (``cfg_write``, ``cfg_addr``,
+``cfg_wdata``) shared by all ports, and one ``cfg_valid`` pulse goes to the
+target port.
 
 .. list-table:: Request sequence, counted from the edge that takes the request
    :header-rows: 1
@@ -281,39 +238,36 @@ and a single ``cfg_valid`` pulse goes to the target port.
      - the answer is loaded and ``mgo_valid`` rises
      -
 
-Every port's ``cfg_rvalid`` and ``cfg_rdata`` are captured in ``answer_valid``
-and ``answer_data`` on every cycle, next to the decoder, and only the
-registered copies are used. The decoder waits for the target's bit of
-``answer_valid`` and doesn't count the cycles itself. ``mgi_ready`` rises one
-cycle after ``mgo_valid`` and ``mgo_ready`` are both high. The earliest
-request after a core reset reaches a port's boundary register three cycles
-after that port has left its reset (see Reset).
-
-An op other than 1 or 2, or a target above 8, is answered at once with the
-error flag and read data 0, and nothing is sent to a port. Target 8 is served
-from the drop counters of ``ltl_mcast``.
+Every port's ``cfg_rvalid`` and ``cfg_rdata`` are captured next to the decoder
+in ``answer_valid`` and ``answer_data`` on every cycle, and the decoder waits for
+the target's bit of ``answer_valid`` instead of counting cycles. ``mgi_ready``
+rises one cycle after ``mgo_valid`` and ``mgo_ready`` are both high. The
+earliest request after a core reset reaches a port's boundary register three
+cycles after that port has left its reset (see Reset). An op other than 1 or 2,
+or a target above 8, is answered at once with the error flag and read data 0,
+and nothing is sent to a port. Target 8 is served from the drop counters of
+``ltl_mcast``.
 
 Reset
 -----
 
 ``core_rst_n`` passes through one register in ``u_rst`` before it reaches the
-ports and the top's own logic, because the pin and the partition's own
-``core_rst_n`` each have 40% of the period as input delay, so the reset can't
-cross from the pin to a far partition in one cycle. The register has nine
-copies, one for each port and one for the fork and the decoder, each kept in
-synthesis, which would otherwise merge them. The pin has about 530 ps to reach
-every copy, and a copy placed next to its partition reaches the partition's
-reset pin well within the 376 ps that the partition leaves to the top. A
-single register would need about 65 ps of clock to output and 300 ps of wire
-to reach the corner partitions, too close to that budget.
+ports and the top's own logic. The pin and the partition's ``core_rst_n`` each
+have 40% of the period as input delay, so the reset can't cross from the pin to
+a far partition in one cycle. The register has nine copies, one for each port
+and one for the fork and the decoder, each kept in synthesis, which would
+otherwise merge them. The pin has about 530 ps to reach every copy, and a copy
+next to its partition reaches the partition's reset pin well within the 376 ps
+that the partition leaves to the top. A single register would need about 65 ps
+of clock to output and 300 ps of wire to reach the corner partitions, too close
+to that budget.
 
-Every partition registers ``core_rst_n`` and ``xbe_credit`` alike at its
-boundary, and counts a credit pulse that arrives with its first cycle out of
-reset. At the top, ``pN_xbe_credit`` therefore passes through a register in
-``u_rst`` too, so the reset and the credits stay aligned from the top's pins.
-The credit is the only core input that the reset guards without a handshake.
-The other core inputs have a ready that is low during reset or come from the
-top's own logic, and ``winB_rdata`` answers the port's own requests.
+Every partition registers ``core_rst_n`` and ``xbe_credit`` alike and counts a
+credit pulse that arrives with its first cycle out of reset, so ``pN_xbe_credit``
+passes through a register in ``u_rst`` too. The credit is the only core input
+that the reset guards without a handshake. The other core inputs have a ready
+that is low during reset or come from the top's own logic, and ``winB_rdata``
+answers the port's own requests.
 
 .. list-table:: Leaving core reset (cycle 0: first with core_rst_n high)
    :header-rows: 1
@@ -330,13 +284,13 @@ top's own logic, and ``winB_rdata`` answers the port's own requests.
      - ``mci_ready`` and ``mgi_ready`` rise, and the partitions' own logic
        runs from the edge ending this cycle
 
-The ``pN_tx_rst_n`` and ``pN_rx_rst_n`` resets belong to the clocks of port N,
-so they go straight to the partition, which synchronizes them itself.
+``pN_tx_rst_n`` and ``pN_rx_rst_n`` belong to port N's own clocks and go
+straight to the partition, which synchronizes them.
 
 Scan
 ----
 
-``scan_in[6N+k]`` and ``scan_out[6N+k]`` connect to chain k of port N. Bits 48
-to 51 are the top's own four chains on ``core_clk``. The flow stitches them,
-so the RTL ties ``scan_out[51:48]`` low and leaves ``scan_in[51:48]``
-unconnected.
+The top's own four chains (bits 48 to 51 of ``scan_in`` and ``scan_out``) are on
+``core_clk``. The flow stitches them, so the RTL ties ``scan_out[51:48]`` low and
+leaves ``scan_in[51:48]`` unconnected. Bits 6N to 6N+5 connect to the chains of
+port N (Interface, Top ports).
