@@ -7,10 +7,10 @@ holds a pin band, partition row A (ports 0, 2, 4, 6), a channel, row B (ports 1,
 management decoder and the reset stage, and the row of window SRAMs along the
 south edge. Every wide port is on the north edge, port 0 at the west end.
 
-The flow derives every position below from the partition's LEF, the SRAM's LEF
-and the synthesized netlist each time it runs (``flow/ltl_top/plan.tcl``), and
-prints the figures in the floorplan log. The numbers here are those of the
-partition's present outline of 200.88 x 50.22 um.
+The flow derives every position from the partition's LEF, the SRAM's LEF and
+the synthesized netlist each time it runs (``flow/ltl_top/plan.tcl``) and prints
+the figures in the floorplan log. The numbers here are those of the partition's
+outline of 200.88 x 50.22 um.
 
 .. list-table:: Stack from north to south
    :header-rows: 1
@@ -46,8 +46,7 @@ utilization of 52% that needs 202,746 um2 of core. With the die at 4:1 and the
 core inset 2.16 um on every side, the die is 911.52 x 227.88 um (52.0%). The
 inset is a multiple of both the 0.27 um row and the 0.048 um M4 pitch, so the
 SRAMs' M4 pins sit on tracks. The stack needs 7.29 + 2 x 50.22 + 9.99 + 84.0 um
-plus a logic band of at least 10.8 um, so the logic band takes the remaining
-24.00 um.
+and a logic band of at least 10.8 um, which takes the remaining 24.00 um.
 
 Rows and columns
 ----------------
@@ -56,11 +55,10 @@ Column c holds port 2c in row A and port 2c+1 in row B. Partitions in a row
 stand 9.936 um apart (23 x 0.432 um), so the column pitch is 210.816 um. Every
 partition sits on a multiple of 0.432 um, which keeps its M5 pins on the top's
 M5 tracks and its edges on the site grid. All partitions are R0, since a mirror
-would reverse the north pin order or turn the north pins south.
-
-Four partitions and three channels take 833.33 um of the 907.20 um core width.
-The remaining 73.87 um offsets row B east of row A, so that each row lies under
-its own pin group (see below).
+would reverse the north pin order or turn the north pins south. Four partitions
+and three channels take 833.33 um of the 907.20 um core width, and the remaining
+73.87 um offsets row B east of row A, so that each row lies under its own pin
+group (see below).
 
 .. list-table:: Partition origins (x in um)
    :header-rows: 1
@@ -81,8 +79,8 @@ its own pin group (see below).
      - u_port6 at 634.608
      - u_port7 at 708.480
 
-Row B's crossbar and PCS wires rise through the A-to-B channel and over row A on
-M7, and row A's window, multicast and configuration wires drop through it and
+Row B's crossbar and PCS wires rise through the A-to-B channel and cross row A
+on M7, and row A's window, multicast and configuration wires drop through it and
 cross row B on M7. A soft blockage keeps the global placer out of the channel.
 
 North pins and jogs
@@ -92,12 +90,12 @@ Each port's group holds the partition's 540 north pins (``pN_x`` for partition
 pin ``x``) in the partition's order, on M5 at 0.144 um, so a group is 77.76 um
 wide. The Integration notes give every group's position.
 
-Both rows are one block with one north footprint, but they land on two adjacent
-groups, so one row's north nets must jog sideways. Nothing but M7 crosses a
-partition, so a jog takes a horizontal track in the pin band (row A) or in the
-A-to-B channel (row B). We count the tracks that a band needs as the most jogs
-that cross one vertical line, against (1/0.048 + 1/0.064) x 0.75 = 27.3 tracks
-per um on M4 and M6 after the global router's adjustment.
+The two rows share one north footprint but land on two adjacent groups, so one
+row's north nets must jog sideways. Nothing but M7 crosses a partition, so a jog
+takes a horizontal track in the pin band (row A) or in the A-to-B channel
+(row B). A band needs as many tracks as the most jogs that cross one vertical
+line, against (1/0.048 + 1/0.064) x 0.75 = 27.3 tracks per um on M4 and M6 after
+the global router's adjustment.
 
 The partition's footprint is packed and centred on its north edge (61.63 to
 139.25 um). Row A's group is centred on that footprint, so its 2,160 nets run
@@ -109,7 +107,7 @@ both rows in line, every row B net would jog the full 78.19 um, 543 tracks, and
 the pin band would have to take about half of them.
 
 The pin band holds the core margin (2.16 um), the rows kept clear of the
-partitions (1.08 um), and the port buffers of one group under that group. At an
+partitions (1.08 um), and the port buffers of a group under that group. At an
 eighth of the rows' area these take 540 x 0.0729 um2 / (0.125 x 77.76 um) =
 4.05 um, so the band is 7.29 um (15 rows), which also leaves rows for the
 registers that belong under the pins. After global placement the flow moves the
@@ -117,34 +115,32 @@ cell on each north pin's net under its pin, in four band rows taken in turn, so
 that neighbours at the 0.144 um pin pitch stand 0.576 um apart.
 
 The wide ports that no partition takes sit in the gaps between two columns'
-groups. ``mci_`` (141 pins, at 0.384 um) is over the die's centre, between the
-groups of ports 3 and 4, because the multicast fork sends to all four columns
-from there. ``mgi_`` and ``mgo_`` (260 pins, at 0.192 um) are in the next gap
-east, between ports 5 and 6, and the management decoder follows them. Below each
-gap the wires cross row B on M7 beside the window wires of the row A partition to
-the east (4.2 wires per um). M7 keeps about 9 tracks per um, so the two bundles
-are split between two gaps, where they add 2.6 and 2.4 wires per um. In one gap
-they would add 10.
+groups. ``mci_`` (141 pins, at 0.384 um) is over the die's centre, between ports
+3 and 4, because the multicast fork sends to all four columns from there.
+``mgi_`` and ``mgo_`` (260 pins, at 0.192 um) are in the next gap east, between
+ports 5 and 6, with the management decoder below them. Under each gap the wires
+cross row B on M7 beside the window wires of the row A partition to the east
+(4.2 wires per um). M7 keeps about 9 tracks per um, so the two bundles are split
+between two gaps, where they add 2.6 and 2.4 wires per um, against 10 in one
+gap.
 
 The south edge holds the narrow pins between the SRAM pairs. ``core_clk``,
-``core_rst_n``, ``scan_en`` and the top's own chains are at the middle, where the
-clock root and the reset stage sit. Each partition's six chains are below that
-partition's scan pins, which are on its south edge.
+``core_rst_n``, ``scan_en`` and the top's own chains are at the middle, where
+the clock root and the reset stage sit, and each partition's six chains are
+below its scan pins, which are on its south edge.
 
 Window SRAMs
 ------------
 
-A port's two banks face each other across one 12.96 um gap under the gap between
-the partition's ``win0_`` and ``win1_`` south pin groups (106.2 um from the
-partition's west edge). The bank whose pins are west is mirrored (MY), so both
-pin edges face the gap, and the other is R0. The bank registers (2 x 138 flops)
-sit in the gap next to the pins they drive. The 532 nets that leave the pair's
-pins need 11 um of the 48 vertical tracks per um that M3, M5 and M7 keep, and
-12.96 um (30 x 0.432 um) also leaves rows for the registers and their hold
-buffers.
-
 The SRAMs stand on the core's south edge (y = 2.16), each pair under its own
-partition's window pins.
+partition's window pins. A port's two banks face each other across one 12.96 um
+gap under the gap between the partition's ``win0_`` and ``win1_`` south pin
+groups (106.2 um from the partition's west edge). The bank whose pins are west
+is mirrored (MY), so both pin edges face the gap, and the other is R0. The bank
+registers (2 x 138 flops) sit in the gap next to the pins they drive. The 532
+nets that leave the pair's pins need 11 um of the 48 vertical tracks per um that
+M3, M5 and M7 keep, and 12.96 um (30 x 0.432 um) also leaves rows for the
+registers and their hold buffers.
 
 .. list-table:: SRAM pairs (x in um)
    :header-rows: 1
@@ -227,41 +223,30 @@ straps.
      - 2.0
      - 5.4
 
-The SRAM row is the densest load, about 3.6 W/mm2 at a port's pair, so the
-SRAMs get their own M5 grid on their rails and twice the M7 straps. The M7
-straps are narrow because M7 is the only layer on which top wires cross a
-partition, and a 0.544 um strap would fill a whole 0.57 um global-routing cell
-there.
-
-M8 and M9 carry no signals, so they are dense, with a pair every 5.4 um and M9
-at the layer's widest strap (2 um). Each partition's current enters at the
-middle of its M6 straps, and every M6 strap has an M8 strap right above its M7
-vias, so the current does not run along the narrow M7 straps. The feed points of
-the static IR analysis are given in the Integration notes (Power), and the third
-route reads 1.95% against the 2.5% share.
+The SRAMs, the densest load (Specification, Power), get their own M5 grid on
+their rails and twice the M7 straps. The M7 straps are narrow because M7 is the
+only layer on which top wires cross a partition, and a 0.544 um strap would fill
+a whole 0.57 um global-routing cell there. M8 and M9 carry no signals, so they
+are dense, with a pair every 5.4 um and M9 at the layer's widest strap (2 um).
+Each partition's current enters at the middle of its M6 straps, and every M6
+strap has an M8 strap right above its M7 vias, so the current does not run along
+the narrow M7 straps. The feed points of the static IR analysis are in the
+Integration notes (Power).
 
 Routing layers
 --------------
 
-Signals and clocks use M2 to M7, in the global and in the detailed router. M2 to
-M6 lose the usual 25% of their tracks in the global router. M7 over the partitions
-carries only straight crossing wires, so the placer sees it with 15% of its tracks
-held back and the router with all of them, since with 15% held back a routing cell
-kept fewer M7 tracks than row B's north wires need.
+Signals and clocks use M2 to M7 in the global and the detailed router. M2 to M6
+lose the usual 25% of their tracks in the global router. M7 over the partitions
+carries only straight crossing wires, so the placer sees it with 15% of its
+tracks held back and the router with all of them, because with 15% held back a
+routing cell keeps fewer M7 tracks than row B's north wires need.
 
-The global router keeps only 4 of the 9 M7 tracks of a 0.57 um routing cell over a
-block whose M6 is obstructed, and none with M7 at the top of its range, although a
-wire that crosses a partition needs no via there and the detailed router has every
-track. Row A's window and multicast wires then crowded into the column channels
-along row B's west edges and into the SRAM gaps, and the third route's global
-routing ended at a total overflow of 6,756. Each ``global_route`` call therefore
-sees the partitions as PAD-class masters (``flow/ltl_top/partition_class.tcl``).
-Their M1 to M6 obstructions and edge pins are modelled as before, and M7 keeps its
-tracks. On the third route's clock-treed database, global routing then ends
-without overflow (run record "ltl_top: partition edges at global routing").
-
-Each partition's M6 straps and its obstruction stop 1.08 um inside its east and
-west edges. The top blocks M4 and M6 in these margins, since no horizontal wire
-can cross a partition there, and the detailed router, held to M7 on the second
-route, had ended channel wires on the strap ends. A detailed route within M7 has
-not been run since these changes.
+The global router keeps only 4 of the 9 M7 tracks of a 0.57 um routing cell
+over a block whose M6 is obstructed, and none with M7 at the top of its range,
+although a wire that crosses a partition needs no via there and the detailed
+router has every track. Each ``global_route`` call therefore sees the
+partitions as PAD-class masters (``flow/ltl_top/partition_class.tcl``), whose
+M1 to M6 obstructions and edge pins are modelled as before while M7 keeps its
+tracks. The run records "ltl_top: partition edges at global routing" and
+"ltl_top: fourth route" give the figures with and without it.
