@@ -652,5 +652,5 @@ Throughput
 ----------
 
 Each port sends one flit per 16 ``tx_clk`` cycles in each direction while it
-has data, with at most 14 slots of payload. The Specification (Throughput)
-gives the rates.
+has data, which is 106.25 Gb/s, with at most 14 slots of payload, which is
+92.97 Gb/s (Specification, Throughput).
