@@ -111,7 +111,6 @@ port-final: port-route
 	$(MAKE) --no-print-directory $(PORT_REPORTS)/6_final_summary.txt
 
 $(PORT_RESULTS)/eco.stamp: $(call stamp_due,$(PORT_RESULTS)/eco.stamp,$(PORT_ECO_FILES))
-	cp $(PORT_RESULTS)/5_route.odb $(PORT_RESULTS)/6_1_fill.odb
 	$(port_run) run RUN_SCRIPT=$(CURDIR)/flow/ltl_port/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(port_run) run RUN_SCRIPT=$(CURDIR)/flow/ltl_port/eco_apply.tcl RUN_LOG_NAME_STEM=eco_apply
 	$(port_run) do-6_report do-gds

@@ -7,7 +7,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_1_fill.odb
+read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -51,7 +51,7 @@ for {set round 0} {$round < 5} {incr round} {
                 set twin [get_lib_cells -quiet */[string range $master 0 end-1]L]
                 if {[llength $twin]} {
                     replace_cell $cell [lindex $twin 0]
-                    lappend swaps [get_full_name $cell] [get_name [lindex $twin 0]]
+                    lappend swaps [[sta::sta_to_db_inst $cell] getName] [get_name [lindex $twin 0]]
                     incr swapped
                 }
             }
@@ -72,6 +72,8 @@ if {$hold < 0} {
     error "eco.tcl: the swaps left hold at [format %.1f [expr {$hold * 1e12}]] ps"
 }
 
+# The list holds the database's instance names, which keep the escapes that the
+# timer's names drop (u_unpack.read_slot\[0\]$_SDFFE_PP1P_).
 set file [open $::env(OBJECTS_DIR)/eco_swaps.txt w]
 foreach {name master} $swaps {
     puts $file [list $name $master]
