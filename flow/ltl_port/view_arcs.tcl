@@ -77,7 +77,9 @@ proc view_arcs::figure {port type edge earliest period} {
     }
 }
 
-# shift of each arc in ps, keyed by {pin related_pin timing_type edge}
+# shift of each arc in ps, keyed by {pin related_pin timing_type edge}: a delay arc
+# as {kind delay shift S}, a check arc as {kind check shifts {S ...}} with one shift
+# for each input slew of the table
 proc view_arcs::shifts {groups fast} {
     set clock_of [dict create]
     foreach clock [all_clocks] {
@@ -149,15 +151,21 @@ proc view_arcs::shifts {groups fast} {
         set base [dict get $plain $key]
         if {[dict exists $earliest $key]} {
             set moved [dict get $earliest $key]
+            if {$base eq ""} {
+                continue
+            }
+            if {$moved eq ""} {
+                error "view_arcs: no earliest path for the arc $key"
+            }
+            dict set result $key [dict create kind delay shift [expr {$moved - $base}]]
         } elseif {[dict exists $derated $key]} {
             set moved [dict get $derated $key]
-        } else {
-            continue
+            if {$base eq "" || "" in $moved} {
+                continue
+            }
+            set slew_shifts [lmap figure $moved {expr {$figure - $base}}]
+            dict set result $key [dict create kind check shifts $slew_shifts]
         }
-        if {$base eq "" || "" in $moved} {
-            continue
-        }
-        dict set result $key [lmap figure $moved {expr {$figure - $base}}]
     }
     return $result
 }
@@ -204,14 +212,19 @@ proc view_arcs::apply {model shifts} {
         if {$edge ne "" && [regexp {^\s*values\(} $line]} {
             set in_values 1
         }
-        if {$in_values && [dict exists $shifts $key] && [llength [dict get $shifts $key]] > 1} {
+        if {$in_values && [dict exists $shifts $key]} {
+            set arc [dict get $shifts $key]
+        } else {
+            set arc {}
+        }
+        if {$arc ne "" && [dict get $arc kind] eq "check"} {
             regexp {"([^"]+)"} $line -> scalar
-            set values [lmap shift [dict get $shifts $key] {format %.5f [expr {$scalar + $shift}]}]
+            set values [lmap shift [dict get $arc shifts] {format %.5f [expr {$scalar + $shift}]}]
             set line "          index_1(\"[join $::view_arcs::slews {, }]\");\n          values(\"[join $values {, }]\");"
             lset output end [string map {(scalar) (constraint_slew)} [lindex $output end]]
             incr moved
-        } elseif {$in_values && [dict exists $shifts $key]} {
-            set shift [dict get $shifts $key]
+        } elseif {$arc ne ""} {
+            set shift [dict get $arc shift]
             set parts [split $line "\""]
             for {set index 1} {$index < [llength $parts]} {incr index 2} {
                 set numbers [lmap value [split [lindex $parts $index] ","] {
