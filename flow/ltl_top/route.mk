@@ -4,8 +4,11 @@
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# Repair margins at global routing, in ps
-export SETUP_SLACK_MARGIN = 20
+# Repair margins at global routing, in ps. On the fourth route the repair left the
+# worst path at -9.9 ps at global-route parasitics and the flow's report read
+# -70.1 ps once the same database was routed and extracted, so setup is repaired
+# with most of that gap as margin.
+export SETUP_SLACK_MARGIN = 50
 export HOLD_SLACK_MARGIN = 10
 
 # The partition's layout from its hand-off views goes into the top's GDS. The SRAMs
@@ -19,11 +22,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 # insertion fell from 616 to 535 ps and hold from -68 to -18 ps.
 export ENABLE_RESISTANCE_AWARE = 1
 
-# Fifteen passes of the detailed router. On the fourth route its violations stood
-# at 124 from the seventh pass on, at about two minutes a pass, most of them
-# shorts at one partition pin beside a corner, and the stock 64 passes would have
-# taken two hours more.
-export DETAILED_ROUTE_END_ITERATION = 15
+# Twenty passes of the detailed router. On the fourth route its violations stood
+# at 124 from the seventh pass on, at about two minutes a pass, most of them wires
+# beside the M7 straps over the partitions (now kept out at global routing, see
+# partition_class.tcl), and the stock 64 passes would have taken two hours more.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # The clock is balanced again at global-route parasitics, then setup and hold are
 # repaired there in the detailed router's session, before it starts.
