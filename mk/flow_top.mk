@@ -134,7 +134,8 @@ $(TOP_ECO)/results/eco.stamp: $(call stamp_due,$(TOP_ECO)/results/eco.stamp,$(TO
 	$(SIGNOFF) run signoff/ltl_top.toml --only parasitics -D routed=$(TOP_ECO)/names --out $(TOP_ECO)/rc
 	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
 	    ECO_INPUT=$(TOP_ECO)/names/6_final.odb ECO_OUTPUT=$(TOP_ECO)/names/6_eco_repaired.odb \
-	    ECO_SPEF_SLOW=$(TOP_ECO)/rc/parasitics/SS.spef ECO_SPEF_FAST=$(TOP_ECO)/rc/parasitics/FF.spef
+	    ECO_SPEF_SLOW=$(TOP_ECO)/rc/parasitics/SS.spef ECO_SPEF_FAST=$(TOP_ECO)/rc/parasitics/FF.spef \
+	    ECO_ROUTE_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt
 	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	    ECO_INPUT=$(TOP_ECO)/names/6_eco_repaired.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/results/6_1_fill.sdc

@@ -204,6 +204,39 @@ foreach inst [$block getInsts] {
 dict for {name net} $touched {
     dict set changed $name $net
 }
+
+# Nets that the detailed router left with violations are routed again from scratch.
+# The fifth route ended with 35 M6 shorts, each a top wire in a partition's east
+# margin against the end of the partition's supply strap.
+set report [open $::env(ECO_ROUTE_DRC)]
+set violated 0
+foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} {
+        continue
+    }
+    foreach source [regexp -all -inline {net:\S+} $line] {
+        set name [string range $source 4 end]
+        if {$name in {VDD VSS}} {
+            continue
+        }
+        set net NULL
+        foreach candidate [list $name [string map {\\ ""} $name] ${name}_net [string map {\\ ""} $name]_net] {
+            set net [$block findNet $candidate]
+            if {$net ne "NULL"} {
+                break
+            }
+        }
+        if {$net eq "NULL"} {
+            error "eco_repair.tcl: no net $name of the detailed router's report"
+        }
+        if {![dict exists $changed [$net getName]]} {
+            dict set changed [$net getName] $net
+            incr violated
+        }
+    }
+}
+close $report
+puts "eco_repair.tcl: $violated more nets from the detailed router's violations"
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
