@@ -206,8 +206,8 @@ dict for {name net} $touched {
 }
 
 # Nets that the detailed router left with violations are routed again from scratch.
-# The fifth route ended with 35 M6 shorts, each a top wire in a partition's east
-# margin against the end of the partition's supply strap.
+# The fifth route ended with 22 M6 shorts, each a top wire that came down from M7
+# over a partition, just inside its obstruction, to reach its east margin.
 set report [open $::env(ECO_ROUTE_DRC)]
 set violated 0
 foreach line [split [read $report] "\n"] {
@@ -232,6 +232,13 @@ foreach line [split [read $report] "\n"] {
         if {![dict exists $changed [$net getName]]} {
             dict set changed [$net getName] $net
             incr violated
+            # Connected again, the net is routed again by the incremental global
+            # route too, since its old guides led it to the same place.
+            set iterm [lindex [$net getITerms] 0]
+            if {$iterm ne ""} {
+                $iterm disconnect
+                $iterm connect $net
+            }
         }
     }
 }
