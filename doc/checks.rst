@@ -525,13 +525,11 @@ failed.
 Latest figures
 --------------
 
-The figures are from ``make own-checks`` on the third route's ECO database
-with sign-off's SS SPEF and the partition's final database that it was built
-against (run record ltl_top: third route), and the scan and flat timing rows
-from the runs under Scan shift and Flat timing. The clock checks were judged
-against the budgets of that time (300 ps to the partition pins, 40 ps of top
-skew, 60 ps in the partition), and every verdict stands against the present
-ones.
+The figures are from ``make own-checks OWN_TOP_ECO=build/ltl_top/final_names/results``
+on the fifth route's database after the names-only step of its ECO stage, with
+sign-off's SPEF of that database from its whole run, and the partition's final
+database (run record ltl_top: fifth route). The scan row of the top is from
+``make own-scan-top`` on the same database.
 
 .. list-table::
    :header-rows: 1
@@ -540,39 +538,41 @@ ones.
      - figure
      - result
    * - utilization, partition
-     - 55.87%, 4.0000 (200.880 x 50.220 um)
+     - 55.83%, 4.0000 (200.880 x 50.220 um)
      - pass
    * - utilization, top
      - 52.15%, 4.0000 (911.520 x 227.880 um), widest channel 9.990 um
      - pass
    * - cell shares, partition
-     - hold buffers 7.20% (6,156), SLVT 3.35%
+     - hold buffers 7.77% (6,692), SLVT 3.30%
      - pass
    * - cell shares, top
-     - hold buffers 6.31% (3,367), SLVT 1.01%
+     - hold buffers 5.39% (2,777), SLVT 1.09%
      - pass
    * - clock tree, partition
-     - core_clk 229.6 ps, skew 32.2 ps; tx_clk 91.7 and 9.4 ps; rx_clk 165.0
-       and 15.7 ps
+     - core_clk 227.4 ps, skew 30.3 ps; tx_clk 89.8 and 9.8 ps; rx_clk 164.9
+       and 18.7 ps
      - pass
    * - clock tree, top
-     - partition pins 360.6 ps, top skew 72.8 ps
-     - fail
+     - partition pins 283.3 ps, top skew 53.1 ps
+     - pass
    * - clock tree, flat
-     - insertion 570.1 ps, skew 82.2 ps, partition pins 367.1 ps, top share
-       72.8 ps, widest partition 32.2 ps
-     - fail (pins and top share)
+     - insertion 491.4 ps, skew 64.7 ps, partition pins 291.9 ps, top share
+       53.1 ps, widest partition 30.1 ps
+     - pass
    * - skew schedule
-     - SRAM lead -107.0 ps against -80 ps, 27.0 ps off
+     - SRAM lead -114.0 ps against -80 ps, 34.0 ps off
      - fail
    * - four-state reset
      - 51 outputs, none unknown after reset
      - pass
    * - scan shift
-     - partition 6 of 6 chains, top 52 of 52
+     - partition 6 of 6 chains, top 52 of 52 (74,622 stages)
      - pass
    * - flat timing
-     - setup -190.0 ps at SS, hold -36.7 ps at FF, on ``core_clk``
+     - setup -48.9 ps at SS (70 endpoints), hold -27.0 ps at FF (640) and
+       -28.5 ps at SS, on ``core_clk``; shift hold -22.6 ps at FF (73) and
+       -28.5 ps at SS
      - fail
 
 Self-test

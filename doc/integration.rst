@@ -400,19 +400,22 @@ Open items and estimates
 The block is not signed off. Every miss stands in ``signoff/pending`` with its
 figure. Those that concern integration:
 
-* Setup is -137.3 ps at SS and hold -19.5 ps at FF on the third route, and flat
-  timing reads -190.0 ps and -31.6 ps. The hold misses include ``scan_in[34]``
-  into ``u_port5``.
-* 124 nets of the block use M8, which should carry power only, and 12 of their
-  wires break M8 spacing in the DRC deck. The abstract obstructs M8 over the
-  whole block, so chip routing is not affected, but the 12 markers are in the
-  block's GDS and will show in a chip-level DRC.
-* 624 pins exceed the slew limit at SS, and one register clock pin has 120.5 ps
-  of slew at TT.
-* The partitions' clock pins see ``core_clk`` up to 360.6 ps after the clock
-  port against 300 ps, and the top's registers spread over 72.8 ps against
-  40 ps. The flat insertion and skew above are within the specification all
-  the same.
+* The views come from the third route. On the latest route (the fifth, run
+  record ltl_top: fifth route) setup is -50.8 ps at SS on 24 crossbar inputs
+  into the partitions (``pN_xbi_vc``, ``pN_xbi_valid``), and hold -19.4 ps at FF
+  and -28.5 ps at SS (``core_rst_n``). The crossbar misses mean that the block
+  needs the chip to deliver ``pN_xbi_vc`` and ``pN_xbi_valid`` up to 51 ps
+  earlier than the 470 ps budget, until the partition is hardened again.
+* On the fifth route the block stays within M7 for signals, but its router
+  left 24 violations at the east edges of three partitions, which show as 2
+  shorts in LVS and 4 M6 markers in DRC inside the block. Chip routing is not
+  affected, since the abstract obstructs every layer.
+* 4 pins exceed the slew limit at SS on the fifth route (624 on the third).
+* The clock figures above are the third route's. On the fifth route the
+  partitions' clock pins see ``core_clk`` at most 283.3 ps after the port, the
+  top's registers and partitions spread over 53.1 ps, and the flat insertion
+  and skew are 491.4 ps and 64.7 ps, all within their budgets. The SRAM lead
+  reads up to 114.0 ps against 80 +/- 15 ps.
 * The SRAM has only a typical timing view, which we use at every corner with a
   10% derate both ways. Every figure on a path through an SRAM is an estimate.
 * The 6 mW per SRAM is the specification's figure, not a characterised one, and

@@ -44,3 +44,8 @@ ltl_top,fourth route detailed route with margin blockages (stopped),c23b4ce,deta
 ltl_top,fourth route global route (partitions as pads),c23b4ce,global route,-12.2,-92.4,-16.5,0,,,runs/ltl_top/fourth_route.rst
 ltl_top,fourth route repair before detailed routing (partitions as pads),c23b4ce,global route,-9.9,-28.4,2.4,,,,runs/ltl_top/fourth_route.rst
 ltl_top,partition edges at global routing (trials on the third route),75eff43,global route,-19.3,-280,-13.1,0,,,runs/ltl_top/partition_edges.rst
+ltl_top,fifth route clock tree,c23b4ce,clock tree,-59.0,-610.7,4.1,,,,runs/ltl_top/fifth_route.rst
+ltl_top,fifth route global route (M7 strap keep-outs),c23b4ce,global route,-27.0,-275.7,-15.2,0,,,runs/ltl_top/fifth_route.rst
+ltl_top,fifth route repair before detailed routing (50 ps margin),c23b4ce,global route,-27.0,-213.9,8.0,,,,runs/ltl_top/fifth_route.rst
+ltl_top,fifth route detailed route (twenty passes),c23b4ce,detailed route,,,,,24,,runs/ltl_top/fifth_route.rst
+ltl_top,fifth route ECO repair at sign-off's extraction (before its route),c23b4ce,ECO repair,-52.6,-580.2,5.1,,,,runs/ltl_top/fifth_route.rst

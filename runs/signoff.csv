@@ -24,15 +24,15 @@ ltl_top,bench_onevc_payload_gbps,92.93
 ltl_top,bench_payload_gbps,92.95
 ltl_top,bench_steady_from_ns,1438.5
 ltl_top,bench_steady_to_ns,5438.5
-ltl_top,cell_area_um2,3891.81
+ltl_top,cell_area_um2,3758.51
 ltl_top,core_area_um2,202814
 ltl_top,die_area_um2,207717
 ltl_top,excepted_endpoints,0
 ltl_top,exceptions,2
-ltl_top,hold_slack_ns,-0.019521
+ltl_top,hold_slack_ns,-0.028468
 ltl_top,period_ns,0.941
-ltl_top,power_mw,288.42
-ltl_top,setup_slack_ns,-0.137308
-ltl_top,synth_cells,16318
-ltl_top,timed_endpoints,38384
-ltl_top,wire_length_um,1.26012e+06
+ltl_top,power_mw,285.015
+ltl_top,setup_slack_ns,-0.050847
+ltl_top,synth_cells,16277
+ltl_top,timed_endpoints,38352
+ltl_top,wire_length_um,1.1122e+06

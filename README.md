@@ -18,13 +18,14 @@ Figures are from the runs named beside them; the runs table is
 hardened again on the RTL of c23b4ce with the flow of bc46549 (`make port-final`,
 with its ECO stage), its own checks on that layout, and its whole
 `signoff run --record` at cf69ab5 (see [its record](runs/ltl_port/rehardened.rst)).
-The top has two sources. Its sign-off figures still come from its third route
-(top RTL 75eff43, flow of 8489d7f), the last one signed: see [the third route
-record](runs/ltl_top/third_route.rst). Its stage figures come from the fourth
-route (top RTL c23b4ce, flow of d742d5d with the partitions as pads at global
-routing, a215f16 for the detailed route), routed to GDS with the names-only step of its ECO stage: see [the fourth route
-record](runs/ltl_top/fourth_route.rst) and [the partition edges
-record](runs/ltl_top/partition_edges.rst). Bench, coverage and mutant figures are
+The top's figures come from its fifth route (top RTL c23b4ce, the fourth
+route's placement, clock tree onward with the flow of 25861c3 at eight threads),
+routed to GDS with the names-only step of its ECO stage, and from the whole
+`signoff run signoff/ltl_top.toml --record -j 6` and `make own-checks` on that
+database: see [the fifth route record](runs/ltl_top/fifth_route.rst). Earlier
+routes are in [the fourth route record](runs/ltl_top/fourth_route.rst), [the
+partition edges record](runs/ltl_top/partition_edges.rst) and [the third route
+record](runs/ltl_top/third_route.rst). Bench, coverage and mutant figures are
 from `signoff run --only lock,design,bench,coverage,mutants` on the bench of
 ff9325d and the RTL of c23b4ce.
 
@@ -46,32 +47,33 @@ ff9325d and the RTL of c23b4ce.
 | SLVT cells, partition | at most 25% | 3.30% | `make own-cell-shares-port` |
 | scan shift, partition | every chain flushes | 6 of 6 chains | `make own-scan-port` |
 | top outline | 4:1, 52% at the start, channels at most 10 um, frozen at 207,800 um2 | 911.52 x 227.88 um (207,718 um2), 52.0%, 9.99 um | `make top-floorplan` |
-| top setup at placement | within about 5% (-47 ps) | fourth route: core_clk -111.9 ps, 43 endpoints (miss) | `make top-place` |
-| top setup after the clock tree | slack at least 0 | fourth route: -47.1 ps (miss) | `make top-cts` |
-| top global route | no overflow | fourth route: 0 (third route 6,756) | `make top-grt` |
-| top setup and hold before detailed routing | slack at least 0 | fourth route: setup -9.9 ps, hold +2.4 ps (third route -77.2 and -10.4 ps) | `make top-route` |
-| top partition clock pins | 320 ps (split of the 595 ps) | fourth route, global route: 297.0 to 319.2 ps | `make top-grt` |
-| top detailed route | no violation, within M7 | fourth route: within M7 (third route: 124 nets on M8), 105 violations after fifteen passes (miss) | `make top-final` |
-| top setup, routed, flow's extraction | slack at least 0 | fourth route: -70.1 ps at SS before the ECO stage's repair (miss) | `make top-final` (final report) |
-| top setup and hold, routed | slack at least 0 | third route: setup -137.3 ps at SS, hold -19.5 ps at FF (miss) | `signoff run --record` whole |
-| top IR drop | its 2.5% share of 3% | third route: 1.95% | `signoff run` (ir) |
-| top sign-off | SIGNOFF PASS | third route: open on routing, drc, slack, clocks and electrical; 23 checks pass. Fourth route, run without the function checks and drc: SIGNOFF FAIL, 17 checks pass (clocks too, apart from its stale pending row, and ir, grid, power, levels); lvs fails on 47 shorts left by the detailed router; open: slack (setup -124.8 ps at SS on 223 endpoints, hold -32.5 ps at FF on 727), electrical (10 slew pins at SS, 624 on the third route), routing; goals needs the bench's figures, which this run left out | `signoff run --record` whole; `signoff run --only ...` |
-| flat insertion and skew | 595 ps, 100 ps | third route: 570.1 ps, 82.2 ps | `make own-clock-tree-flat` |
-| skew schedule | SRAM lead of 80 ps within 15 ps | third route: worst -107.0 ps (miss) | `make own-skew-schedule` |
-| hold buffers, top | under 10% of cell area | third route: 6.31% | `make own-cell-shares-top` |
-| SLVT cells, top | at most 25% | third route: 1.01% | `make own-cell-shares-top` |
+| top setup at placement | within about 5% (-47 ps) | fourth route's placement, kept by the fifth: core_clk -111.9 ps, 43 endpoints (miss) | `make top-place` |
+| top setup after the clock tree | slack at least 0 | fifth route: -59.0 ps, hold +4.1 ps (miss) | `make top-cts` |
+| top global route | no overflow | fifth route: 0, with keep-outs beside the M7 straps (third route 6,756) | `make top-grt` |
+| top setup and hold before detailed routing | slack at least 0 | fifth route: setup -27.0 ps on a crossbar input, hold +8.0 ps (miss) | `make top-route` |
+| top partition clock pins | 320 ps (split of the 595 ps) | fifth route, routed: latest 283.3 ps (291.9 ps flat) | `make own-clock-tree-top` |
+| top clock skew | 60 ps share at the top | fifth route, routed: 53.1 ps over 4,614 registers and the 8 partitions | `make own-clock-tree-top` |
+| top detailed route | no violation, within M7 | fifth route: within M7, 24 violations after twenty passes, all at three partitions' east edges (miss; fourth route 105) | `make top-final` |
+| top setup and hold, routed | slack at least 0 | fifth route: setup -50.8 ps at SS on 24 crossbar inputs into the partitions, hold -19.4 ps at FF (556 endpoints) and -28.5 ps at SS on `core_rst_n` (miss) | `signoff run --record` whole |
+| top ECO repair at sign-off's extraction | slack at least 0 | fifth route: hold +5.1 ps, setup -52.6 ps on the crossbar inputs alone; its detailed route stopped on DRT-1231, so not in the figures above | `make top-eco` |
+| top IR drop | its 2.5% share of 3% | fifth route: 1.95% (13.6 mV) | `signoff run` (ir) |
+| top sign-off | SIGNOFF PASS | fifth route: SIGNOFF OPEN, 24 checks pass (bench, mutants, gatesim, equiv, clocks, ir, power, goals among them); open: slack, electrical (4 slew pins at SS), routing (24), lvs (2 shorts), drc (4 M6.AUX.3 at `u_port3`'s east edge) | `signoff run --record` whole |
+| flat insertion and skew | 595 ps, 100 ps | fifth route: 491.4 ps, 64.7 ps | `make own-clock-tree-flat` |
+| skew schedule | SRAM lead of 80 ps within 15 ps | fifth route: worst -114.0 ps (miss; the ECO stage's lead step is not yet routed) | `make own-skew-schedule` |
+| hold buffers, top | under 10% of cell area | fifth route: 5.39% | `make own-cell-shares-top` |
+| SLVT cells, top | at most 25% | fifth route: 1.09% | `make own-cell-shares-top` |
 | four-state reset simulation | no control output unknown | 0 unknown of 51 | `make own-xreset` |
-| scan shift, top | every chain flushes | third route: 52 of 52 chains | `make own-scan-top` |
+| scan shift, top | every chain flushes | fifth route: 52 of 52 chains (74,622 stages) | `make own-scan-top` |
 
 ## Status
 
 The partition is signed off: its whole `signoff run` on the RTL of c23b4ce gives
-SIGNOFF PASS, and its own checks pass. The top is not signed off. Its last whole
-run, on the third route, was open on routing, drc, slack, clocks and electrical.
-Its fourth route is routed within M7 to GDS with the names-only step of the ECO
-stage, and a sign-off run without the function checks and drc found 47 shorts in
-lvs; its whole run and its own checks were still to come when these figures
-were written.
+SIGNOFF PASS, and its own checks pass. The top is not signed off. Its fifth
+route's whole run gives SIGNOFF OPEN with 24 checks passing and five open:
+slack, electrical, routing, lvs and drc. Every setup miss is a crossbar input
+into a partition, every routing, lvs and drc miss sits where top nets reach the
+east margin of three partitions, and the ECO stage's repair at sign-off's
+extraction, which clears hold and slew, has not yet given a routed database.
 
 RTL freeze is declared at commit a59b606: the partition's RTL as of 0204ad7, with
 an outline of 200.88 x 50.22 um (10,088 um2), which the limits hold as a goal.
@@ -87,25 +89,36 @@ Closed: the specification, interface and review table; the protocol models; the
 reference model; the RTL of both levels; the bench, with 100% line and branch
 coverage at both levels; the partition through GDS, its ECO stage and sign-off;
 the partition's timing views with their arcs corrected against flat timing; the
-top's static IR drop (third route); global routing of the top without overflow,
-within M7; the hand-off target (`make handoff`) and the Integration notes.
+top's static IR drop (1.95%), clock budgets (partition pins, top skew, flat
+insertion and skew), hold-buffer and SLVT shares, four-state reset and the
+checks that pass in its whole run; global routing of the top without overflow,
+within M7, and its detailed route free of M7 violations; the hand-off target
+(`make handoff`) and the Integration notes.
 
 Open (each miss of a sign-off check is also in `signoff/pending`, and each own
 check's miss under its own key there):
 
-- Top sign-off on the fourth route. The ECO stage that repairs at sign-off's
-  own extraction and a whole sign-off run are still to run. The ECO stage was tried on the third route's database up to the repair
-  (setup -137.3 to -43.3 ps and hold -19.5 to +5.0 ps before routing again),
-  not through its detailed route.
-- The fourth route's detailed router left 105 violations after fifteen passes,
-  82 of them on M7 beside the top's supply straps and the rest at partition pins
-  (`u_port1`'s `mc_slot[168]` beside its west corner among them); lvs reads 47
-  shorts.
-- Top clocks on the third route: SRAM lead up to 107.0 ps against 80 ps within 15
-  ps (the ECO stage now sets each SRAM's lead at sign-off's extraction), top
-  skew 72.8 ps against 60 ps. The fourth route's tree took 856 delay buffers
-  instead of 1,796 and brought the partition pins within 320 ps at global
-  routing.
+- Top setup at SS: 24 crossbar inputs (`xbi_vc`, `xbi_valid`) miss by up to
+  50.8 ps. The partition's crossbar budget equals the top's 470 ps, so it
+  leaves nothing for the top's port buffer and wire (about 25 ps to a row B
+  port) or for its capturing register's lead over the top's registers (about
+  30 ps). The fix belongs in the partition (a crossbar budget that keeps the
+  top's share, then the partition hardened again); a later clock at a row B
+  partition would trade it against its `xbe_*` outputs. Three routes have missed
+  setup (-137.3, -124.8 and -50.8 ps).
+- Top routing: the fifth route's detailed router left 24 violations (22 M6
+  shorts, 2 M4 spacing), where top nets come down from M7 just inside the
+  obstruction of `u_port1`, `u_port3` and `u_port6` to reach their east
+  margins. They are the lvs's 2 shorts and the drc's 4 M6.AUX.3 markers. The
+  M7 violations beside the supply straps (82 of the fourth route's 105) are gone.
+- The ECO stage: its repair at sign-off's extraction took hold from -27.7 to
+  +5.1 ps, set the SRAM leads and cleared 17 slew violations, but its detailed
+  route stopped twice with DRT-1231 (a scan input without an access point) in
+  its third pass. Hold at FF (-19.4 ps), the SRAM lead (-114.0 ps against -80
+  +/- 15 ps) and 4 slew pins stay open until it routes.
+- Flat timing on the fifth route: setup -48.9 ps at SS (70 endpoints), hold
+  -27.0 ps at FF (640) and -28.5 ps at SS. The view error check was not run on
+  this route.
 - Partition views: against flat timing on the third route's top, the views of
   the partition hardened on c23b4ce are optimistic by up to 83.1 ps for setup at
   SS (bound 115 ps) and 12.3 ps for hold at FF (bound 20 ps), now that each check
