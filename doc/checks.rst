@@ -569,6 +569,10 @@ database (run record ltl_top: fifth route). The scan row of the top is from
    * - scan shift
      - partition 6 of 6 chains, top 52 of 52 (74,622 stages)
      - pass
+   * - view error
+     - setup at SS 49.8 ps optimistic (bound 115 ps), hold at FF 11.1 ps
+       (bound 20 ps), 9,168 pins
+     - pass
    * - flat timing
      - setup -48.9 ps at SS (70 endpoints), hold -27.0 ps at FF (640) and
        -28.5 ps at SS, on ``core_clk``; shift hold -22.6 ps at FF (73) and

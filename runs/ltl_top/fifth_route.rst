@@ -205,7 +205,10 @@ third route: partition clock pins at 283.3 ps (320 ps), top skew 53.1 ps
 (60 ps), flat insertion 491.4 ps and skew 64.7 ps. The SRAM lead reads
 -114.0 ps against -80 +/- 15 ps, which the ECO stage's lead step would have
 mended, and flat timing reads -48.9 ps of setup at SS and -27.0 ps of hold at
-FF. Hold buffers are 5.39% of the top's cell area and SLVT cells 1.09%.
+FF. Hold buffers are 5.39% of the top's cell area and SLVT cells 1.09%, the
+top's 52 scan chains flush (``make own-scan-top``, 74,622 stages), and the
+partition views are optimistic against flat timing by at most 49.8 ps for setup
+at SS and 11.1 ps for hold at FF (``make own-view-error``, bounds 115 and 20 ps).
 
 Not run: the ECO stage's detailed route to its end, and so its final report,
 GDS and sign-off; ``make handoff`` on this route.

@@ -117,14 +117,12 @@ check's miss under its own key there):
   its third pass. Hold at FF (-19.4 ps), the SRAM lead (-114.0 ps against -80
   +/- 15 ps) and 4 slew pins stay open until it routes.
 - Flat timing on the fifth route: setup -48.9 ps at SS (70 endpoints), hold
-  -27.0 ps at FF (640) and -28.5 ps at SS. The view error check was not run on
-  this route.
-- Partition views: against flat timing on the third route's top, the views of
-  the partition hardened on c23b4ce are optimistic by up to 83.1 ps for setup at
-  SS (bound 115 ps) and 12.3 ps for hold at FF (bound 20 ps), now that each check
-  arc is a table over the input's slew (124.8 ps for setup as one figure). The
-  largest setup error is at window outputs driving long top wires, which the
-  views' load tables see without their wire resistance (`make own-view-error`).
+  -27.0 ps at FF (640) and -28.5 ps at SS.
+- Partition views: against flat timing on the fifth route, the views are
+  optimistic by up to 49.8 ps for setup at SS (bound 115 ps) and 11.1 ps for
+  hold at FF (bound 20 ps), both at window outputs into the bank registers
+  (`make own-view-error`; 83.1 and 12.3 ps on the third route). The views' load
+  tables see the long top wires without their resistance.
 - Mutant survivors: the window flag mutant of `ltl_retry` is caught only by the
   register run's watchdog, since the Interface document has no rule that it
   breaks; the others are listed with their reasons in the Verification document.
