@@ -26,6 +26,7 @@ proc unreachable_pins {} {
 set block [ord::get_db_block]
 set cleared {}
 for {set attempt 1} {1} {incr attempt} {
+    set before [llength $cleared]
     foreach pin [unreachable_pins] {
         set inst [$block findInst [file dirname $pin]]
         if {$inst eq "NULL" || $inst in $cleared} {
@@ -39,6 +40,10 @@ for {set attempt 1} {1} {incr attempt} {
         }
         lappend cleared $inst
         puts "eco_route.tcl: nets of [$inst getName] routed again for its pin access"
+    }
+    # A retry that clears nothing new would only repeat the last attempt.
+    if {$attempt > 1 && [llength $cleared] == $before} {
+        error "eco_route.tcl: detailed_route stopped with DRT-1231, and the logs name no new pin"
     }
     if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} result]} {
         break
