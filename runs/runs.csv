@@ -49,3 +49,6 @@ ltl_top,fifth route global route (M7 strap keep-outs),c23b4ce,global route,-27.0
 ltl_top,fifth route repair before detailed routing (50 ps margin),c23b4ce,global route,-27.0,-213.9,8.0,,,,runs/ltl_top/fifth_route.rst
 ltl_top,fifth route detailed route (twenty passes),c23b4ce,detailed route,,,,,24,,runs/ltl_top/fifth_route.rst
 ltl_top,fifth route ECO repair at sign-off's extraction (before its route),c23b4ce,ECO repair,-52.6,-580.2,5.1,,,,runs/ltl_top/fifth_route.rst
+ltl_top,fourth route ECO repair trial at sign-off's extraction (no route),c23b4ce,ECO repair,-63.9,-696.6,5.0,,,,runs/ltl_top/fifth_route.rst
+ltl_top,fifth route ECO detailed route (stopped twice with DRT-1231),c23b4ce,ECO route (stopped),,,,,,,runs/ltl_top/fifth_route.rst
+ltl_top,fifth route whole sign-off (names-only database),c23b4ce,sign-off (SIGNOFF OPEN),-50.8,-570.4,-28.5,,4,3758.5,runs/ltl_top/fifth_route.rst

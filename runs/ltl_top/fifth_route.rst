@@ -115,6 +115,21 @@ register bank, both errors came in the third pass, and the route of the same
 cells from scratch (the flow's own detailed route) never met it. Removing the
 wires of one cell's nets does not reach the cause; what does is still open.
 
+Trials on the fourth route's database
+-------------------------------------
+
+While this route ran, the ECO stage's repair was tried alone (``eco_repair.tcl``
+in an ORFS ``run`` session, four threads) on the fourth route's names-only
+database with that route's sign-off SPEF. It took setup from -124.8 to -63.9 ps
+and hold from -32.5 to +5.0 ps with 1,475 hold buffers, and left the crossbar
+inputs below as the worst paths. A step that balanced each partition's latest
+register with the top's registers at that extraction was tried in the same
+session and taken out again: nominal at SS, the partitions already sat within
+-14.4 and +14.6 ps of the registers' mean, inside half a delay buffer, so it
+moved one pad and changed no slack. A partition view written without clock
+uncertainty came out identical to the committed one (``write_timing_model``
+leaves uncertainty out), so the crossbar misses are not a double count.
+
 Crossbar inputs into the partitions
 -----------------------------------
 
@@ -210,5 +225,11 @@ top's 52 scan chains flush (``make own-scan-top``, 74,622 stages), and the
 partition views are optimistic against flat timing by at most 49.8 ps for setup
 at SS and 11.1 ps for hold at FF (``make own-view-error``, bounds 115 and 20 ps).
 
+``own-scan-top`` failed in that run because the route's results folder, set up
+from the fourth route's, lacked ``scan_chains.txt``; with the file copied over
+(the same placement), ``make own-scan-top`` passed.
+
 Not run: the ECO stage's detailed route to its end, and so its final report,
-GDS and sign-off; ``make handoff`` on this route.
+GDS and sign-off; ``make handoff`` on this route. Not checked: whether the
+reconnected nets of the router's report got new guides from the incremental
+global route, since no ECO route finished.

@@ -21,8 +21,8 @@ with its ECO stage), its own checks on that layout, and its whole
 The top's figures come from its fifth route (top RTL c23b4ce, the fourth
 route's placement, clock tree onward with the flow of 25861c3 at eight threads),
 routed to GDS with the names-only step of its ECO stage, and from the whole
-`signoff run signoff/ltl_top.toml --record -j 6` and `make own-checks` on that
-database: see [the fifth route record](runs/ltl_top/fifth_route.rst). Earlier
+`signoff run signoff/ltl_top.toml --record -j 6` (recorded in runs/signoff.csv at
+3b92c93) and `make own-checks` on that database (view error at ab89285): see [the fifth route record](runs/ltl_top/fifth_route.rst). Earlier
 routes are in [the fourth route record](runs/ltl_top/fourth_route.rst), [the
 partition edges record](runs/ltl_top/partition_edges.rst) and [the third route
 record](runs/ltl_top/third_route.rst). Bench, coverage and mutant figures are
@@ -55,7 +55,7 @@ ff9325d and the RTL of c23b4ce.
 | top clock skew | 60 ps share at the top | fifth route, routed: 53.1 ps over 4,614 registers and the 8 partitions | `make own-clock-tree-top` |
 | top detailed route | no violation, within M7 | fifth route: within M7, 24 violations after twenty passes, all at three partitions' east edges (miss; fourth route 105) | `make top-final` |
 | top setup and hold, routed | slack at least 0 | fifth route: setup -50.8 ps at SS on 24 crossbar inputs into the partitions, hold -19.4 ps at FF (556 endpoints) and -28.5 ps at SS on `core_rst_n` (miss) | `signoff run --record` whole |
-| top ECO repair at sign-off's extraction | slack at least 0 | fifth route: hold +5.1 ps, setup -52.6 ps on the crossbar inputs alone; its detailed route stopped on DRT-1231, so not in the figures above | `make top-eco` |
+| top ECO repair at sign-off's extraction | slack at least 0 | fifth route: hold +5.1 ps, setup -52.6 ps on the crossbar inputs alone; its detailed route stopped on DRT-1231, so not in the figures above | `make top-eco` (ECO scripts of 2a4fbf3) |
 | top IR drop | its 2.5% share of 3% | fifth route: 1.95% (13.6 mV) | `signoff run` (ir) |
 | top sign-off | SIGNOFF PASS | fifth route: SIGNOFF OPEN, 24 checks pass (bench, mutants, gatesim, equiv, clocks, ir, power, goals among them); open: slack, electrical (4 slew pins at SS), routing (24), lvs (2 shorts), drc (4 M6.AUX.3 at `u_port3`'s east edge) | `signoff run --record` whole |
 | flat insertion and skew | 595 ps, 100 ps | fifth route: 491.4 ps, 64.7 ps | `make own-clock-tree-flat` |
