@@ -2,26 +2,39 @@ Integration notes
 =================
 
 ``ltl_top`` is a hard block of 911.52 x 227.88 um with its long side north. It
-holds eight link ports and their retry windows, and it is placed under the shared
-channel of the PCS row and the crossbar port stubs. Every wide interface leaves
-through the north edge. Clocks, the core reset, ``scan_en`` and the scan chains
-leave through the south edge, and the east and west edges have no pins. The
-block uses M1 to M7 for signals and M8 and M9 for power, and its abstract
-obstructs M1 to M9 over the block, so the chip routes nothing across it.
+holds eight link ports with their retry windows and is placed under the channel
+of the PCS row and the crossbar port stubs. Every wide interface leaves through
+the north edge. Clocks, the core reset, ``scan_en`` and the scan chains use the
+south edge, and the east and west edges have no pins. Signals use M1 to M7 and
+power M8 and M9. The abstract obstructs M1 to M9 from 2.16 um inside the east
+and west edges, so the chip routes nothing across the block.
 
-The views handed over come from the third route of the top (top RTL 75eff43,
-partition views of the partition's fourth routing run), built by ``make
-top-views``. They do not yet hold the multicast change of c23b4ce, and they will
-be replaced by a later route. The block is not signed off (see Open items).
+The block is not signed off. Figures that change with each route of the top
+are in the last two sections.
+
+Hand-off views
+--------------
+
+``make handoff`` writes each level to ``build/handoff`` from its final
+database, which for the top is that of its ECO stage. Each level gets GDS, LEF
+and netlist, Liberty and SPEF for the corners ``slow``, ``fast`` and ``typ``
+(SS, FF and TT), an SDC and a timing report for each mode and corner, the skew
+schedule and a manifest with the size and SHA-1 of every file.
+
+The project's constraints count each port budget from the mean register clock
+arrival through a procedure of the sign-off tool. In the hand-off SDC each
+budget is a plain delay from the clock edge instead, with the clocks propagated,
+and the file is timed alone against the project's constraints (within 1 ps per
+path group and per port, in ``timing/*.check.txt``). Its numbers hold only for
+the database and corner it was written from.
 
 North edge
 ----------
 
-Every signal pin is an M5 shape of 0.024 x 0.192 um on the die edge. The ports
-run from west to east, port 0 first, and each port's 540 pins form one group in
+Every signal pin is an M5 shape of 0.024 x 0.192 um on the die edge. Each port
+has a group of 540 pins, the partition's north pins with the prefix ``pN_``, in
 the order of the PCS row and the crossbar stubs. Buses run from bit 0 at the
-west end. Within a group the pins stand 0.144 um apart (every third M5 track),
-so every group has the same layout.
+west end, and the pins of a group stand 0.144 um apart (every third M5 track).
 
 .. list-table:: Pins of one port group, west to east
    :header-rows: 1
@@ -49,12 +62,7 @@ so every group has the same layout.
      - 140
      - 57.600 to 77.616
 
-Each PHY clock and its reset sit at the outer end of their own PCS group, so
-they arrive next to the data they time. The multicast and management slots
-have no partition of their own, so they sit in the gaps between two columns'
-groups, at a wider pitch.
-
-.. list-table:: North edge, west to east (x in um, read from ``ltl_top.lef``)
+.. list-table:: North edge, west to east (pin centres in um)
    :header-rows: 1
 
    * - group
@@ -103,18 +111,25 @@ groups, at a wider pitch.
      - 852.060
      - 0.144
 
-The positions come from our own floorplan. The even ports' groups stand over
-their partitions in row A, and each odd port's group follows on its east side,
-so that no north net jogs in the pin band (Floorplan document). The stubs'
-own pin positions are not known to this repository. Their order matches ours, and
-any offset between a stub and its group is taken up in the shared channel. The
-crossbar budgets below assume such a channel, while the PCS budgets assume a
-short abutted connection.
+Each even port's group stands straight over its partition in row A, on the
+partition's own north pins (61.644 to 139.260 um from its west edge). Each odd
+port's group follows 0.576 um east of its column's even group (Floorplan
+document, North pins and jogs). The multicast and management slots have no
+partition, so they sit in the gaps between two columns' groups at a wider pitch.
+
+The stubs' own pin positions are not known to this repository. Their order
+matches ours, and any offset between a stub and its group is taken up in the
+channel. The crossbar budgets assume such a channel, and the PCS budgets a short
+abutted connection. We checked every position in ``flow/ltl_top/plan.tcl`` and
+``floorplan.tcl`` against the third route's ``ltl_top.lef`` and the fifth
+route's final database, which agree pin for pin, and the partition's pin order
+against its signed-off ``ltl_port.lef``. No top LEF has been written since the
+third route.
 
 South edge
 ----------
 
-.. list-table:: South edge (x in um)
+.. list-table:: South edge (pin centres in um)
    :header-rows: 1
 
    * - pins
@@ -128,121 +143,41 @@ South edge
        from 475.308, port 4 from 628.044, port 5 from 686.124, port 6 from
        838.860, port 7 from 896.940
 
-These pins are M5 shapes at 0.144 um as well, placed between the SRAM pairs
-along the south edge. ``core_clk`` enters in the middle because the top's clock
-root is there.
+These pins are the same M5 shapes at 0.144 um, placed between the SRAM pairs.
+``core_clk`` enters in the middle because the top's clock root is there.
 
 Clocks
 ------
 
-The block has seventeen clocks, all mutually asynchronous. ``core_clk`` runs at
-941 ps. Port N has its own ``pN_tx_clk`` (830.08 MHz, 1204.7 ps) and
-``pN_rx_clk`` (830.08 MHz +/-200 ppm, timed at its fastest, 1204.4 ps). In scan
-shift every clock runs at 100 MHz.
+``core_clk`` runs at 941 ps from the switch PLL. Port N has its own
+``pN_tx_clk`` (830.08 MHz, 1204.7 ps) from its SerDes transmit PLL and
+``pN_rx_clk`` (830.08 MHz +/-200 ppm, timed at its fastest, 1204.4 ps) from its
+CDR. The seventeen clocks are mutually asynchronous, and in ``shift`` every
+clock runs at 100 MHz.
 
-The table gives the register clock arrivals at SS, read flat (partitions
-included) from the third route's netlists and sign-off parasitics, with a BUFx2
-driving each clock pin and the OCV derates off. The latest arrivals and the
-skews are those of ``make own-clock-tree-flat`` on that route. The earliest and
-mean arrivals were read in a separate OpenSTA session on the same netlists and
-parasitics. The 16 SRAM clock pins are left out, since they lead their bank
-registers by design (see below).
+The ``core_clk`` budgets count from the mean clock arrival of the top's own
+registers, and the top's tree balances each partition's latest flop with them.
+The chip should take that mean as the block's ``core_clk`` insertion, so that
+its tree reaches the pin that much earlier than its own flops. The hand-off SDC
+names the register nearest the mean and its arrival above the ``core_clk`` port
+delays. The PHY clocks have no register at the top, so their budgets count from
+the edge at the pin (Specification, Clock trees) and the chip needs no latency
+for them. The partitions' flops see that edge later, which sign-off includes.
 
-.. list-table:: Register clock arrival at SS, third route (ps)
-   :header-rows: 1
-
-   * - clock
-     - registers
-     - earliest
-     - mean
-     - latest
-   * - ``core_clk``
-     - 66,070
-     - 487.9
-     - 524.1
-     - 570.1
-   * - ``p0_tx_clk``, ``p2_tx_clk``, ``p4_tx_clk``, ``p6_tx_clk``
-     - 154 each
-     - 86.2 to 86.4
-     - 91.3 to 91.5
-     - 95.6 to 95.8
-   * - ``p1_tx_clk``
-     - 154
-     - 157.4
-     - 162.7
-     - 167.0
-   * - ``p3_tx_clk``
-     - 154
-     - 160.8
-     - 166.2
-     - 170.5
-   * - ``p5_tx_clk``
-     - 154
-     - 269.3
-     - 274.8
-     - 279.3
-   * - ``p7_tx_clk``
-     - 154
-     - 180.2
-     - 185.5
-     - 189.9
-   * - ``p0_rx_clk``, ``p2_rx_clk``, ``p4_rx_clk``, ``p6_rx_clk``
-     - 916 each
-     - 153.6 to 154.3
-     - 162.2 to 163.0
-     - 169.3 to 170.0
-   * - ``p1_rx_clk``
-     - 916
-     - 221.9
-     - 230.5
-     - 237.5
-   * - ``p3_rx_clk``
-     - 916
-     - 227.6
-     - 236.2
-     - 243.2
-   * - ``p5_rx_clk``
-     - 916
-     - 193.9
-     - 202.5
-     - 209.5
-   * - ``p7_rx_clk``
-     - 916
-     - 222.5
-     - 231.1
-     - 238.1
-
-The odd ports' PHY clocks arrive later because their partitions sit in row B,
-and their clock nets cross row A on M7 on the way.
-
-The port budgets count from the mean clock arrival at the registers. On
-``core_clk`` the top's own 4,622 registers have a mean of 535.4 ps (497.3 to
-570.1 ps) in the same session, and the partitions' flops 523.3 ps. The chip can
-take about 535 ps at SS as the block's ``core_clk`` latency. The top has no
-register on a PHY clock, so its sign-off counts the PCS budgets and the tx and
-rx resets from the edge at the clock pin itself (Specification, Clock trees).
-The partitions' flops see that edge later by the arrivals above. The hand-off Liberty views carry clock-tree
-arcs at every clock pin as well, but these are taken from an ideal edge at the
-pin and come out lower (``core_clk`` 396.7 to 555.3 ps, ``p5_tx_clk`` 50.0 ps
-at SS).
-
-The specification allows 595 ps of insertion on every clock, 100 ps of skew on
-``core_clk`` outside scheduled offsets and 80 ps on the PHY clocks. The flat
-skews of the third route are 82.2 ps on ``core_clk`` and at most 9.9 ps (tx) and
-15.7 ps (rx) on the PHY clocks.
+The specification allows 595 ps of insertion on every clock at SS, counted flat
+at the latest register, 100 ps of skew on ``core_clk`` outside scheduled offsets
+and 80 ps on the PHY clocks.
 
 The skew schedule (``flow/common/skew_schedule.tsv``) holds one offset. Every
-SRAM clock pin leads its bank register by 80 ps at SS, so that the SRAMs meet
-their hold time without delay cells. This offset is internal and is not seen at
-the pins. On the third route it measured -107.0 ps at worst against -80 +/- 15
-ps, which is still open.
+SRAM clock pin leads its bank register by 80 ps at SS, within 15 ps, so that the
+SRAMs meet their hold time without delay cells. The offset is inside the top and
+seen at no pin.
 
 Resets
 ------
 
 All resets are active low and synchronous to their own clock, and every clock
-must run while its reset is asserted. The Interface document (Resets) gives the
-scope of each reset in full. In short:
+must run while its reset is asserted (Interface, Resets).
 
 .. list-table::
    :header-rows: 1
@@ -264,19 +199,20 @@ scope of each reset in full. In short:
      - a link reset of port N
      - 8 rx cycles
 
-No release order is required. Each reset may be asserted and released alone, at
+No release order is required. Each reset can be asserted and released alone at
 any time, and the port holds its link reset until the reset has passed into all
-three of its clock domains and back.
+three of its clock domains and back. No port accepts a transfer while the logic
+behind it is in reset.
 
 A tx or rx reset of port N alone takes port N's link down and leaves every
 other port running. Port N drops ``pN_xbi_ready``, stops sending on
 ``pN_ptx_``, drops what arrives on ``pN_prx_``, loses its retry window, ends a
 partly delivered egress packet with ``pN_xbe_abort`` and then brings its link up
-again with the far end. Its ingress packet state, its credit balance and its
-configuration registers are kept, and the multicast fork takes it out of any
-packet in progress and counts the drop. The core reset clears all of this and
-every port, and the links come up again afterwards. The Interface document
-(Link protocol, Multicast) gives the details that a testbench checks.
+again. Its ingress packet state, credit balance and configuration are kept.
+The multicast fork removes the port from any packet in progress and counts the
+drop. The core reset clears all of this in every port, and the links come up
+again afterwards. No control output is unknown after resets of minimum length
+(``make own-xreset``, RTL of c23b4ce).
 
 Scan
 ----
@@ -284,9 +220,9 @@ Scan
 The block has 52 chains, and ``scan_in[i]`` and ``scan_out[i]`` are one chain.
 Chain 6N+k belongs to port N, with k from 0 to 3 on ``core_clk``, 4 on
 ``pN_tx_clk`` and 5 on ``pN_rx_clk``. Chains 48 to 51 are the top's own, on
-``core_clk``. No chain mixes clocks.
+``core_clk``.
 
-.. list-table:: Chain lengths (stages)
+.. list-table:: Partition chains (``make own-scan-port``, signed-off partition)
    :header-rows: 1
 
    * - chains
@@ -309,58 +245,61 @@ Chain 6N+k belongs to port N, with k from 0 to 3 on ``core_clk``, 4 on
      - ``pN_rx_clk``
      - 916
      - as shifted in
-   * - 48, 49, 50
-     - ``core_clk``
-     - 1,156 each
-     - not simulated
-   * - 51
-     - ``core_clk``
-     - 1,154
-     - not simulated
 
-The scan flop that the flow uses (SDFH) has only an inverting output, so a
-chain with an odd number of stages returns its pattern inverted. The partition's
-lengths are those of its fourth routing run, whose six chains ``make own-scan``
-flushed. The top's lengths are those that the third route's placement stitched,
-and the top's own chains have not been run in a shift simulation.
+The scan flop (SDFH) has only an inverting output, so a chain with an odd
+number of stages returns its pattern inverted. The top's own chains are
+stitched at placement, so their lengths are in the table of the latest route.
 
 ``scan_en`` is one pin for the whole block and reaches flops of all seventeen
-clocks and the test enable of every clock gate. It is held at 0 in functional
-mode and at 1 for the whole of shift mode. The constraints define no other
-mode.
+clocks and the test enable of every clock gate. It is held at 0 in ``func`` and
+at 1 for the whole of ``shift``.
 
 Power
 -----
 
-The supply pins are VDD and VSS. The chip connects to them on M9, whose straps
-run north to south, 2 um wide, with a VDD and VSS pair every 5.4 um (168 straps
-a net). M8 below runs east to west with straps of 1.2 um, a pair every 5.4 um
-(41 VDD and 42 VSS straps). Both come from ``flow/ltl_top/pdn.tcl``.
+The supply pins are VDD and VSS, and the chip connects to them on M9. The LEF
+gives the block's whole grid as their pin shapes.
 
-Sign-off's static IR analysis takes the supply in at fixed points on M9, 113 a
+.. list-table:: Upper straps (``flow/ltl_top/pdn.tcl``)
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch of a VDD and VSS pair
+     - straps
+   * - M9
+     - north to south
+     - 2.0 um
+     - 5.4 um
+     - 168 of each net
+   * - M8
+     - east to west
+     - 1.2 um
+     - 5.4 um
+     - 41 VDD, 42 VSS
+
+Sign-off's static IR analysis takes the supply in at 113 points on M9 for each
 rail. They form a 43.2 um grid starting at 21.6 um, each point moved to the
 nearest M9 strap of its net, plus one point over the middle of every SRAM pair,
-where the load is densest. ``flow/ltl_top/feed_points.tcl`` writes them to
-``build/ltl_top/feed_points.txt`` and to ``signoff/ltl_top_power.toml``. The
-chip's bumps or upper grid must feed the block at least as densely, or the IR
-figures below no longer hold.
+where the load is densest. ``make top-power-sources`` writes them into
+``signoff/ltl_top_power.toml``. The chip's bumps or upper grid must feed the
+block at least as densely, or the IR figures no longer hold.
 
-The specification allows 3% of static drop on each rail, shared as 0.5% inside
+The specification allows 3% of static drop on each rail, split as 0.5% inside
 the partition and 2.5% at the top, because the two drops add. Each SRAM is taken
-at 6 mW, as the specification requires. The partition read 0.46% in its
-signed-off run and the top 1.95% (13.6 mV) on the third route, for 288.4 mW in
-all at the top (sign-off's power figure of that run).
+at 6 mW. The partition reads 0.42% (2.93 mV, VDD) in its whole sign-off run on
+c23b4ce.
 
 Port budgets
 ------------
 
 The constraints are ``constraints/ltl_top_func.sdc`` and
-``constraints/ltl_top_shift.sdc``, also written to the views as
-``ltl_top_func.sdc`` and ``ltl_top_shift.sdc``. Every input is driven by a
+``constraints/ltl_top_shift.sdc``. Every input is driven by a
 ``BUFx2_ASAP7_75t_R`` and every output drives 8 fF. Minimum delays are 0 on
-every port, so hold is checked against the clock edge at the mean arrival.
+every port.
 
-.. list-table:: Functional mode, counted from the mean register clock arrival
+.. list-table:: ``func``, counted from the mean register clock arrival
    :header-rows: 1
 
    * - ports
@@ -388,38 +327,110 @@ every port, so hold is checked against the clock edge at the mean arrival.
      - every clock
      - 40% of each period
 
-In shift mode every port takes 4,000 ps (40% of 10 ns) against its own clock,
-and ``scan_en`` is held at 1.
+In ``shift`` every port takes 4,000 ps (40% of 10 ns) against its own clock, and
+``scan_en`` is held at 1.
 
-On the third route the PCS transmit output ``p5_ptx_data`` missed its budget by
-40.1 ps at SS (14 endpoints).
+Figures of the latest top route
+-------------------------------
+
+The fifth route (run record ltl_top: fifth route) was signed off whole from
+the names-only step of its ECO stage, whose detailed route has not finished.
+The ``own-`` checks are ``make own-checks`` on the same database. Figures are at
+SS unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+     - run
+   * - ``core_clk`` latency for the chip, mean of the top's 4,614 registers
+     - 455.0 ps, 367.0 ps at TT, 318.2 ps at FF
+     -
+     - fifth route, sign-off (clocks)
+   * - ``core_clk`` flat insertion (latest of 66,078 sinks) and skew
+     - 491.4 ps, 64.7 ps
+     - 595 ps, 100 ps
+     - fifth route, ``own-clock-tree-flat``
+   * - ``core_clk`` at the latest partition pin, top's skew
+     - 283.3 ps, 53.1 ps
+     - 320 ps, 60 ps
+     - fifth route, ``own-clock-tree-top``
+   * - ``pN_tx_clk`` flat insertion and skew
+     - 93.6 to 93.8 ps at even ports, 147.8 to 162.8 ps at odd ports, skew
+       10.0 ps at most
+     - 595 ps, 80 ps
+     - fifth route, ``own-clock-tree-flat``
+   * - ``pN_rx_clk`` flat insertion and skew
+     - 169.0 to 169.3 ps at even ports, 219.8 to 238.1 ps at odd ports, skew
+       18.7 ps at most
+     - 595 ps, 80 ps
+     - fifth route, ``own-clock-tree-flat``
+   * - SRAM clock lead
+     - -114.0 ps at worst (miss)
+     - -80 +/- 15 ps
+     - fifth route, ``own-skew-schedule``
+   * - static IR drop
+     - 1.95% (13.6 mV) on VSS, 1.48% on VDD, at 285.0 mW
+     - 2.5%
+     - fifth route, sign-off (ir, power)
+   * - top's chains 48 to 51
+     - 1,154, 1,154, 1,154 and 1,152 stages, returned as shifted in, and all
+       52 chains flush
+     -
+     - fifth route, ``own-scan-top``
+   * - setup
+     - -50.8 ps on 24 paths from ``pN_xbi_vc`` and ``pN_xbi_valid`` into the
+       partitions (miss)
+     - 0
+     - fifth route, sign-off (slack)
+   * - hold
+     - -28.5 ps on ``core_rst_n``, -19.4 ps at FF on 556 endpoints (miss)
+     - 0
+     - fifth route, sign-off (slack)
+   * - flat timing
+     - setup -48.9 ps, hold -27.0 ps at FF (miss)
+     - 0
+     - fifth route, ``own-flat-timing``
+   * - slew
+     - 4 pins over (miss)
+     - 0.32 ns
+     - fifth route, sign-off (electrical)
+   * - routing, LVS, DRC
+     - 24 router violations at the east edges of ``u_port1``, ``u_port3`` and
+       ``u_port6``, 2 shorts, 4 M6.AUX.3 markers (miss)
+     - none
+     - fifth route, sign-off
+   * - partition views against flat timing
+     - optimistic by up to 49.8 ps for setup, 11.1 ps for hold at FF
+     - 115 ps, 20 ps
+     - fifth route, ``own-view-error``
+   * - top views in the hand-off
+     - the third route's, with the partition before its re-hardening. Their
+       Liberty clock-tree arcs read below sign-off's arrivals (``core_clk``
+       396.7 to 555.3 ps), so take the latency from this table.
+     -
+     - ``make handoff`` at 735b820
+
+So the chip must deliver ``pN_xbi_vc`` and ``pN_xbi_valid`` up to 51 ps earlier
+than their 470 ps budget, and must not change ``core_rst_n`` until 28.5 ps after
+the reference edge (19.4 ps at FF). The router's violations lie under the
+block's obstruction and do not affect chip routing, but a DRC or LVS of the
+merged GDS will show them.
 
 Open items and estimates
 ------------------------
 
-The block is not signed off. Every miss stands in ``signoff/pending`` with its
-figure. Those that concern integration:
+Every miss stands in ``signoff/pending`` with its figure and cause: the top's
+slack, routing, drc, lvs and electrical checks, the skew schedule, flat timing
+and the top's setup after placement. The crossbar inputs need a change in the
+partition, whose crossbar budget leaves nothing for the top's port buffer and
+wire. On the fifth route the ECO stage's repair cleared hold and slew and set
+the SRAM leads, but its detailed route stopped, so no top views of that route
+could be written.
 
-* The views come from the third route. On the latest route (the fifth, run
-  record ltl_top: fifth route) setup is -50.8 ps at SS on 24 crossbar inputs
-  into the partitions (``pN_xbi_vc``, ``pN_xbi_valid``), and hold -19.4 ps at FF
-  and -28.5 ps at SS (``core_rst_n``). The crossbar misses mean that the block
-  needs the chip to deliver ``pN_xbi_vc`` and ``pN_xbi_valid`` up to 51 ps
-  earlier than the 470 ps budget, until the partition is hardened again.
-* On the fifth route the block stays within M7 for signals, but its router
-  left 24 violations at the east edges of three partitions, which show as 2
-  shorts in LVS and 4 M6 markers in DRC inside the block. Chip routing is not
-  affected, since the abstract obstructs every layer.
-* 4 pins exceed the slew limit at SS on the fifth route (624 on the third).
-* The clock figures above are the third route's. On the fifth route the
-  partitions' clock pins see ``core_clk`` at most 283.3 ps after the port, the
-  top's registers and partitions spread over 53.1 ps, and the flat insertion
-  and skew are 491.4 ps and 64.7 ps, all within their budgets. The SRAM lead
-  reads up to 114.0 ps against 80 +/- 15 ps.
-* The SRAM has only a typical timing view, which we use at every corner with a
-  10% derate both ways. Every figure on a path through an SRAM is an estimate.
-* The 6 mW per SRAM is the specification's figure, not a characterised one, and
-  the IR figures rest on it.
-* The views are from RTL before c23b4ce. That change adds no pin. It changes
-  when a port whose link goes down leaves a multicast packet, and so what
-  MC_DROPS counts.
+Every figure on a path through an SRAM is an estimate, because the SRAM's only
+timing view is typical and is used at every corner with a 10% derate both ways.
+The power and IR figures are estimates too, since they take the specification's
+6 mW per SRAM and not a characterised figure.
