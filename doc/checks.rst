@@ -9,9 +9,9 @@ of the command.
 Every check prints ``FIGURE name value`` lines, one ``PASS`` or ``FAIL`` line
 per item with its reason, and ``input:`` lines naming what it read, and exits
 non-zero on a miss. A check that cannot run (a missing file, an unparsed line,
-a report without the expected section, a tool that stops) fails the same
-way. openroad and sta take nothing after their command file, so the Tcl checks
-are started through ``scripts/own/run_tcl.sh``, which hands them their
+a report without the expected section, a tool that stops) fails the same way.
+openroad and sta take nothing after their command file, so the Tcl checks are
+started through ``scripts/own/run_tcl.sh``, which hands them their
 ``key=value`` arguments and fails a run that ends without a verdict.
 
 Running the checks
@@ -60,7 +60,6 @@ written from the newest placed database into ``build/own/netlists`` without
 taps and fill, and the top falls back to its synthesized netlist, in which the
 partitions are boxes. Every input can be given on make's command line
 (``OWN_PORT_TREE=...``, ``OWN_TOP_NETLIST=...`` and so on).
-
 ``make own-checks`` runs every check whose input exists, lists the others as
 not run, and fails on any miss, with one log per target in
 ``build/own/logs``.
@@ -68,12 +67,12 @@ not run, and fails on any miss, with one log per target in
 Utilization and outline
 -----------------------
 
-Utilization is counted as the specification derives the outlines (Sizes):
-standard cells and macros over the core area, with taps, fill and decap left
+Utilization is counted as the specification derives the outlines (Sizes), as
+standard cells and macros over the core area with taps, fill and decap left
 out. At the top the macros are the eight partitions and sixteen SRAMs, which
-make up almost all of the 52%. The standard-cell density over the core less
-the macros is printed for reference only. The target applies at the start, so
-the check reads the newest floorplan database.
+make up almost all of the 52%, and the standard-cell density over the core
+less the macros is printed for reference only. The target applies at the
+start, so the check reads the newest floorplan database.
 
 .. list-table::
    :header-rows: 1
@@ -88,17 +87,17 @@ the check reads the newest floorplan database.
      - at most 10 um between partitions that face each other
 
 A channel is measured from each partition to its nearest neighbour on each
-side among those that overlap it along that side, so where row B's east offset
+side among those that overlap it along that side. Where row B's east offset
 puts two neighbours across the row channel, the nearer one counts.
 
 Clock insertion and skew
 ------------------------
 
-Arrivals are the late rising clock arrivals of the edge-triggered cells on
-each clock, read at SS with propagated clocks and without the OCV derates,
-since the budgets are nominal. Sinks in the skew schedule keep their insertion
-but are left out of the skew. A clock port that still drives more than 64 pins
-has no tree, and the check stops there.
+Arrivals are the late rising clock arrivals of the edge-triggered cells on each
+clock, read at SS with propagated clocks and without the OCV derates, since the
+budgets are nominal. Sinks in the skew schedule keep their insertion but are
+left out of the skew. A clock port that still drives more than 64 pins has no
+tree, and the check stops there.
 
 .. list-table:: Budgets (specification, Timing budgets), ps
    :header-rows: 1
@@ -128,16 +127,16 @@ has no tree, and the check stops there.
      -
      - 80
 
-Flat, a partition's clock pin arrival is taken at the first leaf pins that
-its net reaches inside the partition. The top's share of the core skew is the
+Flat, a partition's clock pin arrival is taken at the first leaf pins that its
+net reaches inside the partition. The top's share of the core skew is the
 spread of its own registers together with each partition's pin arrival plus
 that partition's mean delay from pin to register.
 
 Skew schedule
 -------------
 
-The skew schedule is ``flow/common/skew_schedule.tsv``, tab separated, with
-one header line and one offset a line.
+The skew schedule is ``flow/common/skew_schedule.tsv``, tab separated, with one
+header line and one offset a line.
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +158,9 @@ one header line and one offset a line.
 ``.``), so each sink is paired with its own references. The planned offset,
 ``u_win<n>.u_sram.u_macro/clk`` against ``u_win<n>.*_q*/CLK``, pairs each SRAM
 with the 138 registers of its own bank. ``skew_schedule.tcl`` reads arrivals as
-``clock_tree.tcl`` does and fails a group whose worst sink lies more than
-15 ps from its offset, whose sinks match no pin, or whose sink has no
-reference. A line that does not parse stops the check.
+``clock_tree.tcl`` does. It fails a group whose worst sink lies more than 15 ps
+from its offset, whose sinks match no pin, or whose sink has no reference, and
+a line that does not parse stops the check.
 
 Hold buffers and SLVT
 ---------------------
@@ -175,9 +174,9 @@ short path between two flops. Hold buffers that an ECO inserts by hand must be
 named ``hold<N>`` too, or they are not counted.
 
 The share is the hold buffers' area over the standard-cell area of the level
-(taps, fill and decap left out), under 8% in the partition and under 10% at
-the top. The SLVT share is the number of ``_SL`` cells over all standard
-cells, at most 25%.
+(taps, fill and decap left out), under 8% in the partition and under 10% at the
+top. The SLVT share is the number of ``_SL`` cells over all standard cells, at
+most 25%.
 
 Four-state reset
 ----------------
@@ -185,12 +184,12 @@ Four-state reset
 The testbench ``ltl_xreset`` runs ``ltl_top`` from its RTL with the
 testbench's SRAM model in Icarus (``iverilog -g2012``), where every register
 starts unknown. All seventeen clocks run at their functional periods, the PHY
-clocks at staggered phases, and every input is held low. Each reset is held
-for its minimum length (Interface, Resets): 16 core_clk cycles for
-``core_rst_n`` and 8 cycles of their own clock for each ``pN_tx_rst_n`` and
-``pN_rx_rst_n``. After the last reset is released the testbench samples the
-control outputs at every falling edge of core_clk for 512 cycles and fails on
-any bit that is ``X`` or ``Z``.
+clocks at staggered phases, and every input is held low. Each reset is held for
+its minimum length (Interface, Resets): 16 core_clk cycles for ``core_rst_n``
+and 8 cycles of their own clock for each ``pN_tx_rst_n`` and ``pN_rx_rst_n``.
+After the last reset is released the testbench samples the control outputs at
+every falling edge of core_clk for 512 cycles and fails on any bit that is
+``X`` or ``Z``.
 
 .. list-table:: Watched outputs
    :header-rows: 1
@@ -205,27 +204,27 @@ any bit that is ``X`` or ``Z``.
      - 1 each
 
 The slot, data and VC buses are qualified by their valid and may stay unknown.
-The ICG cell's model is the kit's Verilog. When Icarus cannot read the RTL,
-the check lists every place where it stops and fails.
+The ICG cell's model is the kit's Verilog. When Icarus cannot read the RTL, the
+check lists every place where it stops and fails.
 
 Scan shift
 ----------
 
-The partition has six chains (four on core_clk, one on tx_clk, one on
-rx_clk). Of the top's 52, chains 6N to 6N+5 are the partition chains of
-``u_portN`` and 48 to 51 are the top's own. Stitching writes each level's
-chain list (``scan_chains.txt`` in its results folder) in shift order, and the
-top's list holds only its own four chains.
+The partition's chain lengths and the polarity of each are given in the
+Integration notes (Scan). Of the top's 52 chains, 6N to 6N+5 are the partition
+chains of ``u_portN`` and 48 to 51 are the top's own. Stitching writes each
+level's chain list (``scan_chains.txt`` in its results folder) in shift order,
+and the top's list holds only its own four chains.
 
 ``scan/run.py`` flushes a random pattern through every chain of the stitched
 netlists, with cell models from the kit's SS Liberty through Yosys
 ``read_liberty``. Yosys leaves out the Liberty clock gate, which is a state
 table, so the runner writes a latch-and-AND model for each ICG master. Every
 clock runs at 100 MHz, in phase, with ``scan_en`` at 1 and every reset
-asserted. Each chain takes 256 random bits after its length, and every bit
-must come out of ``scan_out`` exactly as many cycles later as the chain list
-gives stages. SDFH has only ``QN``, so a chain of odd length returns the
-pattern inverted.
+asserted. Each chain takes 256 random bits after its length, and every bit must
+come out of ``scan_out`` exactly as many cycles later as the chain list gives
+stages. SDFH has only ``QN``, so a chain of odd length returns the pattern
+inverted.
 
 .. list-table::
    :header-rows: 1
@@ -251,55 +250,15 @@ the runner builds the partition as a block of its own.
 
 Before it simulates, the top run requires a 52-bit ``scan_in``, partitions
 ``u_port0`` to ``u_port7``, and chain lists numbered 0 to 5 and 48 to 51 whose
-counts agree with their members. A chain without a verdict stops the check,
-and a short, long, open or miswired chain fails. ``--cut N`` breaks chain N in
-a copy of a netlist, at the ``SI`` pin of its middle flop, or for a partition
+counts agree with their members. A chain without a verdict stops the check, and
+a short, long, open or miswired chain fails. ``--cut N`` breaks chain N in a
+copy of a netlist, at the ``SI`` pin of its middle flop, or for a partition
 chain at the top where the top feeds it (``u_portN.scan_in[k]`` tied to
 ``1'bz``).
 
-``make own-scan-top`` on the top's ECO netlist and chain list, with the
-partition netlist and chain list from before the partition's current
-re-hardening (``OWN_PORT_NETLIST``, ``OWN_CHAINS``), passed 52 of 52 chains
-(74,630 stages) in 87 s, 82 s of it in the Verilator build with four jobs.
-``make own-scan-port`` on the same partition netlist passed 6 of 6 chains
-(8,751 stages).
-
-.. list-table::
-   :header-rows: 1
-
-   * - chains
-     - clock
-     - stages
-     - pattern returned
-   * - 6N, 6N+1, 6N+2 (N from 0 to 7)
-     - core_clk
-     - 1,921
-     - inverted
-   * - 6N+3
-     - core_clk
-     - 1,918
-     - as shifted
-   * - 6N+4
-     - pN_tx_clk
-     - 154
-     - as shifted
-   * - 6N+5
-     - pN_rx_clk
-     - 916
-     - as shifted
-   * - 48, 49, 50
-     - core_clk
-     - 1,156
-     - as shifted
-   * - 51
-     - core_clk
-     - 1,154
-     - as shifted
-
-The check does not cover capture with ``scan_en`` low, nor shift hold, which
-is left to flat timing, since the simulation has no delays. At the top an open
-or contended net shows only as a wrong bit, because Verilator is two-state.
-The partition now being hardened again must be run once it lands.
+The check does not cover capture with ``scan_en`` low, nor shift hold, which is
+left to flat timing, since the simulation has no delays. At the top an open or
+contended net shows only as a wrong bit, because Verilator is two-state.
 
 Flat timing
 -----------
@@ -310,8 +269,8 @@ corner (the partition's once for each instance) and then the top's constraints
 of the mode. Each of the four sessions (``func`` and ``shift``, SS and FF) runs
 alone and prints the setup and hold WNS, TNS and failing endpoints of every
 clock. Setup is judged at SS and hold at both corners, and the FF setup is
-printed for reference. Until both netlists have their clock tree the clocks
-are ideal, and without SPEF the nets carry no parasitics, so such figures are
+printed for reference. Until both netlists have their clock tree the clocks are
+ideal, and without SPEF the nets carry no parasitics, so such figures are
 estimates.
 
 With propagated clocks the check declares the tree built before it reads the
@@ -324,132 +283,42 @@ from the edge at their clock pin (Specification, Clock trees). Read flat, the
 constraints would take the mean over the partitions' 70,008 flops as well, so
 the check replaces the reference pin of each port delay while the constraints
 are read (``own::top_reference`` in ``common.tcl``). It reads the SPEF first,
-as sign-off does, so that the register is chosen on routed delays. On the
-third route it picks the same registers as sign-off,
-``u_mcast.g_column[1].slot_data[0][1]`` at 527.0 ps at SS and
-``u_mcast.g_column[0].slot_data[1][18]`` at 371.8 ps at FF.
+as sign-off does, so that the register is chosen on routed delays.
 
-Third route, flat against sign-off
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make own-flat-timing`` was run on the third route's ECO netlist and the
-partition netlist that it was built against, with sign-off's SPEF of both
-levels. Sign-off's figures are from its own run on the same layout, with the
-partition views from before their arcs were corrected. Paths were grouped by
-start and end in separate sta sessions.
-
-.. list-table:: Functional setup at SS (endpoints, worst slack in ps)
-   :header-rows: 1
-
-   * - paths
-     - flat
-     - sign-off
-   * - crossbar ingress into ``u_xbi`` (``xbi_slot``, ``xbi_vc``,
-       ``xbi_valid``)
-     - 688, -92.7
-     - 14, -40.9
-   * - the top's multicast slot flops into ``u_pack`` (``mc_slot``)
-     - 100, -61.3
-     - none
-   * - ``u_mgmt`` writes into ``u_cfg`` (``cfg_wdata``, ``cfg_addr``)
-     - 25, -190.0
-     - 2, -76.8
-   * - ``u_cfg`` answers into ``u_mgmt.answer_data``
-     - 2, -105.3
-     - 2, -127.1
-   * - ``u_mcast`` drop counters and ``u_mgmt`` answer to response, top only
-     - 32, -137.3
-     - 32, -137.3
-   * - ``mci_ready`` output
-     - 1, -14.3
-     - 1, -14.3
-   * - ``scan_in[25]`` into ``u_port4``
-     - 1, -87.4
-     - none
-   * - PCS transmit of port 5 (``p5_ptx_data``, ``p5_ptx_sof``)
-     - 14, -62.9
-     - 12, -40.1
-
-.. list-table:: Functional hold at FF (endpoints, worst slack in ps)
-   :header-rows: 1
-
-   * - paths
-     - flat
-     - sign-off
-   * - window writes from ``u_pack`` into the bank registers
-     - 1,052, -31.6
-     - 397, -14.3
-   * - ``u_cfg`` answers into ``u_mgmt.answer_data``
-     - 68, -24.2
-     - 7, -6.6
-   * - ``link_up`` into ``u_mcast``
-     - 2, -4.0
-     - none
-   * - the top's own scan paths, ``scan_in[49]`` into ``u_win4_0``
-     - 5, -9.8
-     - 5, -9.8
-   * - ``scan_in[34]`` and ``p5_tx_rst_n`` into ``u_port5``
-     - 2, -36.7
-     - 2, -19.5
-
-Flat shift hold at FF reads the same, except the window writes (37 endpoints,
--27.8 ps).
-
-Where the two disagree, we read them as follows:
-
-* Crossbar ingress pins see 128 ps of slew at SS in the median and up to
-  518 ps, which the partition's input buffers turn into delay that the views'
-  single-figure setup arcs do not hold. The view error check measures up to
-  85.0 ps on these inputs, so flat and sign-off agree within the views' error.
-* The multicast slot and management write nets reach several partitions, so
-  the view error check does not compare them. The management writes (slews up
-  to 906 ps) differ by more than the views' stated error, so for these paths
-  we take the flat figure.
-* The ``u_cfg`` answers read 21.8 ps worse in sign-off, where the views are
-  pessimistic, and port 5's PCS outputs 22.8 ps worse flat, where the views
-  are 21.8 ps optimistic on the falling edge of ``ptx_data[16]``.
-* At FF the window writes and ``u_cfg`` answers read about 17 ps worse flat,
-  the fast view's remaining error on clock-to-output arcs. For ``scan_in[34]``
-  and ``p5_tx_rst_n`` the corrected fast view gives -26.5 and -16.9 ps, so
-  about 7 ps of the difference came from check arcs read without derates and
-  about 10 ps is the corrected view's error.
-* In shift the flat check finds no path from the packer's window data
-  registers to the bank registers with ``scan_en`` at 1 (not traced).
-  Sign-off reads the functional views in both modes.
-* At SS flat timing finds ``scan_in[34]`` into ``u_port5`` at -31.1 ps, where
-  sign-off reads +6.8 ps. The slow view is up to 44.4 ps optimistic for hold,
-  so hold at SS is taken from the flat check.
+Sign-off times the top on the partition views, so the two can disagree. Where
+they differ by more than the views' measured error (View error), and for hold at
+SS, which that check does not bound, we take the flat figure. The comparison of
+the two on the third route is in its run record (ltl_top: third route).
 
 View error
 ----------
 
-Sign-off times the top with each partition as a macro described by its
-Liberty view of the corner (``make port-views``). ``view_error.tcl`` measures
-how far those views are from the partitions read flat, at every partition pin,
-in the functional mode at both corners. For each corner two sta sessions read
-the same top netlist, SPEF and constraints, with the port budgets counted from
-the top's reference. One links the partition netlist with the SPEF that the
-views were written from, and the other links the views.
+Sign-off times the top with each partition as a macro described by its Liberty
+view of the corner (``make port-views``). ``view_error.tcl`` measures how far
+those views are from the partitions read flat, at every partition pin, in the
+functional mode at both corners. For each corner two sta sessions read the same
+top netlist, SPEF and constraints, with the port budgets counted from the top's
+reference. One links the partition netlist with the SPEF that the views were
+written from, and the other links the views.
 
 Each session writes, for every partition output, the arrival at every
 top-level load of its net (latest and earliest, rise and fall), and for every
 input the setup and hold slack at the top-level driver of its net. An input is
 compared only when the partition pin is the only load of its net, since
-otherwise the driver's slack may come from another load. The other inputs (on
-the third route 1,245 of 5,616, mostly ``mc_slot`` and ``cfg_wdata``) and the
-outputs with no load at the top (``cfg_rdata[31:24]``) are listed in the log,
-and the clock pins are not compared.
+otherwise the driver's slack may come from another load. The other inputs
+(mostly ``mc_slot`` and ``cfg_wdata``) and the outputs with no load at the top
+(``cfg_rdata[31:24]``) are listed in the log, and the clock pins are not
+compared.
 
 The difference is taken for every load and edge, positive where the views are
 optimistic, and the check reports the most optimistic and most pessimistic pin
 of each pin group (window, multicast, configuration, crossbar, PCS, scan and
 reset). A figure, pin, load or driver that only one session finds fails the
-check.
-
-The slow view keeps the latest path of every output for setup, and the fast
-view's outputs come from their earliest paths for hold. So the check judges
-setup at SS and hold at FF, and prints hold at SS and setup at FF for
-reference.
+check. The slow view keeps the latest path of every output for setup, and the
+fast view's outputs come from their earliest paths for hold, so the check
+judges setup at SS and hold at FF and prints hold at SS and setup at FF for
+reference. A flat session takes about six minutes and a views session half a
+minute.
 
 .. list-table:: Bounds on the optimistic error
    :header-rows: 1
@@ -461,58 +330,13 @@ reference.
    * - hold at FF
      - 20 ps
 
-The bounds are the largest optimistic errors of the corrected views on the
-third route, rounded up. They hold the limits below at their present size, so
-that a less accurate views run fails.
-
-.. list-table:: ``make own-view-error``, corrected views of af89f7d (ps)
-   :header-rows: 1
-
-   * - check
-     - pins
-     - optimistic
-     - pessimistic
-   * - setup at SS
-     - 9,003
-     - 112.4 (``u_port1/mc_valid``)
-     - 44.2 (``u_port2/mc_valid``)
-   * - hold at FF
-     - 9,003
-     - 17.5 (``u_port3/win1_wdata[22]``)
-     - 82.9 (``u_port1/mc_valid``)
-   * - hold at SS, for reference
-     - 9,003
-     - 44.4 (``u_port1/xbi_ready[1]``)
-     - 154.9 (``u_port1/mc_valid``)
-   * - setup at FF, for reference
-     - 9,003
-     - 73.6 (``u_port4/scan_in[1]``)
-     - 35.0 (``u_port2/mc_valid``)
-
-The inputs were the third route's ECO netlist, the partition netlist that it
-was built against, sign-off's top SPEF and the views of that partition. A flat
-session takes about six minutes and a views session half a minute.
-
-The views have three limits that the check does not remove:
-
-* The input check arcs are single figures, taken with a sharp edge at the
-  pin, because the views' constraints have no driving cell, so the delay that
-  a slow top slew adds in the partition's input buffers is missing. At SS the
-  setup error stays under 13.8 ps at pins with less than 50 ps of slew,
-  reaches 43.6 ps between 100 and 200 ps, and 112.4 ps above 320 ps, beyond
-  the slew limit.
-* Each output pin carried the capacitance of the partition's wire behind it
-  (up to 17.4 fF), which the timer added to the load of the pin's
-  clock-to-output table, although the table already holds it.
-  ``u_port3/win1_wdata[22]`` was read at 12.6 fF instead of 1.1 fF, about
-  15 ps late, which is optimistic for hold. Since f7694ea the views carry no
-  output capacitance. On a copy of the third route's fast view with that
-  change the largest hold error fell from 17.5 to 11.0 ps. The figures above
-  are of views written before it.
-* On a long, resistive top wire the view's output gives less wire delay than
-  the real output buffer (at FF 105.8 ps against 200.9 ps flat for
-  ``u_port4/win1_wdata[22]``), which is optimistic for setup, up to 37.1 ps on
-  window outputs at SS.
+The bounds are the largest optimistic errors of the corrected views of
+af89f7d on the third route (112.4 and 17.5 ps), rounded up. They hold the views at that
+accuracy, so that a less accurate views run fails. The views' check arcs are
+tables over the input slew from 0 to 320 ps, and their outputs carry no pin
+capacitance of their own. What remains is the long, resistive top wire, on
+which a view's output gives less wire delay than the partition's real output
+buffer, which is optimistic for setup.
 
 ``own-selftest-view-error-old-views`` runs the check on views as
 ``write_timing_model`` writes them, before the views script moves their arcs,
@@ -528,8 +352,8 @@ Latest figures
 The figures are from ``make own-checks OWN_TOP_ECO=build/ltl_top/final_names/results``
 on the fifth route's database after the names-only step of its ECO stage, with
 sign-off's SPEF of that database from its whole run, and the partition's final
-database (run record ltl_top: fifth route). The scan row of the top is from
-``make own-scan-top`` on the same database.
+database (run record ltl_top: fifth route). The top's scan row is from ``make
+own-scan-top`` on the same database.
 
 .. list-table::
    :header-rows: 1

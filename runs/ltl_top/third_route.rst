@@ -232,6 +232,157 @@ The view's arcs come from the latest internal paths; an earliest-path view, or
 that margin at the bank registers, is the fix. At the top's own margin of 25 ps
 for every path, 4,635 endpoints would need buffers, beyond the 10% budget.
 
+``make own-scan-top`` on the ECO netlist and chain list, with the partition
+netlist and chain list that the route was built against (``OWN_PORT_NETLIST``,
+``OWN_CHAINS``), passed 52 of 52 chains (74,630 stages) in 87 s, 82 s of it in
+the Verilator build with four jobs. ``make own-scan-port`` on that partition
+netlist passed 6 of 6 chains (8,751 stages). The top's own chains 48 to 50 had
+1,156 stages and chain 51 had 1,154, each returned as shifted in.
+
+Flat timing against sign-off
+----------------------------
+
+``make own-flat-timing`` was run on the ECO netlist and the partition netlist
+that it was built against, with sign-off's SPEF of both levels. Sign-off's
+figures are from its own run on the same layout, with the partition views from
+before their arcs were corrected. Paths were grouped by start and end in
+separate sta sessions. The flat check picked the same reference registers as
+sign-off, ``u_mcast.g_column[1].slot_data[0][1]`` at 527.0 ps at SS and
+``u_mcast.g_column[0].slot_data[1][18]`` at 371.8 ps at FF.
+
+.. list-table:: Functional setup at SS (endpoints, worst slack in ps)
+   :header-rows: 1
+
+   * - paths
+     - flat
+     - sign-off
+   * - crossbar ingress into ``u_xbi`` (``xbi_slot``, ``xbi_vc``,
+       ``xbi_valid``)
+     - 688, -92.7
+     - 14, -40.9
+   * - the top's multicast slot flops into ``u_pack`` (``mc_slot``)
+     - 100, -61.3
+     - none
+   * - ``u_mgmt`` writes into ``u_cfg`` (``cfg_wdata``, ``cfg_addr``)
+     - 25, -190.0
+     - 2, -76.8
+   * - ``u_cfg`` answers into ``u_mgmt.answer_data``
+     - 2, -105.3
+     - 2, -127.1
+   * - ``u_mcast`` drop counters and ``u_mgmt`` answer to response, top only
+     - 32, -137.3
+     - 32, -137.3
+   * - ``mci_ready`` output
+     - 1, -14.3
+     - 1, -14.3
+   * - ``scan_in[25]`` into ``u_port4``
+     - 1, -87.4
+     - none
+   * - PCS transmit of port 5 (``p5_ptx_data``, ``p5_ptx_sof``)
+     - 14, -62.9
+     - 12, -40.1
+
+.. list-table:: Functional hold at FF (endpoints, worst slack in ps)
+   :header-rows: 1
+
+   * - paths
+     - flat
+     - sign-off
+   * - window writes from ``u_pack`` into the bank registers
+     - 1,052, -31.6
+     - 397, -14.3
+   * - ``u_cfg`` answers into ``u_mgmt.answer_data``
+     - 68, -24.2
+     - 7, -6.6
+   * - ``link_up`` into ``u_mcast``
+     - 2, -4.0
+     - none
+   * - the top's own scan paths, ``scan_in[49]`` into ``u_win4_0``
+     - 5, -9.8
+     - 5, -9.8
+   * - ``scan_in[34]`` and ``p5_tx_rst_n`` into ``u_port5``
+     - 2, -36.7
+     - 2, -19.5
+
+Flat shift hold at FF reads the same, except the window writes (37 endpoints,
+-27.8 ps). In shift the flat check finds no path from the packer's window data
+registers to the bank registers with ``scan_en`` at 1 (not traced), while
+sign-off reads the functional views in both modes.
+
+Crossbar ingress pins see 128 ps of slew at SS in the median and up to 518 ps,
+which the partition's input buffers turn into delay that the views'
+single-figure setup arcs did not hold. The view error check measured up to
+85.0 ps on these inputs, so flat and sign-off agree within the views' error.
+The multicast slot and management write nets reach several partitions, so the
+view error check does not compare them. The management writes (slews up to
+906 ps) differ by more than the views' error, so the flat figure was taken for
+them.
+
+The ``u_cfg`` answers read 21.8 ps worse in sign-off, where the views are
+pessimistic, and port 5's PCS outputs 22.8 ps worse flat, where the views are
+21.8 ps optimistic on the falling edge of ``ptx_data[16]``. At FF the window
+writes and ``u_cfg`` answers read about 17 ps worse flat, the fast view's
+remaining error on clock-to-output arcs. For ``scan_in[34]`` and
+``p5_tx_rst_n`` the corrected fast view gives -26.5 and -16.9 ps, so about 7 ps
+of the difference came from check arcs read without derates and about 10 ps is
+the corrected view's error. At SS the flat check finds ``scan_in[34]`` into
+``u_port5`` at -31.1 ps where sign-off reads +6.8 ps. The slow view is up to
+44.4 ps optimistic for hold, so hold at SS was taken from the flat check.
+
+Partition views against flat timing
+-----------------------------------
+
+``make own-view-error`` with the corrected views of af89f7d read the ECO
+netlist, the partition netlist that it was built against, sign-off's top SPEF
+and the views of that partition. It compared 9,003 pins and left out 1,245 of
+5,616 inputs, mostly ``mc_slot`` and ``cfg_wdata``, whose nets have other
+loads.
+
+.. list-table:: ``make own-view-error``, views of af89f7d (ps)
+   :header-rows: 1
+
+   * - check
+     - pins
+     - optimistic
+     - pessimistic
+   * - setup at SS
+     - 9,003
+     - 112.4 (``u_port1/mc_valid``)
+     - 44.2 (``u_port2/mc_valid``)
+   * - hold at FF
+     - 9,003
+     - 17.5 (``u_port3/win1_wdata[22]``)
+     - 82.9 (``u_port1/mc_valid``)
+   * - hold at SS, for reference
+     - 9,003
+     - 44.4 (``u_port1/xbi_ready[1]``)
+     - 154.9 (``u_port1/mc_valid``)
+   * - setup at FF, for reference
+     - 9,003
+     - 73.6 (``u_port4/scan_in[1]``)
+     - 35.0 (``u_port2/mc_valid``)
+
+Three causes showed. The input check arcs were single figures taken with a
+sharp edge at the pin, because the views' constraints have no driving cell, so
+the delay that a slow top slew adds in the partition's input buffers was
+missing. At SS the setup error stayed under 13.8 ps at pins with less than
+50 ps of slew, reached 43.6 ps between 100 and 200 ps, and 112.4 ps above
+320 ps, beyond the slew limit. Each output pin also carried the capacitance of
+the partition's wire behind it (up to 17.4 fF), which the timer added to the
+load of the pin's clock-to-output table although the table already held it.
+``u_port3/win1_wdata[22]`` was read at 12.6 fF instead of 1.1 fF, about 15 ps
+late, which is optimistic for hold. Last, on a long, resistive top wire the
+view's output gives less wire delay than the real output buffer (at FF
+105.8 ps against 200.9 ps flat for ``u_port4/win1_wdata[22]``), which is
+optimistic for setup, up to 37.1 ps on window outputs at SS.
+
+The views have carried no output capacitance since f7694ea, and on a copy of
+this route's fast view with that change the largest hold error fell from 17.5
+to 11.0 ps. Their check arcs became tables over the input slew in efec99a,
+after which this route read 83.1 ps for setup at SS and 12.3 ps for hold at FF.
+The bounds of the check (115 and 20 ps) are the figures of the table above,
+rounded up.
+
 Not done
 --------
 
