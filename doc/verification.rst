@@ -2,10 +2,9 @@ Verification
 ============
 
 The top-level testbench ``ltl_tb`` checks ``ltl_top`` from its ports alone,
-against the Interface document, from which it was written without the RTL.
-The same bench covers the partition: ``designs/ltl_port.json`` names
-``dut.u_port0`` as its instance, so every copy of ``ltl_port`` is tested where
-it stands in the top.
+and it was written from the Interface document without the RTL. The partition
+is checked in place: ``designs/ltl_port.json`` names ``dut.u_port0`` as its
+instance, so every copy of ``ltl_port`` is tested where it stands in the top.
 
 A run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` with
 the first error and stops after twenty errors. A watchdog on simulated time
@@ -21,18 +20,17 @@ Clocks and resets
 ~~~~~~~~~~~~~~~~~
 
 ``core_clk`` runs at the period that sign-off passes in ``+period_ns``
-(0.941 ns). Each port's ``tx_clk`` runs at 1204.7 ps with its own offset
-between -200 and +200 ppm, and each ``rx_clk`` is the far end's ``tx_clk``.
-Every clock starts at a random phase, and edges are placed from an exact
-running time, so the offsets hold although the simulator rounds each delay to
-1 ps. Resets are driven as the Interface document gives them (Resets), each in
-its own clock, with lengths in their own cycles and, for a tx or rx reset, if
-wanted, at a chosen word of a flit.
+(0.941 ns). Each ``tx_clk`` runs at 1204.7 ps with its own offset between -200
+and +200 ppm, and each ``rx_clk`` is the far end's ``tx_clk``. Clocks start at
+random phases, and edges are placed from an exact running time, so the offsets
+hold although the simulator rounds each delay to 1 ps. Resets are driven as
+the Interface document gives them (Resets), and a tx or rx reset can start at a
+chosen word of a flit.
 
-Every design input is computed at a rising edge and applied at the falling
-edge after it. Verilator lets a nonblocking write from a suspended task reach
-the design at the edge where it was made, and a zero-delay clock path in a
-netlist could otherwise take an input a cycle early.
+Every design input is computed at a rising edge and applied at the next falling
+edge. Verilator lets a nonblocking write from a suspended task reach the design
+at the edge where it was made, and a zero-delay clock path in a netlist could
+otherwise take an input a cycle early.
 
 Ports are paired 0-1, 2-3, 4-5 and 6-7. Below, A is a port and B its far end.
 
@@ -40,117 +38,115 @@ Link model
 ~~~~~~~~~~
 
 One model per direction carries A's ``ptx_`` words to B's ``prx_`` one
-``tx_clk`` cycle later and checks what A sends:
+``tx_clk`` cycle later. It checks every flit that A sends against the Interface
+document (Flit format, Link protocol). A flit is 16 words on consecutive cycles
+with ``sof`` on the first, and only a link reset may cut one short, after which
+an init flit follows. The trailer holds the CRC-32 and zeros above, the header
+sets no reserved type or bit, valid slots come first, and a slot without a
+valid descriptor is zero. A non-data flit has sequence 0, control and init
+flits carry no slot, and an init flit has ack 255 and no NAK.
 
-* every flit is 16 words on consecutive cycles with ``sof`` on the first, and
-  only a link reset may cut a flit short, after which an init flit follows;
-* the trailer holds the CRC-32 and zeros above, the header sets no reserved
-  type or bit, valid slots come first and a slot without a valid descriptor
-  is zero;
-* a non-data flit has sequence 0, control and init flits carry no slot, and
-  an init flit has ack 255 and no NAK;
-* after every init the data flits start at sequence 0 and run on by one
-  (Design review, R8), and a replay stays within the last 32 flits and repeats
-  the stored descriptors and slots exactly;
-* an acknowledge from A never covers a flit that B has not sent since its
-  init, and A sends no second NAK before its acknowledge has moved on;
-* after an init, A sends no data or control flit before a good flit echoing
-  its new epoch has reached it;
-* while A is up, no two headers are further apart than KEEPALIVE core cycles
-  plus 32 ``tx_clk`` cycles;
-* ``ptx_valid`` is low from the fourth cycle of a tx reset on;
-* on an idle link, when the run asks for it, A acknowledges a data flit and
+After every init the data flits start at sequence 0 and run on by one (Design
+review, R8), and a replay stays within the last 32 flits and repeats the stored
+descriptors and slots exactly. An acknowledge from A never covers a flit that B
+has not sent since its init, A sends no second NAK before its acknowledge has
+moved on, and after an init A sends no data or control flit before a good flit
+echoing its new epoch has reached it. The bench adds bounds of its own:
+
+* While A is up, no two headers are further apart than KEEPALIVE core cycles
+  plus 32 ``tx_clk`` cycles. ``ptx_valid`` is low from the fourth cycle of a
+  tx reset on.
+* On an idle link, when the run asks for it, A acknowledges a data flit and
   sends a changed credit count within 250 ns, and a control flit with nothing
-  new comes no sooner than KEEPALIVE after the last header;
-* a replay with no NAK delivered to A in the last 400 ns is a timeout. It
-  comes no sooner than TIMEOUT (less 60 ns) after the oldest unacknowledged
-  flit was first sent, and never reaches back to a flit acknowledged to A
-  more than 150 ns before;
-* when the run arms it, the first replay after A's acknowledges stop comes one
-  TIMEOUT later (within -60 and +200 ns), and the next one TIMEOUT after that
+  new comes no sooner than KEEPALIVE after the last header.
+* A replay with no NAK delivered to A in the last 400 ns is a timeout. It comes
+  no sooner than TIMEOUT (less 60 ns) after the oldest unacknowledged flit was
+  first sent, and never reaches back to a flit acknowledged to A more than
+  150 ns before.
+* When the run arms it, the first replay after A's acknowledges stop comes one
+  TIMEOUT later (within -60 and +200 ns) and the next one TIMEOUT after that
   (within -60 and +100 ns). A sooner replay with a NAK delivered to A in the
   400 ns before it is the NAK's, and the window then opens one TIMEOUT after
   that replay (within -60 and +100 ns).
 
-The model can corrupt a bit, drop a flit, cut a flit short, hold the link
-down, insert idle cycles inside a flit, rewrite a header with a fresh CRC
-(into the reserved type, or with a forged NAK) and send lone first words.
-Rates are per mille of flits, set by the run or by ``+corrupt``, ``+drop``,
-``+corrupt_replay``, ``+chop``, ``+gap`` and ``+reserved``. At B's side it
-counts the bad, cut-short and reserved flits delivered, and the CRC-good data
-flits of the steady window, which give ``link_gbps``. Words that reach B while
-its ``rx_rst_n`` is asserted are dropped with their flit, as B drops them, so
-the word or two that a netlist can send from random flop values before its tx
-reset acts are not counted.
+For the idle-link checks a header answers a data flit if its ack covers the
+flit and the flit reached A more than 10 ns before it, and a NAK answers a
+flit ahead of sequence. A flit waiting for its answer holds up no other. A
+header that starts less than 15 ns after a duplicate's last word may have been
+built before A judged the duplicate, so A may answer once more. Both margins
+come from the RTL, where a port judges a flit about 7 ns after its last word
+and a header leaves about 6 ns after it is built.
 
-The idle-link checks take a header as the answer to a data flit that reached
-A more than 10 ns before it if its ack covers the flit, and a NAK as the
-answer to a flit ahead of sequence. A flit waiting for its answer holds up no
-other. A header that starts less than 15 ns after a duplicate's last word may
-have been built before A judged the duplicate, so A may answer once more with
-its next header. Both margins come from the RTL, where a port judges a flit
-about 7 ns after its last word and a header leaves about 6 ns after it is
-built.
+The model can corrupt a bit, drop a flit, cut a flit short, hold the link down,
+insert idle cycles inside a flit, rewrite a header with a fresh CRC (into the
+reserved type, or with a forged NAK) and send lone first words, at rates per
+mille of flits set by the run or by ``+corrupt``, ``+drop``,
+``+corrupt_replay``, ``+chop``, ``+gap`` and ``+reserved``. At B it counts the
+bad, cut-short and reserved flits delivered, and the CRC-good data flits of the
+steady window, which give ``link_gbps``. Words that reach B while its
+``rx_rst_n`` is asserted are dropped with their flit, as B drops them, so the
+word or two that a netlist can send from random flop values before its tx
+reset acts are not counted.
 
 In the register run the model also sends each port a late duplicate, a copy of
 the far end's last data flit with its latest header fields. The port's sink
 returns a held credit as word 6 of the copy goes out, so the port is sending a
-credit header when it judges the copy, and it must still send another header
-within 250 ns. The model checks that the port did start that header.
+credit header when it judges the copy, and it must still start another header
+within 250 ns.
 
 Crossbar model and scoreboard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each port has a source of packets on four VCs with random lengths of 1 to 20
-slots. A slot carries its source port, VC, packet number, slot index and
-length in its low 64 bits and a hash of them in the high 64 bits. The source
-offers on a VC whose ``xbi_ready`` was high if there is one, and otherwise on
-any VC, which checks that the port takes nothing without ``xbi_ready``.
+slots. A slot carries its source port, VC, packet number, slot index and length
+in its low 64 bits and a hash of them in the high 64 bits. The source offers on
+a VC whose ``xbi_ready`` was high if there is one, and otherwise on any VC, to
+check that the port takes nothing without ``xbi_ready``.
 
 B's sink checks each slot against A's source records: order within a packet,
-``xbe_last`` on the last slot, and growing packet numbers on each VC. A
-missing packet is allowed only if its first slot was taken before a link event
-on that pair had settled (1.5 us after its end) and its last slot no more than
-3 us before the event started. A link event is any reset, REINIT or cut that
-the bench causes. ``xbe_abort[v]`` must come only for a partly delivered
-packet and only across a link event, and the next packet on that VC must
-start at slot 0. At the end no packet may be open, or lost without an event.
+``xbe_last`` on the last slot, and growing packet numbers on each VC. A link
+event is any reset, REINIT or cut that the bench causes. A packet may go
+missing only if its first slot was taken before a link event on that pair had
+settled (1.5 us after its end) and its last slot no more than 3 us before the
+event started. ``xbe_abort[v]`` must come only for a partly delivered packet
+and only across a link event, and the next packet on that VC must start at
+slot 0. At the end no packet may be open, or lost without an event.
 
 The sink grants 24 to 255 credits per VC from the first cycle after the core
 reset and returns one per delivered slot after 1 to 6 cycles, also during link
-resets. A slot on a VC for which the port holds no credit fails (a credit
-given in the same cycle not counting), so the crossbar's buffers are never
-exceeded. Every run ends with a credit audit
-(Design review, R2): the sinks stop returning credits while every source keeps
+resets. A slot on a VC for which the port holds no credit fails (a credit given
+in the same cycle does not count), so the crossbar's buffers are never
+exceeded. In the credit audit that ends every run
+(Design review, R2) the sinks stop returning credits while every source keeps
 offering, and each VC must end with exactly as many slots delivered as credits
 given.
 
 Multicast and management
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The multicast source sends whole packets on ``mci_`` with a mask, one packet
-at a time, and they go through the same scoreboard, so a multicast and a
-crossbar packet on one VC may come in either order but never interleave. It
-can also give the later slots of a packet an empty or random ``mci_mask``, and
-offer unrecorded one-slot packets in every cycle, any of which the scoreboard
-fails if delivered.
+The multicast source sends whole packets on ``mci_`` with a mask, one at a
+time, through the same scoreboard, so a multicast and a crossbar packet on one
+VC may come in either order but never interleave. It can give the later slots
+of a packet an empty or random ``mci_mask``, and offer unrecorded one-slot
+packets in every cycle, any of which fails if delivered.
 
-Management requests go out one at a time on ``mgi_``, with a register model
-behind them. Each response must carry the op, target, address and tag of its
+Management requests go out one at a time on ``mgi_`` with a register model
+behind them. A response must carry the op, target, address and tag of its
 request, the error flag for an unknown op or target, read data only for a good
-read, and zeros elsewhere, and must hold until ``mgo_ready``, which the
+read, and zeros elsewhere, and it must hold until ``mgo_ready``, which the
 register run toggles at random. A response with no request outstanding fails.
 
 Link reset handshake
 ~~~~~~~~~~~~~~~~~~~~
 
 For each port the bench runs a copy of the link reset handshake (Interface,
-Resets, End of a link reset) from the port's clocks and reset inputs. The copy
-knows the core, tx and rx resets but not REINIT, the replay limit or the
-silence rule, which can only start or lengthen a link reset. In every run
-``xbi_ready`` must be low whenever the copy holds the link in reset, and where
-the multicast run has emptied the ingress queues it must follow the copy cycle
-for cycle, except at the port that takes REINIT.
+Resets, End of a link reset) from the port's clocks and reset inputs. It knows
+the core, tx and rx resets but not REINIT, the replay limit or the silence
+rule, which can only start or lengthen a link reset. In every run
+``xbi_ready`` must be low
+whenever the copy holds the link in reset, and where the multicast run has
+emptied the ingress queues it must follow the copy cycle for cycle, except at
+the port that takes REINIT.
 
 Runs
 ----
@@ -165,16 +161,15 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
      - what it does and checks
      - covers
    * - ``test=workload``
-     - All ports both ways at full rate on all VCs, 160 credits per VC. Over
-       a 4 us steady window from 1.4 us it prints ``link_gbps`` (the lowest
-       port and direction), ``payload_gbps`` (the lowest egress, between the
-       starts of delivery bursts) and the window, for the power run.
-       CRC_ERRORS and REPLAYS must stay 0.
+     - All ports both ways at full rate on all VCs, 160 credits per VC. Prints
+       ``link_gbps`` (lowest port and direction), ``payload_gbps`` (lowest
+       egress, between starts of delivery bursts) and the steady window (4 us
+       from 1.4 us) for the power run. CRC_ERRORS and REPLAYS stay 0.
      - Throughput; R1 at depth 6
    * - ``test=errors``, and with ``+seed=2``
-     - TIMEOUT 300. Corrupted, dropped and cut-short flits, reserved-type flits
-       (8 per mille), idle words inside flits and replays corrupted again on
-       every link, until every link has sent 300 data flits, so every sequence
+     - TIMEOUT 300. Every link gets corrupted, dropped and cut-short flits,
+       reserved-type flits (8 per mille), idle words inside flits and
+       corrupted replays until it has sent 300 data flits, so every sequence
        and credit count wraps. Multicast with random masks. Port 0's
        acknowledges are cut for 2.5 timeouts to time its timeout replays. No
        loss, LINK_RESETS unchanged, CRC_ERRORS exactly the bad and cut-short
@@ -186,44 +181,43 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
        with 255 credits. Every egress must carry at least 92.0 Gb/s.
      - R7
    * - ``test=mcast``
-     - Port 3 held in tx reset, random masks at full rate, with empty and
-       then random masks on later slots. A 16 to 20-slot packet to ports 0, 1
-       and 5 is held after its sixth slot while port 5 takes a tx reset, and
-       the next packet on that VC must reach port 5's far end whole. MC_DROPS
-       must be exact (ports 2 and 3 for every packet masked to them, port 5
-       once), unchanged by writes to top addresses 8 to 15, which read 0, and
-       cleared by a write. Port 3's ``xbi_ready`` stays low. Then trials of a
-       three-slot or one-slot packet to one port of each pair, three of which
-       take a tx reset, an rx reset and REINIT with ``link_up`` falling from
-       two cycles before the last slot's offer to one cycle after it, until
-       every offset has occurred for each kind (eight to sixteen trials). A
-       port whose ``link_up`` falls by the offer counts once in MC_DROPS, one
-       that falls after a one-slot packet's offer not at all, and the fourth
-       port delivers the packet. Last, core resets at five cycles of a
-       five-slot packet leave MC_DROPS at 0, and the next packet reaches every
-       port.
+     - Port 3 held in tx reset, random masks at full rate, then empty and
+       random masks on later slots. A 16 to 20-slot packet to ports 0, 1 and 5
+       is held after its sixth slot while port 5 takes a tx reset, and the
+       next packet on that VC must reach port 5's far end whole. MC_DROPS
+       exact (ports 2 and 3 for every packet masked to them, port 5 once),
+       unchanged by writes to top addresses 8 to 15 (which read 0), cleared
+       by a write. Port 3's ``xbi_ready`` stays low. Then three-slot or
+       one-slot packets to one port of each pair, three of which take a tx
+       reset, an rx reset and REINIT with ``link_up`` falling from two cycles
+       before the last slot's offer to one cycle after it, until every offset
+       has occurred for each kind (eight to sixteen trials). A port whose
+       ``link_up`` falls by the offer counts once in MC_DROPS, one that falls
+       after a one-slot packet's offer not at all, and the fourth port
+       delivers the packet. Last, core resets at five cycles of a five-slot
+       packet leave MC_DROPS at 0, and the next packet reaches every port.
      - R4; F1; F2; Multicast; Packets across a link reset; top addresses 8
        to 15
    * - ``test=regs``
      - Reset values of every register, writes with all bits set above the
        fields, writes to read-only and unused addresses, unknown ops and
        targets. One corrupted flit makes CRC_ERRORS 1 and REPLAYS count, and
-       writes clear them. KEEPALIVE 24 on an idle link is checked on the wire,
-       where TIMEOUT 40 must never fire. A NAK forged into a reserved-type flit
-       must leave port 7's REPLAYS and CRC_ERRORS as they are and draw no NAK,
-       and in a control flit it must start exactly one replay. The idle-link
-       checks run for 2.5 us of trickle traffic at TIMEOUT 300, for
-       back-to-back duplicate bursts and for one late duplicate into every
-       port. REINIT from UP and twice in a row moves the epoch by one and two
-       and counts LINK_RESETS at both ends. SEQ is checked once all is
-       acknowledged. Last, the saturation phase.
+       writes clear them. KEEPALIVE 24 on an idle link checked on the wire,
+       where TIMEOUT 40 must never fire. A NAK forged into a reserved-type
+       flit leaves port 7's REPLAYS and CRC_ERRORS as they are and draws no
+       NAK, and in a control flit it starts exactly one replay. Idle-link
+       checks for 2.5 us of trickle traffic at TIMEOUT 300, for back-to-back
+       duplicate bursts and for one late duplicate into every port. REINIT
+       from UP and twice in a row moves the epoch by one and two and counts
+       LINK_RESETS at both ends. SEQ once all is acknowledged. Last, the
+       saturation phase.
      - Registers; Management; counters
    * - ``test=reset_core``
      - A 16-cycle core reset in full traffic, with a management read of
        TIMEOUT and every sink's first credit in the first cycle after it.
-       Registers are back at reset values, and LINK_RESETS reads 0. With the
-       sources stopped, 2,050 REINITs in a row to port 0 must count exactly
-       (past bit 11). A second core reset comes while the links come up.
+       Registers back at reset values, LINK_RESETS 0. With the sources
+       stopped, 2,050 REINITs in a row to port 0 must count exactly (past bit
+       11). A second core reset while the links come up.
      - Resets; R3
    * - ``test=reset_tx``, ``test=reset_rx``
      - Each port's tx (rx) reset alone at 8 cycles in mid-traffic, at word 0
@@ -237,56 +231,50 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
        with random masks.
      - R2, R3, R5, R8; Resets
    * - ``test=reset_all``, and with ``+seed=2``
-     - Core, tx and rx resets of every port together at their minimum
-       lengths at random times (in traffic, while the links come up, and
-       later) with multicast alongside. Registers are back at reset values
-       and every VC carries traffic again.
+     - Core, tx and rx resets of every port together at their minimum lengths
+       at random times (in traffic, while the links come up, and later), with
+       multicast. Registers back at reset values, and every VC carries traffic
+       again.
      - Resets, from a random state
    * - ``test=deadlink``
      - KEEPALIVE 0 (acts as 1) on half the ports at a time with silent far
-       ends: exactly one link reset each, then INIT. The silence rule at
-       KEEPALIVE 200 and REPLAY_LIMIT 3: a 300-cycle cut passes with no link
-       reset or loss, and a 900-cycle cut takes the silent far end down no
-       sooner than 600 cycles, and the link comes back. Port 2's output cut for
-       good at TIMEOUT 300, KEEPALIVE 1000 and REPLAY_LIMIT 3: port 3 replays
-       exactly twice (wire and REPLAYS), takes its link reset after three
-       timeouts, ports 2 and 3 leave UP, and multicast to the other ports goes
-       on with MC_DROPS counting ports 2 and 3 only. Port 6's output cut at
-       KEEPALIVE 100 and REPLAY_LIMIT 0: port 7 goes down after one keepalive
-       interval without replaying. Last, with every flit of port 4
-       acknowledged, port 4 gets REPLAY_LIMIT 4 and TIMEOUT 0, its acknowledges
-       are cut and its source restarts: it goes down within 300 ns with exactly
-       3 more REPLAYS.
+       ends: exactly one link reset each, then INIT. Silence rule at KEEPALIVE
+       200 and REPLAY_LIMIT 3: a 300-cycle cut passes with no link reset or
+       loss, a 900-cycle cut takes the silent far end down no sooner than 600
+       cycles, and the link comes back. Port 2's output cut for good at
+       TIMEOUT 300, KEEPALIVE 1000 and REPLAY_LIMIT 3: port 3 replays exactly
+       twice (wire and REPLAYS) and takes its link reset after three timeouts,
+       ports 2 and 3 leave UP, and multicast to the others goes on with
+       MC_DROPS counting ports 2 and 3 only. Port 6's output cut at KEEPALIVE
+       100 and REPLAY_LIMIT 0: port 7 goes down after one keepalive interval
+       without replaying. Last, port 4 with every flit acknowledged gets
+       REPLAY_LIMIT 4 and TIMEOUT 0, its acknowledges are cut and its source
+       restarts. It must go down within 300 ns with exactly 3 more REPLAYS.
      - Data, acknowledge and replay; the silence rule; R4
 
-Saturation phase
-~~~~~~~~~~~~~~~~
-
-The register run ends by driving CRC_ERRORS and MC_DROPS to 0xFFFF. The odd
-ports are held in tx reset and the even ones are written REINIT, so every
-``link_up`` is low and the even ports wait in INIT. The link model sends 65,599
-lone first words into each even port and cuts the even ports' init flits, so
-lone words reach the odd ports too. The multicast source offers 65,599 one-slot
-packets to all eight, one a cycle. This takes 79 us of simulated time, because
-a word arrives at most once per ``rx_clk`` cycle. CRC_ERRORS must then read
-0xFFFF at the even ports and 0 at the odd ones, which drop what arrives in
-their own link reset, and every MC_DROPS 0xFFFF, also after writes to top
-addresses 8 to 15. Port 0's CRC_ERRORS and MC_DROPS of ports 1 and 6 are
-cleared and must count exactly the next 100 events. The odd ports are released
-and every link must come up.
+The register run ends with a saturation phase that drives CRC_ERRORS and
+MC_DROPS to 0xFFFF. The odd ports are held in tx reset and the even ones are
+written REINIT, so every ``link_up`` is low and the even ports wait in INIT.
+The link model sends 65,599 lone first words into each even port and cuts the
+even ports' init flits, so lone words reach the odd ports too, while the
+multicast source offers 65,599 one-slot packets to all eight, one a cycle. This
+takes 79 us of simulated time, because a word arrives at most once per
+``rx_clk`` cycle. CRC_ERRORS must then read 0xFFFF at the even ports and 0 at
+the odd ones, which drop what arrives in their own link reset, and every
+MC_DROPS 0xFFFF, also after writes to top addresses 8 to 15. Port 0's
+CRC_ERRORS and MC_DROPS of ports 1 and 6 are cleared and must count exactly
+the next 100 events. The odd ports are then released and every link must come
+up.
 
 Results
 -------
 
-The twelve runs pass in the mutant runs under Mutants (RTL of c23b4ce, bench
-of 2abd475), which report 22.4 s of simulation at the top and 23.3 s in the
-partition (``rtl_simulation_s``) of the 40 s allowed, on a shared machine. The
-register run is the longest, with 102 us of simulated time.
+The twelve runs pass in the mutant runs (see Mutants), with 22.4 s of
+simulation at the top and 23.3 s in the partition (``rtl_simulation_s``) of the
+40 s allowed, on a shared machine. The register run is the longest, with 102 us
+of simulated time.
 
-``make bench`` on the RTL of 99c9459 gave these figures against the Interface
-document's 106.25 and 92.97 Gb/s:
-
-.. list-table::
+.. list-table:: ``make bench`` on the RTL of 99c9459 (Gb/s)
    :header-rows: 1
 
    * - figure
@@ -306,14 +294,13 @@ document's 106.25 and 92.97 Gb/s:
      - 92.0 min (R7)
 
 The lowest link is port 3 to port 2, whose ``tx_clk`` is 200 ppm slow and can
-carry at most 106.25 x (1 - 200e-6) = 106.229 Gb/s. Every direction carried
-207 or 208 data flits in the window with no control flit between them. The
-workload prints ``FIGURE steady_from_ns 1428.2`` and ``FIGURE steady_to_ns
-5428.2``, the window for a power run's activity.
-
-``make bench-depths`` runs the workload on copies of the RTL with
-``PCS_FIFO_DEPTH`` 4 and 8 (Design review, R1). Both give 106.23 and 92.94
-Gb/s, as depth 6 does, so line rate holds over the accepted range.
+carry at most 106.25 x (1 - 200e-6) = 106.229 Gb/s. Every direction carried 207
+or 208 data flits in the window with no control flit between them. The workload
+prints ``FIGURE steady_from_ns 1428.2`` and ``FIGURE steady_to_ns 5428.2``, the
+window for a power run's activity. ``make bench-depths`` runs the workload on
+copies of the RTL with ``PCS_FIFO_DEPTH`` 4 and 8 (Design review, R1). Both give
+106.23 and 92.94 Gb/s, as depth 6 does, so line rate holds over the accepted
+range.
 
 Coverage
 ~~~~~~~~
@@ -335,8 +322,8 @@ was reached, and no code is excluded.
      - 753 of 753
      - 344 of 344
 
-A reached line need not have its corner case checked. REPLAYS, for example,
-is never driven to 0xFFFF. Coverage runs in CI (``make test``, target
+A reached line need not have its corner case checked (REPLAYS, for example, is
+never driven to 0xFFFF). Coverage runs in CI (``make test``, target
 ``function``), where ``make function`` took 20.1 min on four CPUs, so ``make
 test`` is over its aim of 20 minutes.
 
@@ -345,10 +332,9 @@ Gate-level simulation
 
 ``signoff run signoff/ltl_port.toml --only lock,design,gatesim`` runs the
 twelve runs on the partition's synthesized and final netlists, from three
-random starts and from all ones, with every ``ltl_port`` of the top replaced
-by the netlist. With the bench of 3c75a11 all 24 pass, and the RTL errors
-runs pass from the same starts. Gate-level simulation of the top was not
-run.
+random starts and from all ones, with every ``ltl_port`` of the top replaced by
+the netlist. With the bench of 3c75a11 all 24 pass, and the RTL errors runs
+pass from the same starts. Gate-level simulation of the top was not run.
 
 Mutants
 ~~~~~~~
@@ -356,7 +342,7 @@ Mutants
 ``make function`` runs ``signoff run ... --only
 lock,design,bench,coverage,mutants`` at both levels. The latest draws, with
 ``-j 4`` on the RTL of c23b4ce and the bench of 2abd475, pass both levels'
-bars:
+bars.
 
 .. list-table::
    :header-rows: 1
@@ -376,18 +362,18 @@ bars:
 
 The handshake copy catches ``ltl_link.sv:134`` (``!tx_acknowledge`` stuck at
 1), which starts INIT one or two cycles early, in every run at power-up
-(credited to ``test=reset_all``). The
-late duplicates catch the top's ``header_sent`` mutant in ``ltl_txframe``.
+(credited to ``test=reset_all``). The late duplicates catch the top's
+``header_sent`` mutant in ``ltl_txframe``.
 
 The partition's window flag mutant (``ltl_retry.sv:116``, ``window_used <=
-8'd31`` stuck at 0) shuts the flag for one cycle after each flit closes. Only
-the register run's 20 us watchdog stops it, before its saturation phase, which
-the default seed reaches at 19.7 us, so this catch rests on a margin of time.
-With a 40 us watchdog it passes every check. At full rate it changes no flit.
-With a trickle of slots it moves slots into the next partly filled flit: the
-register run sends 4,256 data flits against 3,764. The Interface document
-leaves the filling of flits open, and by our reading of the RTL the 32-flit
-window holds, so no check was added.
+8'd31`` stuck at 0) shuts the flag for one cycle after each flit closes. It is
+caught only because the register run's 20 us watchdog stops it before the
+saturation phase, which the default seed reaches at 19.7 us, so the catch rests
+on a margin of time. With a 40 us watchdog it passes every check. At full rate
+it changes no flit, and with a trickle of slots it moves slots into the next
+partly filled flit (the register run sends 4,256 data flits against 3,764). The
+Interface document leaves the filling of flits open, and by our reading of the
+RTL the 32-flit window holds, so no check was added.
 
 .. list-table:: Survivors of the latest draws (partition)
    :header-rows: 1
@@ -400,7 +386,7 @@ window holds, so no check was added.
      - a redundant reset (judged from the RTL)
    * - ``ltl_link.sv:179``, ``drain_cycles != 2'd3`` stuck at 0
      - the receive FIFO's reader leaves reset two cycles later and reads the
-       same words. Run against the twelve runs, it changed no header,
+       same words. Against the twelve runs it changed no header,
        ``xbi_ready`` or ``xbe_abort``.
    * - ``ltl_txframe.sv:125``, ``link_state == LINK_UP`` stuck at 1 in
        ``sender_wants``
@@ -409,14 +395,14 @@ window holds, so no check was added.
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
-Each check was run once against a copy of the RTL or the bench with one
-change that breaks its rule. The first seven went through ``signoff run
-signoff/ltl_top.toml --only design,bench`` on the RTL of e164931, and each
-failed only in the runs listed. The rest were built by Verilator from the
-files of ``designs/ltl_top.json`` as ``make bench-run`` builds them, on the
-RTL of 75eff43 (late duplicates) and of c23b4ce with the bench of 2abd475
-(multicast sweeps and handshake copy). Those marked ``-O0`` were built so and
-run in the multicast run alone, the only run with their checks.
+Each check was run once on a copy of the RTL or the bench with one change that
+breaks its rule. The first seven went through ``signoff run
+signoff/ltl_top.toml --only design,bench`` on the RTL of e164931 and failed
+only in the runs listed. The rest were built by Verilator as ``make bench-run``
+builds them, on the RTL of 75eff43 (late duplicates) and of c23b4ce with the
+bench of 2abd475 (multicast sweeps and handshake copy). Those marked ``-O0``
+were built so and run in the multicast run alone, the only run with their
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -427,10 +413,10 @@ run in the multicast run alone, the only run with their checks.
      - first error
    * - ``ltl_rxcheck``: ``end_bad <= 1'b0``
      - errors (both), regs, reset_tx, reset_rx
-     - CRC_ERRORS of the far end after a link reset reads 0, expected 1
+     - far end's CRC_ERRORS after a link reset reads 0, expected 1
    * - ``ltl_rxcheck``: ``good`` without its type term
      - regs, errors seed 2
-     - REPLAYS after a NAK in a flit of the reserved type reads 1, expected 0
+     - REPLAYS after a NAK in a reserved-type flit reads 1, expected 0
    * - ``ltl_cfg``: ``timeout = timeout_field``
      - deadlink
      - port 4 with TIMEOUT 0 took no link reset within 1000 ns
@@ -500,9 +486,9 @@ What is not checked
 * The partition's own ports (the ``cfg_`` answer timing, the ``mc_`` skid,
   ``link_up``), seen only through the top. ``mc_ready`` low with ``link_up``
   is checked only through MC_DROPS.
-* After a three-slot packet, a port whose ``link_up`` falls after the last
-  slot's offer may be counted in MC_DROPS or not, since its skid may hold back
-  that slot. The bench accepts either.
+* After a three-slot packet, whether a port whose ``link_up`` falls after the
+  last slot's offer counts in MC_DROPS. Its skid may hold back that slot, so
+  the bench accepts either.
 * Link resets started by REINIT, the replay limit or the silence rule, which
   the handshake copy does not know. For those it checks only that
   ``xbi_ready`` does not rise early.
