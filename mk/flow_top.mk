@@ -38,7 +38,8 @@ TOP_STAGE_FILES := $(addprefix flow/ltl_top/,config.mk outline.tcl floorplan.tcl
 TOP_CTS_FILES := $(addprefix flow/ltl_top/,cts.mk clock_tree.tcl clock_branches.tcl repair_cts.tcl) \
     flow/common/skew_schedule.tsv $(wildcard $(TOP_PORT_VIEWS)/ltl_port_*.lib)
 TOP_ROUTE_FILES := flow/ltl_top/route.mk flow/ltl_top/global_route.tcl flow/ltl_top/global_route_post.tcl \
-    flow/ltl_top/clock_rebalance.tcl flow/ltl_top/detail_route_pre.tcl flow/ltl_top/partition_class.tcl
+    flow/ltl_top/clock_rebalance.tcl flow/ltl_top/clock_bias.tsv flow/ltl_top/detail_route_pre.tcl \
+    flow/ltl_top/partition_class.tcl
 TOP_RTL_SUM := $(call content_sum,$(addprefix $(CURDIR)/,$(shell python3 -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/ltl_top.json)))
 top_keep = $(if $(or $(filter 1,$(TOP_KEEP_SYNTHESIS)),$(filter $(TOP_RTL_SUM),$(call stored_sum,$(TOP_RESULTS)/rtl.sha1))),-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc)
@@ -126,11 +127,17 @@ TOP_ECO_FILES := $(addprefix flow/ltl_top/,eco.tcl eco_repair.tcl eco_route.tcl)
 top_eco_orfs = $(top_orfs) RESULTS_DIR=$(TOP_ECO)/results LOG_DIR=$(TOP_ECO)/logs \
     REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects
 
-$(TOP_ECO)/results/eco.stamp: $(call stamp_due,$(TOP_ECO)/results/eco.stamp,$(TOP_ECO_FILES))
+# TOP_ECO_REPAIR=0 keeps the renaming alone: the database is the routed one with
+# its nets renamed, and the repair and its route are left out.
+TOP_ECO_REPAIR ?= 1
+top_eco_sum = $(shell (cat $(TOP_ECO_FILES); echo repair=$(TOP_ECO_REPAIR)) | sha1sum | cut -c1-40)
+
+$(TOP_ECO)/results/eco.stamp: $(if $(filter $(top_eco_sum),$(call stored_sum,$(TOP_ECO)/results/eco.stamp)),,FORCE)
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO)/names $(TOP_ECO)/results $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
 	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco.tcl RUN_LOG_NAME_STEM=eco_names \
 	    ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_OUTPUT=$(TOP_ECO)/names/6_final.odb
+ifeq ($(TOP_ECO_REPAIR),1)
 	$(SIGNOFF) run signoff/ltl_top.toml --only parasitics -D routed=$(TOP_ECO)/names --out $(TOP_ECO)/rc
 	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
 	    ECO_INPUT=$(TOP_ECO)/names/6_final.odb ECO_OUTPUT=$(TOP_ECO)/names/6_eco_repaired.odb \
@@ -138,9 +145,12 @@ $(TOP_ECO)/results/eco.stamp: $(call stamp_due,$(TOP_ECO)/results/eco.stamp,$(TO
 	    ECO_ROUTE_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt
 	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	    ECO_INPUT=$(TOP_ECO)/names/6_eco_repaired.odb
+else
+	cp $(TOP_ECO)/names/6_final.odb $(TOP_ECO)/results/6_1_fill.odb
+endif
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/results/6_1_fill.sdc
 	$(top_eco_orfs) do-6_report do-gds
-	cat $(TOP_ECO_FILES) | sha1sum | cut -c1-40 > $@
+	echo $(top_eco_sum) > $@
 
 top-eco: top-final
 	$(MAKE) --no-print-directory $(TOP_ECO)/results/eco.stamp

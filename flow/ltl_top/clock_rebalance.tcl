@@ -6,6 +6,14 @@
 # between the levels. Here the delay buffers of the register leaves, the partition
 # taps and the SRAM pins are added or taken out, a buffer at a time, against the
 # routed estimate, and only the changed nets are routed again.
+#
+# The estimate itself is off at some pins: on the fifth route it put the partitions'
+# clock pins 3 to 24 ps and the SRAMs' 10 to 33 ps later (relative to the registers
+# that each is balanced against) than sign-off's extraction of the routed top, so
+# that the partitions' flops came early and failed setup at their crossbar inputs,
+# and the SRAMs led their bank registers by up to 114 ps against 80. Each target
+# moves by its pin's bias from the table that clock_bias.py measured on a routed
+# top (CLOCK_BIAS), and lands on its target once the top is routed and extracted.
 
 set ::ltl_block [ord::get_db_block]
 set ::ltl_micron [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -139,6 +147,26 @@ foreach inst [$block getInsts] {
     }
 }
 
+# estimate's bias at each partition and SRAM clock pin
+set bias [dict create]
+set table [open $::env(CLOCK_BIAS)]
+foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string match #* $line] || [string match pin\t* $line]} {
+        continue
+    }
+    set fields [split $line "\t"]
+    if {[llength $fields] != 5 || ![string is double -strict [lindex $fields 4]]} {
+        error "clock_rebalance.tcl: unparsed line in $::env(CLOCK_BIAS): $line"
+    }
+    dict set bias [lindex $fields 0] [lindex $fields 4]
+}
+close $table
+foreach name [concat $partitions $srams] {
+    if {![dict exists $bias $name]} {
+        error "clock_rebalance.tcl: no bias for $name in $::env(CLOCK_BIAS)"
+    }
+}
+
 # SRAM lead from the skew schedule
 set lead ""
 set schedule [open $::env(SKEW_SCHEDULE)]
@@ -153,26 +181,28 @@ if {![string is double -strict $lead]} {
     error "clock_rebalance.tcl: no sram_lead offset in $::env(SKEW_SCHEDULE)"
 }
 
-proc report_balance {label registers partitions srams inside lead} {
+proc report_balance {label registers partitions srams inside lead bias} {
     set register_mean [mean [lmap pin $registers {arrival $pin}]]
     set register_arrivals [lmap pin $registers {arrival $pin}]
     puts [format "clock_rebalance.tcl: %s: registers mean %.1f ps, %.1f to %.1f ps" $label $register_mean \
         [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals]]
     foreach name $partitions {
         set pin [arrival [pin_of $name/core_clk]]
-        puts [format "clock_rebalance.tcl: %s: %s clock pin %.1f ps, flops %+.1f ps from the registers" \
-            $label $name $pin [expr {$pin + $inside - $register_mean}]]
+        puts [format "clock_rebalance.tcl: %s: %s clock pin %.1f ps, flops %+.1f ps from the registers, %+.1f ps from the target" \
+            $label $name $pin [expr {$pin + $inside - $register_mean}] \
+            [expr {$pin + $inside - $register_mean - [dict get $bias $name]}]]
     }
     foreach name $srams {
         regexp {^([^./]+)[./]} $name -> bank
-        set target [expr {[mean [lmap ref [get_pins -quiet "${bank}.*_q*/CLK"] {arrival $ref}]] + $lead}]
+        set target [expr {[mean [lmap ref [get_pins -quiet "${bank}.*_q*/CLK"] {arrival $ref}]] + $lead \
+            + [dict get $bias $name]}]
         puts [format "clock_rebalance.tcl: %s: %s clock %+.1f ps from its target" \
             $label $name [expr {[arrival [pin_of $name/clk]] - $target}]]
     }
 }
 
 refresh
-report_balance "before" $registers $partitions $srams $inside $lead
+report_balance "before" $registers $partitions $srams $inside $lead $bias
 
 for {set round 0} {$round < $rounds} {incr round} {
     set register_mean [mean [lmap pin $registers {arrival $pin}]]
@@ -190,13 +220,14 @@ for {set round 0} {$round < $rounds} {incr round} {
         if {$tap eq "NULL"} {
             error "clock_rebalance.tcl: no tap buffer clk_tap_$name"
         }
-        set offset [expr {$register_mean - [arrival [pin_of $name/core_clk]] - $inside}]
+        set offset [expr {$register_mean + [dict get $bias $name] - [arrival [pin_of $name/core_clk]] - $inside}]
         lappend partition_moves [list [$tap findITerm A] $offset [list clk_pad_${name}_* clk_pad_r*_${name}_*] $name]
     }
     set sram_moves {}
     foreach name $srams {
         regexp {^([^./]+)[./]} $name -> bank
-        set target [expr {[mean [lmap ref [get_pins -quiet "${bank}.*_q*/CLK"] {arrival $ref}]] + $lead}]
+        set target [expr {[mean [lmap ref [get_pins -quiet "${bank}.*_q*/CLK"] {arrival $ref}]] + $lead \
+            + [dict get $bias $name]}]
         lappend sram_moves [list [[$block findInst $name] findITerm clk] \
             [expr {$target - [arrival [pin_of $name/clk]]}] [list clk_sram_${bank}_* clk_pad_r*_${bank}_*] $bank]
     }
@@ -240,4 +271,4 @@ for {set round 0} {$round < $rounds} {incr round} {
     }
 }
 
-report_balance "after" $registers $partitions $srams $inside $lead
+report_balance "after" $registers $partitions $srams $inside $lead $bias

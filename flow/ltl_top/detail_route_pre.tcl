@@ -21,8 +21,10 @@ estimate_parasitics -global_routing
 
 # Slew first: on the third route a BUFx2 drove 91 fF across the management decoder
 # with a 605 ps slew, and its AND2 load took 402 ps. At global-route parasitics this
-# inserted 964 buffers in 660 nets in 4.5 minutes.
-repair_design -slew_margin 10 -cap_margin 10
+# inserted 964 buffers in 660 nets in 4.5 minutes. On the fifth route a margin of
+# 10% left four pins over the limit at sign-off's extraction (worst 381 ps against
+# 320 ps), so the margin is 20%.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns 100 -skip_buffer_removal -verbose
 global_route -start_incremental

@@ -8,8 +8,15 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # worst path at -9.9 ps at global-route parasitics and the flow's report read
 # -70.1 ps once the same database was routed and extracted, so setup is repaired
 # with most of that gap as margin.
+# Hold: the fifth route's repair reached +8.0 ps here and sign-off read -19.4 ps at
+# FF, on the window outputs into the bank registers (the partitions' clock pins
+# came early, see clock_rebalance.tcl) and on the reset input into u_rst.
 export SETUP_SLACK_MARGIN = 50
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 25
+
+# The global-route estimate's bias at the partitions' and SRAMs' clock pins against
+# sign-off's extraction, measured on the fifth route (clock_bias.py).
+export CLOCK_BIAS = $(TOP_FLOW)/clock_bias.tsv
 
 # The partition's layout from its hand-off views goes into the top's GDS. The SRAMs
 # have none (the platform allows their cells to stay empty).
