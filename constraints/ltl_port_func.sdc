@@ -30,12 +30,14 @@ set core [at_mean_arrival core_clk]
 set tx [at_mean_arrival tx_clk]
 set rx [at_mean_arrival rx_clk]
 
-# crossbar ingress and egress, across a channel
+# Crossbar ingress and egress, across a channel. These ports run straight to the
+# top's pins, whose budget is 470 ps, so the top's port buffer and the wire across
+# row A to a row B partition (about 40 ps at SS) come out of this side: 520 ps here.
 set xbar_in [get_ports {xbi_valid xbi_vc[*] xbi_last xbi_slot[*] xbe_credit[*]}]
 set xbar_out [get_ports {xbi_ready[*] xbe_valid xbe_vc[*] xbe_last xbe_slot[*] xbe_abort[*]}]
-set_input_delay {*}$core -max 470 $xbar_in
+set_input_delay {*}$core -max 520 $xbar_in
 set_input_delay {*}$core -min 0 $xbar_in
-set_output_delay {*}$core -max 470 $xbar_out
+set_output_delay {*}$core -max 520 $xbar_out
 set_output_delay {*}$core -min 0 $xbar_out
 
 # PCS transmit, abutted

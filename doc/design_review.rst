@@ -230,3 +230,29 @@ change was reviewed in the same way.
        the corrected budget. The logic is neither padded nor cut to meet the
        estimate.
      - Specification, Sizes.
+
+Found in closure
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - C1
+     - The partition's crossbar ports had the top's own budget, 470 ps. A
+       crossbar input reaches a row B partition through the top's port buffer
+       and about 60 um of wire, about 40 ps at SS, which neither level had
+       budgeted. On the fifth route the top failed setup by 50.8 ps on 24
+       crossbar inputs while the same paths had 30.8 ps in hand in the
+       partition's own sign-off.
+     - serious
+     - The partition's crossbar ports get 520 ps (Specification, Timing
+       budgets) and the partition is hardened again. The top keeps 470 ps.
+     - Partition sign-off at 520 ps, then top sign-off with its views (not
+       run yet).
+

@@ -17,18 +17,18 @@ sdc = ["constraints/ltl_port_func.sdc"]
 name = "shift"
 sdc = ["constraints/ltl_port_shift.sdc"]
 
-# crossbar ports, across a channel
+# crossbar ports, across a channel: the top's 470 ps less its port buffer and wire
 [[timing.port]]
 name = "xbi_*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.520]
 
 [[timing.port]]
 name = "xbe_*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.520]
 
 # PCS ports, abutted
 [[timing.port]]
