@@ -274,7 +274,7 @@ simulation at the top and 23.3 s in the partition (``rtl_simulation_s``) of the
 40 s allowed, on a shared machine. The register run is the longest, with 102 us
 of simulated time.
 
-.. list-table:: ``make bench`` on the RTL of 99c9459 (Gb/s)
+.. list-table:: Bench figures of the partition's recorded sign-off, RTL of c23b4ce (Gb/s)
    :header-rows: 1
 
    * - figure
@@ -284,23 +284,23 @@ of simulated time.
      - 106.23
      - 106.0 min
    * - ``payload_gbps`` (``test=workload``)
-     - 92.94
+     - 92.95
      - 92.0 min
    * - ``onevc_payload_gbps`` (``test=onevc``)
      - 92.93
      - 92.0 min (R7)
-   * - ``mcast_payload_gbps`` (``test=onevc``)
-     - 92.93
+   * - ``mcast_payload_gbps`` (``test=mcast``)
+     - 92.95
      - 92.0 min (R7)
 
 The lowest link is port 3 to port 2, whose ``tx_clk`` is 200 ppm slow and can
 carry at most 106.25 x (1 - 200e-6) = 106.229 Gb/s. Every direction carried 207
 or 208 data flits in the window with no control flit between them. The workload
-prints ``FIGURE steady_from_ns 1428.2`` and ``FIGURE steady_to_ns 5428.2``, the
+prints ``FIGURE steady_from_ns 1438.5`` and ``FIGURE steady_to_ns 5438.5``, the
 window for a power run's activity. ``make bench-depths`` runs the workload on
-copies of the RTL with ``PCS_FIFO_DEPTH`` 4 and 8 (Design review, R1). Both give
-106.23 and 92.94 Gb/s, as depth 6 does, so line rate holds over the accepted
-range.
+copies of the RTL with ``PCS_FIFO_DEPTH`` 4 and 8 (Design review, R1). On the
+RTL of 99c9459 both gave 106.23 and 92.94 Gb/s, as depth 6 did then, so line
+rate holds over the accepted range.
 
 Coverage
 ~~~~~~~~
