@@ -10,9 +10,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # with most of that gap as margin.
 # Hold: the fifth route's repair reached +8.0 ps here and sign-off read -19.4 ps at
 # FF, on the window outputs into the bank registers (the partitions' clock pins
-# came early, see clock_rebalance.tcl) and on the reset input into u_rst.
+# came early, see clock_rebalance.tcl) and on the reset input into u_rst. At 25 ps
+# the repair found 3,796 endpoints and placed about 40 buffers a minute, so 15 ps.
 export SETUP_SLACK_MARGIN = 50
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 15
 
 # The global-route estimate's bias at the partitions' and SRAMs' clock pins against
 # sign-off's extraction, measured on the fifth route (clock_bias.py).
