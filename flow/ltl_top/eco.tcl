@@ -16,4 +16,16 @@ foreach net [$block getNets] {
 }
 puts "eco.tcl: $renamed nets renamed"
 
+# The route's keep-outs at the partitions' edges (global_route.tcl) guided both
+# routers and are no layout. The router's checker would read a wire's spacing to
+# one as a violation, so they go.
+set keepouts 0
+foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] ne "NULL"} {
+        odb::dbObstruction_destroy $obstruction
+        incr keepouts
+    }
+}
+puts "eco.tcl: $keepouts routing keep-outs taken out"
+
 write_db $::env(ECO_OUTPUT)
