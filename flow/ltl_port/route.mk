@@ -13,3 +13,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # buffers (9.3% of cell area) and gained 1.4 ps at sign-off.
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
+
+# Slew margin of the repair at global routing, in percent. With none, the partition
+# hardened at a 520 ps crossbar budget left the scan enable of u_tx_fifo's read
+# register at 333.6 ps at FF in sign-off's extraction (13 pins, limit 320 ps), a
+# net of 70 loads whose own wire sets the slew, so that an LVT driver gained 1.8 ps.
+export SLEW_MARGIN = 20
