@@ -52,3 +52,8 @@ ltl_top,fifth route ECO repair at sign-off's extraction (before its route),c23b4
 ltl_top,fourth route ECO repair trial at sign-off's extraction (no route),c23b4ce,ECO repair,-63.9,-696.6,5.0,,,,runs/ltl_top/fifth_route.rst
 ltl_top,fifth route ECO detailed route (stopped twice with DRT-1231),c23b4ce,ECO route (stopped),,,,,,,runs/ltl_top/fifth_route.rst
 ltl_top,fifth route whole sign-off (names-only database),c23b4ce,sign-off (SIGNOFF OPEN),-50.8,-570.4,-28.5,,4,3758.5,runs/ltl_top/fifth_route.rst
+ltl_top,sixth route global route (edge keep-outs; balance against the estimate's bias),c23b4ce,global route,-28.9,-168.1,-15.5,0,,,runs/ltl_top/sixth_route.rst
+ltl_top,sixth route repair before detailed routing (15 ps hold margin),c23b4ce,global route,-28.9,-118.8,8.1,,,,runs/ltl_top/sixth_route.rst
+ltl_top,sixth route detailed route (twenty passes),c23b4ce,detailed route,,,,,4,,runs/ltl_top/sixth_route.rst
+ltl_top,sixth route whole sign-off (names-only database; partition at 520 ps),c23b4ce,sign-off (SIGNOFF FAIL: slack electrical routing open; lvs drc pending rows stale; levels),-26.3,-193.9,-10.6,,1,3807.3,runs/ltl_top/sixth_route.rst
+ltl_port,520 ps crossbar budget after the ECO (3 LVT swaps) and whole sign-off,c23b4ce,sign-off (electrical: 13 slew pins at FF),12.1,0,3.6,0,0,6277.5,runs/ltl_port/crossbar_budget.rst
