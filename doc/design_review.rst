@@ -245,9 +245,9 @@ Found in closure
      - cover
    * - C1
      - The partition's crossbar ports had the top's own budget, 470 ps. A
-       crossbar input reaches a row B partition through the top's port buffer
-       and about 60 um of wire, about 40 ps at SS, which neither level had
-       budgeted. On the fifth route the top failed setup by 50.8 ps on 24
+       crossbar input reaches a row B partition through the driver assumed at
+       the top's pin, the top's port buffer and about 60 um of wire, 49.7 ps at
+       SS, which neither level had budgeted. On the fifth route the top failed setup by 50.8 ps on 24
        crossbar inputs while the same paths had 30.8 ps in hand in the
        partition's own sign-off.
      - serious

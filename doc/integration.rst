@@ -333,10 +333,11 @@ In ``shift`` every port takes 4,000 ps (40% of 10 ns) against its own clock, and
 Figures of the latest top route
 -------------------------------
 
-The fifth route (run record ltl_top: fifth route) was signed off whole from
-the names-only step of its ECO stage, whose detailed route has not finished.
-The ``own-`` checks are ``make own-checks`` on the same database. Figures are at
-SS unless marked.
+The sixth route (run record ltl_top: sixth route) was signed off whole from the
+names-only step of its ECO stage, whose repair and route were not run, with the
+partition hardened at the 520 ps crossbar budget before its last slew fix (run
+record ltl_port: crossbar budget). The ``own-`` checks ran on the same
+database. Figures are at SS unless marked.
 
 .. list-table::
    :header-rows: 1
@@ -346,66 +347,66 @@ SS unless marked.
      - limit
      - run
    * - ``core_clk`` latency for the chip, mean of the top's 4,614 registers
-     - 455.0 ps, 367.0 ps at TT, 318.2 ps at FF
+     - 452.3 ps, 364.7 ps at TT, 316.1 ps at FF
      -
-     - fifth route, sign-off (clocks)
+     - sixth route, sign-off (clocks)
    * - ``core_clk`` flat insertion (latest of 66,078 sinks) and skew
-     - 491.4 ps, 64.7 ps
+     - 490.4 ps, 54.9 ps
      - 595 ps, 100 ps
-     - fifth route, ``own-clock-tree-flat``
+     - sixth route, ``own-clock-tree-flat``
    * - ``core_clk`` at the latest partition pin, top's skew
-     - 283.3 ps, 53.1 ps
+     - 289.0 ps, 53.5 ps
      - 320 ps, 60 ps
-     - fifth route, ``own-clock-tree-top``
+     - sixth route, ``own-clock-tree-top``
    * - ``pN_tx_clk`` flat insertion and skew
-     - 93.6 to 93.8 ps at even ports, 147.8 to 162.8 ps at odd ports, skew
-       10.0 ps at most
+     - 91.4 to 91.6 ps at even ports, 145.4 to 148.8 ps at odd ports, skew
+       8.2 ps at most
      - 595 ps, 80 ps
-     - fifth route, ``own-clock-tree-flat``
+     - sixth route, ``own-clock-tree-flat``
    * - ``pN_rx_clk`` flat insertion and skew
-     - 169.0 to 169.3 ps at even ports, 219.8 to 238.1 ps at odd ports, skew
-       18.7 ps at most
+     - 170.7 to 170.9 ps at even ports, 223.7 to 239.6 ps at odd ports, skew
+       22.9 ps at most
      - 595 ps, 80 ps
-     - fifth route, ``own-clock-tree-flat``
+     - sixth route, ``own-clock-tree-flat``
    * - SRAM clock lead
-     - -114.0 ps at worst (miss)
+     - -56.3 ps at worst (miss)
      - -80 +/- 15 ps
-     - fifth route, ``own-skew-schedule``
+     - sixth route, ``own-skew-schedule``
    * - static IR drop
-     - 1.95% (13.6 mV) on VSS, 1.48% on VDD, at 285.0 mW
+     - 1.95% (13.7 mV) on VSS, 1.48% on VDD, at 285.1 mW
      - 2.5%
-     - fifth route, sign-off (ir, power)
+     - sixth route, sign-off (ir, power)
    * - top's chains 48 to 51
      - 1,154, 1,154, 1,154 and 1,152 stages, returned as shifted in, and all
        52 chains flush
      -
-     - fifth route, ``own-scan-top``
+     - sixth route, ``own-scan-top``
    * - setup
-     - -50.8 ps on 24 paths from ``pN_xbi_vc`` and ``pN_xbi_valid`` into the
-       partitions (miss)
+     - -26.3 ps on 15 paths of the multicast and configuration buses into
+       ``u_port0`` and ``u_port7``; the crossbar inputs pass (miss)
      - 0
-     - fifth route, sign-off (slack)
+     - sixth route, sign-off (slack)
    * - hold
-     - -28.5 ps on ``core_rst_n``, -19.4 ps at FF on 556 endpoints (miss)
+     - -10.6 ps at FF on 147 window outputs into the bank registers (miss)
      - 0
-     - fifth route, sign-off (slack)
+     - sixth route, sign-off (slack)
    * - flat timing
-     - setup -48.9 ps, hold -27.0 ps at FF (miss)
+     - setup -21.6 ps, hold -18.2 ps at FF, shift hold -22.6 ps at FF (miss)
      - 0
-     - fifth route, ``own-flat-timing``
+     - sixth route, ``own-flat-timing``
    * - slew
-     - 4 pins over (miss)
+     - 8 pins over at SS, 10 at TT, 13 at FF (miss)
      - 0.32 ns
-     - fifth route, sign-off (electrical)
+     - sixth route, sign-off (electrical)
    * - routing, LVS, DRC
-     - 24 router violations at the east edges of ``u_port1``, ``u_port3`` and
-       ``u_port6``, 2 shorts, 4 M6.AUX.3 markers (miss)
+     - 1 router violation (M2 beside ``u_port6``'s west obstruction); LVS and
+       DRC pass
      - none
-     - fifth route, sign-off
+     - sixth route, sign-off
    * - partition views against flat timing
-     - optimistic by up to 49.8 ps for setup, 11.1 ps for hold at FF
+     - optimistic by up to 48.7 ps for setup, 11.5 ps for hold at FF
      - 115 ps, 20 ps
-     - fifth route, ``own-view-error``
+     - sixth route, ``own-view-error``
    * - top views in the hand-off
      - the third route's, with the partition before its re-hardening. Their
        Liberty clock-tree arcs read below sign-off's arrivals (``core_clk``
@@ -413,22 +414,18 @@ SS unless marked.
      -
      - ``make handoff`` at 735b820
 
-So the chip must deliver ``pN_xbi_vc`` and ``pN_xbi_valid`` up to 51 ps earlier
-than their 470 ps budget, and must not change ``core_rst_n`` until 28.5 ps after
-the reference edge (19.4 ps at FF). The router's violations lie under the
-block's obstruction and do not affect chip routing, but a DRC or LVS of the
-merged GDS will show them.
+The sign-off misses of this route lie between the top's logic and the
+partitions. Every crossbar input and output meets its 470 ps budget.
 
 Open items and estimates
 ------------------------
 
 Every miss stands in ``signoff/pending`` with its figure and cause: the top's
-slack, routing, drc, lvs and electrical checks, the skew schedule, flat timing
-and the top's setup after placement. The crossbar inputs need a change in the
-partition, whose crossbar budget leaves nothing for the top's port buffer and
-wire. On the fifth route the ECO stage's repair cleared hold and slew and set
-the SRAM leads, but its detailed route stopped, so no top views of that route
-could be written.
+slack, routing and electrical checks, the skew schedule, flat timing and the
+top's setup after placement. The partition's crossbar budget is now 520 ps, so
+that the top's port buffer and wire fit in the chip's 470 ps. The top must be
+routed again on the final partition's views and go through its ECO stage before
+its views are written.
 
 Every figure on a path through an SRAM is an estimate, because the SRAM's only
 timing view is typical and is used at every corner with a 10% derate both ways.

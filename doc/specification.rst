@@ -59,8 +59,8 @@ SRAMs, whose only view is typical.
      - 941 - 470 - 30 = 441 ps, for a boundary register and its wire
    * - the same crossbar ports at the partition's pins (``xbi_``, ``xbe_``)
      - 520 ps
-     - 391 ps, since the top's port buffer and the wire to a row B partition
-       take about 40 ps of the top's 441 ps
+     - 391 ps, since the driver at the top's pin, its port buffer and the
+       wire to a row B partition take about 50 ps of the top's 441 ps
    * - PCS transmit and receive
      - 420 ps
      - 1204.4 - 420 - 30 = 754 ps
