@@ -349,11 +349,12 @@ failed.
 Latest figures
 --------------
 
-The figures are from ``make own-checks OWN_TOP_ECO=build/ltl_top/final_names/results``
-on the fifth route's database after the names-only step of its ECO stage, with
-sign-off's SPEF of that database from its whole run, and the partition's final
-database (run record ltl_top: fifth route). The top's scan row is from ``make
-own-scan-top`` on the same database.
+The top's and the flat figures are from the ``make own-*`` targets on the sixth
+route's database after the names-only step of its ECO stage, with sign-off's
+SPEF of that database from its whole run and the partition's first layout at the
+520 ps crossbar budget (run record ltl_top: sixth route). The partition's
+figures are from its second layout at that budget, with the slew margin (run
+record ltl_port: crossbar budget).
 
 .. list-table::
    :header-rows: 1
@@ -368,39 +369,38 @@ own-scan-top`` on the same database.
      - 52.15%, 4.0000 (911.520 x 227.880 um), widest channel 9.990 um
      - pass
    * - cell shares, partition
-     - hold buffers 7.77% (6,692), SLVT 3.30%
+     - hold buffers 7.91% (6,817), SLVT 3.29%
      - pass
    * - cell shares, top
-     - hold buffers 5.39% (2,777), SLVT 1.09%
+     - hold buffers 6.36% (3,321), SLVT 1.06%
      - pass
    * - clock tree, partition
-     - core_clk 227.4 ps, skew 30.3 ps; tx_clk 89.8 and 9.8 ps; rx_clk 164.9
-       and 18.7 ps
+     - core_clk 230.5 ps, skew 31.4 ps; tx_clk 88.1 and 8.2 ps; rx_clk 166.1
+       and 22.6 ps
      - pass
    * - clock tree, top
-     - partition pins 283.3 ps, top skew 53.1 ps
+     - partition pins 289.0 ps, top skew 53.5 ps
      - pass
    * - clock tree, flat
-     - insertion 491.4 ps, skew 64.7 ps, partition pins 291.9 ps, top share
-       53.1 ps, widest partition 30.1 ps
+     - insertion 490.4 ps, skew 54.9 ps, partition pins 294.5 ps, top share
+       53.5 ps, widest partition 33.7 ps
      - pass
    * - skew schedule
-     - SRAM lead -114.0 ps against -80 ps, 34.0 ps off
+     - SRAM lead -56.3 ps against -80 ps, 23.7 ps off
      - fail
    * - four-state reset
      - 51 outputs, none unknown after reset
      - pass
    * - scan shift
-     - partition 6 of 6 chains, top 52 of 52 (74,622 stages)
+     - partition 6 of 6 chains (8,751 stages), top 52 of 52 (74,622 stages)
      - pass
    * - view error
-     - setup at SS 49.8 ps optimistic (bound 115 ps), hold at FF 11.1 ps
+     - setup at SS 48.7 ps optimistic (bound 115 ps), hold at FF 11.5 ps
        (bound 20 ps), 9,168 pins
      - pass
    * - flat timing
-     - setup -48.9 ps at SS (70 endpoints), hold -27.0 ps at FF (640) and
-       -28.5 ps at SS, on ``core_clk``; shift hold -22.6 ps at FF (73) and
-       -28.5 ps at SS
+     - setup -21.6 ps at SS (10 endpoints) and hold -18.2 ps at FF (297) on
+       ``core_clk``; shift hold -22.6 ps at FF (73); hold at SS passes
      - fail
 
 Self-test

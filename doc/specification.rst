@@ -83,9 +83,9 @@ outside scheduled offsets, shared as 40 ps in the partition and 60 ps at the
 top. Skew on ``tx_clk`` and ``rx_clk`` is 80 ps, all inside the partition.
 
 The split follows the partition's signed-off tree. Its latest ``core_clk`` flop
-comes 227.4 ps after its pin and its skew is 30.3 ps (the partition hardened on
-the RTL of c23b4ce, ``make own-clock-tree-port``), so 275 ps and 40 ps keep 47 ps
-and 9 ps in hand there. The top's
+comes 230.5 ps after its pin and its skew is 31.4 ps (the partition hardened at
+the 520 ps crossbar budget, ``make own-clock-tree-port``), so 275 ps and 40 ps
+keep 44.5 ps and 8.6 ps in hand there. The top's
 share is the rest of each limit. The plan had shared them as 300 ps and 275 ps
 with 20 ps in reserve, and skew as 60 ps and 40 ps. The top's trunk to the
 partition pins is about 306 ps long before any padding (a clock port buffer,
