@@ -288,8 +288,8 @@ block at least as densely, or the IR figures no longer hold.
 
 The specification allows 3% of static drop on each rail, split as 0.5% inside
 the partition and 2.5% at the top, because the two drops add. Each SRAM is taken
-at 6 mW. The partition reads 0.42% (2.93 mV, VDD) in its whole sign-off run on
-c23b4ce.
+at 6 mW. The partition reads 0.47% (3.26 mV) in its whole sign-off run at the
+520 ps crossbar budget.
 
 Port budgets
 ------------

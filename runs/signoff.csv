@@ -5,34 +5,34 @@ ltl_port,bench_onevc_payload_gbps,92.93
 ltl_port,bench_payload_gbps,92.95
 ltl_port,bench_steady_from_ns,1438.5
 ltl_port,bench_steady_to_ns,5438.5
-ltl_port,cell_area_um2,6277.29
+ltl_port,cell_area_um2,6280.96
 ltl_port,core_area_um2,9550.48
 ltl_port,die_area_um2,10088.2
 ltl_port,excepted_endpoints,1100
 ltl_port,exceptions,18
-ltl_port,hold_slack_ns,0.003494
+ltl_port,hold_slack_ns,0.002745
 ltl_port,max_delays_ns,0.941
 ltl_port,period_ns,0.941
-ltl_port,power_mw,14.6746
-ltl_port,setup_slack_ns,0.009674
+ltl_port,power_mw,14.7025
+ltl_port,setup_slack_ns,0.011308
 ltl_port,synth_cells,30706
 ltl_port,timed_endpoints,36266
-ltl_port,wire_length_um,227002
+ltl_port,wire_length_um,227869
 ltl_top,bench_link_gbps,106.23
 ltl_top,bench_mcast_payload_gbps,92.95
 ltl_top,bench_onevc_payload_gbps,92.93
 ltl_top,bench_payload_gbps,92.95
 ltl_top,bench_steady_from_ns,1438.5
 ltl_top,bench_steady_to_ns,5438.5
-ltl_top,cell_area_um2,3758.51
+ltl_top,cell_area_um2,3807.33
 ltl_top,core_area_um2,202814
 ltl_top,die_area_um2,207717
 ltl_top,excepted_endpoints,0
 ltl_top,exceptions,2
-ltl_top,hold_slack_ns,-0.028468
+ltl_top,hold_slack_ns,-0.010602
 ltl_top,period_ns,0.941
-ltl_top,power_mw,285.015
-ltl_top,setup_slack_ns,-0.050847
+ltl_top,power_mw,285.098
+ltl_top,setup_slack_ns,-0.026325
 ltl_top,synth_cells,16277
 ltl_top,timed_endpoints,38352
-ltl_top,wire_length_um,1.1122e+06
+ltl_top,wire_length_um,1.11271e+06
