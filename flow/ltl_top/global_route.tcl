@@ -35,10 +35,12 @@ if {[info commands ltl_global_route] eq ""} {
 # a top net that ran down M7 a track or two inside the partition's obstruction and
 # dropped to M6 there to reach the 1.08 um margin, its M6 (or an M4 end) on the
 # obstruction. M7 is kept out of the last 0.30 um inside each obstruction's side edge
-# and M4 and M6 out of the first 0.10 um beyond it, so that every descent from M7
+# and M2, M4 and M6 out of the first 0.10 um beyond it, so that every descent from M7
 # lands in the margin with room for its via. They stop 0.60 um short of the north and
 # south edges, where the partition's pins lie in the margins beside its corners (the
 # fourth route's whole-margin blockages met those pins). They stay in the database.
+# M2 joined after the sixth route, whose one violation left at sign-off was an M2
+# wire 0.01 um from u_port6's west obstruction.
 proc ltl_edge_keepouts {} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
@@ -76,13 +78,15 @@ proc ltl_edge_keepouts {} {
                 M6 [expr {$west - $outside}] [expr {$west}] \
                 M6 [expr {$east}] [expr {$east + $outside}] \
                 M4 [expr {$west - $outside}] [expr {$west}] \
-                M4 [expr {$east}] [expr {$east + $outside}]] {
+                M4 [expr {$east}] [expr {$east + $outside}] \
+                M2 [expr {$west - $outside}] [expr {$west}] \
+                M2 [expr {$east}] [expr {$east + $outside}]] {
             odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
             incr count
         }
     }
-    if {$count != 48} {
-        error "global_route.tcl: $count edge keep-outs, expected 48 (8 partitions)"
+    if {$count != 64} {
+        error "global_route.tcl: $count edge keep-outs, expected 64 (8 partitions)"
     }
     puts "global_route.tcl: $count keep-outs at the partitions' east and west edges"
 }
