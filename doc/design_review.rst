@@ -253,6 +253,8 @@ Found in closure
      - serious
      - The partition's crossbar ports get 520 ps (Specification, Timing
        budgets) and the partition is hardened again. The top keeps 470 ps.
-     - Partition sign-off at 520 ps, then top sign-off with its views (not
-       run yet).
+     - The partition signs off at 520 ps (SIGNOFF PASS, setup +11.3 ps). The
+       top's sixth route, signed off with the partition's layout at 520 ps,
+       passes every crossbar input and output; its setup misses (-26.3 ps)
+       lie on other buses.
 
