@@ -122,7 +122,7 @@ top-final: top-route
 # repair at those parasitics, and the changed nets routed again. The stage runs
 # again when its scripts or the stamps of the stages before it change.
 TOP_ECO := $(TOP_BUILD)/eco
-TOP_ECO_FILES := $(addprefix flow/ltl_top/,eco.tcl eco_repair.tcl eco_route.tcl) \
+TOP_ECO_FILES := $(addprefix flow/ltl_top/,eco.tcl eco_repair.tcl eco_route.tcl keepouts.tcl) \
     $(wildcard $(TOP_RESULTS)/flow.stamp $(TOP_RESULTS)/cts.stamp $(TOP_RESULTS)/route.stamp)
 top_eco_orfs = $(top_orfs) RESULTS_DIR=$(TOP_ECO)/results LOG_DIR=$(TOP_ECO)/logs \
     REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects
@@ -136,7 +136,8 @@ $(TOP_ECO)/results/eco.stamp: $(if $(filter $(top_eco_sum),$(call stored_sum,$(T
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO)/names $(TOP_ECO)/results $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
 	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco.tcl RUN_LOG_NAME_STEM=eco_names \
-	    ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_OUTPUT=$(TOP_ECO)/names/6_final.odb
+	    ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_OUTPUT=$(TOP_ECO)/names/6_final.odb \
+	    ECO_DROP_KEEPOUTS=$(if $(filter 1,$(TOP_ECO_REPAIR)),0,1)
 ifeq ($(TOP_ECO_REPAIR),1)
 	$(SIGNOFF) run signoff/ltl_top.toml --only parasitics -D routed=$(TOP_ECO)/names --out $(TOP_ECO)/rc
 	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \

@@ -16,16 +16,10 @@ foreach net [$block getNets] {
 }
 puts "eco.tcl: $renamed nets renamed"
 
-# The route's keep-outs at the partitions' edges (global_route.tcl) guided both
-# routers and are no layout. The router's checker would read a wire's spacing to
-# one as a violation, so they go.
-set keepouts 0
-foreach obstruction [$block getObstructions] {
-    if {[[$obstruction getBBox] getTechLayer] ne "NULL"} {
-        odb::dbObstruction_destroy $obstruction
-        incr keepouts
-    }
+# Without the ECO's own route the keep-outs go here, since its route needs them.
+if {$::env(ECO_DROP_KEEPOUTS)} {
+    source $::env(LTL_ROOT)/flow/ltl_top/keepouts.tcl
+    ltl_drop_keepouts $block
 }
-puts "eco.tcl: $keepouts routing keep-outs taken out"
 
 write_db $::env(ECO_OUTPUT)

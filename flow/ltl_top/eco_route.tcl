@@ -6,55 +6,31 @@ source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(ECO_INPUT)
 set_thread_count $::env(NUM_CORES)
 
-# The router can stop with DRT-1231 at a pin that it finds no access point for, on a
-# net that the repair never touched: on the fifth route, a scan input in the
-# multicast fork, fifty minutes in. Every net of such a pin's cell loses its wires
-# and the route starts again, up to three times. The pins come from this stage's
-# logs, earlier attempts' included.
-proc unreachable_pins {} {
-    set pins {}
-    foreach name [glob -nocomplain $::env(LOG_DIR)/eco_route*.log] {
-        set log [open $name]
-        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
-            lappend pins $pin
-        }
-        close $log
-    }
-    lsort -unique $pins
-}
-
-set block [ord::get_db_block]
-set cleared {}
-for {set attempt 1} {1} {incr attempt} {
-    set before [llength $cleared]
-    foreach pin [unreachable_pins] {
-        set inst [$block findInst [file dirname $pin]]
-        if {$inst eq "NULL" || $inst in $cleared} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        lappend cleared $inst
-        puts "eco_route.tcl: nets of [$inst getName] routed again for its pin access"
-    }
-    # A retry that clears nothing new would only repeat the last attempt.
-    if {$attempt > 1 && [llength $cleared] == $before} {
-        error "eco_route.tcl: detailed_route stopped with DRT-1231, and the logs name no new pin"
-    }
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} result]} {
-        break
-    }
-    if {$result ne "DRT-1231" || $attempt >= 3} {
-        error "eco_route.tcl: detailed_route stopped ($result) on attempt $attempt"
+# The router's passes, given one at a time. With its own schedule the router
+# stopped twice on the fifth route with DRT-1231 (a scan input without an access
+# point) in its third pass, whose tiles are offset by five routing cells: the error
+# is raised when none of a pin's access points lies inside the tile. The first two
+# passes are the router's own, and the rest repair at offsets 0 and -2 only, with
+# rising marker costs. On the sixth route's ECO this went 1,021, 443, 33, 8, 2 and
+# then 1 violation in 50 minutes.
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -single_step_dr -verbose 1
+drt::step_dr 7 0 3 8 0 8 0.95 3 true
+drt::step_dr 7 -2 3 8 8 8 0.95 1 true
+set marker_cost 32
+for {set pass 0} {$pass < 14} {incr pass} {
+    drt::step_dr 7 [expr {$pass % 2 ? -2 : 0}] 8 8 $marker_cost 8 0.95 0 true
+    if {$pass % 2} {
+        set marker_cost [expr {$marker_cost * 2}]
     }
 }
+drt::step_end
 if {![design_is_routed]} {
     error "eco_route.tcl: nets left unrouted"
 }
+
+# The route's keep-outs at the partitions' edges go once both routers are done.
+source $::env(LTL_ROOT)/flow/ltl_top/keepouts.tcl
+ltl_drop_keepouts [ord::get_db_block]
 
 filler_placement $::env(FILL_CELLS)
 global_connect
