@@ -58,3 +58,4 @@ ltl_top,sixth route detailed route (twenty passes),c23b4ce,detailed route,,,,,4,
 ltl_top,sixth route whole sign-off (names-only database; partition at 520 ps),c23b4ce,sign-off (SIGNOFF FAIL: slack electrical routing open; lvs drc pending rows stale; levels),-26.3,-193.9,-10.6,,1,3807.3,runs/ltl_top/sixth_route.rst
 ltl_port,520 ps crossbar budget after the ECO (3 LVT swaps) and whole sign-off,c23b4ce,sign-off (electrical: 13 slew pins at FF),12.1,0,3.6,0,0,6277.5,runs/ltl_port/crossbar_budget.rst
 ltl_port,520 ps crossbar budget with the 20% slew margin, after the ECO (3 LVT swaps) and whole sign-off,c23b4ce,sign-off (SIGNOFF PASS),11.3,0,2.7,0,0,6281.0,runs/ltl_port/crossbar_budget.rst
+ltl_top,sixth route ECO trial (repair at sign-off extraction with the final partition views; passes one at a time),c23b4ce,sign-off timing only (slack passes; 13 slew pins),1.9,0,2.5,,1,,runs/ltl_top/sixth_route.rst

@@ -186,8 +186,32 @@ and flat), with the same partition:
      - 52 of 52 chains
      - 52 of 52 chains (74,622 stages)
 
+ECO trial
+---------
+
+The ECO stage's repair ran afterwards on the renamed database with sign-off's
+extraction and the final partition's views (by hand, into a folder of its own).
+It took setup from -28.2 to -0.04 ps and hold from -10.7 to +5.0 ps with 214 hold
+buffers, and took one delay buffer off each of the three SRAMs that led by less
+than 65 ps (the rest led by 75.1 to 85.9 ps). 626 nets were routed again. The
+router's own schedule had stopped twice on DRT-1231 in its third pass on the fifth
+route, so the passes were given one at a time, the first two as the router's own
+and the rest at tile offsets 0 and -2 only. The route went 1,021, 443, 33, 8, 2
+and then 1 violation, with no stop, in 50 minutes, and ``eco_route.tcl`` now does
+the same. The one violation is an M6 short of ``net2520`` at ``u_port6``'s west
+obstruction: the renaming step had already removed the edge keep-outs, which now
+stay until the ECO's route is done.
+
+``signoff run signoff/ltl_top.toml --only timing`` on that database passes slack
+in every mode and corner, with setup at +1.9 ps at SS and hold at +2.5 ps at FF
+(its only failure there is the pending row that has nothing left under it). Slew stays open: 13 scan-enable pins of
+``u_mcast.entry_slot`` at up to 0.352 ns at FF and 0.338 ns at SS against
+0.32 ns, which the repair's slew step did not reach.
+
 Not checked
 -----------
 
-The ECO stage's repair and route were not run. The hand-off views were not
-written, since the partition was hardened once more afterwards.
+The ECO trial's database was not signed off whole, and no final report, GDS or
+own check was made from it. The hand-off views were not written, since the
+partition was hardened once more afterwards and the top must be routed on its
+views.

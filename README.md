@@ -59,7 +59,7 @@ ff9325d and the RTL of c23b4ce.
 | top clock skew | 60 ps share at the top | sixth route, routed: 53.5 ps over 4,614 registers and the 8 partitions | `make own-clock-tree-top` |
 | top detailed route | no violation, within M7 | sixth route: within M7, 4 violations after twenty passes, 3 of them against routing keep-outs that the final database drops; 1 left at sign-off (M2 beside `u_port6`) (miss; fifth route 24) | `make top-final`, `signoff run` (routing) |
 | top setup and hold, routed | slack at least 0 | sixth route: setup -26.3 ps at SS on 15 endpoints of the multicast and configuration buses (the crossbar inputs pass), hold -10.6 ps at FF on 147 window outputs (miss) | `signoff run --record` whole |
-| top ECO repair at sign-off's extraction | slack at least 0 | not run on the sixth route; on the fifth: hold +5.1 ps, its detailed route stopped on DRT-1231 | `make top-eco` |
+| top ECO repair at sign-off's extraction | slack at least 0 | sixth route, trial: setup +1.9 ps at SS, hold +2.5 ps at FF at sign-off's timing, 1 router violation, 13 slew pins (not signed off whole) | ECO scripts of 357065c by hand, `signoff run --only timing` |
 | top IR drop | its 2.5% share of 3% | sixth route: 1.95% (13.7 mV) | `signoff run` (ir) |
 | top sign-off | SIGNOFF PASS | sixth route: SIGNOFF FAIL, 23 checks pass (lvs and drc among them, failing only on their stale pending rows); open: slack, electrical (8 slew pins at SS, 13 at FF), routing (1); levels read the partition's first run at 520 ps | `signoff run --record` whole |
 | flat insertion and skew | 595 ps, 100 ps | sixth route: 490.4 ps, 54.9 ps | `make own-clock-tree-flat` |
@@ -111,9 +111,13 @@ check's miss under its own key there):
   failed on three routes (-137.3, -124.8, -50.8 ps), pass since the partition's
   budget leaves the top's port buffer and wire their 50 ps (Design review, C1).
 - Top hold at FF: -10.6 ps on 147 window outputs into the bank registers; slew:
-  8 pins at SS and 13 at FF. Both are the ECO stage's work at sign-off's
-  extraction, which was not run on this route. On the fifth route its detailed
-  route stopped twice with DRT-1231 in its third pass.
+  8 pins at SS and 13 at FF. An ECO trial on the sixth route's database (the
+  repair at sign-off's extraction with the final partition's views, and the
+  route's passes given one at a time, since the router's own schedule had
+  stopped twice on DRT-1231) routed with 1 violation left and passes slack in
+  `signoff run --only timing` (setup +1.9 ps at SS, hold +2.5 ps at FF), but
+  13 scan-enable pins of `u_mcast.entry_slot` stay over the slew limit (0.352 ns
+  at FF), and it was not signed off whole.
 - Top routing: 1 M2 spacing violation beside `u_port6`'s west obstruction, where
   the edge keep-outs of the sixth route (M4, M6 and M7) do not reach.
 - SRAM lead: -56.3 ps at worst against -80 +/- 15 ps (-114.0 ps on the fifth
