@@ -53,9 +53,10 @@ ltl_top,fourth route ECO repair trial at sign-off's extraction (no route),c23b4c
 ltl_top,fifth route ECO detailed route (stopped twice with DRT-1231),c23b4ce,ECO route (stopped),,,,,,,runs/ltl_top/fifth_route.rst
 ltl_top,fifth route whole sign-off (names-only database),c23b4ce,sign-off (SIGNOFF OPEN),-50.8,-570.4,-28.5,,4,3758.5,runs/ltl_top/fifth_route.rst
 ltl_top,sixth route global route (edge keep-outs; balance against the estimate's bias),c23b4ce,global route,-28.9,-168.1,-15.5,0,,,runs/ltl_top/sixth_route.rst
+ltl_top,sixth route repair before detailed routing at a 25 ps hold margin (stopped after 20 minutes; 855 buffers for 3796 endpoints),c23b4ce,global route (stopped),-28.9,-118.8,,,,,runs/ltl_top/sixth_route.rst
 ltl_top,sixth route repair before detailed routing (15 ps hold margin),c23b4ce,global route,-28.9,-118.8,8.1,,,,runs/ltl_top/sixth_route.rst
 ltl_top,sixth route detailed route (twenty passes),c23b4ce,detailed route,,,,,4,,runs/ltl_top/sixth_route.rst
 ltl_top,sixth route whole sign-off (names-only database; partition at 520 ps),c23b4ce,sign-off (SIGNOFF FAIL: slack electrical routing open; lvs drc pending rows stale; levels),-26.3,-193.9,-10.6,,1,3807.3,runs/ltl_top/sixth_route.rst
 ltl_port,520 ps crossbar budget after the ECO (3 LVT swaps) and whole sign-off,c23b4ce,sign-off (electrical: 13 slew pins at FF),12.1,0,3.6,0,0,6277.5,runs/ltl_port/crossbar_budget.rst
-ltl_port,520 ps crossbar budget with the 20% slew margin, after the ECO (3 LVT swaps) and whole sign-off,c23b4ce,sign-off (SIGNOFF PASS),11.3,0,2.7,0,0,6281.0,runs/ltl_port/crossbar_budget.rst
+ltl_port,"520 ps crossbar budget with the 20% slew margin, after the ECO (3 LVT swaps) and whole sign-off",c23b4ce,sign-off (SIGNOFF PASS),11.3,0,2.7,0,0,6281.0,runs/ltl_port/crossbar_budget.rst
 ltl_top,sixth route ECO trial (repair at sign-off extraction with the final partition views; passes one at a time),c23b4ce,sign-off timing only (slack passes; 13 slew pins),1.9,0,2.5,,1,,runs/ltl_top/sixth_route.rst

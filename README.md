@@ -59,7 +59,7 @@ ff9325d and the RTL of c23b4ce.
 | top clock skew | 60 ps share at the top | sixth route, routed: 53.5 ps over 4,614 registers and the 8 partitions | `make own-clock-tree-top` |
 | top detailed route | no violation, within M7 | sixth route: within M7, 4 violations after twenty passes, 3 of them against routing keep-outs that the final database drops; 1 left at sign-off (M2 beside `u_port6`) (miss; fifth route 24) | `make top-final`, `signoff run` (routing) |
 | top setup and hold, routed | slack at least 0 | sixth route: setup -26.3 ps at SS on 15 endpoints of the multicast and configuration buses (the crossbar inputs pass), hold -10.6 ps at FF on 147 window outputs (miss) | `signoff run --record` whole |
-| top ECO repair at sign-off's extraction | slack at least 0 | sixth route, trial: setup +1.9 ps at SS, hold +2.5 ps at FF at sign-off's timing, 1 router violation, 13 slew pins (not signed off whole) | ECO scripts of 357065c by hand, `signoff run --only timing` |
+| top ECO repair at sign-off's extraction | slack at least 0 | sixth route, trial: setup +1.9 ps at SS, hold +2.5 ps at FF at sign-off's timing, 1 router violation, 13 slew pins (not signed off whole) | the ECO repair script and the pass schedule that eco_route.tcl took up in 357065c, run by hand; `signoff run --only timing` |
 | top IR drop | its 2.5% share of 3% | sixth route: 1.95% (13.7 mV) | `signoff run` (ir) |
 | top sign-off | SIGNOFF PASS | sixth route: SIGNOFF FAIL, 23 checks pass (lvs and drc among them, failing only on their stale pending rows); open: slack, electrical (8 slew pins at SS, 13 at FF), routing (1); levels read the partition's first run at 520 ps | `signoff run --record` whole |
 | flat insertion and skew | 595 ps, 100 ps | sixth route: 490.4 ps, 54.9 ps | `make own-clock-tree-flat` |
@@ -78,8 +78,8 @@ passing: slack, electrical and routing are open, lvs and drc failed only on
 pending rows that had nothing left under them (since removed), and levels read
 the partition's first run at 520 ps, which failed on slew before the slew margin
 was added. The route was made against the previous partition's timing views and
-signed off with the new partition (whose abstract is byte-identical), and the
-ECO stage's repair at sign-off's extraction was not run on it.
+signed off with the new partition (whose abstract is byte-identical). The ECO
+stage ran on it only as a trial, timed by sign-off but not signed off whole.
 
 RTL freeze is declared at commit a59b606: the partition's RTL as of 0204ad7, with
 an outline of 200.88 x 50.22 um (10,088 um2), which the limits hold as a goal.
@@ -119,7 +119,8 @@ check's miss under its own key there):
   13 scan-enable pins of `u_mcast.entry_slot` stay over the slew limit (0.352 ns
   at FF), and it was not signed off whole.
 - Top routing: 1 M2 spacing violation beside `u_port6`'s west obstruction, where
-  the edge keep-outs of the sixth route (M4, M6 and M7) do not reach.
+  the edge keep-outs of the sixth route (M4, M6 and M7) did not reach; M2 has
+  been added to them since, untried.
 - SRAM lead: -56.3 ps at worst against -80 +/- 15 ps (-114.0 ps on the fifth
   route). The balance now corrects each SRAM's target by the global-route
   estimate's measured bias, but `u_win5_0` was left 17 ps late there.
