@@ -1,13 +1,12 @@
 Partition ltl_port
 ==================
 
-``ltl_port`` is one link port. Its transmit path, in the west half, queues
-crossbar slots, packs them into flits in the retry window at the top, and sends
-every flit, new or replayed, by reading it back from the window through a paced
-framer and a clock-crossing FIFO to the PCS. Its receive path, in the east
-half, brings the PCS words through a second FIFO into the core domain, where
-the checker judges each flit and the unpacker delivers its slots. Ports and
-protocol are in the Interface document.
+``ltl_port`` is one link port. Its transmit path, in the west half, packs
+crossbar slots into flits in the retry window at the top and sends every flit,
+new or replayed, by reading it back through a paced framer and a clock-crossing
+FIFO to the PCS. Its receive path, in the east half, brings the PCS words
+through a second FIFO to the checker and the unpacker in the core domain. Ports
+and protocol are in the Interface document.
 
 Units
 -----
@@ -55,48 +54,39 @@ Units
 The Specification (Sizes) gives the cells and flops of each unit. ``ltl_sync``
 and ``ltl_icg`` wrap the synchronizer chains and the kit's clock gate.
 
-Every input is registered before it meets other logic, except the valid and VC
-of the ingress and multicast ports, which pass one AND gate and the occupancy
-update into the queue registers. Every output comes from a register. The RTL
-ties ``scan_out`` low and leaves ``scan_in`` unread, since the flow stitches the
-chains, and ``cfg_wdata[31:16]`` is unread, since no register has a field above
-bit 15.
+Every output comes from a register. Every input is registered before other
+logic, except the valid and VC of the ingress and multicast ports, which pass
+one AND gate and the occupancy update into the queue registers. The two ingress
+entries of each VC are themselves the boundary registers, and ``xbi_ready[v]``
+is registered from the occupancy after this cycle's push and pop, so a VC that
+the packer drains every cycle keeps its ready high. The RTL ties ``scan_out``
+low and leaves ``scan_in`` unread, since the flow stitches the chains.
+``cfg_wdata[31:16]`` is unread (no field lies above bit 15).
 
 Transmit path
 -------------
-
-Ingress queues
-~~~~~~~~~~~~~~
-
-Each VC has two entries that capture the port directly and so are the boundary
-registers. ``xbi_ready[v]`` is registered from the occupancy after this cycle's
-push and pop. A VC that the packer drains every cycle stays at one entry and
-its ready never falls, so one VC alone can take a slot in every cycle.
 
 Packing
 ~~~~~~~
 
 Each cycle the packer grants one slot among five sources (the four queue heads
 and the head of the two-entry multicast skid), round robin from the last
-winner. A source may win when its VC has a credit and is not locked to the
-other source, and the open flit has room. A VC is locked to its source from a
-packet's first slot to its last. The slot goes in the same cycle into the window
-request register of the open flit's bank, at address {seq[4:1], slot}.
+winner. A source needs a credit on its VC, room in the open flit, and no lock
+on its VC by the other source, which locks the VC from a packet's first slot to
+its last. The slot goes in the same cycle into the window request register of
+the open flit's bank, at address {seq[4:1], slot}.
 
-The open flit is flit ``next_seq``, in bank ``next_seq[0]``. It closes when it
-holds 14 slots, or as soon as it holds any slot while the framer could start a
-flit and has no data flit to send, and the close writes word 0 with the slot
-descriptors in bits [127:72]. A full flit takes 16 cycles to pack against the
-20.5 that the PCS needs to send one. The framer claims a bank one cycle before
-its read reaches the request register, and a packer write to that bank waits
-the cycle.
+The open flit is flit ``next_seq``, in bank ``next_seq[0]``. It closes at 14
+slots, or with any slot once the framer could start a flit and has no data flit
+to send, and the close writes word 0 with the slot descriptors in bits
+[127:72]. A full flit takes 16 cycles to pack against the 20.5 that the PCS
+needs to send one.
 
-A link reset or re-init clears the open flit, the credits and the locks, and
-empties the multicast skid. A VC then locked to the ingress discards the rest
-of that packet, up to its last slot, as it leaves the queue. No slot is granted
-in the cycle a link reset starts, so a packet head is never popped without
-leaving its VC locked. ``mc_ready`` is registered from the link state's next
-value, so it falls with ``link_up`` and stays low until the link is UP again.
+Besides what the Interface document gives (Link protocol, Packets across a link
+reset), a link reset or re-init clears the open flit, the credits and the VC
+locks. No slot is granted in the first cycle of a link reset, so a packet head
+never leaves its VC unlocked. ``mc_ready`` is registered from the next link
+state, so it falls with ``link_up``.
 
 Retry window
 ~~~~~~~~~~~~
@@ -104,41 +94,34 @@ Retry window
 ``ltl_retry`` holds three 8-bit pointers: ``next_seq`` (the flit being filled),
 ``send_seq`` (the next flit to send) and ``last_acked``. An ack is checked
 against the window in one cycle (it must name a filled flit) and applied in the
-next, which is safe because flits arrive at least 16 PCS words apart. It frees
-the flits up to it and moves ``send_seq`` forward if it passes it, and a NAK
-moves ``send_seq`` to its ack + 1. The timer counts down from TIMEOUT - 1 while
-a flit is unacknowledged and is reloaded at every ack progress and replay. When
-it runs out the framer goes back to ``last_acked`` + 1, unless an ack with
-progress arrives in the same cycle. The packer may open a flit while fewer than
-32 flits are held, but never in the entry of a data flit that the framer is
-still sending, even when an ack has freed it, so a replayed flit always goes out
-whole and unchanged.
+next, which is safe because flits arrive at least 16 PCS words apart. The timer
+counts down from TIMEOUT - 1 while a flit is unacknowledged and is reloaded at
+every ack progress and replay. The packer may open a flit while fewer than 32
+are held, but never in the entry of a data flit that the framer is still
+sending, even when an ack has freed it.
 
 Framer
 ~~~~~~
 
-The framer sends init flits in INIT. In UP it sends a data flit whenever
-``send_seq`` differs from ``next_seq``, and otherwise a control flit when a
-header update is due or when KEEPALIVE cycles less four have passed since the
-last flit start. The four cycles cover the jitter of the two clock crossings on
-the way. While the packer holds a partly filled flit, a control flit waits for
-it.
+In UP the framer sends a data flit whenever ``send_seq`` differs from
+``next_seq``, and otherwise control flits as the link protocol asks. The
+keepalive starts KEEPALIVE less four cycles after the last flit start, to cover
+the jitter of the two clock crossings on the way. A control flit waits while
+the packer holds a partly filled flit.
 
-A flit goes out as 16 words at four words in five core cycles, with the idle
-cycle second in every five, so it takes 20 cycles from the decision cycle,
-which issues word 0. Words 0 to 14 of a data flit are read back from the
-window. The header is built fresh from the stored descriptors, the sequence
-number and the current ack, NAK, credit counts and epochs, invalid slots are
-sent as zeros, and word 15 carries the CRC. A re-init between a flit's start and
-its header turns that flit into an init flit with empty slots, so that no flit
-built for the old link goes out with a header of the new one.
+Words go out at four in five core cycles, the idle cycle second in every five,
+so a flit takes 20 cycles from the decision cycle, which issues word 0. Words 0
+to 14 of a data flit are read back from the window, the header is rebuilt from
+the stored descriptors, and invalid slots go out as zeros. A re-init between a
+flit's start and its header turns the flit into an init flit with empty slots,
+so that no flit of the old link goes out with a header of the new one.
 
 Window read pipeline
 ~~~~~~~~~~~~~~~~~~~~
 
 The table follows word 0 of a data flit whose start is decided in cycle n. Edge
-k is the clock edge at the end of cycle n+k-1, and C0 to C3 are the cycles of
-the Interface document (Window ports).
+k ends cycle n+k-1, and C0 to C3 are the cycles of the Interface document
+(Window ports).
 
 .. list-table::
    :header-rows: 1
@@ -169,19 +152,19 @@ the Interface document (Window ports).
      - word written, CRC updated
 
 Tags (valid, word, flit type, bank) travel beside the read. The CRC covers the
-words as they leave the word register, and the trailer is selected from the CRC
-at the FIFO input, because words 14 and 15 go out in consecutive cycles.
+words as they leave the word register. The trailer is selected from the CRC at
+the FIFO input, because words 14 and 15 go out in consecutive cycles.
 
 Pacing of the transmit FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tx side starts a flit once its first word is visible through the write
+The tx side starts a flit once its first word shows through the write
 pointer's synchronizer, and then reads 16 words on consecutive ``tx_clk`` cycles
-without looking at the FIFO again. The framer must write every word in time and
-never overwrite an unread one, while it sees the tx side only through the
-synchronized read pointer. It counts the words scheduled and not yet seen read
-(``in_flight``) and starts a flit only while that count is at or below a
-threshold TH.
+without looking at the FIFO again. The framer sees the tx side only through the
+synchronized read pointer, yet must write every word in time and never
+overwrite an unread one. It counts the words scheduled and not yet seen read
+(``in_flight``) and starts a flit only while that count is at most a threshold
+TH.
 
 We use Tc = 941 ps, T = 1204.7 ps, and an aperture e = 40 ps within which a
 synchronizer may take a change one edge late. Word j of a flit is issued o_j
@@ -247,37 +230,32 @@ least 2864 ps of lead and then starts at the threshold.
      - 4514
 
 TH = 9 is the lowest threshold without gaps, and TH = 10 would overflow depth 4
-by 306 ps, so depth 4 uses 9 and the other depths 10. Depth 4 is also why the
-idle cycle is the second of every five. With the idle cycle last, g_15 would be
-1132 ps, and a flit started from an empty FIFO would leave only 33 ps between
-the read and the overwrite of an entry.
+by 306 ps, so depth 4 uses 9 and the other depths 10. Depth 4 also sets the
+idle cycle second of every five. With it last, g_15 would be 1132 ps, and a
+flit started from an empty FIFO would leave only 33 ps between the read and the
+overwrite of an entry.
 
-The derivation bounds only where the edges fall within a period, so it holds
-for every phase between the clocks. An event model of the same registers over
-33 phases gave the same margins within a few picoseconds, and a simulation of
-two ports back to back at depths 4 to 8 and twelve phases showed no gap and no
+The derivation bounds only where the edges fall within a period, so it holds at
+every phase between the clocks. An event model of the same registers over 33
+phases gave the same margins within a few picoseconds, and a simulation of two
+ports back to back at depths 4 to 8 and twelve phases showed no gap and no
 failed FIFO assertion.
 
 Receive path
 ------------
 
-The PCS words pass the port register and are written into the receive FIFO,
-with their ``sof``, whenever ``prx_valid`` is high and the rx side is not in
-link reset. The core reads a word at most 2 Tc + e (about 2.9 ns) after it was
-written, and an entry is reused only after D T (at least 4.8 ns), so the
+The core reads a received word at most 2 Tc + e (about 2.9 ns) after the rx
+side wrote it, and an entry is reused only after D T (at least 4.8 ns), so the
 receive FIFO never overflows at any depth from 4 to 8. Both FIFOs assert on the
 live pointers of both domains that no unread entry is written and no empty FIFO
 is read in a burst.
 
-The checker frames words by ``sof``. A word without ``sof`` outside a flit is
-dropped, and a ``sof`` inside a flit ends the cut flit as a bad one. The CRC
-runs over words 0 to 14 as they arrive, the header fields are registered from
-word 0, and words 1 to 14 go straight into the unpack buffer being filled. The
-flit is judged in the cycle after its trailer (Interface, Link protocol), and
-the results are registered. The two unpack buffers take turns, one filling while
-the other delivers a slot a cycle up to its last valid slot. A full flit takes
-14 cycles to deliver and the next needs at least 16 PCS words, so a buffer is
-always free in time, and the checker would hold the FIFO reader if one were not.
+The checker drops a word without ``sof`` outside a flit, writes words 1 to 14
+straight into one of two unpack buffers, and judges the flit in the cycle after
+its trailer. The buffers take turns, one
+filling while the other delivers a slot a cycle. A full flit takes 14 cycles to
+deliver and the next needs at least 16 PCS words, so a buffer is always free in
+time (otherwise the checker would hold the FIFO reader).
 
 The credit balance per VC counts ``xbe_credit`` pulses up and delivered slots
 down, and the advertised count follows it during a link reset or re-init.
@@ -288,64 +266,54 @@ follows the last delivered slot of a cut packet.
 Link state and resets
 ---------------------
 
-Each reset passes a port register in its own domain. In the core domain a
-second register drives all core logic, so the core reset and every input it
-guards pass two registers. The register bus qualifies its request register with
-the first reset stage instead, so that a request in the first cycle after reset
-is served within its three cycles. In the tx and rx domains the second register
-is the side's link reset, which is the port reset or the synchronized request
-of the core.
+Each reset passes a port register and a second stage in its own domain, as do
+the inputs that the core reset guards. The register bus alone qualifies its
+request register with the first stage, so that a request in the first cycle
+after reset is answered within its three cycles. In the tx and rx domains the
+second stage is the side's link reset, set by the port reset or by the core's
+synchronized request.
 
 ``ltl_link`` runs the handshake of the Interface document (Resets, End of a
-link reset), in which every reset source leads to ASSERT from any state. The
-core's link-facing logic is held in reset in ASSERT and DRAIN and runs in INIT
-and UP. Each side reports through its link reset register, synchronized into
-the core. ASSERT lasts at least 8 core cycles before the reports count, to
-cover the round trip into a side and back, so that a stale report can't end it
-early.
+link reset) and holds the core's link-facing logic in reset in ASSERT and
+DRAIN. The sides' reports count only after ASSERT has lasted 8 core cycles, a
+round trip into a side and back, so that a stale report can't end it early.
 
-The core releases its half of the transmit FIFO only after the tx half has been
-held in reset and released, so the framer never writes while the reader is
-held. The core half of the receive FIFO is released three cycles into DRAIN,
-while the rx half is still held, because the rx writer never waits and must
-find the reader running. The checker, still in reset, drops the words read
-during DRAIN. Every pointer and synchronized copy thus starts from the same
-empty state, and the pointer synchronizers need no reset. A tx reset of 8
-cycles holds the link reset for about 10 core cycles longer than itself.
+The core half of the transmit FIFO is released only after the tx half has been
+held and released, so the framer never writes while the reader is held. The
+core half of the receive FIFO is released three cycles into DRAIN, while the rx
+half is still held, because the rx writer never waits and must find the reader
+running. The checker, still in reset, drops the words read during DRAIN. Every
+pointer and synchronized copy thus starts from the same empty state, and the
+pointer synchronizers need no reset. An 8-cycle tx reset holds the link reset
+about 10 core cycles longer than itself.
 
-A re-init is a one-cycle clear of the retry window, the packer's flit and
-credits, the checker's sequence state and the unpack buffers, without the FIFOs
-and without a new epoch. The framer finishes the flit it is sending, because
-the PCS must see every flit whole. The own epoch increments at each rising tx or
-rx reset (seen in the core domain), each replay limit, each silent far end and
-each REINIT, and LINK_RESETS counts the same events and every re-init.
+A re-init clears the retry window, the packer's flit and credits, the checker's
+sequence state and the unpack buffers in one cycle, without the FIFOs or a new
+epoch, and the framer finishes the flit it is sending. A tx or rx reset takes
+its new epoch when its assertion reaches the core domain.
 
-The minimum reset lengths of the Interface document (16 core cycles, 8 tx or
-rx cycles) are longer than the partition needs. One cycle of ``core_rst_n`` is
-enough, because the port register takes it, the second stage resets the core
-logic, and the handshake then holds the link reset for at least 8 more cycles
-whatever state the synchronizers started in. One cycle of ``tx_rst_n`` or
-``rx_rst_n`` is enough too, because the core synchronizer samples a one-period
-pulse and the handshake holds the link reset from then on.
+The partition itself needs only one cycle of any reset, less than the minimum
+lengths of the Interface document. The core synchronizer samples a one-period
+tx or rx reset, and after a one-cycle core reset the handshake holds the link
+reset for at least 8 more cycles, whatever state the synchronizers started in.
 
 Single-cycle loops
 ------------------
 
-Two loops close in one cycle. The CRC-32 update over 128 bits is a fixed XOR
-matrix whose widest row has 89 inputs (seven levels of two-input XOR) plus the
-select of the preset at word 0, fed from registers. The credit check and grant
-runs from the balance registers through the zero test, the request AND, the
-round-robin pick among five and the balance select, about eleven levels. The
-decremented balance is worked out beside the loop, and the 128-bit slot select
-for the window write data hangs outside it. Everything else is one register
-decision a cycle ahead.
+The CRC-32 update over 128 bits is a fixed XOR matrix whose widest row has 89
+inputs (seven levels of two-input XOR), plus the preset select at word 0, fed
+from registers. The credit check and grant runs from the balance registers
+through the zero test, the request AND, the round-robin pick among five and the
+balance select, about eleven levels. The decremented balance is worked out
+beside the loop, and the 128-bit slot select for the window write data hangs
+outside it. Every other decision is registered a cycle ahead.
 
 Clock gates and crossings
 -------------------------
 
 Every gate is ``ltl_icg`` around ``ICGx1_ASAP7_75t_R`` with its test enable on
 ``scan_en``, and every enable comes from registers through at most a decoder.
-No synchronizer is gated.
+No synchronizer is gated. Every synchronizer is two flops.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -377,46 +345,45 @@ No synchronizer is gated.
 
    * - from
      - to
-     - scheme
+     - synchronizer
    * - ``u_tx_fifo.wr_gray``
      - tx
-     - two-flop synchronizer ``u_wr_gray_sync``
+     - ``u_wr_gray_sync``
    * - ``u_tx_fifo.rd_gray``
      - core
-     - two-flop synchronizer ``u_rd_gray_sync``
+     - ``u_rd_gray_sync``
    * - ``u_rx_fifo.wr_gray``
      - core
-     - two-flop synchronizer ``u_wr_gray_sync``
+     - ``u_wr_gray_sync``
    * - ``u_rx_fifo.rd_gray``
      - rx
-     - two-flop synchronizer ``u_rd_gray_sync``
+     - ``u_rd_gray_sync``
    * - FIFO entries
      - read side
-     - qualified by the read pointer; the transmit burst words after the
-       first rest on the pacing above
+     - none, qualified by the read pointer (the transmit burst words after
+       the first rest on the pacing above)
    * - ``u_link.request_to_sides``
      - tx, rx
-     - two-flop synchronizers ``u_request_tx_sync``, ``u_request_rx_sync``
+     - ``u_request_tx_sync``, ``u_request_rx_sync``
    * - ``u_link`` tx and rx port resets and side resets
      - core
-     - two-flop synchronizer ``u_side_sync``
+     - ``u_side_sync``
 
 Choices left open by the specification
 --------------------------------------
 
-- The own epoch is 0 after the core reset, and the core reset takes no epoch of
-  its own. A tx or rx reset that starts while a link reset is in progress still
-  takes a new epoch.
-- A good init flit that announces a new far link and already echoes the own
-  epoch moves a port in INIT straight to UP, and its credit counts are used.
-  Matching data and control flits are used in INIT as in UP.
-- SEQ[7:0] shows ``next_seq``, the sequence number that the next new data flit
-  gets.
+The RTL follows the points that the protocol models had to fix (Protocol
+models, Decisions). Its own choices are these:
+
+- The own epoch is 0 after the core reset, which takes no epoch of its own. A
+  tx or rx reset that starts during a link reset still takes a new epoch.
+- Matching data and control flits are used in INIT as in UP.
+- SEQ[7:0] shows ``next_seq``, the sequence number of the next new data flit.
 - Every NAK that names a flit in the window starts a replay and counts in
   REPLAYS, even when nothing has been sent beyond its ack.
 - A sequence distance of 2 to 127 beyond the last good number is ahead of
   sequence. Any other distance but 1 is a duplicate.
-- For the silence rule every good flit whose epoch is the held far epoch counts,
-  init flits included, rather than only used flits. Without the init flits that
-  the far end repeats while it comes up after us, a link with a short KEEPALIVE
-  and a REPLAY_LIMIT of 1 would reset itself at every bring-up.
+- Every good flit of the held far epoch counts for the silence rule, init
+  flits included, where the message model counts only used flits. Otherwise a
+  link with a short KEEPALIVE and a REPLAY_LIMIT of 1 would reset itself at
+  every bring-up.
