@@ -171,6 +171,13 @@ cycle. A packet is a run of slots on one VC ending with ``xbi_last``, and
 packets on different VCs may interleave slot by slot. ``xbi_ready`` is low in
 core reset and in link reset.
 
+A port that is UP, with an empty window and credit for the whole burst, takes
+the first 17 slots of a burst on one VC (a slot offered in every cycle) with no
+pause longer than two cycles, because its packer puts one slot a cycle into the
+open flit and needs two cycles to close a flit and open the next. The crossbar
+can count on this when it sizes its buffering in front of a port. Later in a
+burst the intake falls to the line rate.
+
 Crossbar egress and credits
 ---------------------------
 

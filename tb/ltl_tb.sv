@@ -776,6 +776,26 @@ module ltl_tb;
     return real'(lm_win_count[d] - 1) * 2048.0 / (lm_win_last[d] - lm_win_first[d]);
   endfunction
 
+  // Burst intake: longest pause among the first slots taken
+
+  localparam int BURST_SLOTS = 17;
+  localparam int BURST_PAUSE_MAX = 2;
+
+  bit     burst_watch [8] = '{default: 0};
+  int     burst_taken [8];
+  longint burst_last [8];
+  longint burst_pause [8];
+
+  always @(posedge core_clk)
+    for (int p = 0; p < 8; p++)
+      if (burst_watch[p] && !core_reset_in(cyc) && xbi_valid[p] && xbi_ready[p][xbi_vc[p]] &&
+          burst_taken[p] < BURST_SLOTS) begin
+        if (burst_taken[p] > 0 && cyc - burst_last[p] - 1 > burst_pause[p])
+          burst_pause[p] = cyc - burst_last[p] - 1;
+        burst_last[p] = cyc;
+        burst_taken[p]++;
+      end
+
   // Common steps
 
   task automatic wait_cycles(input int n);
@@ -1238,6 +1258,8 @@ module ltl_tb;
   // goes first, so that the last slot each packer granted before its crossbar
   // VC starts is a multicast one.
   task automatic test_onevc();
+    logic [31:0] value;
+    longint worst;
     watchdog_ns = 16000.0;
     for (int p = 0; p < 8; p++) begin
       src_vcs[p] = 4'(1 << (p / 2));
@@ -1261,9 +1283,31 @@ module ltl_tb;
     mcast_idle(3000.0);
     wait_ns(500.0);
 
+    // bursts into empty windows, a slot offered in every cycle
+    for (int p = 0; p < 8; p++) begin
+      reg_read(p, R_SEQ, value);
+      if (value[15:8] != value[7:0] - 8'd1)
+        fail($sformatf("SEQ of port %0d is %h before its burst, the window should be empty", p, value));
+      burst_taken[p] = 0;
+      burst_pause[p] = 0;
+      burst_watch[p] = 1;
+    end
     for (int p = 0; p < 8; p++)
       src_on[p] = 1;
     wait_ns(1200.0);
+    worst = 0;
+    for (int p = 0; p < 8; p++) begin
+      burst_watch[p] = 0;
+      if (burst_taken[p] < BURST_SLOTS)
+        fail($sformatf("port %0d took %0d slots of its burst, expected at least %0d", p, burst_taken[p], BURST_SLOTS));
+      else if (burst_pause[p] > BURST_PAUSE_MAX)
+        fail($sformatf("port %0d paused %0d cycles within the first %0d slots of a burst into an empty window, at most %0d",
+                       p, burst_pause[p], BURST_SLOTS, BURST_PAUSE_MAX));
+      if (burst_pause[p] > worst)
+        worst = burst_pause[p];
+    end
+    $display("burst intake: longest pause %0d cycles within the first %0d slots at any port", worst, BURST_SLOTS);
+
     payload_clear();
     steady_from = $realtime;
     steady_to = steady_from + 2500.0;
