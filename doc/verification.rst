@@ -178,8 +178,10 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
      - Data, acknowledge and replay; credits; reserved type
    * - ``test=onevc``
      - Multicast alone to all ports on one VC, then each pair on one VC alone
-       with 255 credits. Every egress must carry at least 92.0 Gb/s.
-     - R7
+       with 255 credits, started once SEQ shows every window empty. Each
+       port must take the start of its burst as the Interface document gives
+       (Crossbar ingress), and every egress must carry at least 92.0 Gb/s.
+     - R7; burst intake
    * - ``test=mcast``
      - Port 3 held in tx reset, random masks at full rate, then empty and
        random masks on later slots. A 16 to 20-slot packet to ports 0, 1 and 5
@@ -366,14 +368,23 @@ The handshake copy catches ``ltl_link.sv:134`` (``!tx_acknowledge`` stuck at
 ``header_sent`` mutant in ``ltl_txframe``.
 
 The partition's window flag mutant (``ltl_retry.sv:116``, ``window_used <=
-8'd31`` stuck at 0) shuts the flag for one cycle after each flit closes. It is
-caught only because the register run's 20 us watchdog stops it before the
-saturation phase, which the default seed reaches at 19.7 us, so the catch rests
-on a margin of time. With a 40 us watchdog it passes every check. At full rate
-it changes no flit, and with a trickle of slots it moves slots into the next
-partly filled flit (the register run sends 4,256 data flits against 3,764). The
-Interface document leaves the filling of flits open, and by our reading of the
-RTL the 32-flit window holds, so no check was added.
+8'd31`` stuck at 0) shuts the flag for one cycle after each flit closes, so the
+packer takes its next slot three cycles after the close instead of two. The
+sender is then still busy with the flit just closed. In traces of the register
+run's first 20 us on scratch copies of the RTL, the packer was never closed in
+a cycle in which the sender asked for data, with the mutant or without it, so
+there the late reopening moved no slot to a later flit. The register run's
+counts of data flits differ because the source, which reacts to ``xbi_ready``,
+offers other traffic with the mutant. What the mutant changes is the intake of
+a burst, which the one-VC run now checks. On the RTL of c23b4ce with the bench
+of 21aad6e every port took its first 17 slots with pauses of at most 2 cycles,
+and with the mutant every port paused 3 cycles after its third slot. In the
+mutant copy the register run's watchdog was raised to 40 us and the other
+eleven runs passed (see Checks seen to fail), so the catch no longer rests on
+the watchdog. ``signoff run signoff/ltl_port.toml --only bench,mutants -j 4``
+with that bench passed the bench (17 items, 148 s) and caught 28 of 30 and 17
+of 20 mutants in 360 s, with the survivors below and this mutant credited to
+``test=onevc``.
 
 .. list-table:: Survivors of the latest draws (partition)
    :header-rows: 1
@@ -473,6 +484,11 @@ checks.
      - mcast
      - no tx reset made link_up fall -2 cycles from the last slot of a
        3-slot packet
+   * - ``ltl_retry.sv:116`` stuck at 0, register run's watchdog at 40 us
+       (RTL of c23b4ce, bench of 21aad6e, all twelve runs)
+     - onevc
+     - port 0 paused 3 cycles within the first 17 slots of a burst into an
+       empty window, at most 2
 
 What is not checked
 -------------------
