@@ -119,9 +119,9 @@ tree, and the check stops there.
      -
      - 595
    * - core_clk skew
-     - 40
-     - 60, the top's own registers
-     - 100, of which 40 inside the widest partition and 60 for the top
+     - 35
+     - 65, the top's own registers
+     - 100, of which 35 inside the widest partition and 65 for the top
    * - tx_clk and rx_clk skew
      - 80
      -
@@ -349,12 +349,11 @@ failed.
 Latest figures
 --------------
 
-The top's and the flat figures are from the ``make own-*`` targets on the sixth
-route's database after the names-only step of its ECO stage, with sign-off's
-SPEF of that database from its whole run and the partition's first layout at the
-520 ps crossbar budget (run record ltl_top: sixth route). The partition's
-figures are from its second layout at that budget, with the slew margin (run
-record ltl_port: crossbar budget).
+The top's and the flat figures are from the ``make own-*`` targets on the seventh
+route's database after both rounds of its ECO stage, with sign-off's SPEF of that
+database from its whole run (run record ltl_top: seventh route). The partition's
+figures are from its second layout at the 520 ps crossbar budget, with the slew
+margin (run record ltl_port: crossbar budget).
 
 .. list-table::
    :header-rows: 1
@@ -372,22 +371,22 @@ record ltl_port: crossbar budget).
      - hold buffers 7.91% (6,817), SLVT 3.29%
      - pass
    * - cell shares, top
-     - hold buffers 6.36% (3,321), SLVT 1.06%
+     - hold buffers 6.93% (3,645), SLVT 1.05%
      - pass
    * - clock tree, partition
      - core_clk 230.5 ps, skew 31.4 ps; tx_clk 88.1 and 8.2 ps; rx_clk 166.1
        and 22.6 ps
      - pass
    * - clock tree, top
-     - partition pins 289.0 ps, top skew 53.5 ps
+     - partition pins 313.9 ps, top skew 62.2 ps
      - pass
    * - clock tree, flat
-     - insertion 490.4 ps, skew 54.9 ps, partition pins 294.5 ps, top share
-       53.5 ps, widest partition 33.7 ps
+     - insertion 515.4 ps, skew 62.2 ps, partition pins 319.3 ps, top share
+       62.2 ps, widest partition 31.4 ps
      - pass
    * - skew schedule
-     - SRAM lead -56.3 ps against -80 ps, 23.7 ps off
-     - fail
+     - SRAM lead -68.4 ps at worst against -80 ps, 11.6 ps off
+     - pass
    * - four-state reset
      - 51 outputs, none unknown after reset
      - pass
@@ -395,12 +394,12 @@ record ltl_port: crossbar budget).
      - partition 6 of 6 chains (8,751 stages), top 52 of 52 (74,622 stages)
      - pass
    * - view error
-     - setup at SS 48.7 ps optimistic (bound 115 ps), hold at FF 11.5 ps
-       (bound 20 ps), 9,168 pins
+     - setup at SS 48.4 ps optimistic (bound 115 ps), hold at FF 11.6 ps
+       (bound 20 ps), 9,172 pins
      - pass
    * - flat timing
-     - setup -21.6 ps at SS (10 endpoints) and hold -18.2 ps at FF (297) on
-       ``core_clk``; shift hold -22.6 ps at FF (73); hold at SS passes
+     - setup +14.2 ps and hold +11.8 ps at SS; hold -1.1 ps at FF (15
+       endpoints) on ``core_clk``; shift hold -4.4 ps at FF (10)
      - fail
 
 Self-test

@@ -93,11 +93,11 @@ cover marked "not run yet" has no result yet.
      - Mean insertion figures of 300 and 260 ps leave the latest flop at
        600 ps, over the 595 ps limit.
      - moderate
-     - Budgets are latest arrivals: 300 ps to the latest partition clock pin
-       and 275 ps inside. Core skew is 60 ps in the partition and 40 ps at
-       the top.
-     - The insertion and skew script on the flat routed design. Not run yet:
-       the top has no clock tree. The partition alone reaches 229.6 ps.
+     - Budgets are latest arrivals: 320 ps to the latest partition clock pin
+       and 275 ps inside (Specification, Timing budgets). Core skew is 35 ps
+       in the partition and 65 ps at the top.
+     - ``make own-clock-tree-flat`` on the seventh top route: latest register
+       at 515.4 ps, skew 62.2 ps, latest partition clock pin 319.3 ps.
    * - R10
      - The units already hold about 8,500 flops, so the size and area
        estimate was 15 to 20% short.
@@ -254,7 +254,6 @@ Found in closure
      - The partition's crossbar ports get 520 ps (Specification, Timing
        budgets) and the partition is hardened again. The top keeps 470 ps.
      - The partition signs off at 520 ps (SIGNOFF PASS, setup +11.3 ps). The
-       top's sixth route, signed off with the partition's layout at 520 ps,
-       passes every crossbar input and output; its setup misses (-26.3 ps)
-       lie on other buses.
+       top's seventh route, routed and signed off on the partition's views at
+       520 ps, gives SIGNOFF PASS with setup +13.0 ps at SS.
 

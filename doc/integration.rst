@@ -9,8 +9,9 @@ south edge, and the east and west edges have no pins. Signals use M1 to M7 and
 power M8 and M9. The abstract obstructs M1 to M9 from 2.16 um inside the east
 and west edges, so the chip routes nothing across the block.
 
-The block is not signed off. Figures that change with each route of the top
-are in the last two sections.
+Both levels give SIGNOFF PASS, and the project's flat timing check is still
+open (last section). Figures that change with each route of the top are in the
+last two sections.
 
 Hand-off views
 --------------
@@ -123,8 +124,9 @@ channel. The crossbar budgets assume such a channel, and the PCS budgets a short
 abutted connection. We checked every position in ``flow/ltl_top/plan.tcl`` and
 ``floorplan.tcl`` against the third route's ``ltl_top.lef`` and the fifth
 route's final database, which agree pin for pin, and the partition's pin order
-against its signed-off ``ltl_port.lef``. No top LEF has been written since the
-third route.
+against its signed-off ``ltl_port.lef``. The top's LEF in the hand-off is
+written from the seventh route's database, which keeps the fourth route's pin
+placement; it was not compared with the plan pin by pin again.
 
 South edge
 ----------
@@ -333,11 +335,10 @@ In ``shift`` every port takes 4,000 ps (40% of 10 ns) against its own clock, and
 Figures of the latest top route
 -------------------------------
 
-The sixth route (run record ltl_top: sixth route) was signed off whole from the
-names-only step of its ECO stage, whose repair and route were not run, with the
-partition hardened at the 520 ps crossbar budget before its last slew fix (run
-record ltl_port: crossbar budget). The ``own-`` checks ran on the same
-database. Figures are at SS unless marked.
+The seventh route (run record ltl_top: seventh route) was signed off whole
+(SIGNOFF PASS) after both rounds of its ECO stage, on the partition hardened at
+the 520 ps crossbar budget (run record ltl_port: crossbar budget). The ``own-``
+checks ran on the same database. Figures are at SS unless marked.
 
 .. list-table::
    :header-rows: 1
@@ -347,85 +348,74 @@ database. Figures are at SS unless marked.
      - limit
      - run
    * - ``core_clk`` latency for the chip, mean of the top's 4,614 registers
-     - 452.3 ps, 364.7 ps at TT, 316.1 ps at FF
+     - 471.8 ps, 378.4 ps at TT, 326.1 ps at FF
      -
-     - sixth route, sign-off (clocks)
+     - sign-off (clocks)
    * - ``core_clk`` flat insertion (latest of 66,078 sinks) and skew
-     - 490.4 ps, 54.9 ps
+     - 515.4 ps, 62.2 ps
      - 595 ps, 100 ps
-     - sixth route, ``own-clock-tree-flat``
+     - ``own-clock-tree-flat``
    * - ``core_clk`` at the latest partition pin, top's skew
-     - 289.0 ps, 53.5 ps
-     - 320 ps, 60 ps
-     - sixth route, ``own-clock-tree-top``
+     - 313.9 ps, 62.2 ps
+     - 320 ps, 65 ps
+     - ``own-clock-tree-top``
    * - ``pN_tx_clk`` flat insertion and skew
-     - 91.4 to 91.6 ps at even ports, 145.4 to 148.8 ps at odd ports, skew
-       8.2 ps at most
+     - 92.0 to 92.1 ps at even ports, 132.0 to 160.9 ps at odd ports, skew
+       8.4 ps at most
      - 595 ps, 80 ps
-     - sixth route, ``own-clock-tree-flat``
+     - ``own-clock-tree-flat``
    * - ``pN_rx_clk`` flat insertion and skew
-     - 170.7 to 170.9 ps at even ports, 223.7 to 239.6 ps at odd ports, skew
-       22.9 ps at most
+     - 170.2 to 170.5 ps at even ports, 223.3 to 239.9 ps at odd ports, skew
+       22.6 ps at most
      - 595 ps, 80 ps
-     - sixth route, ``own-clock-tree-flat``
+     - ``own-clock-tree-flat``
    * - SRAM clock lead
-     - -56.3 ps at worst (miss)
+     - -68.4 ps at worst
      - -80 +/- 15 ps
-     - sixth route, ``own-skew-schedule``
+     - ``own-skew-schedule``
    * - static IR drop
-     - 1.95% (13.7 mV) on VSS, 1.48% on VDD, at 285.1 mW
+     - 1.95% (13.7 mV) on VSS, 1.48% on VDD, at 285.2 mW
      - 2.5%
-     - sixth route, sign-off (ir, power)
+     - sign-off (ir, power)
    * - top's chains 48 to 51
      - 1,154, 1,154, 1,154 and 1,152 stages, returned as shifted in, and all
        52 chains flush
      -
-     - sixth route, ``own-scan-top``
-   * - setup
-     - -26.3 ps on 15 paths of the multicast and configuration buses into
-       ``u_port0`` and ``u_port7``; the crossbar inputs pass (miss)
+     - ``own-scan-top``
+   * - setup, both modes
+     - +13.0 ps
      - 0
-     - sixth route, sign-off (slack)
-   * - hold
-     - -10.6 ps at FF on 147 window outputs into the bank registers (miss)
+     - sign-off (slack)
+   * - hold, both modes
+     - +7.5 ps at FF, +14.7 ps at TT, +22.1 ps at SS
      - 0
-     - sixth route, sign-off (slack)
+     - sign-off (slack)
    * - flat timing
-     - setup -21.6 ps, hold -18.2 ps at FF, shift hold -22.6 ps at FF (miss)
+     - setup +14.2 ps, hold +11.8 ps; hold -1.1 ps at FF on 15 window outputs
+       of ``u_port1``, shift hold -4.4 ps at FF (miss)
      - 0
-     - sixth route, ``own-flat-timing``
-   * - slew
-     - 8 pins over at SS, 10 at TT, 13 at FF (miss)
-     - 0.32 ns
-     - sixth route, sign-off (electrical)
-   * - routing, LVS, DRC
-     - 1 router violation (M2 beside ``u_port6``'s west obstruction); LVS and
-       DRC pass
-     - none
-     - sixth route, sign-off
+     - ``own-flat-timing``
+   * - slew, routing, LVS, DRC
+     - pass
+     - 0.32 ns, none
+     - sign-off
    * - partition views against flat timing
-     - optimistic by up to 48.7 ps for setup, 11.5 ps for hold at FF
+     - optimistic by up to 48.4 ps for setup, 11.6 ps for hold at FF
      - 115 ps, 20 ps
-     - sixth route, ``own-view-error``
+     - ``own-view-error``
    * - top views in the hand-off
-     - the third route's, with the partition before its re-hardening. Their
-       Liberty clock-tree arcs read below sign-off's arrivals (``core_clk``
-       396.7 to 555.3 ps), so take the latency from this table.
+     - written from this database by ``make top-views``, one corner a session
      -
-     - ``make handoff`` at 735b820
-
-The sign-off misses of this route lie between the top's logic and the
-partitions. Every crossbar input and output meets its 470 ps budget.
+     - ``make handoff``
 
 Open items and estimates
 ------------------------
 
-Every miss stands in ``signoff/pending`` with its figure and cause: the top's
-slack, routing and electrical checks, the skew schedule, flat timing and the
-top's setup after placement. The partition's crossbar budget is now 520 ps, so
-that the top's port buffer and wire fit in the chip's 470 ps. The top must be
-routed again on the final partition's views and go through its ECO stage before
-its views are written.
+Flat timing is the one miss, and it stands in ``signoff/pending`` with its
+figure and cause. At the chip it means that the window outputs of a partition
+into the top's bank registers have a few picoseconds less hold at FF than the
+partition's fast view gives; a chip-level timing run with the partition's
+netlist and SPEF sees them as the flat check does.
 
 Every figure on a path through an SRAM is an estimate, because the SRAM's only
 timing view is typical and is used at every corner with a 10% derate both ways.

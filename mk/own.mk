@@ -79,13 +79,13 @@ own-clock-tree-port:
 	$(call own_need,$@,$(OWN_PORT_TREE),no ltl_port database with a clock tree)
 	$(own_log) $(OWN_TCL) openroad scripts/own/clock_tree.tcl level=port database=$(OWN_PORT_TREE) \
 	    $(if $(OWN_PORT_SPEF_SLOW),spef=$(OWN_PORT_SPEF_SLOW)) sdc=constraints/ltl_port_func.sdc \
-	    schedule=$(OWN_SCHEDULE) inside_ps=275 partition_skew_ps=40 phy_skew_ps=80 $(call own_tee,$@)
+	    schedule=$(OWN_SCHEDULE) inside_ps=275 partition_skew_ps=35 phy_skew_ps=80 $(call own_tee,$@)
 
 own-clock-tree-top:
 	$(call own_need,$@,$(OWN_TOP_TREE),no ltl_top database with a clock tree)
 	$(own_log) $(OWN_TCL) openroad scripts/own/clock_tree.tcl level=top database=$(OWN_TOP_TREE) \
 	    $(if $(OWN_TOP_SPEF_SLOW),spef=$(OWN_TOP_SPEF_SLOW)) sdc=constraints/ltl_top_func.sdc \
-	    schedule=$(OWN_SCHEDULE) pin_ps=320 top_skew_ps=60 $(call own_tee,$@)
+	    schedule=$(OWN_SCHEDULE) pin_ps=320 top_skew_ps=65 $(call own_tee,$@)
 
 own-clock-tree-flat: $(OWN_PORT_NETLIST) $(OWN_TOP_NETLIST)
 	$(call own_need,$@,$(and $(OWN_PORT_TREE),$(OWN_TOP_TREE)),both levels need a clock tree)
@@ -93,7 +93,7 @@ own-clock-tree-flat: $(OWN_PORT_NETLIST) $(OWN_TOP_NETLIST)
 	    top_netlist=$(OWN_TOP_NETLIST) port_netlist=$(OWN_PORT_NETLIST) \
 	    $(if $(OWN_TOP_SPEF_SLOW),top_spef=$(OWN_TOP_SPEF_SLOW) port_spef=$(OWN_PORT_SPEF_SLOW)) \
 	    sdc=constraints/ltl_top_func.sdc schedule=$(OWN_SCHEDULE) insertion_ps=595 pin_ps=320 \
-	    inside_ps=275 core_skew_ps=100 phy_skew_ps=80 partition_skew_ps=40 top_skew_ps=60 $(call own_tee,$@)
+	    inside_ps=275 core_skew_ps=100 phy_skew_ps=80 partition_skew_ps=35 top_skew_ps=65 $(call own_tee,$@)
 
 # scheduled offsets at SS
 own-skew-schedule:
@@ -251,12 +251,12 @@ own-selftest-utilization-channel: $(OWN_SELFTEST)/channel.odb
 own-selftest-clock-tree-no-tree:
 	$(call own_need,$@,$(OWN_PORT_PRETREE),no placed ltl_port database)
 	$(call own_expect,$(subst own-selftest-,,$@),$(OWN_TCL) openroad scripts/own/clock_tree.tcl level=port \
-	    database=$(OWN_PORT_PRETREE) sdc=constraints/ltl_port_func.sdc inside_ps=275 partition_skew_ps=40 \
+	    database=$(OWN_PORT_PRETREE) sdc=constraints/ltl_port_func.sdc inside_ps=275 partition_skew_ps=35 \
 	    phy_skew_ps=80,^FAIL clock_tree: core_clk drives [0-9]+ pins from its port)
 
 own-selftest-clock-tree-late: $(OWN_SELFTEST)/late_clock.odb
 	$(call own_expect,$(subst own-selftest-,,$@),$(OWN_TCL) openroad scripts/own/clock_tree.tcl level=port \
-	    database=$< sdc=constraints/ltl_port_func.sdc inside_ps=275 partition_skew_ps=40 phy_skew_ps=80,^FAIL core_clk_skew)
+	    database=$< sdc=constraints/ltl_port_func.sdc inside_ps=275 partition_skew_ps=35 phy_skew_ps=80,^FAIL core_clk_skew)
 
 own-selftest-skew-schedule-unmet: $(OWN_SELFTEST)/cts.odb
 	$(call own_expect,$(subst own-selftest-,,$@),$(OWN_TCL) openroad scripts/own/skew_schedule.tcl \

@@ -60,3 +60,6 @@ ltl_top,sixth route whole sign-off (names-only database; partition at 520 ps),c2
 ltl_port,520 ps crossbar budget after the ECO (3 LVT swaps) and whole sign-off,c23b4ce,sign-off (electrical: 13 slew pins at FF),12.1,0,3.6,0,0,6277.5,runs/ltl_port/crossbar_budget.rst
 ltl_port,"520 ps crossbar budget with the 20% slew margin, after the ECO (3 LVT swaps) and whole sign-off",c23b4ce,sign-off (SIGNOFF PASS),11.3,0,2.7,0,0,6281.0,runs/ltl_port/crossbar_budget.rst
 ltl_top,sixth route ECO trial (repair at sign-off extraction with the final partition views; passes one at a time),c23b4ce,sign-off timing only (slack passes; 13 slew pins),1.9,0,2.5,,1,,runs/ltl_top/sixth_route.rst
+ltl_top,seventh route before the ECO (final partition views; signoff --only timing on the renamed database),c23b4ce,sign-off timing only (slack and electrical open),-8.4,-8.4,-26.2,0,5,,runs/ltl_top/seventh_route.rst
+ltl_top,seventh route ECO first round (slew split) and whole sign-off,c23b4ce,sign-off (SIGNOFF FAIL: one hold endpoint at FF; stale pending rows),13.9,0,-4.6,,0,3829.7,runs/ltl_top/seventh_route.rst
+ltl_top,seventh route ECO second round (hold at sign-off extraction) and whole sign-off,c23b4ce,sign-off (SIGNOFF PASS),13.0,0,7.5,,0,3835.4,runs/ltl_top/seventh_route.rst
