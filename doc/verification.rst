@@ -276,7 +276,7 @@ simulation at the top and 23.3 s in the partition (``rtl_simulation_s``) of the
 40 s allowed, on a shared machine. The register run is the longest, with 102 us
 of simulated time.
 
-.. list-table:: Bench figures of the partition's recorded sign-off, RTL of c23b4ce (Gb/s)
+.. list-table:: Bench figures of the partition's recorded sign-off, bench of 21aad6e, RTL of c23b4ce (Gb/s)
    :header-rows: 1
 
    * - figure
@@ -289,7 +289,7 @@ of simulated time.
      - 92.95
      - 92.0 min
    * - ``onevc_payload_gbps`` (``test=onevc``)
-     - 92.93
+     - 92.97
      - 92.0 min (R7)
    * - ``mcast_payload_gbps`` (``test=mcast``)
      - 92.95

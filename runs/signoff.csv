@@ -1,7 +1,7 @@
 name,figure,value
 ltl_port,bench_link_gbps,106.23
 ltl_port,bench_mcast_payload_gbps,92.95
-ltl_port,bench_onevc_payload_gbps,92.93
+ltl_port,bench_onevc_payload_gbps,92.97
 ltl_port,bench_payload_gbps,92.95
 ltl_port,bench_steady_from_ns,1438.5
 ltl_port,bench_steady_to_ns,5438.5
