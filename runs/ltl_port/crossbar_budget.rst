@@ -76,3 +76,11 @@ flow's extraction.
 The top's sixth route was signed off with the first run's layout and views
 (run record "ltl_top: sixth route"). The second run's abstract is again
 identical to the first.
+
+The second run's layout was signed off whole once more after the one-VC run
+gained its burst intake check (bench of 21aad6e): ``signoff run
+signoff/ltl_port.toml --record -j 4`` gave SIGNOFF PASS with 27 checks, setup
++11.3 ps at SS and hold +2.7 ps at FF as before, mutants 28 of 30 and 17 of 20,
+and a one-VC payload of 92.97 Gb/s (92.93 before). The top's seventh route was
+routed and signed off on this layout's views (run record "ltl_top: seventh
+route").
