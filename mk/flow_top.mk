@@ -120,8 +120,10 @@ top-final: top-route
 # ECO on the routed top, then the flow's final report and GDS on a results folder
 # of its own: nets renamed, sign-off's extraction of that database by corner, the
 # repair at those parasitics, and the changed nets routed again. A second round
-# repairs hold alone at sign-off's extraction of the first round's database. The stage runs
-# again when its scripts or the stamps of the stages before it change.
+# repairs hold alone at sign-off's extraction of the first round's database, and a
+# third does so again with the partition's views taken early by their hold error.
+# The stage runs again when its scripts or the stamps of the stages before it
+# change.
 TOP_ECO := $(TOP_BUILD)/eco
 TOP_ECO_FILES := $(addprefix flow/ltl_top/,eco.tcl eco_repair.tcl eco_hold.tcl eco_route.tcl keepouts.tcl) \
     $(wildcard $(TOP_RESULTS)/flow.stamp $(TOP_RESULTS)/cts.stamp $(TOP_RESULTS)/route.stamp)
@@ -159,6 +161,14 @@ ifeq ($(TOP_ECO_REPAIR),1)
 	    ECO_SPEF_SLOW=$(TOP_ECO)/rc2/parasitics/SS.spef ECO_SPEF_FAST=$(TOP_ECO)/rc2/parasitics/FF.spef
 	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_hold_route \
 	    ECO_INPUT=$(TOP_ECO)/names/6_eco_hold.odb
+	$(top_eco_orfs) do-6_report do-gds
+	$(SIGNOFF) run signoff/ltl_top.toml --only parasitics -D routed=$(TOP_ECO)/results --out $(TOP_ECO)/rc3
+	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_hold.tcl RUN_LOG_NAME_STEM=eco_view_hold \
+	    ECO_INPUT=$(TOP_ECO)/results/6_final.odb ECO_OUTPUT=$(TOP_ECO)/names/6_eco_view_hold.odb \
+	    ECO_SPEF_SLOW=$(TOP_ECO)/rc3/parasitics/SS.spef ECO_SPEF_FAST=$(TOP_ECO)/rc3/parasitics/FF.spef \
+	    ECO_VIEW_EARLY=0.90
+	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_view_hold_route \
+	    ECO_INPUT=$(TOP_ECO)/names/6_eco_view_hold.odb
 	$(top_eco_orfs) do-6_report do-gds
 endif
 	echo $(top_eco_sum) > $@

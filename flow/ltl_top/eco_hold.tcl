@@ -31,6 +31,14 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 set ::clock_tree_built 1
 read_sdc $::env(LTL_ROOT)/constraints/ltl_top_flow.sdc
 set_propagated_clock [all_clocks]
+
+# The partition's fast view is optimistic for hold, within its stated error, on
+# paths that start at its outputs, and flat timing of the seventh route missed 15
+# window outputs into the bank registers by up to 1.1 ps. The last round takes the
+# views' delays 10% early (ECO_VIEW_EARLY) in place of the constraints' 5%.
+if {[info exists ::env(ECO_VIEW_EARLY)]} {
+    set_timing_derate -early $::env(ECO_VIEW_EARLY) -cell_delay [get_lib_cells */ltl_port]
+}
 report_worst_slack -max
 report_worst_slack -min
 
