@@ -350,7 +350,7 @@ Latest figures
 --------------
 
 The top's and the flat figures are from the ``make own-*`` targets on the seventh
-route's database after both rounds of its ECO stage, with sign-off's SPEF of that
+route's database after the three rounds of its ECO stage, with sign-off's SPEF of that
 database from its whole run (run record ltl_top: seventh route). The partition's
 figures are from its second layout at the 520 ps crossbar budget, with the slew
 margin (run record ltl_port: crossbar budget).
@@ -371,21 +371,21 @@ margin (run record ltl_port: crossbar budget).
      - hold buffers 7.91% (6,817), SLVT 3.29%
      - pass
    * - cell shares, top
-     - hold buffers 6.93% (3,645), SLVT 1.05%
+     - hold buffers 7.69% (4,077), SLVT 1.04%
      - pass
    * - clock tree, partition
      - core_clk 230.5 ps, skew 31.4 ps; tx_clk 88.1 and 8.2 ps; rx_clk 166.1
        and 22.6 ps
      - pass
    * - clock tree, top
-     - partition pins 313.9 ps, top skew 62.2 ps
+     - partition pins 313.2 ps, top skew 62.1 ps
      - pass
    * - clock tree, flat
-     - insertion 515.4 ps, skew 62.2 ps, partition pins 319.3 ps, top share
-       62.2 ps, widest partition 31.4 ps
+     - insertion 514.5 ps, skew 62.1 ps, partition pins 318.6 ps, top share
+       62.1 ps, widest partition 31.4 ps
      - pass
    * - skew schedule
-     - SRAM lead -68.4 ps at worst against -80 ps, 11.6 ps off
+     - SRAM lead -68.1 ps at worst against -80 ps, 11.9 ps off
      - pass
    * - four-state reset
      - 51 outputs, none unknown after reset
@@ -398,9 +398,9 @@ margin (run record ltl_port: crossbar budget).
        (bound 20 ps), 9,172 pins
      - pass
    * - flat timing
-     - setup +14.2 ps and hold +11.8 ps at SS; hold -1.1 ps at FF (15
-       endpoints) on ``core_clk``; shift hold -4.4 ps at FF (10)
-     - fail
+     - ``core_clk`` setup +15.1 ps and hold +12.1 ps at SS, hold +2.5 ps at
+       FF; shift hold +34.9 ps at SS and +5.7 ps at FF
+     - pass
 
 Self-test
 ---------

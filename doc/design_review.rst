@@ -97,7 +97,7 @@ cover marked "not run yet" has no result yet.
        and 275 ps inside (Specification, Timing budgets). Core skew is 35 ps
        in the partition and 65 ps at the top.
      - ``make own-clock-tree-flat`` on the seventh top route: latest register
-       at 515.4 ps, skew 62.2 ps, latest partition clock pin 319.3 ps.
+       at 514.5 ps, skew 62.1 ps, latest partition clock pin 318.6 ps.
    * - R10
      - The units already hold about 8,500 flops, so the size and area
        estimate was 15 to 20% short.
@@ -255,5 +255,5 @@ Found in closure
        budgets) and the partition is hardened again. The top keeps 470 ps.
      - The partition signs off at 520 ps (SIGNOFF PASS, setup +11.3 ps). The
        top's seventh route, routed and signed off on the partition's views at
-       520 ps, gives SIGNOFF PASS with setup +13.0 ps at SS.
+       520 ps, gives SIGNOFF PASS with setup +14.0 ps at SS.
 

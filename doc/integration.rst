@@ -9,8 +9,8 @@ south edge, and the east and west edges have no pins. Signals use M1 to M7 and
 power M8 and M9. The abstract obstructs M1 to M9 from 2.16 um inside the east
 and west edges, so the chip routes nothing across the block.
 
-Both levels give SIGNOFF PASS, and the project's flat timing check is still
-open (last section). Figures that change with each route of the top are in the
+Both levels give SIGNOFF PASS, and every check of the project's own passes on
+the same databases. Figures that change with each route of the top are in the
 last two sections.
 
 Hand-off views
@@ -336,7 +336,7 @@ Figures of the latest top route
 -------------------------------
 
 The seventh route (run record ltl_top: seventh route) was signed off whole
-(SIGNOFF PASS) after both rounds of its ECO stage, on the partition hardened at
+(SIGNOFF PASS) after the three rounds of its ECO stage, on the partition hardened at
 the 520 ps crossbar budget (run record ltl_port: crossbar budget). The ``own-``
 checks ran on the same database. Figures are at SS unless marked.
 
@@ -348,15 +348,15 @@ checks ran on the same database. Figures are at SS unless marked.
      - limit
      - run
    * - ``core_clk`` latency for the chip, mean of the top's 4,614 registers
-     - 471.8 ps, 378.4 ps at TT, 326.1 ps at FF
+     - 471.0 ps, 377.7 ps at TT, 325.5 ps at FF
      -
      - sign-off (clocks)
    * - ``core_clk`` flat insertion (latest of 66,078 sinks) and skew
-     - 515.4 ps, 62.2 ps
+     - 514.5 ps, 62.1 ps
      - 595 ps, 100 ps
      - ``own-clock-tree-flat``
    * - ``core_clk`` at the latest partition pin, top's skew
-     - 313.9 ps, 62.2 ps
+     - 313.2 ps, 62.1 ps
      - 320 ps, 65 ps
      - ``own-clock-tree-top``
    * - ``pN_tx_clk`` flat insertion and skew
@@ -370,11 +370,11 @@ checks ran on the same database. Figures are at SS unless marked.
      - 595 ps, 80 ps
      - ``own-clock-tree-flat``
    * - SRAM clock lead
-     - -68.4 ps at worst
+     - -68.1 ps at worst
      - -80 +/- 15 ps
      - ``own-skew-schedule``
    * - static IR drop
-     - 1.95% (13.7 mV) on VSS, 1.48% on VDD, at 285.2 mW
+     - 1.95% (13.7 mV) on VSS, 1.48% on VDD, at 285.3 mW
      - 2.5%
      - sign-off (ir, power)
    * - top's chains 48 to 51
@@ -383,16 +383,16 @@ checks ran on the same database. Figures are at SS unless marked.
      -
      - ``own-scan-top``
    * - setup, both modes
-     - +13.0 ps
+     - +14.0 ps
      - 0
      - sign-off (slack)
    * - hold, both modes
-     - +7.5 ps at FF, +14.7 ps at TT, +22.1 ps at SS
+     - +7.6 ps at FF, +14.3 ps at TT, +22.4 ps at SS
      - 0
      - sign-off (slack)
    * - flat timing
-     - setup +14.2 ps, hold +11.8 ps; hold -1.1 ps at FF on 15 window outputs
-       of ``u_port1``, shift hold -4.4 ps at FF (miss)
+     - setup +15.1 ps, hold +12.1 ps; hold +2.5 ps at FF, shift hold +5.7 ps
+       at FF
      - 0
      - ``own-flat-timing``
    * - slew, routing, LVS, DRC
@@ -411,11 +411,10 @@ checks ran on the same database. Figures are at SS unless marked.
 Open items and estimates
 ------------------------
 
-Flat timing is the one miss, and it stands in ``signoff/pending`` with its
-figure and cause. At the chip it means that the window outputs of a partition
-into the top's bank registers have a few picoseconds less hold at FF than the
-partition's fast view gives; a chip-level timing run with the partition's
-netlist and SPEF sees them as the flat check does.
+Nothing stands in ``signoff/pending``. The partition's fast view is optimistic
+for hold on its window outputs by a few picoseconds, within its stated error,
+so the top's last ECO round repaired hold with the views' delays taken 10%
+early. A chip-level hold repair on these views should allow the same.
 
 Every figure on a path through an SRAM is an estimate, because the SRAM's only
 timing view is typical and is used at every corner with a 10% derate both ways.

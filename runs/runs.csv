@@ -63,3 +63,4 @@ ltl_top,sixth route ECO trial (repair at sign-off extraction with the final part
 ltl_top,seventh route before the ECO (final partition views; signoff --only timing on the renamed database),c23b4ce,sign-off timing only (slack and electrical open),-8.4,-8.4,-26.2,0,5,,runs/ltl_top/seventh_route.rst
 ltl_top,seventh route ECO first round (slew split) and whole sign-off,c23b4ce,sign-off (SIGNOFF FAIL: one hold endpoint at FF; stale pending rows),13.9,0,-4.6,,0,3829.7,runs/ltl_top/seventh_route.rst
 ltl_top,seventh route ECO second round (hold at sign-off extraction) and whole sign-off,c23b4ce,sign-off (SIGNOFF PASS),13.0,0,7.5,,0,3835.4,runs/ltl_top/seventh_route.rst
+ltl_top,seventh route ECO third round (hold with the partition views 10% early) and whole sign-off,c23b4ce,sign-off (SIGNOFF PASS),14.0,0,7.6,,0,3866.9,runs/ltl_top/seventh_route.rst

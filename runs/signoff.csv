@@ -24,15 +24,15 @@ ltl_top,bench_onevc_payload_gbps,92.97
 ltl_top,bench_payload_gbps,92.95
 ltl_top,bench_steady_from_ns,1438.5
 ltl_top,bench_steady_to_ns,5438.5
-ltl_top,cell_area_um2,3835.41
+ltl_top,cell_area_um2,3866.91
 ltl_top,core_area_um2,202814
 ltl_top,die_area_um2,207717
 ltl_top,excepted_endpoints,0
 ltl_top,exceptions,2
-ltl_top,hold_slack_ns,0.007532
+ltl_top,hold_slack_ns,0.007594
 ltl_top,period_ns,0.941
-ltl_top,power_mw,285.249
-ltl_top,setup_slack_ns,0.013049
+ltl_top,power_mw,285.302
+ltl_top,setup_slack_ns,0.013954
 ltl_top,synth_cells,16277
 ltl_top,timed_endpoints,38352
-ltl_top,wire_length_um,1.11321e+06
+ltl_top,wire_length_um,1.11341e+06

@@ -9,7 +9,7 @@ the partition's views change, with the views of the partition signed off at the
 520 ps crossbar budget (run record "ltl_port: crossbar budget"). It keeps the
 fourth route's placement (top RTL c23b4ce), uses the flow of 18ae728 (M2 added to
 the edge keep-outs) at eight threads, and then goes through the ECO stage, which
-gained a slew step (8656000) and a second, hold-only round (this record).
+gained a slew step (8656000) and two hold-only rounds (this record).
 
 Clock tree, global and detailed route
 -------------------------------------
@@ -76,100 +76,134 @@ path at -4.5 ps, as sign-off does, found 82 endpoints under the margin and put i
 23 hold buffers (worst hold +8.1 ps, setup +13.6 ps in that session). 156 nets
 were routed again: 77, 352, 41, 4, 4 and then 0 violations.
 
+ECO, third round
+----------------
+
+Flat timing of the second round's database missed hold at FF on 15 window
+outputs of ``u_port1`` into the bank registers of ``u_win1_0`` (worst
+``wdata_q[70]``, -1.14 ps) and in shift mode on 10 endpoints (-4.4 ps). The path
+is a flop, an inverter and the partition's output buffer, 56.6 ps from clock to
+the bank register, whose clock arrives 47.5 ps after the partition's flop. The
+fast view gives these outputs a few picoseconds more than flat timing (its hold
+error is up to 11.6 ps against the 20 ps it is allowed), so the first two rounds
+saw them above their margin.
+
+The third round runs ``eco_hold.tcl`` again at sign-off's extraction of the
+second round's database, with the partition views' delays taken 10% early in
+place of the constraints' 5% (``ECO_VIEW_EARLY``). It saw hold at -1.8 ps on 433
+endpoints under the 8 ps margin and put in hold buffers until the worst stood at
++8.0 ps; 864 nets were routed again, 623, 331, 29, 4, 3 and then 0 violations.
+The top's hold buffers went from 3,645 (6.93%) to 4,077 (7.69%).
+
 Sign-off
 --------
 
-``signoff run signoff/ltl_top.toml --record -j 10`` on the second round's
-database, with the pending rows of slack, electrical and routing removed, ends
-SIGNOFF PASS with 29 checks passing (frozen, antenna, rebuilt, faults and record
-not applicable). A first try of the same run had read the pending file before
-the rows came out, and failed only on those rows.
+``signoff run signoff/ltl_top.toml --record -j 10`` ran on the second round's
+database and again on the third's, with the pending rows of slack, electrical
+and routing removed. Both end SIGNOFF PASS with 29 checks passing (frozen,
+antenna, rebuilt, faults and record not applicable). A first try on the second
+round had read the pending file before the rows came out, and failed only on
+those rows.
 
-.. list-table:: Whole sign-off, sixth route and both ECO rounds of the seventh
+.. list-table:: Whole sign-off, sixth route and the ECO rounds of the seventh
    :header-rows: 1
 
    * - check
      - sixth route (names only)
      - seventh, first round
-     - seventh, second round
+     - second round
+     - third round
    * - setup at SS
      - -26.3 ps
      - +13.9 ps
      - +13.0 ps
+     - +14.0 ps
    * - hold at FF (SS, TT)
      - -10.6 ps
      - -4.6 ps (-0.06, -2.2 ps), one endpoint
      - +7.5 ps (+22.1, +14.7 ps)
-   * - slew
-     - 8 pins at SS, 13 at FF
-     - passes
-     - passes
-   * - routing
-     - 1
-     - passes
-     - passes
+     - +7.6 ps (+22.4, +14.3 ps)
+   * - slew, routing
+     - 8 and 13 slew pins, 1 violation
+     - pass
+     - pass
+     - pass
    * - IR drop, power
      - 1.95%, 285.1 mW
      - 1.95%, 285.2 mW
-     - 1.95% (13.7 mV), 285.2 mW
+     - 1.95%, 285.2 mW
+     - 1.95% (13.7 mV), 285.3 mW
    * - verdict
      - FAIL, 23 checks pass
      - FAIL, 26 pass (stale pending rows), slack open
      - PASS, 29 checks
+     - PASS, 29 checks
 
-The chip-level latency of ``core_clk`` at the registers' mean is 471.8, 378.4 and
-326.1 ps at SS, TT and FF, the skew that sign-off measures at the port registers
-36.7 ps and the clock slew 41.6 ps at TT.
+On the third round's database the chip-level latency of ``core_clk`` at the
+registers' mean is 471.0, 377.7 and 325.5 ps at SS, TT and FF, the skew that
+sign-off measures at the port registers 36.7 ps and the clock slew 41.7 ps at
+TT. Every own check of both levels passes on this database (the partition's on
+its signed-off layout, including four-state reset).
 
 Own checks
 ----------
 
-``make own-*`` for the top and flat on the same database and sign-off's
-extraction, with the partition of this README:
+``make own-*`` for the top and flat on each database and sign-off's extraction
+of it, with the partition of this README:
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - sixth route
-     - seventh route
+     - seventh, second round
+     - seventh, third round
    * - partition clock pins (320 ps)
      - 289.0 ps
      - 313.9 ps (319.3 ps flat)
+     - 313.2 ps (318.6 ps flat)
    * - top skew
      - 53.5 ps (share 60)
      - 62.2 ps (share 65, see below)
+     - 62.1 ps
    * - flat insertion and skew (595, 100 ps)
      - 490.4, 54.9 ps
      - 515.4, 62.2 ps
+     - 514.5, 62.1 ps
    * - SRAM lead (-80 within 15 ps)
      - -56.3 ps (miss)
      - -68.4 ps at worst (``u_win0_1``)
+     - -68.1 ps at worst (``u_win0_1``)
    * - hold buffers, top (under 10%)
      - 6.36%
      - 6.93% (3,645)
+     - 7.69% (4,077)
    * - SLVT, top (25%)
      - 1.06%
      - 1.05%
-   * - utilization, top
-     - 52.0%
-     - 52.15%
+     - 1.04%
    * - flat setup at SS
      - -21.6 ps (10 endpoints)
      - +14.2 ps
+     - +15.1 ps
    * - flat hold at SS
      - passes
      - +11.8 ps
+     - +12.1 ps
    * - flat hold at FF
      - -18.2 ps (297)
      - -1.1 ps (15)
+     - +2.5 ps
    * - flat shift hold at FF
      - -22.6 ps (73)
      - -4.4 ps (10)
+     - +5.7 ps
    * - view error, setup SS and hold FF (115, 20 ps)
      - 48.7, 11.5 ps
      - 48.4, 11.6 ps
+     - 48.4, 11.6 ps
    * - scan shift, top
+     - 52 of 52 chains
      - 52 of 52 chains
      - 52 of 52 chains (74,622 stages)
 
@@ -179,21 +213,12 @@ the split between the levels is ours: the partition is frozen and signed off
 with a spread of 31.4 ps, so the split is now 35 ps in the partition (3.6 ps in
 hand) and 65 ps at the top (Specification, Timing budgets).
 
-The 15 flat hold misses at FF are window outputs of ``u_port1`` into the bank
-registers of ``u_win1_0`` (worst ``wdata_q[70]``, -1.14 ps). The path is a
-flop, an inverter and the partition's output buffer, 56.6 ps from clock to
-the bank register, whose clock arrives 47.5 ps after the partition's flop. The
-fast view gives these outputs a few picoseconds more than flat timing (the
-views' hold error is up to 11.6 ps), so both rounds of the ECO saw them above
-their margin. A margin at least as wide as the views' hold error on the paths
-from partition outputs would cover them; that was not run.
-
 Not checked
 -----------
 
-* The flat hold misses above (own check ``flat_timing``) stay open.
-* The hand-off views and ``make handoff`` were made from this database; a clean
-  ``make signoff`` from an empty build folder was not run.
+* A clean ``make signoff`` from an empty build folder was not run.
 * The ECO's rounds were run by hand with the stage's commands, from a names step
-  and extraction made before the slew step was committed; the stage stamp was
-  written afterwards, so ``make top-eco`` takes the database as current.
+  and extraction made before the slew step was committed, and the third round
+  before its option was committed to ``eco_hold.tcl`` (the same line, then
+  unconditional); the stage stamp was written afterwards, so ``make top-eco``
+  takes the database as current.

@@ -22,8 +22,9 @@ eight threads), its own checks on that layout and its whole `signoff run
 slack figures; recorded in runs/signoff.csv): see [its
 record](runs/ltl_port/crossbar_budget.rst). The top's figures come from its seventh route (top RTL c23b4ce, the fourth
 route's placement, clock tree onward with the flow of 18ae728 on the partition's
-final views, at eight threads) and its ECO stage in two rounds (the slew step of
-8656000 and the hold round of dac4a98), from the whole `signoff run
+final views, at eight threads) and its ECO stage in three rounds (the slew step
+of 8656000, the hold round of dac4a98 and a hold round with the partition's views
+taken early by their error), from the whole `signoff run
 signoff/ltl_top.toml --record -j 10` on that database (SIGNOFF PASS, figures in
 runs/signoff.csv) and from the top's and flat own checks on it: see [the seventh
 route record](runs/ltl_top/seventh_route.rst). Earlier routes are in the
@@ -56,29 +57,31 @@ the window flag mutant) and the RTL of c23b4ce.
 | top setup after the clock tree | slack at least 0 | fifth route's tree: -59.0 ps, hold +4.1 ps (miss; the seventh route built its tree again) | `make top-cts` |
 | top global route | no overflow | seventh route: 0, with keep-outs beside the M7 straps and at the partitions' side edges (third route 6,756) | `make top-grt` |
 | top setup and hold before detailed routing | slack at least 0 | seventh route: setup -10.6 ps, hold -16.9 ps at global-route parasitics (miss; closed by the ECO stage) | `make top-route` |
-| top partition clock pins | 320 ps (split of the 595 ps) | seventh route: latest 313.9 ps (319.3 ps flat) | `make own-clock-tree-top` |
-| top clock skew | 65 ps share at the top (100 ps flat) | seventh route: 62.2 ps over 4,614 registers and the 8 partitions | `make own-clock-tree-top` |
-| top detailed route | no violation, within M7 | seventh route: within M7; 5 violations, all in the edge keep-outs, then 0 after the ECO's second round; sign-off's routing check passes | `make top-final`, `make top-eco`, `signoff run` (routing) |
-| top setup and hold, routed | slack at least 0 | seventh route after the ECO: setup +13.0 ps at SS, hold +7.5 ps at FF (+22.1 at SS, +14.7 at TT), both modes | `signoff run --record` whole |
-| top ECO at sign-off's extraction | slack at least 0, no slew over 0.32 ns | first round: setup -8.4 to +13.9 ps, 148 hold buffers, 2 slew nets split; second round (hold alone): 23 hold buffers, -4.6 to +7.5 ps at FF | `make top-eco` |
-| top IR drop | its 2.5% share of 3% | seventh route: 1.95% (13.7 mV), power 285.2 mW | `signoff run` (ir) |
+| top partition clock pins | 320 ps (split of the 595 ps) | seventh route: latest 313.2 ps (318.6 ps flat) | `make own-clock-tree-top` |
+| top clock skew | 65 ps share at the top (100 ps flat) | seventh route: 62.1 ps over 4,614 registers and the 8 partitions | `make own-clock-tree-top` |
+| top detailed route | no violation, within M7 | seventh route: within M7; 5 violations, all in the edge keep-outs, then 0 after each later ECO round; sign-off's routing check passes | `make top-final`, `make top-eco`, `signoff run` (routing) |
+| top setup and hold, routed | slack at least 0 | seventh route after the ECO: setup +14.0 ps at SS, hold +7.6 ps at FF (+22.4 at SS, +14.3 at TT), both modes | `signoff run --record` whole |
+| top ECO at sign-off's extraction | slack at least 0, no slew over 0.32 ns, flat hold met | first round: setup -8.4 to +13.9 ps, 148 hold buffers, 2 slew nets split; second round (hold alone): -4.6 to +7.5 ps at FF; third (views 10% early): flat hold -1.1 to +2.5 ps at FF | `make top-eco` |
+| top IR drop | its 2.5% share of 3% | seventh route: 1.95% (13.7 mV), power 285.3 mW | `signoff run` (ir) |
 | top sign-off | SIGNOFF PASS | seventh route: SIGNOFF PASS, 29 checks pass (slack, electrical, routing, lvs, drc, ir, levels, gatesim and mutants among them) | `signoff run --record` whole |
-| flat insertion and skew | 595 ps, 100 ps | seventh route: 515.4 ps, 62.2 ps | `make own-clock-tree-flat` |
-| flat timing | slack at least 0, within the views' error of sign-off | seventh route: setup +14.2 ps and hold +11.8 ps at SS; hold -1.1 ps at FF (15 window outputs of `u_port1`), shift hold -4.4 ps at FF (miss) | `make own-flat-timing` |
-| skew schedule | SRAM lead of 80 ps within 15 ps | seventh route: worst -68.4 ps (`u_win0_1`), 11.6 ps off | `make own-skew-schedule` |
-| hold buffers, top | under 10% of cell area | seventh route: 6.93% (3,645) | `make own-cell-shares-top` |
-| SLVT cells, top | at most 25% | seventh route: 1.05% | `make own-cell-shares-top` |
+| flat insertion and skew | 595 ps, 100 ps | seventh route: 514.5 ps, 62.1 ps | `make own-clock-tree-flat` |
+| flat timing | slack at least 0, within the views' error of sign-off | seventh route: setup +15.1 ps and hold +12.1 ps at SS, hold +2.5 ps at FF, shift hold +5.7 ps at FF | `make own-flat-timing` |
+| skew schedule | SRAM lead of 80 ps within 15 ps | seventh route: worst -68.1 ps (`u_win0_1`), 11.9 ps off | `make own-skew-schedule` |
+| hold buffers, top | under 10% of cell area | seventh route: 7.69% (4,077) | `make own-cell-shares-top` |
+| SLVT cells, top | at most 25% | seventh route: 1.04% | `make own-cell-shares-top` |
 | four-state reset simulation | no control output unknown | 0 unknown of 51 | `make own-xreset` |
 | scan shift, top | every chain flushes | seventh route: 52 of 52 chains (74,622 stages) | `make own-scan-top` |
 
 ## Status
 
-Both levels give SIGNOFF PASS. The partition, hardened at the 520 ps crossbar
-budget, passed its whole `signoff run` (27 checks) and its own checks. The top's
-seventh route, on the partition's final views, passed its whole `signoff run`
-(29 checks) after its ECO stage, and all its own checks pass except flat timing,
-which misses hold at FF by 1.1 ps in function mode and 4.4 ps in shift mode.
-Closure is therefore not complete, and release 1.0 has not been made.
+Both levels give SIGNOFF PASS, and every own check passes on the same
+databases. The partition, hardened at the 520 ps crossbar budget, passed its
+whole `signoff run` (27 checks) and its own checks. The top's seventh route, on
+the partition's final views, passed its whole `signoff run` (29 checks) after
+its three-round ECO stage, with the skew schedule met, hold buffers at 7.69% and
+flat timing met at every corner and mode. `signoff/pending` is empty. What is
+left is a clean `make signoff` from an empty build folder, which has not been
+run, so release 1.0 has not been made.
 
 RTL freeze is declared at commit a59b606: the partition's RTL as of 0204ad7, with
 an outline of 200.88 x 50.22 um (10,088 um2), which the limits hold as a goal.
@@ -94,25 +97,20 @@ Closed: the specification, interface and review table; the protocol models; the
 reference model; the RTL of both levels; the bench, with 100% line and branch
 coverage at both levels; the partition through GDS and sign-off at the 520 ps
 crossbar budget; the partition's timing views with their arcs corrected against
-flat timing; the top through GDS, its two-round ECO stage and sign-off (setup,
-hold, slew, routing within M7, LVS, DRC, IR drop 1.95%); the skew schedule; clock
-insertion and skew at both levels and flat; hold-buffer and SLVT shares; scan at
-both levels; four-state reset; the hand-off target (`make handoff`) and the
+flat timing; the top through GDS, its ECO stage and sign-off (setup, hold, slew,
+routing within M7, LVS, DRC, IR drop 1.95%); the skew schedule; clock insertion
+and skew at both levels and flat; flat timing; hold-buffer and SLVT shares; scan
+at both levels; four-state reset; the hand-off target (`make handoff`) and the
 Integration notes.
 
-Open (each own check's miss is under its own key in `signoff/pending`):
+Open:
 
-- Flat timing on the seventh route: hold -1.1 ps at FF on 15 window outputs of
-  `u_port1` into the bank registers of `u_win1_0`, and -4.4 ps at FF in shift
-  mode (10 endpoints). Hierarchical sign-off passes these paths, since the
-  partition's fast view is optimistic on them by a few picoseconds, within its
-  stated hold error of 20 ps (measured 11.6 ps). A hold margin at the top as wide
-  as that error on the paths from partition outputs would cover them; it has not
-  been run.
+- A clean `make signoff` from an empty build folder has not been run on this
+  flow, so the README's table has not been compared with one. The figures come
+  from stage-by-stage runs in one build folder; the ECO rounds were run by hand
+  with the stage's commands (run record "ltl_top: seventh route").
 - Top setup after placement: -111.9 ps against about -47 ps on the fourth route's
   placement, which the later routes kept. The routed top passes setup.
-- A clean `make signoff` from an empty build folder has not been run on this
-  flow; the figures above come from stage-by-stage runs in one build folder.
 - `eco_repair.tcl` reads the constraints before both corners' extraction, which
   is what left one hold endpoint to the second round (the port budgets' reference
   register is chosen when they are read); it repeats helpers of
@@ -124,13 +122,13 @@ Open (each own check's miss is under its own key in `signoff/pending`):
 
 ## Release
 
-Release 1.0 has not been made. Both levels give SIGNOFF PASS, but flat timing
-(above) is open and the README's table has not been compared with a clean `make
-signoff`, so `signoff run --release` was not run. The best databases are the
-partition of this README and the top's seventh route after its ECO stage, and
+Release 1.0 has not been made. Both levels give SIGNOFF PASS and every own check
+passes, but the clean `make signoff` that the README's table must match has not
+been run, so `signoff run --release` was not run either. The best databases are
+the partition of this README and the top's seventh route after its ECO stage, and
 `make handoff` wrote their views (GDS, LEF, Liberty and SPEF per corner,
-netlists, stand-alone SDC per mode and corner with timing reports) into
-`build/handoff`.
+netlists, stand-alone SDC per mode and corner with timing reports, every check
+met) into `build/handoff`.
 
 ## Building and testing
 
