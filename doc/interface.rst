@@ -623,8 +623,9 @@ Where requests meet
    * - case
      - outcome
    * - The packer writes and the sender reads one window bank in a cycle
-     - The sender reads and the packer waits a cycle. Nothing is seen at the
-       ports.
+     - The sender reads and the packer waits a cycle. The wait can show as a
+       cycle of ``xbi_ready`` low at the crossbar ingress, and the flits on
+       the link are unchanged.
    * - A credit pulse on VC v in the cycle a slot on VC v is delivered
      - Both count, and the balance is unchanged.
    * - A NAK arrives during a replay or in the middle of a flit
