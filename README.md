@@ -81,7 +81,8 @@ the partition's final views, passed its whole `signoff run` (29 checks) after
 its three-round ECO stage, with the skew schedule met, hold buffers at 7.69% and
 flat timing met at every corner and mode. `signoff/pending` is empty. What is
 left is a clean `make signoff` from an empty build folder, which has not been
-run, so release 1.0 has not been made.
+run, so release 1.0 has not been named, although `signoff run --release`
+passes at both levels.
 
 RTL freeze is declared at commit a59b606: the partition's RTL as of 0204ad7, with
 an outline of 200.88 x 50.22 um (10,088 um2), which the limits hold as a goal.
@@ -122,9 +123,12 @@ Open:
 
 ## Release
 
-Release 1.0 has not been made. Both levels give SIGNOFF PASS and every own check
-passes, but the clean `make signoff` that the README's table must match has not
-been run, so `signoff run --release` was not run either. The best databases are
+Release 1.0 has not been made. Both levels give SIGNOFF PASS, every own check
+passes, and `signoff run --release` passes at both levels on these databases
+(commit 078aa75: the top with 30 checks, the partition with 28, each with its
+figures within 2% of runs/signoff.csv). The clean `make signoff` that the
+README's table must match has not been run, and the release waits for it. The
+best databases are
 the partition of this README and the top's seventh route after its ECO stage, and
 `make handoff` wrote their views (GDS, LEF, Liberty and SPEF per corner,
 netlists, stand-alone SDC per mode and corner with timing reports, every check
