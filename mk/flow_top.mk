@@ -155,23 +155,22 @@ endif
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/results/6_1_fill.sdc
 	$(top_eco_orfs) do-6_report do-gds
 ifeq ($(TOP_ECO_REPAIR),1)
-	$(SIGNOFF) run signoff/ltl_top.toml --only parasitics -D routed=$(TOP_ECO)/results --out $(TOP_ECO)/rc2
-	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold \
-	    ECO_INPUT=$(TOP_ECO)/results/6_final.odb ECO_OUTPUT=$(TOP_ECO)/names/6_eco_hold.odb \
-	    ECO_SPEF_SLOW=$(TOP_ECO)/rc2/parasitics/SS.spef ECO_SPEF_FAST=$(TOP_ECO)/rc2/parasitics/FF.spef
-	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_hold_route \
-	    ECO_INPUT=$(TOP_ECO)/names/6_eco_hold.odb
-	$(top_eco_orfs) do-6_report do-gds
-	$(SIGNOFF) run signoff/ltl_top.toml --only parasitics -D routed=$(TOP_ECO)/results --out $(TOP_ECO)/rc3
-	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_hold.tcl RUN_LOG_NAME_STEM=eco_view_hold \
-	    ECO_INPUT=$(TOP_ECO)/results/6_final.odb ECO_OUTPUT=$(TOP_ECO)/names/6_eco_view_hold.odb \
-	    ECO_SPEF_SLOW=$(TOP_ECO)/rc3/parasitics/SS.spef ECO_SPEF_FAST=$(TOP_ECO)/rc3/parasitics/FF.spef \
-	    ECO_VIEW_EARLY=0.90
-	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_route.tcl RUN_LOG_NAME_STEM=eco_view_hold_route \
-	    ECO_INPUT=$(TOP_ECO)/names/6_eco_view_hold.odb
-	$(top_eco_orfs) do-6_report do-gds
+	$(call top_eco_hold_round,rc2,eco_hold,)
+	$(call top_eco_hold_round,rc3,eco_view_hold,ECO_VIEW_EARLY=0.90)
 endif
 	echo $(top_eco_sum) > $@
+
+# One hold round on the results folder: sign-off's extraction into $(1), the repair
+# (log stem $(2), extra settings $(3)), its route, then the final report and GDS.
+define top_eco_hold_round
+$(SIGNOFF) run signoff/ltl_top.toml --only parasitics -D routed=$(TOP_ECO)/results --out $(TOP_ECO)/$(1)
+	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_hold.tcl RUN_LOG_NAME_STEM=$(2) \
+	    ECO_INPUT=$(TOP_ECO)/results/6_final.odb ECO_OUTPUT=$(TOP_ECO)/names/6_$(2).odb \
+	    ECO_SPEF_SLOW=$(TOP_ECO)/$(1)/parasitics/SS.spef ECO_SPEF_FAST=$(TOP_ECO)/$(1)/parasitics/FF.spef $(3)
+	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route \
+	    ECO_INPUT=$(TOP_ECO)/names/6_$(2).odb
+	$(top_eco_orfs) do-6_report do-gds
+endef
 
 top-eco: top-final
 	$(MAKE) --no-print-directory $(TOP_ECO)/results/eco.stamp
