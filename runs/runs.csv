@@ -64,3 +64,7 @@ ltl_top,seventh route before the ECO (final partition views; signoff --only timi
 ltl_top,seventh route ECO first round (slew split) and whole sign-off,c23b4ce,sign-off (SIGNOFF FAIL: one hold endpoint at FF; stale pending rows),13.9,0,-4.6,,0,3829.7,runs/ltl_top/seventh_route.rst
 ltl_top,seventh route ECO second round (hold at sign-off extraction) and whole sign-off,c23b4ce,sign-off (SIGNOFF PASS),13.0,0,7.5,,0,3835.4,runs/ltl_top/seventh_route.rst
 ltl_top,seventh route ECO third round (hold with the partition views 10% early) and whole sign-off,c23b4ce,sign-off (SIGNOFF PASS),14.0,0,7.6,,0,3866.9,runs/ltl_top/seventh_route.rst
+ltl_top,seventh route ECO second round whole sign-off first try (read the pending file before its stale rows were removed; stopped),c23b4ce,sign-off (slack and electrical failed only on stale pending rows; stopped after 7 minutes),,,,,,,runs/ltl_top/seventh_route.rst
+ltl_port,"520 ps crossbar budget with the slew margin, whole sign-off again with the bench of 21aad6e",c23b4ce,sign-off (SIGNOFF PASS),11.3,0,2.7,0,0,6281.0,runs/ltl_port/crossbar_budget.rst
+ltl_top,seventh route after the third ECO round: signoff run --release (commit 078aa75),c23b4ce,release bars (SIGNOFF PASS: 30 checks),14.0,0,7.6,,0,3866.9,runs/ltl_top/seventh_route.rst
+ltl_port,520 ps crossbar budget: signoff run --release (commit 078aa75),c23b4ce,release bars (SIGNOFF PASS: 28 checks),11.3,0,2.7,0,0,6281.0,runs/ltl_port/crossbar_budget.rst

@@ -145,6 +145,11 @@ sign-off measures at the port registers 36.7 ps and the clock slew 41.7 ps at
 TT. Every own check of both levels passes on this database (the partition's on
 its signed-off layout, including four-state reset).
 
+``signoff run --release`` on the same databases (commit 078aa75, into folders of
+their own) passes at both levels: the top with 30 checks and the partition with
+28, the record check finding each run's figures within 2% of
+``runs/signoff.csv``.
+
 Own checks
 ----------
 
