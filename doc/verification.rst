@@ -1,9 +1,9 @@
 Verification
 ============
 
-The top-level testbench ``ltl_tb`` checks ``ltl_top`` from its ports alone,
-and it was written from the Interface document without the RTL. The partition
-is checked in place: ``designs/ltl_port.json`` names ``dut.u_port0`` as its
+The top-level testbench ``ltl_tb`` was written from the Interface document
+without the RTL and checks ``ltl_top`` from its ports alone. The partition is
+checked in place: ``designs/ltl_port.json`` names ``dut.u_port0`` as its
 instance, so every copy of ``ltl_port`` is tested where it stands in the top.
 
 A run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` with
@@ -23,14 +23,13 @@ Clocks and resets
 (0.941 ns). Each ``tx_clk`` runs at 1204.7 ps with its own offset between -200
 and +200 ppm, and each ``rx_clk`` is the far end's ``tx_clk``. Clocks start at
 random phases, and edges are placed from an exact running time, so the offsets
-hold although the simulator rounds each delay to 1 ps. Resets are driven as
-the Interface document gives them (Resets), and a tx or rx reset can start at a
-chosen word of a flit.
+hold although the simulator rounds each delay to 1 ps. A tx or rx reset can
+start at a chosen word of a flit.
 
-Every design input is computed at a rising edge and applied at the next falling
-edge. Verilator lets a nonblocking write from a suspended task reach the design
-at the edge where it was made, and a zero-delay clock path in a netlist could
-otherwise take an input a cycle early.
+Every design input is applied at the falling edge after the rising edge that
+computes it. Verilator lets a nonblocking write from a suspended task reach the
+design at the edge where it was made, and a zero-delay clock path in a netlist
+could otherwise take an input a cycle early.
 
 Ports are paired 0-1, 2-3, 4-5 and 6-7. Below, A is a port and B its far end.
 
@@ -38,24 +37,17 @@ Link model
 ~~~~~~~~~~
 
 One model per direction carries A's ``ptx_`` words to B's ``prx_`` one
-``tx_clk`` cycle later. It checks every flit that A sends against the Interface
-document (Flit format, Link protocol). A flit is 16 words on consecutive cycles
-with ``sof`` on the first, and only a link reset may cut one short, after which
-an init flit follows. The trailer holds the CRC-32 and zeros above, the header
-sets no reserved type or bit, valid slots come first, and a slot without a
-valid descriptor is zero. A non-data flit has sequence 0, control and init
-flits carry no slot, and an init flit has ack 255 and no NAK.
+``tx_clk`` cycle later and checks every flit that A sends against the Interface
+document (PCS transmit and receive, Flit format, Link protocol), across flits
+too: sequence 0 after every init (Design review, R8), replays from the last 32
+flits with the stored descriptors and slots, acknowledges only of flits sent
+since the far end's init, one NAK until the acknowledge moves on, and no data
+or control flit after an init before the new epoch is echoed. Only a link reset
+may cut a flit short, and an init flit follows it. The bench adds bounds of its
+own:
 
-After every init the data flits start at sequence 0 and run on by one (Design
-review, R8), and a replay stays within the last 32 flits and repeats the stored
-descriptors and slots exactly. An acknowledge from A never covers a flit that B
-has not sent since its init, A sends no second NAK before its acknowledge has
-moved on, and after an init A sends no data or control flit before a good flit
-echoing its new epoch has reached it. The bench adds bounds of its own:
-
-* While A is up, no two headers are further apart than KEEPALIVE core cycles
-  plus 32 ``tx_clk`` cycles. ``ptx_valid`` is low from the fourth cycle of a
-  tx reset on.
+* While A is up, headers are at most KEEPALIVE core cycles plus 32 ``tx_clk``
+  cycles apart. ``ptx_valid`` is low from the fourth cycle of a tx reset on.
 * On an idle link, when the run asks for it, A acknowledges a data flit and
   sends a changed credit count within 250 ns, and a control flit with nothing
   new comes no sooner than KEEPALIVE after the last header.
@@ -69,39 +61,38 @@ echoing its new epoch has reached it. The bench adds bounds of its own:
   400 ns before it is the NAK's, and the window then opens one TIMEOUT after
   that replay (within -60 and +100 ns).
 
-For the idle-link checks a header answers a data flit if its ack covers the
-flit and the flit reached A more than 10 ns before it, and a NAK answers a
-flit ahead of sequence. A flit waiting for its answer holds up no other. A
-header that starts less than 15 ns after a duplicate's last word may have been
-built before A judged the duplicate, so A may answer once more. Both margins
-come from the RTL, where a port judges a flit about 7 ns after its last word
-and a header leaves about 6 ns after it is built.
+In the idle-link checks a header answers a data flit if its ack covers the flit
+and the flit reached A more than 10 ns before it, and a NAK answers a flit
+ahead of sequence. A flit waiting for its answer holds up no other. A header
+that starts less than 15 ns after a duplicate's last word may have been built
+before A judged the duplicate, so A may answer once more. Both margins come
+from the RTL, where a port judges a flit about 7 ns after its last word and a
+header leaves about 6 ns after it is built.
 
-The model can corrupt a bit, drop a flit, cut a flit short, hold the link down,
+The model can corrupt a bit, drop a flit, cut it short, hold the link down,
 insert idle cycles inside a flit, rewrite a header with a fresh CRC (into the
 reserved type, or with a forged NAK) and send lone first words, at rates per
 mille of flits set by the run or by ``+corrupt``, ``+drop``,
 ``+corrupt_replay``, ``+chop``, ``+gap`` and ``+reserved``. At B it counts the
 bad, cut-short and reserved flits delivered, and the CRC-good data flits of the
-steady window, which give ``link_gbps``. Words that reach B while its
-``rx_rst_n`` is asserted are dropped with their flit, as B drops them, so the
-word or two that a netlist can send from random flop values before its tx
-reset acts are not counted.
+steady window, which give ``link_gbps``. Words that reach B in its rx reset are
+dropped with their flit, as B drops them, so the word or two that a netlist can
+send from random flop values before its tx reset acts are not counted.
 
 In the register run the model also sends each port a late duplicate, a copy of
-the far end's last data flit with its latest header fields. The port's sink
-returns a held credit as word 6 of the copy goes out, so the port is sending a
-credit header when it judges the copy, and it must still start another header
-within 250 ns.
+the far end's last data flit with its latest header fields. The sink returns a
+held credit as word 6 of the copy goes out, so the port is sending a credit
+header when it judges the copy, and it must still start another header within
+250 ns.
 
 Crossbar model and scoreboard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each port has a source of packets on four VCs with random lengths of 1 to 20
-slots. A slot carries its source port, VC, packet number, slot index and length
-in its low 64 bits and a hash of them in the high 64 bits. The source offers on
-a VC whose ``xbi_ready`` was high if there is one, and otherwise on any VC, to
-check that the port takes nothing without ``xbi_ready``.
+Each port has a source of packets of 1 to 20 slots on four VCs. A slot carries
+its source port, VC, packet number, slot index and length in its low 64 bits
+and their hash in the high 64 bits. The source offers on a VC whose
+``xbi_ready`` was high if there is one, and otherwise on any VC, so a slot
+taken without ``xbi_ready`` is caught.
 
 B's sink checks each slot against A's source records: order within a packet,
 ``xbe_last`` on the last slot, and growing packet numbers on each VC. A link
@@ -109,32 +100,29 @@ event is any reset, REINIT or cut that the bench causes. A packet may go
 missing only if its first slot was taken before a link event on that pair had
 settled (1.5 us after its end) and its last slot no more than 3 us before the
 event started. ``xbe_abort[v]`` must come only for a partly delivered packet
-and only across a link event, and the next packet on that VC must start at
-slot 0. At the end no packet may be open, or lost without an event.
+across a link event, and the next packet on that VC must start at slot 0. At
+the end no packet may be open, or lost without an event.
 
 The sink grants 24 to 255 credits per VC from the first cycle after the core
 reset and returns one per delivered slot after 1 to 6 cycles, also during link
-resets. A slot on a VC for which the port holds no credit fails (a credit given
-in the same cycle does not count), so the crossbar's buffers are never
-exceeded. In the credit audit that ends every run
-(Design review, R2) the sinks stop returning credits while every source keeps
-offering, and each VC must end with exactly as many slots delivered as credits
-given.
+resets. A slot on a VC without a credit fails (a credit given in the same cycle
+does not count). In the credit audit that ends every run (Design review, R2)
+the sinks stop returning credits while the sources keep offering, and each VC
+must end with exactly as many slots delivered as credits given.
 
 Multicast and management
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The multicast source sends whole packets on ``mci_`` with a mask, one at a
-time, through the same scoreboard, so a multicast and a crossbar packet on one
-VC may come in either order but never interleave. It can give the later slots
-of a packet an empty or random ``mci_mask``, and offer unrecorded one-slot
-packets in every cycle, any of which fails if delivered.
+The multicast source sends whole packets on ``mci_``, one at a time, through
+the same scoreboard, so a multicast and a crossbar packet on one VC may come in
+either order but never interleave. It can give the later slots of a packet an
+empty or random ``mci_mask``, and offer unrecorded one-slot packets in every
+cycle, any of which fails if delivered.
 
-Management requests go out one at a time on ``mgi_`` with a register model
-behind them. A response must carry the op, target, address and tag of its
-request, the error flag for an unknown op or target, read data only for a good
-read, and zeros elsewhere, and it must hold until ``mgo_ready``, which the
-register run toggles at random. A response with no request outstanding fails.
+Management requests go out one at a time against a register model. Each
+response must match its request (Interface, Management) and hold until
+``mgo_ready``, which the register run toggles at random, and a response with no
+request outstanding fails.
 
 Link reset handshake
 ~~~~~~~~~~~~~~~~~~~~
@@ -142,8 +130,7 @@ Link reset handshake
 For each port the bench runs a copy of the link reset handshake (Interface,
 Resets, End of a link reset) from the port's clocks and reset inputs. It knows
 the core, tx and rx resets but not REINIT, the replay limit or the silence
-rule, which can only start or lengthen a link reset. In every run
-``xbi_ready`` must be low
+rule, which can only start or lengthen a link reset. ``xbi_ready`` must be low
 whenever the copy holds the link in reset, and where the multicast run has
 emptied the ingress queues it must follow the copy cycle for cycle, except at
 the port that takes REINIT.
@@ -164,17 +151,17 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
      - All ports both ways at full rate on all VCs, 160 credits per VC. Prints
        ``link_gbps`` (lowest port and direction), ``payload_gbps`` (lowest
        egress, between starts of delivery bursts) and the steady window (4 us
-       from 1.4 us) for the power run. CRC_ERRORS and REPLAYS stay 0.
+       from 1.4 us). CRC_ERRORS and REPLAYS stay 0.
      - Throughput; R1 at depth 6
    * - ``test=errors``, and with ``+seed=2``
-     - TIMEOUT 300. Every link gets corrupted, dropped and cut-short flits,
-       reserved-type flits (8 per mille), idle words inside flits and
-       corrupted replays until it has sent 300 data flits, so every sequence
-       and credit count wraps. Multicast with random masks. Port 0's
-       acknowledges are cut for 2.5 timeouts to time its timeout replays. No
-       loss, LINK_RESETS unchanged, CRC_ERRORS exactly the bad and cut-short
-       flits delivered (reserved ones not), REPLAYS at least the replays seen,
-       and every case must occur.
+     - TIMEOUT 300. Bad, dropped and cut-short flits, reserved-type flits (8
+       per mille), idle words inside flits and corrupted replays until each
+       link has sent 300 data flits, so every sequence and credit count wraps,
+       with multicast at random masks. Port 0's acknowledges are cut for 2.5
+       timeouts to time its timeout replays. No loss, LINK_RESETS unchanged,
+       CRC_ERRORS exactly the bad and cut-short flits delivered (not the
+       reserved ones), REPLAYS at least the replays seen, and every case must
+       occur.
      - Data, acknowledge and replay; credits; reserved type
    * - ``test=onevc``
      - Multicast alone to all ports on one VC, then each pair on one VC alone
@@ -183,98 +170,95 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
        (Crossbar ingress), and every egress must carry at least 92.0 Gb/s.
      - R7; burst intake
    * - ``test=mcast``
-     - Port 3 held in tx reset, random masks at full rate, then empty and
-       random masks on later slots. A 16 to 20-slot packet to ports 0, 1 and 5
-       is held after its sixth slot while port 5 takes a tx reset, and the
-       next packet on that VC must reach port 5's far end whole. MC_DROPS
-       exact (ports 2 and 3 for every packet masked to them, port 5 once),
-       unchanged by writes to top addresses 8 to 15 (which read 0), cleared
-       by a write. Port 3's ``xbi_ready`` stays low. Then three-slot or
-       one-slot packets to one port of each pair, three of which take a tx
-       reset, an rx reset and REINIT with ``link_up`` falling from two cycles
-       before the last slot's offer to one cycle after it, until every offset
-       has occurred for each kind (eight to sixteen trials). A port whose
-       ``link_up`` falls by the offer counts once in MC_DROPS, one that falls
-       after a one-slot packet's offer not at all, and the fourth port
-       delivers the packet. Last, core resets at five cycles of a five-slot
-       packet leave MC_DROPS at 0, and the next packet reaches every port.
+     - Port 3 in tx reset, random masks at full rate, then empty and random
+       masks on later slots. A 16 to 20-slot packet to ports 0, 1 and 5 is
+       held after its sixth slot while port 5 takes a tx reset, and the next
+       packet on that VC must reach port 5's far end whole. MC_DROPS exact
+       (ports 2 and 3 for every packet masked to them, port 5 once), unchanged
+       by writes to top addresses 8 to 15 (which read 0), cleared by a write.
+       Port 3's ``xbi_ready`` stays low. Then three-slot or one-slot packets
+       to one port of each pair, three of which take a tx reset, an rx reset
+       and REINIT with ``link_up`` falling at every offset from two cycles
+       before the last slot's offer to one cycle after it (eight to sixteen
+       trials). A port whose ``link_up`` falls by the offer counts once in
+       MC_DROPS, one that falls after a one-slot packet's offer not at all,
+       and the fourth port delivers the packet. Last, core resets at five
+       cycles of a five-slot packet leave MC_DROPS at 0, and the next packet
+       reaches every port.
      - R4; F1; F2; Multicast; Packets across a link reset; top addresses 8
        to 15
    * - ``test=regs``
-     - Reset values of every register, writes with all bits set above the
-       fields, writes to read-only and unused addresses, unknown ops and
-       targets. One corrupted flit makes CRC_ERRORS 1 and REPLAYS count, and
-       writes clear them. KEEPALIVE 24 on an idle link checked on the wire,
-       where TIMEOUT 40 must never fire. A NAK forged into a reserved-type
-       flit leaves port 7's REPLAYS and CRC_ERRORS as they are and draws no
-       NAK, and in a control flit it starts exactly one replay. Idle-link
-       checks for 2.5 us of trickle traffic at TIMEOUT 300, for back-to-back
-       duplicate bursts and for one late duplicate into every port. REINIT
-       from UP and twice in a row moves the epoch by one and two and counts
-       LINK_RESETS at both ends. SEQ once all is acknowledged. Last, the
-       saturation phase.
+     - Reset values, writes with all bits set above the fields, writes to
+       read-only and unused addresses, unknown ops and targets. One corrupted
+       flit makes CRC_ERRORS 1 and REPLAYS count, and writes clear them.
+       KEEPALIVE 24 on an idle link checked on the wire, where TIMEOUT 40
+       must never fire. A NAK forged into a reserved-type flit leaves port 7's
+       REPLAYS and CRC_ERRORS as they are and draws no NAK, and in a control
+       flit it starts exactly one replay. Idle-link checks for 2.5 us of
+       trickle traffic at TIMEOUT 300, for back-to-back duplicate bursts and
+       for one late duplicate into every port. REINIT from UP and twice in a
+       row moves the epoch by one and two and counts LINK_RESETS at both ends.
+       SEQ once all is acknowledged. Last, saturation (below).
      - Registers; Management; counters
    * - ``test=reset_core``
      - A 16-cycle core reset in full traffic, with a management read of
        TIMEOUT and every sink's first credit in the first cycle after it.
-       Registers back at reset values, LINK_RESETS 0. With the sources
-       stopped, 2,050 REINITs in a row to port 0 must count exactly (past bit
-       11). A second core reset while the links come up.
+       Registers back at reset values, LINK_RESETS 0. 2,050 REINITs in a row
+       to port 0 with the sources stopped count exactly (past bit 11). A
+       second core reset while the links come up.
      - Resets; R3
    * - ``test=reset_tx``, ``test=reset_rx``
      - Each port's tx (rx) reset alone at 8 cycles in mid-traffic, at word 0
-       to 15 of a flit, the pair's traffic on one VC (each VC twice), 24
-       credits per VC, management requests across the end of the reset.
-       ``xbi_ready`` falls, the configuration survives, the epoch moves by
-       one, LINK_RESETS counts once at each end and every VC carries traffic
-       again. The far end's CRC_ERRORS grows by exactly the flits cut short on
-       the wire and the port's own does not. Partly delivered packets are
-       aborted, and at least one packet and one flit must be cut. Multicast
-       with random masks.
+       to 15 of a flit, with the pair's traffic on one VC (each VC twice), 24
+       credits per VC, multicast at random masks and management requests
+       across the end of the reset. ``xbi_ready`` falls, the configuration
+       survives, the epoch moves by one, LINK_RESETS counts once at each end
+       and every VC carries traffic again. Only the far end's CRC_ERRORS
+       grows, by exactly the flits cut short on the wire. Partly delivered
+       packets are aborted, and at least one packet and one flit must be
+       cut.
      - R2, R3, R5, R8; Resets
    * - ``test=reset_all``, and with ``+seed=2``
      - Core, tx and rx resets of every port together at their minimum lengths
        at random times (in traffic, while the links come up, and later), with
-       multicast. Registers back at reset values, and every VC carries traffic
+       multicast. Registers back at reset values, every VC carries traffic
        again.
      - Resets, from a random state
    * - ``test=deadlink``
      - KEEPALIVE 0 (acts as 1) on half the ports at a time with silent far
-       ends: exactly one link reset each, then INIT. Silence rule at KEEPALIVE
-       200 and REPLAY_LIMIT 3: a 300-cycle cut passes with no link reset or
-       loss, a 900-cycle cut takes the silent far end down no sooner than 600
-       cycles, and the link comes back. Port 2's output cut for good at
-       TIMEOUT 300, KEEPALIVE 1000 and REPLAY_LIMIT 3: port 3 replays exactly
-       twice (wire and REPLAYS) and takes its link reset after three timeouts,
-       ports 2 and 3 leave UP, and multicast to the others goes on with
-       MC_DROPS counting ports 2 and 3 only. Port 6's output cut at KEEPALIVE
-       100 and REPLAY_LIMIT 0: port 7 goes down after one keepalive interval
-       without replaying. Last, port 4 with every flit acknowledged gets
-       REPLAY_LIMIT 4 and TIMEOUT 0, its acknowledges are cut and its source
-       restarts. It must go down within 300 ns with exactly 3 more REPLAYS.
+       ends: exactly one link reset each, then INIT. At KEEPALIVE 200 and
+       REPLAY_LIMIT 3 a 300-cycle cut passes with no link reset or loss, and
+       a 900-cycle cut takes the silent far end down no sooner than 600
+       cycles, after which the link comes back. Port 2's output cut for good
+       at TIMEOUT 300, KEEPALIVE 1000 and REPLAY_LIMIT 3: port 3 replays
+       exactly twice (wire and REPLAYS) and takes its link reset after three
+       timeouts, ports 2 and 3 leave UP, and MC_DROPS counts ports 2 and 3
+       only. Port 6's output cut at KEEPALIVE 100 and REPLAY_LIMIT 0: port 7
+       goes down after one keepalive interval without replaying. Last, port 4
+       with every flit acknowledged gets REPLAY_LIMIT 4 and TIMEOUT 0, its
+       acknowledges are cut and its source restarts. It must go down within
+       300 ns with exactly 3 more REPLAYS.
      - Data, acknowledge and replay; the silence rule; R4
 
-The register run ends with a saturation phase that drives CRC_ERRORS and
-MC_DROPS to 0xFFFF. The odd ports are held in tx reset and the even ones are
-written REINIT, so every ``link_up`` is low and the even ports wait in INIT.
-The link model sends 65,599 lone first words into each even port and cuts the
-even ports' init flits, so lone words reach the odd ports too, while the
-multicast source offers 65,599 one-slot packets to all eight, one a cycle. This
-takes 79 us of simulated time, because a word arrives at most once per
-``rx_clk`` cycle. CRC_ERRORS must then read 0xFFFF at the even ports and 0 at
-the odd ones, which drop what arrives in their own link reset, and every
+In the register run's saturation phase the odd ports are held in tx reset and
+the even ones written REINIT, so every ``link_up`` is low and the even ports
+wait in INIT. The link model sends 65,599 lone first words into each even port
+and cuts the even ports' init flits, so lone words reach the odd ports too,
+while the multicast source offers 65,599 one-slot packets to all eight, one a
+cycle. This takes 79 us of simulated time, since a word arrives at most once
+per ``rx_clk`` cycle. CRC_ERRORS must then read 0xFFFF at the even ports and 0
+at the odd ones, which drop what arrives in their own link reset, and every
 MC_DROPS 0xFFFF, also after writes to top addresses 8 to 15. Port 0's
-CRC_ERRORS and MC_DROPS of ports 1 and 6 are cleared and must count exactly
-the next 100 events. The odd ports are then released and every link must come
-up.
+CRC_ERRORS and MC_DROPS of ports 1 and 6 are cleared and must count exactly the
+next 100 events. The odd ports are then released and every link must come up.
 
 Results
 -------
 
-The twelve runs pass in the mutant runs (see Mutants), with 22.4 s of
-simulation at the top and 23.3 s in the partition (``rtl_simulation_s``) of the
-40 s allowed, on a shared machine. The register run is the longest, with 102 us
-of simulated time.
+The twelve runs pass in the mutant runs (see Mutants), in 22.4 s of simulation
+at the top and 23.3 s in the partition (``rtl_simulation_s``) of the 40 s
+allowed, on a shared machine. The register run is the longest, with 102 us of
+simulated time.
 
 .. list-table:: Bench figures of the partition's recorded sign-off, bench of 21aad6e, RTL of c23b4ce (Gb/s)
    :header-rows: 1
@@ -308,10 +292,9 @@ Coverage
 ~~~~~~~~
 
 ``signoff run`` counts the lines and branches that the twelve runs reach, each
-module once, and needs 90% of each. In the mutant runs every line and branch
-was reached, and no code is excluded.
+module once, and needs 90% of each. No code is excluded.
 
-.. list-table::
+.. list-table:: Coverage in the mutant runs
    :header-rows: 1
 
    * - level
@@ -326,8 +309,8 @@ was reached, and no code is excluded.
 
 A reached line need not have its corner case checked (REPLAYS, for example, is
 never driven to 0xFFFF). Coverage runs in CI (``make test``, target
-``function``), where ``make function`` took 20.1 min on four CPUs, so ``make
-test`` is over its aim of 20 minutes.
+``function``). ``make function`` took 20.1 min on four CPUs, so ``make test``
+is over its aim of 20 minutes.
 
 Gate-level simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -362,28 +345,20 @@ bars.
      - 17 of 20
      - 399 s
 
-The handshake copy catches ``ltl_link.sv:134`` (``!tx_acknowledge`` stuck at
-1), which starts INIT one or two cycles early, in every run at power-up
-(credited to ``test=reset_all``). The late duplicates catch the top's
-``header_sent`` mutant in ``ltl_txframe``.
+The handshake copy catches ``ltl_link.sv:134``, which starts INIT one or two
+cycles early, in every run at power-up (credited to ``test=reset_all``). The
+late duplicates catch the top's ``header_sent`` mutant in ``ltl_txframe``.
 
 The partition's window flag mutant (``ltl_retry.sv:116``, ``window_used <=
 8'd31`` stuck at 0) shuts the flag for one cycle after each flit closes, so the
-packer takes its next slot three cycles after the close instead of two. The
-sender is then still busy with the flit just closed. In traces of the register
-run's first 20 us on scratch copies of the RTL, the packer was never closed in
-a cycle in which the sender asked for data, with the mutant or without it, so
-there the late reopening moved no slot to a later flit. The register run's
-counts of data flits differ because the source, which reacts to ``xbi_ready``,
-offers other traffic with the mutant. What the mutant changes is the intake of
-a burst, which the one-VC run now checks. On the RTL of c23b4ce with the bench
-of 21aad6e every port took its first 17 slots with pauses of at most 2 cycles,
-and with the mutant every port paused 3 cycles after its third slot. In the
-mutant copy the register run's watchdog was raised to 40 us and the other
-eleven runs passed (see Checks seen to fail), so the catch no longer rests on
-the watchdog. ``signoff run signoff/ltl_port.toml --only bench,mutants -j 4``
-with that bench passed the bench (17 items, 148 s) and caught 28 of 30 and 17
-of 20 mutants in 360 s, with the survivors below and this mutant credited to
+packer takes its next slot three cycles after the close instead of two. In
+traces of the register run's first 20 us it moved no slot to a later flit, but
+it slows the intake of a burst, which the one-VC run checks. With the bench of
+21aad6e on the RTL of c23b4ce every port paused at most 2 cycles in its first
+17 slots, and with the mutant every port paused 3 cycles after its third slot
+(see Checks seen to fail). With that bench, ``signoff run
+signoff/ltl_port.toml --only bench,mutants -j 4`` passed the bench (17 items, 148 s) and caught 28 of 30 and
+17 of 20 mutants in 360 s, with the survivors below and this mutant credited to
 ``test=onevc``.
 
 .. list-table:: Survivors of the latest draws (partition)
