@@ -3,27 +3,23 @@ Interface
 
 Each port of ``ltl_top`` packs 128-bit crossbar slots into 256-byte flits for
 its PCS, keeps each flit in a retry window until the far end acknowledges it,
-and unpacks received flits for the crossbar. This document gives what can be
-seen at the ports and registers of ``ltl_top`` and of the partition
-``ltl_port``, enough to write a testbench from.
+and unpacks received flits for the crossbar. What is seen at the ports and
+registers of ``ltl_top`` and of the partition ``ltl_port`` is given here.
 
 Clocks
 ------
 
-``core_clk`` runs at 1.0625 GHz (941 ps) from the switch PLL. Port N has its
-own ``pN_tx_clk`` at 830.08 MHz (1204.7 ps) from its SerDes transmit PLL and
-``pN_rx_clk`` at 830.08 MHz +/-200 ppm (1204.4 ps at the fastest) from its CDR.
-The seventeen clocks are mutually asynchronous. In scan shift every clock runs
-at 100 MHz with ``scan_en`` held at 1.
+``core_clk``, each port's ``pN_tx_clk`` and ``pN_rx_clk``, and the shift mode
+are as the Specification gives them (Clocks and modes). The seventeen clocks
+are mutually asynchronous.
 
 Top ports
 ---------
 
-Ports of port N (0 to 7) carry the prefix ``pN_``, and their pin positions are
-in the Integration notes. The ``pN_ptx_`` ports and ``pN_tx_rst_n`` are on
-``pN_tx_clk``, the ``pN_prx_`` ports and ``pN_rx_rst_n`` on ``pN_rx_clk``.
-``scan_en`` serves every clock and each scan chain is on its own clock. All
-other ports are on ``core_clk``.
+Ports of port N (0 to 7) carry the prefix ``pN_``. The ``pN_ptx_`` ports and
+``pN_tx_rst_n`` are on ``pN_tx_clk``, the ``pN_prx_`` ports and
+``pN_rx_rst_n`` on ``pN_rx_clk``, and each scan chain on its own clock.
+``scan_en`` serves every clock. All other ports are on ``core_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -109,13 +105,11 @@ other ports are on ``core_clk``.
 Partition ports
 ---------------
 
-``ltl_port`` has the ports of one port without the ``pN_`` prefix (``xbi_``,
-``xbe_``, ``ptx_``, ``prx_``, ``tx_clk``, ``rx_clk``, ``tx_rst_n``,
-``rx_rst_n``), ``core_clk``, ``core_rst_n`` and the ports below, which are on
-``core_clk`` apart from scan. Every partition port is registered at the
-boundary. The parameter ``PCS_FIFO_DEPTH`` (default 6, legal 4 to 8) sets the
-depth of both PCS clock-crossing FIFOs and changes nothing else that can be
-seen at the ports.
+``ltl_port`` has the ports of one port without the ``pN_`` prefix,
+``core_clk``, ``core_rst_n`` and the ports below, which are on ``core_clk``
+apart from scan. Every partition port is registered at the boundary. The
+parameter ``PCS_FIFO_DEPTH`` (default 6, legal 4 to 8) sets the depth of both
+PCS clock-crossing FIFOs and changes nothing else seen at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -190,8 +184,8 @@ without a credit for it.
 
 When a link reset cuts a packet partly delivered on VC v, the port pulses
 ``xbe_abort[v]`` for one cycle after the last slot of it that it delivers. The
-crossbar drops the partial packet and returns its credits as usual. Slots of a
-packet lost whole are never delivered, and their credits stay with the port.
+crossbar drops the partial packet and returns its credits as usual. A packet
+lost whole is never delivered, and its credits stay with the port.
 
 PCS transmit and receive
 ------------------------
@@ -203,12 +197,12 @@ between flits and is low during a link reset.
 Each receive cycle with ``prx_valid`` high carries one word, and ``prx_sof``
 marks word 0. The words of a flit need not be consecutive, and the receive side
 can't be stalled. Words that arrive in link reset are dropped. A flit cut short
-by a new ``prx_sof`` is dropped as a bad flit and counts once in CRC_ERRORS when
-that ``prx_sof`` arrives, whatever cut it short. A flit cut on the wire by the
-far end's link reset is therefore counted when the far end's first init flit
-arrives. A flit cut by the port's own link reset is dropped with it and not
-counted, nor is a partial flit that no later ``prx_sof`` follows. For example,
-three lone ``prx_sof`` words followed by a whole flit count three.
+by a new ``prx_sof`` is dropped as a bad flit and counts once in CRC_ERRORS
+when that ``prx_sof`` arrives, whatever cut it short, so a flit cut by the far
+end's link reset counts when the far end's first init flit arrives. A flit cut
+by the port's own link reset is not counted, nor is a partial flit that no
+later ``prx_sof`` follows. For example, three lone ``prx_sof`` words followed
+by a whole flit count three.
 
 Window ports
 ------------
@@ -227,20 +221,20 @@ on an access, and a read returns the word last written to that address.
 Multicast port bus
 ------------------
 
-``mc_valid``, ``mc_vc``, ``mc_last`` and ``mc_slot`` offer one multicast slot
-to the port, which takes it in a cycle with ``mc_valid`` and ``mc_ready`` high.
-``mc_ready`` is registered and backed by a skid of two slots. It is low in core
-reset and in every cycle in which ``link_up`` is low, so the port never takes a
-slot while its link is down (see also Resets, End of a link reset).
+The port takes the multicast slot on ``mc_vc``, ``mc_last`` and ``mc_slot`` in
+a cycle with ``mc_valid`` and ``mc_ready`` high. ``mc_ready`` is registered and
+backed by a skid of two slots. It is low in core reset and in every cycle in
+which ``link_up`` is low, so the port never takes a slot while its link is down
+(Resets, End of a link reset).
 
 Configuration bus
 -----------------
 
 A request is one cycle of ``cfg_valid`` with ``cfg_write``, ``cfg_addr`` and
-``cfg_wdata``, and requests are sent one at a time. Every request, read or
-write, is answered by exactly one cycle of ``cfg_rvalid`` three cycles after
-``cfg_valid`` is high at the port, with the read data on ``cfg_rdata`` (zero for
-a write). A request during core reset is ignored and not answered.
+``cfg_wdata``, sent one at a time. Every request, read or write, is answered by
+exactly one cycle of ``cfg_rvalid`` three cycles after ``cfg_valid`` is high at
+the port, with the read data on ``cfg_rdata`` (zero for a write). A request
+during core reset is ignored and not answered.
 
 Flit format
 -----------
@@ -248,8 +242,8 @@ Flit format
 A flit is 16 words of 128 bits. W0 is the header, W1 to W14 are slots, and W15
 is the trailer, which holds the CRC-32 of W0 to W14 in bits [31:0] and zeros
 above. The CRC is that of IEEE 802.3 (reflected, preset 0xFFFFFFFF, final
-inversion) over the 240 bytes of W0 to W14, word by word, with byte 0 of a word
-being its bits [7:0]. It equals zlib's ``crc32`` of that byte string.
+inversion) over the 240 bytes of W0 to W14, byte 0 of a word being its bits
+[7:0], and equals zlib's ``crc32`` of that byte string.
 
 .. list-table:: Header (W0)
    :header-rows: 1
@@ -300,7 +294,7 @@ data, and ``link_up`` is high only in UP. Each port holds its own 4-bit link
 epoch, incremented at each local link reset, and the far epoch of the other end
 with a flag saying whether one is held. Every flit carries the sender's epoch
 and the far epoch it holds, so an end can tell a repeated init flit from a new
-reset of the far end, and stale flits of an earlier link from current ones.
+far reset, and stale flits from current ones.
 
 Bringing the link up
 ~~~~~~~~~~~~~~~~~~~~
@@ -318,8 +312,8 @@ while none is held, announces a new far link. The port holds that epoch and, if
 it was UP, re-initialises: it clears the same state as a link reset and returns
 to INIT, but keeps its own epoch. A good init flit that repeats the held far
 epoch changes nothing. A port in INIT goes UP on any good flit whose epoch is
-the held far epoch and whose echo is its own epoch. It then sends data and
-control flits, which echo the far epoch and bring the far end up in turn.
+the held far epoch and whose echo is its own epoch. Its data and control flits
+then echo the far epoch and bring the far end up in turn.
 
 Data, acknowledge and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,8 +322,8 @@ A flit is good when its CRC is correct and its type is not reserved. In UP a
 good data or control flit is used only if its epoch is the held far epoch and
 its echo is the own epoch, and anything else is dropped. A used data flit whose
 sequence number is one more than the last good one is accepted: its valid slots
-are delivered and the last good number advances. Any other used data flit has
-its slots dropped, but the ack, nak and credit fields of every used flit are
+are delivered and the last good number advances. Other used data flits have
+their slots dropped. The ack, nak and credit fields of every used flit are
 applied.
 
 The receiver answers a bad flit, or a data flit ahead of sequence, with one NAK
@@ -338,26 +332,26 @@ accepts a data flit in sequence. A duplicate (at or before the last good
 number) makes it send a fresh acknowledge.
 
 The transmitter gives each data flit the next sequence number and keeps it in
-the window, which holds 32 flits, until it is acknowledged. Packing stops while
-the window is full. An ack of a frees every flit up to a, and a NAK with ack a
-also makes the transmitter send again from a+1. If the oldest unacknowledged
-flit is not acknowledged within TIMEOUT core cycles of its last progress (a new
-ack or the start of a replay), the transmitter goes back to ack+1 as well. A
-replayed flit keeps its sequence number and slots and gets fresh ack, nak,
-credit and epoch fields and a fresh CRC. A flit that has started at the PCS is
-always sent whole, so a replay starts at the next flit boundary.
+the window of 32 flits until it is acknowledged. Packing stops while the window
+is full. An ack of a frees every flit up to a, and a NAK with ack a also makes
+the transmitter send again from a+1. If the oldest unacknowledged flit is not
+acknowledged within TIMEOUT core cycles of its last progress (a new ack or the
+start of a replay), the transmitter goes back to ack+1 as well. A replayed flit
+keeps its sequence number and slots and gets fresh ack, nak, credit and epoch
+fields and a fresh CRC. A flit that has started at the PCS is always sent
+whole, so a replay starts at the next flit boundary.
 
 After REPLAY_LIMIT timeouts in a row without ack progress the port takes a
 local link reset. The timeout that reaches the limit starts no replay and is
 not counted in REPLAYS, so a port whose acks stop makes exactly REPLAY_LIMIT - 1
 timeout replays before its link reset (none at REPLAY_LIMIT 1).
 
-A far end that stops while the window is empty causes no timeout, so a silence
-rule applies too. A port that is UP and receives no good flit carrying the held
-far epoch for REPLAY_LIMIT times KEEPALIVE core cycles in a row takes a local
-link reset. Repeated init flits of the far end count, since the far end may
-stay in INIT for a while after the near end comes up. Both ends of a link must
-be given the same KEEPALIVE.
+A far end that stops while the window is empty causes no timeout, so a
+silence rule applies too. A port that is UP and receives no good flit carrying
+the held far epoch for REPLAY_LIMIT times KEEPALIVE core cycles in a row takes
+a local link reset. Repeated init flits of the far end count, since the far end
+may stay in INIT for a while after the near end comes up. Both ends of a link
+must be given the same KEEPALIVE.
 
 Control flits
 ~~~~~~~~~~~~~
@@ -374,33 +368,33 @@ Credits
 Credit counts are cumulative modulo 256. The transmitter counts the slots it
 has packed on each VC since the link came up (used[v]) and packs a slot on VC v
 only while the far end's latest count minus used[v], modulo 256, is not zero.
-The far count is taken as 0 after init until the first good header of the new
-link arrives.
+The far count is 0 after init until the first good header of the new link
+arrives.
 
 The receiver advertises count A[v]. At init A[v] restarts at the credit balance
-of VC v, the credits taken on ``xbe_credit[v]`` less the slots delivered on
-VC v, and every later ``xbe_credit[v]`` pulse adds one. The balance survives
-link resets and is cleared only by the core reset.
+of VC v (credits taken on ``xbe_credit[v]`` less slots delivered on VC v), and
+every later ``xbe_credit[v]`` pulse adds one. The balance survives link resets
+and is cleared only by the core reset.
 
 Packets across a link reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A link reset loses the window and the packets in it. If the first slot of a
-crossbar packet was already packed when the link reset, the port discards the
-rest of that packet up to its last slot as it arrives. A multicast packet cut
-by a link reset is ended by the port itself, since the fork stops offering it
-to the port (Multicast). The multicast skid is emptied, and the next multicast
-packet on that VC arrives whole.
+crossbar packet was already packed, the port discards the rest of that packet
+up to its last slot as it arrives. A multicast packet cut by a link reset is
+ended by the port itself, since the fork stops offering it to the port
+(Multicast). The multicast skid is emptied, and the next multicast packet on
+that VC arrives whole.
 
 Multicast
 ---------
 
-The fork ``ltl_mcast`` takes ``mci_`` slots, with ``mci_ready`` registered, and
-passes each to a queue for each column of ports (Top, Multicast fork). Column c
-serves ports 2c and 2c+1, which share its ``mc_vc``, ``mc_last`` and
-``mc_slot``. A column offers the slot at its head to each of its ports still in
-the packet, and pops it once each has taken it or been removed. A slot that no
-port of the column has to take is popped in its first cycle at the head.
+The fork ``ltl_mcast`` takes ``mci_`` slots, with ``mci_ready`` registered, into
+a queue for each column of ports (Top, Multicast fork). Column c serves ports
+2c and 2c+1, which share its ``mc_vc``, ``mc_last`` and ``mc_slot``. A column
+offers its head slot to each of its ports still in the packet, and pops it once
+each has taken it or been removed, or in its first cycle at the head if no port
+of the column has to take it.
 
 A slot taken on ``mci_`` in cycle t is offered on ``mc_valid`` in cycle t+2 if
 the fork holds no other slot, later otherwise. While every port is ready, one
@@ -408,18 +402,17 @@ slot a cycle passes and ``mci_ready`` stays high. The columns can run up to
 3 slots apart: while a column offers slot n, no column has been sent slot n+3.
 
 A packet's ports are the bits set in the ``mci_mask`` of its first slot. The
-masks of its later slots are not used, whatever they hold, so a later slot with
-an empty mask goes to the same ports as the first. A packet whose first slot
-has an empty mask goes to no port and is dropped whole.
+masks of its later slots are not used, even when empty. A packet whose first
+slot has an empty mask goes to no port and is dropped whole.
 
-A port belongs to a packet from the cycle in which its first slot reaches the
-head of the port's column, if it is one of the packet's ports, until it takes
-the last slot. The fork acts on each port's ``link_up`` of the same cycle. A
-port is removed in the first cycle in which it still belongs to the packet and
-its ``link_up`` is low, and its MC_DROPS count increases by one. A removed port
-stays out of the packet even if its link comes back. Membership and removal are
-decided at the head of the port's own column, so they apply to the packet that
-this column offers, which can be behind those that other columns offer.
+Each of a packet's ports belongs to it from the cycle in which its first slot
+reaches the head of the port's column until the port takes the last slot. The
+fork acts on each port's ``link_up`` of the same cycle. A port is removed in
+the first cycle in which it still belongs to the packet and its ``link_up`` is
+low, and its MC_DROPS count increases by one. A removed port stays out of the
+packet even if its link comes back. Membership and removal are decided at the
+head of the port's own column, so they apply to the packet that this column
+offers, which can be behind those of other columns.
 
 Since a port never takes a slot while its link is down (Multicast port bus),
 every port of a packet either takes all of its slots or is counted once in
@@ -498,7 +491,7 @@ Management
 ~~~~~~~~~~
 
 A management request is one ``mgi_`` slot, taken with ``mgi_valid`` and the
-registered ``mgi_ready`` high. Requests are answered in order, one at a time,
+registered ``mgi_ready`` high. Requests are answered one at a time, in order,
 each with one response on ``mgo_`` held until ``mgo_ready`` is high.
 
 .. list-table:: Request and response slot
@@ -529,8 +522,7 @@ each with one response on ``mgo_`` held until ``mgo_ready`` is high.
 All other bits are zero. The top's registers (target 8) are MC_DROPS of port N
 at address N (0 to 7): [15:0] multicast packets from which port N was removed,
 saturating, cleared by a write. Addresses 8 to 15 of target 8 read 0 and ignore
-writes without an error, so a write to address 8 + N leaves MC_DROPS of port N
-as it is.
+writes without an error.
 
 Resets
 ------
@@ -557,14 +549,13 @@ run during a reset. A link reset clears only the link-facing state of its port:
 the retry window and its pointers, the transmit framer, the receive checker, the
 unpack buffers, both sides of both PCS clock-crossing FIFOs, and the link state.
 The ingress queues and packet state, the credit balance and the configuration
-registers keep their values. Both sides of each FIFO are held in reset together,
-so the link reset lasts until the reset has passed into all three clock domains
-and back.
+registers keep their values. The link reset lasts until the reset has passed
+into all three clock domains and back.
 
 No port takes a transfer while the logic behind it is in reset. An
 ``xbe_credit`` pulse in the first cycle with ``core_rst_n`` high again at the
-top's port is counted, because the reset and the inputs it guards pass through
-the same number of registers.
+top's port is counted, because the reset and the inputs it guards pass the same
+number of registers.
 
 End of a link reset
 ~~~~~~~~~~~~~~~~~~~
@@ -572,9 +563,8 @@ End of a link reset
 A link reset is a handshake between the core side of the port and its tx and rx
 sides. In ASSERT the core side asks both sides to reset. In DRAIN it has
 withdrawn the request and waits until both sides have left reset, and the link
-then enters INIT. Every signal that crosses between the clocks passes two flops
-of the receiving clock, so a change is seen on the second edge of that clock
-after it.
+then enters INIT. Every crossing passes two flops of the receiving clock, so a
+change is seen on the second edge of that clock after it.
 
 .. list-table::
    :header-rows: 1
@@ -610,8 +600,8 @@ that (edge 1) is the first to third one after R. The core side sees the release
 on edge 2 and starts DRAIN on edge 3. Each side leaves reset on the third edge
 of its own clock after that, 2.6 to 3.8 core cycles later, so the later side is
 seen on edge 7 or 8, INIT starts on edge 8 or 9 and ``xbi_ready`` rises on edge
-9 or 10. That is the 9th to 12th ``core_clk`` edge after R, 7.6 to 10.6 ns at
-the nominal clocks, provided that ASSERT has lasted nine cycles by edge 2, as it
+9 or 10, the 9th to 12th ``core_clk`` edge after R (7.6 to 10.6 ns at the
+nominal clocks). This holds when ASSERT has lasted nine cycles by edge 2, as it
 has after a tx or rx reset of minimum length.
 
 Where requests meet
@@ -660,5 +650,5 @@ Throughput
 ----------
 
 Each port sends one flit per 16 ``tx_clk`` cycles in each direction while it
-has data, which is 106.25 Gb/s, with at most 14 slots of payload, which is
-92.97 Gb/s (Specification, Throughput).
+has data, with at most 14 slots of payload (rates in Specification,
+Throughput).
