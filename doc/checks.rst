@@ -1,18 +1,16 @@
 Own checks
 ==========
 
-The ``signoff`` command judges timing, layout, logic and the testbench at
-each level. The targets of the specification that it does not measure are
-covered by the short scripts in ``scripts/own``, none of which repeats a check
-of the command.
+The scripts in ``scripts/own`` cover the targets of the specification that
+the ``signoff`` command does not measure, and repeat none of its checks.
 
-Every check prints ``FIGURE name value`` lines, one ``PASS`` or ``FAIL`` line
-per item with its reason, and ``input:`` lines naming what it read, and exits
+Every check prints ``FIGURE name value`` lines, a ``PASS`` or ``FAIL`` line per
+item with its reason and ``input:`` lines naming what it read, and exits
 non-zero on a miss. A check that cannot run (a missing file, an unparsed line,
 a report without the expected section, a tool that stops) fails the same way.
-openroad and sta take nothing after their command file, so the Tcl checks are
-started through ``scripts/own/run_tcl.sh``, which hands them their
-``key=value`` arguments and fails a run that ends without a verdict.
+The Tcl checks are started through ``scripts/own/run_tcl.sh``, which hands them
+their ``key=value`` arguments, since openroad and sta take nothing after their
+command file, and fails a run that ends without a verdict.
 
 Running the checks
 ------------------
@@ -29,7 +27,7 @@ Running the checks
    * - ``own-clock-tree-port``, ``-top``
      - ``clock_tree.tcl``
      - the newest database of the level with a clock tree, and signoff's SS
-       SPEF once it exists
+       SPEF if it exists
    * - ``own-clock-tree-flat``
      - ``clock_tree.tcl`` in sta
      - both levels' netlists with their trees, and their SS SPEF
@@ -45,8 +43,8 @@ Running the checks
    * - ``own-scan-port``, ``-top``
      - ``scan/run.py`` with ``scan/ltl_scan_tb.sv`` or
        ``scan/ltl_scan_top_tb.sv``
-     - the partition's stitched netlist and chain list, and at the top also
-       the top's
+     - the stitched netlists and chain lists of the partition, and at the
+       top also the top's
    * - ``own-flat-timing``
      - ``flat_timing.tcl``, four sessions
      - the newest netlist of each level, and signoff's SPEF of each corner
@@ -55,24 +53,23 @@ Running the checks
      - the top's netlist and SPEF, the partition netlist, and the partition's
        views with the SPEF they were written from
 
-A netlist is the flow's ``6_final.v`` where it exists. Before that it is
+A netlist is the flow's ``6_final.v`` where it exists, and otherwise one
 written from the newest placed database into ``build/own/netlists`` without
-taps and fill, and the top falls back to its synthesized netlist, in which the
-partitions are boxes. Every input can be given on make's command line
-(``OWN_PORT_TREE=...``, ``OWN_TOP_NETLIST=...`` and so on).
-``make own-checks`` runs every check whose input exists, lists the others as
-not run, and fails on any miss, with one log per target in
-``build/own/logs``.
+taps and fill. The top then falls back to its synthesized netlist, in which
+the partitions are boxes. Every input can be given on make's command line
+(``OWN_PORT_TREE=...``, ``OWN_TOP_NETLIST=...`` and so on). ``make
+own-checks`` runs every check whose input exists, lists the others as not run,
+and fails on any miss, with one log per target in ``build/own/logs``.
 
 Utilization and outline
 -----------------------
 
-Utilization is counted as the specification derives the outlines (Sizes), as
-standard cells and macros over the core area with taps, fill and decap left
-out. At the top the macros are the eight partitions and sixteen SRAMs, which
-make up almost all of the 52%, and the standard-cell density over the core
-less the macros is printed for reference only. The target applies at the
-start, so the check reads the newest floorplan database.
+Utilization is counted as the Specification derives the outlines (Sizes),
+standard cells and macros over the core area, with taps, fill and decap left
+out. At the top the macros are the eight partitions and sixteen SRAMs, and the
+standard-cell density over the core less the macros is printed for reference
+only. The target applies at the start, so the check reads the newest floorplan
+database.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +84,7 @@ start, so the check reads the newest floorplan database.
      - at most 10 um between partitions that face each other
 
 A channel is measured from each partition to its nearest neighbour on each
-side among those that overlap it along that side. Where row B's east offset
+side among those that overlap it along that side, so where row B's east offset
 puts two neighbours across the row channel, the nearer one counts.
 
 Clock insertion and skew
@@ -95,9 +92,9 @@ Clock insertion and skew
 
 Arrivals are the late rising clock arrivals of the edge-triggered cells on each
 clock, read at SS with propagated clocks and without the OCV derates, since the
-budgets are nominal. Sinks in the skew schedule keep their insertion but are
-left out of the skew. A clock port that still drives more than 64 pins has no
-tree, and the check stops there.
+budgets are nominal. Sinks in the skew schedule count for insertion but not for
+skew. A clock port that still drives more than 64 pins has no tree, and the
+check stops there.
 
 .. list-table:: Budgets (specification, Timing budgets), ps
    :header-rows: 1
@@ -135,8 +132,9 @@ that partition's mean delay from pin to register.
 Skew schedule
 -------------
 
-The skew schedule is ``flow/common/skew_schedule.tsv``, tab separated, with one
-header line and one offset a line.
+The skew schedule (Specification, Skew schedule) is
+``flow/common/skew_schedule.tsv``, tab separated, with one header line and one
+offset a line.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +153,7 @@ header line and one offset a line.
      - why the offset is there, never empty
 
 ``<n>`` stands for the same text in both patterns (any run without ``/`` or
-``.``), so each sink is paired with its own references. The planned offset,
+``.``), so each sink is paired with its own references. The one offset,
 ``u_win<n>.u_sram.u_macro/clk`` against ``u_win<n>.*_q*/CLK``, pairs each SRAM
 with the 138 registers of its own bank. ``skew_schedule.tcl`` reads arrivals as
 ``clock_tree.tcl`` does. It fails a group whose worst sink lies more than 15 ps
@@ -165,13 +163,13 @@ a line that does not parse stops the check.
 Hold buffers and SLVT
 ---------------------
 
-A hold buffer is a cell added by ``repair_timing -hold``, which this OpenROAD
+A hold buffer is a cell that ``repair_timing -hold`` adds, which this OpenROAD
 names ``hold`` and a serial number. ``cell_shares.tcl`` counts the cells so
 named whose master is a ``BUF`` or ``HB`` cell, and a cell with that name and
-another master stops the check. The installed OpenROAD comes without source or
-documentation, so the self-test case ``hold-names`` confirms the naming on a
-short path between two flops. Hold buffers that an ECO inserts by hand must be
-named ``hold<N>`` too, or they are not counted.
+another master stops the check. The installed OpenROAD has no source or
+documentation, so the self-test case ``hold-names`` confirms the naming. Hold
+buffers that an ECO inserts by hand must be named ``hold<N>`` too, or they are
+not counted.
 
 The share is the hold buffers' area over the standard-cell area of the level
 (taps, fill and decap left out), under 8% in the partition and under 10% at the
@@ -185,11 +183,9 @@ The testbench ``ltl_xreset`` runs ``ltl_top`` from its RTL with the
 testbench's SRAM model in Icarus (``iverilog -g2012``), where every register
 starts unknown. All seventeen clocks run at their functional periods, the PHY
 clocks at staggered phases, and every input is held low. Each reset is held for
-its minimum length (Interface, Resets): 16 core_clk cycles for ``core_rst_n``
-and 8 cycles of their own clock for each ``pN_tx_rst_n`` and ``pN_rx_rst_n``.
-After the last reset is released the testbench samples the control outputs at
-every falling edge of core_clk for 512 cycles and fails on any bit that is
-``X`` or ``Z``.
+its minimum length (Interface, Resets). After the last reset is released the
+testbench samples the control outputs at every falling edge of core_clk for
+512 cycles and fails on any bit that is ``X`` or ``Z``.
 
 .. list-table:: Watched outputs
    :header-rows: 1
@@ -210,11 +206,10 @@ check lists every place where it stops and fails.
 Scan shift
 ----------
 
-The partition's chain lengths and the polarity of each are given in the
-Integration notes (Scan). Of the top's 52 chains, 6N to 6N+5 are the partition
-chains of ``u_portN`` and 48 to 51 are the top's own. Stitching writes each
-level's chain list (``scan_chains.txt`` in its results folder) in shift order,
-and the top's list holds only its own four chains.
+The chains are numbered as the Interface document gives (Top ports), and
+their lengths and polarity are in the Integration notes (Scan). Stitching
+writes each level's chain list (``scan_chains.txt`` in its results folder) in
+shift order, and the top's list holds only its own four chains.
 
 ``scan/run.py`` flushes a random pattern through every chain of the stitched
 netlists, with cell models from the kit's SS Liberty through Yosys
@@ -223,8 +218,7 @@ table, so the runner writes a latch-and-AND model for each ICG master. Every
 clock runs at 100 MHz, in phase, with ``scan_en`` at 1 and every reset
 asserted. Each chain takes 256 random bits after its length, and every bit must
 come out of ``scan_out`` exactly as many cycles later as the chain list gives
-stages. SDFH has only ``QN``, so a chain of odd length returns the pattern
-inverted.
+stages, inverted on a chain of odd length.
 
 .. list-table::
    :header-rows: 1
@@ -245,14 +239,14 @@ inverted.
 
 ``make own-scan`` runs both. The top's functional inputs stay open, since every
 flop takes ``SI`` while ``scan_en`` is high. Icarus takes 103 s for the
-partition alone, and Verilator needs seven minutes to convert the top flat, so
-the runner builds the partition as a block of its own.
+partition alone. Verilator needs seven minutes to convert the top flat, so the
+runner builds the partition as a block of its own.
 
 Before it simulates, the top run requires a 52-bit ``scan_in``, partitions
 ``u_port0`` to ``u_port7``, and chain lists numbered 0 to 5 and 48 to 51 whose
 counts agree with their members. A chain without a verdict stops the check, and
 a short, long, open or miswired chain fails. ``--cut N`` breaks chain N in a
-copy of a netlist, at the ``SI`` pin of its middle flop, or for a partition
+copy of a netlist at the ``SI`` pin of its middle flop, or for a partition
 chain at the top where the top feeds it (``u_portN.scan_in[k]`` tied to
 ``1'bz``).
 
@@ -274,21 +268,20 @@ ideal, and without SPEF the nets carry no parasitics, so such figures are
 estimates.
 
 With propagated clocks the check declares the tree built before it reads the
-constraints, so that the port budgets count from a clock arrival and not from
-an ideal edge. They count from sign-off's reference at the top, because the
-chip takes the top registers' mean as the block's ``core_clk`` latency
-(Integration notes). On ``core_clk`` this is the top's own register nearest
-the mean clock arrival of the top's 4,622 registers, and the PHY clocks count
-from the edge at their clock pin (Specification, Clock trees). Read flat, the
-constraints would take the mean over the partitions' 70,008 flops as well, so
-the check replaces the reference pin of each port delay while the constraints
-are read (``own::top_reference`` in ``common.tcl``). It reads the SPEF first,
-as sign-off does, so that the register is chosen on routed delays.
+constraints, so that the port budgets count from a clock arrival. As in
+sign-off, ``core_clk`` budgets count from the top's own register nearest the
+mean clock arrival of the top's 4,622 registers (Integration notes, Clocks),
+and the PHY clocks from the edge at their clock pin (Specification, Clock
+trees). Read flat, the constraints would take the mean over the partitions'
+70,008 flops as well, so the check replaces the reference pin of each port
+delay while the constraints are read (``own::top_reference`` in
+``common.tcl``). It reads the SPEF first, as sign-off does, so that the
+register is chosen on routed delays.
 
 Sign-off times the top on the partition views, so the two can disagree. Where
 they differ by more than the views' measured error (View error), and for hold at
-SS, which that check does not bound, we take the flat figure. The comparison of
-the two on the third route is in its run record (ltl_top: third route).
+SS, which that check does not bound, we take the flat figure, as on the third
+route (run record ltl_top: third route).
 
 View error
 ----------
@@ -299,26 +292,23 @@ those views are from the partitions read flat, at every partition pin, in the
 functional mode at both corners. For each corner two sta sessions read the same
 top netlist, SPEF and constraints, with the port budgets counted from the top's
 reference. One links the partition netlist with the SPEF that the views were
-written from, and the other links the views.
+written from (about six minutes), and the other the views (half a minute).
 
-Each session writes, for every partition output, the arrival at every
-top-level load of its net (latest and earliest, rise and fall), and for every
-input the setup and hold slack at the top-level driver of its net. An input is
-compared only when the partition pin is the only load of its net, since
-otherwise the driver's slack may come from another load. The other inputs
-(mostly ``mc_slot`` and ``cfg_wdata``) and the outputs with no load at the top
-(``cfg_rdata[31:24]``) are listed in the log, and the clock pins are not
-compared.
+For every partition output each session writes the arrival at every top-level
+load of its net (latest and earliest, rise and fall), and for every input the
+setup and hold slack at the top-level driver of its net. An input is compared
+only when the partition pin is the only load of its net, since otherwise the
+driver's slack may come from another load. The other inputs (mostly
+``mc_slot`` and ``cfg_wdata``) and the outputs with no load at the top
+(``cfg_rdata[31:24]``) are listed in the log. Clock pins are not compared.
 
 The difference is taken for every load and edge, positive where the views are
 optimistic, and the check reports the most optimistic and most pessimistic pin
 of each pin group (window, multicast, configuration, crossbar, PCS, scan and
 reset). A figure, pin, load or driver that only one session finds fails the
-check. The slow view keeps the latest path of every output for setup, and the
-fast view's outputs come from their earliest paths for hold, so the check
-judges setup at SS and hold at FF and prints hold at SS and setup at FF for
-reference. A flat session takes about six minutes and a views session half a
-minute.
+check. The slow view keeps the latest path of every output and the fast view
+the earliest, so setup is judged at SS and hold at FF, and hold at SS and setup
+at FF are printed for reference.
 
 .. list-table:: Bounds on the optimistic error
    :header-rows: 1
@@ -331,12 +321,12 @@ minute.
      - 20 ps
 
 The bounds are the largest optimistic errors of the corrected views of
-af89f7d on the third route (112.4 and 17.5 ps), rounded up. They hold the views at that
-accuracy, so that a less accurate views run fails. The views' check arcs are
-tables over the input slew from 0 to 320 ps, and their outputs carry no pin
-capacitance of their own. What remains is the long, resistive top wire, on
-which a view's output gives less wire delay than the partition's real output
-buffer, which is optimistic for setup.
+af89f7d on the third route (112.4 and 17.5 ps), rounded up, so that a less
+accurate views run fails. The views' check arcs are tables over the input slew
+from 0 to 320 ps, and their outputs carry no pin capacitance of their own. What
+remains is the long, resistive top wire, on which a view's output gives less
+wire delay than the partition's real output buffer, which is optimistic for
+setup (run record ltl_top: third route).
 
 ``own-selftest-view-error-old-views`` runs the check on views as
 ``write_timing_model`` writes them, before the views script moves their arcs,
@@ -349,11 +339,12 @@ failed.
 Latest figures
 --------------
 
-The top's and the flat figures are from the ``make own-*`` targets on the seventh
-route's database after the three rounds of its ECO stage, with sign-off's SPEF of that
-database from its whole run (run record ltl_top: seventh route). The partition's
-figures are from its second layout at the 520 ps crossbar budget, with the slew
-margin (run record ltl_port: crossbar budget).
+The top's and the flat figures are from the ``make own-*`` targets on the
+seventh route's database after the three rounds of its ECO stage, with
+sign-off's SPEF of that database from its whole run (run record ltl_top:
+seventh route). The partition's figures are from its second layout at the
+520 ps crossbar budget, with the slew margin (run record ltl_port: crossbar
+budget).
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +401,7 @@ Self-test
 the reason given. The clock, schedule and hold cases use a quick tree with hold
 repair on the placed partition. In the run on commit ``60feeb1`` all twelve
 cases of that time ended as expected. ``scan-top-cut`` and
-``view-error-old-views`` came later and were run on their own (see Scan shift
+``view-error-old-views`` were added later and run on their own (see Scan shift
 and View error).
 
 .. list-table::
