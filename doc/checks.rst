@@ -270,7 +270,7 @@ estimates.
 With propagated clocks the check declares the tree built before it reads the
 constraints, so that the port budgets count from a clock arrival. As in
 sign-off, ``core_clk`` budgets count from the top's own register nearest the
-mean clock arrival of the top's 4,622 registers (Integration notes, Clocks),
+mean clock arrival of the top's 4,614 registers (Integration notes, Clocks),
 and the PHY clocks from the edge at their clock pin (Specification, Clock
 trees). Read flat, the constraints would take the mean over the partitions'
 70,008 flops as well, so the check replaces the reference pin of each port
