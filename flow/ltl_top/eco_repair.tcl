@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(LTL_ROOT)/flow/ltl_top/eco_common.tcl
 read_db $::env(ECO_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
@@ -12,11 +13,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# cells as routed
-set routed [dict create]
-foreach inst [$block getInsts] {
-    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+set routed [eco_routed_cells $block]
 set touched [dict create]
 
 # SRAM clock lead
@@ -140,22 +137,7 @@ foreach sram $srams {
 read_sdc $::env(LTL_ROOT)/constraints/ltl_top_flow.sdc
 set_propagated_clock [all_clocks]
 
-# parasitics
-# Nets that the repair changes get placement estimates, since they have no route
-# yet. Global-route estimates would serve better, but the guides in the database
-# are those of the global route: the repair before detailed routing changed nets
-# after them, and the resizer stopped on such a net (RSZ-0074). Every other net keeps
-# sign-off's extraction, read after the estimate so that it wins.
-# The global route of the top never came free of overflow at the partitions'
-# corners. With the default rounds, the incremental route of the third route's
-# 2,341 changed nets was still in maze routing after half an hour; with five it
-# took a minute.
-remove_fillers
-source $::env(LTL_ROOT)/flow/ltl_top/partition_class.tcl
-global_route -start_incremental -congestion_iterations 5 -allow_congestion
-estimate_parasitics -placement
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+eco_parasitics
 report_wns
 report_tns
 report_worst_slack -min
@@ -270,39 +252,10 @@ report_wns
 report_tns
 report_worst_slack -min
 
-# Only new and resized cells are legalised; the rest stay where they are routed.
-set held {}
-dict for {name state} $routed {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        continue
-    }
-    if {[[$inst getMaster] getName] eq [lindex $state 0] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalise $block $routed
 
 # Every net of a new, resized or moved cell is routed again.
-set changed [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed $name] && [dict get $routed $name] eq
-        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set changed [$net getName] $net
-        }
-    }
-}
+set changed [eco_changed_nets $block $routed]
 dict for {name net} $touched {
     dict set changed $name $net
 }
@@ -346,12 +299,6 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 puts "eco_repair.tcl: $violated more nets from the detailed router's violations"
-dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
 puts "eco_repair.tcl: [dict size $changed] nets to route again"
-global_route -end_incremental -congestion_iterations 5 -allow_congestion
+eco_reroute $changed
 write_db $::env(ECO_OUTPUT)
