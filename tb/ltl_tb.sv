@@ -776,15 +776,61 @@ module ltl_tb;
     return real'(lm_win_count[d] - 1) * 2048.0 / (lm_win_last[d] - lm_win_first[d]);
   endfunction
 
-  // Burst intake: longest pause among the first slots taken
+  // Burst intake: longest pause among the first slots taken, and what the
+  // port's sender was doing when the first slot was taken
 
   localparam int BURST_SLOTS = 17;
   localparam int BURST_PAUSE_MAX = 2;
+
+  // The framer is busy for 20 core cycles from the cycle in which it decides
+  // a flit. Word 0 is written 7 cycles after the decision and read on the tx
+  // side 2409 to 4783 ps later (Partition ltl_port, Pacing of the transmit
+  // FIFO), and the bench samples ptx_sof one tx cycle after that read. So a
+  // flit's sof is seen 10.2 to 12.6 ns after its decision cycle begins, and we
+  // allow 0.1 ns either side.
+  localparam real SOF_LAG_MIN = 10.1;
+  localparam real SOF_LAG_MAX = 12.7;
+  localparam int FLIT_CYCLES = 20;
+
+  localparam int SENDER_IDLE = 0;
+  localparam int SENDER_CONTROL = 1;
+  localparam int SENDER_DATA = 2;
+  localparam int SENDER_UNSURE = 3;
 
   bit     burst_watch [8] = '{default: 0};
   int     burst_taken [8];
   longint burst_last [8];
   longint burst_pause [8];
+  real    burst_first_at [8];
+  bit     burst_busy [8];
+  bit     burst_near [8];
+  logic [1:0] burst_kind [8];
+  int     burst_cases [4] = '{default: 0};
+  real    sof_last_at [8] = '{default: -NEVER_NS};
+  logic [1:0] sof_last_kind [8];
+
+  // The first slot is taken in the cycle that ends at T. A flit whose sof
+  // falls in the busy span had the framer busy in that cycle, whatever its lag,
+  // and one in the near span may have. A burst with neither found the sender
+  // idle. The burst's own first flit is decided after T and falls past both.
+  function automatic void burst_sof(int p, real sof_at, logic [1:0] kind);
+    real lead;
+    real flit_ns;
+    lead = sof_at - burst_first_at[p];
+    flit_ns = real'(FLIT_CYCLES) * core_period;
+    if (lead >= SOF_LAG_MAX - flit_ns && lead <= SOF_LAG_MIN - core_period) begin
+      burst_busy[p] = 1;
+      burst_kind[p] = kind;
+    end
+    if (lead >= SOF_LAG_MIN - flit_ns && lead <= SOF_LAG_MAX - core_period)
+      burst_near[p] = 1;
+  endfunction
+
+  function automatic int burst_sender(int p);
+    if (burst_busy[p])
+      return burst_kind[p] == T_CONTROL ? SENDER_CONTROL : SENDER_DATA;
+    return burst_near[p] ? SENDER_UNSURE : SENDER_IDLE;
+  endfunction
 
   always @(posedge core_clk)
     for (int p = 0; p < 8; p++)
@@ -792,9 +838,51 @@ module ltl_tb;
           burst_taken[p] < BURST_SLOTS) begin
         if (burst_taken[p] > 0 && cyc - burst_last[p] - 1 > burst_pause[p])
           burst_pause[p] = cyc - burst_last[p] - 1;
+        if (burst_taken[p] == 0) begin
+          burst_first_at[p] = $realtime;
+          burst_sof(p, sof_last_at[p], sof_last_kind[p]);
+        end
         burst_last[p] = cyc;
         burst_taken[p]++;
       end
+
+  for (genvar p = 0; p < 8; p++) begin : g_sender
+    always @(posedge tx_clk[p])
+      if (ptx_valid[p] && ptx_sof[p]) begin
+        sof_last_at[p] = $realtime;
+        sof_last_kind[p] = h_type(ptx_data[p]);
+        if (burst_watch[p] && burst_taken[p] > 0)
+          burst_sof(p, $realtime, sof_last_kind[p]);
+      end
+  end
+
+  function automatic void burst_arm(int p);
+    burst_taken[p] = 0;
+    burst_pause[p] = 0;
+    burst_busy[p] = 0;
+    burst_near[p] = 0;
+    burst_watch[p] = 1;
+  endfunction
+
+  // Ends the watch on the listed ports and judges their bursts
+  function automatic longint burst_judge(logic [7:0] ports);
+    longint worst;
+    worst = 0;
+    for (int p = 0; p < 8; p++)
+      if (ports[p]) begin
+        burst_watch[p] = 0;
+        if (burst_taken[p] < BURST_SLOTS)
+          fail($sformatf("port %0d took %0d slots of its burst, expected at least %0d", p, burst_taken[p], BURST_SLOTS));
+        else if (burst_pause[p] > BURST_PAUSE_MAX)
+          fail($sformatf("port %0d paused %0d cycles within the first %0d slots of a burst into an empty window, at most %0d",
+                         p, burst_pause[p], BURST_SLOTS, BURST_PAUSE_MAX));
+        if (burst_taken[p] > 0)
+          burst_cases[burst_sender(p)]++;
+        if (burst_pause[p] > worst)
+          worst = burst_pause[p];
+      end
+    return worst;
+  endfunction
 
   // Common steps
 
@@ -1254,13 +1342,69 @@ module ltl_tb;
     verdict();
   endtask
 
+  task automatic burst_window_empty(input int p);
+    logic [31:0] value;
+    reg_read(p, R_SEQ, value);
+    if (value[15:8] != value[7:0] - 8'd1)
+      fail($sformatf("SEQ of port %0d is %h before its burst, the window should be empty", p, value));
+  endtask
+
+  // Bursts into empty windows while the sender is busy. One side of every
+  // pair streams first, so that each port of the other side receives a data
+  // flit about every 20 cycles and answers it with a control flit carrying
+  // the acknowledge and credit returns. Each of those ports then starts its
+  // burst at its own random cycle, which lands at a random point of the
+  // control flit being sent.
+  task automatic busy_bursts();
+    longint start [8];
+    longint last;
+    longint worst;
+    longint round_worst;
+    logic [7:0] ports;
+    worst = 0;
+    for (int round = 0; round < 4; round++) begin
+      ports = (round % 2 == 0) ? 8'h55 : 8'hAA;
+      for (int p = 0; p < 8; p++)
+        src_on[p] = 0;
+      wait_sources(2000.0);
+      wait_ns(500.0);
+      for (int p = 0; p < 8; p++)
+        if (ports[p]) begin
+          burst_window_empty(p);
+          burst_arm(p);
+        end
+      for (int p = 0; p < 8; p++)
+        if (!ports[p])
+          src_on[p] = 1;
+      wait_ns(400.0);
+      last = 0;
+      for (int p = 0; p < 8; p++)
+        if (ports[p]) begin
+          start[p] = cyc + longint'(urange(RS_TEST, 1, 2 * FLIT_CYCLES));
+          if (start[p] > last)
+            last = start[p];
+        end
+      while (cyc <= last) begin
+        for (int p = 0; p < 8; p++)
+          if (ports[p] && cyc == start[p])
+            src_on[p] = 1;
+        @(posedge core_clk);
+      end
+      wait_ns(400.0);
+      round_worst = burst_judge(ports);
+      if (round_worst > worst)
+        worst = round_worst;
+    end
+    $display("burst intake with the far end streaming: longest pause %0d cycles within the first %0d slots at any port",
+             worst, BURST_SLOTS);
+  endtask
+
   // Multicast alone, then one VC alone at full rate on each pair. Multicast
   // goes first, so that the last slot each packer granted before its crossbar
   // VC starts is a multicast one.
   task automatic test_onevc();
-    logic [31:0] value;
     longint worst;
-    watchdog_ns = 16000.0;
+    watchdog_ns = 22000.0;
     for (int p = 0; p < 8; p++) begin
       src_vcs[p] = 4'(1 << (p / 2));
       sink_buffer[p] = 255;
@@ -1285,27 +1429,13 @@ module ltl_tb;
 
     // bursts into empty windows, a slot offered in every cycle
     for (int p = 0; p < 8; p++) begin
-      reg_read(p, R_SEQ, value);
-      if (value[15:8] != value[7:0] - 8'd1)
-        fail($sformatf("SEQ of port %0d is %h before its burst, the window should be empty", p, value));
-      burst_taken[p] = 0;
-      burst_pause[p] = 0;
-      burst_watch[p] = 1;
+      burst_window_empty(p);
+      burst_arm(p);
     end
     for (int p = 0; p < 8; p++)
       src_on[p] = 1;
     wait_ns(1200.0);
-    worst = 0;
-    for (int p = 0; p < 8; p++) begin
-      burst_watch[p] = 0;
-      if (burst_taken[p] < BURST_SLOTS)
-        fail($sformatf("port %0d took %0d slots of its burst, expected at least %0d", p, burst_taken[p], BURST_SLOTS));
-      else if (burst_pause[p] > BURST_PAUSE_MAX)
-        fail($sformatf("port %0d paused %0d cycles within the first %0d slots of a burst into an empty window, at most %0d",
-                       p, burst_pause[p], BURST_SLOTS, BURST_PAUSE_MAX));
-      if (burst_pause[p] > worst)
-        worst = burst_pause[p];
-    end
+    worst = burst_judge(8'hFF);
     $display("burst intake: longest pause %0d cycles within the first %0d slots at any port", worst, BURST_SLOTS);
 
     payload_clear();
@@ -1317,6 +1447,14 @@ module ltl_tb;
       if (payload_gbps(p) < 92.0)
         fail($sformatf("port %0d carries %0.2f Gb/s of payload on VC %0d alone, below 92.0",
                        p, payload_gbps(p), p / 2));
+
+    busy_bursts();
+    $display("burst intake: %0d bursts found the sender idle, %0d sending a control flit, %0d sending a data flit, %0d too close to a flit's edge to tell",
+             burst_cases[SENDER_IDLE], burst_cases[SENDER_CONTROL], burst_cases[SENDER_DATA], burst_cases[SENDER_UNSURE]);
+    if (burst_cases[SENDER_IDLE] == 0)
+      fail("no burst started while the sender was idle");
+    if (burst_cases[SENDER_CONTROL] == 0)
+      fail("no burst started while the sender was sending a control flit");
     close_run(8'hFF);
     verdict();
   endtask
