@@ -909,6 +909,17 @@ module ltl_tb;
       @(posedge core_clk);
   endtask
 
+  task automatic power_up_links();
+    power_up();
+    wait_all_up(8'hFF, 4000.0);
+  endtask
+
+  task automatic power_up_traffic();
+    for (int p = 0; p < 8; p++)
+      src_on[p] = 1;
+    power_up_links();
+  endtask
+
   // The port and its far end are both up again after anything that took the
   // link down. The port goes up only on a flit that echoes its new epoch, so
   // the far end has re-initialised by then.
@@ -937,62 +948,95 @@ module ltl_tb;
         wait_up(2 * q, timeout_ns);
   endtask
 
+  // Waits on every VC of the ports in a mask
+  //
+  // A wait polls one of these conditions until no VC holds it up any more or
+  // its time limit has passed.
+
+  typedef enum {
+    UNTIL_OFFERED,
+    UNTIL_CREDITS_USED,
+    UNTIL_DELIVERED,
+    UNTIL_MULTICAST_TAKEN,
+    UNTIL_FIRST_PACKET,
+    UNTIL_LATE_DUPLICATE_SENT,
+    UNTIL_EGRESS_QUIET
+  } until_t;
+
+  longint delivered_base [8][4];
+  logic [3:0] delivered_vcs;
+  int delivered_more;
+
+  function automatic bit holds_up(until_t what, int p, int v);
+    case (what)
+      UNTIL_OFFERED: return uc_done[p][v] != uc_count[p][v];
+      UNTIL_CREDITS_USED: return cr_granted[p][v] != cr_delivered[p][v];
+      UNTIL_DELIVERED: return delivered_vcs[v] && sb_packets[p][v] < delivered_base[p][v] + delivered_more;
+      UNTIL_MULTICAST_TAKEN: return mc_done[v] != mc_count[v];
+      UNTIL_FIRST_PACKET: return sb_packets[p][0] == 0;
+      UNTIL_LATE_DUPLICATE_SENT: return lm_late_dup[p] != 0;
+      UNTIL_EGRESS_QUIET: return sb_last_time[p] > $realtime - 800.0;
+    endcase
+  endfunction
+
+  function automatic bit reached(until_t what, logic [7:0] ports);
+    for (int p = 0; p < 8; p++)
+      for (int v = 0; v < 4; v++)
+        if (ports[p] && holds_up(what, p, v))
+          return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_until(input until_t what, input logic [7:0] ports, input real step_ns,
+                            input real timeout_ns, output bit done);
+    real limit;
+    limit = $realtime + timeout_ns;
+    do begin
+      wait_ns(step_ns);
+      done = reached(what, ports);
+    end while (!done && $realtime < limit);
+  endtask
+
   // Every listed VC of every listed port delivers n more packets
   task automatic wait_traffic(input logic [7:0] ports, input logic [3:0] vcs, input int n,
                               input real timeout_ns, input string what);
-    longint base [8][4];
-    real limit;
     bit done;
     for (int p = 0; p < 8; p++)
       for (int v = 0; v < 4; v++)
-        base[p][v] = sb_packets[p][v];
-    limit = $realtime + timeout_ns;
-    do begin
-      wait_ns(20.0);
-      done = 1;
-      for (int p = 0; p < 8; p++)
-        for (int v = 0; v < 4; v++)
-          if (ports[p] && vcs[v] && sb_packets[p][v] < base[p][v] + n)
-            done = 0;
-    end while (!done && $realtime < limit);
+        delivered_base[p][v] = sb_packets[p][v];
+    delivered_vcs = vcs;
+    delivered_more = n;
+    wait_until(UNTIL_DELIVERED, ports, 20.0, timeout_ns, done);
     if (!done)
       for (int p = 0; p < 8; p++)
         for (int v = 0; v < 4; v++)
-          if (ports[p] && vcs[v] && sb_packets[p][v] < base[p][v] + n)
+          if (ports[p] && holds_up(UNTIL_DELIVERED, p, v))
             fail($sformatf("%s: port %0d VC %0d delivered %0d packets in %0.1f ns, expected %0d",
-                           what, p, v, sb_packets[p][v] - base[p][v], timeout_ns, n));
+                           what, p, v, sb_packets[p][v] - delivered_base[p][v], timeout_ns, n));
   endtask
 
   task automatic mcast_idle(input real timeout_ns);
-    real limit;
     bit done;
     mc_finish = 1;
-    limit = $realtime + timeout_ns;
-    do begin
-      wait_ns(10.0);
-      done = 1;
-      for (int v = 0; v < 4; v++)
-        if (mc_done[v] != mc_count[v])
-          done = 0;
-    end while (!done && $realtime < limit);
+    wait_until(UNTIL_MULTICAST_TAKEN, 8'h01, 10.0, timeout_ns, done);
     if (!done)
       fail("multicast packet not taken whole by mci_");
     mc_on = 0;
     mc_finish = 0;
   endtask
 
+  // One multicast packet, offered and taken whole
+  task automatic mcast_one();
+    mc_budget = 1;
+    mc_on = 1;
+    while (mc_budget != 0)
+      @(posedge core_clk);
+    mcast_idle(3000.0);
+  endtask
+
   task automatic wait_sources(input real timeout_ns);
-    real limit;
     bit done;
-    limit = $realtime + timeout_ns;
-    do begin
-      wait_ns(20.0);
-      done = 1;
-      for (int p = 0; p < 8; p++)
-        for (int v = 0; v < 4; v++)
-          if (uc_done[p][v] != uc_count[p][v])
-            done = 0;
-    end while (!done && $realtime < limit);
+    wait_until(UNTIL_OFFERED, 8'hFF, 20.0, timeout_ns, done);
     if (!done)
       fail($sformatf("sources still had packets to offer after %0.1f ns", timeout_ns));
   endtask
@@ -1028,7 +1072,6 @@ module ltl_tb;
   // on to the far transmitter, which then uses all of them: each VC must end
   // with as many slots delivered as credits given.
   task automatic audit(input logic [7:0] ports);
-    real limit;
     bit done;
     for (int p = 0; p < 8; p++)
       if (ports[p]) begin
@@ -1038,19 +1081,11 @@ module ltl_tb;
         src_finish[p] = 0;
         sink_hold[p] = 1;
       end
-    limit = $realtime + 6000.0;
-    do begin
-      wait_ns(20.0);
-      done = 1;
-      for (int p = 0; p < 8; p++)
-        for (int v = 0; v < 4; v++)
-          if (ports[p] && cr_granted[p][v] != cr_delivered[p][v])
-            done = 0;
-    end while (!done && $realtime < limit);
+    wait_until(UNTIL_CREDITS_USED, ports, 20.0, 6000.0, done);
     if (!done)
       for (int p = 0; p < 8; p++)
         for (int v = 0; v < 4; v++)
-          if (ports[p] && cr_granted[p][v] != cr_delivered[p][v])
+          if (ports[p] && holds_up(UNTIL_CREDITS_USED, p, v))
             fail($sformatf("credit audit: port %0d VC %0d was given %0d credits and delivered %0d slots",
                            p, v, cr_granted[p][v], cr_delivered[p][v]));
     for (int p = 0; p < 8; p++)
@@ -1059,29 +1094,13 @@ module ltl_tb;
 
   // Sources finish their packets, then everything in flight is delivered
   task automatic drain(input logic [7:0] live);
-    real limit;
     bit done;
     for (int p = 0; p < 8; p++)
       src_finish[p] = 1;
-    limit = $realtime + 4000.0;
-    do begin
-      wait_ns(20.0);
-      done = 1;
-      for (int p = 0; p < 8; p++)
-        for (int v = 0; v < 4; v++)
-          if (live[p] && uc_done[p][v] != uc_count[p][v])
-            done = 0;
-    end while (!done && $realtime < limit);
+    wait_until(UNTIL_OFFERED, live, 20.0, 4000.0, done);
     if (!done)
       fail("sources could not finish their packets");
-    limit = $realtime + 6000.0;
-    do begin
-      wait_ns(50.0);
-      done = 1;
-      for (int p = 0; p < 8; p++)
-        if (sb_last_time[p] > $realtime - 800.0)
-          done = 0;
-    end while (!done && $realtime < limit);
+    wait_until(UNTIL_EGRESS_QUIET, 8'hFF, 50.0, 6000.0, done);
     for (int p = 0; p < 8; p++) begin
       src_on[p] = 0;
       src_finish[p] = 0;
@@ -1189,12 +1208,17 @@ module ltl_tb;
 
   // Runs
 
+  // A setting that a plusarg of the same name overrides
+  function automatic int plusarg_or(string name, int fallback);
+    int value;
+    if (!$value$plusargs({name, "=%d"}, value))
+      value = fallback;
+    return value;
+  endfunction
+
   task automatic test_workload();
     watchdog_ns = 12000.0;
-    for (int p = 0; p < 8; p++)
-      src_on[p] = 1;
-    power_up();
-    wait_all_up(8'hFF, 4000.0);
+    power_up_traffic();
     wait_ns(1200.0);
     payload_clear();
     steady_from = $realtime;
@@ -1226,23 +1250,14 @@ module ltl_tb;
     int gap;
     int reserved;
     watchdog_ns = 18000.0;
-    // per mille of flits, or of words for gaps; plusargs override
-    if (!$value$plusargs("corrupt=%d", corrupt))
-      corrupt = 10;
-    if (!$value$plusargs("drop=%d", drop))
-      drop = 6;
-    if (!$value$plusargs("corrupt_replay=%d", corrupt_replay))
-      corrupt_replay = 80;
-    if (!$value$plusargs("chop=%d", chop))
-      chop = 5;
-    if (!$value$plusargs("gap=%d", gap))
-      gap = 150;
-    if (!$value$plusargs("reserved=%d", reserved))
-      reserved = 8;
-    for (int p = 0; p < 8; p++)
-      src_on[p] = 1;
-    power_up();
-    wait_all_up(8'hFF, 4000.0);
+    // per mille of flits, or of words for gaps
+    corrupt = plusarg_or("corrupt", 10);
+    drop = plusarg_or("drop", 6);
+    corrupt_replay = plusarg_or("corrupt_replay", 80);
+    chop = plusarg_or("chop", 5);
+    gap = plusarg_or("gap", 150);
+    reserved = plusarg_or("reserved", 8);
+    power_up_traffic();
     for (int p = 0; p < 8; p++) begin
       reg_write(p, R_TIMEOUT, 32'd300);
       reg_read(p, R_RESETS, resets[p]);
@@ -1342,6 +1357,15 @@ module ltl_tb;
     verdict();
   endtask
 
+  // Payload of every egress over 2.5 us from now
+  task automatic payload_window(input string figure);
+    payload_clear();
+    steady_from = $realtime;
+    steady_to = steady_from + 2500.0;
+    wait_ns(2550.0);
+    report_figures(figure, 0);
+  endtask
+
   task automatic burst_window_empty(input int p);
     logic [31:0] value;
     reg_read(p, R_SEQ, value);
@@ -1409,18 +1433,13 @@ module ltl_tb;
       src_vcs[p] = 4'(1 << (p / 2));
       sink_buffer[p] = 255;
     end
-    power_up();
-    wait_all_up(8'hFF, 4000.0);
+    power_up_links();
 
     mc_mask = 8'hFF;
     mc_vcs = 4'b0100;
     mc_on = 1;
     wait_ns(1200.0);
-    payload_clear();
-    steady_from = $realtime;
-    steady_to = steady_from + 2500.0;
-    wait_ns(2550.0);
-    report_figures("mcast_payload_gbps", 0);
+    payload_window("mcast_payload_gbps");
     for (int p = 0; p < 8; p++)
       if (payload_gbps(p) < 92.0)
         fail($sformatf("port %0d carries %0.2f Gb/s of multicast payload, below 92.0", p, payload_gbps(p)));
@@ -1438,11 +1457,7 @@ module ltl_tb;
     worst = burst_judge(8'hFF);
     $display("burst intake: longest pause %0d cycles within the first %0d slots at any port", worst, BURST_SLOTS);
 
-    payload_clear();
-    steady_from = $realtime;
-    steady_to = steady_from + 2500.0;
-    wait_ns(2550.0);
-    report_figures("onevc_payload_gbps", 0);
+    payload_window("onevc_payload_gbps");
     for (int p = 0; p < 8; p++)
       if (payload_gbps(p) < 92.0)
         fail($sformatf("port %0d carries %0.2f Gb/s of payload on VC %0d alone, below 92.0",
@@ -1640,11 +1655,7 @@ module ltl_tb;
         delivered[p] += sb_mc_packets[p][v];
     end
     mc_start_cycle = 0;
-    mc_budget = 1;
-    mc_on = 1;
-    while (mc_budget != 0)
-      @(posedge core_clk);
-    mcast_idle(3000.0);
+    mcast_one();
     wait_ns(400.0);
     for (int p = 0; p < 8; p++) begin
       for (int v = 0; v < 4; v++)
@@ -1708,11 +1719,7 @@ module ltl_tb;
     // the next multicast packet on VC 1 reaches port 5's far end whole
     delivered_before = sb_mc_packets[4][1];
     mc_len_min = 1;
-    mc_budget = 1;
-    mc_on = 1;
-    while (mc_budget != 0)
-      @(posedge core_clk);
-    mcast_idle(3000.0);
+    mcast_one();
     wait_ns(800.0);
     // a crossbar packet may be open on the same VC at this time
     if (sb_mc_packets[4][1] != delivered_before + 1 || sb_last_mc[4][1] != pkt + 1 ||
@@ -1777,7 +1784,6 @@ module ltl_tb;
   // than KEEPALIVE after the last one.
   task automatic idle_ack_ends();
     logic [31:0] value;
-    real limit;
     bit done;
     for (int p = 0; p < 8; p++)
       lm_check_idle[p] = 1;
@@ -1793,14 +1799,7 @@ module ltl_tb;
       src_budget[p] = 1;
       src_on[p] = 1;
     end
-    limit = $realtime + 1000.0;
-    do begin
-      wait_ns(20.0);
-      done = 1;
-      for (int p = 0; p < 8; p++)
-        if (sb_packets[p][0] == 0)
-          done = 0;
-    end while (!done && $realtime < limit);
+    wait_until(UNTIL_FIRST_PACKET, 8'hFF, 20.0, 1000.0, done);
     wait_ns(600.0);
     for (int p = 0; p < 8; p++) begin
       if (lm_data_new[p] != 1)
@@ -1825,21 +1824,12 @@ module ltl_tb;
   // still sending the answer to the one before. A sends no data meanwhile, so
   // no flit of A is lost to the cut. Half the ports are A at a time.
   task automatic duplicate_bursts();
-    real limit;
     bit done;
     int a;
     for (int half = 0; half < 2; half++) begin
       for (int q = 0; q < 4; q++)
         src_on[2 * q + half] = 0;
-      limit = $realtime + 1000.0;
-      do begin
-        wait_ns(20.0);
-        done = 1;
-        for (int q = 0; q < 4; q++)
-          for (int v = 0; v < 4; v++)
-            if (uc_done[2 * q + half][v] != uc_count[2 * q + half][v])
-              done = 0;
-      end while (!done && $realtime < limit);
+      wait_until(UNTIL_OFFERED, 8'h55 << half, 20.0, 1000.0, done);
       wait_ns(300.0);
       for (int q = 0; q < 4; q++) begin
         a = 2 * q + half;
@@ -1866,22 +1856,13 @@ module ltl_tb;
   // copy. It must still answer the copy with a header of its own once that
   // flit is done, well within the 250 ns of the idle-link check.
   task automatic late_duplicates();
-    real limit;
     bit done;
     int b;
     for (int p = 0; p < 8; p++) begin
       src_on[p] = 0;
       src_rate[p] = 1000;
     end
-    limit = $realtime + 1000.0;
-    do begin
-      wait_ns(20.0);
-      done = 1;
-      for (int p = 0; p < 8; p++)
-        for (int v = 0; v < 4; v++)
-          if (uc_done[p][v] != uc_count[p][v])
-            done = 0;
-    end while (!done && $realtime < limit);
+    wait_until(UNTIL_OFFERED, 8'hFF, 20.0, 1000.0, done);
     wait_ns(400.0);
     src_len_max = 1;
     for (int p = 0; p < 8; p++)
@@ -1899,14 +1880,7 @@ module ltl_tb;
         lm_late_dup[b] = 1;
         lm_late_busy[b] = 0;
       end
-      limit = $realtime + 1500.0;
-      do begin
-        wait_ns(20.0);
-        done = 1;
-        for (int q = 0; q < 4; q++)
-          if (lm_late_dup[2 * q + half] != 0)
-            done = 0;
-      end while (!done && $realtime < limit);
+      wait_until(UNTIL_LATE_DUPLICATE_SENT, 8'h55 << half, 20.0, 1500.0, done);
       for (int q = 0; q < 4; q++) begin
         b = 2 * q + half;
         if (lm_late_dup[b] != 0)
@@ -1943,8 +1917,7 @@ module ltl_tb;
     real t;
     watchdog_ns = 20000.0;
     mg_backpressure = 1;
-    power_up();
-    wait_all_up(8'hFF, 4000.0);
+    power_up_links();
     idle_ack_ends();
     for (int p = 0; p < 8; p++) begin
       src_on[p] = 1;
@@ -2337,12 +2310,9 @@ module ltl_tb;
     longint aborts;
     longint cuts;
     watchdog_ns = 16000.0;
-    for (int p = 0; p < 8; p++) begin
-      src_on[p] = 1;
+    for (int p = 0; p < 8; p++)
       sink_buffer[p] = 24;
-    end
-    power_up();
-    wait_all_up(8'hFF, 4000.0);
+    power_up_traffic();
     for (int p = 0; p < 8; p++) begin
       reg_write(p, R_TIMEOUT, 32'(900 + p));
       reg_write(p, R_LIMIT, 32'd6);
@@ -2404,12 +2374,9 @@ module ltl_tb;
 
   task automatic test_core_reset();
     watchdog_ns = 40000.0;
-    for (int p = 0; p < 8; p++) begin
-      src_on[p] = 1;
+    for (int p = 0; p < 8; p++)
       sink_buffer[p] = 48;
-    end
-    power_up();
-    wait_all_up(8'hFF, 4000.0);
+    power_up_traffic();
     mc_mask = 8'hFF;
     mc_mask_random = 1;
     mc_rate = 200;
@@ -2470,12 +2437,9 @@ module ltl_tb;
 
   task automatic test_all_resets();
     watchdog_ns = 14000.0;
-    for (int p = 0; p < 8; p++) begin
-      src_on[p] = 1;
+    for (int p = 0; p < 8; p++)
       sink_buffer[p] = 32;
-    end
-    power_up();
-    wait_all_up(8'hFF, 4000.0);
+    power_up_traffic();
     for (int p = 0; p < 8; p++)
       reg_write(p, R_TIMEOUT, 32'd500);
     mc_mask = 8'hFF;
@@ -2559,12 +2523,9 @@ module ltl_tb;
     real seen [4];
     longint quiet_inits [4];
     watchdog_ns = 30000.0;
-    for (int p = 0; p < 8; p++) begin
-      src_on[p] = 1;
+    for (int p = 0; p < 8; p++)
       src_rate[p] = 700;
-    end
-    power_up();
-    wait_all_up(8'hFF, 4000.0);
+    power_up_traffic();
     silence_keepalive_zero();
 
     // Silence rule on every port, with KEEPALIVE 200 and REPLAY_LIMIT 3 (600
