@@ -165,9 +165,17 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
      - Data, acknowledge and replay; credits; reserved type
    * - ``test=onevc``
      - Multicast alone to all ports on one VC, then each pair on one VC alone
-       with 255 credits, started once SEQ shows every window empty. Each
-       port must take the start of its burst as the Interface document gives
-       (Crossbar ingress), and every egress must carry at least 92.0 Gb/s.
+       with 255 credits, started once SEQ shows every window empty. Then four
+       rounds in which one side of every pair streams first, so that each port
+       of the other side is sending acknowledge and credit flits, and that
+       port starts its burst at a random cycle. Each port must take the start
+       of every burst as the Interface document gives (Crossbar ingress), and
+       every egress must carry at least 92.0 Gb/s. Each burst is classed by
+       the port's own ``ptx_sof`` as finding the sender idle, sending a
+       control flit, sending a data flit or too close to a flit's edge to
+       tell. The run fails unless some burst found it idle and some found it
+       sending a control flit (8, 12, 0 and 4 of 24 bursts with the bench of
+       a8a0a82).
      - R7; burst intake
    * - ``test=mcast``
      - Port 3 in tx reset, random masks at full rate, then empty and random
@@ -356,10 +364,12 @@ traces of the register run's first 20 us it moved no slot to a later flit, but
 it slows the intake of a burst, which the one-VC run checks. With the bench of
 21aad6e on the RTL of c23b4ce every port paused at most 2 cycles in its first
 17 slots, and with the mutant every port paused 3 cycles after its third slot
-(see Checks seen to fail). With that bench, ``signoff run
-signoff/ltl_port.toml --only bench,mutants -j 4`` passed the bench (17 items, 148 s) and caught 28 of 30 and
-17 of 20 mutants in 360 s, with the survivors below and this mutant credited to
-``test=onevc``.
+(see Checks seen to fail). With the bench of a8a0a82 every port paused at most
+2 cycles in its first 17 slots, idle or busy, and with the mutant every port
+paused 3 cycles in both phases until the run's 20-error limit stopped it.
+``signoff run signoff/ltl_port.toml --only design,bench,mutants -j 4`` passed
+the bench (17 items, 176 s) and caught 28 of 30 and 17 of 20 mutants in 391 s,
+with the survivors below and this mutant credited to ``test=onevc``.
 
 .. list-table:: Survivors of the latest draws (partition)
    :header-rows: 1
@@ -468,6 +478,17 @@ checks.
 What is not checked
 -------------------
 
+* A burst that starts while the sender replays a flit that an acknowledge
+  has just freed, the only data flit a sender can be sending into an empty
+  window. The one-VC run counts such bursts but produced none (0 of 24 with
+  the bench of a8a0a82).
+* The sender classes rest on the lag from the framer's decision to
+  ``ptx_sof``, 10.2 to 12.6 ns from the Partition document's figures (Pacing of the
+  transmit FIFO), which the bench cannot see. A scratch build that read the
+  framer's start inside the partition measured 10.21 to 12.57 ns over 706
+  flits of ports 0 and 1 in the one-VC run. A burst whose first slot falls
+  within that spread of a flit's edge is counted as too close to tell, and is
+  still held to the pause limit.
 * REPLAYS and LINK_RESETS at 0xFFFF. By our count 65,535 replays or link
   resets take several hundred microseconds of simulated time, several times
   the register run, whose 79 us of saturation already cost about 10 s of the
