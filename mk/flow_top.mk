@@ -134,8 +134,15 @@ top_eco_orfs = $(top_orfs) RESULTS_DIR=$(TOP_ECO)/results LOG_DIR=$(TOP_ECO)/log
 # its nets renamed, and the repair and its route are left out.
 TOP_ECO_REPAIR ?= 1
 top_eco_sum = $(shell (cat $(TOP_ECO_FILES); echo repair=$(TOP_ECO_REPAIR)) | sha1sum | cut -c1-40)
+top_eco_due = $(if $(filter $(top_eco_sum),$(call stored_sum,$(1))),,FORCE)
 
-$(TOP_ECO)/results/eco.stamp: $(if $(filter $(top_eco_sum),$(call stored_sum,$(TOP_ECO)/results/eco.stamp)),,FORCE)
+# Each round ends with a stamp and a copy of its final database, so that a stage
+# stopped part way goes on from the last round that finished. A hold round starts
+# from that copy, since a stop inside the flow's final report can leave the
+# results folder's database from the round that was stopped.
+TOP_ECO_LAST := $(TOP_ECO)/$(if $(filter 1,$(TOP_ECO_REPAIR)),round3,round1).stamp
+
+$(TOP_ECO)/round1.stamp: $(call top_eco_due,$(TOP_ECO)/round1.stamp)
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO)/names $(TOP_ECO)/results $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
 	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco.tcl RUN_LOG_NAME_STEM=eco_names \
@@ -154,23 +161,33 @@ else
 endif
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/results/6_1_fill.sdc
 	$(top_eco_orfs) do-6_report do-gds
-ifeq ($(TOP_ECO_REPAIR),1)
-	$(call top_eco_hold_round,rc2,eco_hold,)
-	$(call top_eco_hold_round,rc3,eco_view_hold,ECO_VIEW_EARLY=0.90)
-endif
+	cp $(TOP_ECO)/results/6_final.odb $(TOP_ECO)/round1.odb
 	echo $(top_eco_sum) > $@
 
-# One hold round on the results folder: sign-off's extraction into $(1), the repair
-# (log stem $(2), extra settings $(3)), its route, then the final report and GDS.
+# One hold round from the copy of round $(1): sign-off's extraction into $(2), the
+# repair (log stem $(3), extra settings $(4)), its route, then the final report and
+# GDS, and the stamp and copy of round $(5).
 define top_eco_hold_round
-$(SIGNOFF) run signoff/ltl_top.toml --only parasitics -D routed=$(TOP_ECO)/results --out $(TOP_ECO)/$(1)
-	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_hold.tcl RUN_LOG_NAME_STEM=$(2) \
-	    ECO_INPUT=$(TOP_ECO)/results/6_final.odb ECO_OUTPUT=$(TOP_ECO)/names/6_$(2).odb \
-	    ECO_SPEF_SLOW=$(TOP_ECO)/$(1)/parasitics/SS.spef ECO_SPEF_FAST=$(TOP_ECO)/$(1)/parasitics/FF.spef $(3)
-	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route \
-	    ECO_INPUT=$(TOP_ECO)/names/6_$(2).odb
+cp $(TOP_ECO)/round$(1).odb $(TOP_ECO)/results/6_final.odb
+	$(SIGNOFF) run signoff/ltl_top.toml --only parasitics -D routed=$(TOP_ECO)/results --out $(TOP_ECO)/$(2)
+	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_hold.tcl RUN_LOG_NAME_STEM=$(3) \
+	    ECO_INPUT=$(TOP_ECO)/results/6_final.odb ECO_OUTPUT=$(TOP_ECO)/names/6_$(3).odb \
+	    ECO_SPEF_SLOW=$(TOP_ECO)/$(2)/parasitics/SS.spef ECO_SPEF_FAST=$(TOP_ECO)/$(2)/parasitics/FF.spef $(4)
+	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_route.tcl RUN_LOG_NAME_STEM=$(3)_route \
+	    ECO_INPUT=$(TOP_ECO)/names/6_$(3).odb
 	$(top_eco_orfs) do-6_report do-gds
+	cp $(TOP_ECO)/results/6_final.odb $(TOP_ECO)/round$(5).odb
+	echo $(top_eco_sum) > $(TOP_ECO)/round$(5).stamp
 endef
+
+$(TOP_ECO)/round2.stamp: $(TOP_ECO)/round1.stamp $(call top_eco_due,$(TOP_ECO)/round2.stamp)
+	$(call top_eco_hold_round,1,rc2,eco_hold,,2)
+
+$(TOP_ECO)/round3.stamp: $(TOP_ECO)/round2.stamp $(call top_eco_due,$(TOP_ECO)/round3.stamp)
+	$(call top_eco_hold_round,2,rc3,eco_view_hold,ECO_VIEW_EARLY=0.90,3)
+
+$(TOP_ECO)/results/eco.stamp: $(TOP_ECO_LAST)
+	echo $(top_eco_sum) > $@
 
 top-eco: top-final
 	$(MAKE) --no-print-directory $(TOP_ECO)/results/eco.stamp
