@@ -6,6 +6,11 @@ set ::clock_tree_built 1
 read_sdc $::env(PORT_SDC_FILE)
 estimate_parasitics -placement
 
+# The platform's *xp* pattern bars the kit's delay cells, so hold repair had BUFx2
+# alone, and a clean build's hold buffers came to 8.00% of the cell area. Freed here,
+# the tree's repair took 4,346 buffers instead of 6,243 (7.70% at global routing).
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+
 # setup and hold at both corners
 repair_timing -setup_margin $::env(CTS_SETUP_MARGIN) -hold_margin $::env(CTS_HOLD_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT) -verbose
