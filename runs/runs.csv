@@ -68,3 +68,7 @@ ltl_top,seventh route ECO second round whole sign-off first try (read the pendin
 ltl_port,"520 ps crossbar budget with the slew margin, whole sign-off again with the bench of 21aad6e",c23b4ce,sign-off (SIGNOFF PASS),11.3,0,2.7,0,0,6281.0,runs/ltl_port/crossbar_budget.rst
 ltl_top,seventh route after the third ECO round: signoff run --release (commit 078aa75),c23b4ce,release bars (SIGNOFF PASS: 30 checks),14.0,0,7.6,,0,3866.9,runs/ltl_top/seventh_route.rst
 ltl_port,520 ps crossbar budget: signoff run --release (commit 078aa75),c23b4ce,release bars (SIGNOFF PASS: 28 checks),11.3,0,2.7,0,0,6281.0,runs/ltl_port/crossbar_budget.rst
+ltl_port,first clean build (57ee7ed to 8462c39) and whole sign-off,c23b4ce,sign-off (SIGNOFF PASS; own check hold buffers 8.00% FAIL),10.9,0,2.0,0,0,6299.7,runs/clean_build.rst
+ltl_port,delay cells freed for the tree's hold repair (trial from the first clean build's placement),c23b4ce,global route,18.8,0,5.4,0,,6277.7,runs/clean_build.rst
+ltl_top,first clean build placement,c23b4ce,placement,-32.4,-344.0,,,,,runs/clean_build.rst
+ltl_top,first clean build global route (before the detailed route session's repair),c23b4ce,global route,-45.1,-420.5,-12.4,0,,,runs/clean_build.rst

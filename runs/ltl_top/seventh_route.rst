@@ -218,6 +218,20 @@ the split between the levels is ours: the partition is frozen and signed off
 with a spread of 31.4 ps, so the split is now 35 ps in the partition (3.6 ps in
 hand) and 65 ps at the top (Specification, Timing budgets).
 
+Constraints in the first round
+------------------------------
+
+The first round left ``core_rst_n`` to ``u_rst.port_rst_n[3]`` 4.6 ps short of
+hold at FF, which the second round mended. ``eco_repair.tcl`` reads the
+constraints twice, before the SRAM lead step and again before the repair, both
+times ahead of the fast corner's extraction. A trial on this route's inputs (two
+threads) moved the second reading after both corners' extraction. The repair
+found the same 147 endpoints and inserted 148 buffers, at other places, and in a
+session that then read the constraints once after the extraction, as sign-off
+does, that endpoint stood at -7.67 ps with either script. The reading order alone
+is thus not the cause; the double reading in one session remains the suspect, and
+the second round stays in the stage.
+
 Not checked
 -----------
 

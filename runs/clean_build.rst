@@ -1,0 +1,91 @@
+Clean builds
+============
+
+The release needs one ``make signoff`` from a clean checkout with an empty build
+folder, whose figures the README's table must match. Each build below is a fresh
+clone of main in a folder of its own under the build cache, run with ``make
+signoff`` at the pinned thread counts (eight for every flow stage).
+
+First clean build
+-----------------
+
+Started from 57ee7ed. While the partition's detailed route ran, the checkout was
+fast-forwarded to e0bf6df and then 8462c39. Between those commits no input of a
+partition stage changed (only the bench, the documents, the top's ECO scripts and
+the ECO stage's rules), and the make run had not reached the top.
+
+The partition's synthesized netlist was the same as that of the signed-off layout
+apart from its source-path attributes, and so was its global placement, but the
+repair after placement already differed (31,705 cells against 31,692), so the
+layout is a new one. It passed its whole sign-off:
+
+.. list-table:: Partition, first clean build
+   :header-rows: 1
+
+   * - figure
+     - signed-off layout
+     - first clean build
+   * - hold buffers after the tree and at global routing
+     - 6,031 and 786
+     - 6,243 and 672
+   * - detailed route
+     - 0 violations
+     - 15,725, 2,219, 1,675, 85, 16, 16, then 0
+   * - ECO (threshold swaps)
+     - 3 cells
+     - 6 cells, setup -16.8 ps to 0 at the flow's extraction
+   * - ``signoff run`` (27 checks)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup at SS, hold at FF
+     - +11.3 ps, +2.7 ps
+     - +10.9 ps, +2.0 ps
+   * - IR drop, power
+     - 0.47%, 14.70 mW
+     - 0.40% (2.79 mV), 14.70 mW
+   * - hold buffers (own check, limit under 8%)
+     - 7.91% (6,817)
+     - 8.00% (6,915, 504.1 of 6,299.7 um2), FAIL
+
+Every other own check of the partition passed (utilization 55.83%, SLVT 3.28%,
+core clock 228.9 ps and 30.0 ps, scan 6 of 6 chains, no unknown control output
+after reset).
+
+The hold buffers were all ``BUFx2_ASAP7_75t_R``: the platform's ``*xp*`` dont-use
+pattern bars the kit's delay cells ``HB1xp67`` to ``HB4xp67`` as well. From the
+first build's placed database, a trial with those four cells freed for the clock
+tree's repair gave:
+
+.. list-table:: Partition at global routing, same placed database
+   :header-rows: 1
+
+   * - figure
+     - BUFx2 alone
+     - delay cells freed
+   * - hold buffers after the tree
+     - 6,243
+     - 4,346
+   * - hold buffers at global routing, share
+     - 6,915, 8.00%
+     - 4,889, 7.70%
+   * - setup at SS, hold at FF (estimated)
+     - +16.2 ps, +0.7 ps
+     - +18.8 ps, +5.4 ps
+
+The repair after global routing keeps BUFx2 alone, since the flow sets the
+dont-use list again ahead of it. The change went into the tree's repair
+(9c70415), which restarts the partition at its clock tree and the top at its
+own, so the first build was stopped in the top's detailed route.
+
+Its top had reached that far. The placed top read -32.4 ps of setup at SS on 29
+endpoints, against -111.9 ps for the fourth route's placement that the earlier
+routes kept, so the placement target (about -47 ps) was met. Global routing ended
+without overflow, with setup at -45.1 ps and hold at -12.4 ps at global-route
+parasitics after the clock was balanced again. The repair that follows in the
+detailed route's session had finished setup and was repairing hold on 1,036
+endpoints when the build was stopped.
+
+Second clean build
+------------------
+
+Started from 9c70415 with an empty build folder.
