@@ -104,7 +104,7 @@ port-route: port-grt
 
 # final database, netlist and GDS, then the ECO on it and the final report and GDS
 # again. The ECO runs once for each route, or when its script changes.
-PORT_ECO_FILES := flow/ltl_port/eco.tcl flow/ltl_port/eco_apply.tcl $(wildcard $(PORT_RESULTS)/route.stamp)
+PORT_ECO_FILES := flow/ltl_port/eco.tcl flow/ltl_port/eco_apply.tcl flow/common/slew_pins.tcl $(wildcard $(PORT_RESULTS)/route.stamp)
 port-final: port-route
 	$(port_run) finish
 	$(MAKE) --no-print-directory $(PORT_RESULTS)/eco.stamp

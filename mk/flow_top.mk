@@ -125,7 +125,7 @@ top-final: top-route
 # The stage runs again when its scripts or the stamps of the stages before it
 # change.
 TOP_ECO := $(TOP_BUILD)/eco
-TOP_ECO_FILES := $(addprefix flow/ltl_top/,eco.tcl eco_common.tcl eco_repair.tcl eco_hold.tcl eco_route.tcl keepouts.tcl) \
+TOP_ECO_FILES := $(addprefix flow/ltl_top/,eco.tcl eco_common.tcl eco_repair.tcl eco_hold.tcl eco_route.tcl keepouts.tcl) flow/common/slew_pins.tcl \
     $(wildcard $(TOP_RESULTS)/flow.stamp $(TOP_RESULTS)/cts.stamp $(TOP_RESULTS)/route.stamp)
 top_eco_orfs = $(top_orfs) RESULTS_DIR=$(TOP_ECO)/results LOG_DIR=$(TOP_ECO)/logs \
     REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects

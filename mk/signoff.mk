@@ -10,6 +10,7 @@ signoff: signoff-port signoff-top
 
 signoff-port: port-final
 	mkdir -p build/signoff
+	rm -f build/signoff/failed.txt
 	$(MAKE) --no-print-directory port-views
 	$(SIGNOFF) run signoff/ltl_port.toml --out build/signoff/ltl_port -j 8 || echo ltl_port >> build/signoff/failed.txt
 

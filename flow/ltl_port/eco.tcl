@@ -66,6 +66,41 @@ report_wns
 report_tns
 report_worst_slack -min
 
+# Slew
+# A net whose own wire sets its slew can end just over the limit at sign-off's
+# extraction: on a clean build three loads of a BUFx16f with 75 of them read
+# 320.5 ps at FF against 320 ps. The driver of every pin within 5% of the limit
+# becomes its LVT twin, unless that takes hold below zero.
+source $::env(LTL_ROOT)/flow/common/slew_pins.tcl
+lassign [slew_pins 0.05] slew_limit rows
+set drivers [dict create]
+foreach row $rows {
+    set pin [get_pins [lindex $row 0]]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        if {![catch {get_cells -of_objects $driver} cell] && $cell ne ""} {
+            dict set drivers [get_full_name $cell] $cell
+        }
+    }
+}
+set slew_swaps 0
+dict for {name cell} $drivers {
+    set master [get_property $cell ref_name]
+    set twin [get_lib_cells -quiet */[string range $master 0 end-1]L]
+    if {![string match *_ASAP7_75t_R $master] || ![llength $twin]} {
+        puts "eco.tcl: driver $name ($master) of a net near the slew limit left as it is"
+        continue
+    }
+    replace_cell $cell [lindex $twin 0]
+    if {[sta::worst_slack_cmd min] < 0} {
+        replace_cell $cell [get_lib_cells */$master]
+        puts "eco.tcl: driver $name kept as $master, since its twin broke hold"
+        continue
+    }
+    lappend swaps [[sta::sta_to_db_inst $cell] getName] [get_name [lindex $twin 0]]
+    incr slew_swaps
+}
+puts "eco.tcl: [llength $rows] pins within 5% of the slew limit ($slew_limit), $slew_swaps drivers swapped to LVT"
+
 # A faster cell can only take hold margin away, and a hold buffer would need new routing.
 set hold [sta::worst_slack_cmd min]
 if {$hold < 0} {

@@ -153,28 +153,9 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # within 5% of its limit at sign-off's extraction gets its loads split in two along the
 # longer side of their box, and the half farther from the driver a buffer of its own
 # at those loads' centre.
-# The report lists violators only, so the limit is lowered by the margin while it is
-# read: first the worst pin, for the library's limit, then every pin over the lowered one.
-proc slew_report {args} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -digits 4 {*}$args
-    set rows {}
-    foreach line [split [sta::redirect_string_end] "\n"] {
-        if {[regexp {^\s*(\S+/\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)} $line -> name limit slew]} {
-            lappend rows [list $name $limit $slew]
-        }
-    }
-    return $rows
-}
+source $::env(LTL_ROOT)/flow/common/slew_pins.tcl
 set slew_margin 0.05
-set worst [slew_report]
-if {[llength $worst] != 1} {
-    error "eco_repair.tcl: the slew report gave [llength $worst] worst pins"
-}
-set slew_limit [lindex $worst 0 1]
-set_max_transition [expr {$slew_limit * (1.0 - $slew_margin)}] [current_design]
-set rows [slew_report -violators]
-set_max_transition $slew_limit [current_design]
+lassign [slew_pins $slew_margin] slew_limit rows
 set slew_nets [dict create]
 foreach row $rows {
     lassign $row name limit slew
