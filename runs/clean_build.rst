@@ -88,4 +88,34 @@ endpoints when the build was stopped.
 Second clean build
 ------------------
 
-Started from 9c70415 with an empty build folder.
+Started from 9c70415 with an empty build folder, in the same folder as the
+first. Through the repair after placement it gave the first build's partition
+stage by stage. With the delay cells the tree's repair took 4,346 hold buffers
+and global routing left 4,889 (7.70%). The detailed router went 14,246, 1,789,
+1,382, 42, 3, 3 and 0 violations, the ECO swapped 3 cells, and the final report
+read setup +9.2 ps at SS and hold +1.8 ps at FF at the flow's extraction.
+
+Its whole ``signoff run`` failed two of 27 checks::
+
+    fail slew/func/FF: 3 pins over; worst _47355_/A1 0.3205 ns (at most 0.32), _47332_/A1 0.3204 ns (at most 0.32)
+    fail power_mw: 14.236, recorded as 14.703 (within 0.294)
+    fail wire_length_um: 2.1411e+05, recorded as 2.2787e+05 (within 4.56e+03)
+
+The three pins are loads of ``load_slew4231``, a BUFx16f that the repair at
+global routing put in front of 75 loads, whose slew is mostly the wire's. The
+record check compares with the signed-off layout's figures, and this layout
+has 2,034 fewer cells, less wire and less power. Setup was +9.1 ps at SS and
+hold +1.8 ps at FF, IR drop 0.39%.
+
+The partition's ECO now has a slew step (0c379cc): the driver of every pin
+within 5% of the limit at the ECO's extraction becomes its LVT twin, which keeps
+the footprint and the routing, unless hold falls below zero. On this routed
+database it found 50 pins near the limit on two nets, swapped
+``load_slew4231`` to ``BUFx16f_ASAP7_75t_L`` and left the other driver, already
+LVT. ``signoff run --only electrical,slack`` on the patched database passed both
+(13 and 30 items).
+
+The build was stopped in the top's synthesis and went on at 0c379cc in the same
+folder, with the top's folder removed so that the top is placed on the final
+partition views. make redid the partition's ECO stage, its views and its
+sign-off, and everything of the top.

@@ -72,3 +72,4 @@ ltl_port,first clean build (57ee7ed to 8462c39) and whole sign-off,c23b4ce,sign-
 ltl_port,delay cells freed for the tree's hold repair (trial from the first clean build's placement),c23b4ce,global route,18.8,0,5.4,0,,6277.7,runs/clean_build.rst
 ltl_top,first clean build placement,c23b4ce,placement,-32.4,-344.0,,,,,runs/clean_build.rst
 ltl_top,first clean build global route (before the detailed route session's repair),c23b4ce,global route,-45.1,-420.5,-12.4,0,,,runs/clean_build.rst
+ltl_port,second clean build (9c70415) and whole sign-off,c23b4ce,sign-off (SIGNOFF FAIL: slew 0.5 ps over on 3 pins at FF; record against the earlier layout),9.1,0,1.8,0,0,6277.7,runs/clean_build.rst

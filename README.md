@@ -75,14 +75,26 @@ the window flag mutant) and the RTL of c23b4ce.
 ## Status
 
 Both levels give SIGNOFF PASS, and every own check passes on the same
-databases. The partition, hardened at the 520 ps crossbar budget, passed its
-whole `signoff run` (27 checks) and its own checks. The top's seventh route, on
-the partition's final views, passed its whole `signoff run` (29 checks) after
-its three-round ECO stage, with the skew schedule met, hold buffers at 7.69% and
-flat timing met at every corner and mode. `signoff/pending` is empty. What is
-left is a clean `make signoff` from an empty build folder, which has not been
-run, so release 1.0 has not been named, although `signoff run --release`
-passes at both levels.
+databases, which the table above gives. The partition, hardened at the 520 ps
+crossbar budget, passed its whole `signoff run` (27 checks) and its own checks.
+The top's seventh route, on the partition's final views, passed its whole
+`signoff run` (29 checks) after its three-round ECO stage, with the skew
+schedule met, hold buffers at 7.69% and flat timing met at every corner and
+mode. `signoff/pending` is empty. Those databases were built stage by stage in
+one build folder, and the release waits for a clean `make signoff`, which is
+under way (see [the clean builds record](runs/clean_build.rst)).
+
+The first clean build (57ee7ed) gave a new partition layout from the same
+netlist, with SIGNOFF PASS but hold buffers at 8.00% against under 8%. Hold
+repair had BUFx2 alone, since the platform's `*xp*` dont-use pattern bars the
+kit's delay cells, so the partition's clock-tree repair now may use `HB1xp67` to
+`HB4xp67` (9c70415: 7.70%). The second clean build then failed sign-off's slew
+limit by 0.5 ps on one net, so the partition's ECO gained a slew step
+(0c379cc: the driver becomes its LVT twin, and `signoff --only
+electrical,slack` passed on that database). The second build goes on from its
+routed partition at 0c379cc, with every later stage redone. The first build's
+top placed at -32.4 ps, within the placement target that the fourth route's
+placement (-111.9 ps, below) missed.
 
 RTL freeze is declared at commit a59b606: the partition's RTL as of 0204ad7, with
 an outline of 200.88 x 50.22 um (10,088 um2), which the limits hold as a goal.
@@ -106,20 +118,27 @@ Integration notes.
 
 Open:
 
-- A clean `make signoff` from an empty build folder has not been run on this
-  flow, so the README's table has not been compared with one. The figures come
-  from stage-by-stage runs in one build folder; the ECO rounds were run by hand
-  with the stage's commands (run record "ltl_top: seventh route").
+- The clean `make signoff` has not finished, so the README's table has not been
+  compared with one. The table's figures come from stage-by-stage runs in one
+  build folder; the ECO rounds of the seventh route were run by hand with the
+  stage's commands (run record "ltl_top: seventh route"). The partition's
+  figures in runs/signoff.csv are those layouts', so a clean build's partition
+  (less wire and power with the delay cells) fails sign-off's record check
+  until it is recorded.
 - Top setup after placement: -111.9 ps against about -47 ps on the fourth route's
   placement, which the later routes kept. The routed top passes setup.
-- `eco_repair.tcl` reads the constraints before both corners' extraction, which
-  is what left one hold endpoint to the second round (the port budgets' reference
-  register is chosen when they are read); it repeats helpers of
-  `clock_rebalance.tcl` too. Both are left as they are, since a change restarts
-  the ECO stage of the signed-off database.
+- `eco_repair.tcl` reads the constraints twice in one session, and the first
+  ECO round left one hold endpoint to the second; reading them after both
+  corners' extraction did not change that (run record "ltl_top: seventh route").
+  It also repeats helpers of `clock_rebalance.tcl`.
 - Mutant survivors are listed with their reasons in the Verification document.
-  The window flag mutant of `ltl_retry` is now caught by the one-VC run's burst
-  intake check.
+  The window flag mutant of `ltl_retry` is caught by the one-VC run's burst
+  intake check, now also with bursts that start while the sender is busy.
+- Runs may not repeat across checkout folders. Two clean builds in one folder
+  gave the same partition stage by stage, while the signed-off layout, built in
+  another folder from a netlist that differed only in its source-path
+  attributes, parted from them at the repair after placement. The folder is the
+  likely cause; no run has tested it.
 
 ## Release
 
@@ -127,7 +146,7 @@ Release 1.0 has not been made. Both levels give SIGNOFF PASS, every own check
 passes, and `signoff run --release` passes at both levels on these databases
 (commit 078aa75: the top with 30 checks, the partition with 28, each with its
 figures within 2% of runs/signoff.csv). The clean `make signoff` that the
-README's table must match has not been run, and the release waits for it. The
+README's table must match has not finished, and the release waits for it. The
 best databases are
 the partition of this README and the top's seventh route after its ECO stage, and
 `make handoff` wrote their views (GDS, LEF, Liberty and SPEF per corner,
