@@ -342,9 +342,11 @@ Latest figures
 The top's and the flat figures are from the ``make own-*`` targets on the
 seventh route's database after the three rounds of its ECO stage, with
 sign-off's SPEF of that database from its whole run (run record ltl_top:
-seventh route). The partition's figures are from its second layout at the
-520 ps crossbar budget, with the slew margin (run record ltl_port: crossbar
-budget).
+seventh route), which was built on the earlier partition layout (run record
+ltl_port: crossbar budget). The partition's own figures are from the second
+clean build's layout at 0c379cc (run record Clean builds); on the earlier layout
+they were hold buffers 7.91% (6,817), SLVT 3.29% and ``core_clk`` 230.5 ps and
+31.4 ps, and the flat and view-error figures below still use that layout.
 
 .. list-table::
    :header-rows: 1
@@ -359,14 +361,14 @@ budget).
      - 52.15%, 4.0000 (911.520 x 227.880 um), widest channel 9.990 um
      - pass
    * - cell shares, partition
-     - hold buffers 7.91% (6,817), SLVT 3.29%
+     - hold buffers 7.70% (4,889), SLVT 3.46%
      - pass
    * - cell shares, top
      - hold buffers 7.69% (4,077), SLVT 1.04%
      - pass
    * - clock tree, partition
-     - core_clk 230.5 ps, skew 31.4 ps; tx_clk 88.1 and 8.2 ps; rx_clk 166.1
-       and 22.6 ps
+     - core_clk 230.2 ps, skew 30.2 ps; tx_clk 87.5 and 7.5 ps; rx_clk 167.5
+       and 20.0 ps
      - pass
    * - clock tree, top
      - partition pins 313.2 ps, top skew 62.1 ps

@@ -119,3 +119,50 @@ The build was stopped in the top's synthesis and went on at 0c379cc in the same
 folder, with the top's folder removed so that the top is placed on the final
 partition views. make redid the partition's ECO stage, its views and its
 sign-off, and everything of the top.
+
+At 0c379cc the ECO swapped the same 3 cells for setup and ``load_slew4231`` for
+slew, and the whole ``signoff run`` failed only the record check (power 14.24
+against 14.70 mW, wire 214,109 against 227,869 um, both the earlier layout's). A
+whole ``signoff run signoff/ltl_port.toml --record -j 4`` on the same database
+gave SIGNOFF PASS with 26 checks and wrote those figures to runs/signoff.csv.
+
+.. list-table:: Partition of the second clean build at 0c379cc
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - setup at SS, hold at FF (sign-off)
+     - +9.1 ps, +1.8 ps
+     - at least 0
+   * - IR drop, power
+     - 0.39% (2.75 mV), 14.24 mW
+     - 0.5%
+   * - cells, cell area
+     - 37,057, 6,277.7 um2
+     -
+   * - utilization
+     - 55.83%
+     - 56% +/- 2
+   * - hold buffers
+     - 7.70% (4,889)
+     - under 8%
+   * - SLVT
+     - 3.46%
+     - at most 25%
+   * - core clock insertion and skew
+     - 230.2 ps, 30.2 ps
+     - 275 ps, 35 ps
+   * - tx and rx clock insertion and skew
+     - 87.5 and 7.5 ps, 167.5 and 20.0 ps
+     - 275 ps, 80 ps
+   * - scan shift
+     - 6 of 6 chains (8,751 stages)
+     - every chain
+   * - four-state reset
+     - no control output unknown
+     - none
+
+The top was placed on these views at -16.2 ps of setup at SS (3 endpoints,
+``make top-place`` report). The rest of the top had not finished when this
+record was written.

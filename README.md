@@ -14,15 +14,14 @@ decoder.
 ## Targets and results
 
 Figures are from the runs named beside them; the runs table is
-[runs/runs.csv](runs/runs.csv). The partition's figures come from its layout
-hardened at the 520 ps crossbar budget (8490f01) with a 20% slew margin at global
-routing (927fbde) on the RTL of c23b4ce (`make port-final` with its ECO stage, at
-eight threads), its own checks on that layout and its whole `signoff run
---record`, run again with the bench of 21aad6e (SIGNOFF PASS, 27 checks, the same
-slack figures; recorded in runs/signoff.csv): see [its
-record](runs/ltl_port/crossbar_budget.rst). The top's figures come from its seventh route (top RTL c23b4ce, the fourth
+[runs/runs.csv](runs/runs.csv). The partition's figures come from the second
+clean build's layout (RTL of c23b4ce, flow of 0c379cc: the clock tree's hold
+repair with the kit's delay cells and the ECO's slew step, at eight threads), its
+own checks and its whole `signoff run --record` (SIGNOFF PASS, recorded in
+runs/signoff.csv): see [the clean builds record](runs/clean_build.rst). The top's figures come from its seventh route (top RTL c23b4ce, the fourth
 route's placement, clock tree onward with the flow of 18ae728 on the partition's
-final views, at eight threads) and its ECO stage in three rounds (the slew step
+final views of the earlier partition layout, that of [the crossbar budget
+record](runs/ltl_port/crossbar_budget.rst), at eight threads) and its ECO stage in three rounds (the slew step
 of 8656000, the hold round of dac4a98 and a hold round with the partition's views
 taken early by their error), from the whole `signoff run
 signoff/ltl_top.toml --record -j 10` on that database (SIGNOFF PASS, figures in
@@ -31,9 +30,9 @@ route record](runs/ltl_top/seventh_route.rst). Earlier routes are in the
 [sixth](runs/ltl_top/sixth_route.rst), [fifth](runs/ltl_top/fifth_route.rst),
 [fourth](runs/ltl_top/fourth_route.rst) and [third](runs/ltl_top/third_route.rst)
 route records and [the partition edges record](runs/ltl_top/partition_edges.rst).
-Bench, coverage and mutant figures are from those whole runs of both levels, on
-the bench of 21aad6e (whose one-VC run gained the burst intake check that catches
-the window flag mutant) and the RTL of c23b4ce.
+Bench, coverage and mutant figures are from those whole runs of both levels on
+the RTL of c23b4ce, the partition's with the bench of 0c379cc (whose one-VC run
+also starts bursts while the sender is busy) and the top's with that of 21aad6e.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -42,15 +41,15 @@ the window flag mutant) and the RTL of c23b4ce.
 | one VC alone, multicast alone | full payload rate | 92.97 and 92.95 Gb/s | bench `onevc`, `mcast` |
 | coverage | 90% of lines and branches | 100% at both levels | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | partition 28 and 17, top 30 and 20 | `signoff run --only mutants` |
-| partition cells | 26,000 planned, 52,000 ceiling | 30,706 at synthesis, 38,966 routed | `make port-final` |
+| partition cells | 26,000 planned, 52,000 ceiling | 30,706 at synthesis, 37,057 placed | `make port-final`, `signoff run` (placement) |
 | partition outline | 4:1, 56% at the start, frozen at 10,100 um2 | 200.88 x 50.22 um (10,088 um2), 55.83% | `make own-utilization-port` |
-| partition setup and hold, extracted | slack at least 0 | setup +11.3 ps at SS, hold +2.7 ps at FF | `signoff run --record` whole |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks pass, gatesim included) | `signoff run --record` whole |
-| partition IR drop | its 0.5% share of 3% | 0.47% (3.26 mV) | `signoff run` (ir) |
-| partition clock insertion | latest flop within 275 ps of its pin | core 230.5, tx 88.1, rx 166.1 ps | `make own-clock-tree-port` |
-| partition skew | core 35 ps, tx and rx 80 ps | 31.4, 8.2, 22.6 ps | `make own-clock-tree-port` |
-| hold buffers, partition | under 8% of cell area | 7.91% | `make own-cell-shares-port` |
-| SLVT cells, partition | at most 25% | 3.29% | `make own-cell-shares-port` |
+| partition setup and hold, extracted | slack at least 0 | setup +9.1 ps at SS, hold +1.8 ps at FF | `signoff run --record` whole |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks pass, gatesim included, and the record written) | `signoff run --record` whole |
+| partition IR drop | its 0.5% share of 3% | 0.39% (2.75 mV) | `signoff run` (ir) |
+| partition clock insertion | latest flop within 275 ps of its pin | core 230.2, tx 87.5, rx 167.5 ps | `make own-clock-tree-port` |
+| partition skew | core 35 ps, tx and rx 80 ps | 30.2, 7.5, 20.0 ps | `make own-clock-tree-port` |
+| hold buffers, partition | under 8% of cell area | 7.70% (4,889) | `make own-cell-shares-port` |
+| SLVT cells, partition | at most 25% | 3.46% | `make own-cell-shares-port` |
 | scan shift, partition | every chain flushes | 6 of 6 chains (8,751 stages) | `make own-scan-port` |
 | top outline | 4:1, 52% at the start, channels at most 10 um, frozen at 207,800 um2 | 911.52 x 227.88 um (207,718 um2), 52.0%, 9.99 um | `make top-floorplan` |
 | top setup at placement | within about 5% (-47 ps) | fourth route's placement, kept by the fifth to seventh routes: core_clk -111.9 ps, 43 endpoints (miss; the routed top passes setup) | `make top-place` |
@@ -74,27 +73,26 @@ the window flag mutant) and the RTL of c23b4ce.
 
 ## Status
 
-Both levels give SIGNOFF PASS, and every own check passes on the same
-databases, which the table above gives. The partition, hardened at the 520 ps
-crossbar budget, passed its whole `signoff run` (27 checks) and its own checks.
-The top's seventh route, on the partition's final views, passed its whole
-`signoff run` (29 checks) after its three-round ECO stage, with the skew
-schedule met, hold buffers at 7.69% and flat timing met at every corner and
-mode. `signoff/pending` is empty. Those databases were built stage by stage in
-one build folder, and the release waits for a clean `make signoff`, which is
-under way (see [the clean builds record](runs/clean_build.rst)).
+Both levels give SIGNOFF PASS, and every own check passes, on the databases that
+the table gives. The partition of the second clean build passed its whole
+`signoff run --record` (26 checks and the record) and all its own checks, with
+hold buffers at 7.70%. The top's seventh route, on the earlier partition layout,
+passed its whole `signoff run` (29 checks) after its three-round ECO stage, with
+the skew schedule met, hold buffers at 7.69% and flat timing met at every corner
+and mode. `signoff/pending` is empty. The release waits for the clean `make
+signoff` to finish its top (see [the clean builds record](runs/clean_build.rst)).
 
 The first clean build (57ee7ed) gave a new partition layout from the same
 netlist, with SIGNOFF PASS but hold buffers at 8.00% against under 8%. Hold
 repair had BUFx2 alone, since the platform's `*xp*` dont-use pattern bars the
 kit's delay cells, so the partition's clock-tree repair now may use `HB1xp67` to
 `HB4xp67` (9c70415: 7.70%). The second clean build then failed sign-off's slew
-limit by 0.5 ps on one net, so the partition's ECO gained a slew step
-(0c379cc: the driver becomes its LVT twin, and `signoff --only
-electrical,slack` passed on that database). The second build goes on from its
-routed partition at 0c379cc, with every later stage redone. The first build's
-top placed at -32.4 ps, within the placement target that the fourth route's
-placement (-111.9 ps, below) missed.
+limit by 0.5 ps on one net, so the partition's ECO gained a slew step (0c379cc:
+the driver becomes its LVT twin). The second build went on from its routed
+partition at 0c379cc, with every later stage redone: the partition then passed,
+and its top placed at -16.2 ps (3 endpoints), within the placement target that
+the fourth route's placement (-111.9 ps, below) missed. The first build's top
+had placed at -32.4 ps.
 
 RTL freeze is declared at commit a59b606: the partition's RTL as of 0204ad7, with
 an outline of 200.88 x 50.22 um (10,088 um2), which the limits hold as a goal.
@@ -118,13 +116,12 @@ Integration notes.
 
 Open:
 
-- The clean `make signoff` has not finished, so the README's table has not been
-  compared with one. The table's figures come from stage-by-stage runs in one
-  build folder; the ECO rounds of the seventh route were run by hand with the
-  stage's commands (run record "ltl_top: seventh route"). The partition's
-  figures in runs/signoff.csv are those layouts', so a clean build's partition
-  (less wire and power with the delay cells) fails sign-off's record check
-  until it is recorded.
+- The clean `make signoff` has not finished its top, so the README's table has
+  not been compared with one. The top's figures come from stage-by-stage runs in
+  one build folder on the earlier partition layout; the ECO rounds of the
+  seventh route were run by hand with the stage's commands (run record "ltl_top:
+  seventh route"). The top's figures in runs/signoff.csv are the seventh
+  route's.
 - Top setup after placement: -111.9 ps against about -47 ps on the fourth route's
   placement, which the later routes kept. The routed top passes setup.
 - `eco_repair.tcl` reads the constraints twice in one session, and the first
@@ -142,16 +139,14 @@ Open:
 
 ## Release
 
-Release 1.0 has not been made. Both levels give SIGNOFF PASS, every own check
-passes, and `signoff run --release` passes at both levels on these databases
-(commit 078aa75: the top with 30 checks, the partition with 28, each with its
-figures within 2% of runs/signoff.csv). The clean `make signoff` that the
-README's table must match has not finished, and the release waits for it. The
-best databases are
-the partition of this README and the top's seventh route after its ECO stage, and
+Release 1.0 has not been made. The clean `make signoff` that the README's table
+must match has not finished its top, and the release waits for it. On the
+earlier partition layout and the seventh route, `signoff run --release` passed at
+both levels (commit 078aa75: the top with 30 checks, the partition with 28), and
 `make handoff` wrote their views (GDS, LEF, Liberty and SPEF per corner,
 netlists, stand-alone SDC per mode and corner with timing reports, every check
-met) into `build/handoff`.
+met) into `build/handoff`. The partition's recorded figures are now the clean
+build's, so those views are superseded once its top is signed off.
 
 ## Building and testing
 
