@@ -164,5 +164,8 @@ gave SIGNOFF PASS with 26 checks and wrote those figures to runs/signoff.csv.
      - none
 
 The top was placed on these views at -16.2 ps of setup at SS (3 endpoints,
-``make top-place`` report). The rest of the top had not finished when this
-record was written.
+``make top-place`` report). Its global route ended without overflow, with setup
+at -40.5 ps and hold at -11.0 ps at global-route parasitics after the clock was
+balanced again (first build: -45.1 and -12.4 ps). The detailed route's session
+had started when this record was written, and the rest of the top, its ECO
+stage and its sign-off had not been run.
