@@ -126,6 +126,9 @@ against 14.70 mW, wire 214,109 against 227,869 um, both the earlier layout's). A
 whole ``signoff run signoff/ltl_port.toml --record -j 4`` on the same database
 gave SIGNOFF PASS with 26 checks and wrote those figures to runs/signoff.csv.
 
+.. image:: ltl_port/clean_build_layout.png
+   :alt: Routed partition of the second clean build at 0c379cc (klayout, flow/ltl_port/picture.py)
+
 .. list-table:: Partition of the second clean build at 0c379cc
    :header-rows: 1
 

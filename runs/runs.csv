@@ -76,3 +76,5 @@ ltl_port,second clean build (9c70415) and whole sign-off,c23b4ce,sign-off (SIGNO
 ltl_port,second clean build continued at 0c379cc (ECO slew step) and whole sign-off with --record,c23b4ce,sign-off (SIGNOFF PASS: 26 checks and the record),9.1,0,1.8,0,0,6277.7,runs/clean_build.rst
 ltl_top,second clean build placement (partition views of 0c379cc),c23b4ce,placement,-16.2,-26.2,,,,,runs/clean_build.rst
 ltl_top,second clean build global route (before the detailed route session's repair),c23b4ce,global route,-40.5,-101.7,-11.0,0,,,runs/clean_build.rst
+ltl_port,second clean build: ECO slew step on its routed database (signoff --only electrical and slack),c23b4ce,sign-off electrical and slack only (PASS),9.1,0,1.8,0,0,6277.7,runs/clean_build.rst
+ltl_top,seventh route ECO first round with the constraints read after both corners' extraction (repair only; not adopted),c23b4ce,ECO repair (hold endpoint still -7.67 ps),0.0,0,-7.67,,,,runs/ltl_top/seventh_route.rst
