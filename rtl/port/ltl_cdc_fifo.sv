@@ -16,7 +16,7 @@ module ltl_cdc_fifo #(
   input  logic             wr_rst,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
-  output logic             wr_read_seen,
+  output logic [1:0]       wr_reads_seen,
 
   // read side
   input  logic             rd_clk,
@@ -148,9 +148,17 @@ module ltl_cdc_fifo #(
     end
   end
 
-  // reads seen back in the write domain, one step at a time
+  // Reads seen back in the write domain. One sample can take two Gray steps, so the
+  // count is the distance the synchronized pointer moved, not a change flag.
+  function automatic logic [3:0] position_of(logic [3:0] gray);
+    logic [3:0] code_index;
+    code_index = gray ^ (gray >> 1) ^ (gray >> 2) ^ (gray >> 3);
+    return code_index - 4'(OFFSET);
+  endfunction
+
   logic [3:0] rd_gray_synced;
-  logic [3:0] rd_gray_seen;
+  logic [3:0] rd_position_seen;
+  logic [4:0] read_steps;
 
   ltl_sync #(.STAGES(2), .WIDTH(4)) u_rd_gray_sync (
     .clk(wr_clk),
@@ -160,13 +168,14 @@ module ltl_cdc_fifo #(
 
   always_ff @(posedge wr_clk) begin
     if (wr_rst) begin
-      rd_gray_seen <= gray_of(1'b0, 3'd0);
+      rd_position_seen <= 4'd0;
     end else begin
-      rd_gray_seen <= rd_gray_synced;
+      rd_position_seen <= position_of(rd_gray_synced);
     end
   end
 
-  assign wr_read_seen = rd_gray_synced != rd_gray_seen;
+  assign read_steps = {1'b0, position_of(rd_gray_synced)} - {1'b0, rd_position_seen};
+  assign wr_reads_seen = read_steps[4] ? 2'(read_steps + 5'(2 * DEPTH)) : 2'(read_steps);
 
   // The checks compare the two live pointers across the domains, which only a
   // simulation can do: no write into an unread entry, no burst read of an empty one.

@@ -280,7 +280,7 @@ module ltl_port
   logic [NUM_VC-1:0][7:0] advertised;
   logic                   fifo_write;
   logic [SLOT_W-1:0]      fifo_data;
-  logic                   fifo_read_seen;
+  logic [1:0]             fifo_reads_seen;
 
   ltl_txframe #(.FIFO_DEPTH(PCS_FIFO_DEPTH)) u_txframe (
     .clk           (core_clk),
@@ -312,7 +312,7 @@ module ltl_port
     .reading_entry (sender_entry),
     .fifo_write    (fifo_write),
     .fifo_data     (fifo_data),
-    .fifo_read_seen(fifo_read_seen)
+    .fifo_reads_seen(fifo_reads_seen)
   );
 
   // PCS transmit FIFO
@@ -325,7 +325,7 @@ module ltl_port
     .wr_rst      (link_reset),
     .wr_en       (fifo_write),
     .wr_data     (fifo_data),
-    .wr_read_seen(fifo_read_seen),
+    .wr_reads_seen(fifo_reads_seen),
     .rd_clk      (tx_clk),
     .rd_rst      (tx_reset),
     .rd_ready    (tx_unused_ready),
@@ -350,7 +350,7 @@ module ltl_port
   logic [SLOT_W-1:0] rx_word_data;
   logic              rx_word_ready;
   logic              rx_unused_first;
-  logic              rx_unused_seen;
+  logic [1:0]        rx_unused_seen;
 
   ltl_cdc_fifo #(.DEPTH(PCS_FIFO_DEPTH), .WIDTH(SLOT_W + 1), .BURST(1'b0)) u_rx_fifo (
     .scan_en     (scan_en),
@@ -358,7 +358,7 @@ module ltl_port
     .wr_rst      (rx_reset),
     .wr_en       (prx_valid_port && !rx_reset),
     .wr_data     ({prx_sof_port, prx_data_port}),
-    .wr_read_seen(rx_unused_seen),
+    .wr_reads_seen(rx_unused_seen),
     .rd_clk      (core_clk),
     .rd_rst      (rx_read_reset),
     .rd_ready    (rx_word_ready),

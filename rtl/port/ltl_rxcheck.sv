@@ -162,7 +162,10 @@ module ltl_rxcheck
   assign state_init = link_state == LINK_INIT;
   assign state_up = link_state == LINK_UP;
   assign echo_ok = hdr_echo_valid && hdr_echo == own_epoch;
-  assign announce = good && is_init && (!far_held || hdr_epoch != far_epoch) && (state_init || state_up);
+  // An init flit without echo while UP starts a new far link even when its epoch
+  // repeats the held one, since the far end's current link sends none.
+  assign announce = good && is_init && (!far_held || hdr_epoch != far_epoch || (state_up && !hdr_echo_valid)) &&
+                    (state_init || state_up);
   assign match = good && echo_ok && (announce || (far_held && hdr_epoch == far_epoch));
   assign used = match && (state_init || (state_up && !is_init && !announce));
   assign seq_distance = hdr_seq - last_good;

@@ -48,7 +48,7 @@ module ltl_txframe
   // transmit FIFO
   output logic                   fifo_write,
   output logic [SLOT_W-1:0]      fifo_data,
-  input  logic                   fifo_read_seen
+  input  logic [1:0]             fifo_reads_seen
 );
 
   localparam int THRESHOLD = tx_start_threshold(FIFO_DEPTH);
@@ -61,7 +61,7 @@ module ltl_txframe
     if (rst) begin
       in_flight <= 6'd0;
     end else begin
-      in_flight <= in_flight + {5'd0, token} - {5'd0, fifo_read_seen};
+      in_flight <= in_flight + {5'd0, token} - {4'd0, fifo_reads_seen};
     end
   end
 
@@ -71,8 +71,10 @@ module ltl_txframe
   logic [11:0]            quiet_cycles;
   logic                   update_due;
   logic                   keepalive_due;
+  logic                   was_up;
+  logic                   up_update;
 
-  assign update_due = last_good != sent_ack || advertised != sent_credit || nak_pending || ack_pending;
+  assign update_due = last_good != sent_ack || advertised != sent_credit || nak_pending || ack_pending || up_update;
   // Keepalive headers go out four cycles early, so that the far end sees one within
   // every KEEPALIVE cycles even with the jitter of the two clock crossings.
   assign keepalive_due = 13'(quiet_cycles) + 13'd5 >= 13'(keepalive);
@@ -105,6 +107,10 @@ module ltl_txframe
     end
   end
 
+  // The send pointer steps in the start's own cycle, so that a restart or an ack
+  // move decided in that cycle wins over the step.
+  assign data_start = start && start_type == TYPE_DATA;
+
   // Pacing: four words in every five cycles, 20 cycles a flit. The idle cycle is the
   // second of each five, which keeps the words closest to the PCS rate over the flit.
   // Depth 4 needs that (Partition ltl_port, Pacing of the transmit FIFO).
@@ -117,11 +123,9 @@ module ltl_txframe
       word <= 4'd0;
       flit_type <= TYPE_INIT;
       flit_seq <= 8'd0;
-      data_start <= 1'b0;
       sender_wants <= 1'b0;
       quiet_cycles <= 12'd0;
     end else begin
-      data_start <= start && start_type == TYPE_DATA;
       sender_wants <= room && link_state == LINK_UP && !data_ready;
       quiet_cycles <= start ? 12'd0 : quiet_cycles + {11'd0, !keepalive_due};
       if (start) begin
@@ -236,6 +240,23 @@ module ltl_txframe
     end
   end
 
+  // The far epoch reaches the header a cycle late, together with the protocol reset
+  // of a far re-init, so that no header mixes the old link and the new one.
+  logic [3:0] header_far_epoch;
+  logic       header_far_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_far_held <= 1'b0;
+    end else begin
+      header_far_held <= far_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    header_far_epoch <= far_epoch;
+  end
+
   assign header_type = flit_void ? TYPE_INIT : tag_type[4];
   assign is_data = header_type == TYPE_DATA;
   assign is_init = header_type == TYPE_INIT;
@@ -246,7 +267,7 @@ module ltl_txframe
   assign header_seq = is_data ? flit_seq : 8'd0;
 
   assign header = {word_desc, advertised[3], advertised[2], advertised[1], advertised[0],
-                   3'd0, far_held, far_epoch, own_epoch, 3'd0, header_nak_bit,
+                   3'd0, header_far_held, header_far_epoch, own_epoch, 3'd0, header_nak_bit,
                    header_ack, header_seq, 6'd0, header_type};
 
 
@@ -262,6 +283,22 @@ module ltl_txframe
   // header bookkeeping
   logic header_now;
   assign header_now = tag_valid[4] && tag_word[4] == 4'd0;
+
+  // Going UP owes the far end a header with its echo, which the init flit in
+  // progress may have been built without.
+  always_ff @(posedge clk) begin
+    if (rst || protocol_reset) begin
+      was_up <= 1'b0;
+      up_update <= 1'b0;
+    end else begin
+      was_up <= link_state == LINK_UP;
+      if (link_state == LINK_UP && !was_up) begin
+        up_update <= 1'b1;
+      end else if (header_now) begin
+        up_update <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || protocol_reset) begin
