@@ -87,7 +87,8 @@ set_input_delay {*}$rx -min 0 [get_ports {scan_in[5]}]
 set_output_delay {*}$rx -max 481.8 [get_ports {scan_out[5]}]
 set_output_delay {*}$rx -min 0 [get_ports {scan_out[5]}]
 
-# scan_en, on all three clocks
+# scan_en, on all three clocks. Held at 0 above, so nothing is timed from it in this
+# mode; shift mode times it as data.
 set_input_delay {*}$core -max 376.4 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$tx -max 481.9 -add_delay [get_ports scan_en]
@@ -98,9 +99,10 @@ set_input_delay {*}$rx -min 0 -add_delay [get_ports scan_en]
 # clock crossings
 # The three clocks are asynchronous. Every path between them ends in a two-flop
 # synchronizer, or is a FIFO word that is read only after its Gray pointer has
-# passed one. A bound of the faster clock's period lets a Gray pointer change by
-# at most one bit per sample and settles a FIFO word before its pointer arrives.
-# Hold between unrelated edges has no meaning, so it is dropped on the same paths.
+# passed one. A bound of the faster clock's period settles a FIFO word before its
+# pointer arrives, and keeps each pointer's bits in step order at the far side, so
+# a sample sees a run of whole Gray steps. Hold between unrelated edges has no
+# meaning, so it is dropped on the same paths.
 
 # core to tx: TX FIFO words, their write pointer and the link reset request
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk]
@@ -121,3 +123,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 # rx to core: no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+
+# TX FIFO pointers. The pacing of the transmit FIFO leaves 415 ps between the
+# two crossings at depth 6, so each pointer gets 200 ps from its launching edge,
+# setup included (Partition ltl_port, Pacing of the transmit FIFO).
+set_max_delay 200 -ignore_clock_latency -from [get_cells {u_tx_fifo.wr_gray*}] \
+    -to [get_cells {u_tx_fifo.u_wr_gray_sync.chain\[0\]*}]
+set_max_delay 200 -ignore_clock_latency -from [get_cells {u_tx_fifo.rd_gray*}] \
+    -to [get_cells {u_tx_fifo.u_rd_gray_sync.chain\[0\]*}]

@@ -8,9 +8,6 @@ create_clock -name rx_clk -period 10000 [get_ports rx_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# Hold every scan flop in shift for the whole mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 8 [all_outputs]
@@ -57,7 +54,8 @@ set_input_delay {*}$rx -min 0 $rx_in
 set_output_delay {*}$rx -max 4000 $rx_out
 set_output_delay {*}$rx -min 0 $rx_out
 
-# scan_en, held by case analysis above, still gets its budget on every clock
+# scan_en is left free, so that its paths to the SE pins of the scan flops and
+# clock gates are timed as data on every clock.
 set_input_delay {*}$core -max 4000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$tx -max 4000 -add_delay [get_ports scan_en]
@@ -66,9 +64,8 @@ set_input_delay {*}$rx -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$rx -min 0 -add_delay [get_ports scan_en]
 
 # clock crossings
-# The functional crossings still reach D pins in shift, where the flops ignore them
-# behind scan_en. They keep the functional bound, the core period, and no hold check
-# between asynchronous clocks.
+# The functional crossings reach D pins in shift too. They keep the functional
+# bounds, and no hold check between asynchronous clocks.
 
 # core to tx: TX FIFO words, their write pointer and the link reset request
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk]
@@ -89,3 +86,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 # rx to core: no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+
+# TX FIFO pointers, as in functional mode
+set_max_delay 200 -ignore_clock_latency -from [get_cells {u_tx_fifo.wr_gray*}] \
+    -to [get_cells {u_tx_fifo.u_wr_gray_sync.chain\[0\]*}]
+set_max_delay 200 -ignore_clock_latency -from [get_cells {u_tx_fifo.rd_gray*}] \
+    -to [get_cells {u_tx_fifo.u_rd_gray_sync.chain\[0\]*}]

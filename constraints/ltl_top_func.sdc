@@ -58,8 +58,8 @@ set_input_delay {*}$core -min 0 $core_ctl_in
 set_output_delay {*}$core -max 376.4 $core_ctl_out
 set_output_delay {*}$core -min 0 $core_ctl_out
 
-# scan_en reaches flops of all seventeen clocks. Its budget stands for the flow,
-# which reads this file with scan_en free.
+# scan_en reaches flops of all seventeen clocks. Held at 0 above, so nothing is
+# timed from it in this mode; shift mode times it as data.
 set_input_delay {*}$core -max 376.4 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
@@ -114,7 +114,7 @@ foreach n {0 1 2 3 4 5 6 7} {
 # port crossings, seen only when the partitions are read flat
 # Inside each partition the PCS FIFOs, the link reset and the tx and rx resets cross
 # between core_clk and the port's own tx_clk and rx_clk. They take the partition's
-# bounds: the core period, and no hold check between asynchronous clocks.
+# bounds, and no hold check between asynchronous clocks.
 if {[get_property [get_cells u_port0] is_hierarchical]} {
     foreach n {0 1 2 3 4 5 6 7} {
         foreach phy [list p${n}_tx_clk p${n}_rx_clk] {
@@ -127,5 +127,10 @@ if {[get_property [get_cells u_port0] is_hierarchical]} {
             # no hold check between asynchronous clocks
             set_false_path -hold -from [get_clocks $phy] -to [get_clocks core_clk]
         }
+        # TX FIFO pointers, as in the partition
+        set_max_delay 200 -ignore_clock_latency -from [get_cells "u_port$n/u_tx_fifo.wr_gray*"] \
+            -to [get_cells "u_port$n/u_tx_fifo.u_wr_gray_sync.chain\\\[0\\\]*"]
+        set_max_delay 200 -ignore_clock_latency -from [get_cells "u_port$n/u_tx_fifo.rd_gray*"] \
+            -to [get_cells "u_port$n/u_tx_fifo.u_rd_gray_sync.chain\\\[0\\\]*"]
     }
 }

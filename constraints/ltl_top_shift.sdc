@@ -10,9 +10,6 @@ foreach n {0 1 2 3 4 5 6 7} {
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# Hold every scan flop in shift for the whole mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 8 [all_outputs]
@@ -49,7 +46,8 @@ set_input_delay {*}$core -min 0 $top_chain_in
 set_output_delay {*}$core -max 4000 $top_chain_out
 set_output_delay {*}$core -min 0 $top_chain_out
 
-# scan_en, held by case analysis above, still gets its budget
+# scan_en is left free, so that its paths to the SE pins of the scan flops and
+# clock gates are timed as data on every clock.
 set_input_delay {*}$core -max 4000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
@@ -92,9 +90,9 @@ foreach n {0 1 2 3 4 5 6 7} {
 
 # port crossings, seen only when the partitions are read flat
 # Inside each partition the PCS FIFOs, the link reset and the tx and rx resets cross
-# between core_clk and the port's own tx_clk and rx_clk, and still reach D pins in
-# shift. They take the partition's bounds: the core period, and no hold check between
-# asynchronous clocks.
+# between core_clk and the port's own tx_clk and rx_clk, and reach D pins in shift
+# too. They take the partition's bounds, and no hold check between asynchronous
+# clocks.
 if {[get_property [get_cells u_port0] is_hierarchical]} {
     foreach n {0 1 2 3 4 5 6 7} {
         foreach phy [list p${n}_tx_clk p${n}_rx_clk] {
@@ -107,5 +105,10 @@ if {[get_property [get_cells u_port0] is_hierarchical]} {
             # no hold check between asynchronous clocks
             set_false_path -hold -from [get_clocks $phy] -to [get_clocks core_clk]
         }
+        # TX FIFO pointers, as in the partition
+        set_max_delay 200 -ignore_clock_latency -from [get_cells "u_port$n/u_tx_fifo.wr_gray*"] \
+            -to [get_cells "u_port$n/u_tx_fifo.u_wr_gray_sync.chain\\\[0\\\]*"]
+        set_max_delay 200 -ignore_clock_latency -from [get_cells "u_port$n/u_tx_fifo.rd_gray*"] \
+            -to [get_cells "u_port$n/u_tx_fifo.u_rd_gray_sync.chain\\\[0\\\]*"]
     }
 }
