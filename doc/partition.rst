@@ -235,6 +235,23 @@ idle cycle second of every five. With it last, g_15 would be 1132 ps, and a
 flit started from an empty FIFO would leave only 33 ps between the read and the
 overwrite of an entry.
 
+The derivation takes each pointer as crossing at its edge. In the layout the
+write pointer reaches its synchronizer d_w after the core edge and the read
+pointer d_r after the tx edge, each being the launching flop's clock-to-output
+and the wire. d_w delays the first read of a flit and d_r delays the decision,
+so the gap margin falls by d_w + d_r while the overflow margin grows by d_r.
+The constraints bound each of the two crossings to 200 ps, setup included, so
+depth 6 keeps at least 15 ps of its 415 ps. Depth 4 would need both crossings
+within 148 ps together. The pointer flops' scan twins alone take 84 to 105 ps
+from clock to output at SS before derating, so depth 4 does not hold line rate
+with these registers, and it is listed as open.
+
+The framer lowers ``in_flight`` by the number of Gray steps between the
+synchronized read pointer and its previous sample, since one sample can take
+two steps when the paths of two bits differ. Every pointer path is within the
+core period, which is shorter than a tx period, so the bits of two steps
+arrive in step order and a sample always holds a whole number of steps.
+
 The derivation bounds only where the edges fall within a period, so it holds at
 every phase between the clocks. An event model of the same registers over 33
 phases gave the same margins within a few picoseconds, and a simulation of two
