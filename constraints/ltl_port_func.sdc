@@ -127,7 +127,5 @@ set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 # TX FIFO pointers. The pacing of the transmit FIFO leaves 415 ps between the
 # two crossings at depth 6, so each pointer gets 200 ps from its launching edge,
 # setup included (Partition ltl_port, Pacing of the transmit FIFO).
-set_max_delay 200 -ignore_clock_latency -from [get_cells {u_tx_fifo.wr_gray*}] \
-    -to [get_cells {u_tx_fifo.u_wr_gray_sync.chain\[0\]*}]
-set_max_delay 200 -ignore_clock_latency -from [get_cells {u_tx_fifo.rd_gray*}] \
-    -to [get_cells {u_tx_fifo.u_rd_gray_sync.chain\[0\]*}]
+set_max_delay 200 -ignore_clock_latency -from [get_cells {u_tx_fifo.wr_gray*}] -to [get_clocks tx_clk]
+set_max_delay 200 -ignore_clock_latency -from [get_cells {u_tx_fifo.rd_gray*}] -to [get_clocks core_clk]

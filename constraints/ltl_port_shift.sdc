@@ -88,7 +88,5 @@ set_max_delay 941 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clock
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 
 # TX FIFO pointers, as in functional mode
-set_max_delay 200 -ignore_clock_latency -from [get_cells {u_tx_fifo.wr_gray*}] \
-    -to [get_cells {u_tx_fifo.u_wr_gray_sync.chain\[0\]*}]
-set_max_delay 200 -ignore_clock_latency -from [get_cells {u_tx_fifo.rd_gray*}] \
-    -to [get_cells {u_tx_fifo.u_rd_gray_sync.chain\[0\]*}]
+set_max_delay 200 -ignore_clock_latency -from [get_cells {u_tx_fifo.wr_gray*}] -to [get_clocks tx_clk]
+set_max_delay 200 -ignore_clock_latency -from [get_cells {u_tx_fifo.rd_gray*}] -to [get_clocks core_clk]

@@ -107,8 +107,8 @@ if {[get_property [get_cells u_port0] is_hierarchical]} {
         }
         # TX FIFO pointers, as in the partition
         set_max_delay 200 -ignore_clock_latency -from [get_cells "u_port$n/u_tx_fifo.wr_gray*"] \
-            -to [get_cells "u_port$n/u_tx_fifo.u_wr_gray_sync.chain\\\[0\\\]*"]
+            -to [get_clocks p${n}_tx_clk]
         set_max_delay 200 -ignore_clock_latency -from [get_cells "u_port$n/u_tx_fifo.rd_gray*"] \
-            -to [get_cells "u_port$n/u_tx_fifo.u_rd_gray_sync.chain\\\[0\\\]*"]
+            -to [get_clocks core_clk]
     }
 }
