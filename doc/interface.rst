@@ -268,7 +268,8 @@ inversion) over the 240 bytes of W0 to W14, byte 0 of a word being its bits
      - the sender's own link epoch
    * - [35:32]
      - echo
-     - the far epoch that the sender holds
+     - the far epoch that the sender holds, free when echo_valid is 0 and
+       ignored by the receiver
    * - [36]
      - echo_valid
      - the sender holds a far epoch
@@ -301,19 +302,28 @@ Bringing the link up
 
 A local link reset comes from the port's tx or rx reset, the replay limit, the
 silence rule or a write of REINIT. It increments the own epoch, forgets the far
-epoch and empties the window. The transmit sequence number and the count of
-credits used restart at 0, the last good received sequence at 255 (so 0 is
-expected next), and the advertised credit counts at the credit balance. The
-link then enters INIT and sends init flits, which carry the epochs, an ack of
-255 and the advertised counts, and no slots.
+epoch and empties the window. Causes seen on the same ``core_clk`` edge take
+one epoch and count once in LINK_RESETS. The transmit sequence number and the
+count of credits used restart at 0, the last good received sequence at 255 (so
+0 is expected next), and the advertised credit counts at the credit balance.
+The link then enters INIT and sends init flits, which carry the epochs, an ack
+of 255 and the advertised counts, and no slots.
 
-A good init flit whose epoch differs from the held far epoch, or that arrives
-while none is held, announces a new far link. The port holds that epoch and, if
-it was UP, re-initialises: it clears the same state as a link reset and returns
-to INIT, but keeps its own epoch. A good init flit that repeats the held far
-epoch changes nothing. A port in INIT goes UP on any good flit whose epoch is
-the held far epoch and whose echo is its own epoch. Its data and control flits
-then echo the far epoch and bring the far end up in turn.
+A good init flit announces a new far link when its epoch differs from the held
+far epoch, when none is held, or when the port is UP and the flit has
+``echo_valid`` 0. The port holds that epoch and, if it was UP, re-initialises:
+it clears the same state as a link reset except the PCS FIFOs and the flit
+being sent, and returns to INIT, but keeps its own epoch. A repeat of the held
+far epoch is not a new far link for a port in INIT, nor when the init flit
+carries an echo. On an in-order line a port that is UP never sees an init flit
+without an echo from the far end's current link, so a far epoch that repeats (0
+after a core reset, or after 16 link resets) still starts a new link.
+
+A port in INIT goes UP on any good flit whose epoch is the held far epoch and
+whose echo is its own epoch. Its data and control flits then echo the far epoch
+and bring the far end up in turn. Going UP makes a header update due, so the
+far end gets its echo within the usual header update time and not only at the
+next keepalive.
 
 Data, acknowledge and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,23 +338,26 @@ applied.
 
 The receiver answers a bad flit, or a data flit ahead of sequence, with one NAK
 carrying the last good sequence number, and sends no further NAK until it
-accepts a data flit in sequence. A duplicate (at or before the last good
+accepts a data flit in sequence. A NAK not yet in a header when a data flit in
+sequence is accepted is not sent. A duplicate (at or before the last good
 number) makes it send a fresh acknowledge.
 
 The transmitter gives each data flit the next sequence number and keeps it in
 the window of 32 flits until it is acknowledged. Packing stops while the window
 is full. An ack of a frees every flit up to a, and a NAK with ack a also makes
 the transmitter send again from a+1. If the oldest unacknowledged flit is not
-acknowledged within TIMEOUT core cycles of its last progress (a new ack or the
-start of a replay), the transmitter goes back to ack+1 as well. A replayed flit
-keeps its sequence number and slots and gets fresh ack, nak, credit and epoch
-fields and a fresh CRC. A flit that has started at the PCS is always sent
-whole, so a replay starts at the next flit boundary.
+acknowledged within TIMEOUT core cycles of its last progress (a new ack, or the
+decision of a replay by a NAK or a timeout), or of its close when the window
+was empty, the transmitter goes back to ack+1 as well. A replayed flit keeps
+its sequence number and slots and gets fresh ack, nak, credit and epoch fields
+and a fresh CRC. A flit that has started at the PCS is sent whole unless a link
+reset cuts it, so a replay starts at the next flit boundary.
 
 After REPLAY_LIMIT timeouts in a row without ack progress the port takes a
-local link reset. The timeout that reaches the limit starts no replay and is
-not counted in REPLAYS, so a port whose acks stop makes exactly REPLAY_LIMIT - 1
-timeout replays before its link reset (none at REPLAY_LIMIT 1).
+local link reset. A NAK replay does not break the row. The timeout that
+reaches the limit starts no replay and is not counted in REPLAYS, so a port
+whose acks stop makes exactly REPLAY_LIMIT - 1 timeout replays before its link
+reset (none at REPLAY_LIMIT 1).
 
 A far end that stops while the window is empty causes no timeout, so a
 silence rule applies too. A port that is UP and receives no good flit carrying
@@ -359,8 +372,8 @@ Control flits
 Control flits carry only the ack, nak, credit and epoch fields, take no
 sequence number and are never replayed. When no data flit is ready, the port
 sends one as soon as a header update is due (a new ack, a NAK, a changed credit
-count or a dropped duplicate), and in any case after KEEPALIVE core cycles
-without a header.
+count, a dropped duplicate or going UP), and in any case after KEEPALIVE core
+cycles without a header.
 
 Credits
 ~~~~~~~
@@ -400,6 +413,14 @@ A slot taken on ``mci_`` in cycle t is offered on ``mc_valid`` in cycle t+2 if
 the fork holds no other slot, later otherwise. While every port is ready, one
 slot a cycle passes and ``mci_ready`` stays high. The columns can run up to
 3 slots apart: while a column offers slot n, no column has been sent slot n+3.
+
+A port's ``mc_ready`` is not seen at the top's ports. A port that is UP, with an
+empty window and credit for the whole burst, lowers it for two cycles at each
+flit it closes, the first time after the third slot of a burst if it was idle,
+because its first flit closes early. The first 17 slots of a burst to such
+ports pass with ``mci_ready`` low for at most three cycles in a row, and for
+two when the ports' pauses line up (a 14-slot burst to idle ports). Later in a
+burst the intake falls to the line rate.
 
 A packet's ports are the bits set in the ``mci_mask`` of its first slot. The
 masks of its later slots are not used, even when empty. A packet whose first
@@ -446,19 +467,28 @@ ignore writes. Counters saturate at 0xFFFF, and a write to a counter clears it.
      - TIMEOUT
      - RW
      - 1024
-     - [15:0] replay timeout in core cycles (0 acts as 1)
+     - [15:0] replay timeout in core cycles (0 acts as 1). Values below the
+       round trip from a flit's close to its ack are not supported, since
+       flits then time out before their ack arrives. A new value applies from
+       the timer's next reload (ack progress, a NAK, a timeout or an empty
+       window), and a running count ends at the value it was loaded with.
    * - 2
      - REPLAY_LIMIT
      - RW
      - 8
      - [3:0] timeouts in a row without ack progress, or keepalive intervals
-       without a used flit, before a local link reset (0 acts as 1)
+       without a good flit of the held far epoch, before a local link reset
+       (0 acts as 1). A new value applies at once, also to the count already
+       reached.
    * - 3
      - KEEPALIVE
      - RW
      - 128
      - [11:0] longest gap between headers while UP, in core cycles (0 acts as
-       1)
+       1). Values below 26 are not supported, since a header can follow a
+       flit start no sooner than one flit and the transmit FIFO's start
+       threshold. A new value applies at once, to the keepalive and to the
+       silence rule.
    * - 4
      - STATUS
      - R
@@ -474,7 +504,8 @@ ignore writes. Counters saturate at 0xFFFF, and a write to a counter clears it.
      - REPLAYS
      - R, write clears
      - 0
-     - [15:0] replays started by a NAK or a timeout
+     - [15:0] replays started by a NAK or a timeout, where each decision
+       counts, also several within one flit
    * - 7
      - LINK_RESETS
      - R, write clears

@@ -96,9 +96,10 @@ Retry window
 against the window in one cycle (it must name a filled flit) and applied in the
 next, which is safe because flits arrive at least 16 PCS words apart. The timer
 counts down from TIMEOUT - 1 while a flit is unacknowledged and is reloaded at
-every ack progress and replay. The packer may open a flit while fewer than 32
-are held, but never in the entry of a data flit that the framer is still
-sending, even when an ack has freed it.
+every ack progress, NAK replay and timeout, and in every cycle in which the
+window is empty. The packer may open a flit while fewer than 32 are held, but
+never in the entry of a data flit that the framer is still sending, even when
+an ack has freed it.
 
 Framer
 ~~~~~~
@@ -375,8 +376,12 @@ Choices left open by the specification
 The RTL follows the points that the protocol models had to fix (Protocol
 models, Decisions). Its own choices are these:
 
-- The own epoch is 0 after the core reset, which takes no epoch of its own. A
-  tx or rx reset that starts during a link reset still takes a new epoch.
+- The own epoch is 0 after the core reset, which takes no epoch of its own.
+  Nor does a tx or rx reset whose assertion reaches the core domain before the
+  core reset ends, so the port starts at epoch 0 with LINK_RESETS 0, and the
+  far end still sees a new link because the port's init flits carry no echo.
+  A tx or rx reset that starts later, during a link reset, still takes a new
+  epoch.
 - Matching data and control flits are used in INIT as in UP.
 - SEQ[7:0] shows ``next_seq``, the sequence number of the next new data flit.
 - Every NAK that names a flit in the window starts a replay and counts in
