@@ -124,8 +124,13 @@ set_max_delay 941 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clock
 # rx to core: no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 
-# TX FIFO pointers. The pacing of the transmit FIFO leaves 415 ps between the
-# two crossings at depth 6, so each pointer gets 200 ps from its launching edge,
-# setup included (Partition ltl_port, Pacing of the transmit FIFO).
-set_max_delay 200 -ignore_clock_latency -from [get_cells {u_tx_fifo.wr_gray*}] -to [get_clocks tx_clk]
-set_max_delay 200 -ignore_clock_latency -from [get_cells {u_tx_fifo.rd_gray*}] -to [get_clocks core_clk]
+# TX FIFO pointers. The pacing of the transmit FIFO leaves 415 ps for both
+# crossings together at depth 6, so each pointer gets 200 ps from its launching
+# edge, setup included (Partition ltl_port, Pacing of the transmit FIFO). The flow
+# replaces every flop by its scan twin after reading these constraints and then
+# reads them again, so the bounds are set only once the pointer flops are scan
+# flops.
+if {[llength [get_cells -quiet -filter "ref_name =~ DFF*" {u_tx_fifo.wr_gray* u_tx_fifo.rd_gray*}]] == 0} {
+    set_max_delay 200 -ignore_clock_latency -from [get_cells {u_tx_fifo.wr_gray*}] -to [get_clocks tx_clk]
+    set_max_delay 200 -ignore_clock_latency -from [get_cells {u_tx_fifo.rd_gray*}] -to [get_clocks core_clk]
+}

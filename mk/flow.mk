@@ -37,7 +37,7 @@ ci_run = $(call port_orfs,$(CI_RESULTS),$(CI_RESULTS))
 # The stage hooks and settings are not among the flow's own dependencies. A stamp
 # holds the sum of its stage's files, and a change of content clears the results of
 # that stage and of every later one, so the next run starts again there.
-PORT_STAGE_FILES := $(addprefix flow/ltl_port/,config.mk pins.tcl pdn.tcl repair_place.tcl) \
+PORT_STAGE_FILES := $(addprefix flow/ltl_port/,config.mk pins.tcl pdn.tcl floorplan_post.tcl repair_place.tcl) \
     flow/common/scan_swap.tcl flow/common/scan_stitch.tcl constraints/ltl_port_flow.sdc constraints/ltl_port_func.sdc
 PORT_CTS_FILES := $(addprefix flow/ltl_port/,cts.mk clock_tree.tcl repair_cts.tcl)
 PORT_ROUTE_FILES := $(addprefix flow/ltl_port/,route.mk)

@@ -39,7 +39,7 @@ export DIE_AREA = 0 0 200.88 50.22
 export CORE_AREA = 1.08 1.08 199.80 49.14
 export MAX_ROUTING_LAYER = M6
 export FOOTPRINT_TCL = $(PORT_FLOW)/pins.tcl
-export POST_FLOORPLAN_TCL = $(LTL_ROOT)/flow/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(LTL_ROOT)/flow/ltl_port/floorplan_post.tcl
 export PDN_TCL = $(PORT_FLOW)/pdn.tcl
 
 # placement
