@@ -15,8 +15,13 @@ hand it over with a bad CRC. Each port runs the whole link state machine of the
 Interface document (Link protocol). Behind each port a crossbar grants its
 initial credits at any time and frees delivered slots in any order, pulsing a
 credit for each. Packets are two slots long, so each spans two flits. Either
-port can take a link reset at any time, within a budget shared by both. Every
-step that the model does not expect is an error, and it checks that
+port can take a link reset at any time, within a budget shared by both. The
+budget also covers the two ways in which a port takes an epoch again: a core
+reset, which sets its own epoch to 0, forgets the far epoch and resets the
+crossbar behind it, and a wrap, in which EPOCH_SIZE link resets that the far
+end never sees count as one and leave the epoch where it was. Both happen only
+while both lines are empty. Every step that the model does not expect is an
+error, and it checks that
 
 * every slot is delivered against a crossbar credit,
 * packets arrive in order and whole, without duplicates and without two packets
@@ -41,8 +46,8 @@ step that the model does not expect is an error, and it checks that
      - 32 flits
      - 2 flits
    * - epochs
-     - 4 bits
-     - 2 bits
+     - 4 bits, 0 after a core reset
+     - 2 bits, 0 after a core reset
    * - credit counts
      - 8 bits, at most 255 credits per VC
      - 2 bits, 2 credits
@@ -55,9 +60,9 @@ step that the model does not expect is an error, and it checks that
    * - replay limit
      - 8 (reset value)
      - 2
-   * - link resets
+   * - link resets, core resets and wraps
      - any
-     - 2 (1 in the dead far-end run)
+     - 2 in all (1 in the dead far-end runs)
 
 A window of 2 is the most that 2 credits can fill, and a window of 3 reaches
 the same states. The model leaves out:
@@ -69,7 +74,12 @@ the same states. The model leaves out:
 * Data in both directions. Only one port (either, chosen at the start) packs
   data, while acks, NAKs, control and init flits go both ways. A run with data
   both ways and one reset did not finish within 900 s.
-* Epoch wrap, which two resets can't reach.
+* Epoch reuse while flits that name the epoch are still on the line, such as
+  a core reset of one port within a flight time of the link coming up. The
+  epoch can't tell these flits from current ones, and no link rule covers
+  them. Without the drain condition (``link_reuse_in_flight``) port B leaves a
+  core reset and goes UP on an init flit that port A sent before its own link
+  reset.
 * The multicast fork. The dead far-end run checks only that ``link_up`` falls.
 
 Transmit pipeline model
@@ -119,8 +129,9 @@ Runs
 ``make model`` builds each verifier with ``rumur --threads 4``, compiles it with
 ``cc -O2 -mcx16 -std=c11``, runs it with a limit of 300 s and writes
 ``build/model/summary.txt``. Each run after the first four takes one rule back
-to a rejected choice and must fail with the error named. Times are from one
-``make model`` on a shared 15-core machine (about nine minutes in all).
+to a rejected choice and must fail with the error named, except
+``link_reuse_in_flight``, which drops the drain condition on epoch reuse. Times
+are from one ``make model`` on a shared 15-core machine (14 min 29 s in all).
 
 .. list-table::
    :header-rows: 1
@@ -133,67 +144,77 @@ to a rejected choice and must fail with the error named. Times are from one
    * - link_main
      - rules as specified, 2 resets
      - pass
-     - 4,773,804
-     - 56 s
+     - 9,741,101
+     - 100 s
    * - link_dead
      - a far end may die, silence limit added, 1 reset
      - pass
-     - 8,153,866
-     - 97 s
+     - 11,610,325
+     - 131 s
    * - txpipe_main
      - hold rule added, TX FIFO stalls
      - pass
      - 1,802,295
-     - 47 s
+     - 50 s
    * - txpipe_drain
      - as above without FIFO stalls, liveness
      - pass
      - 1,165,127
-     - 141 s
+     - 157 s
    * - link_credit_zero
      - advertised counts restart at 0
      - fails: link never carries data again
-     - 5,163,777
-     - 80 s
+     - 10,465,520
+     - 158 s
    * - link_credit_kept
      - advertised counts kept through init
      - fails: slot delivered without a crossbar credit
-     - 117,722
-     - 1 s
+     - 149,104
+     - 0 s
    * - link_last_good_zero
      - last good starts at 0, init ack 0
      - fails: acknowledge of a flit never sent
-     - 131
+     - 192
      - 0 s
    * - link_no_keepalive
      - control flits only for pending updates
      - fails: deadlock
-     - 2,442
+     - 27,988
      - 0 s
    * - link_init_always
      - every init flit re-inits a port that is UP
      - fails: re-init without a far-end reset
-     - 328
+     - 1,375
+     - 0 s
+   * - link_no_echo_reinit
+     - an init flit of the held far epoch without echo is ignored in UP
+     - fails: link never comes up again
+     - 9,463,400
+     - 107 s
+   * - link_reuse_in_flight
+     - an epoch is taken again with flits on the line
+     - fails: re-init without a far-end reset
+     - 6,993
      - 0 s
    * - link_no_abort
      - no egress abort
      - fails: packets merged at the egress
-     - 70,965
-     - 0 s
+     - 306,216
+     - 1 s
    * - link_no_discard
      - packer keeps the rest of a cut packet
      - fails: packet tail out of order
-     - 37,576
+     - 40,609
      - 0 s
    * - link_dead_replay_only
      - rules as specified, a far end may die
      - fails: liveness, a dead far end takes the link down
-     - 2,110,009
-     - 36 s
+     - 2,982,508
+     - 46 s
    * - txpipe_no_hold
      - pipeline as the plan states it
      - fails: sent a slot of a freed flit
-     - 28,202
+     - 26,172
      - 0 s
 
 Rules added
@@ -208,6 +229,29 @@ CRC). They are M1 and M2 of the Design review (Found by the protocol models),
 and the Interface document states both. In the model the silence limit counts
 keepalive intervals without a used flit, and the packer's room check counts
 from the older of the ack pointer and the flit being read.
+
+A third rule comes from epoch reuse. The own epoch restarts at 0 after a core
+reset and wraps after 16 local link resets, so a far end that is still UP can
+hold exactly the epoch that a port takes again. It then ignores the port's
+init flits as repeats, and the link never comes up again
+(``link_no_echo_reinit``). A short path to such a state:
+
+#. Both ports come up at epoch 0, and port B accepts data flit 0 from port A.
+#. Port A takes a core reset. It is in INIT at epoch 0 and holds no far epoch.
+#. Port B is UP and holds epoch 0, so port A's init flits are repeats to it.
+#. Port A drops port B's control flits, since it holds no far epoch.
+#. Port B has no data, so no timeout runs. In the design its silence rule
+   counts the repeated init flits, so it takes no link reset either.
+
+The verifier's own trace ends the same way after a wrap of port B, with a
+flit still in port A's window. In the design the replay limit ends that case,
+but in the model the reset budget is spent by then.
+
+The rule is therefore that a port that is UP and receives a good init flit of
+the far epoch it holds, with ``echo_valid`` 0, treats it as a new far link and
+re-initialises, exactly as for an init flit of a new epoch. This can't cut a
+live link, because on an in-order line a port that is UP on this pairing sees
+no init flit without an echo from the far end's current link.
 
 Decisions
 ---------
@@ -229,7 +273,8 @@ Partition document lists the RTL's own choices.
      - makes a header update pending, so the far end gets its echo without
        waiting for a keepalive
    * - a repeated init flit in UP
-     - ignored before the echo is checked
+     - with an echo, ignored before the echo is checked, and without one a
+       re-init (Rules added)
    * - a bad flit in INIT
      - dropped without a NAK (init flits carry nak 0 and ack 255)
    * - credits in an init flit
@@ -288,6 +333,12 @@ receives unless stated otherwise.
    one), its MC_DROPS counts one, and the other masked ports receive the
    packet. With a flit still in the window, ``link_up`` falls after
    REPLAY_LIMIT timeouts.
+#. **Epoch reuse** (``link_no_echo_reinit``). The link has been UP at epoch 0
+   for longer than a round trip, and port 1 has no data. Port 0 takes a core
+   reset of minimum length. The link comes up again, port 1 counts one re-init
+   in LINK_RESETS and every VC carries traffic. Repeat with 16 REINITs of
+   port 0 in place of the core reset, each written during the previous
+   handshake so that no init flit leaves between them.
 #. **Acknowledge during a replay of the same flit** (``txpipe_no_hold``). With
    port 0's window full, port 1's acks held back and slots still offered,
    port 1 NAKs, then an ack frees the oldest flit while its replay reads it,

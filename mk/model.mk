@@ -10,6 +10,8 @@ MODEL_TXPIPE := model/murphi/ltl_txpipe.m
 # The runs are sequential because each verifier takes four threads. The
 # variants replace one rule with a rejected one and must fail with the
 # error named, which shows that the check behind it can fail.
+# link_reuse_in_flight instead lets an epoch be taken again while flits that
+# name it are on the line, a case that the link rules do not cover.
 model:
 	@mkdir -p $(MODEL_BUILD)
 	@{ \
@@ -22,6 +24,8 @@ model:
 	$(MODEL_RUN) link_last_good_zero $(MODEL_LINK) $(MODEL_BUILD) "acknowledge of a flit never sent" LAST_GOOD_START=0; \
 	$(MODEL_RUN) link_no_keepalive $(MODEL_LINK) $(MODEL_BUILD) "deadlock" KEEPALIVE=false; \
 	$(MODEL_RUN) link_init_always $(MODEL_LINK) $(MODEL_BUILD) "link re-init without a far-end reset" INIT_EPOCH_CHECK=false; \
+	$(MODEL_RUN) link_no_echo_reinit $(MODEL_LINK) $(MODEL_BUILD) "link comes up and carries data once resets stop" NO_ECHO_REINIT=false; \
+	$(MODEL_RUN) link_reuse_in_flight $(MODEL_LINK) $(MODEL_BUILD) "link re-init without a far-end reset" REUSE_DRAINED=false; \
 	$(MODEL_RUN) link_no_abort $(MODEL_LINK) $(MODEL_BUILD) "packets merged at the egress" EGRESS_ABORT=false; \
 	$(MODEL_RUN) link_no_discard $(MODEL_LINK) $(MODEL_BUILD) "packet tail out of order" PACKER_DISCARD=false; \
 	$(MODEL_RUN) link_dead_replay_only $(MODEL_LINK) $(MODEL_BUILD) "a dead far end takes the link down" DEAD_PORT=true RESETS=1; \

@@ -10,6 +10,9 @@ const
   REPLAY_LIMIT : 2;
   SILENCE_LIMIT : 2;
   RESETS : 2;
+  CORE_RESET : true;
+  WRAP_RESET : true;
+  REUSE_DRAINED : true;
   PACKET_MAX : 7;
   DATA_BOTH_WAYS : false;
   DEAD_PORT : false;
@@ -20,6 +23,7 @@ const
   LAST_GOOD_START : 3;
   KEEPALIVE : true;
   INIT_EPOCH_CHECK : true;
+  NO_ECHO_REINIT : true;
   EGRESS_ABORT : true;
   PACKER_DISCARD : true;
   REPLAY_LIMIT_RESET : true;
@@ -117,6 +121,14 @@ end;
 function any_dead() : boolean;
 begin
   return exists q : port_id do port[q].dead end;
+end;
+
+-- A core reset or a wrap takes an epoch that flits on the line may still
+-- name, so it waits until both lines are empty. Reuse within a flight time
+-- is left out, since the epoch can't tell such flits from current ones.
+function reuse_allowed() : boolean;
+begin
+  return !REUSE_DRAINED | forall q : port_id do channel[q].fill = 0 end;
 end;
 
 function sends_data(p : port_id) : boolean;
@@ -276,6 +288,30 @@ begin
   port[other(p)].fresh := false;
 end;
 
+-- A core reset also resets the crossbar behind the port, so the egress
+-- forgets an open packet without an abort and the credits start over.
+procedure core_reset(p : port_id);
+begin
+  assert resets_left > 0 "reset without budget";
+  resets_left := resets_left - 1;
+  alias q : port[p] do
+    q.epoch := 0;
+    q.far_valid := false;
+    undefine q.far_epoch;
+    q.balance := 0;
+    q.occupancy := 0;
+    q.open := false;
+    q.fresh := false;
+    if q.tail_next then
+      next_packet(p);
+    end;
+    clear_link(p);
+    q.advertised := 0;
+    q.far_resets := 0;
+  end;
+  port[other(p)].far_resets := port[other(p)].far_resets + 1;
+end;
+
 -- receive path
 
 procedure deliver(r : port_id; slot : slot_t);
@@ -372,10 +408,13 @@ begin
 end;
 
 procedure receive_good(r : port_id; f : flit_t);
+var reused : boolean;
 begin
   alias q : port[r] do
     if f.kind = init_flit then
-      if !q.far_valid | (INIT_EPOCH_CHECK & f.epoch != q.far_epoch) | (!INIT_EPOCH_CHECK & q.link = link_up) then
+      reused := q.far_valid & f.epoch = q.far_epoch;
+      if !q.far_valid | (INIT_EPOCH_CHECK & !reused) | (!INIT_EPOCH_CHECK & q.link = link_up)
+         | (NO_ECHO_REINIT & q.link = link_up & !f.echo_valid) then
         q.far_valid := true;
         q.far_epoch := f.epoch;
         if q.link = link_up then
@@ -383,7 +422,8 @@ begin
             error "link re-init without a far-end reset";
           end;
           q.far_resets := q.far_resets - 1;
-          cover "re-init on a new far epoch" true;
+          cover "re-init on a new far epoch" !reused;
+          cover "re-init on a reused far epoch" reused | !NO_ECHO_REINIT;
           clear_link(r);
         end;
       elsif q.link = link_up then
@@ -459,6 +499,19 @@ ruleset p : port_id do
     rule "link reset" !q.dead & !any_dead() & resets_left > 0 ==>
     begin
       link_reset(p);
+    end;
+
+    rule "core reset" CORE_RESET & !q.dead & !any_dead() & resets_left > 0 & reuse_allowed() ==>
+    begin
+      core_reset(p);
+    end;
+
+    -- EPOCH_SIZE link resets in a row that the far end never sees cost one
+    -- reset of the budget and leave the epoch where it was.
+    rule "link resets until the epoch wraps" WRAP_RESET & !q.dead & !any_dead() & resets_left > 0 & reuse_allowed() ==>
+    begin
+      link_reset(p);
+      port[p].epoch := (port[p].epoch + EPOCH_SIZE - 1) % EPOCH_SIZE;
     end;
 
     rule "far end dies" DEAD_PORT & !any_dead() & resets_left > 0 ==>
