@@ -56,8 +56,8 @@ own_need = @test -n "$(2)" || { echo "FAIL $(1): no input yet ($(3))"; exit 1; }
 
 .PHONY: own-checks own-selftest own-utilization own-utilization-port own-utilization-top \
     own-clock-tree own-clock-tree-port own-clock-tree-top own-clock-tree-flat own-skew-schedule \
-    own-cell-shares own-cell-shares-port own-cell-shares-top own-xreset own-scan own-flat-timing \
-    own-view-error
+    own-cell-shares own-cell-shares-port own-cell-shares-top own-xreset own-cdc own-scan \
+    own-flat-timing own-view-error
 
 # utilization, outline and channels at the starting floorplan
 own-utilization: own-utilization-port own-utilization-top
@@ -120,6 +120,10 @@ own-xreset:
 	$(own_log) python3 scripts/own/xreset/run.py --design designs/ltl_top.json \
 	    --model tb/models/fakeram_256x128.sv --out $(OWN_OUT)/xreset $(call own_tee,$@)
 
+# transmit FIFO read count with the read pointer's bits skewed into the core domain
+own-cdc:
+	$(own_log) python3 scripts/own/cdc/run.py --out $(OWN_OUT)/cdc $(call own_tee,$@)
+
 # scan shift through every chain, of the partition alone and of the top with its partitions
 .PHONY: own-scan-port own-scan-top
 OWN_TOP_CHAINS ?= $(OWN_TOP)/scan_chains.txt
@@ -181,7 +185,7 @@ own-view-error: $(OWN_PORT_NETLIST) $(OWN_TOP_NETLIST)
 
 # Everything that can run on what exists. A check whose input is not there yet is
 # listed as not run; the target fails on any miss.
-OWN_READY := own-xreset \
+OWN_READY := own-xreset own-cdc \
     $(if $(OWN_PORT_FLOORPLAN),own-utilization-port) \
     $(if $(OWN_TOP_FLOORPLAN),own-utilization-top) \
     $(if $(OWN_PORT_PLACED),own-cell-shares-port own-scan) \
@@ -193,7 +197,7 @@ OWN_READY := own-xreset \
     $(if $(and $(OWN_PORT_NETLIST),$(OWN_TOP_NETLIST),$(OWN_TOP_SPEF_SLOW),$(wildcard $(OWN_VIEWS)/ltl_port_slow.lib)),own-view-error)
 OWN_ALL := own-utilization-port own-utilization-top own-clock-tree-port own-clock-tree-top \
     own-clock-tree-flat own-skew-schedule own-cell-shares-port own-cell-shares-top own-xreset \
-    own-scan own-flat-timing own-view-error
+    own-cdc own-scan own-flat-timing own-view-error
 
 own-checks:
 	@mkdir -p $(OWN_LOGS); status=0; : > $(OWN_LOGS)/own-checks.txt; \
