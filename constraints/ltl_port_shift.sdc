@@ -63,6 +63,16 @@ set_input_delay {*}$tx -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$rx -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$rx -min 0 -add_delay [get_ports scan_en]
 
+# Each flop takes scan_en in its own clock's budget. The budget of one clock has no
+# meaning at a flop of another, which the crossing bounds below would otherwise time.
+foreach launch {core_clk tx_clk rx_clk} {
+    foreach capture {core_clk tx_clk rx_clk} {
+        if {$launch ne $capture} {
+            set_false_path -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+        }
+    }
+}
+
 # clock crossings
 # The functional crossings reach D pins in shift too. They keep the functional
 # bounds, and no hold check between asynchronous clocks.

@@ -88,6 +88,16 @@ foreach n {0 1 2 3 4 5 6 7} {
     set_input_delay {*}$rx -min 0 -add_delay [get_ports scan_en]
 }
 
+# Each flop takes scan_en in its own clock's budget. The budget of one clock has no
+# meaning at a flop of another, which the crossing bounds below would otherwise time.
+foreach launch [all_clocks] {
+    foreach capture [all_clocks] {
+        if {[get_name $launch] ne [get_name $capture]} {
+            set_false_path -from $launch -through [get_ports scan_en] -to $capture
+        }
+    }
+}
+
 # port crossings, seen only when the partitions are read flat
 # Inside each partition the PCS FIFOs, the link reset and the tx and rx resets cross
 # between core_clk and the port's own tx_clk and rx_clk, and reach D pins in shift
