@@ -85,6 +85,12 @@ held credit as word 6 of the copy goes out, so the port is sending a credit
 header when it judges the copy, and it must still start another header within
 250 ns.
 
+Both ends of a pair are ports of one ``ltl_top`` and share the core reset, so
+the bench can't reset one end alone. In the core reset run the model stands in
+for it. It gives the init flits of a port the epoch that the far end holds and
+no echo, under a fresh CRC, as a port just out of a core reset at epoch 0 sends
+them.
+
 Crossbar model and scoreboard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -211,10 +217,16 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
    * - ``test=reset_core``
      - A 16-cycle core reset in full traffic, with a management read of
        TIMEOUT and every sink's first credit in the first cycle after it.
-       Registers back at reset values, LINK_RESETS 0. 2,050 REINITs in a row
-       to port 0 with the sources stopped count exactly (past bit 11). A
-       second core reset while the links come up.
-     - Resets; R3
+       Registers back at reset values, LINK_RESETS 0. Port 2 then takes
+       REINIT, and its init flits reach port 3 with epoch 0, which port 3
+       holds, and no echo. Port 3 must re-initialise and send init flits
+       within 1 us, and once the model lets the real epoch through the link
+       must carry traffic again. 2,050 REINITs in a row to port 0 with the
+       sources stopped count exactly (past bit 11). Sixteen to port 5 bring
+       its epoch back to the one that port 4 holds, and the link must come up
+       with one re-init counted at port 4. A second core reset while the
+       links come up.
+     - Resets; R3; Bringing the link up
    * - ``test=reset_tx``, ``test=reset_rx``
      - Each port's tx (rx) reset alone at 8 cycles in mid-traffic, at word 0
        to 15 of a flit, with the pair's traffic on one VC (each VC twice), 24
@@ -233,7 +245,10 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
        again.
      - Resets, from a random state
    * - ``test=deadlink``
-     - KEEPALIVE 0 (acts as 1) on half the ports at a time with silent far
+     - Ports 0, 3, 4 and 7 take REINIT while both ends of every link are idle
+       at KEEPALIVE 3000. Each must start a flit that echoes its far end
+       within 250 ns of the flit that brought it UP. Then KEEPALIVE 0 (acts
+       as 1) on half the ports at a time with silent far
        ends: exactly one link reset each, then INIT. At KEEPALIVE 200 and
        REPLAY_LIMIT 3 a 300-cycle cut passes with no link reset or loss, and
        a 900-cycle cut takes the silent far end down no sooner than 600
@@ -246,7 +261,8 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
        with every flit acknowledged gets REPLAY_LIMIT 4 and TIMEOUT 0, its
        acknowledges are cut and its source restarts. It must go down within
        300 ns with exactly 3 more REPLAYS.
-     - Data, acknowledge and replay; the silence rule; R4
+     - Data, acknowledge and replay; the silence rule; R4; going UP
+       (Protocol models, Decisions)
 
 In the register run's saturation phase the odd ports are held in tx reset and
 the even ones written REINIT, so every ``link_up`` is low and the even ports
@@ -397,8 +413,11 @@ signoff/ltl_top.toml --only design,bench`` on the RTL of e164931 and failed
 only in the runs listed. The rest were built by Verilator as ``make bench-run``
 builds them, on the RTL of 75eff43 (late duplicates) and of c23b4ce with the
 bench of 2abd475 (multicast sweeps and handshake copy). Those marked ``-O0``
-were built so and run in the multicast run alone, the only run with their
-checks.
+were built so and run alone in the run listed, the only run with their checks.
+The held epoch and going UP checks went through ``signoff run
+signoff/ltl_port.toml --only design,bench`` on the RTL of bd21544, where only
+the two runs listed failed, and passed on that of ac698c6, where their two
+bench changes were run.
 
 .. list-table::
    :header-rows: 1
@@ -474,6 +493,23 @@ checks.
      - onevc
      - port 0 paused 3 cycles within the first 17 slots of a burst into an
        empty window, at most 2
+   * - RTL of bd21544, which ignores an init flit of the held far epoch in UP
+     - reset_core
+     - port 3 stayed UP through 57 init flits of the epoch 0 that it holds,
+       without echo, from port 2. Later in the run: link of port 5 not up
+       after 4000.0 ns (STATUS 00000001)
+   * - RTL of bd21544, where going UP makes no header update due
+     - deadlink
+     - port 0 went UP at 1108.3 ns and started no flit echoing its far end
+       within 250 ns, KEEPALIVE 3000
+   * - bench: REINIT of port 3 before the held epoch case (``-O0``)
+     - reset_core
+     - port 3 STATUS 00000011 before init flits of its held epoch, port 2
+       STATUS 00001002
+   * - bench: port 1 cut while port 0 waits for its echo (``-O0``)
+     - deadlink
+     - port 0 received no flit echoing its epoch within 1500 ns of its
+       REINIT
 
 What is not checked
 -------------------
@@ -521,6 +557,9 @@ What is not checked
   their saturation phase (reached at 20.0 to 21.4 us). With a 40 us watchdog,
   seeds 1 to 8 pass every check.
 * How slots are split between partly filled flits.
+* Whether the far end of a REINIT starts a data or control flit soon after it
+  goes UP. Its init flits already echo the new epoch, and in the dead-link run
+  three of the four far ends sent their next header only with the keepalive.
 
 Running
 -------

@@ -884,6 +884,34 @@ module ltl_tb;
     return worst;
   endfunction
 
+  // First echo after init
+  //
+  // Once armed, the start of a port's first init flit, and of the first flit
+  // after it that carries an echo, which is the first header that the port
+  // built while holding the new far epoch
+
+  bit  rejoin_armed [8] = '{default: 0};
+  real rejoin_init_at [8] = '{default: NEVER_NS};
+  real rejoin_echo_at [8] = '{default: NEVER_NS};
+
+  for (genvar p = 0; p < 8; p++) begin : g_rejoin
+    always @(posedge tx_clk[p])
+      if (rejoin_armed[p] && ptx_valid[p] && ptx_sof[p]) begin
+        if (rejoin_init_at[p] < NEVER_NS && h_echo_valid(ptx_data[p])) begin
+          rejoin_echo_at[p] = $realtime;
+          rejoin_armed[p] = 0;
+        end else if (rejoin_init_at[p] >= NEVER_NS && h_type(ptx_data[p]) == T_INIT) begin
+          rejoin_init_at[p] = $realtime;
+        end
+      end
+  end
+
+  function automatic void rejoin_arm(int p);
+    rejoin_init_at[p] = NEVER_NS;
+    rejoin_echo_at[p] = NEVER_NS;
+    rejoin_armed[p] = 1;
+  endfunction
+
   // Common steps
 
   task automatic wait_cycles(input int n);
@@ -2398,10 +2426,12 @@ module ltl_tb;
     // bringing the links up after a core reset alone is no link reset
     for (int p = 0; p < 8; p++)
       reg_expect(p, R_RESETS, 32'd0, "LINK_RESETS after a core reset");
+    held_epoch_init(2);
     // with the sources stopped, since the burst takes about 18 us
     for (int p = 0; p < 8; p++)
       src_on[p] = 0;
     reinit_burst(0, 2050);
+    reinit_wrap(5);
     for (int p = 0; p < 8; p++)
       src_on[p] = 1;
 
@@ -2414,6 +2444,63 @@ module ltl_tb;
     wait_traffic(8'hFF, 4'hF, 2, 3000.0, "traffic after a core reset during link init");
     close_run(8'hFF);
     verdict();
+  endtask
+
+  // A port just out of a core reset is at epoch 0 and sends init flits
+  // without an echo, and its far end may still be UP holding epoch 0 for it.
+  // Both ends of a pair share the core reset, so the link model makes the
+  // case: after a REINIT of port d, every init flit of d reaches the far end
+  // with the epoch that the far end holds and no echo. The far end must take
+  // them as a new far link and send init flits of its own while they last.
+  // Once they stop, the real epoch of d reaches it and the link comes up.
+  task automatic held_epoch_init(input int d);
+    localparam real HOLD_NS = 1000.0;
+    logic [31:0] status_d;
+    logic [31:0] status_f;
+    int f;
+    int n;
+    real t;
+    f = d ^ 1;
+    reg_read(d, R_STATUS, status_d);
+    reg_read(f, R_STATUS, status_f);
+    if (status_f[1:0] != 2'd2 || !status_f[12] || status_f[11:8] != status_d[7:4])
+      fail($sformatf("port %0d STATUS %h before init flits of its held epoch, port %0d STATUS %h", f, status_f, d, status_d));
+
+    n = event_open(d);
+    lm_stale_epoch[d] = status_f[11:8];
+    lm_stale_sent[d] = 0;
+    lm_stale_init[d] = 1;
+    rejoin_arm(f);
+    reg_write(d, R_CTRL, 32'd1);
+    t = $realtime;
+    while (rejoin_init_at[f] >= NEVER_NS && $realtime < t + HOLD_NS)
+      @(posedge core_clk);
+    // a few more reach the far end in INIT, where they repeat its held epoch
+    wait_ns(100.0);
+    lm_stale_init[d] = 0;
+    rejoin_armed[f] = 0;
+    if (rejoin_init_at[f] >= NEVER_NS)
+      fail($sformatf("port %0d stayed UP through %0d init flits of the epoch %0d that it holds, without echo, from port %0d",
+                     f, lm_stale_sent[d], status_f[11:8], d));
+    else
+      $display("init flits of the held epoch: port %0d sent an init flit %0.1f ns after the first of them left port %0d",
+               f, rejoin_init_at[f] - lm_stale_first_at[d], d);
+
+    wait_up(d, 4000.0);
+    event_close(d, n, LOSS_SETTLE_NS);
+    wait_traffic(8'(3 << (d & 6)), 4'hF, 2, 3000.0, "traffic after init flits of the held epoch");
+  endtask
+
+  // Sixteen REINITs of port p in a row, each within the handshake of the one
+  // before, so no init flit leaves in between and the 4-bit epoch comes back
+  // to the one that the far end holds. The far end must take the first init
+  // flit, which carries no echo, as a new far link and re-initialise exactly
+  // once.
+  task automatic reinit_wrap(input int p);
+    logic [31:0] resets_f;
+    reg_read(p ^ 1, R_RESETS, resets_f);
+    reinit_burst(p, 16);
+    reg_expect(p ^ 1, R_RESETS, resets_f + 1, "LINK_RESETS of the far end after 16 REINITs");
   endtask
 
   // core, tx and rx resets of every port at once, at their minimum lengths
@@ -2500,6 +2587,89 @@ module ltl_tb;
     end
   endtask
 
+  // Going UP makes a header update due, so that the far end gets its echo
+  // without waiting for a keepalive. Both ends of every pair are idle at
+  // KEEPALIVE 3000 when one of them takes REINIT. Its init flits carry no
+  // echo, and the far end answers the first with an init flit that echoes
+  // the new epoch. The port goes UP on that flit, after the header of its own
+  // init flit in progress was built, and must start a flit that echoes the
+  // far end within UPDATE_NS of the arrival.
+  task automatic reinit_first_header();
+    localparam int KEEPALIVE_LONG = 3000;
+    localparam real WATCH_NS = 1500.0;
+    int ports [4] = '{0, 3, 4, 7};
+    logic [31:0] status [8];
+    bit new_seen [8];
+    real new_at [8];
+    real up_at [8];
+    real worst;
+    real t;
+    bit done;
+    bit late;
+    int p;
+
+    for (int q = 0; q < 8; q++)
+      src_on[q] = 0;
+    wait_sources(2000.0);
+    wait_ns(600.0);
+    for (int q = 0; q < 8; q++)
+      reg_write(q, R_KEEPALIVE, 32'(KEEPALIVE_LONG));
+    for (int k = 0; k < 4; k++) begin
+      p = ports[k];
+      reg_read(p, R_STATUS, status[p]);
+      new_seen[p] = 0;
+      up_at[p] = NEVER_NS;
+      rejoin_arm(p);
+    end
+    for (int k = 0; k < 4; k++)
+      reg_write(ports[k], R_CTRL, 32'd1);
+
+    // A flit that echoes the new epoch reaches the port only after its first
+    // init flit of that epoch, which the link model has seen by then.
+    t = $realtime;
+    do begin
+      @(posedge core_clk);
+      done = 1;
+      for (int k = 0; k < 4; k++) begin
+        p = ports[k];
+        if (!new_seen[p] && lm_epoch[p] == status[p][7:4] + 4'd1) begin
+          new_seen[p] = 1;
+          new_at[p] = $realtime;
+        end
+        if (new_seen[p] && up_at[p] >= NEVER_NS && lm_echo_at[p] > new_at[p])
+          up_at[p] = lm_echo_at[p];
+        if (rejoin_echo_at[p] >= NEVER_NS)
+          done = 0;
+      end
+    end while (!done && $realtime < t + WATCH_NS);
+
+    worst = 0.0;
+    late = 0;
+    for (int k = 0; k < 4; k++) begin
+      p = ports[k];
+      rejoin_armed[p] = 0;
+      if (up_at[p] >= NEVER_NS) begin
+        fail($sformatf("port %0d received no flit echoing its epoch within %0.0f ns of its REINIT", p, WATCH_NS));
+        late = 1;
+      end else if (rejoin_echo_at[p] - up_at[p] > UPDATE_NS) begin
+        fail($sformatf("port %0d went UP at %0.1f ns and started no flit echoing its far end within %0.0f ns, KEEPALIVE %0d",
+                       p, up_at[p], UPDATE_NS, KEEPALIVE_LONG));
+        late = 1;
+      end else if (rejoin_echo_at[p] - up_at[p] > worst) begin
+        worst = rejoin_echo_at[p] - up_at[p];
+      end
+    end
+    if (!late)
+      $display("first echo after REINIT at KEEPALIVE %0d: at most %0.1f ns after the flit that brought the port up",
+               KEEPALIVE_LONG, worst);
+
+    wait_all_up(8'hFF, 4000.0);
+    for (int q = 0; q < 8; q++) begin
+      reg_write(q, R_KEEPALIVE, 32'd128);
+      src_on[q] = 1;
+    end
+  endtask
+
   // Port 2's PCS output cut for good while both ends have data in flight:
   // port 3 must time out REPLAY_LIMIT times, leave UP, and multicast to the
   // other ports goes on. KEEPALIVE is set long, so that the silence rule
@@ -2526,6 +2696,7 @@ module ltl_tb;
     for (int p = 0; p < 8; p++)
       src_rate[p] = 700;
     power_up_traffic();
+    reinit_first_header();
     silence_keepalive_zero();
 
     // Silence rule on every port, with KEEPALIVE 200 and REPLAY_LIMIT 3 (600

@@ -423,6 +423,36 @@ module ltl_tb_link #(
   real copy_start = 0.0;
   real copy_end = NEVER_NS;
 
+  // Init flits of the held epoch
+  //
+  // A port just out of a core reset is at epoch 0 and sends init flits
+  // without an echo, while its far end may still hold epoch 0 for it. The run
+  // makes that case from a REINIT of this port: each of its init flits gets
+  // the epoch that the far end holds and no echo, and a fresh trailer.
+  bit stale_flit = 0;
+  logic [31:0] stale_crc = '0;
+
+  function automatic logic [127:0] stale_init(int index, logic [127:0] word);
+    if (index == 0) begin
+      stale_flit = lm_stale_init[D] && h_type(word) == T_INIT;
+      stale_crc = 32'hFFFFFFFF;
+      if (stale_flit) begin
+        word[31:28] = lm_stale_epoch[D];
+        word[36:32] = '0;
+        if (lm_stale_sent[D] == 0)
+          lm_stale_first_at[D] = $realtime;
+        lm_stale_sent[D]++;
+      end
+    end
+    if (!stale_flit)
+      return word;
+    if (index < 15)
+      stale_crc = crc_word(stale_crc, word);
+    else if (index == 15)
+      word = {96'h0, ~stale_crc};
+    return word;
+  endfunction
+
   always @(posedge clk) begin
     logic [127:0] data;
     bit keep;
@@ -470,6 +500,7 @@ module ltl_tb_link #(
       end else begin
         word_index++;
       end
+      data = stale_init(word_index, data);
       if (word_index == corrupt_word)
         data[corrupt_bit] = ~data[corrupt_bit];
       if (rewrite) begin

@@ -271,6 +271,13 @@ package ltl_tb_pkg;
   // on lm_credit_release
   int lm_late_dup[PORTS];
   bit lm_credit_release[PORTS];
+  // While lm_stale_init is set, init flits leave with epoch lm_stale_epoch
+  // and no echo under a fresh CRC. lm_stale_sent counts them, and
+  // lm_stale_first_at is the start of the first.
+  bit lm_stale_init[PORTS] = '{default: 0};
+  logic [3:0] lm_stale_epoch[PORTS] = '{default: 4'h0};
+  longint lm_stale_sent[PORTS] = '{default: 0};
+  real lm_stale_first_at[PORTS] = '{default: 0.0};
 
   // register model
   int reg_timeout[PORTS];
