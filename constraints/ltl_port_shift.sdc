@@ -63,12 +63,14 @@ set_input_delay {*}$tx -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$rx -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$rx -min 0 -add_delay [get_ports scan_en]
 
-# Each flop takes scan_en in its own clock's budget. The budget of one clock has no
-# meaning at a flop of another, which the crossing bounds below would otherwise time.
+# scan_en has a budget on each clock, so its paths also reach the flops of the other
+# two clocks, where the crossing bounds below would hold them to the core period.
+# They get the shift period instead, as at their own clock.
 foreach launch {core_clk tx_clk rx_clk} {
     foreach capture {core_clk tx_clk rx_clk} {
         if {$launch ne $capture} {
-            set_false_path -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+            set_max_delay 10000 -ignore_clock_latency -from [get_clocks $launch] -through [get_ports scan_en] \
+                -to [get_clocks $capture]
         }
     }
 }

@@ -88,12 +88,13 @@ foreach n {0 1 2 3 4 5 6 7} {
     set_input_delay {*}$rx -min 0 -add_delay [get_ports scan_en]
 }
 
-# Each flop takes scan_en in its own clock's budget. The budget of one clock has no
-# meaning at a flop of another, which the crossing bounds below would otherwise time.
+# scan_en has a budget on each clock, so its paths also reach the flops of the other
+# sixteen clocks, where the crossing bounds below would hold them to the core period.
+# They get the shift period instead, as at their own clock.
 foreach launch [all_clocks] {
     foreach capture [all_clocks] {
         if {[get_name $launch] ne [get_name $capture]} {
-            set_false_path -from $launch -through [get_ports scan_en] -to $capture
+            set_max_delay 10000 -ignore_clock_latency -from $launch -through [get_ports scan_en] -to $capture
         }
     }
 }
