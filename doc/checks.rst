@@ -40,6 +40,9 @@ Running the checks
    * - ``own-xreset``
      - ``xreset/run.py`` and ``xreset/ltl_xreset.sv``
      - the RTL as the top's design description lists it
+   * - ``own-cdc``
+     - ``cdc/run.py`` and ``cdc/ltl_cdc_tb.sv``
+     - the transmit FIFO's RTL
    * - ``own-scan-port``, ``-top``
      - ``scan/run.py`` with ``scan/ltl_scan_tb.sv`` or
        ``scan/ltl_scan_top_tb.sv``
@@ -175,6 +178,23 @@ The share is the hold buffers' area over the standard-cell area of the level
 (taps, fill and decap left out), under 8% in the partition and under 10% at the
 top. The SLVT share is the number of ``_SL`` cells over all standard cells, at
 most 25%.
+
+Transmit FIFO read count
+------------------------
+
+The testbench ``ltl_cdc_tb`` runs the transmit FIFO alone in Verilator, with
+core_clk at 941 ps, tx_clk at 1204.7 ps and the tx side in burst mode. The
+writer is paced as the framer: 16-word flits at four words in five cycles,
+each started only while the words issued and not yet counted as read are at
+most the depth's start threshold. Each bit of the read pointer reaches the
+core's synchronizer through its own transport delay. The runs are depths 4 and
+6 with bit 0 at 400 ps and the others at 50 ps, so that some samples take two
+Gray steps, and both depths without skew, 400 flits each. A run passes when
+the reads counted trail the reads made by at most four words at every core
+edge and equal them at the end, every word is read in order, the writer never
+stalls and the FIFO's assertions hold. On the FIFO of the earlier RTL, which
+counted one read per changed sample, the skewed depth 4 run counted 198 of 208
+reads and the writer stalled after 13 flits.
 
 Four-state reset
 ----------------
