@@ -1041,6 +1041,28 @@ module ltl_tb;
       fail($sformatf("sources still had packets to offer after %0.1f ns", timeout_ns));
   endtask
 
+  // No port sends a data flit for quiet_ns. A window can hold 32 flits that
+  // are packed and not yet sent, so a port may stream for about 600 ns after
+  // its source has stopped.
+  task automatic wait_data_quiet(input real quiet_ns, input real timeout_ns);
+    longint sent;
+    longint earlier;
+    real limit;
+    limit = $realtime + timeout_ns;
+    sent = 0;
+    for (int d = 0; d < 8; d++)
+      sent += lm_data_new[d] + lm_replayed[d];
+    do begin
+      earlier = sent;
+      wait_ns(quiet_ns);
+      sent = 0;
+      for (int d = 0; d < 8; d++)
+        sent += lm_data_new[d] + lm_replayed[d];
+    end while (sent != earlier && $realtime < limit);
+    if (sent != earlier)
+      fail($sformatf("ports still sent data flits %0.1f ns after their sources stopped", timeout_ns));
+  endtask
+
   // Port p's source has finished its packets and SEQ shows every flit that
   // it packed acknowledged
   task automatic window_empty(input int p, input real timeout_ns);
@@ -1317,6 +1339,7 @@ module ltl_tb;
       lm_reserved[d] = 0;
     end
     wait_ns(1000.0);
+    nak_phase_sweep();
 
     close_run(8'hFF);
 
@@ -1355,6 +1378,104 @@ module ltl_tb;
     if (lm_timeouts_seen[0] < 2)
       fail($sformatf("port 0 made %0d timeout replays while its acknowledges were cut, expected 2", lm_timeouts_seen[0]));
     verdict();
+  endtask
+
+  // NAKs at every word of the sender's flit
+  //
+  // Both ports of every pair send a burst of about 18 flits, and the link
+  // model damages one data flit of each. The far end's NAK is held in the
+  // channel until the sender is at a chosen word of the flit it is sending,
+  // while it decides its next flits. The words step by 5 from round to round
+  // and by 2 from port to port, so that every word is reached in a run, and
+  // the seed shifts them, so that the two runs of the errors test reach each
+  // word three times between them. The link model checks each restart. One
+  // side's flit is damaged only after its own NAK for the other side has
+  // arrived, so that no NAK is lost in a damaged flit.
+  task automatic nak_phase_sweep();
+    localparam int ROUNDS = 3;
+    localparam int BURST_PACKETS = 24;
+    int gaps [8];
+    longint data_base [8];
+    longint corrupted [8];
+    longint held [8];
+    longint restarts [8];
+    real nak_base [8];
+    bit damaged [8];
+    bit due;
+    bit reached [16];
+    int count;
+    bit done;
+
+    watchdog_ns += 3000.0;
+    mcast_idle(3000.0);
+    for (int p = 0; p < 8; p++) begin
+      src_on[p] = 0;
+      gaps[p] = lm_gap[p];
+      lm_gap[p] = 0;
+    end
+    wait_sources(2000.0);
+    wait_data_quiet(100.0, 2000.0);
+    for (int w = 0; w < 16; w++)
+      reached[w] = 0;
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int p = 0; p < 8; p++) begin
+        data_base[p] = lm_data_new[p];
+        corrupted[p] = lm_corrupted[p];
+        held[p ^ 1] = lm_held[p ^ 1];
+        restarts[p] = lm_nak_restarts[p];
+        nak_base[p] = lm_nak_at[p];
+        damaged[p] = 0;
+        lm_hold_word[p ^ 1] = (2 * p + 5 * round + int'(seed)) % 16;
+        src_budget[p] = BURST_PACKETS;
+        src_on[p] = 1;
+      end
+
+      // one damaged data flit in each burst, the second side's after the
+      // first side's NAK has arrived
+      do begin
+        @(posedge core_clk);
+        done = 1;
+        for (int p = 0; p < 8; p++) begin
+          if (p % 2 == round % 2)
+            due = lm_data_new[p] - data_base[p] >= 2;
+          else
+            due = lm_nak_at[p ^ 1] != nak_base[p ^ 1];
+          if (!damaged[p] && lm_corrupted[p] != corrupted[p]) begin
+            lm_corrupt[p] = 0;
+            damaged[p] = 1;
+          end else if (!damaged[p] && due) begin
+            lm_corrupt[p] = 1000;
+          end
+          done = done && damaged[p];
+        end
+      end while (!done && $realtime < watchdog_ns);
+      wait_sources(1000.0);
+      wait_data_quiet(60.0, 1000.0);
+
+      for (int p = 0; p < 8; p++) begin
+        if (lm_held[p ^ 1] == held[p ^ 1])
+          fail($sformatf("NAK sweep round %0d: no NAK from port %0d was held for port %0d", round, p ^ 1, p));
+        else if (lm_nak_restarts[p] == restarts[p])
+          fail($sformatf("NAK sweep round %0d: port %0d made no restart that the link model could check", round, p));
+        else if (lm_held_word[p ^ 1] >= 0)
+          reached[lm_held_word[p ^ 1]] = 1;
+        lm_hold_word[p ^ 1] = -1;
+        src_budget[p] = -1;
+        src_on[p] = 0;
+      end
+    end
+
+    count = 0;
+    for (int w = 0; w < 16; w++)
+      count += reached[w];
+    $display("NAK sweep: NAKs reached the senders at %0d of 16 words of their flits", count);
+    if (count < 16)
+      fail($sformatf("NAK sweep reached only %0d of the 16 words of a flit", count));
+    for (int p = 0; p < 8; p++) begin
+      lm_gap[p] = gaps[p];
+      src_on[p] = 1;
+    end
   endtask
 
   // Payload of every egress over 2.5 us from now
@@ -2372,6 +2493,94 @@ module ltl_tb;
     wait_up(p, 4000.0);
   endtask
 
+  // REINIT at one port of a pair and then at the other, 0 to 220 cycles later,
+  // while data streams both ways. The first init flit of each new epoch is
+  // held in the channel until the far end is at a chosen word of the flit it
+  // is sending, and the four pairs together step that word through the 16
+  // words of a flit two or three times at each end. The first REINIT thus
+  // reaches the far end as a re-init at a known phase of its flits, and the
+  // second one finds the link coming up or up again. The link model checks
+  // that every flit keeps the epochs of its own link. A trial ends once both
+  // ends have sent init flits after the second REINIT (or started a link
+  // without one) and then data again.
+  task automatic reinit_pair(input int q, input int trials, output int held);
+    int a;
+    int b;
+    int n;
+    int delta;
+    longint start;
+    longint inits_a;
+    longint inits_b;
+    longint direct_a;
+    longint held_a;
+    longint held_b;
+    real limit;
+    logic [31:0] unused;
+    bit err;
+    a = 2 * q + q % 2;
+    b = a ^ 1;
+    held = 0;
+    for (int t = 0; t < trials; t++) begin
+      delta = t * 220 / (trials - 1);
+      while (mg_busy)
+        @(posedge core_clk);
+      start = cyc + 2;
+      n = event_open(a);
+      held_a = lm_held[a];
+      held_b = lm_held[b];
+      lm_hold_epoch[a] = (int'(lm_epoch[a]) + 1) % 16;
+      lm_hold_word[a] = (4 * t + q) % 16;
+      mg_at(start, 1, a, R_CTRL, 32'd1, unused, err);
+      lm_expect_init_after[a] = $realtime + 40.0;
+      lm_hold_epoch[b] = (int'(lm_epoch[b]) + 1) % 16;
+      lm_hold_word[b] = (4 * t + q + 8) % 16;
+      mg_at(start + delta, 1, b, R_CTRL, 32'd1, unused, err);
+      lm_expect_init_after[b] = $realtime + 40.0;
+      inits_a = lm_inits[a];
+      inits_b = lm_inits[b];
+      direct_a = lm_direct_links[a];
+      limit = $realtime + 3000.0;
+      while (!(lm_inits[b] != inits_b && (lm_inits[a] != inits_a || lm_direct_links[a] != direct_a)) &&
+             $realtime < limit)
+        @(posedge core_clk);
+      while (!(lm_up[a] && lm_up[b] && lm_session_new[a] >= 2 && lm_session_new[b] >= 2) && $realtime < limit)
+        @(posedge core_clk);
+      if ($realtime >= limit)
+        fail($sformatf("pair %0d carried no data within 3000 ns of REINITs %0d cycles apart", q, delta));
+      event_close(a, n, LOSS_SETTLE_NS);
+      held += int'(lm_held[a] - held_a + lm_held[b] - held_b);
+      lm_hold_word[a] = -1;
+      lm_hold_word[b] = -1;
+    end
+  endtask
+
+  task automatic reinit_pairs();
+    localparam int TRIALS = 10;
+    int held [4];
+    longint direct;
+    fork
+      reinit_pair(0, TRIALS, held[0]);
+      begin
+        wait_ns(90.0);
+        reinit_pair(1, TRIALS, held[1]);
+      end
+      begin
+        wait_ns(180.0);
+        reinit_pair(2, TRIALS, held[2]);
+      end
+      begin
+        wait_ns(270.0);
+        reinit_pair(3, TRIALS, held[3]);
+      end
+    join
+    direct = 0;
+    for (int p = 0; p < 8; p++)
+      direct += lm_direct_links[p];
+    $display("REINIT pairs: %0d trials, %0d init flits held, %0d links started without an init flit",
+             4 * TRIALS, held[0] + held[1] + held[2] + held[3], direct);
+    wait_all_up(8'hFF, 4000.0);
+  endtask
+
   task automatic test_core_reset();
     watchdog_ns = 40000.0;
     for (int p = 0; p < 8; p++)
@@ -2398,6 +2607,7 @@ module ltl_tb;
     // bringing the links up after a core reset alone is no link reset
     for (int p = 0; p < 8; p++)
       reg_expect(p, R_RESETS, 32'd0, "LINK_RESETS after a core reset");
+    reinit_pairs();
     // with the sources stopped, since the burst takes about 18 us
     for (int p = 0; p < 8; p++)
       src_on[p] = 0;
@@ -2500,6 +2710,93 @@ module ltl_tb;
     end
   endtask
 
+  // Timeouts in the middle of a replay
+  //
+  // Both directions of every link are cut, so no acknowledge arrives and
+  // each port's timer expires every TIMEOUT cycles while it replays its
+  // window. TIMEOUT differs by one cycle from port to port and round to round
+  // over more than a flit time, which moves the expiry across the cycles in
+  // which a flit starts. REPLAY_LIMIT 15 keeps the links up through the cut.
+  task automatic timeout_phase_sweep();
+    localparam int ROUNDS = 3;
+    localparam int FIRST = 96;
+    localparam int TIMEOUTS = 7;
+    longint gobacks [8];
+    for (int p = 0; p < 8; p++)
+      reg_write(p, R_LIMIT, 32'd15);
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int p = 0; p < 8; p++)
+        reg_write(p, R_TIMEOUT, 32'(FIRST + 8 * round + p));
+      wait_ns(100.0);
+      for (int p = 0; p < 8; p++) begin
+        gobacks[p] = lm_gobacks[p];
+        lm_cut[p] = 1;
+      end
+      wait_ns(real'(TIMEOUTS * (FIRST + 8 * round + 8)) * core_period);
+      for (int p = 0; p < 8; p++)
+        lm_cut[p] = 0;
+      wait_ns(300.0);
+      for (int p = 0; p < 8; p++)
+        if (lm_gobacks[p] - gobacks[p] < TIMEOUTS - 1)
+          fail($sformatf("port %0d made %0d replays in %0d timeouts of %0d cycles with its acknowledges cut",
+                         p, lm_gobacks[p] - gobacks[p], TIMEOUTS, FIRST + 8 * round + p));
+    end
+    for (int p = 0; p < 8; p++) begin
+      reg_write(p, R_TIMEOUT, 32'd1024);
+      reg_write(p, R_LIMIT, 32'd8);
+    end
+  endtask
+
+  // An acknowledge that arrives as the timeout fires
+  //
+  // Every port sends one data flit of one slot into an empty window. TIMEOUT
+  // steps one cycle at a time across the round trip of the flit's
+  // acknowledge, so that in some trials the timeout moves the send pointer
+  // back to the flit just as its acknowledge arrives. After the flit and its
+  // replay the port may send only a new data flit, which the link model
+  // checks. The sweep must contain trials with a replay and trials without.
+  task automatic ack_timeout_race();
+    localparam int ROUNDS = 4;
+    localparam int FIRST = 50;
+    longint gobacks [8];
+    int replayed;
+    int quiet;
+    src_len_max = 1;
+    for (int p = 0; p < 8; p++)
+      src_on[p] = 0;
+    wait_sources(2000.0);
+    wait_data_quiet(100.0, 2000.0);
+    replayed = 0;
+    quiet = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int p = 0; p < 8; p++)
+        reg_write(p, R_TIMEOUT, 32'(FIRST + 8 * round + p));
+      wait_ns(50.0);
+      for (int p = 0; p < 8; p++) begin
+        gobacks[p] = lm_gobacks[p];
+        src_budget[p] = 1;
+        src_on[p] = 1;
+      end
+      wait_ns(200.0);
+      for (int p = 0; p < 8; p++) begin
+        if (lm_gobacks[p] != gobacks[p])
+          replayed++;
+        else
+          quiet++;
+        src_on[p] = 0;
+        src_budget[p] = -1;
+      end
+    end
+    if (replayed == 0 || quiet == 0)
+      fail($sformatf("TIMEOUT from %0d to %0d cycles gave %0d trials with a replay and %0d without, so it missed the round trip of an acknowledge",
+                     FIRST, FIRST + 8 * ROUNDS - 1, replayed, quiet));
+    for (int p = 0; p < 8; p++) begin
+      reg_write(p, R_TIMEOUT, 32'd1024);
+      src_on[p] = 1;
+    end
+    src_len_max = 20;
+  endtask
+
   // Port 2's PCS output cut for good while both ends have data in flight:
   // port 3 must time out REPLAY_LIMIT times, leave UP, and multicast to the
   // other ports goes on. KEEPALIVE is set long, so that the silence rule
@@ -2526,6 +2823,8 @@ module ltl_tb;
     for (int p = 0; p < 8; p++)
       src_rate[p] = 700;
     power_up_traffic();
+    timeout_phase_sweep();
+    ack_timeout_race();
     silence_keepalive_zero();
 
     // Silence rule on every port, with KEEPALIVE 200 and REPLAY_LIMIT 3 (600

@@ -135,6 +135,8 @@ module ltl_tb_link #(
     if (kind != T_DATA && valid_slots != 0)
       fail($sformatf("port %0d sent a type %0d flit with %0d slots", D, kind, valid_slots));
 
+    link_fields_check(h, kind);
+
     // epochs and sessions
     lm_epoch[D] = h_epoch(h);
     lm_epoch_known[D] = 1;
@@ -242,6 +244,7 @@ module ltl_tb_link #(
       ack_progress = 0;
     end
 
+    restart_check(kind, seq, flit_time);
     if (kind != T_DATA)
       return;
 
@@ -318,6 +321,109 @@ module ltl_tb_link #(
       end
     end
     last_data = seq;
+  endfunction
+
+  // Restarts
+  //
+  // Every restart goes back to the oldest flit not yet acknowledged, so the
+  // data flit before it must have been acknowledged to the port before the
+  // restart started. After a NAK with ack a, the flit in progress and one
+  // that starts in the cycle the NAK is applied may still go out, and then
+  // a+1 must come. Acks that reach the port later may move it on.
+
+  localparam int NAK_SLACK_FLITS = 2;
+
+  real    nak_at = -NEVER_NS;
+  int     nak_ack = 255;
+  bit     nak_pending = 0;
+  bit     nak_armed = 0;
+  int     nak_target = 0;
+  int     nak_flits = 0;
+  longint nak_session = 0;
+
+  // The ack of a NAK is the last ack delivered with it, since no other flit
+  // can reach the port within one cycle of it.
+  always @(posedge clk)
+    if (lm_nak_at[D] != nak_at) begin
+      nak_at = lm_nak_at[D];
+      nak_ack = lm_ack_seen[D];
+      nak_pending = 1;
+    end
+
+  function automatic void restart_check(logic [1:0] kind, int seq, real flit_time);
+    int from;
+    int sent;
+    int reach;
+    int prior;
+
+    if (nak_pending && nak_at < flit_time) begin
+      nak_pending = 0;
+      from = (nak_ack + 1) % 256;
+      sent = (next_new - from + 256) % 256;
+      nak_armed = sent > 0 && sent <= 32 && longint'(sent) <= session_new;
+      nak_target = from;
+      nak_flits = 0;
+      nak_session = lm_sessions[D];
+    end
+    if (nak_armed && (lm_sessions[D] != nak_session || (lm_ack_seen[D] + 1) % 256 == next_new))
+      nak_armed = 0;
+    if (nak_armed) begin
+      reach = (lm_ack_seen[D] + 1 - nak_target + 256) % 256;
+      if (kind == T_DATA && (seq - nak_target + 256) % 256 <= reach) begin
+        nak_armed = 0;
+        lm_nak_restarts[D]++;
+      end else begin
+        nak_flits++;
+        if (nak_flits > NAK_SLACK_FLITS) begin
+          fail($sformatf("port %0d sent %0d flits after a NAK with ack %0d reached it at %0.1f ns, none of them data flit %0d",
+                         D, nak_flits, nak_ack, nak_at, nak_target));
+          nak_armed = 0;
+        end
+      end
+    end
+
+    if (kind == T_DATA && seq != (last_data + 1) % 256) begin
+      prior = (seq + 255) % 256;
+      sent = (next_new - prior + 256) % 256;
+      if (sent > 0 && sent <= 33 && longint'(sent) <= session_new && lm_acked_at[D][prior] >= flit_time)
+        fail($sformatf("port %0d restarted at data flit %0d after flit %0d, and flit %0d had not been acknowledged to it when the restart started",
+                       D, seq, last_data, prior));
+    end
+  endfunction
+
+  // Link fields
+  //
+  // The data and control flits between two init flits belong to one link and
+  // carry its epoch and echo. A re-init can also bring the port up on the far
+  // end's init flit itself, if that flit already echoes the port. The next
+  // flit then starts the new link without an init flit of its own, with ack
+  // 255, no NAK and sequence 0.
+
+  bit         fields_known = 0;
+  logic [8:0] fields_held = '0;
+
+  function automatic void link_fields_check(logic [127:0] h, logic [1:0] kind);
+    logic [8:0] fields;
+    fields = {h_epoch(h), h_echo_valid(h), h_echo(h)};
+    if (kind == T_INIT) begin
+      fields_known = 0;
+      return;
+    end
+    if (fields_known && fields != fields_held) begin
+      if (h_ack(h) == 8'd255 && !h_nak(h) && h_seq(h) == 8'd0) begin
+        note($sformatf("port %0d starts a new link without an init flit, epoch %0d echo %0d", D, h_epoch(h), h_echo(h)));
+        new_session();
+        up = 1;
+        lm_up[D] = 1;
+        lm_direct_links[D]++;
+      end else begin
+        fail($sformatf("port %0d sent a type %0d flit (seq %0d, ack %0d) with epoch %0d echo %0d/%0d after flits with epoch %0d echo %0d/%0d and no init flit between",
+                       D, kind, h_seq(h), h_ack(h), fields[8:5], fields[4], fields[3:0],
+                       fields_held[8:5], fields_held[4], fields_held[3:0]));
+      end
+    end
+    fields_held = fields;
+    fields_known = 1;
   endfunction
 
   always @(posedge clk) begin
@@ -518,7 +624,7 @@ module ltl_tb_link #(
         qcount++;
       end
     end
-    if (qcount > 0 && !(qcount < 3 && chance(RS, lm_gap[D]))) begin
+    if (qcount > 0 && !flit_held() && !(qcount < 3 && chance(RS, lm_gap[D]))) begin
       if (copy_left > 0) begin
         if (copy_left == 16 - RELEASE_WORD)
           lm_credit_release[D ^ 1] = 1;
@@ -547,6 +653,40 @@ module ltl_tb_link #(
       rx_data_d <= '0;
     end
   end
+
+  // A flit that carries a NAK, or an init flit of a new epoch, can be held
+  // at the head of the channel until the far end is at a chosen word of the
+  // flit it is sending, so that it arrives at that phase of the far end's own
+  // flits. A hold lasts a flit time at most, and the words queued behind it
+  // drain again when the sender pauses.
+
+  int hold_left = 0;
+
+  function automatic bit flit_held();
+    logic [127:0] head;
+    real since;
+    int word;
+    head = queue[qhead][127:0];
+    if (hold_left == 0 && lm_hold_word[D] >= 0 && qcount + 17 < QDEPTH && queue[qhead][128] &&
+        (lm_hold_epoch[D] < 0 ? h_type(head) != T_INIT && h_nak(head) :
+                                h_type(head) == T_INIT && int'(h_epoch(head)) == lm_hold_epoch[D])) begin
+      hold_left = 17;
+      lm_held[D]++;
+    end
+    if (hold_left == 0)
+      return 0;
+    since = $realtime - lm_header_at[D ^ 1];
+    word = since < 16.0 * tx_period[D ^ 1] ? int'($floor(since / tx_period[D ^ 1])) : -1;
+    hold_left--;
+    if (word == lm_hold_word[D] || hold_left == 0) begin
+      lm_held_word[D] = word == lm_hold_word[D] ? word : -1;
+      hold_left = 0;
+      lm_hold_word[D] = -1;
+      lm_hold_epoch[D] = -1;
+      return 0;
+    end
+    return 1;
+  endfunction
 
   // What the far end receives
 

@@ -647,6 +647,21 @@ package ltl_tb_pkg;
   real lm_win_first[PORTS];
   real lm_win_last[PORTS];
 
+  // Holds in the channel from port d. The next flit that carries a NAK, or
+  // with lm_hold_epoch[d] set the next init flit of that epoch, waits at the
+  // head of the channel until port d^1 is at word lm_hold_word[d] of the flit
+  // it sends, for a flit time at most (-1: no hold). lm_held[d] counts the
+  // holds, and lm_held_word[d] is the word of the last release, or -1 where
+  // the hold ran out.
+  int     lm_hold_word[PORTS] = '{default: -1};
+  int     lm_hold_epoch[PORTS] = '{default: -1};
+  longint lm_held[PORTS] = '{default: 0};
+  int     lm_held_word[PORTS] = '{default: -1};
+  // NAKs whose restart the link model saw, and links started without an init
+  // flit, per sending port
+  longint lm_nak_restarts[PORTS] = '{default: 0};
+  longint lm_direct_links[PORTS] = '{default: 0};
+
   function automatic void lm_reset_stats();
     for (int d = 0; d < PORTS; d++) begin
       lm_flits_sent[d] = 0;
