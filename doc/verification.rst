@@ -69,11 +69,27 @@ before A judged the duplicate, so A may answer once more. Both margins come
 from the RTL, where a port judges a flit about 7 ns after its last word and a
 header leaves about 6 ns after it is built.
 
+Restarts and link fields are checked in every run. A data flit that does not
+follow the one before it starts a replay, which goes back to the oldest
+unacknowledged flit, so the flit before it must have been acknowledged to A
+before the replay started. After a NAK with ack a reaches A, the flit in
+progress and one that starts in the cycle the NAK is applied may still go out,
+and the third flit must be data flit a+1, or a later one that an acknowledge
+delivered since then allows. Every data and control flit between two init
+flits must carry the epoch and echo of the first one, so that no flit of an
+old link goes out with the echo of a new one. A re-init on a far init flit
+that already echoes A's epoch brings A up on that flit, and A's next flit then
+starts the new link without an init flit of its own. The model takes a flit
+with a new echo, ack 255, no NAK and sequence 0 as such a start.
+
 The model can corrupt a bit, drop a flit, cut it short, hold the link down,
 insert idle cycles inside a flit, rewrite a header with a fresh CRC (into the
 reserved type, or with a forged NAK) and send lone first words, at rates per
 mille of flits set by the run or by ``+corrupt``, ``+drop``,
-``+corrupt_replay``, ``+chop``, ``+gap`` and ``+reserved``. At B it counts the
+``+corrupt_replay``, ``+chop``, ``+gap`` and ``+reserved``. When the run asks
+for it, the model holds one flit that carries a NAK, or the first init flit of
+a new epoch, at the head of the channel until B is at a chosen word of the
+flit that B is sending, for one flit time at most. At B it counts the
 bad, cut-short and reserved flits delivered, and the CRC-good data flits of the
 steady window, which give ``link_gbps``. Words that reach B in its rx reset are
 dropped with their flit, as B drops them, so the word or two that a netlist can
@@ -161,8 +177,13 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
        timeouts to time its timeout replays. No loss, LINK_RESETS unchanged,
        CRC_ERRORS exactly the bad and cut-short flits delivered (not the
        reserved ones), REPLAYS at least the replays seen, and every case must
-       occur.
-     - Data, acknowledge and replay; credits; reserved type
+       occur. Last, the NAK sweep. In three rounds both ports of every pair
+       send a burst of 24 packets, one data flit of each burst is damaged, and
+       the far end's NAK is held until the sender is at a chosen word of its
+       own flit. The word steps by 5 a round and by 2 a port and is shifted by
+       the seed. Every restart must be seen and all 16 words reached.
+     - Data, acknowledge and replay; credits; reserved type; a NAK at each
+       word of a flit
    * - ``test=onevc``
      - Multicast alone to all ports on one VC, then each pair on one VC alone
        with 255 credits, started once SEQ shows every window empty. Then four
@@ -211,10 +232,14 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
    * - ``test=reset_core``
      - A 16-cycle core reset in full traffic, with a management read of
        TIMEOUT and every sink's first credit in the first cycle after it.
-       Registers back at reset values, LINK_RESETS 0. 2,050 REINITs in a row
-       to port 0 with the sources stopped count exactly (past bit 11). A
+       Registers back at reset values, LINK_RESETS 0. Then 40 trials in which
+       REINIT is written at one port of a pair and 0 to 220 cycles later at
+       the other while data streams both ways, and the first init flit of
+       each new epoch is held until the far end is at a chosen word of its
+       flit (every word two or three times at each end). 2,050 REINITs in a
+       row to port 0 with the sources stopped count exactly (past bit 11). A
        second core reset while the links come up.
-     - Resets; R3
+     - Resets; R3; a far re-init at each word of a flit
    * - ``test=reset_tx``, ``test=reset_rx``
      - Each port's tx (rx) reset alone at 8 cycles in mid-traffic, at word 0
        to 15 of a flit, with the pair's traffic on one VC (each VC twice), 24
@@ -233,7 +258,12 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
        again.
      - Resets, from a random state
    * - ``test=deadlink``
-     - KEEPALIVE 0 (acts as 1) on half the ports at a time with silent far
+     - Every link cut both ways three times for 7 timeouts at REPLAY_LIMIT 15,
+       with TIMEOUT 96 to 119 (one value for each port and round), and every
+       port must replay at least 6 times in each cut. One-slot flits into
+       empty windows at TIMEOUT 50 to 81, so that a timeout meets the flit's
+       acknowledge, and some trials must replay and some not. Then KEEPALIVE
+       0 (acts as 1) on half the ports at a time with silent far
        ends: exactly one link reset each, then INIT. At KEEPALIVE 200 and
        REPLAY_LIMIT 3 a 300-cycle cut passes with no link reset or loss, and
        a 900-cycle cut takes the silent far end down no sooner than 600
@@ -246,7 +276,8 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
        with every flit acknowledged gets REPLAY_LIMIT 4 and TIMEOUT 0, its
        acknowledges are cut and its source restarts. It must go down within
        300 ns with exactly 3 more REPLAYS.
-     - Data, acknowledge and replay; the silence rule; R4
+     - Data, acknowledge and replay, with timeouts in the middle of a replay;
+       the silence rule; R4
 
 In the register run's saturation phase the odd ports are held in tx reset and
 the even ones written REINIT, so every ``link_up`` is low and the even ports
@@ -266,7 +297,10 @@ Results
 The twelve runs pass in the mutant runs (see Mutants), in 22.4 s of simulation
 at the top and 23.3 s in the partition (``rtl_simulation_s``) of the 40 s
 allowed, on a shared machine. The register run is the longest, with 102 us of
-simulated time.
+simulated time. The NAK, timeout and re-init sweeps of cffe015 add about
+2.0 s to the four runs that hold them (errors twice, reset_core and
+deadlink), each timed alone on the RTL of ac698c6, and ``signoff run
+signoff/ltl_port.toml --only design,bench`` on that RTL gave 23.7 s.
 
 .. list-table:: Bench figures of the partition's recorded sign-off, bench of 21aad6e, RTL of c23b4ce (Gb/s)
    :header-rows: 1
@@ -396,7 +430,9 @@ breaks its rule. The first seven went through ``signoff run
 signoff/ltl_top.toml --only design,bench`` on the RTL of e164931 and failed
 only in the runs listed. The rest were built by Verilator as ``make bench-run``
 builds them, on the RTL of 75eff43 (late duplicates) and of c23b4ce with the
-bench of 2abd475 (multicast sweeps and handshake copy). Those marked ``-O0``
+bench of 2abd475 (multicast sweeps and handshake copy). The restart and
+link-field checks ran on the RTL of bd21544 with the bench of cffe015, built by
+Verilator with the test sequence compiled at -O0. Those marked ``-O0``
 were built so and run in the multicast run alone, the only run with their
 checks.
 
@@ -474,6 +510,25 @@ checks.
      - onevc
      - port 0 paused 3 cycles within the first 17 slots of a burst into an
        empty window, at most 2
+   * - RTL of bd21544, in which the send pointer steps a cycle after the
+       flit start
+     - errors (both), deadlink
+     - port 6 restarted at data flit 225 after flit 229, and flit 224 had
+       not been acknowledged to it when the restart started
+   * - the same, errors with ``+corrupt=0 +drop=0 +corrupt_replay=0
+       +chop=0 +reserved=0 +gap=0``, so that only the NAK sweep damages
+       flits
+     - errors (both)
+     - port 7 sent 3 flits after a NAK with ack 156 reached it at 8911.6 ns,
+       none of them data flit 157 (seed 2)
+   * - the same, deadlink without its timeout cuts
+     - deadlink
+     - port 2 sent data flit 13, next new is 12 after 12 in this link
+   * - RTL of bd21544, in which a header takes the far epoch of a re-init a
+       cycle before its other fields
+     - reset_core
+     - port 1 sent a type 1 flit (seq 20, ack 17) with epoch 5 echo 1/6 after
+       flits with epoch 5 echo 1/5 and no init flit between
 
 What is not checked
 -------------------
@@ -521,6 +576,20 @@ What is not checked
   their saturation phase (reached at 20.0 to 21.4 us). With a 40 us watchdog,
   seeds 1 to 8 pass every check.
 * How slots are split between partly filled flits.
+* A restart that skips a flit whose acknowledge reached A less than about
+  19 ns before the restart's first word. The restart check takes the
+  acknowledge as in time if it arrived before that word, since the bench does
+  not see when A decided the restart.
+* How soon a restart follows a NAK. The NAK check counts flits, so a NAK that
+  starts no restart while A sends nothing more is caught only by the timeout
+  checks.
+* A phase between two words of the far end's flit. The NAK and re-init sweeps
+  release a held flit at a word of the far end's ``tx_clk``, 1.2 ns apart, and
+  reach a given core cycle only where the two clocks fall. On the RTL of
+  bd21544 one or two of the 24 NAK trials of a run and two of the 40 REINIT
+  trials met the one cycle in a flit that their fault needs.
+* A link started without an init flit of its own, which the model accepts.
+  No run produced one (none in the REINIT trials).
 
 Running
 -------
