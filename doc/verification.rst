@@ -232,14 +232,10 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
    * - ``test=reset_core``
      - A 16-cycle core reset in full traffic, with a management read of
        TIMEOUT and every sink's first credit in the first cycle after it.
-       Registers back at reset values, LINK_RESETS 0. Then 40 trials in which
-       REINIT is written at one port of a pair and 0 to 220 cycles later at
-       the other while data streams both ways, and the first init flit of
-       each new epoch is held until the far end is at a chosen word of its
-       flit (every word two or three times at each end). 2,050 REINITs in a
-       row to port 0 with the sources stopped count exactly (past bit 11). A
+       Registers back at reset values, LINK_RESETS 0. 2,050 REINITs in a row
+       to port 0 with the sources stopped count exactly (past bit 11). A
        second core reset while the links come up.
-     - Resets; R3; a far re-init at each word of a flit
+     - Resets; R3
    * - ``test=reset_tx``, ``test=reset_rx``
      - Each port's tx (rx) reset alone at 8 cycles in mid-traffic, at word 0
        to 15 of a flit, with the pair's traffic on one VC (each VC twice), 24
@@ -258,12 +254,7 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
        again.
      - Resets, from a random state
    * - ``test=deadlink``
-     - Every link cut both ways three times for 7 timeouts at REPLAY_LIMIT 15,
-       with TIMEOUT 96 to 119 (one value for each port and round), and every
-       port must replay at least 6 times in each cut. One-slot flits into
-       empty windows at TIMEOUT 50 to 81, so that a timeout meets the flit's
-       acknowledge, and some trials must replay and some not. Then KEEPALIVE
-       0 (acts as 1) on half the ports at a time with silent far
+     - KEEPALIVE 0 (acts as 1) on half the ports at a time with silent far
        ends: exactly one link reset each, then INIT. At KEEPALIVE 200 and
        REPLAY_LIMIT 3 a 300-cycle cut passes with no link reset or loss, and
        a 900-cycle cut takes the silent far end down no sooner than 600
@@ -276,8 +267,7 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
        with every flit acknowledged gets REPLAY_LIMIT 4 and TIMEOUT 0, its
        acknowledges are cut and its source restarts. It must go down within
        300 ns with exactly 3 more REPLAYS.
-     - Data, acknowledge and replay, with timeouts in the middle of a replay;
-       the silence rule; R4
+     - Data, acknowledge and replay; the silence rule; R4
 
 In the register run's saturation phase the odd ports are held in tx reset and
 the even ones written REINIT, so every ``link_up`` is low and the even ports
@@ -290,6 +280,19 @@ at the odd ones, which drop what arrives in their own link reset, and every
 MC_DROPS 0xFFFF, also after writes to top addresses 8 to 15. Port 0's
 CRC_ERRORS and MC_DROPS of ports 1 and 6 are cleared and must count exactly the
 next 100 events. The odd ports are then released and every link must come up.
+
+Two more runs hold sweeps that place an event at each phase of a flit. The
+reset_core run, after its REINITs in a row, writes REINIT at one port of a
+pair and 0 to 220 cycles later at the other while data streams both ways, in
+40 trials. The first init flit of each new epoch is held until the far end is
+at a chosen word of its flit, and the four pairs together take every word two
+or three times at each end. The dead-link run, after its silence cases, cuts
+every link both ways three times for 7 timeouts at REPLAY_LIMIT 15, with
+TIMEOUT from 96 to 119 (one value for each port and round), and every port
+must replay at least 6 times in each cut. Then every port sends one-slot
+flits into an empty window at TIMEOUT 50 to 81, so that a timeout meets the
+flit's acknowledge, and the trials must include some with a replay and some
+without.
 
 Results
 -------
@@ -430,9 +433,7 @@ breaks its rule. The first seven went through ``signoff run
 signoff/ltl_top.toml --only design,bench`` on the RTL of e164931 and failed
 only in the runs listed. The rest were built by Verilator as ``make bench-run``
 builds them, on the RTL of 75eff43 (late duplicates) and of c23b4ce with the
-bench of 2abd475 (multicast sweeps and handshake copy). The restart and
-link-field checks ran on the RTL of bd21544 with the bench of cffe015, built by
-Verilator with the test sequence compiled at -O0. Those marked ``-O0``
+bench of 2abd475 (multicast sweeps and handshake copy). Those marked ``-O0``
 were built so and run in the multicast run alone, the only run with their
 checks.
 
@@ -477,6 +478,25 @@ checks.
    * - ``ltl_retry``: a NAK replay without ack progress loads TIMEOUT + 127
      - errors, shifted copy
      - port 0 did not replay by 3862.5 ns after its acknowledges stopped
+   * - RTL of bd21544, in which the send pointer steps a cycle after the
+       flit start (bench of cffe015, test sequence compiled at -O0)
+     - errors (both), deadlink
+     - port 6 restarted at data flit 225 after flit 229, and flit 224 had
+       not been acknowledged to it when the restart started
+   * - the same, errors with ``+corrupt=0 +drop=0 +corrupt_replay=0
+       +chop=0 +reserved=0 +gap=0``, so that only the NAK sweep damages
+       flits
+     - errors (both)
+     - port 7 sent 3 flits after a NAK with ack 156 reached it at 8911.6 ns,
+       none of them data flit 157 (seed 2)
+   * - the same, deadlink without its timeout cuts
+     - deadlink
+     - port 2 sent data flit 13, next new is 12 after 12 in this link
+   * - RTL of bd21544, in which a header takes the far epoch of a re-init a
+       cycle before its other fields
+     - reset_core
+     - port 1 sent a type 1 flit (seq 20, ack 17) with epoch 5 echo 1/6 after
+       flits with epoch 5 echo 1/5 and no init flit between
    * - ``ltl_link``, ``ltl_pack``, ``ltl_port`` and ``ltl_mcast`` before
        c23b4ce (Design review, F1)
      - mcast, 6 errors at offset 0
@@ -510,25 +530,6 @@ checks.
      - onevc
      - port 0 paused 3 cycles within the first 17 slots of a burst into an
        empty window, at most 2
-   * - RTL of bd21544, in which the send pointer steps a cycle after the
-       flit start
-     - errors (both), deadlink
-     - port 6 restarted at data flit 225 after flit 229, and flit 224 had
-       not been acknowledged to it when the restart started
-   * - the same, errors with ``+corrupt=0 +drop=0 +corrupt_replay=0
-       +chop=0 +reserved=0 +gap=0``, so that only the NAK sweep damages
-       flits
-     - errors (both)
-     - port 7 sent 3 flits after a NAK with ack 156 reached it at 8911.6 ns,
-       none of them data flit 157 (seed 2)
-   * - the same, deadlink without its timeout cuts
-     - deadlink
-     - port 2 sent data flit 13, next new is 12 after 12 in this link
-   * - RTL of bd21544, in which a header takes the far epoch of a re-init a
-       cycle before its other fields
-     - reset_core
-     - port 1 sent a type 1 flit (seq 20, ack 17) with epoch 5 echo 1/6 after
-       flits with epoch 5 echo 1/5 and no init flit between
 
 What is not checked
 -------------------
@@ -572,10 +573,6 @@ What is not checked
 * The timeout window after a NAK-explained replay, which the twelve runs don't
   reach. A copy of the errors run shifted by eight register reads reaches it
   and passes.
-* Seeds 3 to 8 of the register run, which the 20 us watchdog stops before
-  their saturation phase (reached at 20.0 to 21.4 us). With a 40 us watchdog,
-  seeds 1 to 8 pass every check.
-* How slots are split between partly filled flits.
 * A restart that skips a flit whose acknowledge reached A less than about
   19 ns before the restart's first word. The restart check takes the
   acknowledge as in time if it arrived before that word, since the bench does
@@ -590,6 +587,10 @@ What is not checked
   trials met the one cycle in a flit that their fault needs.
 * A link started without an init flit of its own, which the model accepts.
   No run produced one (none in the REINIT trials).
+* Seeds 3 to 8 of the register run, which the 20 us watchdog stops before
+  their saturation phase (reached at 20.0 to 21.4 us). With a 40 us watchdog,
+  seeds 1 to 8 pass every check.
+* How slots are split between partly filled flits.
 
 Running
 -------

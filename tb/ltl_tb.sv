@@ -2558,6 +2558,7 @@ module ltl_tb;
     localparam int TRIALS = 10;
     int held [4];
     longint direct;
+    wait_traffic(8'hFF, 4'hF, 1, 3000.0, "traffic before the REINIT pairs");
     fork
       reinit_pair(0, TRIALS, held[0]);
       begin
@@ -2607,13 +2608,13 @@ module ltl_tb;
     // bringing the links up after a core reset alone is no link reset
     for (int p = 0; p < 8; p++)
       reg_expect(p, R_RESETS, 32'd0, "LINK_RESETS after a core reset");
-    reinit_pairs();
     // with the sources stopped, since the burst takes about 18 us
     for (int p = 0; p < 8; p++)
       src_on[p] = 0;
     reinit_burst(0, 2050);
     for (int p = 0; p < 8; p++)
       src_on[p] = 1;
+    reinit_pairs();
 
     // again while the links are coming up
     mc_on = 1;
@@ -2669,45 +2670,6 @@ module ltl_tb;
     wait_traffic(8'hFF, 4'hF, 2, 3000.0, "traffic after all resets");
     close_run(8'hFF);
     verdict();
-  endtask
-
-  // KEEPALIVE 0 acts as 1, so a port that hears nothing takes its link reset
-  // REPLAY_LIMIT cycles into the silence. It must take exactly one, then wait
-  // in INIT while its far end stays silent. Half the ports listen at a time.
-  task automatic silence_keepalive_zero();
-    int events [4];
-    logic [31:0] status [8];
-    logic [31:0] resets [8];
-    logic [31:0] value;
-    int p;
-    for (int half = 0; half < 2; half++) begin
-      for (int q = 0; q < 8; q++) begin
-        reg_read(q, R_STATUS, status[q]);
-        reg_read(q, R_RESETS, resets[q]);
-      end
-      for (int q = 0; q < 4; q++) begin
-        events[q] = event_open(2 * q);
-        lm_cut[2 * q + 1 - half] = 1;
-      end
-      for (int q = 0; q < 4; q++)
-        reg_write(2 * q + half, R_KEEPALIVE, 32'd0);
-      wait_ns(400.0);
-      for (int q = 0; q < 4; q++) begin
-        p = 2 * q + half;
-        reg_read(p, R_STATUS, value);
-        if (value[1:0] != 2'd1 || value[7:4] != status[p][7:4] + 4'd1 || value[12])
-          fail($sformatf("port %0d STATUS %h after a silence at KEEPALIVE 0, before %h", p, value, status[p]));
-        reg_expect(p, R_RESETS, resets[p] + 1, "LINK_RESETS after a silence at KEEPALIVE 0");
-        reg_write(p, R_KEEPALIVE, 32'd128);
-      end
-      for (int q = 0; q < 4; q++)
-        lm_cut[2 * q + 1 - half] = 0;
-      wait_all_up(8'hFF, 4000.0);
-      for (int q = 0; q < 4; q++)
-        event_close(2 * q, events[q], LOSS_SETTLE_NS);
-      for (int q = 0; q < 8; q++)
-        reg_expect(q, R_RESETS, resets[q] + 1, "LINK_RESETS at both ends after a silence at KEEPALIVE 0");
-    end
   endtask
 
   // Timeouts in the middle of a replay
@@ -2797,6 +2759,45 @@ module ltl_tb;
     src_len_max = 20;
   endtask
 
+  // KEEPALIVE 0 acts as 1, so a port that hears nothing takes its link reset
+  // REPLAY_LIMIT cycles into the silence. It must take exactly one, then wait
+  // in INIT while its far end stays silent. Half the ports listen at a time.
+  task automatic silence_keepalive_zero();
+    int events [4];
+    logic [31:0] status [8];
+    logic [31:0] resets [8];
+    logic [31:0] value;
+    int p;
+    for (int half = 0; half < 2; half++) begin
+      for (int q = 0; q < 8; q++) begin
+        reg_read(q, R_STATUS, status[q]);
+        reg_read(q, R_RESETS, resets[q]);
+      end
+      for (int q = 0; q < 4; q++) begin
+        events[q] = event_open(2 * q);
+        lm_cut[2 * q + 1 - half] = 1;
+      end
+      for (int q = 0; q < 4; q++)
+        reg_write(2 * q + half, R_KEEPALIVE, 32'd0);
+      wait_ns(400.0);
+      for (int q = 0; q < 4; q++) begin
+        p = 2 * q + half;
+        reg_read(p, R_STATUS, value);
+        if (value[1:0] != 2'd1 || value[7:4] != status[p][7:4] + 4'd1 || value[12])
+          fail($sformatf("port %0d STATUS %h after a silence at KEEPALIVE 0, before %h", p, value, status[p]));
+        reg_expect(p, R_RESETS, resets[p] + 1, "LINK_RESETS after a silence at KEEPALIVE 0");
+        reg_write(p, R_KEEPALIVE, 32'd128);
+      end
+      for (int q = 0; q < 4; q++)
+        lm_cut[2 * q + 1 - half] = 0;
+      wait_all_up(8'hFF, 4000.0);
+      for (int q = 0; q < 4; q++)
+        event_close(2 * q, events[q], LOSS_SETTLE_NS);
+      for (int q = 0; q < 8; q++)
+        reg_expect(q, R_RESETS, resets[q] + 1, "LINK_RESETS at both ends after a silence at KEEPALIVE 0");
+    end
+  endtask
+
   // Port 2's PCS output cut for good while both ends have data in flight:
   // port 3 must time out REPLAY_LIMIT times, leave UP, and multicast to the
   // other ports goes on. KEEPALIVE is set long, so that the silence rule
@@ -2823,8 +2824,6 @@ module ltl_tb;
     for (int p = 0; p < 8; p++)
       src_rate[p] = 700;
     power_up_traffic();
-    timeout_phase_sweep();
-    ack_timeout_race();
     silence_keepalive_zero();
 
     // Silence rule on every port, with KEEPALIVE 200 and REPLAY_LIMIT 3 (600
@@ -2883,6 +2882,9 @@ module ltl_tb;
       reg_write(p, R_KEEPALIVE, 32'd128);
       reg_write(p, R_LIMIT, 32'd8);
     end
+    timeout_phase_sweep();
+    ack_timeout_race();
+
     for (int p = 2; p < 4; p++) begin
       reg_write(p, R_TIMEOUT, 32'd300);
       reg_write(p, R_KEEPALIVE, 32'd1000);
