@@ -284,9 +284,9 @@ next 100 events. The odd ports are then released and every link must come up.
 Two more runs hold sweeps that place an event at each phase of a flit. The
 reset_core run, after its REINITs in a row, writes REINIT at one port of a
 pair and 0 to 220 cycles later at the other while data streams both ways, in
-40 trials. The first init flit of each new epoch is held until the far end is
-at a chosen word of its flit, and the four pairs together take every word two
-or three times at each end. The dead-link run, after its silence cases, cuts
+16 trials on each pair. The first init flit of each new epoch is held until
+the far end is at a chosen word of its flit, and each pair takes every word
+once at each end. The dead-link run, after its silence cases, cuts
 every link both ways three times for 7 timeouts at REPLAY_LIMIT 15, with
 TIMEOUT from 96 to 119 (one value for each port and round), and every port
 must replay at least 6 times in each cut. Then every port sends one-slot
@@ -495,8 +495,8 @@ checks.
    * - RTL of bd21544, in which a header takes the far epoch of a re-init a
        cycle before its other fields
      - reset_core
-     - port 1 sent a type 1 flit (seq 20, ack 17) with epoch 5 echo 1/6 after
-       flits with epoch 5 echo 1/5 and no init flit between
+     - port 3 sent a type 1 flit (seq 3, ack 255) with epoch 9 echo 1/9 after
+       flits with epoch 9 echo 1/8 and no init flit between
    * - ``ltl_link``, ``ltl_pack``, ``ltl_port`` and ``ltl_mcast`` before
        c23b4ce (Design review, F1)
      - mcast, 6 errors at offset 0
@@ -583,7 +583,7 @@ What is not checked
 * A phase between two words of the far end's flit. The NAK and re-init sweeps
   release a held flit at a word of the far end's ``tx_clk``, 1.2 ns apart, and
   reach a given core cycle only where the two clocks fall. On the RTL of
-  bd21544 one or two of the 24 NAK trials of a run and two of the 40 REINIT
+  bd21544 one or two of the 24 NAK trials of a run and four of the 64 REINIT
   trials met the one cycle in a flit that their fault needs.
 * A link started without an init flit of its own, which the model accepts.
   No run produced one (none in the REINIT trials).

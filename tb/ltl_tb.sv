@@ -2496,8 +2496,8 @@ module ltl_tb;
   // REINIT at one port of a pair and then at the other, 0 to 220 cycles later,
   // while data streams both ways. The first init flit of each new epoch is
   // held in the channel until the far end is at a chosen word of the flit it
-  // is sending, and the four pairs together step that word through the 16
-  // words of a flit two or three times at each end. The first REINIT thus
+  // is sending, and each pair steps that word through the 16 words of a flit
+  // at each end. The first REINIT thus
   // reaches the far end as a re-init at a known phase of its flits, and the
   // second one finds the link coming up or up again. The link model checks
   // that every flit keeps the epochs of its own link. A trial ends once both
@@ -2529,11 +2529,11 @@ module ltl_tb;
       held_a = lm_held[a];
       held_b = lm_held[b];
       lm_hold_epoch[a] = (int'(lm_epoch[a]) + 1) % 16;
-      lm_hold_word[a] = (4 * t + q) % 16;
+      lm_hold_word[a] = (5 * t + 4 * q) % 16;
       mg_at(start, 1, a, R_CTRL, 32'd1, unused, err);
       lm_expect_init_after[a] = $realtime + 40.0;
       lm_hold_epoch[b] = (int'(lm_epoch[b]) + 1) % 16;
-      lm_hold_word[b] = (4 * t + q + 8) % 16;
+      lm_hold_word[b] = (5 * t + 4 * q + 8) % 16;
       mg_at(start + delta, 1, b, R_CTRL, 32'd1, unused, err);
       lm_expect_init_after[b] = $realtime + 40.0;
       inits_a = lm_inits[a];
@@ -2555,7 +2555,7 @@ module ltl_tb;
   endtask
 
   task automatic reinit_pairs();
-    localparam int TRIALS = 10;
+    localparam int TRIALS = 16;
     int held [4];
     longint direct;
     wait_traffic(8'hFF, 4'hF, 1, 3000.0, "traffic before the REINIT pairs");
