@@ -300,10 +300,10 @@ Results
 The twelve runs pass in the mutant runs (see Mutants), in 22.4 s of simulation
 at the top and 23.3 s in the partition (``rtl_simulation_s``) of the 40 s
 allowed, on a shared machine. The register run is the longest, with 102 us of
-simulated time. The NAK, timeout and re-init sweeps of cffe015 add about
-2.0 s to the four runs that hold them (errors twice, reset_core and
-deadlink), each timed alone on the RTL of ac698c6, and ``signoff run
-signoff/ltl_port.toml --only design,bench`` on that RTL gave 23.7 s.
+simulated time. The NAK, timeout and re-init sweeps add about 2.0 s of CPU
+time to the four runs that hold them (errors twice, reset_core and deadlink),
+each timed alone on the RTL of ac698c6, and ``signoff run
+signoff/ltl_port.toml --only design,bench`` on that RTL gave 23.4 s.
 
 .. list-table:: Bench figures of the partition's recorded sign-off, bench of 21aad6e, RTL of c23b4ce (Gb/s)
    :header-rows: 1
@@ -479,7 +479,7 @@ checks.
      - errors, shifted copy
      - port 0 did not replay by 3862.5 ns after its acknowledges stopped
    * - RTL of bd21544, in which the send pointer steps a cycle after the
-       flit start (bench of cffe015, test sequence compiled at -O0)
+       flit start (present bench, test sequence compiled at -O0)
      - errors (both), deadlink
      - port 6 restarted at data flit 225 after flit 229, and flit 224 had
        not been acknowledged to it when the restart started
