@@ -257,3 +257,76 @@ Found in closure
        top's seventh route, routed and signed off on the partition's views at
        520 ps, gives SIGNOFF PASS with setup +14.0 ps at SS.
 
+
+Found by tests from the ports
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - T1
+     - A NAK or a timeout applied in the cycle a data flit starts moved the
+       send pointer back, and the start's increment, registered a cycle
+       late, then moved it one past the restart. The replay began at s+1, and
+       s went out again only by the timeout. An ack past the send pointer in
+       that cycle left the pointer beyond the last packed flit, so stale
+       window entries were sent.
+     - serious
+     - The send pointer steps in the start's own cycle, so that a restart or
+       an ack move decided then wins (Partition, Retry window).
+     - The link model's restart checks in every bench run; bench runs
+       ``errors`` (NAKs held to each word of a flit) and ``deadlink``
+       (TIMEOUT stepped over a flit time, and an ack held until its flit's
+       timeout).
+   * - T2
+     - An epoch that repeats the one the far end holds (0 after a core reset,
+       or after 16 link resets) was ignored by a far end that is UP, and the
+       link stayed down.
+     - serious
+     - A port that is UP takes a good init flit of its held far epoch without
+       echo as a new far link (Interface, Bringing the link up).
+     - Bench run ``reset_core`` (init flits of the held epoch without echo,
+       16 REINITs in a row); message model ``link_no_echo_reinit`` fails as
+       expected.
+       Epoch reuse while flits that name the epoch are still on the line is
+       not covered by any rule (Protocol models).
+   * - T3
+     - A far re-init judged one cycle before a data flit's header gave that
+       old-link flit the new link's echo, so a far end that already held the
+       port's epoch could accept it.
+     - serious
+     - The header takes the far epoch a cycle late, together with the
+       protocol reset of the re-init, so every header is wholly of one link
+       (Partition, Framer).
+     - The link model's check that every data and control flit of one link
+       has the same epoch and echo; bench run ``reset_core`` (REINITs at both
+       ends of a pair 0 to 220 cycles apart, 64 trials).
+   * - T4
+     - Going UP made no header update due, so after a REINIT on an idle link
+       the far end stayed in INIT until the next keepalive.
+     - moderate
+     - Going UP makes a header update due.
+     - Bench run ``deadlink`` (first echo after going UP within 250 ns).
+   * - T5
+     - Case analysis held scan_en at a constant in every mode, so no mode
+       timed its paths into the SE pins of the scan flops and clock gates.
+     - moderate
+     - Shift mode leaves scan_en free at both levels, with its budget on each
+       flop's own clock.
+     - Sign-off timing in shift mode at both levels.
+   * - T6
+     - The framer counted one read per core cycle in which the synchronized
+       read pointer changed. Two Gray steps in one sample lost a read for
+       good, and the framer then stopped starting flits.
+     - serious
+     - The count is the number of Gray steps since the last sample, and each
+       pointer crossing is bounded to 200 ps, which depth 6's pacing allows
+       (Partition, Pacing of the transmit FIFO). Depth 4 is left open.
+     - Own check ``own-cdc`` (bit 0 of the read pointer 400 ps late, depths
+       4 and 6).
