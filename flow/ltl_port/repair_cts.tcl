@@ -18,6 +18,18 @@ report_tns
 report_wns
 report_worst_slack -min
 
+# scan enable hold
+# The constraints hold scan_en low, so the repair above leaves its paths into the SE
+# pins alone. Shift mode times them from the mean clock arrival like any input, so
+# their hold is repaired here with the case analysis lifted. Their setup has the
+# whole shift period and is left out meanwhile.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
+unset_path_exceptions -setup -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -min
+
 # legalize the repair buffers and resized cells
 detailed_placement
 check_placement -verbose
