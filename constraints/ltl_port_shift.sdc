@@ -65,15 +65,8 @@ set_input_delay {*}$rx -min 0 -add_delay [get_ports scan_en]
 
 # scan_en has a budget on each clock, so its paths also reach the flops of the other
 # two clocks, where the crossing bounds below would hold them to the core period.
-# They get the shift period instead, as at their own clock.
-foreach launch {core_clk tx_clk rx_clk} {
-    foreach capture {core_clk tx_clk rx_clk} {
-        if {$launch ne $capture} {
-            set_max_delay 10000 -ignore_clock_latency -from [get_clocks $launch] -through [get_ports scan_en] \
-                -to [get_clocks $capture]
-        }
-    }
-}
+# Every path from it is held to the shift period instead, as at its own clock.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
 
 # clock crossings
 # The functional crossings reach D pins in shift too. They keep the functional

@@ -90,14 +90,8 @@ foreach n {0 1 2 3 4 5 6 7} {
 
 # scan_en has a budget on each clock, so its paths also reach the flops of the other
 # sixteen clocks, where the crossing bounds below would hold them to the core period.
-# They get the shift period instead, as at their own clock.
-foreach launch [all_clocks] {
-    foreach capture [all_clocks] {
-        if {[get_name $launch] ne [get_name $capture]} {
-            set_max_delay 10000 -ignore_clock_latency -from $launch -through [get_ports scan_en] -to $capture
-        }
-    }
-}
+# Every path from it is held to the shift period instead, as at its own clock.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
 
 # port crossings, seen only when the partitions are read flat
 # Inside each partition the PCS FIFOs, the link reset and the tx and rx resets cross

@@ -29,14 +29,6 @@ foreach line [split $log "\n"] {
     }
 }
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave
-# the gated flops unclocked in shift. Holding the flops' own SE pins instead gives the
-# same shift paths with the clock gates open.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
-}
-
 if {![check_setup -verbose]} {
     fail "$mode: check_setup reports unconstrained or unclocked logic"
 }
