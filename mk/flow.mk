@@ -103,8 +103,9 @@ port-route: port-grt
 	$(MAKE) --no-print-directory $(PORT_REPORTS)/5_route_summary.txt
 
 # final database, netlist and GDS, then the ECO on it and the final report and GDS
-# again. The ECO runs once for each route, or when its script changes.
-PORT_ECO_FILES := flow/ltl_port/eco.tcl flow/ltl_port/eco_apply.tcl flow/common/slew_pins.tcl $(wildcard $(PORT_RESULTS)/route.stamp)
+# again. The ECO runs again whenever a stage before it or its own script changes.
+PORT_ECO_FILES := flow/ltl_port/eco.tcl flow/ltl_port/eco_apply.tcl flow/common/slew_pins.tcl \
+    $(wildcard $(PORT_RESULTS)/flow.stamp $(PORT_RESULTS)/cts.stamp $(PORT_RESULTS)/route.stamp)
 port-final: port-route
 	$(port_run) finish
 	$(MAKE) --no-print-directory $(PORT_RESULTS)/eco.stamp
