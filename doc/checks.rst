@@ -363,10 +363,11 @@ The top's and the flat figures are from the ``make own-*`` targets on the
 seventh route's database after the three rounds of its ECO stage, with
 sign-off's SPEF of that database from its whole run (run record ltl_top:
 seventh route), which was built on the earlier partition layout (run record
-ltl_port: crossbar budget). The partition's own figures are from the second
-clean build's layout at 0c379cc (run record Clean builds); on the earlier layout
-they were hold buffers 7.91% (6,817), SLVT 3.29% and ``core_clk`` 230.5 ps and
-31.4 ps, and the flat and view-error figures below still use that layout.
+ltl_port: crossbar budget). The partition's own figures are from the layout of
+the link repairs (run record Link repairs layout), on which the top has not
+been rebuilt yet; on the earlier layout they were hold buffers 7.91% (6,817),
+SLVT 3.29% and ``core_clk`` 230.5 ps and 31.4 ps, and the flat and view-error
+figures below still use that layout.
 
 .. list-table::
    :header-rows: 1
@@ -381,14 +382,14 @@ they were hold buffers 7.91% (6,817), SLVT 3.29% and ``core_clk`` 230.5 ps and
      - 52.15%, 4.0000 (911.520 x 227.880 um), widest channel 9.990 um
      - pass
    * - cell shares, partition
-     - hold buffers 7.70% (4,889), SLVT 3.46%
+     - hold buffers 6.80% (4,282), SLVT 3.52%
      - pass
    * - cell shares, top
      - hold buffers 7.69% (4,077), SLVT 1.04%
      - pass
    * - clock tree, partition
-     - core_clk 230.2 ps, skew 30.2 ps; tx_clk 87.5 and 7.5 ps; rx_clk 167.5
-       and 20.0 ps
+     - core_clk 231.2 ps, skew 33.0 ps; tx_clk 86.4 and 8.6 ps; rx_clk 166.5
+       and 24.4 ps
      - pass
    * - clock tree, top
      - partition pins 313.2 ps, top skew 62.1 ps

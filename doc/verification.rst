@@ -313,15 +313,16 @@ without.
 Results
 -------
 
-The twelve runs pass in the mutant runs (see Mutants), in 22.4 s of simulation
-at the top and 23.3 s in the partition (``rtl_simulation_s``) of the 40 s
-allowed, on a shared machine. The register run is the longest, with 102 us of
+The twelve runs pass in the mutant runs (see Mutants), in 25.7 s of simulation
+at the top and 25.8 s in the partition (``rtl_simulation_s``) of the 40 s
+allowed, in CI's function runs on the RTL and bench of dbcbff4 on a shared
+machine. The register run is the longest, with 102 us of
 simulated time. The NAK, timeout and re-init sweeps add about 2.0 s of CPU
 time to the four runs that hold them (errors twice, reset_core and deadlink),
 each timed alone on the RTL of ac698c6, and ``signoff run
 signoff/ltl_port.toml --only design,bench`` on that RTL gave 23.4 s.
 
-.. list-table:: Bench figures of the partition's recorded sign-off, bench of 21aad6e, RTL of c23b4ce (Gb/s)
+.. list-table:: Bench figures of the partition's recorded sign-off, bench and RTL of a4c5c77 (Gb/s)
    :header-rows: 1
 
    * - figure
@@ -386,8 +387,8 @@ Mutants
 ~~~~~~~
 
 ``make function`` runs ``signoff run ... --only
-lock,design,bench,coverage,mutants`` at both levels. The latest draws, with
-``-j 4`` on the RTL of c23b4ce and the bench of 2abd475, pass both levels'
+lock,design,bench,coverage,mutants`` at both levels. The latest draws, in CI's
+function runs (``-j 8``) on the RTL and bench of dbcbff4, pass both levels'
 bars.
 
 .. list-table::
@@ -400,11 +401,11 @@ bars.
    * - ``signoff/ltl_top.toml``
      - 30 of 30
      - 20 of 20 (one equivalent mutant redrawn)
-     - 547 s
+     - 575 s
    * - ``signoff/ltl_port.toml``
      - 28 of 30
      - 17 of 20
-     - 399 s
+     - 483 s
 
 The handshake copy catches ``ltl_link.sv:134``, which starts INIT one or two
 cycles early, in every run at power-up (credited to ``test=reset_all``). The
@@ -431,13 +432,13 @@ with the survivors below and this mutant credited to ``test=onevc``.
      - why it survives
    * - ``ltl_pack.sv:337`` and ``ltl_unpack.sv:47``, clock-gate enables
      - wider enables than needed (judged from the RTL)
-   * - ``ltl_txframe.sv:114``, ``flit_seq`` reset
+   * - ``ltl_txframe.sv:120``, ``flit_seq`` reset
      - a redundant reset (judged from the RTL)
    * - ``ltl_link.sv:179``, ``drain_cycles != 2'd3`` stuck at 0
      - the receive FIFO's reader leaves reset two cycles later and reads the
        same words. Against the twelve runs it changed no header,
        ``xbi_ready`` or ``xbe_abort``.
-   * - ``ltl_txframe.sv:125``, ``link_state == LINK_UP`` stuck at 1 in
+   * - ``ltl_txframe.sv:129``, ``link_state == LINK_UP`` stuck at 1 in
        ``sender_wants``
      - opens a data path that is never used in INIT (judged from the RTL)
 

@@ -78,3 +78,7 @@ ltl_top,second clean build placement (partition views of 0c379cc),c23b4ce,placem
 ltl_top,second clean build global route (before the detailed route session's repair),c23b4ce,global route,-40.5,-101.7,-11.0,0,,,runs/clean_build.rst
 ltl_port,second clean build: ECO slew step on its routed database (signoff --only electrical and slack),c23b4ce,sign-off electrical and slack only (PASS),9.1,0,1.8,0,0,6277.7,runs/clean_build.rst
 ltl_top,seventh route ECO first round with the constraints read after both corners' extraction (repair only; not adopted),c23b4ce,ECO repair (hold endpoint still -7.67 ps),0.0,0,-7.67,,,,runs/ltl_top/seventh_route.rst
+ltl_port,link repairs first route (scan_en free in shift; sign-off stopped after slack),ac698c6,sign-off (slack: shift hold -23.7 ps at FF on 23 SE pins),29.4,0,-23.7,0,,,runs/link_repairs.rst
+ltl_port,link repairs with the scan_en hold repair at the clock tree: whole sign-off with --record,ac698c6,sign-off (SIGNOFF PASS: 27 checks),27.6,0,4.9,0,0,6212.9,runs/link_repairs.rst
+ltl_top,link repairs placement (partition views of a4c5c77),c23b4ce,placement,-61.3,-496.9,,,,,runs/link_repairs.rst
+ltl_top,link repairs clock tree (after the stage's repair),c23b4ce,clock tree,-52.3,,2.75,,,,runs/link_repairs.rst

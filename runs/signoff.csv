@@ -5,19 +5,19 @@ ltl_port,bench_onevc_payload_gbps,92.97
 ltl_port,bench_payload_gbps,92.95
 ltl_port,bench_steady_from_ns,1438.5
 ltl_port,bench_steady_to_ns,5438.5
-ltl_port,cell_area_um2,6277.74
+ltl_port,cell_area_um2,6212.92
 ltl_port,core_area_um2,9550.48
 ltl_port,die_area_um2,10088.2
-ltl_port,excepted_endpoints,1100
-ltl_port,exceptions,18
-ltl_port,hold_slack_ns,0.001841
-ltl_port,max_delays_ns,0.941
+ltl_port,excepted_endpoints,42999
+ltl_port,exceptions,22
+ltl_port,hold_slack_ns,0.004852
+ltl_port,max_delays_ns,11.141
 ltl_port,period_ns,0.941
-ltl_port,power_mw,14.2364
-ltl_port,setup_slack_ns,0.00912
-ltl_port,synth_cells,30706
-ltl_port,timed_endpoints,36266
-ltl_port,wire_length_um,214109
+ltl_port,power_mw,14.2101
+ltl_port,setup_slack_ns,0.027636
+ltl_port,synth_cells,30672
+ltl_port,timed_endpoints,45089
+ltl_port,wire_length_um,214387
 ltl_top,bench_link_gbps,106.23
 ltl_top,bench_mcast_payload_gbps,92.95
 ltl_top,bench_onevc_payload_gbps,92.97

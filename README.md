@@ -9,30 +9,25 @@ against credits on four virtual channels. The design is in ASAP7 at a
 top `ltl_top` with the 16 window SRAMs, the multicast fork and the management
 decoder.
 
-![Routed top](runs/ltl_top/ltl_top_routed.png)
+![Routed partition ltl_port](runs/ltl_port/link_repairs_layout.png)
 
 ## Targets and results
 
 Figures are from the runs named beside them; the runs table is
-[runs/runs.csv](runs/runs.csv). The partition's figures come from the second
-clean build's layout (RTL of c23b4ce, flow of 0c379cc: the clock tree's hold
-repair with the kit's delay cells and the ECO's slew step, at eight threads), its
-own checks and its whole `signoff run --record` (SIGNOFF PASS, recorded in
-runs/signoff.csv): see [the clean builds record](runs/clean_build.rst). The top's figures come from its seventh route (top RTL c23b4ce, the fourth
-route's placement, clock tree onward with the flow of 18ae728 on the partition's
-final views of the earlier partition layout, that of [the crossbar budget
-record](runs/ltl_port/crossbar_budget.rst), at eight threads) and its ECO stage in three rounds (the slew step
-of 8656000, the hold round of dac4a98 and a hold round with the partition's views
-taken early by their error), from the whole `signoff run
-signoff/ltl_top.toml --record -j 10` on that database (SIGNOFF PASS, figures in
-runs/signoff.csv) and from the top's and flat own checks on it: see [the seventh
-route record](runs/ltl_top/seventh_route.rst). Earlier routes are in the
-[sixth](runs/ltl_top/sixth_route.rst), [fifth](runs/ltl_top/fifth_route.rst),
-[fourth](runs/ltl_top/fourth_route.rst) and [third](runs/ltl_top/third_route.rst)
-route records and [the partition edges record](runs/ltl_top/partition_edges.rst).
-Bench, coverage and mutant figures are from those whole runs of both levels on
-the RTL of c23b4ce, the partition's with the bench of 0c379cc (whose one-VC run
-also starts bursts while the sender is busy) and the top's with that of 21aad6e.
+[runs/runs.csv](runs/runs.csv). The partition's figures come from the layout of
+the link repairs (RTL of ac698c6, flow of a4c5c77, shift constraints of
+dbcbff4, from an empty build folder at eight threads), its own checks and its
+whole `signoff run --record` (SIGNOFF PASS, recorded in runs/signoff.csv): see
+[the link repairs record](runs/link_repairs.rst). The top has not been rebuilt
+on this partition past its clock tree. The top rows marked "seventh route" are
+the top built on the earlier partition RTL (c23b4ce) and layout, and are
+superseded: see [the seventh route record](runs/ltl_top/seventh_route.rst), and
+for earlier routes the [sixth](runs/ltl_top/sixth_route.rst),
+[fifth](runs/ltl_top/fifth_route.rst), [fourth](runs/ltl_top/fourth_route.rst)
+and [third](runs/ltl_top/third_route.rst) route records, [the partition edges
+record](runs/ltl_top/partition_edges.rst) and [the clean builds
+record](runs/clean_build.rst). Bench, coverage and mutant figures are from CI's
+function runs of both levels on dbcbff4 and the partition's whole sign-off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,19 +36,22 @@ also starts bursts while the sender is busy) and the top's with that of 21aad6e.
 | one VC alone, multicast alone | full payload rate | 92.97 and 92.95 Gb/s | bench `onevc`, `mcast` |
 | coverage | 90% of lines and branches | 100% at both levels | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | partition 28 and 17, top 30 and 20 | `signoff run --only mutants` |
-| partition cells | 26,000 planned, 52,000 ceiling | 30,706 at synthesis, 37,057 placed | `make port-final`, `signoff run` (placement) |
+| partition cells | 26,000 planned, 52,000 ceiling | 30,672 at synthesis, 36,396 placed | `make port-final`, `signoff run` (placement) |
 | partition outline | 4:1, 56% at the start, frozen at 10,100 um2 | 200.88 x 50.22 um (10,088 um2), 55.83% | `make own-utilization-port` |
-| partition setup and hold, extracted | slack at least 0 | setup +9.1 ps at SS, hold +1.8 ps at FF | `signoff run --record` whole |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks pass, gatesim included, and the record written) | `signoff run --record` whole |
-| partition IR drop | its 0.5% share of 3% | 0.39% (2.75 mV) | `signoff run` (ir) |
-| partition clock insertion | latest flop within 275 ps of its pin | core 230.2, tx 87.5, rx 167.5 ps | `make own-clock-tree-port` |
-| partition skew | core 35 ps, tx and rx 80 ps | 30.2, 7.5, 20.0 ps | `make own-clock-tree-port` |
-| hold buffers, partition | under 8% of cell area | 7.70% (4,889) | `make own-cell-shares-port` |
-| SLVT cells, partition | at most 25% | 3.46% | `make own-cell-shares-port` |
-| scan shift, partition | every chain flushes | 6 of 6 chains (8,751 stages) | `make own-scan-port` |
+| partition setup and hold, extracted | slack at least 0 | setup +27.6 ps at SS, hold +4.9 ps at FF, both modes | `signoff run --record` whole |
+| scan_en in shift, partition | 40% of the period | timed in shift: setup met, hold +4.9 ps at FF over all endpoints | `signoff run` (slack) |
+| TX FIFO pointer crossings | within the pacing's 415 ps at depth 6 | 200 ps each: +29.2 ps at SS; depth 4 open | `signoff run` (slack), `make own-cdc` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks pass, gatesim included, and the record written) | `signoff run --record` whole |
+| partition IR drop | its 0.5% share of 3% | 0.39% (2.73 mV), power 14.21 mW | `signoff run` (ir) |
+| partition clock insertion | latest flop within 275 ps of its pin | core 231.2, tx 86.4, rx 166.5 ps | `make own-clock-tree-port` |
+| partition skew | core 35 ps, tx and rx 80 ps | 33.0, 8.6, 24.4 ps | `make own-clock-tree-port` |
+| hold buffers, partition | under 8% of cell area | 6.80% (4,282) | `make own-cell-shares-port` |
+| SLVT cells, partition | at most 25% | 3.52% | `make own-cell-shares-port` |
+| scan shift, partition | every chain flushes | 6 of 6 chains (8,755 stages) | `make own-scan-port` |
+| TX FIFO read count | no read lost when two Gray steps meet one sample | 6,400 of 6,400 reads at depths 4 and 6, bit 0 of the pointer 400 ps late | `make own-cdc` |
 | top outline | 4:1, 52% at the start, channels at most 10 um, frozen at 207,800 um2 | 911.52 x 227.88 um (207,718 um2), 52.0%, 9.99 um | `make top-floorplan` |
-| top setup at placement | within about 5% (-47 ps) | fourth route's placement, kept by the fifth to seventh routes: core_clk -111.9 ps, 43 endpoints (miss; the routed top passes setup) | `make top-place` |
-| top setup after the clock tree | slack at least 0 | fifth route's tree: -59.0 ps, hold +4.1 ps (miss; the seventh route built its tree again) | `make top-cts` |
+| top setup at placement | within about 5% (-47 ps) | on this partition: -61.3 ps, 28 endpoints (miss); seventh route (fourth route's placement): -111.9 ps, 43 endpoints (miss) | `make top-place` |
+| top setup after the clock tree | slack at least 0 | on this partition: -52.3 ps, hold +2.75 ps (miss; later stages repair); fifth route's tree: -59.0 ps | `make top-cts` |
 | top global route | no overflow | seventh route: 0, with keep-outs beside the M7 straps and at the partitions' side edges (third route 6,756) | `make top-grt` |
 | top setup and hold before detailed routing | slack at least 0 | seventh route: setup -10.6 ps, hold -16.9 ps at global-route parasitics (miss; closed by the ECO stage) | `make top-route` |
 | top partition clock pins | 320 ps (split of the 595 ps) | seventh route: latest 313.2 ps (318.6 ps flat) | `make own-clock-tree-top` |
@@ -73,80 +71,66 @@ also starts bursts while the sender is busy) and the top's with that of 21aad6e.
 
 ## Status
 
-Both levels give SIGNOFF PASS, and every own check passes, on the databases that
-the table gives. The partition of the second clean build passed its whole
-`signoff run --record` (26 checks and the record) and all its own checks, with
-hold buffers at 7.70%. The top's seventh route, on the earlier partition layout,
-passed its whole `signoff run` (29 checks) after its three-round ECO stage, with
-the skew schedule met, hold buffers at 7.69% and flat timing met at every corner
-and mode. `signoff/pending` is empty. The release waits for the clean `make
-signoff` to finish its top (see [the clean builds record](runs/clean_build.rst)).
+The partition is signed off on the layout of the link repairs: its whole
+`signoff run --record` gave SIGNOFF PASS (27 checks and the record), and every
+own check of the partition passes. The top is not signed off on it. The top
+was started on the partition's views and had finished its clock tree stage
+(-52.3 ps, hold +2.75 ps), with global routing, the detailed route, the three
+ECO rounds, its sign-off and the top's and flat own checks still to run. The
+top's earlier figures (seventh route, SIGNOFF PASS) are of the earlier
+partition RTL and are superseded.
 
-The first clean build (57ee7ed) gave a new partition layout from the same
-netlist, with SIGNOFF PASS but hold buffers at 8.00% against under 8%. Hold
-repair had BUFx2 alone, since the platform's `*xp*` dont-use pattern bars the
-kit's delay cells, so the partition's clock-tree repair now may use `HB1xp67` to
-`HB4xp67` (9c70415: 7.70%). The second clean build then failed sign-off's slew
-limit by 0.5 ps on one net, so the partition's ECO gained a slew step (0c379cc:
-the driver becomes its LVT twin). The second build went on from its routed
-partition at 0c379cc, with every later stage redone: the partition then passed,
-and its top placed at -16.2 ps (3 endpoints), within the placement target that
-the fourth route's placement (-111.9 ps, below) missed. The first build's top
-had placed at -32.4 ps.
+The link repairs mend four faults of the partition's link logic and two of the
+constraints, found by tests written from the ports (Design review, Found by
+tests from the ports): the send pointer stepped a cycle after a flit started,
+so a restart in that cycle began one flit late; an epoch equal to the one the
+far end held left the link down; a far re-init one cycle before a header gave
+an old-link flit the new link's echo; going UP made no header update due;
+scan_en was timed in no mode; and the TX FIFO lost a read when two Gray steps
+of its read pointer met one sample. Each has a test that fails on the RTL of
+bd21544 and passes on ac698c6 (Verification). Shift mode now leaves scan_en
+free at both levels, and the clock tree stage repairs its hold.
 
 RTL freeze is declared at commit a59b606: the partition's RTL as of 0204ad7, with
 an outline of 200.88 x 50.22 um (10,088 um2), which the limits hold as a goal.
-Later RTL changes need a reason from a report, a review or a failing test. Two
-have been made. The top's multicast fork was split into a central queue and a
-queue per column (75eff43), because its pop loop crossed the die twice in a
-cycle. The review of that split found that a port could take a multicast slot
-in the first cycle of its link reset, so `mc_ready` now falls with `link_up`
-and each column removes a port on `link_up` itself (c23b4ce). Both are in the
-Design review's table, and the partition was hardened and signed off again.
+Later RTL changes need a reason from a report, a review or a failing test. Three
+have been made: the top's multicast fork split into a central queue and a queue
+per column (75eff43), `mc_ready` falling with `link_up` (c23b4ce), and the link
+repairs (ac698c6). All are in the Design review's tables.
 
-Closed: the specification, interface and review table; the protocol models; the
-reference model; the RTL of both levels; the bench, with 100% line and branch
-coverage at both levels; the partition through GDS and sign-off at the 520 ps
-crossbar budget; the partition's timing views with their arcs corrected against
-flat timing; the top through GDS, its ECO stage and sign-off (setup, hold, slew,
-routing within M7, LVS, DRC, IR drop 1.95%); the skew schedule; clock insertion
-and skew at both levels and flat; flat timing; hold-buffer and SLVT shares; scan
-at both levels; four-state reset; the hand-off target (`make handoff`) and the
-Integration notes.
+Closed: the specification, interface and review tables; the protocol models,
+with epoch reuse by a core reset and by wrap; the reference model; the RTL of
+both levels; the bench, with 100% line and branch coverage at both levels; the
+partition through GDS, its ECO stage, hand-off views and sign-off; clock
+insertion and skew, hold-buffer and SLVT shares, scan and the read count in the
+partition; four-state reset; the Integration notes.
 
 Open:
 
-- The clean `make signoff` has not finished its top, so the README's table has
-  not been compared with one. The top's figures come from stage-by-stage runs in
-  one build folder on the earlier partition layout; the ECO rounds of the
-  seventh route were run by hand with the stage's commands (run record "ltl_top:
-  seventh route"). The top's figures in runs/signoff.csv are the seventh
-  route's.
-- Top setup after placement: -111.9 ps against about -47 ps on the fourth route's
-  placement, which the later routes kept. The routed top passes setup.
+- The top on this partition: global route, detailed route, ECO, sign-off, the
+  skew schedule, flat timing, clock and scan own checks, and the hand-off.
+  `make signoff` has not been run whole on this commit.
+- Top setup after placement: -61.3 ps against about -47 ps (the earlier clean
+  builds placed at -16.2 and -32.4 ps). The top has passed setup after its ECO
+  on earlier layouts.
+- `PCS_FIFO_DEPTH` 4, accepted by the specification but not built, does not hold
+  line rate with the pointer flops' clock-to-output at SS (listed in
+  `signoff/pending`; Partition, Pacing of the transmit FIFO).
+- Epoch reuse while flits that name the epoch are still on the line, such as a
+  core reset within a flight time of the link coming up, is covered by no link
+  rule (Protocol models).
 - `eco_repair.tcl` reads the constraints twice in one session, and the first
-  ECO round left one hold endpoint to the second; reading them after both
-  corners' extraction did not change that (run record "ltl_top: seventh route").
-  It also repeats helpers of `clock_rebalance.tcl`.
-- Mutant survivors are listed with their reasons in the Verification document.
-  The window flag mutant of `ltl_retry` is caught by the one-VC run's burst
-  intake check, now also with bursts that start while the sender is busy.
-- Runs may not repeat across checkout folders. Two clean builds in one folder
-  gave the same partition stage by stage, while the signed-off layout, built in
-  another folder from a netlist that differed only in its source-path
-  attributes, parted from them at the repair after placement. The folder is the
-  likely cause; no run has tested it.
+  ECO round left one hold endpoint to the second on the seventh route. It also
+  repeats helpers of `clock_rebalance.tcl`.
+- Mutant survivors are listed with their reasons in the Verification document,
+  and the bench's weaknesses under What is not checked there.
+- Runs may not repeat across checkout folders. No run has tested it.
 
 ## Release
 
-Release 1.0 has not been made. The clean `make signoff` that the README's table
-must match has not finished its top, and the release waits for it. On the
-earlier partition layout and the seventh route, `signoff run --release` passed at
-both levels (commit 078aa75: the top with 30 checks, the partition with 28), and
-`make handoff` wrote their views (GDS, LEF, Liberty and SPEF per corner,
-netlists, stand-alone SDC per mode and corner with timing reports, every check
-met) into `build/handoff`. The partition's recorded figures are now the clean
-build's, so those views are superseded once its top is signed off.
+Release 1.0 has not been made: the top is not signed off on the partition of
+the link repairs. The views that `signoff run --release` and `make handoff`
+gave at commit 078aa75 are of the earlier partition RTL and are superseded.
 
 ## Building and testing
 
