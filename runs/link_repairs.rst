@@ -153,6 +153,9 @@ The top was started on the partition's views as soon as they were written. Its
 placement read -61.3 ps at SS on 28 endpoints, outside the placement target
 of about -47 ps (the clean builds placed at -16.2 and -32.4 ps), and the clock
 tree stage's repair left -52.3 ps and hold +2.75 ps. Its new scan_en hold
-repair found 1,233 endpoints and inserted 23 buffers. Global routing, the
-detailed route, the three ECO rounds and the top's sign-off had not been run
+repair found 1,233 endpoints and inserted 23 buffers. Global routing ended
+without overflow, at -19.6 ps of setup and -8.33 ps of hold at global-route
+parasitics before the detailed route session's repair (the second clean build
+read -40.5 and -11.0 ps there, the seventh route -10.6 and -16.9 ps). The
+detailed route, the three ECO rounds and the top's sign-off had not finished
 when this record was written, so the top is not signed off on this partition.

@@ -82,3 +82,4 @@ ltl_port,link repairs first route (scan_en free in shift; sign-off stopped after
 ltl_port,link repairs with the scan_en hold repair at the clock tree: whole sign-off with --record,ac698c6,sign-off (SIGNOFF PASS: 27 checks),27.6,0,4.9,0,0,6212.9,runs/link_repairs.rst
 ltl_top,link repairs placement (partition views of a4c5c77),c23b4ce,placement,-61.3,-496.9,,,,,runs/link_repairs.rst
 ltl_top,link repairs clock tree (after the stage's repair),c23b4ce,clock tree,-52.3,,2.75,,,,runs/link_repairs.rst
+ltl_top,link repairs global route (before the detailed route session's repair),c23b4ce,global route,-19.6,-351.2,-8.33,0,,,runs/link_repairs.rst

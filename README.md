@@ -19,7 +19,7 @@ the link repairs (RTL of ac698c6, flow of a4c5c77, shift constraints of
 dbcbff4, from an empty build folder at eight threads), its own checks and its
 whole `signoff run --record` (SIGNOFF PASS, recorded in runs/signoff.csv): see
 [the link repairs record](runs/link_repairs.rst). The top has not been rebuilt
-on this partition past its clock tree. The top rows marked "seventh route" are
+on this partition past its global route. The top rows marked "seventh route" are
 the top built on the earlier partition RTL (c23b4ce) and layout, and are
 superseded: see [the seventh route record](runs/ltl_top/seventh_route.rst), and
 for earlier routes the [sixth](runs/ltl_top/sixth_route.rst),
@@ -52,8 +52,8 @@ function runs of both levels on dbcbff4 and the partition's whole sign-off.
 | top outline | 4:1, 52% at the start, channels at most 10 um, frozen at 207,800 um2 | 911.52 x 227.88 um (207,718 um2), 52.0%, 9.99 um | `make top-floorplan` |
 | top setup at placement | within about 5% (-47 ps) | on this partition: -61.3 ps, 28 endpoints (miss); seventh route (fourth route's placement): -111.9 ps, 43 endpoints (miss) | `make top-place` |
 | top setup after the clock tree | slack at least 0 | on this partition: -52.3 ps, hold +2.75 ps (miss; later stages repair); fifth route's tree: -59.0 ps | `make top-cts` |
-| top global route | no overflow | seventh route: 0, with keep-outs beside the M7 straps and at the partitions' side edges (third route 6,756) | `make top-grt` |
-| top setup and hold before detailed routing | slack at least 0 | seventh route: setup -10.6 ps, hold -16.9 ps at global-route parasitics (miss; closed by the ECO stage) | `make top-route` |
+| top global route | no overflow | on this partition: 0; seventh route: 0, with keep-outs beside the M7 straps and at the partitions' side edges (third route 6,756) | `make top-grt` |
+| top setup and hold before detailed routing | slack at least 0 | on this partition: setup -19.6 ps, hold -8.33 ps at global-route parasitics before the route stage's repair (miss); seventh route: -10.6 and -16.9 ps (closed by the ECO stage) | `make top-route` |
 | top partition clock pins | 320 ps (split of the 595 ps) | seventh route: latest 313.2 ps (318.6 ps flat) | `make own-clock-tree-top` |
 | top clock skew | 65 ps share at the top (100 ps flat) | seventh route: 62.1 ps over 4,614 registers and the 8 partitions | `make own-clock-tree-top` |
 | top detailed route | no violation, within M7 | seventh route: within M7; 5 violations, all in the edge keep-outs, then 0 after each later ECO round; sign-off's routing check passes | `make top-final`, `make top-eco`, `signoff run` (routing) |
@@ -74,9 +74,10 @@ function runs of both levels on dbcbff4 and the partition's whole sign-off.
 The partition is signed off on the layout of the link repairs: its whole
 `signoff run --record` gave SIGNOFF PASS (27 checks and the record), and every
 own check of the partition passes. The top is not signed off on it. The top
-was started on the partition's views and had finished its clock tree stage
-(-52.3 ps, hold +2.75 ps), with global routing, the detailed route, the three
-ECO rounds, its sign-off and the top's and flat own checks still to run. The
+was started on the partition's views and had finished its global route without
+overflow (-19.6 ps, hold -8.33 ps before the route stage's repair), with the
+detailed route, the three ECO rounds, its sign-off and the top's and flat own
+checks still to run. The
 top's earlier figures (seventh route, SIGNOFF PASS) are of the earlier
 partition RTL and are superseded.
 
@@ -107,7 +108,7 @@ partition; four-state reset; the Integration notes.
 
 Open:
 
-- The top on this partition: global route, detailed route, ECO, sign-off, the
+- The top on this partition: detailed route, ECO, sign-off, the
   skew schedule, flat timing, clock and scan own checks, and the hand-off.
   `make signoff` has not been run whole on this commit.
 - Top setup after placement: -61.3 ps against about -47 ps (the earlier clean
