@@ -159,3 +159,11 @@ parasitics before the detailed route session's repair (the second clean build
 read -40.5 and -11.0 ps there, the seventh route -10.6 and -16.9 ps). The
 detailed route, the three ECO rounds and the top's sign-off had not finished
 when this record was written, so the top is not signed off on this partition.
+
+.. code-block:: text
+
+    4_1_cts.log (scan_en hold repair)
+    [INFO RSZ-0046] Found 1233 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 23 hold buffers.
+    5_1_grt.log (final congestion report)
+    Total         19239957       1948681           10.13%             0 /  0 /  0

@@ -112,7 +112,7 @@ Open:
   skew schedule, flat timing, clock and scan own checks, and the hand-off.
   `make signoff` has not been run whole on this commit.
 - Top setup after placement: -61.3 ps against about -47 ps (the earlier clean
-  builds placed at -16.2 and -32.4 ps). The top has passed setup after its ECO
+  builds placed at -16.2 and -32.4 ps), listed in `signoff/pending`. The top has passed setup after its ECO
   on earlier layouts.
 - `PCS_FIFO_DEPTH` 4, accepted by the specification but not built, does not hold
   line rate with the pointer flops' clock-to-output at SS (listed in
@@ -123,6 +123,9 @@ Open:
 - `eco_repair.tcl` reads the constraints twice in one session, and the first
   ECO round left one hold endpoint to the second on the seventh route. It also
   repeats helpers of `clock_rebalance.tcl`.
+- The scan_en hold repair stands in both levels' `repair_cts.tcl` as the same
+  six lines. One shared file would serve both, but a change of either file
+  reruns that level from its clock tree, so it waits for the next rebuild.
 - Mutant survivors are listed with their reasons in the Verification document,
   and the bench's weaknesses under What is not checked there.
 - Runs may not repeat across checkout folders. No run has tested it.
