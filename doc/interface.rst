@@ -478,8 +478,8 @@ ignore writes. Counters saturate at 0xFFFF, and a write to a counter clears it.
      - 8
      - [3:0] timeouts in a row without ack progress, or keepalive intervals
        without a good flit of the held far epoch, before a local link reset
-       (0 acts as 1). A new value applies at once, also to the count already
-       reached.
+       (0 acts as 1). A new value is compared with the count already reached
+       at the next timeout or at the end of the running keepalive interval.
    * - 3
      - KEEPALIVE
      - RW
