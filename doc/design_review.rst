@@ -294,8 +294,6 @@ Found by tests from the ports
      - Bench run ``reset_core`` (init flits of the held epoch without echo,
        16 REINITs in a row); message model ``link_no_echo_reinit`` fails as
        expected.
-       Epoch reuse while flits that name the epoch are still on the line is
-       not covered by any rule (Protocol models).
    * - T3
      - A far re-init judged one cycle before a data flit's header gave that
        old-link flit the new link's echo, so a far end that already held the
@@ -328,5 +326,17 @@ Found by tests from the ports
      - The count is the number of Gray steps since the last sample, and each
        pointer crossing is bounded to 200 ps, which depth 6's pacing allows
        (Partition, Pacing of the transmit FIFO). Depth 4 is left open.
+   * - T7
+     - A core reset within a flight time of the link coming up took epoch 0
+       again, so the far end's flits still on the line, which echo epoch 0 of
+       the earlier link, matched the new one. The port went UP on an old init
+       flit and delivered the far end's old data flits, and the far end's
+       new flits were then dropped as duplicates. Sixteen REINITs in a row did
+       the same.
+     - serious
+     - After a core reset or a link reset that takes epoch 0 again, the port
+       drops every received flit until TIMEOUT + 20 cycles into INIT
+       (Interface, Bringing the link up).
+     - Bench run ``reuse_in_flight``; message model (Protocol models).
      - Own check ``own-cdc`` (bit 0 of the read pointer 400 ps late, depths
        4 and 6).

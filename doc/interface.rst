@@ -319,6 +319,19 @@ carries an echo. On an in-order line a port that is UP never sees an init flit
 without an echo from the far end's current link, so a far epoch that repeats (0
 after a core reset, or after 16 link resets) still starts a new link.
 
+An epoch can also come back while the far end's flits that echo it are still
+on the line: a core reset restarts the own epoch at 0, and 16 link resets in a
+row wrap it. So after a core reset, and after a local link reset that takes
+epoch 0 again, the port settles. It drops every flit it receives until TIMEOUT +
+20 core cycles after it enters INIT. Its first init flit starts as INIT is
+entered and is written whole 20 cycles later, and TIMEOUT exceeds the round trip
+from a flit's close to the far end's answer (Registers), so by then every flit
+that the far end sent before it saw that init flit has arrived. Bad flits are
+still counted in CRC_ERRORS. A further link reset while the port settles starts
+the count again at its own INIT, so the settling ends only after a full count
+without a link reset. An epoch comes back only after passing 0, so every reuse
+meets a settle.
+
 A port in INIT goes UP on any good flit whose epoch is the held far epoch and
 whose echo is its own epoch. Its data and control flits then echo the far epoch
 and bring the far end up in turn. Going UP makes a header update due, so the
@@ -469,9 +482,11 @@ ignore writes. Counters saturate at 0xFFFF, and a write to a counter clears it.
      - 1024
      - [15:0] replay timeout in core cycles (0 acts as 1). Values below the
        round trip from a flit's close to its ack are not supported, since
-       flits then time out before their ack arrives. A new value applies from
-       the timer's next reload (ack progress, a NAK, a timeout or an empty
-       window), and a running count ends at the value it was loaded with.
+       flits then time out before their ack arrives and a settle after epoch
+       reuse ends too early. A new value applies from the timer's next reload
+       (ack progress, a NAK, a timeout or an empty window), and a running count
+       ends at the value it was loaded with. A settle counts the value held
+       as INIT is entered.
    * - 2
      - REPLAY_LIMIT
      - RW

@@ -310,6 +310,15 @@ sequence state and the unpack buffers in one cycle, without the FIFOs or a new
 epoch, and the framer finishes the flit it is sending. A tx or rx reset takes
 its new epoch when its assertion reaches the core domain.
 
+The settle after epoch reuse (Interface, Bringing the link up) is a flag in
+``ltl_link`` that the core reset sets, and so does a local link reset from
+epoch 15. A 17-bit count is loaded with TIMEOUT + 20 outside INIT and counts
+down in INIT, and the flag falls when it reaches 0 in INIT. While the flag is
+set the checker takes no flit as good, so nothing is announced, matched, used
+or counted as alive, while bad flits still reach CRC_ERRORS. The first init
+flit starts in the first INIT cycle, since the framer leaves its link reset
+empty.
+
 The partition itself needs only one cycle of any reset, less than the minimum
 lengths of the Interface document. The core synchronizer samples a one-period
 tx or rx reset, and after a one-cycle core reset the handshake holds the link

@@ -37,7 +37,8 @@ Link model
 ~~~~~~~~~~
 
 One model per direction carries A's ``ptx_`` words to B's ``prx_`` one
-``tx_clk`` cycle later and checks every flit that A sends against the Interface
+``tx_clk`` cycle later, or at the first edge after a line delay that the run
+sets, and checks every flit that A sends against the Interface
 document (PCS transmit and receive, Flit format, Link protocol), across flits
 too: sequence 0 after every init (Design review, R8), replays from the last 32
 flits with the stored descriptors and slots, acknowledges only of flits sent
@@ -123,7 +124,8 @@ missing only if its first slot was taken before a link event on that pair had
 settled (1.5 us after its end) and its last slot no more than 3 us before the
 event started. ``xbe_abort[v]`` must come only for a partly delivered packet
 across a link event, and the next packet on that VC must start at slot 0. At
-the end no packet may be open, or lost without an event.
+the end no packet may be open, or lost without an event. A core reset clears
+every port, so no packet taken before it may be delivered after it.
 
 The sink grants 24 to 255 credits per VC from the first cycle after the core
 reset and returns one per delivered slot after 1 to 6 cycles, also during link
@@ -214,7 +216,7 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
        Port 3's ``xbi_ready`` stays low. Then three-slot or one-slot packets
        to one port of each pair, three of which take a tx reset, an rx reset
        and REINIT with ``link_up`` falling at every offset from two cycles
-       before the last slot's offer to one cycle after it (eight to sixteen
+       before the last slot's offer to one cycle after it (eight to 32
        trials). A port whose ``link_up`` falls by the offer counts once in
        MC_DROPS, one that falls after a one-slot packet's offer not at all,
        and the fourth port delivers the packet. Last, core resets at five
@@ -246,8 +248,8 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
        sources stopped count exactly (past bit 11). Sixteen to port 5 bring
        its epoch back to the one that port 4 holds, and the link must come up
        with one re-init counted at port 4. A second core reset while the
-       links come up.
-     - Resets; R3; Bringing the link up
+       links come up. Last, the in-flight sweep (below).
+     - Resets; R3; Bringing the link up; flits in flight across a reset
    * - ``test=reset_tx``, ``test=reset_rx``
      - Each port's tx (rx) reset alone at 8 cycles in mid-traffic, at word 0
        to 15 of a flit, with the pair's traffic on one VC (each VC twice), 24
@@ -310,6 +312,45 @@ flits into an empty window at TIMEOUT 50 to 81, so that a timeout meets the
 flit's acknowledge, and the trials must include some with a replay and some
 without.
 
+The reset_core run ends with the in-flight sweep. A port out of a core reset is
+at epoch 0 again, and sixteen REINITs in a row bring its epoch back as well.
+Flits that the far end sent to the old link can then echo the new epoch and
+still be on the line, and the port must use none of them. Pairs 0 to 3 get
+lines of 20, 50, 83 and 120 ns each way, and every source sends at full rate on
+all VCs. A port has come up when it starts its first flit after a run of init
+flits, and each event is placed a part of a round trip after the first port of
+a pair came up, taking the round trip as twice the line plus 100 ns. Six core
+resets come 0.1 of a round trip after pair 0, 1, 2 and 3 came up and 0.4 after
+pairs 2 and 3, and the other pairs take each reset wherever they are. Both ends
+of a pair share the core reset, so the far end is reset too. Then TIMEOUT is
+set 300 cycles above twice the line, and each of ports 4 to 7 takes one
+REINIT, so that its link has just come up, and sixteen more 0.05 to 0.3 of a
+round trip later while its far end stays up. The sixteen writes take about
+135 ns, so only the two long lines can still carry stale flits when they end.
+
+An event is over once both ends have come up on flits of the new link. After a
+core reset that is each end's first flit after init. After REINITs it is the
+port's own first flit after init, and the first one of its far end that starts
+30 ns after the port's first init flit of the new link has reached it whole. A
+port judges a flit about 7 ns after its last word and starts a flit 10 to
+13 ns after deciding it, so that flit was decided on the new link. Any packet
+whose first slot is taken after the event is over must arrive, which narrows
+the scoreboard's loss window to the event itself. Each pair must be up again
+within 4 us of its event, and every VC must carry traffic after the core resets
+and again after the REINITs.
+
+A stale flit is a good flit of the far end that echoes the port's new epoch,
+was started before the port's first init flit of the new link had reached the
+far end, and arrives more than 20 ns after the event ended, when the port has
+left its link reset. An event reaches the case when a stale init flit and a
+stale data flit after it arrive at a port, and the run fails unless some core
+reset and some REINIT burst do. In the reset_core run with seeds 1 to 4 and in
+the sweep alone with seeds 1 to 9, 4 or 5 of the 24 pairs at a core reset and 3
+or 4 of the 4 bursts reached it. ``+test=reuse_in_flight``
+runs the sweep alone after power-up, ``+case=k`` runs only trial k (0 to 5 the
+core resets, 6 to 9 the bursts), and ``+fraction_pct=n`` places every trial n%
+of a round trip after the link came up.
+
 Results
 -------
 
@@ -320,7 +361,12 @@ machine. The register run is the longest, with 102 us of
 simulated time. The NAK, timeout and re-init sweeps add about 2.0 s of CPU
 time to the four runs that hold them (errors twice, reset_core and deadlink),
 each timed alone on the RTL of ac698c6, and ``signoff run
-signoff/ltl_port.toml --only design,bench`` on that RTL gave 23.4 s.
+signoff/ltl_port.toml --only design,bench`` on that RTL gave 23.4 s. The
+in-flight sweep takes the reset_core run from 36 to 50 us of simulated time.
+With it, ``signoff run signoff/ltl_port.toml --only design,bench -j 4`` on the
+present RTL passed the twelve runs in 38.5 s on a machine loaded by layout runs
+(load average about 11 on 15 CPUs), with 6.2 s for reset_core and 13.1 s for
+the register run.
 
 .. list-table:: Bench figures of the partition's recorded sign-off, bench and RTL of a4c5c77 (Gb/s)
    :header-rows: 1
@@ -455,7 +501,10 @@ were built so and run alone in the run listed, the only run with their checks.
 The held epoch and going UP checks went through ``signoff run
 signoff/ltl_port.toml --only design,bench`` on the RTL of bd21544, where only
 the two runs listed failed, and passed on that of ac698c6, where their two
-bench changes were run.
+bench changes were run. The in-flight sweep's checks were built by Verilator
+from the present bench with the test sequence at ``-O0``, on a copy of the RTL
+of ac698c6 and on the present RTL, where the sweep passes. The scratch changes
+of the bench were run as ``+test=reuse_in_flight +case=6``.
 
 .. list-table::
    :header-rows: 1
@@ -567,6 +616,31 @@ bench changes were run.
      - deadlink
      - port 0 received no flit echoing its epoch within 1500 ns of its
        REINIT
+   * - RTL of ac698c6, which uses the far end's flits of the old link after
+       a core reset or an epoch that comes back (``-O0``)
+     - reset_core
+     - port 5 VC 1: unicast packet 174 was taken before the last core reset
+   * - the same, sweep alone (``+test=reuse_in_flight``, ``-O0``)
+     - reuse_in_flight
+     - port 5 VC 1: unicast packet 3 was taken before the last core reset
+   * - the same, 16 REINITs of port 4 alone (``+case=6``, ``-O0``)
+     - reuse_in_flight
+     - first flit of port 4 after its link reset is of type 1, not init.
+       Later in the run: port 4 VC 0: expected slot 1 of unicast packet 12,
+       got slot 2 of unicast packet 15
+   * - bench: port 4's sink drops a packet of port 5 taken after the burst
+       was over (scratch copy, ``-O0``)
+     - reuse_in_flight
+     - packet 13 of port 5 on VC 0 (taken at 2771.9 ns) never delivered to
+       port 4
+   * - bench: TIMEOUT 5000 for the bursts (scratch copy, ``-O0``)
+     - reuse_in_flight
+     - pair 2 not up again within 4000 ns of 16 REINITs of port 4
+   * - bench: every trial 0.9 of a round trip after the link came up
+       (``+fraction_pct=90``, ``-O0``)
+     - reuse_in_flight
+     - stale flits reached no port after a core reset or after a REINIT
+       burst, so the case went untested
 
 What is not checked
 -------------------
@@ -624,13 +698,37 @@ What is not checked
   trials met the one cycle in a flit that their fault needs.
 * A link started without an init flit of its own, which the model accepts.
   No run produced one (none in the REINIT trials).
-* Seeds 3 to 8 of the register run, which the 20 us watchdog stops before
+* Seeds 3 to 8 of the register run, which a 20 us watchdog stopped before
   their saturation phase (reached at 20.0 to 21.4 us). With a 40 us watchdog,
-  seeds 1 to 8 pass every check.
+  seeds 1 to 8 passed every check. The settle after power-up now adds about
+  1 us, the watchdog is 22 us, and seeds 2 to 8 were not run again.
+* Hit odds of the multicast link reset sweep. The rx reset reaches the core
+  through a synchronizer, so where ``link_up`` falls moves by a cycle or two
+  between trials. Once the settle after power-up had moved the run's clock
+  phases, sixteen trials no longer reached an rx reset at one cycle before or
+  after a one-slot packet's last slot, so the sweep now stops after 32 trials
+  or when every offset has been met.
 * How slots are split between partly filled flits.
 * Whether the far end of a REINIT starts a data or control flit soon after it
   goes UP. Its init flits already echo the new epoch, and in the dead-link run
   three of the four far ends sent their next header only with the keepalive.
+* A core reset of one port while its far end stays up. Both ends of a pair
+  share the core reset, so in the in-flight sweep only the sixteen REINITs
+  leave the far end up, and a far end reset with the port sends its stale
+  flits from a link that it has dropped as well.
+* Stale flits on the 20 ns line. None outlasted a core reset there, and the
+  REINIT bursts go only to the 83 and 120 ns lines, since sixteen writes take
+  longer than the stale flits of a shorter line last.
+* Stale flits that arrive within 20 ns of the event's end are not counted,
+  and the 20 and 30 ns margins and the round trip of twice the line plus
+  100 ns come from the RTL's timing, not from the Interface document.
+* Losses in the old RTL's runs. There the interleaved packets fill the
+  20-error limit before a packet can be reported lost, so the narrowed loss
+  window was seen to fail only on a scratch bench. A packet whose first slot
+  is taken before an event is over may still go missing without an error.
+* Trial 5 of the sweep (0.4 of a round trip after pair 3 came up) reaches no
+  stale flit and passes on the RTL of ac698c6 too. Run alone, the other nine
+  trials fail there.
 
 Running
 -------
@@ -651,6 +749,8 @@ Running
    * - ``make bench-depths``
      - the workload at ``PCS_FIFO_DEPTH`` 4 and 8 on copies of the RTL under
        ``build/tb``
+   * - ``make bench-run RUN="+test=reuse_in_flight +case=6"``
+     - the in-flight sweep alone after power-up, or one trial of it
    * - ``make bench-selftest``
      - the bench's CRC against built-in and reference-model vectors, and its
        scoreboard against good and bad slot sequences

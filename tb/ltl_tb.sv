@@ -912,6 +912,49 @@ module ltl_tb;
     rejoin_armed[p] = 1;
   endfunction
 
+  // Link bring-ups on the wire
+  //
+  // The start of each port's last WIRE_LOG init flits, and of the first flit
+  // after each run of init flits, which a port sends only once it is UP
+
+  localparam int WIRE_LOG = 64;
+  real    wire_init [8][WIRE_LOG];
+  longint wire_inits [8] = '{default: 0};
+  real    wire_up [8][WIRE_LOG];
+  longint wire_ups [8] = '{default: 0};
+  bit     wire_in_init [8] = '{default: 0};
+
+  for (genvar p = 0; p < 8; p++) begin : g_wire
+    always @(posedge tx_clk[p])
+      if (ptx_valid[p] && ptx_sof[p]) begin
+        if (h_type(ptx_data[p]) == T_INIT) begin
+          wire_init[p][wire_inits[p] % WIRE_LOG] = $realtime;
+          wire_inits[p]++;
+          wire_in_init[p] = 1;
+        end else if (wire_in_init[p]) begin
+          wire_up[p][wire_ups[p] % WIRE_LOG] = $realtime;
+          wire_ups[p]++;
+          wire_in_init[p] = 0;
+        end
+      end
+  end
+
+  // first logged start after t, NEVER_NS if none
+  function automatic real wire_after(bit up, int p, real t);
+    real found;
+    real at;
+    longint n;
+    found = NEVER_NS;
+    n = up ? wire_ups[p] : wire_inits[p];
+    for (longint k = n - 1; k >= 0 && k >= n - WIRE_LOG; k--) begin
+      at = up ? wire_up[p][k % WIRE_LOG] : wire_init[p][k % WIRE_LOG];
+      if (at <= t)
+        break;
+      found = at;
+    end
+    return found;
+  endfunction
+
   // Common steps
 
   task automatic wait_cycles(input int n);
@@ -1639,7 +1682,7 @@ module ltl_tb;
   // one cycle before, at and after its slot (-1 to 1).
   task automatic mcast_link_reset_sweep();
     localparam int KINDS = 3;
-    localparam int TRIALS = 16;
+    localparam int TRIALS = 32;
     string kind_name [KINDS] = '{"tx reset", "rx reset", "REINIT"};
     // cycles from a request to link_up falling, corrected after every trial
     int lead [KINDS] = '{7, 7, 6};
@@ -1825,7 +1868,7 @@ module ltl_tb;
     int pkt;
     longint delivered_before;
     logic [31:0] value;
-    watchdog_ns = 16000.0;
+    watchdog_ns = 24000.0;
     held = event_open(3);
     tx_hold[3] = 1;
     for (int p = 0; p < 8; p++) begin
@@ -2064,7 +2107,7 @@ module ltl_tb;
     longint naks;
     longint forged;
     real t;
-    watchdog_ns = 20000.0;
+    watchdog_ns = 22000.0;
     mg_backpressure = 1;
     power_up_links();
     idle_ack_ends();
@@ -2611,7 +2654,7 @@ module ltl_tb;
   endtask
 
   task automatic test_core_reset();
-    watchdog_ns = 40000.0;
+    watchdog_ns = 60000.0;
     for (int p = 0; p < 8; p++)
       sink_buffer[p] = 48;
     power_up_traffic();
@@ -2653,6 +2696,7 @@ module ltl_tb;
     wait_all_up(8'hFF, 4000.0);
     mc_on = 1;
     wait_traffic(8'hFF, 4'hF, 2, 3000.0, "traffic after a core reset during link init");
+    reuse_sweep();
     close_run(8'hFF);
     verdict();
   endtask
@@ -3169,6 +3213,331 @@ module ltl_tb;
     verdict();
   endtask
 
+  // Flits in flight across a reset
+  //
+  // Pairs 0 to 3 get lines of 20, 50, 83 and 120 ns each way. A port out of
+  // a core reset is at epoch 0 again, and sixteen REINITs bring its epoch
+  // back too, so flits that the far end sent to the old link may echo the
+  // new one. Each event is placed a part of a round trip after a port of the
+  // pair came up, while the far end may still be sending init flits that
+  // echo it. The event is over once both ends have come up on flits sent
+  // after they could have seen the new link, and from then on no packet may
+  // go missing.
+
+  localparam real REUSE_LINE [4] = '{20.0, 50.0, 83.0, 120.0};
+
+  int    reuse_event [4] = '{default: -1};
+  int    reuse_taker [4];
+  real   reuse_from [4];
+  string reuse_what [4];
+  real   reuse_reset_end = 0.0;
+  int    reuse_trials [2] = '{default: 0};
+  int    reuse_stale_trials [2] = '{default: 0};
+
+  // from a flit's close to its acknowledge: the line both ways and about
+  // 100 ns in the two ports
+  function automatic real reuse_round_trip(int q);
+    return 2.0 * REUSE_LINE[q] + 100.0;
+  endfunction
+
+  // When the first init flit that port a started after t had reached its
+  // far end whole
+  function automatic real reuse_seen_at(int a, real t);
+    real init_at;
+    init_at = wire_after(0, a, t);
+    if (init_at >= NEVER_NS)
+      return NEVER_NS;
+    return init_at + lm_line_ns[a] + 17.0 * tx_period[a];
+  endfunction
+
+  // Stale flits at port x after an event that ended at t: good flits of the
+  // far end that echo the epoch x has now, which the far end started before
+  // the first init flit of x after t had reached it. Only those that arrive
+  // more than 20 ns after t count, since the port may still be in its link
+  // reset before that. Counts the init flits and the data flits that came
+  // after the first of them.
+  function automatic void reuse_stale(input int x, input real t, inout int inits, inout int data);
+    int f;
+    int entry;
+    longint k;
+    real seen;
+    real first;
+    logic [127:0] h;
+    f = x ^ 1;
+    seen = reuse_seen_at(x, t);
+    first = NEVER_NS;
+    k = lm_rx_count[f] - RX_LOG;
+    if (k < 0)
+      k = 0;
+    for (; k < lm_rx_count[f]; k++) begin
+      entry = int'(k % RX_LOG);
+      h = lm_rx_header[f][entry];
+      if (lm_rx_at[f][entry] > t + 20.0 && lm_rx_sent[f][entry] < seen && h_echo_valid(h) &&
+          h_echo(h) == lm_epoch[x]) begin
+        if (h_type(h) == T_INIT) begin
+          inits++;
+          if (first >= NEVER_NS)
+            first = lm_rx_at[f][entry];
+        end else if (h_type(h) == T_DATA && lm_rx_at[f][entry] > first) begin
+          data++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void reuse_close(int q, real over);
+    int stale_init;
+    int stale_data;
+    int kind;
+    ev_to[q][reuse_event[q]] = over;
+    reuse_event[q] = -1;
+    if (reuse_what[q] == "")
+      return;
+    stale_init = 0;
+    stale_data = 0;
+    for (int x = 2 * q; x < 2 * q + 2; x++)
+      if (reuse_taker[q] < 0 || reuse_taker[q] == x)
+        reuse_stale(x, reuse_from[q], stale_init, stale_data);
+    kind = reuse_taker[q] < 0 ? 0 : 1;
+    reuse_trials[kind]++;
+    if (stale_init > 0 && stale_data > 0)
+      reuse_stale_trials[kind]++;
+    if (over >= NEVER_NS)
+      $display("reuse: %s, pair %0d, line %0.0f ns: not up again before the next core reset, %0d stale init flits and %0d stale data flits after them",
+               reuse_what[q], q, REUSE_LINE[q], stale_init, stale_data);
+    else
+      $display("reuse: %s, pair %0d, line %0.0f ns: up again %0.1f ns later, %0d stale init flits and %0d stale data flits after them",
+               reuse_what[q], q, REUSE_LINE[q], over - reuse_from[q], stale_init, stale_data);
+  endfunction
+
+  function automatic void reuse_open(int q, int n, int taker, string what);
+    reuse_event[q] = n;
+    reuse_taker[q] = taker;
+    reuse_from[q] = $realtime;
+    reuse_what[q] = what;
+  endfunction
+
+  // After a core reset each port comes up for good on its first flit that
+  // echoes it. After REINITs the far end may still come up on a flit of the
+  // old link, but only until the first init flit of the new one reaches it.
+  // We take its first flit after init that starts 30 ns after that init flit
+  // arrived, since a port judges a flit about 7 ns after its last word and
+  // starts a flit 10 to 13 ns after deciding it.
+  function automatic void reuse_update(int q);
+    int a;
+    int b;
+    real up_a;
+    real up_b;
+    real seen;
+    if (reuse_event[q] < 0)
+      return;
+    a = reuse_taker[q] < 0 ? 2 * q : reuse_taker[q];
+    b = a ^ 1;
+    up_a = wire_after(1, a, reuse_from[q]);
+    if (reuse_taker[q] < 0) begin
+      up_b = wire_after(1, b, reuse_from[q]);
+    end else begin
+      seen = reuse_seen_at(a, reuse_from[q]);
+      up_b = seen >= NEVER_NS ? NEVER_NS : wire_after(1, b, seen + 30.0);
+    end
+    if (up_a < NEVER_NS && up_b < NEVER_NS)
+      reuse_close(q, up_a > up_b ? up_a : up_b);
+  endfunction
+
+  task automatic reuse_cycle();
+    @(posedge core_clk);
+    for (int q = 0; q < 4; q++)
+      reuse_update(q);
+  endtask
+
+  // first port of pair q up after t, -1 if neither
+  function automatic int reuse_first_up(int q, real t);
+    real up_0;
+    real up_1;
+    up_0 = wire_after(1, 2 * q, t);
+    up_1 = wire_after(1, 2 * q + 1, t);
+    if (up_0 >= NEVER_NS && up_1 >= NEVER_NS)
+      return -1;
+    return up_0 <= up_1 ? 2 * q : 2 * q + 1;
+  endfunction
+
+  // Core reset number t, a part of pair q's round trip after the first port
+  // of the pair came up. With q negative it comes at once and is not
+  // reported, which starts the sweep.
+  task automatic reuse_core_reset(input int t, input int q, input real part);
+    int a;
+    int x;
+    real limit;
+    longint start;
+    int n [4];
+    string what [4];
+
+    start = cyc + 2;
+    if (q >= 0) begin
+      limit = $realtime + 4000.0;
+      while (reuse_first_up(q, reuse_reset_end) < 0 && $realtime < limit)
+        reuse_cycle();
+      a = reuse_first_up(q, reuse_reset_end);
+      if (a < 0) begin
+        fail($sformatf("pair %0d not up within 4000 ns of a core reset", q));
+        return;
+      end
+      start = cyc + 2 + longint'($floor((wire_after(1, a, reuse_reset_end) + part * reuse_round_trip(q) -
+                                         $realtime) / core_period));
+    end
+    reset_from = start;
+    reset_to = start + 16;
+    while (cyc + 1 < start)
+      reuse_cycle();
+
+    for (int p = 0; p < 4; p++) begin
+      n[p] = event_open(2 * p);
+      x = reuse_first_up(p, reuse_reset_end);
+      if (q < 0)
+        what[p] = "";
+      else if (x < 0)
+        what[p] = $sformatf("core reset %0d while the link comes up", t);
+      else
+        what[p] = $sformatf("core reset %0d %0.1f ns after port %0d came up", t,
+                            $realtime - wire_after(1, x, reuse_reset_end), x);
+      if (reuse_event[p] >= 0)
+        reuse_close(p, NEVER_NS);
+    end
+    for (int p = 0; p < 8; p++)
+      lm_expect_init_after[p] = $realtime + 30.0;
+    reg_model_defaults();
+    while (core_reset_in(cyc))
+      reuse_cycle();
+    reuse_reset_end = $realtime;
+    for (int p = 0; p < 4; p++)
+      reuse_open(p, n[p], -1, what[p]);
+  endtask
+
+  // One REINIT of port a, so that its link has just come up, then sixteen
+  // in a row a part of the pair's round trip after port a came up
+  task automatic reuse_reinit(input int a, input real part);
+    int q;
+    int n;
+    real up;
+    real limit;
+    real t;
+    logic [31:0] unused;
+    bit err;
+    q = a / 2;
+
+    n = event_open(a);
+    mg(1, a, R_CTRL, 32'd1, unused, err);
+    lm_expect_init_after[a] = $realtime + 40.0;
+    reuse_open(q, n, a, "");
+    limit = $realtime + 4000.0;
+    while (wire_after(1, a, reuse_from[q]) >= NEVER_NS && $realtime < limit)
+      reuse_cycle();
+    up = wire_after(1, a, reuse_from[q]);
+    if (up >= NEVER_NS) begin
+      fail($sformatf("port %0d not up within 4000 ns of its REINIT", a));
+      reuse_close(q, $realtime);
+      return;
+    end
+    while ($realtime < up + part * reuse_round_trip(q))
+      reuse_cycle();
+    if (reuse_event[q] >= 0)
+      reuse_close(q, $realtime);
+
+    t = $realtime;
+    n = event_open(a);
+    for (int k = 0; k < 16; k++)
+      mg(1, a, R_CTRL, 32'd1, unused, err);
+    lm_expect_init_after[a] = $realtime + 40.0;
+    reuse_open(q, n, a, $sformatf("16 REINITs of port %0d %0.1f ns after it came up (%0.1f ns long)", a, t - up,
+                                  $realtime - t));
+    limit = $realtime + 4000.0;
+    while (reuse_event[q] >= 0 && $realtime < limit)
+      reuse_cycle();
+    if (reuse_event[q] >= 0) begin
+      fail($sformatf("pair %0d not up again within 4000 ns of 16 REINITs of port %0d", q, a));
+      reuse_close(q, $realtime);
+    end
+  endtask
+
+  // The sweep, with traffic on every port. Core reset t comes a part of pair
+  // REUSE_CORE_PAIR[t]'s round trip after that pair came up, and the other
+  // pairs take it wherever they are. The REINIT bursts go to the two long
+  // lines, where stale flits can outlast sixteen REINITs (about 135 ns).
+  // Trial k alone runs with +case=k, and +fraction_pct sets the part of the
+  // round trip for every trial.
+  localparam int  REUSE_CORE_TRIALS = 6;
+  localparam int  REUSE_CORE_PAIR [6] = '{0, 1, 2, 3, 2, 3};
+  localparam real REUSE_CORE_PART [6] = '{0.1, 0.1, 0.1, 0.1, 0.4, 0.4};
+  localparam int  REUSE_REINIT_TRIALS = 4;
+  localparam int  REUSE_REINIT_PORT [4] = '{4, 5, 6, 7};
+  localparam real REUSE_REINIT_PART [4] = '{0.05, 0.15, 0.3, 0.1};
+
+  task automatic reuse_sweep();
+    int only;
+    int fraction_pct;
+    real part;
+    real limit;
+    bit open;
+
+    only = plusarg_or("case", -1);
+    fraction_pct = plusarg_or("fraction_pct", -1);
+    mcast_idle(4000.0);
+    for (int q = 0; q < 4; q++) begin
+      lm_line_ns[2 * q] = REUSE_LINE[q];
+      lm_line_ns[2 * q + 1] = REUSE_LINE[q];
+    end
+    for (int p = 0; p < 8; p++)
+      src_on[p] = 1;
+    reuse_core_reset(0, -1, 0.0);
+
+    for (int t = 0; t < REUSE_CORE_TRIALS; t++)
+      if (only < 0 || only == t) begin
+        part = REUSE_CORE_PART[t];
+        if (fraction_pct >= 0)
+          part = real'(fraction_pct) / 100.0;
+        reuse_core_reset(t, REUSE_CORE_PAIR[t], part);
+      end
+    limit = $realtime + 4000.0;
+    do begin
+      reuse_cycle();
+      open = 0;
+      for (int q = 0; q < 4; q++)
+        if (reuse_event[q] >= 0)
+          open = 1;
+    end while (open && $realtime < limit);
+    for (int q = 0; q < 4; q++)
+      if (reuse_event[q] >= 0) begin
+        fail($sformatf("pair %0d not up again within 4000 ns of the last core reset", q));
+        reuse_close(q, $realtime);
+      end
+    wait_traffic(8'hFF, 4'hF, 2, 3000.0, "traffic after the core resets");
+
+    // TIMEOUT above the round trip, as in the errors run, plus the line both ways
+    for (int p = 0; p < 8; p++)
+      reg_write(p, R_TIMEOUT, 32'(300 + int'(2.0 * REUSE_LINE[p / 2] / core_period)));
+    for (int t = 0; t < REUSE_REINIT_TRIALS; t++)
+      if (only < 0 || only == REUSE_CORE_TRIALS + t) begin
+        part = REUSE_REINIT_PART[t];
+        if (fraction_pct >= 0)
+          part = real'(fraction_pct) / 100.0;
+        reuse_reinit(REUSE_REINIT_PORT[t], part);
+      end
+    wait_traffic(8'hFF, 4'hF, 2, 3000.0, "traffic after the REINITs");
+
+    $display("reuse: stale init and data flits reached a port in %0d of %0d pairs at a core reset and %0d of %0d REINIT bursts",
+             reuse_stale_trials[0], reuse_trials[0], reuse_stale_trials[1], reuse_trials[1]);
+    if (only < 0 && (reuse_stale_trials[0] == 0 || reuse_stale_trials[1] == 0))
+      fail("stale flits reached no port after a core reset or after a REINIT burst, so the case went untested");
+  endtask
+
+  task automatic test_reuse_in_flight();
+    watchdog_ns = 40000.0;
+    power_up();
+    reuse_sweep();
+    close_run(8'hFF);
+    verdict();
+  endtask
+
   // Test selection
 
   initial begin
@@ -3198,6 +3567,7 @@ module ltl_tb;
       "reset_rx": test_link_resets(1);
       "reset_all": test_all_resets();
       "deadlink": test_dead_link();
+      "reuse_in_flight": test_reuse_in_flight();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;

@@ -1,7 +1,8 @@
 // One direction of a link: port D's PCS transmit to port D^1's PCS receive
 //
 // The receiving end's rx_clk is the sender's tx_clk, so every word is passed
-// on one cycle later in the same clock. The model checks what port D sends
+// on one cycle later in the same clock, or the first edge after the line
+// delay that the run sets. The model checks what port D sends
 // against the flit format and link protocol, then corrupts, drops, chops or
 // cuts flits as the run asks, and counts what reaches the far end.
 module ltl_tb_link #(
@@ -19,7 +20,11 @@ module ltl_tb_link #(
 );
   import ltl_tb_pkg::*;
 
-  localparam int QDEPTH = 48;
+  // The queue also holds the words in flight on a line of up to 120 ns
+  // (lm_line_ns). A hold starts only while the words queued behind it fit in
+  // HOLD_ROOM.
+  localparam int QDEPTH = 192;
+  localparam int HOLD_ROOM = 48;
   localparam int RS = RS_LINK + D;
   // The far end's sink returns a held credit as word 6 of a late duplicate
   // goes out. Its credit header then starts about 6 ns before the copy ends,
@@ -508,6 +513,7 @@ module ltl_tb_link #(
   end
 
   logic [128:0] queue [QDEPTH];
+  real queue_at [QDEPTH];
   int qhead = 0;
   int qcount = 0;
   bit in_flit = 0;
@@ -631,8 +637,10 @@ module ltl_tb_link #(
     // tell it from a replay. It goes out only while both ends are quiet.
     if (lm_late_dup[D] > 0 && copy_ready && !tx_valid && qcount == 0 &&
         $realtime - lm_header_at[D] > 60.0 && $realtime - lm_header_at[D ^ 1] > 60.0) begin
-      for (int w = 0; w < 16; w++)
+      for (int w = 0; w < 16; w++) begin
         queue[(qhead + w) % QDEPTH] = {w == 0, copy_words[w]};
+        queue_at[(qhead + w) % QDEPTH] = $realtime;
+      end
       qcount = 16;
       copy_left = 16;
       copy_start = $realtime;
@@ -652,10 +660,12 @@ module ltl_tb_link #(
         fail($sformatf("link model queue of port %0d overflowed", D));
       else begin
         queue[(qhead + qcount) % QDEPTH] = {tx_sof, data};
+        queue_at[(qhead + qcount) % QDEPTH] = $realtime;
         qcount++;
       end
     end
-    if (qcount > 0 && !flit_held() && !(qcount < 3 && chance(RS, lm_gap[D]))) begin
+    if (qcount > 0 && $realtime >= queue_at[qhead] + lm_line_ns[D] && !flit_held() &&
+        !(qcount < 3 && chance(RS, lm_gap[D]))) begin
       if (copy_left > 0) begin
         if (copy_left == 16 - RELEASE_WORD)
           lm_credit_release[D ^ 1] = 1;
@@ -666,7 +676,7 @@ module ltl_tb_link #(
       rx_valid_d <= 1'b1;
       rx_sof_d <= queue[qhead][128];
       rx_data_d <= queue[qhead][127:0];
-      receive(queue[qhead][128], queue[qhead][127:0]);
+      receive(queue[qhead][128], queue[qhead][127:0], queue_at[qhead]);
       delivered_index = queue[qhead][128] ? 1 : (delivered_index + 1) % 16;
       qhead = (qhead + 1) % QDEPTH;
       qcount--;
@@ -675,7 +685,7 @@ module ltl_tb_link #(
       rx_valid_d <= 1'b1;
       rx_sof_d <= 1'b1;
       rx_data_d <= '0;
-      receive(1'b1, '0);
+      receive(1'b1, '0, $realtime);
       lm_flood[D]--;
       lm_flooded[D]++;
     end else begin
@@ -698,7 +708,7 @@ module ltl_tb_link #(
     real since;
     int word;
     head = queue[qhead][127:0];
-    if (hold_left == 0 && lm_hold_word[D] >= 0 && qcount + 17 < QDEPTH && queue[qhead][128] &&
+    if (hold_left == 0 && lm_hold_word[D] >= 0 && qcount + 17 < HOLD_ROOM && queue[qhead][128] &&
         (lm_hold_epoch[D] < 0 ? h_type(head) != T_INIT && h_nak(head) :
                                 h_type(head) == T_INIT && int'(h_epoch(head)) == lm_hold_epoch[D])) begin
       hold_left = 17;
@@ -724,10 +734,12 @@ module ltl_tb_link #(
   logic [127:0] rx_words [16];
   int rx_count = 0;
   real rx_sof_time = 0.0;
+  real rx_sent_at = 0.0;
 
-  function automatic void receive(logic sof, logic [127:0] data);
+  function automatic void receive(logic sof, logic [127:0] data, real sent_at);
     logic [31:0] crc;
     int ack;
+    int entry;
     // The far end drops what reaches it in its rx reset, and with it the flit
     // in progress. At power-up a netlist can send a few words before its tx
     // reset acts, and these must not be counted as a flit cut short.
@@ -740,6 +752,7 @@ module ltl_tb_link #(
         lm_cut_delivered[D]++;
       rx_count = 0;
       rx_sof_time = $realtime;
+      rx_sent_at = sent_at;
     end else if (rx_count == 0) begin
       return;
     end
@@ -760,6 +773,11 @@ module ltl_tb_link #(
       lm_reserved_delivered[D]++;
       return;
     end
+    entry = int'(lm_rx_count[D] % RX_LOG);
+    lm_rx_sent[D][entry] = rx_sent_at;
+    lm_rx_at[D][entry] = $realtime;
+    lm_rx_header[D][entry] = rx_words[0];
+    lm_rx_count[D]++;
     if (h_echo_valid(rx_words[0]) && h_echo(rx_words[0]) == lm_epoch[D ^ 1] && h_type(rx_words[0]) != 2'd0) begin
       lm_echo_at[D ^ 1] = $realtime;
       // acknowledges of the receiving port's current link

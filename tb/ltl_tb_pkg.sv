@@ -260,6 +260,8 @@ package ltl_tb_pkg;
   real lm_timeout_until[PORTS];
   int lm_chop[PORTS];
   real lm_expect_init_after[PORTS];
+  // line delay in ns, 0 for a word in the next cycle
+  real lm_line_ns[PORTS];
   // reserved-type flits per mille; forged NAKs in the next control flits, of
   // type lm_forge_type; lone first words in idle cycles, as a count
   int lm_reserved[PORTS];
@@ -331,6 +333,7 @@ package ltl_tb_pkg;
       lm_timeout_until[p] = 0.0;
       lm_chop[p] = 0;
       lm_expect_init_after[p] = NEVER_NS;
+      lm_line_ns[p] = 0.0;
       lm_reserved[p] = 0;
       lm_forge[p] = 0;
       lm_forge_type[p] = T_CONTROL;
@@ -413,6 +416,10 @@ package ltl_tb_pkg;
   int sb_open_idx[PORTS][VCS];
   int sb_last_uc[PORTS][VCS];
   int sb_last_mc[PORTS][VCS];
+  // first packet numbers of the far source and of multicast after the last
+  // core reset, taken as it ends
+  int sb_reset_uc[PORTS][VCS];
+  int sb_reset_mc[PORTS][VCS];
   longint sb_slots[PORTS][VCS];
   longint sb_packets[PORTS][VCS];
   longint sb_mc_packets[PORTS][VCS];
@@ -495,6 +502,10 @@ package ltl_tb_pkg;
                          dst, vc, is_mc ? "multicast" : "unicast", pkt, idx);
       last_seen = is_mc ? sb_last_mc[dst][vc] : sb_last_uc[dst][vc];
       sent = is_mc ? mc_count[vc] : uc_count[src][vc];
+      // the core reset clears every port, so nothing taken before it can arrive
+      if (pkt < (is_mc ? sb_reset_mc[dst][vc] : sb_reset_uc[dst][vc]))
+        return $sformatf("port %0d VC %0d: %s packet %0d was taken before the last core reset",
+                         dst, vc, is_mc ? "multicast" : "unicast", pkt);
       if (pkt <= last_seen)
         return $sformatf("port %0d VC %0d: %s packet %0d after packet %0d (duplicate or reordered)",
                          dst, vc, is_mc ? "multicast" : "unicast", pkt, last_seen);
@@ -576,6 +587,8 @@ package ltl_tb_pkg;
         sb_packets[p][v] = 0;
         sb_mc_packets[p][v] = 0;
         sb_aborts[p][v] = 0;
+        sb_reset_uc[p][v] = 0;
+        sb_reset_mc[p][v] = 0;
       end
     for (int v = 0; v < VCS; v++) begin
       mc_count[v] = 0;
@@ -669,6 +682,14 @@ package ltl_tb_pkg;
   longint lm_nak_restarts[PORTS] = '{default: 0};
   longint lm_direct_links[PORTS] = '{default: 0};
 
+  // Good flits from port d as they reach port d^1, the last RX_LOG of them:
+  // when d sent word 0, when the last word arrived, and the header
+  localparam int RX_LOG = 256;
+  real lm_rx_sent[PORTS][RX_LOG];
+  real lm_rx_at[PORTS][RX_LOG];
+  logic [127:0] lm_rx_header[PORTS][RX_LOG];
+  longint lm_rx_count[PORTS];
+
   function automatic void lm_reset_stats();
     for (int d = 0; d < PORTS; d++) begin
       lm_flits_sent[d] = 0;
@@ -706,6 +727,7 @@ package ltl_tb_pkg;
       lm_up[d] = 0;
       lm_win_first[d] = 0.0;
       lm_win_last[d] = 0.0;
+      lm_rx_count[d] = 0;
     end
   endfunction
 

@@ -187,8 +187,11 @@ module ltl_tb_xbar #(
     if (cyc + 1 == reset_from)
       sink_clear();
     if (cyc + 1 == reset_to)
-      for (int w = 0; w < VCS; w++)
+      for (int w = 0; w < VCS; w++) begin
         grant_left[w] = sink_buffer[P];
+        sb_reset_uc[P][w] = uc_base[far_port(P)][w];
+        sb_reset_mc[P][w] = mc_base[w];
+      end
 
     // one held credit returned at once when the link model asks for it
     release_vc = -1;

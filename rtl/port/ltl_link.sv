@@ -17,6 +17,7 @@ module ltl_link
   // local reset sources
   input  logic       replay_limit_hit,
   input  logic       reinit,
+  input  logic [15:0] timeout,
 
   // receive checker events
   input  logic       new_far,
@@ -39,6 +40,7 @@ module ltl_link
   output logic [3:0] own_epoch,
   output logic [3:0] far_epoch,
   output logic       far_held,
+  output logic       rx_settle,
   output logic       link_up
 );
 
@@ -197,6 +199,35 @@ module ltl_link
       end else if (new_far) begin
         far_held <= 1'b1;
         far_epoch <= new_far_epoch;
+      end
+    end
+  end
+
+  // Settling. After a core reset, or a local link reset that takes epoch 0 again,
+  // the epoch may be one that the far end's flits still on the line echo. Every
+  // received flit is then dropped until TIMEOUT + 20 cycles after INIT is entered:
+  // the first init flit starts on entry and is written whole 20 cycles later, and
+  // TIMEOUT exceeds the round trip from a flit's close to the far end's answer, so
+  // whatever the far end sent before it saw that init flit has arrived by then.
+  // A further link reset while settling starts the count again at its INIT, so the
+  // epochs that follow an epoch 0 are covered up to the next completed settle, and
+  // an epoch comes back only after passing 0 again.
+  logic [16:0] settle_cycles;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      rx_settle <= 1'b1;
+      settle_cycles <= 17'd0;
+    end else begin
+      if (state != STATE_INIT) begin
+        settle_cycles <= {1'b0, timeout} + 17'd20;
+      end else if (settle_cycles != 17'd0) begin
+        settle_cycles <= settle_cycles - 17'd1;
+      end
+      if (local_reset && own_epoch == 4'd15) begin
+        rx_settle <= 1'b1;
+      end else if (state == STATE_INIT && settle_cycles == 17'd0) begin
+        rx_settle <= 1'b0;
       end
     end
   end

@@ -100,6 +100,8 @@ module ltl_port
   logic [3:0] new_far_epoch;
   logic       far_match;
   logic       far_alive;
+  logic       rx_settle;
+  logic [15:0] timeout;
 
   ltl_link u_link (
     .core_clk        (core_clk),
@@ -110,6 +112,7 @@ module ltl_port
     .rx_rst_n        (rx_rst_n),
     .replay_limit_hit(replay_limit_hit || silence_hit),
     .reinit          (reinit),
+    .timeout         (timeout),
     .new_far         (new_far),
     .new_far_epoch   (new_far_epoch),
     .far_match       (far_match),
@@ -126,6 +129,7 @@ module ltl_port
     .own_epoch       (own_epoch),
     .far_epoch       (far_epoch),
     .far_held        (far_held),
+    .rx_settle       (rx_settle),
     .link_up         (link_up)
   );
 
@@ -133,7 +137,6 @@ module ltl_port
   assign state_up = link_state == LINK_UP;
 
   // configuration
-  logic [15:0] timeout;
   logic [3:0]  replay_limit;
   logic [11:0] keepalive;
   logic [7:0]  next_seq;
@@ -389,6 +392,7 @@ module ltl_port
     .own_epoch       (own_epoch),
     .far_epoch       (far_epoch),
     .far_held        (far_held),
+    .rx_settle       (rx_settle),
     .new_far         (new_far),
     .new_far_epoch   (new_far_epoch),
     .far_match       (far_match),

@@ -21,6 +21,7 @@ module ltl_rxcheck
   input  logic [3:0]             own_epoch,
   input  logic [3:0]             far_epoch,
   input  logic                   far_held,
+  input  logic                   rx_settle,
   output logic                   new_far,
   output logic [3:0]             new_far_epoch,
   output logic                   far_match,
@@ -155,7 +156,9 @@ module ltl_rxcheck
   logic       accept;
   logic       nak_armed;
 
-  assign good = end_valid && end_crc_ok && hdr_type != 2'd0;
+  // While the link settles after a reused epoch no flit counts as good (bad ones
+  // are still counted).
+  assign good = end_valid && end_crc_ok && hdr_type != 2'd0 && !rx_settle;
   assign bad = end_bad || (end_valid && !end_crc_ok);
   assign is_init = hdr_type == TYPE_INIT;
   assign is_data = hdr_type == TYPE_DATA;
