@@ -19,19 +19,40 @@ port can take a link reset at any time, within a budget shared by both. The
 budget also covers the two ways in which a port takes an epoch again: a core
 reset, which sets its own epoch to 0, forgets the far epoch and resets the
 crossbar behind it, and a wrap, in which EPOCH_SIZE link resets that the far
-end never sees count as one and leave the epoch where it was. Both happen only
-while both lines are empty. Every step that the model does not expect is an
-error, and it checks that
+end never sees count as one and leave the epoch where it was. Both can happen
+at any time, also within a flight time of the link coming up, while flits that
+echo the old epoch are still on the line.
+
+Either then starts a settle (Interface, Link protocol, Bringing the link up),
+and a link reset that takes epoch 0 would too, although two single link resets
+don't get there in the model. A settling port drops every flit it receives.
+The design counts TIMEOUT + 20 core cycles from the entry to INIT, and since
+the model has no time, it ends the settle at the event that this count covers:
+the port's first init flit of the epoch has arrived or been lost, and so has
+every flit that the far end sent before then. The model doesn't keep those
+flits at all. It empties the line to the port when the settle starts and loses
+the far end's flits as they are sent until the first init flit has left the
+line. The far end is then never held back by a full line, so it can still do
+everything it could do otherwise. A link reset during a settle starts it again.
+
+Every step that the model does not expect is an error, and it checks that
 
 * every slot is delivered against a crossbar credit,
 * packets arrive in order and whole, without duplicates and without two packets
   merged at the egress (a cut packet is ended by an abort),
 * a packet is lost only when the sender's window was cleared by a link reset or
   re-init, and a re-init only follows a reset of the far end,
+* no data flit of an old link is accepted,
 * an acknowledge names only a flit that was sent,
 * once resets stop, the link can always come up again and carry data, and a far
   end that stops answering takes the live end's link down (both liveness
   properties).
+
+For the old-link check, every link reset and re-init makes a new instance of
+the port. A data flit belongs to an old link when the far epoch that its sender
+held came from an instance of the receiver that is gone. Acks and credits of
+an old link have no check of their own and show up only through the others,
+as an ack of a flit never sent or a slot without a crossbar credit.
 
 .. list-table:: Sizes of the message model
    :header-rows: 1
@@ -62,7 +83,7 @@ error, and it checks that
      - 2
    * - link resets, core resets and wraps
      - any
-     - 2 in all (1 in the dead far-end runs)
+     - 2 in all (1 in the dead far-end and ``link_no_settle`` runs)
 
 A window of 2 is the most that 2 credits can fill, and a window of 3 reaches
 the same states. The model leaves out:
@@ -70,16 +91,20 @@ the same states. The model leaves out:
 * DOWN as a state. A link reset goes straight to INIT, and what a port in reset
   would drop is covered by the channel's losses.
 * Time. Timeouts and keepalives happen at any step, so the model checks that
-  the link recovers, not how fast.
+  the link recovers, not how fast. The settle ends on events, which stand for
+  its count only because TIMEOUT exceeds the round trip (Interface, Registers).
+  A smaller TIMEOUT would end it too early, and the model can't show that.
 * Data in both directions. Only one port (either, chosen at the start) packs
   data, while acks, NAKs, control and init flits go both ways. A run with data
   both ways and one reset did not finish within 900 s.
-* Epoch reuse while flits that name the epoch are still on the line, such as
-  a core reset of one port within a flight time of the link coming up. The
-  epoch can't tell these flits from current ones, and no link rule covers
-  them. Without the drain condition (``link_reuse_in_flight``) port B leaves a
-  core reset and goes UP on an init flit that port A sent before its own link
-  reset.
+* A settle that ends during a wrap. The model's wrap always ends with the port
+  settling. In the design the 16 link resets can be far enough apart for a
+  settle to end at some epoch k. The port then reaches epoch k again only after
+  passing epoch 0, which starts a new settle, and that settle or a later one
+  ends at some epoch j before the port takes a flit again. The far end's flits still on the line
+  were then sent after it saw the first init flit of epoch j, and they echo j
+  or a later epoch, each taken once since. We argue this case and don't check
+  it.
 * The multicast fork. The dead far-end run checks only that ``link_up`` falls.
 
 Transmit pipeline model
@@ -126,12 +151,16 @@ that doesn't.
 Runs
 ----
 
-``make model`` builds each verifier with ``rumur --threads 4``, compiles it with
-``cc -O2 -mcx16 -std=c11``, runs it with a limit of 300 s and writes
-``build/model/summary.txt``. Each run after the first four takes one rule back
-to a rejected choice and must fail with the error named, except
-``link_reuse_in_flight``, which drops the drain condition on epoch reuse. Times
-are from one ``make model`` on a shared 15-core machine (14 min 29 s in all).
+``make model`` builds each verifier with ``rumur --threads 4 --pack-state
+off``, compiles it with ``cc -O3 -mcx16 -std=c11``, runs it with a limit of
+300 s and writes ``build/model/summary.txt``. Unpacked states (37 bytes each in
+the link runs) and ``-O3`` cut the run times by about a third in our trials.
+Each run after the first four takes one rule back to a rejected choice and must
+fail with the error named. The two ``link_no_settle`` runs drop the settle and
+allow one reset in all, a core reset or a wrap, because with two resets the
+verifier first finds a shorter trace through a link reset of the far end (Rules
+added). Times are from one ``make model`` on a shared 15-core machine while
+other jobs kept its load average between 10 and 12 (13 min 8 s in all).
 
 .. list-table::
    :header-rows: 1
@@ -144,77 +173,82 @@ are from one ``make model`` on a shared 15-core machine (14 min 29 s in all).
    * - link_main
      - rules as specified, 2 resets
      - pass
-     - 9,741,101
-     - 100 s
+     - 10,036,373
+     - 101 s
    * - link_dead
      - a far end may die, silence limit added, 1 reset
      - pass
-     - 11,610,325
-     - 131 s
+     - 11,682,954
+     - 102 s
    * - txpipe_main
      - hold rule added, TX FIFO stalls
      - pass
      - 1,802,295
-     - 50 s
+     - 31 s
    * - txpipe_drain
      - as above without FIFO stalls, liveness
      - pass
      - 1,165,127
-     - 157 s
+     - 91 s
    * - link_credit_zero
      - advertised counts restart at 0
      - fails: link never carries data again
-     - 10,465,520
-     - 158 s
+     - 10,851,890
+     - 137 s
    * - link_credit_kept
      - advertised counts kept through init
      - fails: slot delivered without a crossbar credit
-     - 149,104
-     - 0 s
+     - 219,894
+     - 1 s
    * - link_last_good_zero
      - last good starts at 0, init ack 0
      - fails: acknowledge of a flit never sent
-     - 192
+     - 217
      - 0 s
    * - link_no_keepalive
      - control flits only for pending updates
      - fails: deadlock
-     - 27,988
+     - 15,370
      - 0 s
    * - link_init_always
      - every init flit re-inits a port that is UP
      - fails: re-init without a far-end reset
-     - 1,375
+     - 1,002
      - 0 s
    * - link_no_echo_reinit
      - an init flit of the held far epoch without echo is ignored in UP
      - fails: link never comes up again
-     - 9,463,400
-     - 107 s
-   * - link_reuse_in_flight
-     - an epoch is taken again with flits on the line
-     - fails: re-init without a far-end reset
-     - 6,993
+     - 9,754,555
+     - 110 s
+   * - link_no_settle
+     - no settle, 1 reset, core resets only
+     - fails: data flit of an old link accepted
+     - 27,422
+     - 0 s
+   * - link_no_settle_wrap
+     - no settle, 1 reset, wraps only
+     - fails: data flit of an old link accepted
+     - 40,606
      - 0 s
    * - link_no_abort
      - no egress abort
      - fails: packets merged at the egress
-     - 306,216
+     - 212,394
      - 1 s
    * - link_no_discard
      - packer keeps the rest of a cut packet
      - fails: packet tail out of order
-     - 40,609
+     - 44,209
      - 0 s
    * - link_dead_replay_only
      - rules as specified, a far end may die
      - fails: liveness, a dead far end takes the link down
-     - 2,982,508
-     - 46 s
+     - 3,018,966
+     - 35 s
    * - txpipe_no_hold
      - pipeline as the plan states it
      - fails: sent a slot of a freed flit
-     - 26,172
+     - 30,285
      - 0 s
 
 Rules added
@@ -252,6 +286,33 @@ the far epoch it holds, with ``echo_valid`` 0, treats it as a new far link and
 re-initialises, exactly as for an init flit of a new epoch. This can't cut a
 live link, because on an in-order line a port that is UP on this pairing sees
 no init flit without an echo from the far end's current link.
+
+The fourth rule, the settle, covers the far end's flits that echo a reused
+epoch while they are still on the line, since neither end can tell them from
+current ones. It is T7 of the Design review (Found by tests from the ports).
+Without it (``link_no_settle``) the shortest trace is:
+
+#. Port 1's crossbar grants a credit. Port 0 sends an init flit at epoch 0,
+   which port 1 takes, and then a second one.
+#. Port 1 sends an init flit that echoes epoch 0 and carries a credit count
+   of 1.
+#. Port 1 takes a core reset before that flit arrives. Its epoch is 0 again,
+   and its crossbar starts over without a credit.
+#. Port 0 goes UP on port 1's init flit from before the reset, packs a slot
+   against the credit and sends data flit 0, which echoes epoch 0.
+#. Port 1 takes port 0's epoch from the second init flit, goes UP on the data
+   flit and accepts it. The slot would reach a crossbar that never granted a
+   credit for it.
+
+``link_no_settle_wrap`` finds the same trace with a wrap of port 1 in place of
+the core reset. The crossbar then keeps its credit, so the slot happens to be
+covered, but port 0's link is still the one that port 1 had before the wrap.
+With the settle, port 1 drops both of port 0's flits, since port 0 sent them
+before port 1's first init flit of the new epoch reached it. With two resets
+and no settle, the verifier stops earlier on a shorter trace, in which port 0
+takes a core reset, goes UP on an init flit that port 1 sent before its own
+link reset, and then re-inits on port 1's next init flit without a far reset
+it can count.
 
 Decisions
 ---------
@@ -339,6 +400,13 @@ receives unless stated otherwise.
    in LINK_RESETS and every VC carries traffic. Repeat with 16 REINITs of
    port 0 in place of the core reset, each written during the previous
    handshake so that no init flit leaves between them.
+#. **Epoch reuse in flight** (``link_no_settle``, ``link_no_settle_wrap``).
+   Port 1 takes a core reset of minimum length within a flight time of the
+   link coming up, while port 0's init and data flits that echo epoch 0 are on
+   the line. Port 1 delivers no slot that port 0 sent before port 1's first
+   init flit after the reset reached it, the link comes up again after the
+   settle, and every VC carries traffic. Repeat with 16 REINITs of port 1 in
+   place of the core reset.
 #. **Acknowledge during a replay of the same flit** (``txpipe_no_hold``). With
    port 0's window full, port 1's acks held back and slots still offered,
    port 1 NAKs, then an ack frees the oldest flit while its replay reads it,

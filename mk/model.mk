@@ -9,9 +9,10 @@ MODEL_TXPIPE := model/murphi/ltl_txpipe.m
 
 # The runs are sequential because each verifier takes four threads. The
 # variants replace one rule with a rejected one and must fail with the
-# error named, which shows that the check behind it can fail.
-# link_reuse_in_flight instead lets an epoch be taken again while flits that
-# name it are on the line, a case that the link rules do not cover.
+# error named, which shows that the check behind it can fail. The two
+# link_no_settle runs drop the settle after an epoch is taken again, by a
+# core reset or by a wrap, with one reset in all so that the trace shows
+# just that reset.
 model:
 	@mkdir -p $(MODEL_BUILD)
 	@{ \
@@ -25,7 +26,8 @@ model:
 	$(MODEL_RUN) link_no_keepalive $(MODEL_LINK) $(MODEL_BUILD) "deadlock" KEEPALIVE=false; \
 	$(MODEL_RUN) link_init_always $(MODEL_LINK) $(MODEL_BUILD) "link re-init without a far-end reset" INIT_EPOCH_CHECK=false; \
 	$(MODEL_RUN) link_no_echo_reinit $(MODEL_LINK) $(MODEL_BUILD) "link comes up and carries data once resets stop" NO_ECHO_REINIT=false; \
-	$(MODEL_RUN) link_reuse_in_flight $(MODEL_LINK) $(MODEL_BUILD) "link re-init without a far-end reset" REUSE_DRAINED=false; \
+	$(MODEL_RUN) link_no_settle $(MODEL_LINK) $(MODEL_BUILD) "data flit of an old link accepted" SETTLE=false RESETS=1 WRAP_RESET=false; \
+	$(MODEL_RUN) link_no_settle_wrap $(MODEL_LINK) $(MODEL_BUILD) "data flit of an old link accepted" SETTLE=false RESETS=1 CORE_RESET=false; \
 	$(MODEL_RUN) link_no_abort $(MODEL_LINK) $(MODEL_BUILD) "packets merged at the egress" EGRESS_ABORT=false; \
 	$(MODEL_RUN) link_no_discard $(MODEL_LINK) $(MODEL_BUILD) "packet tail out of order" PACKER_DISCARD=false; \
 	$(MODEL_RUN) link_dead_replay_only $(MODEL_LINK) $(MODEL_BUILD) "a dead far end takes the link down" DEAD_PORT=true RESETS=1; \

@@ -12,7 +12,6 @@ const
   RESETS : 2;
   CORE_RESET : true;
   WRAP_RESET : true;
-  REUSE_DRAINED : true;
   PACKET_MAX : 7;
   DATA_BOTH_WAYS : false;
   DEAD_PORT : false;
@@ -28,6 +27,7 @@ const
   PACKER_DISCARD : true;
   REPLAY_LIMIT_RESET : true;
   SILENCE_RESET : false;
+  SETTLE : true;
 
 type
   port_id : scalarset(2);
@@ -55,6 +55,12 @@ type
     echo_valid : boolean;
     credit : count_t;
     slot : slot_t;
+
+    -- checker state: the sender's link has been cleared since, and (data
+    -- flits only) the sender heard from an instance of the receiver that is
+    -- gone
+    sender_gone : boolean;
+    echo_gone : boolean;
   end;
 
   channel_t : record
@@ -64,12 +70,17 @@ type
 
   link_t : enum { link_init, link_up };
 
+  -- A settling port waits to send its first init flit of the epoch, then
+  -- for that flit to leave the line.
+  settle_t : enum { settled, settle_wait, settle_flight };
+
   port_t : record
     link : link_t;
     epoch : epoch_t;
     far_valid : boolean;
     far_epoch : epoch_t;
     dead : boolean;
+    settle : settle_t;
 
     -- transmit
     base : seq_t;
@@ -98,6 +109,7 @@ type
     cleared : 0..PACKET_MAX;
     fresh : boolean;
     far_resets : 0..RESETS;
+    heard_gone : boolean;
   end;
 
 var
@@ -121,14 +133,6 @@ end;
 function any_dead() : boolean;
 begin
   return exists q : port_id do port[q].dead end;
-end;
-
--- A core reset or a wrap takes an epoch that flits on the line may still
--- name, so it waits until both lines are empty. Reuse within a flight time
--- is left out, since the epoch can't tell such flits from current ones.
-function reuse_allowed() : boolean;
-begin
-  return !REUSE_DRAINED | forall q : port_id do channel[q].fill = 0 end;
 end;
 
 function sends_data(p : port_id) : boolean;
@@ -190,12 +194,23 @@ end;
 
 -- channels
 
+-- a flit from p has left the line
+procedure flit_gone(p : port_id);
+begin
+  if port[p].settle = settle_flight then
+    port[p].settle := settled;
+  end;
+end;
+
+-- A flit sent to a settling port is lost at once (see start_settle).
 procedure push(p : port_id; f : flit_t);
 begin
-  alias c : channel[p] do
-    assert c.fill < CHANNEL_DEPTH "push into a full channel";
-    c.flits[c.fill] := f;
-    c.fill := c.fill + 1;
+  if port[other(p)].settle = settled then
+    alias c : channel[p] do
+      assert c.fill < CHANNEL_DEPTH "push into a full channel";
+      c.flits[c.fill] := f;
+      c.fill := c.fill + 1;
+    end;
   end;
 end;
 
@@ -221,6 +236,8 @@ begin
     f.echo := port[p].far_epoch;
   end;
   f.credit := port[p].advertised;
+  f.sender_gone := false;
+  f.echo_gone := kind = data & port[p].far_valid & port[p].heard_gone;
   if kind = init_flit then
     f.ack := LAST_GOOD_START;
     f.nak := false;
@@ -231,10 +248,48 @@ begin
   return f;
 end;
 
+-- An init flit sent to a settling far end is lost at once, which ends the
+-- flight of the first one at once too.
+procedure send_init(p : port_id);
+begin
+  push(p, header(p, init_flit));
+  if port[p].settle = settle_wait then
+    if port[other(p)].settle = settled then
+      port[p].settle := settle_flight;
+    else
+      port[p].settle := settled;
+    end;
+  end;
+end;
+
 -- link reset and re-init
+
+-- The checker treats every link reset and re-init as a new instance of the
+-- port. Flits already on the line in either direction, and whatever the far
+-- end sends before it hears from the new instance, belong to the old one.
+procedure new_instance(p : port_id);
+begin
+  for d : port_id do
+    alias c : channel[d] do
+      for i : 0..CHANNEL_DEPTH-1 do
+        if i < c.fill then
+          if d = p then
+            c.flits[i].sender_gone := true;
+          elsif c.flits[i].kind = data then
+            c.flits[i].echo_gone := true;
+          end;
+        end;
+      end;
+    end;
+  end;
+  port[other(p)].heard_gone := port[other(p)].far_valid;
+  port[p].heard_gone := false;
+end;
 
 procedure clear_link(p : port_id);
 begin
+  new_instance(p);
+
   alias q : port[p] do
     q.link := link_init;
 
@@ -275,17 +330,52 @@ begin
   end;
 end;
 
-procedure link_reset(p : port_id);
+-- A settling port drops every flit until its first init flit of the epoch
+-- has left the line and every flit that the far end sent before then has
+-- arrived. The model loses those flits on the line instead: the line to the
+-- port is emptied here, and the far end's flits are lost as they are sent
+-- until the first init flit has arrived or been lost. A far end that is never
+-- held back by a full line can still do all it could do otherwise, so nothing
+-- is missed. The first init flit leaves on entry to INIT if the line has room.
+procedure start_settle(p : port_id);
+begin
+  if SETTLE then
+    cover "settle with far flits on the line" channel[other(p)].fill > 0;
+    port[p].settle := settle_wait;
+    alias c : channel[other(p)] do
+      for i : 0..CHANNEL_DEPTH-1 do
+        undefine c.flits[i];
+      end;
+      c.fill := 0;
+    end;
+    flit_gone(other(p));
+    if channel[p].fill = 0 then
+      send_init(p);
+    end;
+  end;
+end;
+
+-- A wrap stands for EPOCH_SIZE link resets in a row that the far end never
+-- sees. It costs one reset of the budget and leaves the epoch where it was,
+-- but it passes epoch 0, so the port settles afterwards. Taking epoch 0
+-- starts a settle, and a link reset during one starts it again.
+procedure link_reset(p : port_id; wrap : boolean);
 begin
   assert resets_left > 0 "reset without budget";
   resets_left := resets_left - 1;
-  port[p].epoch := (port[p].epoch + 1) % EPOCH_SIZE;
+  if !wrap then
+    port[p].epoch := (port[p].epoch + 1) % EPOCH_SIZE;
+  end;
+  cover "wrap while up with far flits on the line" wrap & port[p].link = link_up & channel[other(p)].fill > 0;
   port[p].far_valid := false;
   undefine port[p].far_epoch;
   clear_link(p);
   port[p].far_resets := 0;
   port[other(p)].far_resets := port[other(p)].far_resets + 1;
   port[other(p)].fresh := false;
+  if wrap | port[p].epoch = 0 | port[p].settle != settled then
+    start_settle(p);
+  end;
 end;
 
 -- A core reset also resets the crossbar behind the port, so the egress
@@ -295,6 +385,7 @@ begin
   assert resets_left > 0 "reset without budget";
   resets_left := resets_left - 1;
   alias q : port[p] do
+    cover "core reset while up with far flits on the line" q.link = link_up & channel[other(p)].fill > 0;
     q.epoch := 0;
     q.far_valid := false;
     undefine q.far_epoch;
@@ -309,6 +400,7 @@ begin
     q.advertised := 0;
     q.far_resets := 0;
   end;
+  start_settle(p);
   port[other(p)].far_resets := port[other(p)].far_resets + 1;
 end;
 
@@ -389,6 +481,9 @@ begin
   alias q : port[r] do
     ahead := (f.seq - q.last_good - 1 + 2 * SEQ_SIZE) % SEQ_SIZE;
     if ahead = 0 then
+      if f.echo_gone then
+        error "data flit of an old link accepted";
+      end;
       cover "first data flit after init" q.last_good = LAST_GOOD_START & f.seq = 0;
       deliver(r, f.slot);
       q.last_good := f.seq;
@@ -411,6 +506,8 @@ procedure receive_good(r : port_id; f : flit_t);
 var reused : boolean;
 begin
   alias q : port[r] do
+    assert q.settle = settled "a settling port received a flit";
+
     if f.kind = init_flit then
       reused := q.far_valid & f.epoch = q.far_epoch;
       if !q.far_valid | (INIT_EPOCH_CHECK & !reused) | (!INIT_EPOCH_CHECK & q.link = link_up)
@@ -429,6 +526,9 @@ begin
       elsif q.link = link_up then
         cover "repeated init ignored while up" true;
       end;
+      if q.link = link_init & f.epoch = q.far_epoch then
+        q.heard_gone := f.sender_gone;
+      end;
     end;
 
     if !(q.far_valid & f.epoch = q.far_epoch & f.echo_valid & f.echo = q.epoch) then
@@ -442,6 +542,7 @@ begin
     if q.link = link_init then
       q.link := link_up;
       q.update := true;
+      q.heard_gone := f.sender_gone;
     end;
     take_header(r, f);
     if f.kind = data then
@@ -473,6 +574,8 @@ ruleset t : port_id do
         q.epoch := 0;
         q.far_valid := false;
         q.dead := false;
+        q.settle := settled;
+        q.heard_gone := false;
         q.packet := 0;
         q.tail_next := false;
         q.balance := 0;
@@ -498,20 +601,17 @@ ruleset p : port_id do
 
     rule "link reset" !q.dead & !any_dead() & resets_left > 0 ==>
     begin
-      link_reset(p);
+      link_reset(p, false);
     end;
 
-    rule "core reset" CORE_RESET & !q.dead & !any_dead() & resets_left > 0 & reuse_allowed() ==>
+    rule "core reset" CORE_RESET & !q.dead & !any_dead() & resets_left > 0 ==>
     begin
       core_reset(p);
     end;
 
-    -- EPOCH_SIZE link resets in a row that the far end never sees cost one
-    -- reset of the budget and leave the epoch where it was.
-    rule "link resets until the epoch wraps" WRAP_RESET & !q.dead & !any_dead() & resets_left > 0 & reuse_allowed() ==>
+    rule "link resets until the epoch wraps" WRAP_RESET & !q.dead & !any_dead() & resets_left > 0 ==>
     begin
-      link_reset(p);
-      port[p].epoch := (port[p].epoch + EPOCH_SIZE - 1) % EPOCH_SIZE;
+      link_reset(p, true);
     end;
 
     rule "far end dies" DEAD_PORT & !any_dead() & resets_left > 0 ==>
@@ -537,7 +637,7 @@ ruleset p : port_id do
 
     rule "send init flit" !q.dead & q.link = link_init & channel[p].fill = 0 ==>
     begin
-      push(p, header(p, init_flit));
+      send_init(p);
     end;
 
     rule "pack slot" !q.dead & q.link = link_up & sends_data(p) & q.fill < WINDOW
@@ -584,7 +684,7 @@ ruleset p : port_id do
         q.timeouts := q.timeouts + 1;
       elsif REPLAY_LIMIT_RESET & resets_left > 0 then
         cover "replay limit takes the link down" true;
-        link_reset(p);
+        link_reset(p, false);
       end;
     end;
 
@@ -593,7 +693,7 @@ ruleset p : port_id do
       if q.silence + 1 < SILENCE_LIMIT then
         q.silence := q.silence + 1;
       elsif resets_left > 0 then
-        link_reset(p);
+        link_reset(p, false);
       end;
     end;
 
@@ -605,17 +705,23 @@ ruleset p : port_id do
       f := channel[p].flits[0];
       pop(p);
       receive_good(other(p), f);
+      flit_gone(p);
     end;
 
-    rule "flit arrives with a bad CRC" channel[p].fill > 0 & !far.dead ==>
+    -- A bad flit that can't raise a NAK is the same step as a lost one, so
+    -- the rule is left out there to save time.
+    rule "flit arrives with a bad CRC" channel[p].fill > 0 & !far.dead
+                                       & receives_data(other(p)) & far.link = link_up & !far.nak_sent ==>
     begin
       pop(p);
       receive_bad(other(p));
+      flit_gone(p);
     end;
 
     rule "flit lost" channel[p].fill > 0 ==>
     begin
       pop(p);
+      flit_gone(p);
     end;
 
   end;

@@ -29,8 +29,8 @@ for setting in "$@"; do
   sed -i "s/^  $constant : [^;]*;/  $constant : $value;/" "$source_file"
 done
 
-rumur --threads "$threads" ${RUMUR_FLAGS:-} --output "$outdir/$name.c" "$source_file" || { echo "FAIL $name: rumur"; exit 1; }
-cc -O2 -mcx16 -std=c11 "$outdir/$name.c" -o "$outdir/$name" -lpthread || { echo "FAIL $name: cc"; exit 1; }
+rumur --threads "$threads" --pack-state off ${RUMUR_FLAGS:-} --output "$outdir/$name.c" "$source_file" || { echo "FAIL $name: rumur"; exit 1; }
+cc -O3 -mcx16 -std=c11 "$outdir/$name.c" -o "$outdir/$name" -lpthread || { echo "FAIL $name: cc"; exit 1; }
 
 start=$(date +%s)
 timeout "$limit" "$outdir/$name" > "$log" 2>&1
