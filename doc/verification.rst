@@ -434,8 +434,8 @@ Mutants
 
 ``make function`` runs ``signoff run ... --only
 lock,design,bench,coverage,mutants`` at both levels. The latest draws, in CI's
-function runs (``-j 8``) on the RTL and bench of dbcbff4, pass both levels'
-bars.
+``--only lock,design,bench,coverage,mutants -j 2`` runs of each level on the
+RTL and bench of d5fc05c, beside a layout run, pass both levels' bars.
 
 .. list-table::
    :header-rows: 1
@@ -446,12 +446,12 @@ bars.
      - time
    * - ``signoff/ltl_top.toml``
      - 30 of 30
-     - 20 of 20 (one equivalent mutant redrawn)
-     - 575 s
+     - 20 of 20
+     - 1351 s
    * - ``signoff/ltl_port.toml``
      - 28 of 30
      - 17 of 20
-     - 483 s
+     - 1114 s
 
 The handshake copy catches ``ltl_link.sv:134``, which starts INIT one or two
 cycles early, in every run at power-up (credited to ``test=reset_all``). The
@@ -480,7 +480,7 @@ with the survivors below and this mutant credited to ``test=onevc``.
      - wider enables than needed (judged from the RTL)
    * - ``ltl_txframe.sv:120``, ``flit_seq`` reset
      - a redundant reset (judged from the RTL)
-   * - ``ltl_link.sv:179``, ``drain_cycles != 2'd3`` stuck at 0
+   * - ``ltl_link.sv:181``, ``drain_cycles != 2'd3`` stuck at 0
      - the receive FIFO's reader leaves reset two cycles later and reads the
        same words. Against the twelve runs it changed no header,
        ``xbi_ready`` or ``xbe_abort``.
