@@ -363,11 +363,12 @@ The top's and the flat figures are from the ``make own-*`` targets on the
 seventh route's database after the three rounds of its ECO stage, with
 sign-off's SPEF of that database from its whole run (run record ltl_top:
 seventh route), which was built on the earlier partition layout (run record
-ltl_port: crossbar budget). The partition's own figures are from the layout of
-the link repairs (run record Link repairs layout), on which the top has not
-been rebuilt yet; on the earlier layout they were hold buffers 7.91% (6,817),
-SLVT 3.29% and ``core_clk`` 230.5 ps and 31.4 ps, and the flat and view-error
-figures below still use that layout.
+ltl_port: crossbar budget). The partition's own figures are from the layout
+with the settle after epoch reuse (run record Epoch settle layout), with
+sign-off's SPEF of that layout, on which the top has not been rebuilt yet. On
+the crossbar budget layout they were hold buffers 7.91% (6,817), SLVT 3.29% and
+``core_clk`` 230.5 ps and 31.4 ps, and the flat and view-error figures below
+still use that layout.
 
 .. list-table::
    :header-rows: 1
@@ -376,20 +377,20 @@ figures below still use that layout.
      - figure
      - result
    * - utilization, partition
-     - 55.83%, 4.0000 (200.880 x 50.220 um)
+     - 55.98%, 4.0000 (200.880 x 50.220 um)
      - pass
    * - utilization, top
      - 52.15%, 4.0000 (911.520 x 227.880 um), widest channel 9.990 um
      - pass
    * - cell shares, partition
-     - hold buffers 6.80% (4,282), SLVT 3.52%
+     - hold buffers 6.91% (4,393), SLVT 3.50%
      - pass
    * - cell shares, top
      - hold buffers 7.69% (4,077), SLVT 1.04%
      - pass
    * - clock tree, partition
-     - core_clk 231.2 ps, skew 33.0 ps; tx_clk 86.4 and 8.6 ps; rx_clk 166.5
-       and 24.4 ps
+     - core_clk 224.5 ps, skew 32.6 ps; tx_clk 86.1 and 8.9 ps; rx_clk 164.6
+       and 16.9 ps
      - pass
    * - clock tree, top
      - partition pins 313.2 ps, top skew 62.1 ps
@@ -405,7 +406,7 @@ figures below still use that layout.
      - 51 outputs, none unknown after reset
      - pass
    * - scan shift
-     - partition 6 of 6 chains (8,751 stages), top 52 of 52 (74,622 stages)
+     - partition 6 of 6 chains (8,773 stages), top 52 of 52 (74,622 stages)
      - pass
    * - view error
      - setup at SS 48.4 ps optimistic (bound 115 ps), hold at FF 11.6 ps

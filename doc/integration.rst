@@ -290,8 +290,8 @@ block at least as densely, or the IR figures no longer hold.
 
 The specification allows 3% of static drop on each rail, split as 0.5% inside
 the partition and 2.5% at the top, because the two drops add. Each SRAM is taken
-at 6 mW. The partition reads 0.39% (2.73 mV) in the whole sign-off run of the
-link repairs layout (run record Link repairs layout), and read 0.47% on an
+at 6 mW. The partition reads 0.38% (2.69 mV) in the whole sign-off run of the
+epoch settle layout (run record Epoch settle layout), and read 0.47% on an
 earlier layout.
 
 Port budgets

@@ -366,9 +366,11 @@ in-flight sweep takes the reset_core run from 36 to 50 us of simulated time.
 With it, ``signoff run signoff/ltl_port.toml --only design,bench -j 4`` on the
 present RTL passed the twelve runs in 38.5 s on a machine loaded by layout runs
 (load average about 11 on 15 CPUs), with 6.2 s for reset_core and 13.1 s for
-the register run.
+the register run. In the partition's recorded sign-off on 7f7c86d, beside the
+top's layout run at eight threads, they took 51 s, over the 40 s allowed, and
+no run on an idle machine has been timed since the sweep was added.
 
-.. list-table:: Bench figures of the partition's recorded sign-off, bench and RTL of a4c5c77 (Gb/s)
+.. list-table:: Bench figures of the partition's recorded sign-off, bench and RTL of 7f7c86d (Gb/s)
    :header-rows: 1
 
    * - figure
@@ -378,20 +380,21 @@ the register run.
      - 106.23
      - 106.0 min
    * - ``payload_gbps`` (``test=workload``)
-     - 92.95
+     - 92.94
      - 92.0 min
    * - ``onevc_payload_gbps`` (``test=onevc``)
-     - 92.97
+     - 92.93
      - 92.0 min (R7)
    * - ``mcast_payload_gbps`` (``test=mcast``)
-     - 92.95
+     - 92.93
      - 92.0 min (R7)
 
 The lowest link is port 3 to port 2, whose ``tx_clk`` is 200 ppm slow and can
 carry at most 106.25 x (1 - 200e-6) = 106.229 Gb/s. Every direction carried 207
 or 208 data flits in the window with no control flit between them. The workload
-prints ``FIGURE steady_from_ns 1438.5`` and ``FIGURE steady_to_ns 5438.5``, the
-window for a power run's activity. ``make bench-depths`` runs the workload on
+prints ``FIGURE steady_from_ns 2368.2`` and ``FIGURE steady_to_ns 6368.2``, the
+window for a power run's activity, which starts later since the links settle
+after power-up. ``make bench-depths`` runs the workload on
 copies of the RTL with ``PCS_FIFO_DEPTH`` 4 and 8 (Design review, R1). On the
 RTL of 99c9459 both gave 106.23 and 92.94 Gb/s, as depth 6 did then, so line
 rate holds over the accepted range.

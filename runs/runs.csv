@@ -83,3 +83,6 @@ ltl_port,link repairs with the scan_en hold repair at the clock tree: whole sign
 ltl_top,link repairs placement (partition views of a4c5c77),c23b4ce,placement,-61.3,-496.9,,,,,runs/link_repairs.rst
 ltl_top,link repairs clock tree (after the stage's repair),c23b4ce,clock tree,-52.3,,2.75,,,,runs/link_repairs.rst
 ltl_top,link repairs global route (before the detailed route session's repair),c23b4ce,global route,-19.6,-351.2,-8.33,0,,,runs/link_repairs.rst
+ltl_port,epoch settle layout (settle after epoch reuse): whole sign-off with --record,d5fc05c,sign-off (SIGNOFF PASS: 27 checks),18.5,0,3.5,0,0,6242.7,runs/epoch_settle.rst
+ltl_top,epoch settle placement (partition views of the epoch settle layout),c23b4ce,placement,-95.0,-1534.0,,,,,runs/epoch_settle.rst
+ltl_top,epoch settle clock tree (after the stage's repair),c23b4ce,clock tree,-59.3,-346.3,10.0,,,,runs/epoch_settle.rst

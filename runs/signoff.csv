@@ -1,23 +1,23 @@
 name,figure,value
 ltl_port,bench_link_gbps,106.23
-ltl_port,bench_mcast_payload_gbps,92.95
-ltl_port,bench_onevc_payload_gbps,92.97
-ltl_port,bench_payload_gbps,92.95
-ltl_port,bench_steady_from_ns,1438.5
-ltl_port,bench_steady_to_ns,5438.5
-ltl_port,cell_area_um2,6212.92
+ltl_port,bench_mcast_payload_gbps,92.93
+ltl_port,bench_onevc_payload_gbps,92.93
+ltl_port,bench_payload_gbps,92.94
+ltl_port,bench_steady_from_ns,2368.2
+ltl_port,bench_steady_to_ns,6368.2
+ltl_port,cell_area_um2,6242.66
 ltl_port,core_area_um2,9550.48
 ltl_port,die_area_um2,10088.2
-ltl_port,excepted_endpoints,42999
+ltl_port,excepted_endpoints,43089
 ltl_port,exceptions,22
-ltl_port,hold_slack_ns,0.004852
+ltl_port,hold_slack_ns,0.003472
 ltl_port,max_delays_ns,11.141
 ltl_port,period_ns,0.941
-ltl_port,power_mw,14.2101
-ltl_port,setup_slack_ns,0.027636
-ltl_port,synth_cells,30672
-ltl_port,timed_endpoints,45089
-ltl_port,wire_length_um,214387
+ltl_port,power_mw,13.535
+ltl_port,setup_slack_ns,0.018453
+ltl_port,synth_cells,30801
+ltl_port,timed_endpoints,45179
+ltl_port,wire_length_um,212790
 ltl_top,bench_link_gbps,106.23
 ltl_top,bench_mcast_payload_gbps,92.95
 ltl_top,bench_onevc_payload_gbps,92.97

@@ -1,0 +1,125 @@
+Epoch settle layout
+===================
+
+A core reset within a flight time of the link coming up took epoch 0 again
+while the far end's flits of the earlier link, which echo epoch 0, were still on
+the line. The port went UP on such an init flit and delivered the far end's old
+data flits, and sixteen REINITs in a row did the same (Design review, T7). The
+port now settles after a core reset and after a link reset that takes epoch 0
+again, dropping every received flit until TIMEOUT + 20 cycles into INIT
+(Interface, Bringing the link up). The partition was laid out again on that RTL
+(d5fc05c) from an empty build folder at eight threads, with the flow of the link
+repairs layout. This record covers the RTL, the bench, the model and the new
+partition layout. The top was started on the new views in the same session.
+
+RTL, bench and model
+--------------------
+
+The bench's in-flight sweep ends the reset_core run (and runs alone as
+``+test=reuse_in_flight``). It gives the pairs lines of 20 to 120 ns, places core
+resets and bursts of sixteen REINITs a part of a round trip after a pair came
+up, and checks the egress from the ports. On the RTL of ac698c6 it failed::
+
+    reset_core: BENCH FAIL, first error
+        port 5 VC 1: unicast packet 174 was taken before the last core reset
+    one trial alone (16 REINITs of port 4):
+        port 4 VC 0: expected slot 1 of unicast packet 12, got slot 2 of unicast packet 15
+
+Nine of its ten trials failed alone there, and all pass on d5fc05c. Three
+existing runs needed room for the settle: the power-up settle (about 1 us at
+TIMEOUT 1024) and one after each of the multicast run's five core resets took
+the multicast and register runs past their watchdogs, and the multicast link
+reset sweep, whose rx reset falls a cycle or two either way through its
+synchronizer, no longer met two of its offsets in 16 trials. The watchdogs went
+to 24 and 22 us and the sweep to at most 32 trials. ``signoff run --only
+lock,design,bench,coverage,mutants`` then passed at both levels (coverage 100%,
+mutants 30 of 30 and 20 of 20 at the top, 28 of 30 and 17 of 20 in the
+partition, with the survivors of the earlier draws).
+
+The message model replaces its drain assumption with the settle and checks
+that no data flit of an old link is accepted. ``make model`` ran its 16 runs as
+expected (longest 137 s). The variants without the settle fail with "data flit
+of an old link accepted" (Protocol models).
+
+Partition layout
+----------------
+
+Synthesis gave 30,801 cells (30,672 on the link repairs RTL), and the wire came
+to 212,790 um (214,387 um). The stages read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - link repairs layout
+     - epoch settle layout
+   * - setup at SS after placement (flow's report)
+     - +3.8 ps
+     - +0.8 ps (``u_unpack.read_slot`` to ``xbe_slot``)
+   * - setup at SS after the clock tree
+     - -6.0 ps (first route)
+     - +4.5 ps, hold +9.6 ps at FF
+   * - detailed route
+     - 0 violations
+     - 0 violations
+   * - ECO (threshold swaps)
+     - 0 cells
+     - 0 cells, hold +3.42 ps at the flow's extraction
+   * - ``signoff run --record`` (27 checks)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup at SS, hold at FF, both modes
+     - +27.6 ps, +4.9 ps
+     - +18.5 ps, +3.5 ps
+   * - TX FIFO pointer bound (200 ps)
+     - +29.2 ps
+     - +34.5 ps
+   * - IR drop, power
+     - 0.39% (2.73 mV), 14.21 mW
+     - 0.38% (2.69 mV), 13.54 mW
+   * - placed cells, cell area
+     - 36,396, 6,212.9 um2
+     - 36,670, 6,242.7 um2
+   * - hold buffers, SLVT (own check)
+     - 6.80% (4,282), 3.52%
+     - 6.91% (4,393), 3.50%
+   * - ``core_clk`` insertion and skew (own check)
+     - 231.2 ps, 33.0 ps
+     - 224.5 ps, 32.6 ps
+
+The worst setup path at SS is ``u_retry.timer[0]`` to ``u_retry.data_ready``,
+and the worst hold at FF is ``xbi_slot[15]`` into an ingress entry. The whole
+run was ``signoff run signoff/ltl_port.toml --out build/signoff/ltl_port -j 6
+--record`` on 7f7c86d, beside the top's layout run, and wrote runs/signoff.csv::
+
+    PASS  slack        30 of 30 items passed, 215 s
+    PASS  gatesim      24 of 24 items passed, 1734 s
+    PASS  ir           2 of 2 items passed, 1747 s
+    SIGNOFF PASS ltl_port: 27 passed; not applicable: frozen, macros, antenna,
+        rebuilt, levels, faults, record
+
+Its bench note reads "the runs took 51 s in all; over 40 s makes gatesim and
+mutants slow". The twelve runs had taken 38.5 s on a less loaded machine.
+
+The partition's own checks passed: utilization 55.98% at the floorplan, tx_clk
+86.1 and 8.9 ps, rx_clk 164.6 and 16.9 ps, scan 6 of 6 chains (8,773 stages),
+no unknown control output after reset, and own-cdc's four runs. The clock tree
+check first ran before sign-off's SPEF existed, on placement estimates, and
+read 251.7 ps and 50.3 ps of ``core_clk`` skew, over the 35 ps limit. With the
+SPEF it read the figures above. ``make signoff`` runs the own checks after
+sign-off, so it uses the SPEF.
+
+Top
+---
+
+The top was started on the new views at eight threads. Its placement read
+-95.0 ps at SS on 42 endpoints. The three worst paths run from the multicast
+fork's credit counts to its column registers (``u_mcast.g_credit[2].count[1]``
+to ``u_mcast.g_column[1].member[1]``), through a 78 ps wire buffer and two
+gates of 134 and 145 ps,
+against -61.3 ps on the link repairs views and about -47 ps allowed. The clock
+tree stage's repair took setup to -59.3 ps (TNS -346 ps) and hold to +10.0 ps,
+with 2,588 hold buffers, as the fifth route's tree (-59.0 ps) and the link
+repairs one (-52.3 ps) had left it for the later stages. The routes, ECO
+rounds, sign-off and the top's own checks had not finished when this record was
+written.

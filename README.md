@@ -9,51 +9,53 @@ against credits on four virtual channels. The design is in ASAP7 at a
 top `ltl_top` with the 16 window SRAMs, the multicast fork and the management
 decoder.
 
-![Routed partition ltl_port](runs/ltl_port/link_repairs_layout.png)
+![Routed partition ltl_port](runs/ltl_port/epoch_settle_layout.png)
 
 ## Targets and results
 
 Figures are from the runs named beside them; the runs table is
-[runs/runs.csv](runs/runs.csv). The partition's figures come from the layout of
-the link repairs (RTL of ac698c6, flow of a4c5c77, shift constraints of
-dbcbff4, from an empty build folder at eight threads), its own checks and its
-whole `signoff run --record` (SIGNOFF PASS, recorded in runs/signoff.csv): see
-[the link repairs record](runs/link_repairs.rst). The top has not been rebuilt
-on this partition past its global route. The top rows marked "seventh route" are
+[runs/runs.csv](runs/runs.csv). The partition's figures come from the layout
+with the settle after epoch reuse (RTL of d5fc05c, flow of a4c5c77, from an
+empty build folder at eight threads), its own checks and its whole `signoff run
+--record` on 7f7c86d (SIGNOFF PASS, recorded in runs/signoff.csv): see [the
+epoch settle record](runs/epoch_settle.rst), and for the layout before it [the
+link repairs record](runs/link_repairs.rst). The top has not been rebuilt on
+this partition past the stages that its rows name. The top rows marked "seventh route" are
 the top built on the earlier partition RTL (c23b4ce) and layout, and are
 superseded: see [the seventh route record](runs/ltl_top/seventh_route.rst), and
 for earlier routes the [sixth](runs/ltl_top/sixth_route.rst),
 [fifth](runs/ltl_top/fifth_route.rst), [fourth](runs/ltl_top/fourth_route.rst)
 and [third](runs/ltl_top/third_route.rst) route records, [the partition edges
 record](runs/ltl_top/partition_edges.rst) and [the clean builds
-record](runs/clean_build.rst). Bench, coverage and mutant figures are from CI's
-function runs of both levels on dbcbff4 and the partition's whole sign-off.
+record](runs/clean_build.rst). Bench figures are from the partition's whole
+sign-off, and coverage and mutant figures from the function runs of both levels
+on d5fc05c.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | line rate, lowest port and direction | at least 106.0 Gb/s | 106.23 Gb/s | bench `workload` |
-| payload rate, lowest port | at least 92.0 Gb/s | 92.95 Gb/s | bench `workload` |
-| one VC alone, multicast alone | full payload rate | 92.97 and 92.95 Gb/s | bench `onevc`, `mcast` |
+| payload rate, lowest port | at least 92.0 Gb/s | 92.94 Gb/s | bench `workload` |
+| one VC alone, multicast alone | full payload rate | 92.93 and 92.93 Gb/s | bench `onevc`, `mcast` |
 | coverage | 90% of lines and branches | 100% at both levels | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | partition 28 and 17, top 30 and 20 | `signoff run --only mutants` |
-| partition cells | 26,000 planned, 52,000 ceiling | 30,672 at synthesis, 36,396 placed | `make port-final`, `signoff run` (placement) |
-| partition outline | 4:1, 56% at the start, frozen at 10,100 um2 | 200.88 x 50.22 um (10,088 um2), 55.83% | `make own-utilization-port` |
-| partition setup and hold, extracted | slack at least 0 | setup +27.6 ps at SS, hold +4.9 ps at FF, both modes | `signoff run --record` whole |
+| partition cells | 26,000 planned, 52,000 ceiling | 30,801 at synthesis, 36,670 placed | `make port-final`, `signoff run` (placement) |
+| partition outline | 4:1, 56% at the start, frozen at 10,100 um2 | 200.88 x 50.22 um (10,088 um2), 55.98% | `make own-utilization-port` |
+| partition setup and hold, extracted | slack at least 0 | setup +18.5 ps at SS, hold +3.5 ps at FF, both modes | `signoff run --record` whole |
 | scan_en in shift, partition | 40% of the period | timed in shift: setup met, hold +4.9 ps at FF over all endpoints | `signoff run` (slack) |
-| TX FIFO pointer crossings | within the pacing's 415 ps at depth 6 | 200 ps each: +29.2 ps at SS; depth 4 open | `signoff run` (slack), `make own-cdc` |
+| TX FIFO pointer crossings | within the pacing's 415 ps at depth 6 | 200 ps each: +34.5 ps at SS; depth 4 open | `signoff run` (slack), `make own-cdc` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks pass, gatesim included, and the record written) | `signoff run --record` whole |
-| partition IR drop | its 0.5% share of 3% | 0.39% (2.73 mV), power 14.21 mW | `signoff run` (ir) |
-| partition clock insertion | latest flop within 275 ps of its pin | core 231.2, tx 86.4, rx 166.5 ps | `make own-clock-tree-port` |
-| partition skew | core 35 ps, tx and rx 80 ps | 33.0, 8.6, 24.4 ps | `make own-clock-tree-port` |
-| hold buffers, partition | under 8% of cell area | 6.80% (4,282) | `make own-cell-shares-port` |
-| SLVT cells, partition | at most 25% | 3.52% | `make own-cell-shares-port` |
-| scan shift, partition | every chain flushes | 6 of 6 chains (8,755 stages) | `make own-scan-port` |
+| partition IR drop | its 0.5% share of 3% | 0.38% (2.69 mV), power 13.54 mW | `signoff run` (ir) |
+| partition clock insertion | latest flop within 275 ps of its pin | core 224.5, tx 86.1, rx 164.6 ps | `make own-clock-tree-port` |
+| partition skew | core 35 ps, tx and rx 80 ps | 32.6, 8.9, 16.9 ps | `make own-clock-tree-port` |
+| hold buffers, partition | under 8% of cell area | 6.91% (4,393) | `make own-cell-shares-port` |
+| SLVT cells, partition | at most 25% | 3.50% | `make own-cell-shares-port` |
+| scan shift, partition | every chain flushes | 6 of 6 chains (8,773 stages) | `make own-scan-port` |
 | TX FIFO read count | no read lost when two Gray steps meet one sample | 6,400 of 6,400 reads at depths 4 and 6, bit 0 of the pointer 400 ps late | `make own-cdc` |
 | top outline | 4:1, 52% at the start, channels at most 10 um, frozen at 207,800 um2 | 911.52 x 227.88 um (207,718 um2), 52.0%, 9.99 um | `make top-floorplan` |
-| top setup at placement | within about 5% (-47 ps) | on this partition: -61.3 ps, 28 endpoints (miss); seventh route (fourth route's placement): -111.9 ps, 43 endpoints (miss) | `make top-place` |
-| top setup after the clock tree | slack at least 0 | on this partition: -52.3 ps, hold +2.75 ps (miss; later stages repair); fifth route's tree: -59.0 ps | `make top-cts` |
-| top global route | no overflow | on this partition: 0; seventh route: 0, with keep-outs beside the M7 straps and at the partitions' side edges (third route 6,756) | `make top-grt` |
-| top setup and hold before detailed routing | slack at least 0 | on this partition: setup -19.6 ps, hold -8.33 ps at global-route parasitics before the route stage's repair (miss); seventh route: -10.6 and -16.9 ps (closed by the ECO stage) | `make top-route` |
+| top setup at placement | within about 5% (-47 ps) | on this partition: -95.0 ps, 42 endpoints (miss); link repairs partition: -61.3 ps, 28 endpoints; seventh route (fourth route's placement): -111.9 ps, 43 endpoints | `make top-place` |
+| top setup after the clock tree | slack at least 0 | on this partition: -59.3 ps, hold +10.0 ps (miss; later stages repair); link repairs partition: -52.3 ps; fifth route's tree: -59.0 ps | `make top-cts` |
+| top global route | no overflow | link repairs partition: 0; seventh route: 0, with keep-outs beside the M7 straps and at the partitions' side edges (third route 6,756) | `make top-grt` |
+| top setup and hold before detailed routing | slack at least 0 | link repairs partition: setup -19.6 ps, hold -8.33 ps at global-route parasitics before the route stage's repair (miss); seventh route: -10.6 and -16.9 ps (closed by the ECO stage) | `make top-route` |
 | top partition clock pins | 320 ps (split of the 595 ps) | seventh route: latest 313.2 ps (318.6 ps flat) | `make own-clock-tree-top` |
 | top clock skew | 65 ps share at the top (100 ps flat) | seventh route: 62.1 ps over 4,614 registers and the 8 partitions | `make own-clock-tree-top` |
 | top detailed route | no violation, within M7 | seventh route: within M7; 5 violations, all in the edge keep-outs, then 0 after each later ECO round; sign-off's routing check passes | `make top-final`, `make top-eco`, `signoff run` (routing) |
@@ -71,15 +73,24 @@ function runs of both levels on dbcbff4 and the partition's whole sign-off.
 
 ## Status
 
-The partition is signed off on the layout of the link repairs: its whole
-`signoff run --record` gave SIGNOFF PASS (27 checks and the record), and every
-own check of the partition passes. The top is not signed off on it. The top
-was started on the partition's views and had finished its global route without
-overflow (-19.6 ps, hold -8.33 ps before the route stage's repair), with the
-detailed route, the three ECO rounds, its sign-off and the top's and flat own
-checks still to run. The
-top's earlier figures (seventh route, SIGNOFF PASS) are of the earlier
-partition RTL and are superseded.
+The partition is signed off on the layout with the settle after epoch reuse:
+its whole `signoff run --record` gave SIGNOFF PASS (27 checks and the record),
+and every own check of the partition passes. The top is not signed off on it.
+The top was started on the partition's views, and its placement read -95.0 ps
+at SS and its clock tree stage -59.3 ps (hold +10.0 ps); the routes, the three
+ECO rounds, its sign-off and the top's and flat own checks were still to run
+when these figures were written. The
+top's earlier figures (seventh route, SIGNOFF PASS) are of the partition RTL of
+c23b4ce and are superseded, and so are those of the top on the link repairs
+partition, which was never routed.
+
+The settle mends a fault found by a test from the ports (Design review, T7): a
+core reset within a flight time of the link coming up took epoch 0 again while
+the far end's old-link flits, which echo epoch 0, were still on the line, and
+the port used them. After a core reset, and after a link reset that takes epoch
+0 again, the port now drops every received flit until TIMEOUT + 20 cycles into
+INIT (Interface, Bringing the link up). The bench's in-flight sweep fails on the
+RTL of ac698c6 and passes on d5fc05c, and the message model checks the rule.
 
 The link repairs mend four faults of the partition's link logic and two of the
 constraints, found by tests written from the ports (Design review, Found by
@@ -94,13 +105,14 @@ free at both levels, and the clock tree stage repairs its hold.
 
 RTL freeze is declared at commit a59b606: the partition's RTL as of 0204ad7, with
 an outline of 200.88 x 50.22 um (10,088 um2), which the limits hold as a goal.
-Later RTL changes need a reason from a report, a review or a failing test. Three
+Later RTL changes need a reason from a report, a review or a failing test. Four
 have been made: the top's multicast fork split into a central queue and a queue
-per column (75eff43), `mc_ready` falling with `link_up` (c23b4ce), and the link
-repairs (ac698c6). All are in the Design review's tables.
+per column (75eff43), `mc_ready` falling with `link_up` (c23b4ce), the link
+repairs (ac698c6) and the settle after epoch reuse (d5fc05c). All are in the Design review's tables.
 
 Closed: the specification, interface and review tables; the protocol models,
-with epoch reuse by a core reset and by wrap; the reference model; the RTL of
+with epoch reuse by a core reset and by wrap, also while old flits are on the
+line; the reference model; the RTL of
 both levels; the bench, with 100% line and branch coverage at both levels; the
 partition through GDS, its ECO stage, hand-off views and sign-off; clock
 insertion and skew, hold-buffer and SLVT shares, scan and the read count in the
@@ -108,18 +120,21 @@ partition; four-state reset; the Integration notes.
 
 Open:
 
-- The top on this partition: detailed route, ECO, sign-off, the
-  skew schedule, flat timing, clock and scan own checks, and the hand-off.
-  `make signoff` has not been run whole on this commit.
-- Top setup after placement: -61.3 ps against about -47 ps (the earlier clean
-  builds placed at -16.2 and -32.4 ps), listed in `signoff/pending`. The top has passed setup after its ECO
+- The top on this partition: routes, ECO, sign-off, the skew
+  schedule, flat timing, clock and scan own checks, and the hand-off. `make
+  signoff` has not been run whole on this commit.
+- Top setup after placement: -95.0 ps against about -47 ps (-61.3 ps on the
+  link repairs partition; the earlier clean builds placed at -16.2 and
+  -32.4 ps), listed in `signoff/pending`. The top has passed setup after its ECO
   on earlier layouts.
 - `PCS_FIFO_DEPTH` 4, accepted by the specification but not built, does not hold
   line rate with the pointer flops' clock-to-output at SS (listed in
   `signoff/pending`; Partition, Pacing of the transmit FIFO).
-- Epoch reuse while flits that name the epoch are still on the line, such as a
-  core reset within a flight time of the link coming up, is covered by no link
-  rule (Protocol models).
+- The settle's bound rests on TIMEOUT exceeding the round trip, which the
+  message model assumes and cannot show, and the bench cannot reset one end of
+  a pair alone (Protocol models; Verification, What is not checked).
+- The bench's twelve runs took 51 s in the partition's recorded sign-off on a
+  loaded machine, over the 40 s allowed (38.5 s on a less loaded one).
 - `eco_repair.tcl` reads the constraints twice in one session, and the first
   ECO round left one hold endpoint to the second on the seventh route. It also
   repeats helpers of `clock_rebalance.tcl`.
@@ -132,8 +147,8 @@ Open:
 
 ## Release
 
-Release 1.0 has not been made: the top is not signed off on the partition of
-the link repairs. The views that `signoff run --release` and `make handoff`
+Release 1.0 has not been made: the top is not signed off on the partition with
+the settle after epoch reuse. The views that `signoff run --release` and `make handoff`
 gave at commit 078aa75 are of the earlier partition RTL and are superseded.
 
 ## Building and testing
