@@ -214,7 +214,7 @@ again. Its ingress packet state, credit balance and configuration are kept.
 The multicast fork removes the port from any packet in progress and counts the
 drop. The core reset clears all of this in every port, and the links come up
 again afterwards. After a core reset the port first settles for TIMEOUT + 20
-core cycles in INIT (about 1.1 us at the reset value of TIMEOUT), and so does a
+core cycles in INIT (982 ns at the reset value of TIMEOUT), and so does a
 port whose link reset brings its epoch round to 0 (Interface, Bringing the link
 up). No control output is unknown after resets of minimum length (``make
 own-xreset``, RTL of d5fc05c).
