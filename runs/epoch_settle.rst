@@ -113,13 +113,26 @@ Top
 ---
 
 The top was started on the new views at eight threads. Its placement read
--95.0 ps at SS on 42 endpoints. The three worst paths run from the multicast
-fork's credit counts to its column registers (``u_mcast.g_credit[2].count[1]``
-to ``u_mcast.g_column[1].member[1]``), through a 78 ps wire buffer and two
-gates of 134 and 145 ps,
-against -61.3 ps on the link repairs views and about -47 ps allowed. The clock
+-95.0 ps at SS on 42 endpoints, against -61.3 ps on the link repairs views and
+about -47 ps allowed. The three worst paths run from the multicast fork's
+credit counts to its column registers (``u_mcast.g_credit[2].count[1]`` to
+``u_mcast.g_column[1].member[1]``). The worst one goes back and forth along the
+die: from the credit logic at x = 494 um through a 78 ps wire buffer at 417 um
+to the column's gates at 279 um (134 ps), back to a shared OR at 428 um
+(145 ps) and again to the column's register near 285 um, about 600 um of wire
+in one core cycle. The eight cells named for the credit counts lie between
+x = 239 and 494 um, and the 1,776 column cells between 111 and 650 um. The same
+paths have led the top's placement before (-111.9 ps on the seventh route,
+closed by its ECO), so the flow was left as it was. The clock
 tree stage's repair took setup to -59.3 ps (TNS -346 ps) and hold to +10.0 ps,
 with 2,588 hold buffers, as the fifth route's tree (-59.0 ps) and the link
-repairs one (-52.3 ps) had left it for the later stages. The routes, ECO
-rounds, sign-off and the top's own checks had not finished when this record was
-written.
+repairs one (-52.3 ps) had left it for the later stages.
+
+The global route ended without overflow (1,178,230 um of wire). After the
+partitions' and SRAMs' clock branches were balanced (partition pins 309.5 to
+347.2 ps, within 11.5 ps of their targets; SRAMs within 14.6 ps), setup read
+-57.6 ps and hold -5.43 ps at global-route parasitics (-19.6 and -8.33 ps on
+the link repairs views). The detailed route stage's repair took setup to
++5.4 ps with 78 buffers for slew and 13 for timing and 479 cells resized, and
+went on to hold. The detailed route, the ECO rounds, sign-off and the top's own
+checks had not finished when this record was written.

@@ -54,8 +54,8 @@ on d5fc05c.
 | top outline | 4:1, 52% at the start, channels at most 10 um, frozen at 207,800 um2 | 911.52 x 227.88 um (207,718 um2), 52.0%, 9.99 um | `make top-floorplan` |
 | top setup at placement | within about 5% (-47 ps) | on this partition: -95.0 ps, 42 endpoints (miss); link repairs partition: -61.3 ps, 28 endpoints; seventh route (fourth route's placement): -111.9 ps, 43 endpoints | `make top-place` |
 | top setup after the clock tree | slack at least 0 | on this partition: -59.3 ps, hold +10.0 ps (miss; later stages repair); link repairs partition: -52.3 ps; fifth route's tree: -59.0 ps | `make top-cts` |
-| top global route | no overflow | link repairs partition: 0; seventh route: 0, with keep-outs beside the M7 straps and at the partitions' side edges (third route 6,756) | `make top-grt` |
-| top setup and hold before detailed routing | slack at least 0 | link repairs partition: setup -19.6 ps, hold -8.33 ps at global-route parasitics before the route stage's repair (miss); seventh route: -10.6 and -16.9 ps (closed by the ECO stage) | `make top-route` |
+| top global route | no overflow | on this partition: 0; link repairs partition: 0; seventh route: 0, with keep-outs beside the M7 straps and at the partitions' side edges (third route 6,756) | `make top-grt` |
+| top setup and hold before detailed routing | slack at least 0 | on this partition: setup -57.6 ps, hold -5.43 ps at global-route parasitics, and +5.4 ps setup after the route stage's setup repair (miss before it); link repairs partition: -19.6 and -8.33 ps; seventh route: -10.6 and -16.9 ps (closed by the ECO stage) | `make top-route` |
 | top partition clock pins | 320 ps (split of the 595 ps) | seventh route: latest 313.2 ps (318.6 ps flat) | `make own-clock-tree-top` |
 | top clock skew | 65 ps share at the top (100 ps flat) | seventh route: 62.1 ps over 4,614 registers and the 8 partitions | `make own-clock-tree-top` |
 | top detailed route | no violation, within M7 | seventh route: within M7; 5 violations, all in the edge keep-outs, then 0 after each later ECO round; sign-off's routing check passes | `make top-final`, `make top-eco`, `signoff run` (routing) |
@@ -77,9 +77,10 @@ The partition is signed off on the layout with the settle after epoch reuse:
 its whole `signoff run --record` gave SIGNOFF PASS (27 checks and the record),
 and every own check of the partition passes. The top is not signed off on it.
 The top was started on the partition's views, and its placement read -95.0 ps
-at SS and its clock tree stage -59.3 ps (hold +10.0 ps); the routes, the three
-ECO rounds, its sign-off and the top's and flat own checks were still to run
-when these figures were written. The
+at SS, its clock tree stage -59.3 ps (hold +10.0 ps), and its global route
+ended without overflow at -57.6 ps, which the route stage's repair took to
++5.4 ps. The detailed route, the three ECO rounds, its sign-off and the top's
+and flat own checks were still to run when these figures were written. The
 top's earlier figures (seventh route, SIGNOFF PASS) are of the partition RTL of
 c23b4ce and are superseded, and so are those of the top on the link repairs
 partition, which was never routed.
@@ -120,7 +121,7 @@ partition; four-state reset; the Integration notes.
 
 Open:
 
-- The top on this partition: routes, ECO, sign-off, the skew
+- The top on this partition: detailed route, ECO, sign-off, the skew
   schedule, flat timing, clock and scan own checks, and the hand-off. `make
   signoff` has not been run whole on this commit.
 - Top setup after placement: -95.0 ps against about -47 ps (-61.3 ps on the
