@@ -109,6 +109,12 @@ read 251.7 ps and 50.3 ps of ``core_clk`` skew, over the 35 ps limit. With the
 SPEF it read the figures above. ``make signoff`` runs the own checks after
 sign-off, so it uses the SPEF.
 
+A second clone of 18a36ee in another folder, built with ``make port-place`` at
+eight threads, gave the same database checksums as this layout at every stage
+from the floorplan to detailed placement (``3_5_place_dp`` 877fd4ceaa47), the
+same scan chains, and the same synthesized netlist apart from its source paths.
+The later stages were not compared.
+
 Top
 ---
 

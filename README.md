@@ -144,7 +144,11 @@ Open:
   reruns that level from its clock tree, so it waits for the next rebuild.
 - Mutant survivors are listed with their reasons in the Verification document,
   and the bench's weaknesses under What is not checked there.
-- Runs may not repeat across checkout folders. No run has tested it.
+- Runs across checkout folders: the partition built in a second clone of
+  18a36ee repeated this layout's databases exactly through detailed placement
+  (same database checksums at every stage, same scan chains, the same netlist
+  apart from its source paths). The clock tree and later stages, and the top,
+  were not compared.
 
 ## Release
 
