@@ -109,6 +109,12 @@ read 251.7 ps and 50.3 ps of ``core_clk`` skew, over the 35 ps limit. With the
 SPEF it read the figures above. ``make signoff`` runs the own checks after
 sign-off, so it uses the SPEF.
 
+From the empty build folder to the hand-off views took 2 h 07 min at eight
+threads, beside the bench and model runs: synthesis 1 min, placement 8 min,
+clock tree 3 min, global route 10 min, detailed route 66 min, and the final
+report, ECO and views the rest. The whole sign-off took 32 min at ``-j 6``
+beside the top's flow.
+
 A second clone of 18a36ee in another folder, built with ``make port-place`` at
 eight threads, gave the same database checksums as this layout at every stage
 from the floorplan to detailed placement (``3_5_place_dp`` 877fd4ceaa47), the
