@@ -146,5 +146,8 @@ partitions' and SRAMs' clock branches were balanced (partition pins 309.5 to
 -57.6 ps and hold -5.43 ps at global-route parasitics (-19.6 and -8.33 ps on
 the link repairs views). The detailed route stage's repair took setup to
 +5.4 ps with 78 buffers for slew and 13 for timing and 479 cells resized, and
-went on to hold. The detailed route, the ECO rounds, sign-off and the top's own
-checks had not finished when this record was written.
+hold to +14.4 ps with 11 hold buffers. After legalization and the incremental
+global route the stage read setup -6.15 ps and hold +14.4 ps, and the detailed
+route began about 40 minutes after the global route had ended. The detailed
+route, the ECO rounds, sign-off and the top's own checks had not finished when
+this record was written.

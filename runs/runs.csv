@@ -87,3 +87,4 @@ ltl_port,epoch settle layout (settle after epoch reuse): whole sign-off with --r
 ltl_top,epoch settle placement (partition views of the epoch settle layout),c23b4ce,placement,-95.0,-1534.0,,,,,runs/epoch_settle.rst
 ltl_top,epoch settle clock tree (after the stage's repair),c23b4ce,clock tree,-59.3,-346.3,10.0,,,,runs/epoch_settle.rst
 ltl_top,epoch settle global route (before the detailed route session's repair),c23b4ce,global route,-57.6,-794.7,-5.43,0,,,runs/epoch_settle.rst
+ltl_top,epoch settle before detailed routing (after the route stage's repair and legalization),c23b4ce,route stage repair,-6.15,-6.15,14.4,0,,,runs/epoch_settle.rst

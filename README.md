@@ -55,7 +55,7 @@ on d5fc05c.
 | top setup at placement | within about 5% (-47 ps) | on this partition: -95.0 ps, 42 endpoints (miss); link repairs partition: -61.3 ps, 28 endpoints; seventh route (fourth route's placement): -111.9 ps, 43 endpoints | `make top-place` |
 | top setup after the clock tree | slack at least 0 | on this partition: -59.3 ps, hold +10.0 ps (miss; later stages repair); link repairs partition: -52.3 ps; fifth route's tree: -59.0 ps | `make top-cts` |
 | top global route | no overflow | on this partition: 0; link repairs partition: 0; seventh route: 0, with keep-outs beside the M7 straps and at the partitions' side edges (third route 6,756) | `make top-grt` |
-| top setup and hold before detailed routing | slack at least 0 | on this partition: setup -57.6 ps, hold -5.43 ps at global-route parasitics, and +5.4 ps setup after the route stage's setup repair (miss before it); link repairs partition: -19.6 and -8.33 ps; seventh route: -10.6 and -16.9 ps (closed by the ECO stage) | `make top-route` |
+| top setup and hold before detailed routing | slack at least 0 | on this partition: setup -57.6 ps, hold -5.43 ps at global-route parasitics before the route stage's repair, -6.15 ps and +14.4 ps after it (miss); link repairs partition: -19.6 and -8.33 ps; seventh route: -10.6 and -16.9 ps (closed by the ECO stage) | `make top-route` |
 | top partition clock pins | 320 ps (split of the 595 ps) | seventh route: latest 313.2 ps (318.6 ps flat) | `make own-clock-tree-top` |
 | top clock skew | 65 ps share at the top (100 ps flat) | seventh route: 62.1 ps over 4,614 registers and the 8 partitions | `make own-clock-tree-top` |
 | top detailed route | no violation, within M7 | seventh route: within M7; 5 violations, all in the edge keep-outs, then 0 after each later ECO round; sign-off's routing check passes | `make top-final`, `make top-eco`, `signoff run` (routing) |
@@ -79,7 +79,7 @@ and every own check of the partition passes. The top is not signed off on it.
 The top was started on the partition's views, and its placement read -95.0 ps
 at SS, its clock tree stage -59.3 ps (hold +10.0 ps), and its global route
 ended without overflow at -57.6 ps, which the route stage's repair took to
-+5.4 ps. The detailed route, the three ECO rounds, its sign-off and the top's
+-6.15 ps (hold +14.4 ps) ahead of the detailed route. The detailed route, the three ECO rounds, its sign-off and the top's
 and flat own checks were still to run when these figures were written. The
 top's earlier figures (seventh route, SIGNOFF PASS) are of the partition RTL of
 c23b4ce and are superseded, and so are those of the top on the link repairs
