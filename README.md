@@ -79,11 +79,12 @@ and every own check of the partition passes. The top is not signed off on it.
 The top was started on the partition's views, and its placement read -95.0 ps
 at SS, its clock tree stage -59.3 ps (hold +10.0 ps), and its global route
 ended without overflow at -57.6 ps, which the route stage's repair took to
--6.15 ps (hold +14.4 ps) ahead of the detailed route. The detailed route, the three ECO rounds, its sign-off and the top's
-and flat own checks were still to run when these figures were written. The
+-6.15 ps (hold +14.4 ps) ahead of the detailed route. The detailed route,
+the three ECO rounds, its sign-off and the top's and flat own checks were still
+to run when these figures were written. The
 top's earlier figures (seventh route, SIGNOFF PASS) are of the partition RTL of
 c23b4ce and are superseded, and so are those of the top on the link repairs
-partition, which was never routed.
+partition, whose detailed route never finished.
 
 The settle mends a fault found by a test from the ports (Design review, T7): a
 core reset within a flight time of the link coming up took epoch 0 again while
