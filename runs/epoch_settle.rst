@@ -25,13 +25,21 @@ up, and checks the egress from the ports. On the RTL of ac698c6 it failed::
     one trial alone (16 REINITs of port 4):
         port 4 VC 0: expected slot 1 of unicast packet 12, got slot 2 of unicast packet 15
 
-Nine of its ten trials failed alone there, and all pass on d5fc05c. Three
-existing runs needed room for the settle: the power-up settle (about 1 us at
-TIMEOUT 1024) and one after each of the multicast run's five core resets took
-the multicast and register runs past their watchdogs, and the multicast link
-reset sweep, whose rx reset falls a cycle or two either way through its
-synchronizer, no longer met two of its offsets in 16 trials. The watchdogs went
-to 24 and 22 us and the sweep to at most 32 trials. ``signoff run --only
+Nine of its ten trials failed alone there, and all pass on d5fc05c. Two
+existing runs needed room for the settle. The first ``signoff run
+signoff/ltl_port.toml --only design,bench`` on the mended RTL, with the bench
+as it was, failed them::
+
+    fail run/test=mcast: BENCH FAIL watchdog: test mcast still running at 16000.5 ns, after:
+        ERROR 10871.117 ns: no rx reset made link_up fall -1 cycles from the last slot of a 1-slot packet
+    fail run/test=regs: BENCH FAIL watchdog: test regs still running at 20000.7 ns
+
+Here the power-up settle (about 1 us at TIMEOUT 1024) and one after each of
+the multicast run's five core resets took the multicast and register runs past
+their watchdogs, and the multicast link reset sweep, whose rx reset falls a
+cycle or two either way through its synchronizer, no longer met two of its
+offsets in 16 trials. With the sweep at 32 trials, a multicast watchdog of
+21 us still stopped the run, so the watchdogs went to 24 and 22 us. ``signoff run --only
 lock,design,bench,coverage,mutants`` then passed at both levels (coverage 100%,
 mutants 30 of 30 and 20 of 20 at the top, 28 of 30 and 17 of 20 in the
 partition, with the survivors of the earlier draws).
