@@ -415,10 +415,10 @@ checks ran on the same database. Figures are at SS unless marked.
 Open items and estimates
 ------------------------
 
-Nothing stands in ``signoff/pending``. The partition's fast view is optimistic
-for hold on its window outputs by a few picoseconds, within its stated error,
-so the top's last ECO round repaired hold with the views' delays taken 10%
-early. A chip-level hold repair on these views should allow the same.
+The partition's fast view is optimistic for hold on its window outputs by a few
+picoseconds, within its stated error, so the top's last ECO round repaired hold
+with the views' delays taken 10% early. A chip-level hold repair on these views
+should allow the same.
 
 Every figure on a path through an SRAM is an estimate, because the SRAM's only
 timing view is typical and is used at every corner with a 10% derate both ways.
