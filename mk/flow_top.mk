@@ -9,9 +9,14 @@ TOP_BUILD ?= $(CURDIR)/build/ltl_top
 # same scripts). The platform sets DONT_USE_CELLS itself, so the list goes on the
 # command line: DFFHQx4 has no scan twin.
 override TOP_THREADS := 8
+# The detailed router alone runs at twelve, also fixed: it took 112 minutes of the
+# seventh route at eight, and with the partition built first the machine has no
+# other long run beside it. Set in the router's sessions (detail_route_pre.tcl after
+# its repair, eco_route.tcl), so that placement and every repair keep eight.
+override TOP_ROUTE_THREADS := 12
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 top_orfs = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
-    NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' WORK_HOME=$(TOP_BUILD) \
+    NUM_CORES=$(TOP_THREADS) TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' WORK_HOME=$(TOP_BUILD) \
     RESULTS_DIR=$(TOP_BUILD)/results LOG_DIR=$(TOP_BUILD)/logs \
     REPORTS_DIR=$(TOP_BUILD)/reports OBJECTS_DIR=$(TOP_BUILD)/objects PORT_VIEWS=$(TOP_PORT_VIEWS)
 
@@ -120,8 +125,10 @@ top-final: top-route
 # ECO on the routed top, then the flow's final report and GDS on a results folder
 # of its own: nets renamed, sign-off's extraction of that database by corner, the
 # repair at those parasitics, and the changed nets routed again. A second round
-# repairs hold alone at sign-off's extraction of the first round's database, and a
-# third does so again with the partition's views taken early by their hold error.
+# repairs hold alone at sign-off's extraction of the first round's database, with
+# the partition's views taken 10% early for their hold error. (Until this stage had
+# two rounds, a second hold round at the plain views came first; the early views
+# repair every endpoint that it did, so it was folded into this one.)
 # The stage runs again when its scripts or the stamps of the stages before it
 # change.
 TOP_ECO := $(TOP_BUILD)/eco
@@ -140,7 +147,7 @@ top_eco_due = $(if $(filter $(top_eco_sum),$(call stored_sum,$(1))),,FORCE)
 # stopped part way goes on from the last round that finished. A hold round starts
 # from that copy, since a stop inside the flow's final report can leave the
 # results folder's database from the round that was stopped.
-TOP_ECO_LAST := $(TOP_ECO)/$(if $(filter 1,$(TOP_ECO_REPAIR)),round3,round1).stamp
+TOP_ECO_LAST := $(TOP_ECO)/$(if $(filter 1,$(TOP_ECO_REPAIR)),round2,round1).stamp
 
 $(TOP_ECO)/round1.stamp: $(call top_eco_due,$(TOP_ECO)/round1.stamp)
 	rm -rf $(TOP_ECO)
@@ -181,10 +188,7 @@ cp $(TOP_ECO)/round$(1).odb $(TOP_ECO)/results/6_final.odb
 endef
 
 $(TOP_ECO)/round2.stamp: $(TOP_ECO)/round1.stamp $(call top_eco_due,$(TOP_ECO)/round2.stamp)
-	$(call top_eco_hold_round,1,rc2,eco_hold,,2)
-
-$(TOP_ECO)/round3.stamp: $(TOP_ECO)/round2.stamp $(call top_eco_due,$(TOP_ECO)/round3.stamp)
-	$(call top_eco_hold_round,2,rc3,eco_view_hold,ECO_VIEW_EARLY=0.90,3)
+	$(call top_eco_hold_round,1,rc2,eco_view_hold,ECO_VIEW_EARLY=0.90,2)
 
 $(TOP_ECO)/results/eco.stamp: $(TOP_ECO_LAST)
 	echo $(top_eco_sum) > $@

@@ -35,3 +35,7 @@ report_tns
 report_wns
 report_worst_slack -min
 check_placement -verbose
+
+# The detailed router that follows in this session runs at its own fixed thread
+# count (mk/flow_top.mk); the repair above ran at the flow's.
+set_thread_count $::env(TOP_ROUTE_THREADS)

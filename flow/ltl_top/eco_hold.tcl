@@ -1,4 +1,4 @@
-# ltl_top ECO, second and third rounds: hold alone, on the previous round's routed
+# ltl_top ECO, second round: hold alone, on the first round's routed
 # database at sign-off's extraction of it. Writes the repaired database with guides
 # for the changed nets; eco_route.tcl routes them.
 
@@ -25,7 +25,7 @@ set_propagated_clock [all_clocks]
 
 # The partition's fast view is optimistic for hold, within its stated error, on
 # paths that start at its outputs, and flat timing of the seventh route missed 15
-# window outputs into the bank registers by up to 1.1 ps. The last round takes the
+# window outputs into the bank registers by up to 1.1 ps. The round takes the
 # views' delays 10% early (ECO_VIEW_EARLY) in place of the constraints' 5%.
 if {[info exists ::env(ECO_VIEW_EARLY)]} {
     set_timing_derate -early $::env(ECO_VIEW_EARLY) -cell_delay [get_lib_cells */ltl_port]

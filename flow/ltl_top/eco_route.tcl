@@ -4,7 +4,8 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(ECO_INPUT)
-set_thread_count $::env(NUM_CORES)
+# the router's own fixed thread count (mk/flow_top.mk)
+set_thread_count $::env(TOP_ROUTE_THREADS)
 
 # The router's passes, given one at a time. With its own schedule the router
 # stopped twice on the fifth route with DRT-1231 (a scan input without an access
