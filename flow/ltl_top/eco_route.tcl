@@ -10,13 +10,17 @@ set_thread_count $::env(TOP_ROUTE_THREADS)
 # The router's passes, given one at a time. With its own schedule the router
 # stopped twice on the fifth route with DRT-1231 (a scan input without an access
 # point) in its third pass, whose tiles are offset by five routing cells: the error
-# is raised when none of a pin's access points lies inside the tile. The first two
-# passes are the router's own, and the rest repair at offsets 0 and -2 only, with
-# rising marker costs. On the sixth route's ECO this went 1,021, 443, 33, 8, 2 and
-# then 1 violation in 50 minutes.
+# is raised when none of a pin's access points lies inside the tile. The first pass
+# is the router's own incremental one, which routes the changed nets alone, and the
+# rest repair at offsets 0 and -2 only, with rising marker costs. The router's own
+# second pass rips up and routes again every net of the die (ripup mode 1): on the
+# sixth route's ECO, with it, this went 1,021, 443, 33, 8, 2 and then 1 violation
+# in 50 minutes, and the seventh route's 332 nets took as long. That pass now works
+# only where the first left violations (mode 0), which should take most of that
+# time off.
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -single_step_dr -verbose 1
 drt::step_dr 7 0 3 8 0 8 0.95 3 true
-drt::step_dr 7 -2 3 8 8 8 0.95 1 true
+drt::step_dr 7 -2 3 8 8 8 0.95 0 true
 set marker_cost 32
 for {set pass 0} {$pass < 14} {incr pass} {
     drt::step_dr 7 [expr {$pass % 2 ? -2 : 0}] 8 8 $marker_cost 8 0.95 0 true
