@@ -159,3 +159,36 @@ global route the stage read setup -6.15 ps and hold +14.4 ps, and the detailed
 route began about 40 minutes after the global route had ended. The detailed
 route, the ECO rounds, sign-off and the top's own checks had not finished when
 this record was written.
+
+Second build from an empty folder
+---------------------------------
+
+The build folder was empty again at the start of the next session, so the
+partition and the top were built once more from committed files: the RTL of
+d5fc05c and the partition's flow of a4c5c77, unchanged, and the top's flow of
+9a408d2. That flow differs from the first attempt's in its routing sessions
+only: the detailed router runs at a fixed twelve threads (placement, the tree
+and every repair keep eight), the ECO stage has one hold round with the
+partition's views 10% early in place of two hold rounds, and the ECO route's
+second pass works at violations only in place of ripping up every net.
+
+``make port-final`` started at 04:31 and ended at 06:10 (1 h 39 min, of which
+detailed route 59 min), and ``make signoff-views`` wrote the hand-off views by
+06:34. The partition came out as in the first build: the same database
+checksum after detailed placement (``3_5_place_dp`` 877fd4ceaa47), 36,662
+cells in the final report, and the same figures in every check. The whole
+``signoff run signoff/ltl_port.toml --record -j 6`` on 9a408d2, beside the
+top's placement and tree, ended SIGNOFF PASS with 27 checks in 28 minutes and
+wrote the same 19 figures to runs/signoff.csv, so that file did not change
+(setup +18.5 ps, hold +3.5 ps, power 13.535 mW, wire 212,790 um). The mutant
+draw left the same five survivors. The partition's own checks on this build
+(utilization, clock tree with sign-off's SPEF, cell shares, scan, four-state
+reset and cdc) all passed with the figures of the first build.
+
+The top, on views with the same content, repeated the first attempt's stages
+exactly: placement -95.0 ps (TNS -1534.0 ps, 42 endpoints), the tree stage
+-59.3 ps and hold +10.0 ps, global route without overflow at -57.6 ps and hold
+-5.43 ps, and the route stage's repair -6.15 ps and +14.4 ps with 11 hold
+buffers. From the views to the start of the detailed route took 1 h 38 min
+(placement 20 min, tree 22 min, global route 12 min, the route stage's repair
+about 40 min).

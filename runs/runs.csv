@@ -88,3 +88,5 @@ ltl_top,epoch settle placement (partition views of the epoch settle layout),c23b
 ltl_top,epoch settle clock tree (after the stage's repair),c23b4ce,clock tree,-59.3,-346.3,10.0,,,,runs/epoch_settle.rst
 ltl_top,epoch settle global route (before the detailed route session's repair),c23b4ce,global route,-57.6,-794.7,-5.43,0,,,runs/epoch_settle.rst
 ltl_top,epoch settle before detailed routing (after the route stage's repair and legalization),c23b4ce,route stage repair,-6.15,-6.15,14.4,0,,,runs/epoch_settle.rst
+ltl_port,epoch settle second build from an empty folder: whole sign-off with --record (same figures),d5fc05c,sign-off (SIGNOFF PASS: 27 checks),18.5,0,3.5,0,0,6242.7,runs/epoch_settle.rst
+ltl_top,epoch settle second build before detailed routing (same figures as the first at every stage),c23b4ce,route stage repair,-6.15,-6.15,14.4,0,,,runs/epoch_settle.rst
