@@ -174,7 +174,7 @@ second pass works at violations only in place of ripping up every net.
 
 ``make port-final`` started at 04:31 and ended at 06:10 (1 h 39 min, of which
 detailed route 59 min), and ``make signoff-views`` wrote the hand-off views by
-06:34. The partition came out as in the first build: the same database
+06:29. The partition came out as in the first build: the same database
 checksum after detailed placement (``3_5_place_dp`` 877fd4ceaa47), 36,662
 cells in the final report, and the same figures in every check. The whole
 ``signoff run signoff/ltl_port.toml --record -j 6`` on 9a408d2, beside the
@@ -189,6 +189,6 @@ The top, on views with the same content, repeated the first attempt's stages
 exactly: placement -95.0 ps (TNS -1534.0 ps, 42 endpoints), the tree stage
 -59.3 ps and hold +10.0 ps, global route without overflow at -57.6 ps and hold
 -5.43 ps, and the route stage's repair -6.15 ps and +14.4 ps with 11 hold
-buffers. From the views to the start of the detailed route took 1 h 38 min
-(placement 20 min, tree 22 min, global route 12 min, the route stage's repair
-about 40 min).
+buffers. From the views to the start of the detailed route took 1 h 43 min
+(floorplan and placement 16 min, tree 23 min, global route 12 min, the route
+stage's repair 52 min).
