@@ -192,3 +192,24 @@ exactly: placement -95.0 ps (TNS -1534.0 ps, 42 endpoints), the tree stage
 buffers. From the views to the start of the detailed route took 1 h 43 min
 (floorplan and placement 16 min, tree 23 min, global route 12 min, the route
 stage's repair 52 min).
+
+The detailed route took 63 minutes at twelve threads (the seventh route's took
+112 at eight, on a shared machine) and ended after its twenty passes with 6
+violations, each a wire against an obstruction: M6 spacing and end of line at
+x = 487 um, M4 spacing at x = 77 um and three shorts on M2 and M4 at
+x = 636 um. The flow's final report read setup -78.5 ps at SS (TNS
+-4.23 ns) on its own extraction, worst from ``_24900_`` through ``place14040``
+(a BUFx3 driving 36.9 fF at a 207 ps slew) into ``u_port0/mc_slot[92]``.
+
+The ECO's first round renamed the nets and had sign-off extract them. At that
+extraction setup was met (WNS 0) and hold read -1.87 ps. The SRAM lead step
+took out 10 of the SRAMs' delay buffers (leads 41.7 to 89.8 ps), the repair put
+in 5 buffers for slew and 13 for hold and swapped 7 cells' threshold, and hold
+read +5.09 ps; 72 nets were to be routed again, 5 of them from the detailed
+route's violations. The ECO route stopped 4 minutes into its first pass::
+
+    [ERROR DRT-1231] Pin u_mcast.g_column\[3\].slot_data\[0\]\[77\]$_DFFE_PP_/SE does not have access point
+    Error: eco_route.tcl, 22 DRT-1231
+
+The pin's net (``net18169``, 66 scan-enable loads behind ``load_slew18170``)
+is routed in the input database.

@@ -17,8 +17,10 @@ Figures are from the runs named beside them; the runs table is
 [runs/runs.csv](runs/runs.csv). The partition's figures come from the layout
 with the settle after epoch reuse (RTL of d5fc05c, flow of a4c5c77, from an
 empty build folder at eight threads), its own checks and its whole `signoff run
---record` on 7f7c86d (SIGNOFF PASS, recorded in runs/signoff.csv): see [the
-epoch settle record](runs/epoch_settle.rst), and for the layout before it [the
+--record` on 7f7c86d (SIGNOFF PASS, recorded in runs/signoff.csv). A second
+build from an empty folder repeated that layout exactly (same placement
+checksum, the same 19 recorded figures from `signoff run --record` on 9a408d2,
+the same own-check figures): see [the epoch settle record](runs/epoch_settle.rst), and for the layout before it [the
 link repairs record](runs/link_repairs.rst). The top has not been rebuilt on
 this partition past the stages that its rows name. The top rows marked "seventh route" are
 the top built on the earlier partition RTL (c23b4ce) and layout, and are
@@ -55,10 +57,10 @@ on d5fc05c.
 | top setup at placement | within about 5% (-47 ps) | on this partition: -95.0 ps, 42 endpoints (miss); link repairs partition: -61.3 ps, 28 endpoints; seventh route (fourth route's placement): -111.9 ps, 43 endpoints | `make top-place` |
 | top setup after the clock tree | slack at least 0 | on this partition: -59.3 ps, hold +10.0 ps (miss; later stages repair); link repairs partition: -52.3 ps; fifth route's tree: -59.0 ps | `make top-cts` |
 | top global route | no overflow | on this partition: 0; link repairs partition: 0; seventh route: 0, with keep-outs beside the M7 straps and at the partitions' side edges (third route 6,756) | `make top-grt` |
-| top setup and hold before detailed routing | slack at least 0 | on this partition: setup -57.6 ps, hold -5.43 ps at global-route parasitics before the route stage's repair, -6.15 ps and +14.4 ps after it (miss); link repairs partition: -19.6 and -8.33 ps; seventh route: -10.6 and -16.9 ps (closed by the ECO stage) | `make top-route` |
+| top setup and hold before detailed routing | slack at least 0 | on this partition (both builds alike): setup -57.6 ps, hold -5.43 ps at global-route parasitics before the route stage's repair, -6.15 ps and +14.4 ps after it (miss); link repairs partition: -19.6 and -8.33 ps; seventh route: -10.6 and -16.9 ps (closed by the ECO stage) | `make top-route` |
 | top partition clock pins | 320 ps (split of the 595 ps) | seventh route: latest 313.2 ps (318.6 ps flat) | `make own-clock-tree-top` |
 | top clock skew | 65 ps share at the top (100 ps flat) | seventh route: 62.1 ps over 4,614 registers and the 8 partitions | `make own-clock-tree-top` |
-| top detailed route | no violation, within M7 | seventh route: within M7; 5 violations, all in the edge keep-outs, then 0 after each later ECO round; sign-off's routing check passes | `make top-final`, `make top-eco`, `signoff run` (routing) |
+| top detailed route | no violation, within M7 | on this partition (second build, twelve router threads, 63 min): 6 violations after 20 passes, each a wire against an obstruction (M2, M4, M6) at x = 77, 487 and 636 um, left to the ECO; seventh route: within M7; 5 violations, all in the edge keep-outs, then 0 after each later ECO round; sign-off's routing check passes | `make top-final`, `make top-eco`, `signoff run` (routing) |
 | top setup and hold, routed | slack at least 0 | seventh route after the ECO: setup +14.0 ps at SS, hold +7.6 ps at FF (+22.4 at SS, +14.3 at TT), both modes | `signoff run --record` whole |
 | top ECO at sign-off's extraction | slack at least 0, no slew over 0.32 ns, flat hold met | first round: setup -8.4 to +13.9 ps, 148 hold buffers, 2 slew nets split; second round (hold alone): -4.6 to +7.5 ps at FF; third (views 10% early): flat hold -1.1 to +2.5 ps at FF | `make top-eco` |
 | top IR drop | its 2.5% share of 3% | seventh route: 1.95% (13.7 mV), power 285.3 mW | `signoff run` (ir) |
@@ -75,16 +77,23 @@ on d5fc05c.
 
 The partition is signed off on the layout with the settle after epoch reuse:
 its whole `signoff run --record` gave SIGNOFF PASS (27 checks and the record),
-and every own check of the partition passes. The top is not signed off on it.
-The top was started on the partition's views, and its placement read -95.0 ps
-at SS, its clock tree stage -59.3 ps (hold +10.0 ps), and its global route
-ended without overflow at -57.6 ps, which the route stage's repair took to
--6.15 ps (hold +14.4 ps) ahead of the detailed route. The detailed route,
-the three ECO rounds, its sign-off and the top's and flat own checks were still
-to run when these figures were written. The
-top's earlier figures (seventh route, SIGNOFF PASS) are of the partition RTL of
-c23b4ce and are superseded, and so are those of the top on the link repairs
-partition, whose detailed route never finished.
+and every own check of the partition passes; a second build from an empty
+folder gave the same layout and figures. The top is not signed off on it. On
+the partition's views, its placement read -95.0 ps at SS, its clock tree stage
+-59.3 ps (hold +10.0 ps), and its global route ended without overflow at
+-57.6 ps, which the route stage's repair took to -6.15 ps (hold +14.4 ps). The
+second build's detailed route ended with 6 violations against obstructions,
+and the flow's final report read setup -78.5 ps at SS (TNS -4.23 ns) on its
+own extraction, worst from `_24900_` into `u_port0/mc_slot[92]` (the same
+start point led the seventh route before its ECO). At sign-off's extraction the
+ECO's first round found setup met and hold at -1.87 ps, and its repair left
+hold at +5.09 ps with 13 hold buffers and 72 nets to route again, but its
+route stopped in the first pass with DRT-1231 (`SE` of
+`u_mcast.g_column[3].slot_data[0][77]`, a scan-enable net of 66 loads, has no
+access point). The second round, the top's sign-off and the top's and flat own
+checks have not run on this partition. The top's
+earlier figures (seventh route, SIGNOFF PASS) are of the partition RTL of
+c23b4ce and are superseded.
 
 The settle mends a fault found by a test from the ports (Design review, T7): a
 core reset within a flight time of the link coming up took epoch 0 again while
@@ -122,9 +131,12 @@ partition; four-state reset; the Integration notes.
 
 Open:
 
-- The top on this partition: detailed route, ECO, sign-off, the skew
-  schedule, flat timing, clock and scan own checks, and the hand-off. `make
-  signoff` has not been run whole on this commit.
+- The top on this partition: ECO, sign-off, the skew schedule, flat timing,
+  clock and scan own checks, and the hand-off. `make signoff` has not been run
+  whole on this commit. From an empty build folder, the partition to its views
+  took 2 h, and the top from those views to the end of its detailed route
+  2 h 50 min; with the ECO stage and both sign-offs a whole build takes most of
+  eight hours.
 - Top setup after placement: -95.0 ps against about -47 ps (-61.3 ps on the
   link repairs partition; the earlier clean builds placed at -16.2 and
   -32.4 ps), listed in `signoff/pending`. The top has passed setup after its ECO
@@ -149,7 +161,9 @@ Open:
   18a36ee repeated this layout's databases exactly through detailed placement
   (same database checksums at every stage, same scan chains, the same netlist
   apart from its source paths). The clock tree and later stages, and the top,
-  were not compared.
+  were not compared across folders; in the same folder, a second build from
+  empty repeated the partition's sign-off figures and the top's figures
+  through the route stage's repair.
 
 ## Release
 
@@ -181,7 +195,7 @@ Other targets:
 | `make top-power-sources` | the top's feed points into the sign-off configuration |
 | `make handoff` | the hand-off views of both levels, stand-alone constraints and timing reports, into `build/handoff` |
 | `make own-checks`, `make own-selftest` | the project's own checks and their failing inputs |
-| `make signoff` | every level from a clean checkout, then signoff and the own checks |
+| `make signoff` | every level from a clean checkout, then signoff and the own checks; with `-j 2` the partition's sign-off runs beside the top's flow |
 
 Build outputs go to `build/`.
 
