@@ -10,16 +10,18 @@ set_thread_count $::env(TOP_ROUTE_THREADS)
 # The router's passes, given one at a time. With its own schedule the router
 # stopped twice on the fifth route with DRT-1231 (a scan input without an access
 # point) in its third pass, whose tiles are offset by five routing cells: the error
-# is raised when none of a pin's access points lies inside the tile. The first pass
-# is the router's own incremental one, which routes the changed nets alone, and the
-# rest repair at offsets 0 and -2 only, with rising marker costs. The router's own
-# second pass rips up and routes again every net of the die (ripup mode 1): on the
-# sixth route's ECO, with it, this went 1,021, 443, 33, 8, 2 and then 1 violation
-# in 50 minutes, and the seventh route's 332 nets took as long. That pass now works
-# only where the first left violations (mode 0), which should take most of that
-# time off.
+# is raised when none of a pin's access points lies inside the tile. On the epoch
+# settle partition's top the router's incremental first pass (ripup mode 3), which
+# routes the changed nets alone, stopped the same way 4 minutes in, on the SE pin of
+# a u_mcast slot register whose net the repair had not touched. The flow's own
+# detailed route had taken the same database through its first pass, which rips up
+# and routes every net (mode 1) at the same tile offset, without that error. So the
+# first pass here is that one, and the rest repair at violations only (mode 0) at
+# offsets -2 and 0, with rising marker costs. (With an incremental first pass and a
+# second one in mode 1, the sixth route's ECO went 1,021, 443, 33, 8, 2 and then 1
+# violation in 50 minutes.)
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -single_step_dr -verbose 1
-drt::step_dr 7 0 3 8 0 8 0.95 3 true
+drt::step_dr 7 0 3 8 0 8 0.95 1 true
 drt::step_dr 7 -2 3 8 8 8 0.95 0 true
 set marker_cost 32
 for {set pass 0} {$pass < 14} {incr pass} {
