@@ -90,7 +90,7 @@ ECO's first round found setup met and hold at -1.87 ps, and its repair left
 hold at +5.09 ps with 13 hold buffers and 72 nets to route again, but its
 route stopped in the first pass with DRT-1231 (`SE` of
 `u_mcast.g_column[3].slot_data[0][77]`, a scan-enable net of 66 loads, has no
-access point). The second round, the top's sign-off and the top's and flat own
+access point). Routed again with a first pass that rips up every net, the round's route passed that point and stood at 12 violations in its later passes when these figures were written. The second round, the top's sign-off and the top's and flat own
 checks have not run on this partition. The top's
 earlier figures (seventh route, SIGNOFF PASS) are of the partition RTL of
 c23b4ce and are superseded.
