@@ -14,10 +14,11 @@ set_thread_count $::env(TOP_ROUTE_THREADS)
 # settle partition's top the router's incremental first pass (ripup mode 3), which
 # routes the changed nets alone, stopped the same way 4 minutes in, on the SE pin of
 # a u_mcast slot register whose net the repair had not touched. The flow's own
-# detailed route had taken the same database through its first pass, which rips up
-# and routes every net (mode 1) at the same tile offset, without that error. So the
-# first pass here is that one, and the rest repair at violations only (mode 0) at
-# offsets -2 and 0, with rising marker costs. (With an incremental first pass and a
+# detailed route, on the same cells before the repair, had passed its first pass,
+# which rips up and routes every net (mode 1) at the same tile offset, without that
+# error. So the first pass here is that one, at the cost of a pass over the whole
+# die, and the rest repair at violations only (mode 0) at offsets -2 and 0, with
+# rising marker costs. (With an incremental first pass and a
 # second one in mode 1, the sixth route's ECO went 1,021, 443, 33, 8, 2 and then 1
 # violation in 50 minutes.)
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -single_step_dr -verbose 1
