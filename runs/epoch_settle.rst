@@ -213,3 +213,31 @@ route's violations. The ECO route stopped 4 minutes into its first pass::
 
 The pin's net (``net18169``, 66 scan-enable loads behind ``load_slew18170``)
 is routed in the input database.
+
+Third build from an empty folder
+--------------------------------
+
+The build folder was empty again at the start of the next session. The
+partition was built from the same committed files (RTL of d5fc05c, partition
+flow of a4c5c77): ``make port-final`` ran from 14:28 to 15:57 (1 h 29 min, of
+which detailed route 54 min) and its views took 13 minutes, each corner in an
+openroad session of its own from constraints without ``set_driving_cell``. The
+database after detailed placement had the same checksum (``3_5_place_dp``
+877fd4ceaa47), and the final report gave the same figures (setup +18.5 ps at
+SS, hold +3.4 ps at FF). The whole ``signoff run signoff/ltl_port.toml
+--record -j 6`` on 3b27ffc, beside the top's placement, ended SIGNOFF PASS in
+27 minutes (26 checks passed; the record wrote 19 figures, equal to those in
+runs/signoff.csv, which did not change), with the same five mutant survivors.
+The partition's own checks (utilization, clock tree with sign-off's SPEF, cell
+shares, four-state reset, cdc and scan) passed with the same figures.
+
+The top's ECO route was changed before this build reached it (9e2c0e0). Its
+first pass again routes only the nets without wires (ripup mode 3), as on the
+earlier layouts; when that pass stops with DRT-1231, the nets of the pins that
+the error names lose their wires too, keeping their global-route guides, and
+the route starts again from the repaired database. The third try rips up every
+net in its first pass (mode 1), as the second build's did. A first pass in mode
+1 routes the whole die in every ECO round. The step that destroys the named
+nets' wires was tried on the partition's final database, where it found the
+pin's net and destroyed its wire, and where a pin of no instance stopped it with
+an error.
