@@ -92,3 +92,4 @@ ltl_port,epoch settle second build from an empty folder: whole sign-off with --r
 ltl_top,epoch settle second build before detailed routing (same figures as the first at every stage),c23b4ce,route stage repair,-6.15,-6.15,14.4,0,,,runs/epoch_settle.rst
 ltl_top,epoch settle second build detailed route (twenty passes at twelve threads),c23b4ce,detailed route,,,,,6,,runs/epoch_settle.rst
 ltl_top,epoch settle second build ECO first round repair at sign-off's extraction (route stopped with DRT-1231),c23b4ce,ECO repair,0.0,0,5.09,,,,runs/epoch_settle.rst
+ltl_port,epoch settle third build from an empty folder: whole sign-off with --record (same figures),d5fc05c,sign-off (SIGNOFF PASS: 26 checks passed),18.5,0,3.5,0,0,6242.7,runs/epoch_settle.rst
