@@ -18,9 +18,9 @@ Figures are from the runs named beside them; the runs table is
 with the settle after epoch reuse (RTL of d5fc05c, flow of a4c5c77, from an
 empty build folder at eight threads), its own checks and its whole `signoff run
 --record` on 7f7c86d (SIGNOFF PASS, recorded in runs/signoff.csv). A second
-build from an empty folder repeated that layout exactly (same placement
-checksum, the same 19 recorded figures from `signoff run --record` on 9a408d2,
-the same own-check figures): see [the epoch settle record](runs/epoch_settle.rst), and for the layout before it [the
+and a third build from an empty folder repeated that layout exactly (same
+placement checksum, the same 19 recorded figures from `signoff run --record` on
+9a408d2 and on 3b27ffc, the same own-check figures): see [the epoch settle record](runs/epoch_settle.rst), and for the layout before it [the
 link repairs record](runs/link_repairs.rst). The top has not been rebuilt on
 this partition past the stages that its rows name. The top rows marked "seventh route" are
 the top built on the earlier partition RTL (c23b4ce) and layout, and are
@@ -76,24 +76,25 @@ on d5fc05c.
 ## Status
 
 The partition is signed off on the layout with the settle after epoch reuse:
-its whole `signoff run --record` gave SIGNOFF PASS (27 checks and the record),
-and every own check of the partition passes; a second build from an empty
-folder gave the same layout and figures. The top is not signed off on it. On
-the partition's views, its placement read -95.0 ps at SS, its clock tree stage
--59.3 ps (hold +10.0 ps), and its global route ended without overflow at
--57.6 ps, which the route stage's repair took to -6.15 ps (hold +14.4 ps). The
-second build's detailed route ended with 6 violations against obstructions,
-and the flow's final report read setup -78.5 ps at SS (TNS -4.23 ns) on its
-own extraction, worst from `_24900_` into `u_port0/mc_slot[92]` (the same
-start point led the seventh route before its ECO). At sign-off's extraction the
-ECO's first round found setup met and hold at -1.87 ps, and its repair left
-hold at +5.09 ps with 13 hold buffers and 72 nets to route again, but its
-route stopped in the first pass with DRT-1231 (`SE` of
-`u_mcast.g_column[3].slot_data[0][77]`, a scan-enable net of 66 loads, has no
-access point). Routed again with a first pass that rips up every net, the round's route passed that point and stood at 12 violations in its later passes when these figures were written. The second round, the top's sign-off and the top's and flat own
-checks have not run on this partition. The top's
-earlier figures (seventh route, SIGNOFF PASS) are of the partition RTL of
-c23b4ce and are superseded.
+its whole `signoff run --record` gave SIGNOFF PASS, and every own check of the
+partition passes; a second and a third build from an empty folder gave the same
+layout and figures. The top is being signed off on it (third build, top flow of
+9e2c0e0). On the partition's views its stages repeated the second build's
+exactly: placement -95.0 ps at SS, the clock tree stage -59.3 ps (hold
++10.0 ps), global route without overflow at -57.6 ps, the route stage's repair
+-6.15 ps (hold +14.4 ps), a detailed route that ended with 6 violations against
+the route's keep-outs, and a flow final report of -78.5 ps (TNS -4.23 ns). At
+sign-off's extraction the ECO's first round found setup met and hold at
+-1.87 ps, and left hold at +5.09 ps with 13 hold buffers. Its route stopped in
+the first pass with DRT-1231 on the SE pin of
+`u_mcast.g_column[3].slot_data[0][77]`, as in the second build; with that pin's
+net unrouted too, the second try routed with 5 violations left, all against
+the keep-outs that the final database drops. The flow's report then read setup
++8.35 ps. The second round, with the partition's views 10% early, found hold at
+-2.93 ps and put in 274 hold buffers (+8.01 ps at those views). The top's
+sign-off and its own checks on this partition had not finished when this was
+written. The top's earlier figures (seventh route, SIGNOFF PASS) are of the
+partition RTL of c23b4ce and are superseded.
 
 The settle mends a fault found by a test from the ports (Design review, T7): a
 core reset within a flight time of the link coming up took epoch 0 again while
