@@ -241,3 +241,25 @@ net in its first pass (mode 1), as the second build's did. A first pass in mode
 nets' wires was tried on the partition's final database, where it found the
 pin's net and destroyed its wire, and where a pin of no instance stopped it with
 an error.
+
+The top, on views with the same content and its flow of 9e2c0e0, repeated the
+second build's stages exactly: placement -95.0 ps, the tree stage -59.3 ps and
+hold +10.0 ps, global route without overflow, the route stage's repair
+-6.15 ps and +14.4 ps, a detailed route that ended with 6 violations against
+obstructions, and a final report of -78.5 ps (TNS -4.23 ns). From the views
+(16:12) to the end of the route stage (18:28) took 2 h 16 min; the route
+stage's detailed route took 45 minutes at twelve threads on a machine with no
+other run beside it.
+
+The ECO's first round repaired as in the second build (setup met and hold
+-1.87 ps at sign-off's extraction, 13 hold buffers, hold +5.09 ps, 72 nets to
+route again). The first try of its route stopped with DRT-1231 on the same pin
+(``u_mcast.g_column[3].slot_data[0][77]$_DFFE_PP_/SE``). The second try, with
+that pin's net ``net18169`` unrouted too, passed the point: its first pass (22
+minutes) left 409 violations and the later passes 5, each a wire against the
+route's keep-outs at x = 487 and 636 um, which the final database drops. The
+round took 1 h 3 min from the routed database to its final report, which read
+setup +8.35 ps at SS on the flow's extraction. The second round, at sign-off's
+extraction of that database and with the partition's views 10% early, found
+hold at -2.93 ps on 329 endpoints, put in 274 hold buffers (+8.01 ps at those
+views) and routed 656 nets again.
