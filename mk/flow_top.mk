@@ -143,7 +143,8 @@ TOP_ECO_REPAIR ?= 1
 top_eco_sum = $(shell (cat $(TOP_ECO_FILES); echo repair=$(TOP_ECO_REPAIR)) | sha1sum | cut -c1-40)
 top_eco_due = $(if $(filter $(top_eco_sum),$(call stored_sum,$(1))),,FORCE)
 
-# The ECO route of database $(1), logs $(2)_TRY.log. Its first pass routes the nets
+# The ECO route of database $(1), logs $(2)_TRY.log, dropping the keep-outs at its
+# end if $(3) is 1 (the last round). Its first pass routes the nets
 # without wires alone (mode 3). When that stops with DRT-1231 (a pin without an
 # access point, on a net that the repair did not touch), the nets of the named pins
 # lose their wires too and the route starts again; the third try rips up and routes
@@ -153,7 +154,8 @@ rm -f $(TOP_ECO)/$(2)_pins.txt; \
 	for try in 1 2 3; do \
 	    mode=3; test $$try -lt 3 || mode=1; \
 	    if $(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_$$try \
-	        ECO_INPUT=$(1) ECO_FIRST_MODE=$$mode ECO_DESTROY_PINS=$(TOP_ECO)/$(2)_pins.txt; then exit 0; fi; \
+	        ECO_INPUT=$(1) ECO_FIRST_MODE=$$mode ECO_DESTROY_PINS=$(TOP_ECO)/$(2)_pins.txt \
+	        ECO_DROP_KEEPOUTS=$(3); then exit 0; fi; \
 	    test $$try -lt 3 || exit 1; \
 	    sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
 	        $(TOP_ECO)/logs/$(2)_$$try.log > $(TOP_ECO)/$(2)_new.txt; \
@@ -180,7 +182,7 @@ ifeq ($(TOP_ECO_REPAIR),1)
 	    ECO_INPUT=$(TOP_ECO)/names/6_final.odb ECO_OUTPUT=$(TOP_ECO)/names/6_eco_repaired.odb \
 	    ECO_SPEF_SLOW=$(TOP_ECO)/rc/parasitics/SS.spef ECO_SPEF_FAST=$(TOP_ECO)/rc/parasitics/FF.spef \
 	    ECO_ROUTE_DRC=$(TOP_BUILD)/reports/5_route_drc.rpt
-	$(call top_eco_route,$(TOP_ECO)/names/6_eco_repaired.odb,eco_route)
+	$(call top_eco_route,$(TOP_ECO)/names/6_eco_repaired.odb,eco_route,0)
 else
 	cp $(TOP_ECO)/names/6_final.odb $(TOP_ECO)/results/6_1_fill.odb
 endif
@@ -198,7 +200,7 @@ cp $(TOP_ECO)/round$(1).odb $(TOP_ECO)/results/6_final.odb
 	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/ltl_top/eco_hold.tcl RUN_LOG_NAME_STEM=$(3) \
 	    ECO_INPUT=$(TOP_ECO)/results/6_final.odb ECO_OUTPUT=$(TOP_ECO)/names/6_$(3).odb \
 	    ECO_SPEF_SLOW=$(TOP_ECO)/$(2)/parasitics/SS.spef ECO_SPEF_FAST=$(TOP_ECO)/$(2)/parasitics/FF.spef $(4)
-	$(call top_eco_route,$(TOP_ECO)/names/6_$(3).odb,$(3)_route)
+	$(call top_eco_route,$(TOP_ECO)/names/6_$(3).odb,$(3)_route,1)
 	$(top_eco_orfs) do-6_report do-gds
 	cp $(TOP_ECO)/results/6_final.odb $(TOP_ECO)/round$(5).odb
 	echo $(top_eco_sum) > $(TOP_ECO)/round$(5).stamp

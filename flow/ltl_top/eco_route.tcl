@@ -78,9 +78,15 @@ if {![design_is_routed]} {
     error "eco_route.tcl: nets left unrouted"
 }
 
-# The route's keep-outs at the partitions' edges go once both routers are done.
-source $::env(LTL_ROOT)/flow/ltl_top/keepouts.tcl
-ltl_drop_keepouts [ord::get_db_block]
+# The route's keep-outs at the partitions' edges go after the last round's route
+# (ECO_DROP_KEEPOUTS 1). A round that another follows keeps them, since the next
+# round's global and detailed routes need them: when the first round dropped them,
+# the second round's route left a short on M6 at u_port3's east edge between a
+# window SRAM's write-data net, the partition's obstruction and a VDD pin.
+if {$::env(ECO_DROP_KEEPOUTS)} {
+    source $::env(LTL_ROOT)/flow/ltl_top/keepouts.tcl
+    ltl_drop_keepouts [ord::get_db_block]
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
