@@ -263,3 +263,43 @@ setup +8.35 ps at SS on the flow's extraction. The second round, at sign-off's
 extraction of that database and with the partition's views 10% early, found
 hold at -2.93 ps on 329 endpoints, put in 274 hold buffers (+8.01 ps at those
 views) and routed 656 nets again.
+
+The second round's route (first try, no DRT-1231) left 2 violations: shorts on
+M6 at x = 486.45 to 486.65 um, y = 117.63 um, at u_port3's east edge, between
+``u_win4_0.win_wdata[73]``, the partition's obstruction and VDD. The first
+round's route had dropped the partitions' edge keep-outs at its end, so the
+second round's global and detailed routes ran without them. The round's final
+report read setup +10.0 ps at SS (WNS 0, TNS 0) on the flow's extraction.
+
+The top's whole ``signoff run signoff/ltl_top.toml --record -j 14`` on 093d477
+(from 20:46) did not pass. It failed routing (Short on M6, two markers at
+486.55, 117.65 um) and lvs (one short, VDD to ``u_win4_0.win_wdata[73]``) on
+that wire, drc on two M6.AUX.3 markers ("M6 may not bend") at the same place,
+and electrical on two pins over the 0.32 ns slew limit at SS in both modes
+(``_17877_/Y`` 0.344 ns, ``_18387_/Y`` 0.339 ns). Slack passed: setup +8.6 ps
+at SS, hold +3.2 ps at FF and +12.2 ps at SS, in both modes. IR drop read
+1.41% on VDD and 1.80% on VSS. Size, structure, equiv, design, crossings,
+placement, parasitics, corners, rtl, grid, bench, coverage, macros, power,
+gatesim and mutants passed.
+
+The ECO stage now keeps the keep-outs through the first round's route and drops
+them at the end of the second's (6ea3797). The stage has not run with that
+change. The second round repairs hold alone; whether the two slew pins drive
+its hold buffers has not been traced.
+
+The run ended SIGNOFF FAIL with 24 checks passed (levels and goals among them)
+and five failed. Besides the four above, sdc failed in shift mode: the input
+windows of ``p0_tx_rst_n`` and ``scan_in[4]`` read [-0.451, 3.549] ns and the
+outputs ``p0_ptx_data[*]`` (131 ports) [0.451, 4.451] ns against the mean clock
+arrival at SS, where the check asks for a minimum of at most 0 and a maximum of
+at least 4 ns. The cause has not been traced. The seventh route's sign-off,
+on the constraints from before shift mode left scan_en free, passed sdc. The
+record wrote the run's 19 figures to runs/signoff.csv (setup +8.6 ps, hold
++3.2 ps, 275.2 mW, 42,974 timed endpoints), replacing the seventh route's.
+
+The top's own checks on this database (with the short) passed: utilization
+(channels at most 9.99 um), clock tree (partition pins at most 302.0 ps, top
+skew 54.6 ps over 4,614 registers), flat clock tree (core insertion 499.0 ps,
+skew 65.8 ps), skew schedule (worst SRAM -93.7 ps, 13.7 ps off the 80 ps lead),
+cell shares (hold buffers 7.75%, SLVT 1.06%) and scan (52 of 52 chains, 74,798
+stages).

@@ -58,43 +58,52 @@ on d5fc05c.
 | top setup after the clock tree | slack at least 0 | on this partition: -59.3 ps, hold +10.0 ps (miss; later stages repair); link repairs partition: -52.3 ps; fifth route's tree: -59.0 ps | `make top-cts` |
 | top global route | no overflow | on this partition: 0; link repairs partition: 0; seventh route: 0, with keep-outs beside the M7 straps and at the partitions' side edges (third route 6,756) | `make top-grt` |
 | top setup and hold before detailed routing | slack at least 0 | on this partition (both builds alike): setup -57.6 ps, hold -5.43 ps at global-route parasitics before the route stage's repair, -6.15 ps and +14.4 ps after it (miss); link repairs partition: -19.6 and -8.33 ps; seventh route: -10.6 and -16.9 ps (closed by the ECO stage) | `make top-route` |
-| top partition clock pins | 320 ps (split of the 595 ps) | seventh route: latest 313.2 ps (318.6 ps flat) | `make own-clock-tree-top` |
-| top clock skew | 65 ps share at the top (100 ps flat) | seventh route: 62.1 ps over 4,614 registers and the 8 partitions | `make own-clock-tree-top` |
-| top detailed route | no violation, within M7 | on this partition (second build, twelve router threads, 63 min): 6 violations after 20 passes, each a wire against an obstruction (M2, M4, M6) at x = 77, 487 and 636 um, left to the ECO; seventh route: within M7; 5 violations, all in the edge keep-outs, then 0 after each later ECO round; sign-off's routing check passes | `make top-final`, `make top-eco`, `signoff run` (routing) |
-| top setup and hold, routed | slack at least 0 | seventh route after the ECO: setup +14.0 ps at SS, hold +7.6 ps at FF (+22.4 at SS, +14.3 at TT), both modes | `signoff run --record` whole |
-| top ECO at sign-off's extraction | slack at least 0, no slew over 0.32 ns, flat hold met | first round: setup -8.4 to +13.9 ps, 148 hold buffers, 2 slew nets split; second round (hold alone): -4.6 to +7.5 ps at FF; third (views 10% early): flat hold -1.1 to +2.5 ps at FF | `make top-eco` |
-| top IR drop | its 2.5% share of 3% | seventh route: 1.95% (13.7 mV), power 285.3 mW | `signoff run` (ir) |
-| top sign-off | SIGNOFF PASS | seventh route: SIGNOFF PASS, 29 checks pass (slack, electrical, routing, lvs, drc, ir, levels, gatesim and mutants among them) | `signoff run --record` whole |
-| flat insertion and skew | 595 ps, 100 ps | seventh route: 514.5 ps, 62.1 ps | `make own-clock-tree-flat` |
+| top partition clock pins | 320 ps (split of the 595 ps) | on this partition (third build, with the M6 short): latest 302.0 ps (308.8 ps flat); seventh route: latest 313.2 ps (318.6 ps flat) | `make own-clock-tree-top` |
+| top clock skew | 65 ps share at the top (100 ps flat) | on this partition (third build, with the M6 short): 54.6 ps over 4,614 registers and the 8 partitions; seventh route: 62.1 ps over 4,614 registers and the 8 partitions | `make own-clock-tree-top` |
+| top detailed route | no violation, within M7 | on this partition (third build): 6 violations against the edge keep-outs after 20 passes, 5 after the ECO's first round, and after the second round 2 shorts on M6 at u_port3's east edge (miss; sign-off's routing check fails); seventh route: within M7; 5 violations, all in the edge keep-outs, then 0 after each later ECO round; sign-off's routing check passes | `make top-final`, `make top-eco`, `signoff run` (routing) |
+| top setup and hold, routed | slack at least 0 | on this partition (third build, sign-off on 093d477): setup +8.6 ps at SS, hold +3.2 ps at FF (+12.2 at SS), both modes; seventh route after the ECO: setup +14.0 ps at SS, hold +7.6 ps at FF (+22.4 at SS, +14.3 at TT), both modes | `signoff run --record` whole |
+| top ECO at sign-off's extraction | slack at least 0, no slew over 0.32 ns, flat hold met | on this partition (third build): first round hold -1.87 to +5.09 ps with 13 hold buffers; second round (views 10% early) -2.93 to +8.01 ps with 274 hold buffers; 2 pins over the slew limit after it (miss); seventh route: first round: setup -8.4 to +13.9 ps, 148 hold buffers, 2 slew nets split; second round (hold alone): -4.6 to +7.5 ps at FF; third (views 10% early): flat hold -1.1 to +2.5 ps at FF | `make top-eco` |
+| top IR drop | its 2.5% share of 3% | on this partition (third build): 1.41% on VDD, 1.80% on VSS; seventh route: 1.95% (13.7 mV), power 285.3 mW | `signoff run` (ir) |
+| top sign-off | SIGNOFF PASS | on this partition (third build, 093d477): not passed, routing, lvs, drc and electrical fail (M6 short, 2 slew pins); seventh route: SIGNOFF PASS, 29 checks pass (slack, electrical, routing, lvs, drc, ir, levels, gatesim and mutants among them) | `signoff run --record` whole |
+| flat insertion and skew | 595 ps, 100 ps | on this partition (third build, with the M6 short): 499.0 ps, 65.8 ps; seventh route: 514.5 ps, 62.1 ps | `make own-clock-tree-flat` |
 | flat timing | slack at least 0, within the views' error of sign-off | seventh route: setup +15.1 ps and hold +12.1 ps at SS, hold +2.5 ps at FF, shift hold +5.7 ps at FF | `make own-flat-timing` |
-| skew schedule | SRAM lead of 80 ps within 15 ps | seventh route: worst -68.1 ps (`u_win0_1`), 11.9 ps off | `make own-skew-schedule` |
-| hold buffers, top | under 10% of cell area | seventh route: 7.69% (4,077) | `make own-cell-shares-top` |
-| SLVT cells, top | at most 25% | seventh route: 1.04% | `make own-cell-shares-top` |
+| skew schedule | SRAM lead of 80 ps within 15 ps | on this partition (third build, with the M6 short): worst -93.7 ps (`u_win2_0`), 13.7 ps off; seventh route: worst -68.1 ps (`u_win0_1`), 11.9 ps off | `make own-skew-schedule` |
+| hold buffers, top | under 10% of cell area | on this partition (third build, with the M6 short): 7.75% (4,104); seventh route: 7.69% (4,077) | `make own-cell-shares-top` |
+| SLVT cells, top | at most 25% | on this partition (third build, with the M6 short): 1.06%; seventh route: 1.04% | `make own-cell-shares-top` |
 | four-state reset simulation | no control output unknown | 0 unknown of 51 | `make own-xreset` |
-| scan shift, top | every chain flushes | seventh route: 52 of 52 chains (74,622 stages) | `make own-scan-top` |
+| scan shift, top | every chain flushes | on this partition (third build, with the M6 short): 52 of 52 chains (74,798 stages); seventh route: 52 of 52 chains (74,622 stages) | `make own-scan-top` |
 
 ## Status
 
 The partition is signed off on the layout with the settle after epoch reuse:
 its whole `signoff run --record` gave SIGNOFF PASS, and every own check of the
 partition passes; a second and a third build from an empty folder gave the same
-layout and figures. The top is being signed off on it (third build, top flow of
-9e2c0e0). On the partition's views its stages repeated the second build's
-exactly: placement -95.0 ps at SS, the clock tree stage -59.3 ps (hold
-+10.0 ps), global route without overflow at -57.6 ps, the route stage's repair
--6.15 ps (hold +14.4 ps), a detailed route that ended with 6 violations against
-the route's keep-outs, and a flow final report of -78.5 ps (TNS -4.23 ns). At
-sign-off's extraction the ECO's first round found setup met and hold at
--1.87 ps, and left hold at +5.09 ps with 13 hold buffers. Its route stopped in
-the first pass with DRT-1231 on the SE pin of
-`u_mcast.g_column[3].slot_data[0][77]`, as in the second build; with that pin's
-net unrouted too, the second try routed with 5 violations left, all against
-the keep-outs that the final database drops. The flow's report then read setup
-+8.35 ps. The second round, with the partition's views 10% early, found hold at
--2.93 ps and put in 274 hold buffers (+8.01 ps at those views). The top's
-sign-off and its own checks on this partition had not finished when this was
-written. The top's earlier figures (seventh route, SIGNOFF PASS) are of the
-partition RTL of c23b4ce and are superseded.
+layout and figures. The top is not signed off on it. In the third build (top
+flow of 9e2c0e0) its stages repeated the second build's exactly through the
+flow's final report (-78.5 ps, TNS -4.23 ns). The ECO's first round left hold
+at +5.09 ps with 13 hold buffers; its route stopped in the first pass with
+DRT-1231 on the SE pin of `u_mcast.g_column[3].slot_data[0][77]`, and the
+second try, with that pin's net unrouted too, routed (flow report +8.35 ps).
+The second round, with the partition's views 10% early, put in 274 hold
+buffers, and the flow's report then read setup +10.0 ps. Its route ran without
+the partitions' edge keep-outs, which the first round's route had dropped, and
+left a short on M6 at u_port3's east edge (x = 486.5 um, y = 117.6 um) between
+`u_win4_0.win_wdata[73]`, the partition's obstruction and a VDD pin.
+
+The top's whole `signoff run --record` on 093d477 then failed five checks
+(SIGNOFF FAIL, 24 passed): routing, lvs and drc (M6.AUX.3, a bend at
+x = 486.65 um) on that short; sdc in shift mode, where the windows of
+`p0_tx_rst_n` and `scan_in[4]` and the outputs `p0_ptx_data[*]` (131 in all)
+end 0.451 ns short of the 4 ns that the check asks for against the mean clock
+arrival at SS (not yet traced; the seventh route's run, on the constraints
+before shift mode left scan_en free, passed it); and electrical on two pins whose slew at SS is
+over the 0.32 ns limit (`_17877_/Y` 0.344 ns, `_18387_/Y` 0.339 ns; the second
+round repairs hold alone, and these two drivers have not been traced). Every
+other check that had reported passed, slack among them (setup +8.6 ps at SS,
+hold +3.2 ps at FF, both modes), with IR drop 1.41% on VDD and 1.80% on VSS. 6ea3797 keeps the
+keep-outs until the last round's route; the stage has not run with it. The
+top's earlier figures (seventh route, SIGNOFF PASS) are of the partition RTL of
+c23b4ce and are superseded.
 
 The settle mends a fault found by a test from the ports (Design review, T7): a
 core reset within a flight time of the link coming up took epoch 0 again while
@@ -132,9 +141,12 @@ partition; four-state reset; the Integration notes.
 
 Open:
 
-- The top on this partition: ECO, sign-off, the skew schedule, flat timing,
-  clock and scan own checks, and the hand-off. `make signoff` has not been run
-  whole on this commit. From an empty build folder, the partition to its views
+- The top on this partition: its sign-off fails on the second ECO round's M6
+  short (routing, lvs, drc), on two slew pins (electrical) and on the shift
+  mode's port budgets of port 0's transmit side (sdc); the ECO stage with the
+  keep-outs kept (6ea3797) and a slew repair in the hold round are to run, then
+  sign-off, the top's and flat own checks, and the hand-off. `make signoff` has
+  not been run whole on this commit. From an empty build folder, the partition to its views
   took 2 h, and the top from those views to the end of its detailed route
   2 h 50 min; with the ECO stage and both sign-offs a whole build takes most of
   eight hours.
