@@ -93,3 +93,6 @@ ltl_top,epoch settle second build before detailed routing (same figures as the f
 ltl_top,epoch settle second build detailed route (twenty passes at twelve threads),c23b4ce,detailed route,,,,,6,,runs/epoch_settle.rst
 ltl_top,epoch settle second build ECO first round repair at sign-off's extraction (route stopped with DRT-1231),c23b4ce,ECO repair,0.0,0,5.09,,,,runs/epoch_settle.rst
 ltl_port,epoch settle third build from an empty folder: whole sign-off with --record (same figures),d5fc05c,sign-off (SIGNOFF PASS: 26 checks passed),18.5,0,3.5,0,0,6242.7,runs/epoch_settle.rst
+ltl_top,epoch settle third build ECO first round (DRT-1231 retry: second try routed; flow report),c23b4ce,ECO round 1,8.35,,5.09,,5,,runs/epoch_settle.rst
+ltl_top,epoch settle third build ECO second round (views 10% early; 274 hold buffers; flow report),c23b4ce,ECO round 2,10.0,0,8.01,,2,,runs/epoch_settle.rst
+ltl_top,epoch settle third build whole sign-off with --record on 093d477 (routing lvs drc electrical sdc fail),c23b4ce,sign-off (SIGNOFF FAIL: 24 passed 5 failed),8.6,0,3.2,0,2,3863.7,runs/epoch_settle.rst

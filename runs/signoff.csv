@@ -19,20 +19,21 @@ ltl_port,synth_cells,30801
 ltl_port,timed_endpoints,45179
 ltl_port,wire_length_um,212790
 ltl_top,bench_link_gbps,106.23
-ltl_top,bench_mcast_payload_gbps,92.95
-ltl_top,bench_onevc_payload_gbps,92.97
-ltl_top,bench_payload_gbps,92.95
-ltl_top,bench_steady_from_ns,1438.5
-ltl_top,bench_steady_to_ns,5438.5
-ltl_top,cell_area_um2,3866.91
+ltl_top,bench_mcast_payload_gbps,92.93
+ltl_top,bench_onevc_payload_gbps,92.93
+ltl_top,bench_payload_gbps,92.94
+ltl_top,bench_steady_from_ns,2368.2
+ltl_top,bench_steady_to_ns,6368.2
+ltl_top,cell_area_um2,3863.67
 ltl_top,core_area_um2,202814
 ltl_top,die_area_um2,207717
-ltl_top,excepted_endpoints,0
+ltl_top,excepted_endpoints,4622
 ltl_top,exceptions,2
-ltl_top,hold_slack_ns,0.007594
+ltl_top,hold_slack_ns,0.003173
+ltl_top,max_delays_ns,10
 ltl_top,period_ns,0.941
-ltl_top,power_mw,285.302
-ltl_top,setup_slack_ns,0.013954
+ltl_top,power_mw,275.218
+ltl_top,setup_slack_ns,0.008603
 ltl_top,synth_cells,16277
-ltl_top,timed_endpoints,38352
-ltl_top,wire_length_um,1.11341e+06
+ltl_top,timed_endpoints,42974
+ltl_top,wire_length_um,1.11431e+06

@@ -93,8 +93,7 @@ left a short on M6 at u_port3's east edge (x = 486.5 um, y = 117.6 um) between
 The top's whole `signoff run --record` on 093d477 then failed five checks
 (SIGNOFF FAIL, 24 passed): routing, lvs and drc (M6.AUX.3, a bend at
 x = 486.65 um) on that short; sdc in shift mode, where the windows of
-`p0_tx_rst_n` and `scan_in[4]` and the outputs `p0_ptx_data[*]` (131 in all)
-end 0.451 ns short of the 4 ns that the check asks for against the mean clock
+`p0_tx_rst_n` and `scan_in[4]` and of 131 outputs `p0_ptx_data[*]` end 0.451 ns short of the 4 ns that the check asks for against the mean clock
 arrival at SS (not yet traced; the seventh route's run, on the constraints
 before shift mode left scan_en free, passed it); and electrical on two pins whose slew at SS is
 over the 0.32 ns limit (`_17877_/Y` 0.344 ns, `_18387_/Y` 0.339 ns; the second
@@ -141,7 +140,8 @@ partition; four-state reset; the Integration notes.
 
 Open:
 
-- The top on this partition: its sign-off fails on the second ECO round's M6
+- The top on this partition (`signoff/pending`: top-eco-short, top-eco-slew,
+  top-shift-port-windows): its sign-off fails on the second ECO round's M6
   short (routing, lvs, drc), on two slew pins (electrical) and on the shift
   mode's port budgets of port 0's transmit side (sdc); the ECO stage with the
   keep-outs kept (6ea3797) and a slew repair in the hold round are to run, then
