@@ -303,6 +303,6 @@ skew 54.6 ps over 4,614 registers), flat clock tree (core insertion 499.0 ps,
 skew 65.8 ps), skew schedule (worst SRAM -93.7 ps, 13.7 ps off the 80 ps lead),
 cell shares (hold buffers 7.75%, SLVT 1.06%) and scan (52 of 52 chains, 74,798
 stages).
-Flat timing in func mode passed (setup +10.6 ps and hold +12.2 ps at SS, hold
-+3.2 ps at FF); its shift-mode half and the views' error check had not
+Flat timing passed in both modes (setup +10.6 ps and hold +12.2 ps at SS,
+hold +3.2 ps at FF, shift hold +3.2 ps at FF); the views' error check had not
 finished when this record was written.

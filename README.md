@@ -66,7 +66,7 @@ on d5fc05c.
 | top IR drop | its 2.5% share of 3% | on this partition (third build): 1.41% on VDD, 1.80% on VSS; seventh route: 1.95% (13.7 mV), power 285.3 mW | `signoff run` (ir) |
 | top sign-off | SIGNOFF PASS | on this partition (third build, 093d477): not passed, routing, lvs, drc and electrical fail (M6 short, 2 slew pins); seventh route: SIGNOFF PASS, 29 checks pass (slack, electrical, routing, lvs, drc, ir, levels, gatesim and mutants among them) | `signoff run --record` whole |
 | flat insertion and skew | 595 ps, 100 ps | on this partition (third build, with the M6 short): 499.0 ps, 65.8 ps; seventh route: 514.5 ps, 62.1 ps | `make own-clock-tree-flat` |
-| flat timing | slack at least 0, within the views' error of sign-off | on this partition (third build, with the M6 short), func mode: setup +10.6 ps and hold +12.2 ps at SS, hold +3.2 ps at FF; shift mode not finished; seventh route: setup +15.1 ps and hold +12.1 ps at SS, hold +2.5 ps at FF, shift hold +5.7 ps at FF | `make own-flat-timing` |
+| flat timing | slack at least 0, within the views' error of sign-off | on this partition (third build, with the M6 short), setup +10.6 ps and hold +12.2 ps at SS, hold +3.2 ps at FF, shift hold +3.2 ps at FF; seventh route: setup +15.1 ps and hold +12.1 ps at SS, hold +2.5 ps at FF, shift hold +5.7 ps at FF | `make own-flat-timing` |
 | skew schedule | SRAM lead of 80 ps within 15 ps | on this partition (third build, with the M6 short): worst -93.7 ps (`u_win2_0`), 13.7 ps off; seventh route: worst -68.1 ps (`u_win0_1`), 11.9 ps off | `make own-skew-schedule` |
 | hold buffers, top | under 10% of cell area | on this partition (third build, with the M6 short): 7.75% (4,104); seventh route: 7.69% (4,077) | `make own-cell-shares-top` |
 | SLVT cells, top | at most 25% | on this partition (third build, with the M6 short): 1.06%; seventh route: 1.04% | `make own-cell-shares-top` |
@@ -102,9 +102,9 @@ whose slew at SS is over the 0.32 ns limit (`_17877_/Y` 0.344 ns, `_18387_/Y`
 been traced). Every other check passed, slack among them (setup +8.6 ps at SS,
 hold +3.2 ps at FF, both modes), with IR drop 1.41% on VDD and 1.80% on VSS.
 The top's own checks of utilization, clock trees, skew schedule, cell shares
-and scan pass on this database (Targets and results), and flat timing in func
-mode passes (setup +10.6 ps and hold +12.2 ps at SS, hold +3.2 ps at FF); flat
-timing in shift mode and the views' error check had not finished when this was
+and scan pass on this database (Targets and results), and so does flat timing
+(setup +10.6 ps and hold +12.2 ps at SS, hold +3.2 ps at FF, shift hold
++3.2 ps at FF); the views' error check had not finished when this was
 written. 6ea3797
 keeps the keep-outs until the last round's route; the stage has not run with
 it. The top's earlier figures (seventh route, SIGNOFF PASS) are of the
