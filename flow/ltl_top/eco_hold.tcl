@@ -1,6 +1,7 @@
-# ltl_top ECO, second round: hold alone, on the first round's routed
-# database at sign-off's extraction of it. Writes the repaired database with guides
-# for the changed nets; eco_route.tcl routes them.
+# ltl_top ECO, second round: hold, and the slew that the first round's route and
+# this round's hold buffers leave, on the first round's routed database at sign-off's
+# extraction of it. Writes the repaired database with guides for the changed nets;
+# eco_route.tcl routes them.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -33,9 +34,16 @@ if {[info exists ::env(ECO_VIEW_EARLY)]} {
 report_worst_slack -max
 report_worst_slack -min
 
+# Slew before and after the hold repair: the first round's route can leave a pin
+# over the limit at this extraction, and a hold buffer loads the net that it taps.
+# The last hold pass takes back what the second slew repair's resizing may cost.
+eco_repair_slew $block slew_split_hold_a
+repair_timing -hold -hold_margin 8 -skip_buffer_removal -verbose
+eco_repair_slew $block slew_split_hold_b
 repair_timing -hold -hold_margin 8 -skip_buffer_removal -verbose
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 eco_legalise $block $routed
 set changed [eco_changed_nets $block $routed]

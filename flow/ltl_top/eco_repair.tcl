@@ -142,90 +142,9 @@ report_wns
 report_tns
 report_worst_slack -min
 
-# repair
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-
-# Slew that repair_design leaves
-# repair_design buffers a net by its own wire estimate. On the sixth route it left 13
-# scan-enable pins of u_mcast.entry_slot at up to 0.352 ns at sign-off's extraction,
-# at every corner alike: a BUFx24 driving 17 loads over 63 um of routed wire, where
-# the slew is the wire's, not the driver's. Each net of cells that still has a load
-# within 5% of its limit at sign-off's extraction gets its loads split in two along the
-# longer side of their box, and the half farther from the driver a buffer of its own
-# at those loads' centre.
-source $::env(LTL_ROOT)/flow/common/slew_pins.tcl
-set slew_margin 0.05
-lassign [slew_pins $slew_margin] slew_limit rows
-set slew_nets [dict create]
-foreach row $rows {
-    lassign $row name limit slew
-    # the report's names are the database's, with or without the brackets escaped
-    set separator [string last / $name]
-    set iterm NULL
-    foreach inst_name [list [string range $name 0 [expr {$separator - 1}]] \
-        [string map {\[ \\[ \] \\]} [string range $name 0 [expr {$separator - 1}]]]] {
-        set inst [$block findInst $inst_name]
-        if {$inst ne "NULL"} {
-            set iterm [$inst findITerm [string range $name [expr {$separator + 1}] end]]
-            break
-        }
-    }
-    if {$iterm eq "NULL"} {
-        error "eco_repair.tcl: no pin $name of the slew report"
-    }
-    if {[$iterm getNet] eq "NULL"} {
-        continue
-    }
-    set net [$iterm getNet]
-    dict set slew_nets [$net getName] $net
-}
-puts "eco_repair.tcl: [llength $rows] pins on [dict size $slew_nets] nets over [expr {100 * (1.0 - $slew_margin)}]% of the slew limit ($slew_limit)"
-set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set split_index 0
-dict for {name net} $slew_nets {
-    set driver NULL
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } else {
-            lappend loads $iterm
-        }
-    }
-    # A buffer can stand beside cells only: nets into a partition or an SRAM are left
-    # to repair_design, since the buffer would be legalised far from those pins.
-    set blocks [llength [lmap load $loads {expr {[[[$load getInst] getMaster] isBlock] ? 1 : [continue]}}]]
-    if {$driver eq "NULL" || [llength $loads] < 2 || $blocks} {
-        puts "eco_repair.tcl: net $name over the slew margin left as it is ([llength $loads] loads, $blocks on blocks)"
-        continue
-    }
-    lassign [$driver getAvgXY] ok dx dy
-    set xs [lmap load $loads {lindex [$load getAvgXY] 1}]
-    set ys [lmap load $loads {lindex [$load getAvgXY] 2}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$wide ? 1 : 2}]
-    set driver_coordinate [expr {$wide ? $dx : $dy}]
-    # loads ordered by their distance from the driver along the longer side
-    set order [lsort -real -index 0 [lmap load $loads {
-        list [expr {abs([lindex [$load getAvgXY] $axis] - $driver_coordinate)}] $load
-    }]]
-    set far [lmap entry [lrange $order [expr {[llength $order] / 2}] end] {lindex $entry 1}]
-    set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex [$load getAvgXY] 1}]] / double([llength $far]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex [$load getAvgXY] 2}]] / double([llength $far]))}]
-    set buffer [odb::dbInst_create $block $split_master slew_split_$split_index]
-    set output [odb::dbNet_create $block slew_split_${split_index}_net]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach load $far {
-        $load disconnect
-        $load connect $output
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+# repair: slew and capacitance, then setup and hold
+dict for {name net} [eco_repair_slew $block slew_split] {
     dict set touched $name $net
-    puts [format "eco_repair.tcl: net %s split, %d of %d loads behind slew_split_%d at (%.2f, %.2f) um" $name \
-        [llength $far] [llength $loads] $split_index [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
-    incr split_index
 }
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -skip_buffer_removal -verbose
