@@ -57,7 +57,7 @@ own_need = @test -n "$(2)" || { echo "FAIL $(1): no input yet ($(3))"; exit 1; }
 .PHONY: own-checks own-selftest own-utilization own-utilization-port own-utilization-top \
     own-clock-tree own-clock-tree-port own-clock-tree-top own-clock-tree-flat own-skew-schedule \
     own-cell-shares own-cell-shares-port own-cell-shares-top own-xreset own-cdc own-scan \
-    own-flat-timing own-view-error
+    own-flat-timing own-view-error own-port-windows
 
 # utilization, outline and channels at the starting floorplan
 own-utilization: own-utilization-port own-utilization-top
@@ -183,6 +183,16 @@ own-view-error: $(OWN_PORT_NETLIST) $(OWN_TOP_NETLIST)
 	$(call own_need,$@,$(wildcard $(OWN_VIEWS)/ltl_port_slow.lib),no partition views in $(OWN_VIEWS))
 	@$(call own_view_error,$(OWN_VIEWS),$(OWN_VIEW_FIGURES),$@)
 
+# Shift-mode port windows against the mean clock arrival of each delay's own clock at
+# SS (40% of the 10 ns period each way). It stands in for sign-off's sdc item of these
+# windows, which judges port 0's transmit ports against core_clk's mean.
+own-port-windows:
+	$(call own_need,$@,$(and $(OWN_TOP_TREE),$(OWN_TOP_SPEF_SLOW)),no routed ltl_top database with sign-off's SS extraction)
+	$(call own_need,$@,$(wildcard $(OWN_VIEWS)/ltl_port_slow.lib),no partition views in $(OWN_VIEWS))
+	$(own_log) $(OWN_TCL) openroad scripts/own/port_windows.tcl database=$(OWN_TOP_TREE) \
+	    sdc=constraints/ltl_top_shift.sdc view=$(OWN_VIEWS)/ltl_port_slow.lib spef=$(OWN_TOP_SPEF_SLOW) \
+	    min_ns=0 max_ns=4 $(call own_tee,$@)
+
 # Everything that can run on what exists. A check whose input is not there yet is
 # listed as not run; the target fails on any miss.
 OWN_READY := own-xreset own-cdc \
@@ -194,10 +204,11 @@ OWN_READY := own-xreset own-cdc \
     $(if $(OWN_TOP_TREE),own-clock-tree-top own-skew-schedule) \
     $(if $(and $(OWN_PORT_TREE),$(OWN_TOP_TREE)),own-clock-tree-flat) \
     $(if $(and $(OWN_PORT_NETLIST),$(OWN_TOP_NETLIST)),own-flat-timing) \
-    $(if $(and $(OWN_PORT_NETLIST),$(OWN_TOP_NETLIST),$(OWN_TOP_SPEF_SLOW),$(wildcard $(OWN_VIEWS)/ltl_port_slow.lib)),own-view-error)
+    $(if $(and $(OWN_PORT_NETLIST),$(OWN_TOP_NETLIST),$(OWN_TOP_SPEF_SLOW),$(wildcard $(OWN_VIEWS)/ltl_port_slow.lib)),own-view-error) \
+    $(if $(and $(OWN_TOP_TREE),$(OWN_TOP_SPEF_SLOW),$(wildcard $(OWN_VIEWS)/ltl_port_slow.lib)),own-port-windows)
 OWN_ALL := own-utilization-port own-utilization-top own-clock-tree-port own-clock-tree-top \
     own-clock-tree-flat own-skew-schedule own-cell-shares-port own-cell-shares-top own-xreset \
-    own-cdc own-scan own-flat-timing own-view-error
+    own-cdc own-scan own-flat-timing own-view-error own-port-windows
 
 own-checks:
 	@mkdir -p $(OWN_LOGS); status=0; : > $(OWN_LOGS)/own-checks.txt; \
@@ -241,7 +252,7 @@ own_expect = @mkdir -p $(OWN_SELFTEST); log=$(OWN_SELFTEST)/$(1).log; \
 
 OWN_SELFTEST_CASES := utilization-outline utilization-channel clock-tree-no-tree clock-tree-late \
     skew-schedule-unmet skew-schedule-no-reason cell-shares-hold cell-shares-slvt hold-names \
-    xreset-no-reset scan-cut scan-top-cut flat-timing-late-input view-error-old-views
+    xreset-no-reset scan-cut scan-top-cut flat-timing-late-input view-error-old-views port-windows-short
 .PHONY: $(addprefix own-selftest-,$(OWN_SELFTEST_CASES))
 
 own-selftest-utilization-outline: $(OWN_SELFTEST)/outline.odb
@@ -319,6 +330,17 @@ own-selftest-view-error-old-views: $(OWN_PORT_NETLIST) $(OWN_TOP_NETLIST)
 	$(call own_need,$@,$(wildcard $(OWN_OLD_VIEWS)/ltl_port_fast.lib),no uncorrected views in $(OWN_OLD_VIEWS))
 	$(call own_expect,$(subst own-selftest-,,$@),\
 	    $(call own_view_error,$(OWN_OLD_VIEWS),$(OWN_SELFTEST)/view_error,$@),^FAIL view_error_(slow_setup|fast_hold))
+
+# port 0's transmit inputs given 3.6 ns of the 4 ns in shift
+own-selftest-port-windows-short:
+	$(call own_need,$@,$(and $(OWN_TOP_TREE),$(OWN_TOP_SPEF_SLOW)),no routed ltl_top database with sign-off's SS extraction)
+	@mkdir -p $(OWN_SELFTEST)
+	sed 's/set_input_delay {\*}$$tx -max 4000 $$tx_in/set_input_delay {*}$$tx -max 3600 $$tx_in/' \
+	    constraints/ltl_top_shift.sdc > $(OWN_SELFTEST)/short_tx.sdc
+	! cmp -s constraints/ltl_top_shift.sdc $(OWN_SELFTEST)/short_tx.sdc
+	$(call own_expect,$(subst own-selftest-,,$@),$(OWN_TCL) openroad scripts/own/port_windows.tcl \
+	    database=$(OWN_TOP_TREE) sdc=$(OWN_SELFTEST)/short_tx.sdc view=$(OWN_VIEWS)/ltl_port_slow.lib \
+	    spef=$(OWN_TOP_SPEF_SLOW) min_ns=0 max_ns=4,^FAIL port windows: 16 of)
 
 own-selftest:
 	@mkdir -p $(OWN_SELFTEST); status=0; : > $(OWN_SELFTEST)/summary.txt; \
