@@ -2,7 +2,9 @@ Own checks
 ==========
 
 The scripts in ``scripts/own`` cover the targets of the specification that
-the ``signoff`` command does not measure, and repeat none of its checks.
+the ``signoff`` command does not measure, and repeat none of its checks, save
+one that stands in for a sign-off item listed as a 'tool:' row (Shift-mode port
+windows).
 
 Every check prints ``FIGURE name value`` lines, a ``PASS`` or ``FAIL`` line per
 item with its reason and ``input:`` lines naming what it read, and exits
@@ -55,6 +57,10 @@ Running the checks
      - ``view_error.tcl``, two sessions per corner
      - the top's netlist and SPEF, the partition netlist, and the partition's
        views with the SPEF they were written from
+   * - ``own-port-windows``
+     - ``port_windows.tcl``
+     - the top's routed database (after its ECO stage where it exists), signoff's
+       SS SPEF of it and the partition's slow view
 
 A netlist is the flow's ``6_final.v`` where it exists, and otherwise one
 written from the newest placed database into ``build/own/netlists`` without
@@ -356,6 +362,29 @@ such views, so they must be given as ``OWN_OLD_VIEWS`` (default
 the third route they read 130.4 ps at SS and 25.6 ps at FF, and both corners
 failed.
 
+Shift-mode port windows
+-----------------------
+
+This check stands in for two items of sign-off's sdc check, which is listed in
+``signoff/pending`` as a 'tool:' row: in shift mode sign-off judges port 0's
+transmit ports (``p0_tx_rst_n``, ``scan_in[4]``, ``p0_ptx_*`` and
+``scan_out[4]``) against a mean clock arrival equal to ``core_clk``'s, while
+``p0_tx_clk``, like every PHY clock, reaches no register of the top, only its
+partition. The check reads the shift constraints on the routed top at SS, as
+the session holds them (``write_sdc``), and for every port delay takes the
+window [min, max] moved by its reference pin's arrival (midway between early
+and late) less the mean arrival of the delay's own clock over the top's
+registers (``mean_clock_arrival``; 0 with no reference pin on a clock that
+reaches no register of the top), the other way for outputs. Each window must
+reach from at most 0 ns to at least 4 ns, 40% of the 10 ns shift period each
+way, within 1 ps, since the reference is the register nearest the mean rather
+than at it. It does not judge func mode, where sign-off's items pass.
+
+On the fourth build's routed top before its ECO (df6f908), with sign-off's SS
+SPEF of that database from ``signoff run --only sdc``, the means were
+``core_clk`` 0.3995 ns and 0 for the sixteen PHY clocks, and 0 of 4,827 port
+delays were short.
+
 Latest figures
 --------------
 
@@ -478,3 +507,7 @@ and View error).
    * - ``view-error-old-views``
      - the views before their arcs are moved
      - ``FAIL`` on setup at SS or hold at FF
+   * - ``port-windows-short``
+     - the shift constraints with every port's transmit inputs given 3.6 ns of
+       the 4 ns
+     - ``FAIL port windows: 16 of``

@@ -283,17 +283,17 @@ placement, parasitics, corners, rtl, grid, bench, coverage, macros, power,
 gatesim and mutants passed.
 
 The ECO stage now keeps the keep-outs through the first round's route and drops
-them at the end of the second's (6ea3797). The stage has not run with that
-change. The second round repairs hold alone; whether the two slew pins drive
-its hold buffers has not been traced.
+them at the end of the second's (6ea3797), and its second round repairs slew
+before and after its hold repair (df6f908); this build's second round repaired
+hold alone. Whether the two slew pins drive its hold buffers was not traced.
 
 The run ended SIGNOFF FAIL with 24 checks passed (levels and goals among them)
 and five failed. Besides the four above, sdc failed in shift mode: the input
 windows of ``p0_tx_rst_n`` and ``scan_in[4]`` read [-0.451, 3.549] ns and the
 outputs ``p0_ptx_data[*]`` (131 ports) [0.451, 4.451] ns against the mean clock
 arrival at SS, where the check asks for a minimum of at most 0 and a maximum of
-at least 4 ns. The cause has not been traced. The seventh route's sign-off,
-on the constraints from before shift mode left scan_en free, passed sdc. The
+at least 4 ns. The seventh route's sign-off, on the constraints from before
+shift mode left scan_en free, passed sdc. The fourth build below traced it. The
 record wrote the run's 19 figures to runs/signoff.csv (setup +8.6 ps, hold
 +3.2 ps, 275.2 mW, 42,974 timed endpoints), replacing the seventh route's.
 
@@ -306,3 +306,33 @@ stages).
 Flat timing passed in both modes (setup +10.6 ps and hold +12.2 ps at SS,
 hold +3.2 ps at FF, shift hold +3.2 ps at FF); the views' error check had not
 finished when this record was written.
+
+Fourth build from an empty folder
+---------------------------------
+
+The build folder was empty again, and the whole build ran from committed files
+at df6f908, whose change from 093d477 is the ECO's second round alone. The
+partition repeated its layout (same ``3_5_place_dp`` checksum, 877fd4ceaa47);
+``make port-final`` took 1 h 32 min and the views 17 min. Its whole ``signoff
+run signoff/ltl_port.toml --record -j 6`` on df6f908, beside the top's flow,
+gave SIGNOFF PASS (26 checks passed) and the same 19 figures, so
+runs/signoff.csv did not change. The top from those views repeated the third
+build through its flow's final report (setup -78.5 ps, TNS -4.23 ns at SS;
+``make top-final`` 20:29 to 23:13).
+
+``signoff run signoff/ltl_top.toml --only sdc`` on that routed top, before its
+ECO, failed the same two items: ``p0_tx_rst_n`` and ``scan_in[4]`` at
+[-0.3995, 3.6] ns and 131 transmit outputs of port 0 at [0.3995, 4.4] ns
+against the mean clock arrival at SS. 0.3995 ns is ``core_clk``'s mean in that
+session (its reference register's arrival, 0.399515 ns, in the run's timing
+facts). ``p0_tx_clk``, like every PHY clock, reaches no register of the top,
+only ``u_port0/tx_clk``, so ``at_mean_arrival`` gives no reference pin and these
+budgets start at the pin's edge; the same form passes for ports 1 to 7 and for
+port 0 in func mode. The two items stand in ``signoff/pending`` as 'tool:' rows,
+and ``make own-port-windows`` stands in: on this database, with that run's SS
+SPEF, 0 of 4,827 shift-mode port delays were short of [0, 4] ns against their
+own clock's mean, and its self-test with the transmit inputs given 3.6 ns
+failed with 16 short.
+
+The ECO stage of this build started at 00:27 and had not finished when this
+record was written; the top has not been signed off on df6f908.

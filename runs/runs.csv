@@ -96,3 +96,6 @@ ltl_port,epoch settle third build from an empty folder: whole sign-off with --re
 ltl_top,epoch settle third build ECO first round (DRT-1231 retry: second try routed; flow report),c23b4ce,ECO round 1,8.35,,5.09,,5,,runs/epoch_settle.rst
 ltl_top,epoch settle third build ECO second round (views 10% early; 274 hold buffers; flow report),c23b4ce,ECO round 2,10.0,0,8.01,,2,,runs/epoch_settle.rst
 ltl_top,epoch settle third build whole sign-off with --record on 093d477 (routing lvs drc electrical sdc fail),c23b4ce,sign-off (SIGNOFF FAIL: 24 passed 5 failed),8.6,0,3.2,0,2,3863.7,runs/epoch_settle.rst
+ltl_port,epoch settle fourth build from an empty folder: whole sign-off with --record on df6f908 (same figures),d5fc05c,sign-off (SIGNOFF PASS: 26 checks passed),18.5,0,3.5,0,0,6242.7,runs/epoch_settle.rst
+ltl_top,epoch settle fourth build flow final report (same as the third build),c23b4ce,final,-78.5,-4225.8,,,,,runs/epoch_settle.rst
+ltl_top,epoch settle fourth build routed before the ECO: signoff --only sdc (port 0 shift transmit windows against core_clk's mean 0.3995 ns; tool row; own-port-windows 0 of 4827 short),c23b4ce,sdc only (SIGNOFF FAIL: sdc 34 of 36 items),,,,,,,runs/epoch_settle.rst
