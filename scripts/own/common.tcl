@@ -111,13 +111,17 @@ proc own::read_libraries {corner} {
 }
 
 # One level's database with its constraints and parasitics (openroad), clocks
-# propagated. The placement estimate leaves out ideal clock nets, so the clocks are
-# propagated first.
-proc own::load_database {database sdc spef corner} {
+# propagated, and with view a Liberty view of its hardened blocks. The placement
+# estimate leaves out ideal clock nets, so the clocks are propagated first.
+proc own::load_database {database sdc spef corner {view ""}} {
     own::input database $database
     own::input constraints $sdc
     read_db $database
     own::read_libraries $corner
+    if {$view ne ""} {
+        own::input "partition view" $view
+        read_liberty $view
+    }
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     if {$spef ne ""} {

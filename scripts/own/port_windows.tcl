@@ -21,22 +21,8 @@ set options [own::arguments {
 }]
 set spef [expr {[dict get $options spef] eq "-" ? "" : [dict get $options spef]}]
 
-own::input database [dict get $options database]
-own::input constraints [dict get $options sdc]
-own::input "partition view" [dict get $options view]
-read_db [dict get $options database]
-own::read_libraries slow
-read_liberty [dict get $options view]
 set ::clock_tree_built 1
-read_sdc [dict get $options sdc]
-set_propagated_clock [all_clocks]
-if {$spef ne ""} {
-    own::read_spef $spef ""
-} else {
-    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-    estimate_parasitics -placement
-    own::note "no SPEF given, parasitics estimated from placement"
-}
+own::load_database [dict get $options database] [dict get $options sdc] $spef slow [dict get $options view]
 own::update_timing
 
 # the delays as the session holds them, in ns
