@@ -334,5 +334,15 @@ SPEF, 0 of 4,827 shift-mode port delays were short of [0, 4] ns against their
 own clock's mean, and its self-test with the transmit inputs given 3.6 ns
 failed with 16 short.
 
-The ECO stage of this build started at 00:27 and had not finished when this
-record was written; the top has not been signed off on df6f908.
+The ECO stage of this build (00:27) finished its first round as the third
+build's, and its hold round stopped at the second slew repair: repair_design
+estimated the nets that the hold repair had changed from the global route,
+whose guides predate the hold buffers (RSZ-0074 on ``_09213_``). With the nets
+given placement estimates and sign-off's extraction read again before it
+(6e1a877), the round's repair, run alone on the round-1 database with its
+extraction, gave: a first slew repair that found 13 nets within 10% of the
+limit and changed none (the 65 nets within 5% all drive partition or SRAM
+pins), 274 hold buffers, a second slew repair of 86 nets with 160 buffers, no
+pin then within 5% of the limit, hold +8.01 ps and setup +8.35 ps, and 902 nets
+to route again. That database was not routed, and the top has not been signed
+off on this build.

@@ -116,7 +116,13 @@ it finds 0 of 4,827 shift-mode port delays short of [0, 4] ns against their own
 clock's mean, and its self-test (the transmit inputs given 3.6 ns) fails with
 16 short. The ECO now keeps the keep-outs until the last round's route
 (6ea3797), and its hold round repairs slew before and after its hold repair
-(df6f908); the ECO stage has not yet run to a sign-off with either. The top's earlier figures (seventh route, SIGNOFF PASS) are of the
+(df6f908, 6e1a877); the ECO stage has not yet run to a sign-off with either.
+In the fourth build the hold round stopped at its second slew repair
+(RSZ-0074: repair_design estimated the hold buffers' nets from the global
+route); with 6e1a877 the round's repair, run alone on that build's round-1
+database, put in 274 hold buffers, then 160 buffers on 86 nets for slew, and
+left no pin within 5% of the slew limit (hold +8.01 ps, setup +8.35 ps); it has
+not been routed. The top's earlier figures (seventh route, SIGNOFF PASS) are of the
 partition RTL of c23b4ce and are superseded.
 
 The settle mends a fault found by a test from the ports (Design review, T7): a
@@ -164,8 +170,8 @@ Open:
   then sign-off, the top's and flat own checks, and the hand-off. A fourth build
   from an empty folder (df6f908) repeated the partition (same placement
   checksum; `signoff run --record` SIGNOFF PASS, the same 19 figures) and the
-  top through its flow's final report (-78.5 ps, TNS -4.23 ns); its ECO stage had
-  not finished when this was written. `make signoff` has not been run whole on
+  top through its flow's final report (-78.5 ps, TNS -4.23 ns); its ECO's hold
+  round stopped on RSZ-0074, mended in 6e1a877 and not yet run through its route. `make signoff` has not been run whole on
   this commit. In the third build from an empty folder the partition to its
   views took 1 h 43 min, the top from those views to the end of its route stage
   2 h 16 min, the ECO's two rounds about 2 h 10 min and the top's sign-off about
