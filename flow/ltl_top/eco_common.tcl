@@ -22,6 +22,12 @@ proc eco_parasitics {} {
     remove_fillers
     source $::env(LTL_ROOT)/flow/ltl_top/partition_class.tcl
     global_route -start_incremental -congestion_iterations 5 -allow_congestion
+    eco_estimate_parasitics
+}
+
+# Placement estimates for every net, then sign-off's extraction of both corners over
+# them, so that only the nets that a repair changed keep the estimate.
+proc eco_estimate_parasitics {} {
     estimate_parasitics -placement
     read_spef -corner slow $::env(ECO_SPEF_SLOW)
     read_spef -corner fast $::env(ECO_SPEF_FAST)

@@ -42,9 +42,7 @@ repair_timing -hold -hold_margin 8 -skip_buffer_removal -verbose
 # repair_design estimates the nets that the hold repair changed from the global
 # route, whose guides predate the hold buffers, and stops there (RSZ-0074): they
 # get placement estimates again, and every other net sign-off's extraction.
-estimate_parasitics -placement
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+eco_estimate_parasitics
 eco_repair_slew $block slew_split_hold_b
 repair_timing -hold -hold_margin 8 -skip_buffer_removal -verbose
 report_worst_slack -max

@@ -1,12 +1,11 @@
 # Port budgets of one mode against the mean clock arrival of each delay's own clock
 # at SS, on the routed top (openroad). For each input and output delay the window
 # [min, max] is moved by the reference pin's arrival (midway between early and late)
-# less that clock's mean over the
-# top's registers (0 where the delay has no reference pin and the clock reaches no
-# register of the top, as for the PHY clocks, which reach only the partitions), the
-# other way for outputs, and must reach from at most min_ns to at least max_ns. The
-# reference is the register nearest the mean, not at it, so each end may miss by
-# tolerance_ns (1 ps).
+# less that clock's mean over the top's registers (0 where the delay has no reference
+# pin and the clock reaches no register of the top, as for the PHY clocks, which
+# reach only the partitions), the other way for outputs, and must reach from at most
+# min_ns to at least max_ns. The reference is the register nearest the mean, not at
+# it, so each end may miss by tolerance_ns (1 ps).
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -34,7 +33,7 @@ set lines [split [read $file] "\n"]
 close $file
 file delete $written
 
-# clock -> mean in ns, and pin -> arrival in ns
+# clock -> mean in ns
 set means [dict create]
 proc mean_of {clock} {
     global means
@@ -44,7 +43,7 @@ proc mean_of {clock} {
     return [dict get $means $clock]
 }
 
-# port clock -> {min {values} max {values} reference pin}
+# {direction port clock} -> {min {values} max {values} reference pin}
 set delays [dict create]
 set parsed 0
 foreach line $lines {
@@ -74,6 +73,7 @@ puts "input: $parsed delay lines"
 
 set missed {}
 set judged 0
+set tolerance [dict get $options tolerance_ns]
 dict for {key entry} $delays {
     lassign $key direction port clock
     if {![dict exists $entry min] || ![dict exists $entry max]} {
@@ -99,7 +99,6 @@ dict for {key entry} $delays {
     set from [expr {$low + $offset}]
     set to [expr {$high + $offset}]
     incr judged
-    set tolerance [dict get $options tolerance_ns]
     if {$from > [dict get $options min_ns] + $tolerance || $to < [dict get $options max_ns] - $tolerance} {
         lappend missed [format "%s %s on %s: \[%.4f, %.4f\] ns" $direction $port $clock $from $to]
     }
