@@ -346,3 +346,27 @@ pins), 274 hold buffers, a second slew repair of 86 nets with 160 buffers, no
 pin then within 5% of the limit, hold +8.01 ps and setup +8.35 ps, and 902 nets
 to route again. That database was not routed, and the top has not been signed
 off on this build.
+
+.. image:: ltl_top/epoch_settle_eco_round1.png
+   :alt: ltl_top after the first ECO round of the fourth build
+
+The picture is the fourth build's top after the ECO's first round
+(``build/ltl_top/eco/results/6_final.def``, drawn by
+``flow/ltl_top/picture.py``): SRAMs in orange, standard cells in green, the
+partitions as grey outlines, since the script did not match them to the
+partition's LEF in this drawing. Excerpts of the logs behind this section:
+
+- ``signoff run --only sdc`` (fourth build, routed, before the ECO):
+  ``fail input_delay/shift: p0_tx_rst_n, scan_in[4]: [-0.3995, 3.6] ns against
+  the mean clock arrival at SS (min at most 0, max at least 4)``; with the
+  'tool:' rows in place: ``SIGNOFF PARTIAL ... open: sdc``.
+- ``make own-port-windows`` on that database: ``mean clock arrival core_clk
+  0.3995 ns`` and ``PASS port windows: 0 of 4827 port delays short of [0, 4]
+  ns``.
+- The hold round alone with 6e1a877: ``eco_repair_slew: 124 pins on 65 nets
+  over 95.0% of the slew limit (320.0000)`` (all left, on partition or SRAM
+  pins), ``Inserted 274 hold buffers``, ``Found 86 slew violations``,
+  ``Inserted 160 buffers in 86 nets``, ``eco_repair_slew: 0 pins on 0 nets over
+  95.0% of the slew limit``, ``worst slack max 8.35``, ``worst slack min 8.01``,
+  ``eco_hold.tcl: 902 nets to route again``.
+
