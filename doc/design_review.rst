@@ -326,6 +326,8 @@ Found by tests from the ports
      - The count is the number of Gray steps since the last sample, and each
        pointer crossing is bounded to 200 ps, which depth 6's pacing allows
        (Partition, Pacing of the transmit FIFO). Depth 4 is left open.
+     - Own check ``own-cdc`` (bit 0 of the read pointer 400 ps late, depths
+       4 and 6).
    * - T7
      - A core reset within a flight time of the link coming up took epoch 0
        again, so the far end's flits still on the line, which echo epoch 0 of
@@ -338,5 +340,14 @@ Found by tests from the ports
        drops every received flit until TIMEOUT + 20 cycles into INIT
        (Interface, Bringing the link up).
      - Bench run ``reuse_in_flight``; message model (Protocol models).
-     - Own check ``own-cdc`` (bit 0 of the read pointer 400 ps late, depths
-       4 and 6).
+   * - T8
+     - A port in INIT whose far end's first data flit arrived damaged went UP
+       on the next data flit, ahead of sequence, and sent no NAK: the NAK was
+       armed only in UP. The far end resent flit 0 only after its TIMEOUT,
+       one step toward its REPLAY_LIMIT.
+     - moderate
+     - A used data flit ahead of sequence draws the NAK in any state, also
+       the one that brings the port UP; a bad flit draws one only in UP
+       (Interface, Data, acknowledge and replay).
+     - Bench run ``errors`` (the far end's first data flit damaged while the
+       port is in INIT, at ports 0 and 5); it fails on the RTL of c912262.

@@ -408,7 +408,9 @@ models, Decisions). Its own choices are these:
   far end still sees a new link because the port's init flits carry no echo.
   A tx or rx reset that starts later, during a link reset, still takes a new
   epoch.
-- Matching data and control flits are used in INIT as in UP.
+- Matching data and control flits are used in INIT as in UP, and a used data
+  flit ahead of sequence draws the NAK in either state. A bad flit draws one
+  only in UP.
 - SEQ[7:0] shows ``next_seq``, the sequence number of the next new data flit.
 - Every NAK that names a flit in the window starts a replay and counts in
   REPLAYS, even when nothing has been sent beyond its ack.

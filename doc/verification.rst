@@ -89,9 +89,13 @@ reserved type, or with a forged NAK) and send lone first words, at rates per
 mille of flits set by the run or by ``+corrupt``, ``+drop``,
 ``+corrupt_replay``, ``+chop``, ``+gap`` and ``+reserved``. When the run asks
 for it, the model holds one flit that carries a NAK, or the first init flit of
-a new epoch, at the head of the channel until B is at a chosen word of the
-flit that B is sending, for one flit time at most. At B it counts the
-bad, cut-short and reserved flits delivered, and the CRC-good data flits of the
+a new epoch, at the head of the channel until B is at a chosen word of the flit
+that B is sending, for one flit time at most. When the run asks for it, the
+model also waits for A's next init flit, then loses A's flits that echo B up to
+A's first data flit, delivers that one with a bad CRC, loses A's flits other
+than data flits after it, delivers A's next data flit whole, and then loses A's
+flits until B has sent a data or control flit. At B it counts the bad,
+cut-short and reserved flits delivered, and the CRC-good data flits of the
 steady window, which give ``link_gbps``. Words that reach B in its rx reset are
 dropped with their flit, as B drops them, so the word or two that a netlist can
 send from random flop values before its tx reset acts are not counted.
@@ -189,9 +193,17 @@ The twelve runs are the ``bench.plusargs`` of ``designs/ltl_top.json``.
        send a burst of 24 packets, one data flit of each burst is damaged, and
        the far end's NAK is held until the sender is at a chosen word of its
        own flit. The word steps by 5 a round and by 2 a port and is shifted by
-       the seed. Every restart must be seen and all 16 words reached.
+       the seed. Every restart must be seen and all 16 words reached. Then
+       port 1, and after it port 4, takes a REINIT, and the model damages the
+       first data flit of its new link on the way to its far end (port 0, then
+       port 5) while that end is still in INIT, so that the next data flit,
+       ahead of sequence, brings the far end UP. The far end's first header
+       after that flit must carry a NAK with ack 255 and start within 250 ns,
+       and the REINIT port must start again at flit 0. LINK_RESETS of ports 0,
+       1, 4 and 5 then count one more, for the REINIT or the re-init.
      - Data, acknowledge and replay; credits; reserved type; a NAK at each
-       word of a flit
+       word of a flit; a NAK for a data flit ahead of sequence that brings a
+       port UP
    * - ``test=onevc``
      - Multicast alone to all ports on one VC, then each pair on one VC alone
        with 255 credits, started once SEQ shows every window empty. Then four

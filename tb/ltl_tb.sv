@@ -1342,7 +1342,8 @@ module ltl_tb;
     int chop;
     int gap;
     int reserved;
-    watchdog_ns = 18000.0;
+    int b;
+    watchdog_ns = 24000.0;
     // per mille of flits, or of words for gaps
     corrupt = plusarg_or("corrupt", 10);
     drop = plusarg_or("drop", 6);
@@ -1411,6 +1412,13 @@ module ltl_tb;
     end
     wait_ns(1000.0);
     nak_phase_sweep();
+    // each case is a REINIT of b and a re-init of its far end
+    up_on_ahead_flit(0, b);
+    resets[0] = resets[0] + 32'd1;
+    resets[b] = resets[b] + 32'd1;
+    up_on_ahead_flit(5, b);
+    resets[5] = resets[5] + 32'd1;
+    resets[b] = resets[b] + 32'd1;
 
     close_run(8'hFF);
 
@@ -1449,6 +1457,88 @@ module ltl_tb;
     if (lm_timeouts_seen[0] < 2)
       fail($sformatf("port 0 made %0d timeout replays while its acknowledges were cut, expected 2", lm_timeouts_seen[0]));
     verdict();
+  endtask
+
+  // A data flit ahead of sequence that brings a port UP
+  //
+  // Port b, the far end of port x, takes a REINIT while data streams both
+  // ways. x re-initialises on b's init flits, which carry no echo, and x's
+  // init flits, which echo b, bring b UP. The link model then loses b's
+  // flits that echo x up to b's first data flit, which reaches x with a bad
+  // CRC, and b's flits other than data flits after it, up to b's next data
+  // flit, and then every flit of b until x has sent a header. x, still in
+  // INIT, drops the bad flit without a NAK and goes UP on the next one, two
+  // ahead of its last good number 255. x's first header after that flit must
+  // carry a NAK with ack 255 and start within the header update time, and b
+  // must start again at flit 0.
+  task automatic up_on_ahead_flit(input int x, output int b);
+    int n;
+    longint restarts;
+    longint scanned;
+    int entry;
+    logic [127:0] h;
+    real arrived;
+    real limit;
+    bit x_up;
+    logic [31:0] unused;
+    bit err;
+    b = x ^ 1;
+    while (mg_busy)
+      @(posedge core_clk);
+    n = event_open(b);
+    restarts = lm_nak_restarts[b];
+    lm_first_data_hit_at[b] = NEVER_NS;
+    lm_first_data_loss[b] = 1;
+    mg(1, b, R_CTRL, 32'd1, unused, err);
+    lm_expect_init_after[b] = $realtime + 40.0;
+
+    // the damaged flit
+    limit = $realtime + 3000.0;
+    while (lm_first_data_loss[b] != 0 && lm_first_data_loss[b] < 3 && $realtime < limit)
+      @(posedge core_clk);
+    x_up = lm_up[x];
+
+    // the first good flit from b that left after it
+    scanned = lm_rx_count[b];
+    arrived = NEVER_NS;
+    while (arrived >= NEVER_NS && $realtime < limit) begin
+      @(posedge core_clk);
+      for (; scanned < lm_rx_count[b]; scanned++) begin
+        entry = int'(scanned % RX_LOG);
+        if (arrived >= NEVER_NS && lm_rx_sent[b][entry] > lm_first_data_hit_at[b]) begin
+          arrived = lm_rx_at[b][entry];
+          h = lm_rx_header[b][entry];
+        end
+      end
+    end
+    if (lm_first_data_hit_at[b] >= NEVER_NS || arrived >= NEVER_NS) begin
+      fail($sformatf("port %0d sent no data flit to port %0d within 3000 ns of its REINIT, so the case went untested", b, x));
+    end else if (x_up || h_type(h) != T_DATA || h_seq(h) != 8'd1) begin
+      fail($sformatf("port %0d was %s and the flit after the damaged one was type %0d seq %0d, so the case went untested",
+                     x, x_up ? "UP" : "in INIT", h_type(h), h_seq(h)));
+    end else begin
+      while (lm_up_watch[x] && $realtime < arrived + UPDATE_NS + 100.0)
+        @(posedge core_clk);
+      h = lm_up_header[x];
+      if (lm_up_watch[x] || lm_up_header_at[x] > arrived + UPDATE_NS)
+        fail($sformatf("port %0d went UP on data flit 1 ahead of sequence at %0.1f ns and started no header within %0.0f ns",
+                       x, arrived, UPDATE_NS));
+      else if (!h_nak(h) || h_ack(h) != 8'd255)
+        fail($sformatf("port %0d went UP on data flit 1 ahead of sequence at %0.1f ns and its next header carries nak %0d ack %0d, not a NAK with ack 255",
+                       x, arrived, h_nak(h), h_ack(h)));
+      else
+        $display("port %0d went UP on data flit 1 of port %0d ahead of sequence and sent a NAK with ack 255 %0.1f ns later",
+                 x, b, lm_up_header_at[x] - arrived);
+      limit = $realtime + 1000.0;
+      while (lm_nak_restarts[b] == restarts && $realtime < limit)
+        @(posedge core_clk);
+      if (lm_nak_restarts[b] == restarts)
+        fail($sformatf("port %0d did not start again at flit 0 within 1000 ns of port %0d's NAK", b, x));
+    end
+    lm_first_data_loss[b] = 0;
+    lm_up_watch[x] = 0;
+    event_close(b, n, LOSS_SETTLE_NS);
+    wait_up(b, 4000.0);
   endtask
 
   // NAKs at every word of the sender's flit

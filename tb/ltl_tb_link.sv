@@ -226,6 +226,11 @@ module ltl_tb_link #(
     end
     up = 1;
     lm_up[D] = 1;
+    if (lm_up_watch[D]) begin
+      lm_up_watch[D] = 0;
+      lm_up_header[D] = h;
+      lm_up_header_at[D] = flit_time;
+    end
 
     // acknowledges and NAKs sent by this port as a receiver
     ack = int'(h_ack(h));
@@ -582,6 +587,34 @@ module ltl_tb_link #(
             (chance(RS, lm_corrupt[D]) || (replay && chance(RS, lm_corrupt_replay[D])))) begin
           corrupt_word = urange(RS, 0, 15);
           corrupt_bit = corrupt_word == 15 ? urange(RS, 0, 31) : urange(RS, 0, 127);
+        end
+        if (lm_first_data_loss[D] == 1 && h_type(tx_data) == T_INIT) begin
+          lm_first_data_loss[D] = 2;
+        end else if (lm_first_data_loss[D] == 4) begin
+          if (lm_up_watch[D ^ 1]) begin
+            flit_drop = !flit_cut;
+            corrupt_word = -1;
+          end else begin
+            lm_first_data_loss[D] = 0;
+          end
+        end else if (lm_first_data_loss[D] >= 2 && !flit_cut) begin
+          if (h_type(tx_data) == T_DATA) begin
+            flit_drop = 0;
+            if (lm_first_data_loss[D] == 2) begin
+              corrupt_word = 15;
+              corrupt_bit = 0;
+              lm_first_data_hit_at[D] = $realtime;
+              lm_first_data_loss[D] = 3;
+              lm_up_watch[D ^ 1] = 1;
+              lm_up_header_at[D ^ 1] = NEVER_NS;
+            end else begin
+              corrupt_word = -1;
+              lm_first_data_loss[D] = 4;
+            end
+          end else if (lm_first_data_loss[D] == 3 || h_echo_valid(tx_data)) begin
+            flit_drop = 1;
+            corrupt_word = -1;
+          end
         end
         chop_at = (!flit_cut && !flit_drop && corrupt_word < 0 && chance(RS, lm_chop[D])) ?
                   urange(RS, 1, 15) : 16;

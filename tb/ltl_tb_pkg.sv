@@ -276,6 +276,15 @@ package ltl_tb_pkg;
   // While lm_stale_init is set, init flits leave with epoch lm_stale_epoch
   // and no echo under a fresh CRC. lm_stale_sent counts them, and
   // lm_stale_first_at is the start of the first.
+  // lm_first_data_loss 1: waiting for an init flit of port d; 2: after it,
+  // flits of d that echo the far end are lost up to d's first data flit,
+  // which reaches the far end with a bad CRC and sets lm_up_watch of the far
+  // end; 3: then flits other than data flits are lost up to the next data
+  // flit, which passes; 4: then every flit of d is lost until the far end
+  // has sent its next data or control flit; 0: no loss of this kind.
+  // lm_first_data_hit_at is when the damaged flit started.
+  int lm_first_data_loss[PORTS] = '{default: 0};
+  real lm_first_data_hit_at[PORTS] = '{default: NEVER_NS};
   bit lm_stale_init[PORTS] = '{default: 0};
   logic [3:0] lm_stale_epoch[PORTS] = '{default: 4'h0};
   longint lm_stale_sent[PORTS] = '{default: 0};
@@ -681,6 +690,11 @@ package ltl_tb_pkg;
   // flit, per sending port
   longint lm_nak_restarts[PORTS] = '{default: 0};
   longint lm_direct_links[PORTS] = '{default: 0};
+  // While lm_up_watch is set, the next data or control flit of port d
+  // clears it and leaves its header and start time here.
+  bit lm_up_watch[PORTS] = '{default: 0};
+  logic [127:0] lm_up_header[PORTS];
+  real lm_up_header_at[PORTS] = '{default: NEVER_NS};
 
   // Good flits from port d as they reach port d^1, the last RX_LOG of them:
   // when d sent word 0, when the last word arrived, and the header

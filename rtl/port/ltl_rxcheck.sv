@@ -209,7 +209,9 @@ module ltl_rxcheck
         last_good <= hdr_seq;
         nak_armed <= 1'b1;
         nak_pending <= 1'b0;
-      end else if (nak_armed && state_up && (bad || (used && is_data && ahead))) begin
+      // A bad flit draws a NAK only while UP. A used data flit ahead of sequence
+      // draws one in any state, also the one that brings the link UP from INIT.
+      end else if (nak_armed && ((state_up && bad) || (used && is_data && ahead))) begin
         nak_armed <= 1'b0;
         nak_pending <= 1'b1;
       end else if (header_nak) begin
