@@ -217,7 +217,7 @@ again afterwards. After a core reset the port first settles for TIMEOUT + 20
 core cycles in INIT (982 ns at the reset value of TIMEOUT), and so does a
 port whose link reset brings its epoch round to 0 (Interface, Bringing the link
 up). No control output is unknown after resets of minimum length (``make
-own-xreset``, RTL of d5fc05c).
+own-xreset``, RTL of cd8b624).
 
 Scan
 ----

@@ -519,7 +519,11 @@ the two runs listed failed, and passed on that of ac698c6, where their two
 bench changes were run. The in-flight sweep's checks were built by Verilator
 from the present bench with the test sequence at ``-O0``, on a copy of the RTL
 of ac698c6 and on the present RTL, where the sweep passes. The scratch changes
-of the bench were run as ``+test=reuse_in_flight +case=6``.
+of the bench were run as ``+test=reuse_in_flight +case=6``. The checks of the
+NAK for a data flit ahead of sequence that brings a port UP went through
+``signoff run signoff/ltl_top.toml --only design,bench`` with the present bench,
+on the RTL of c912262 and on scratch copies of the present bench and RTL; only
+the two errors runs failed.
 
 .. list-table::
    :header-rows: 1
@@ -656,6 +660,25 @@ of the bench were run as ``+test=reuse_in_flight +case=6``.
      - reuse_in_flight
      - stale flits reached no port after a core reset or after a REINIT
        burst, so the case went untested
+   * - RTL of c912262, where a data flit ahead of sequence draws a NAK only
+       in UP
+     - errors (both)
+     - port 0 went UP on data flit 1 ahead of sequence at 13085.7 ns and its
+       next header carries nak 0 ack 255, not a NAK with ack 255
+   * - bench: the loss of the sender's flits armed before its REINIT takes
+       effect (a first version of the case)
+     - errors (both)
+     - port 4 sent no data flit to port 5 within 3000 ns of its REINIT, so
+       the case went untested
+   * - bench: the far end's header due 10 ns after the flit (scratch copy;
+       the message still names 250 ns)
+     - errors (both)
+     - port 0 went UP on data flit 1 ahead of sequence at 13085.7 ns and
+       started no header within 250 ns
+   * - bench: the far end's output cut from the damaged flit on (scratch
+       copy)
+     - errors (both)
+     - port 1 did not start again at flit 0 within 1000 ns of port 0's NAK
 
 What is not checked
 -------------------

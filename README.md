@@ -14,7 +14,11 @@ decoder.
 ## Targets and results
 
 Figures are from the runs named beside them; the runs table is
-[runs/runs.csv](runs/runs.csv). The partition's figures come from the layout
+[runs/runs.csv](runs/runs.csv). The RTL of cd8b624 sends the NAK for a data
+flit ahead of sequence that brings a port UP (Design review, T8). No layout of
+that RTL has been signed off yet, so every layout figure below is of the
+partition RTL before it; the bench, coverage and mutant figures are from runs
+named beside them. The partition's figures come from the layout
 with the settle after epoch reuse (RTL of d5fc05c, flow of a4c5c77, from an
 empty build folder at eight threads), its own checks and its whole `signoff run
 --record` on 7f7c86d (SIGNOFF PASS, recorded in runs/signoff.csv). A second
@@ -75,6 +79,16 @@ on d5fc05c.
 | scan shift, top | every chain flushes | on this partition (third build, with the M6 short): 52 of 52 chains (74,798 stages); seventh route: 52 of 52 chains (74,622 stages) | `make own-scan-top` |
 
 ## Status
+
+The RTL of cd8b624 mends the NAK of the receive checker: a data flit ahead of
+sequence that brings a port UP from INIT drew no NAK, because the NAK was armed
+only in UP (Design review, T8). The bench's errors runs now damage the far
+end's first data flit of a new link while the port is in INIT, at ports 0 and
+5; they fail on the RTL of c912262 and pass on cd8b624 (`signoff run
+--only design,bench` at both levels, 31 of 31 items; coverage 100% and
+mutants as before at both levels: [the NAK on UP record](runs/nak_up.rst)). The
+partition and the top are to be laid out and signed off again on this RTL; what
+follows is of the layout before it, whose RTL differs only in that condition.
 
 The partition is signed off on the layout with the settle after epoch reuse:
 its whole `signoff run --record` gave SIGNOFF PASS, and every own check of the
@@ -146,21 +160,28 @@ free at both levels, and the clock tree stage repairs its hold.
 
 RTL freeze is declared at commit a59b606: the partition's RTL as of 0204ad7, with
 an outline of 200.88 x 50.22 um (10,088 um2), which the limits hold as a goal.
-Later RTL changes need a reason from a report, a review or a failing test. Four
+Later RTL changes need a reason from a report, a review or a failing test. Five
 have been made: the top's multicast fork split into a central queue and a queue
 per column (75eff43), `mc_ready` falling with `link_up` (c23b4ce), the link
-repairs (ac698c6) and the settle after epoch reuse (d5fc05c). All are in the Design review's tables.
+repairs (ac698c6), the settle after epoch reuse (d5fc05c) and the NAK for a
+data flit ahead of sequence that brings a port UP (cd8b624). All are in the
+Design review's tables.
 
 Closed: the specification, interface and review tables; the protocol models,
 with epoch reuse by a core reset and by wrap, also while old flits are on the
 line; the reference model; the RTL of
 both levels; the bench, with 100% line and branch coverage at both levels; the
-partition through GDS, its ECO stage, hand-off views and sign-off; clock
-insertion and skew, hold-buffer and SLVT shares, scan and the read count in the
-partition; four-state reset; the Integration notes.
+partition through GDS, its ECO stage, hand-off views and sign-off, and its
+clock insertion and skew, hold-buffer and SLVT shares, scan and the read count,
+all on the RTL before cd8b624; four-state reset; the Integration notes.
 
 Open:
 
+- The layout of the RTL of cd8b624: the partition from its flow through its
+  views and sign-off, then the top on the new views through its ECO and
+  sign-off. The ECO stages of both levels are part of their flows and choose
+  their edits from the database they are given, so no ECO script is left
+  behind by the new layout.
 - The top on this partition (`signoff/pending`: top-eco-short,
   `ltl_top:electrical:slew/*` and the two 'tool:' rows of sdc): its sign-off on
   093d477 failed on the second ECO round's M6 short (routing, lvs, drc), on two
