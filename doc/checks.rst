@@ -392,8 +392,8 @@ The top's and the flat figures are from the ``make own-*`` targets on the
 seventh route's database after the three rounds of its ECO stage, with
 sign-off's SPEF of that database from its whole run (run record ltl_top:
 seventh route), which was built on the earlier partition layout (run record
-ltl_port: crossbar budget). The partition's own figures are from the layout
-with the settle after epoch reuse (run record Epoch settle layout), with
+ltl_port: crossbar budget). The partition's own figures are from its layout
+on the RTL of cd8b624 (run record NAK on the flit that brings a port UP), with
 sign-off's SPEF of that layout, on which the top has not been rebuilt yet. On
 the crossbar budget layout they were hold buffers 7.91% (6,817), SLVT 3.29% and
 ``core_clk`` 230.5 ps and 31.4 ps, and the flat and view-error figures below
@@ -406,20 +406,20 @@ still use that layout.
      - figure
      - result
    * - utilization, partition
-     - 55.98%, 4.0000 (200.880 x 50.220 um)
+     - 56.10%, 4.0000 (200.880 x 50.220 um)
      - pass
    * - utilization, top
      - 52.15%, 4.0000 (911.520 x 227.880 um), widest channel 9.990 um
      - pass
    * - cell shares, partition
-     - hold buffers 6.91% (4,393), SLVT 3.50%
+     - hold buffers 7.19% (4,609), SLVT 3.44%
      - pass
    * - cell shares, top
      - hold buffers 7.69% (4,077), SLVT 1.04%
      - pass
    * - clock tree, partition
-     - core_clk 224.5 ps, skew 32.6 ps; tx_clk 86.1 and 8.9 ps; rx_clk 164.6
-       and 16.9 ps
+     - core_clk 228.4 ps, skew 30.1 ps; tx_clk 90.2 and 9.0 ps; rx_clk 166.6
+       and 17.7 ps
      - pass
    * - clock tree, top
      - partition pins 313.2 ps, top skew 62.1 ps

@@ -293,9 +293,9 @@ block at least as densely, or the IR figures no longer hold.
 
 The specification allows 3% of static drop on each rail, split as 0.5% inside
 the partition and 2.5% at the top, because the two drops add. Each SRAM is taken
-at 6 mW. The partition reads 0.38% (2.69 mV) in the whole sign-off run of the
-epoch settle layout (run record Epoch settle layout), and read 0.47% on an
-earlier layout.
+at 6 mW. The partition reads 0.41% (2.84 mV) in the whole sign-off run of its
+layout on the RTL of cd8b624 (run record NAK on the flit that brings a port
+UP), and read 0.47% on an earlier layout.
 
 Port budgets
 ------------

@@ -85,8 +85,8 @@ top. Skew on ``tx_clk`` and ``rx_clk`` is 80 ps, all inside the partition.
 The split follows the partition's signed-off tree. Its latest ``core_clk`` flop
 comes 230.5 ps after its pin and its skew is 31.4 ps (the partition hardened at
 the 520 ps crossbar budget, ``make own-clock-tree-port``), so 275 ps and 35 ps
-keep 44.5 ps and 3.6 ps in hand there. The epoch settle layout reads 224.5 ps
-and 32.6 ps (run record Epoch settle layout). The top's share is the rest of
+keep 44.5 ps and 3.6 ps in hand there. The layout of the RTL of cd8b624
+reads 228.4 ps and 30.1 ps (run record NAK on the flit that brings a port UP). The top's share is the rest of
 each limit, and the skew split gives the top what the partition does not use. The plan had shared them as 300 ps and 275 ps
 with 20 ps in reserve, and skew as 60 ps and 40 ps. The top's trunk to the
 partition pins is about 306 ps long before any padding (a clock port buffer,

@@ -51,3 +51,87 @@ end's header due 10 ns after the flit, "port 0 went UP on data flit 1 ahead of
 sequence at 13085.7 ns and started no header within 250 ns" (the message names
 the bench's limit), and with the far end's output cut from the damaged flit on,
 "port 1 did not start again at flit 0 within 1000 ns of port 0's NAK".
+
+Partition layout
+----------------
+
+``make port-final`` then ``make signoff-views`` on cd8b624, from an empty build
+folder at eight threads, with the flow of the epoch settle layout; only the
+top's synthesis (2 minutes) ran beside it. Synthesis gave 31,026 cells
+(30,801 on d5fc05c), 4,717.6 um2, 8,773 flops and 52 clock gates. Detailed
+routing took 62 minutes (56 on d5fc05c) and ended with 0 violations. A first
+run of the same commit, whose build folder was not kept, gave the same stage
+figures and picture, and its abstract LEF was the same file as that of the
+epoch settle layout. The flow's reports, functional constraints (core_clk; slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+     - hold at FF
+     - hold at SS
+     - d5fc05c (setup, hold at FF)
+   * - placement
+     - -0.3 (1 endpoint)
+     - +0.6
+     - +17.4
+     - +0.8, +0.1
+   * - clock tree
+     - +4.2
+     - +9.2
+     - +31.5
+     - +4.5, +9.6
+   * - global route
+     - +10.8
+     - +9.9
+     - +36.1
+     - +19.0, +10.0
+   * - detailed route
+     - -7.0 (1 endpoint)
+     - +0.8
+     - +27.4
+     - +18.5, +3.4
+   * - after the ECO (3 cells to LVT)
+     - +8.9
+     - +0.8
+     - +25.0
+     - +18.5, +3.4
+
+The ECO's swap took the one setup miss of detailed routing (``u_unpack``'s
+``read_slot`` to ``xbe_slot`` family, 127 endpoints at +8.9 ps after it). The
+hold margin at FF is 2.6 ps less than on d5fc05c. The flow from synthesis to
+the end of its views took 1 h 47 min.
+
+.. image:: ltl_port/nak_up_layout.png
+
+
+Partition sign-off
+------------------
+
+``signoff run signoff/ltl_port.toml --record -j 6`` on a clean clone of
+23ee5d0 (RTL of cd8b624), beside the top's flow, took 26 minutes::
+
+    SIGNOFF PASS ltl_port: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    slack setup/func/SS   0.008887 ns, u_unpack.read_slot[0] to u_unpack.xbe_slot[2]
+    slack hold/func/FF    0.002369 ns, xbi_slot[8] to u_xbi.g_vc[1].g_entry[0].stored[8]
+    slack setup/shift/SS  0.032909 ns, u_tx_fifo.rd_gray[2] to u_tx_fifo.u_rd_gray_sync.chain[2]
+    slack hold/shift/FF   0.002369 ns (the same endpoint)
+    ir    drop/VDD 0.40543 % (2.84 mV), drop/VSS 0.35686 %
+    power total 13.57 mW (workload, func, TT)
+    electrical slew/func/SS worst 0.2901 ns (at most 0.32)
+    mutants 28 of 30 and 17 of 20 caught
+
+The lock check reads the locked limits from outside the clone and had none
+there; ``signoff lock`` from the working tree passes. The record's 19 figures
+are in runs/signoff.csv (cell area 6,268.9 um2, wire 216,934 um, 31,026
+cells at synthesis). The bench's twelve runs took 38.4 s of simulation (the
+sum of Verilator's wall times), under the 40 s allowed.
+
+The partition's own checks on this layout, with sign-off's extraction, all
+pass: ``make own-utilization-port`` 56.10% at the floorplan (target
+56 +/- 2), 200.88 x 50.22 um; ``make own-clock-tree-port`` core_clk latest
+228.4 ps and skew 30.1 ps over 7,703 registers, tx_clk 90.2 and 9.0 ps, rx_clk
+166.6 and 17.7 ps; ``make own-cell-shares-port`` 4,609 hold buffers, 7.19% of
+the cell area, and 1,276 of 37,110 cells SLVT (3.44%); ``make own-scan-port``
+6 of 6 chains (8,773 stages) return their pattern.

@@ -101,3 +101,4 @@ ltl_top,epoch settle fourth build flow final report (same as the third build),c2
 ltl_top,epoch settle fourth build routed before the ECO: signoff --only sdc (port 0 shift transmit windows against core_clk's mean 0.3995 ns; tool row; own-port-windows 0 of 4827 short),c23b4ce,sdc only (SIGNOFF FAIL: sdc 34 of 36 items),,,,,,,runs/epoch_settle.rst
 ltl_top,epoch settle fourth build ECO second round on df6f908 (stopped in its second slew repair: RSZ-0074 on _09213_),c23b4ce,ECO round 2 (failed),,,,,,,runs/epoch_settle.rst
 ltl_top,epoch settle fourth build hold round alone with 6e1a877 (274 hold buffers; 160 buffers on 86 nets for slew; no pin within 5% of the limit; not routed),c23b4ce,ECO round 2 repair only,8.35,,8.01,,,,runs/epoch_settle.rst
+ltl_port,NAK on UP layout from an empty folder: whole sign-off with --record on 23ee5d0,cd8b624,sign-off (SIGNOFF PASS: 26 checks passed),8.9,0,2.4,0,0,6268.9,runs/nak_up.rst

@@ -5,19 +5,19 @@ ltl_port,bench_onevc_payload_gbps,92.93
 ltl_port,bench_payload_gbps,92.94
 ltl_port,bench_steady_from_ns,2368.2
 ltl_port,bench_steady_to_ns,6368.2
-ltl_port,cell_area_um2,6242.66
+ltl_port,cell_area_um2,6268.86
 ltl_port,core_area_um2,9550.48
 ltl_port,die_area_um2,10088.2
 ltl_port,excepted_endpoints,43089
 ltl_port,exceptions,22
-ltl_port,hold_slack_ns,0.003472
+ltl_port,hold_slack_ns,0.002369
 ltl_port,max_delays_ns,11.141
 ltl_port,period_ns,0.941
-ltl_port,power_mw,13.535
-ltl_port,setup_slack_ns,0.018453
-ltl_port,synth_cells,30801
+ltl_port,power_mw,13.5679
+ltl_port,setup_slack_ns,0.008887
+ltl_port,synth_cells,31026
 ltl_port,timed_endpoints,45179
-ltl_port,wire_length_um,212790
+ltl_port,wire_length_um,216934
 ltl_top,bench_link_gbps,106.23
 ltl_top,bench_mcast_payload_gbps,92.93
 ltl_top,bench_onevc_payload_gbps,92.93
