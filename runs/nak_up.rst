@@ -135,3 +135,56 @@ pass: ``make own-utilization-port`` 56.10% at the floorplan (target
 166.6 and 17.7 ps; ``make own-cell-shares-port`` 4,609 hold buffers, 7.19% of
 the cell area, and 1,276 of 37,110 cells SLVT (3.44%); ``make own-scan-port``
 6 of 6 chains (8,773 stages) return their pattern.
+
+Top on the new views
+--------------------
+
+``make top-eco`` in the same build folder, started when the partition's views
+were written (the top's synthesis had run beside the partition's flow), at the
+top's fixed eight threads (twelve in the detailed router), with the partition's
+sign-off beside it for its first 26 minutes. The floorplan, power grid and feed
+points are the same as on the epoch settle partition (the same feed-point file),
+since the partition's abstract is unchanged. Stage figures at SS (functional
+constraints; flow's own parasitics until the ECO), against the epoch settle
+partition's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - this partition
+     - epoch settle partition
+   * - placement
+     - setup -34.5 ps, TNS -1129.0 ps, 90 endpoints (worst in the multicast
+       fork's credit counters)
+     - -95.0 ps, 42 endpoints
+   * - clock tree, after its repair (17 min)
+     - setup -42.5 ps, hold -9.18 ps
+     - -59.3 ps, +10.0 ps
+   * - global route (11 min)
+     - 0 overflow; setup -60.1 ps, hold -15.4 ps
+     - 0 overflow; -57.6 ps, -5.43 ps
+   * - route stage's repair (45 min)
+     - setup met; hold -3.22 ps at ``u_port0/xbi_valid`` with 1,245 hold
+       buffers (RSZ-0064)
+     - -6.15 ps, +14.4 ps with 11 hold buffers
+   * - detailed route (49 min, twelve threads)
+     - 6 violations after 20 passes, shorts on M2 and M4 against the
+       partitions' edges at x = 77.0, 424.8 and 635.6 um
+     - 6 violations, at the same edges
+   * - flow's final report
+     - setup -81.9 ps, TNS -6.07 ns
+     - -78.5 ps, TNS -4.23 ns
+
+The hold repair before the detailed route put in 1,245 buffers, against 11 on
+the epoch settle partition. The new fast view asks 53 to 77 ps of hold at
+``xbi_valid`` after the clock at its pin, and the repair left that pin at
+-3.22 ps. Why this partition's views take so many more top-level hold buffers
+has not been traced.
+
+The ECO's first round, at sign-off's extraction of the renamed database:
+setup met and hold -5.55 ps after the SRAM lead step (leads 46.3 to 82.7 ps,
+no delay buffer added, 8 taken out); 8 buffers on 18 nets for slew, 2 cells
+swapped to a faster threshold for 5 setup endpoints, and 19 hold buffers, after
+which hold read +5.02 ps; 290 nets, 6 of them from the detailed route's
+violations, to route again.

@@ -49,10 +49,10 @@ runs of both levels on cd8b624.
 | scan shift, partition | every chain flushes | 6 of 6 chains (8,773 stages) | `make own-scan-port` |
 | TX FIFO read count | no read lost when two Gray steps meet one sample | 6,400 of 6,400 reads at depths 4 and 6, bit 0 of the pointer 400 ps late | `make own-cdc` |
 | top outline | 4:1, 52% at the start, channels at most 10 um, frozen at 207,800 um2 | 911.52 x 227.88 um (207,718 um2), 52.0%, 9.99 um | `make top-floorplan` |
-| top setup at placement | within about 5% (-47 ps) | on the epoch settle partition: -95.0 ps, 42 endpoints (miss); link repairs partition: -61.3 ps, 28 endpoints; seventh route (fourth route's placement): -111.9 ps, 43 endpoints | `make top-place` |
-| top setup after the clock tree | slack at least 0 | on the epoch settle partition: -59.3 ps, hold +10.0 ps (miss; later stages repair); link repairs partition: -52.3 ps; fifth route's tree: -59.0 ps | `make top-cts` |
-| top global route | no overflow | on the epoch settle partition: 0; link repairs partition: 0; seventh route: 0, with keep-outs beside the M7 straps and at the partitions' side edges (third route 6,756) | `make top-grt` |
-| top setup and hold before detailed routing | slack at least 0 | on the epoch settle partition (both builds alike): setup -57.6 ps, hold -5.43 ps at global-route parasitics before the route stage's repair, -6.15 ps and +14.4 ps after it (miss); link repairs partition: -19.6 and -8.33 ps; seventh route: -10.6 and -16.9 ps (closed by the ECO stage) | `make top-route` |
+| top setup at placement | within about 5% (-47 ps) | on the partition of cd8b624: -34.5 ps, 90 endpoints (TNS -1129.0 ps); epoch settle partition: -95.0 ps, 42 endpoints (miss) | `make top-place` |
+| top setup after the clock tree | slack at least 0 | on the partition of cd8b624: -42.5 ps, hold -9.18 ps (miss; later stages repair); epoch settle partition: -59.3 ps, hold +10.0 ps | `make top-cts` |
+| top global route | no overflow | on the partition of cd8b624: 0; epoch settle partition: 0; seventh route: 0, with keep-outs beside the M7 straps and at the partitions' side edges (third route 6,756) | `make top-grt` |
+| top setup and hold before detailed routing | slack at least 0 | on the partition of cd8b624: setup -60.1 ps, hold -15.4 ps at global-route parasitics before the route stage's repair, setup 0 and hold -3.22 ps (`u_port0/xbi_valid`) after it, with 1,245 hold buffers (miss); epoch settle partition: -6.15 ps and +14.4 ps after the repair, with 11 hold buffers (miss); seventh route: -10.6 and -16.9 ps (closed by the ECO stage) | `make top-route` |
 | top partition clock pins | 320 ps (split of the 595 ps) | on the epoch settle partition (third build, with the M6 short): latest 302.0 ps (308.8 ps flat); seventh route: latest 313.2 ps (318.6 ps flat) | `make own-clock-tree-top` |
 | top clock skew | 65 ps share at the top (100 ps flat) | on the epoch settle partition (third build, with the M6 short): 54.6 ps over 4,614 registers and the 8 partitions; seventh route: 62.1 ps over 4,614 registers and the 8 partitions | `make own-clock-tree-top` |
 | top detailed route | no violation, within M7 | on the epoch settle partition (third build): 6 violations against the edge keep-outs after 20 passes, 5 after the ECO's first round, and after the second round 2 shorts on M6 at u_port3's east edge (miss; sign-off's routing check fails); seventh route: within M7; 5 violations, all in the edge keep-outs, then 0 after each later ECO round; sign-off's routing check passes | `make top-final`, `make top-eco`, `signoff run` (routing) |
@@ -102,8 +102,8 @@ passed):
   (0 of 4,827 shift-mode port delays short of [0, 4] ns on the fourth build's
   routed top, 16 short on its bad input).
 
-`signoff/pending` lists these items with their figures, and also top setup at
-placement and `PCS_FIFO_DEPTH` 4 (Open, below). The ECO stages of both levels
+`signoff/pending` lists these items with their figures, and also
+`PCS_FIFO_DEPTH` 4 (Open, below). The ECO stages of both levels
 choose their edits from the database they are given, so the new layout leaves
 no ECO or metal-change script behind.
 
@@ -132,9 +132,6 @@ Open:
   report on 58cf63d. From an empty build folder the partition takes about
   1 h 50 min to its views, the top about 2 h 30 min to the end of its flow, the
   ECO's two rounds about 2 h and the top's sign-off about 51 min.
-- Top setup after placement: -95.0 ps against about -47 ps on the epoch settle
-  partition (listed in `signoff/pending`). The top has passed setup after its
-  ECO on earlier layouts.
 - `PCS_FIFO_DEPTH` 4, accepted by the specification but not built, does not hold
   line rate with the pointer flops' clock-to-output at SS (listed in
   `signoff/pending`; Partition, Pacing of the transmit FIFO).
