@@ -188,3 +188,69 @@ no delay buffer added, 8 taken out); 8 buffers on 18 nets for slew, 2 cells
 swapped to a faster threshold for 5 setup endpoints, and 19 hold buffers, after
 which hold read +5.02 ps; 290 nets, 6 of them from the detailed route's
 violations, to route again.
+The first round's route (mode 3, one try) ended with 6 violations against
+the keep-outs, which stay for the second round, and the flow's report read
+setup +2.02 ps.
+
+The second round, at sign-off's extraction of the first round's database with
+the partition's views 10% early: hold -9.36 ps; the first slew repair put
+1 buffer in 11 nets and left 57 nets within 5% of the limit whose loads are
+partition pins; 194 hold buffers took hold to +6.25 ps (RSZ-0064 on the
+margin); the second slew repair put 147 buffers in 80 nets and left one net
+(``net18225``, 33 loads) within 5% of the limit; setup read +1.95 ps. Its
+route of 1,592 nets, with the keep-outs taken out at its end, ended after its
+passes with 7 violations on the partitions' edges: 5 shorts on M2 at
+x = 77.0, 424.8 and 635.6 um and an M6 spacing and end-of-line at
+x = 275.9 um, each between a net and the obstructions there.
+The flow's report after the second round read setup +5.75 ps. The stage from
+the partition's views to the end of the ECO took 4 h 29 min.
+
+.. image:: ltl_top/nak_up_eco.png
+   :alt: ltl_top on the partition of cd8b624 after the ECO's second round
+
+The picture is the top after the ECO (``build/ltl_top/eco/results/6_final.def``,
+drawn by ``flow/ltl_top/picture.py``): SRAMs in orange, standard cells in
+green, the partitions as grey outlines.
+
+``signoff run signoff/ltl_top.toml --only sdc -D routed=build/ltl_top/results
+-j 2`` on the routed top before the ECO (54 minutes)::
+
+    input_delay/shift fail p0_tx_rst_n, scan_in[4]: [-0.4146, 3.585] ns against the mean clock arrival at SS
+    output_delay/shift fail p0_ptx_data[0], p0_ptx_data[100], p0_ptx_data[101] and 128 more: [0.4146, 4.415] ns
+    SIGNOFF PARTIAL ltl_top (not signed off): 0 passed; open: sdc
+
+Top sign-off
+------------
+
+``signoff run signoff/ltl_top.toml --record -j 14`` on a clean clone of
+9ccd52b, started at the end of the ECO. When this record was written, 47 minutes
+in, it had not ended; its checks so far::
+
+    PASS size, equiv, structure, crossings, design, placement, rtl, grid, parasitics
+    OPEN  electrical   11 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS corners, coverage, bench (31 of 31), power, macros, gatesim (24 of 24)
+    PASS  lvs 7 of 7, ir 2 of 2, mutants 2 of 2, routing 6 of 6, drc 3 of 3
+
+From its reports: setup +5.95 ps at SS and hold +3.53 ps at FF (+14.7 ps at SS)
+in both modes; IR drop 1.37% on VDD (9.56 mV) and 1.80% on VSS (12.6 mV); the
+open electrical items are slew/func/FF and slew/shift/FF,
+``u_mgmt.answer_data[147]$_DFF_P_/SE  0.320000  0.320724  -0.000724 (VIOLATED)``
+(0.3127 ns at SS), a load of ``net18225``.
+
+The top's own checks on the ECO's database, with that run's extraction:
+``make own-clock-tree-top`` partition pins 310.0 ps, skew 53.7 ps (pass);
+``make own-clock-tree-flat`` insertion 513.1 ps, skew 69.1 ps, partition pins
+317.7 ps (pass); ``make own-cell-shares-top`` 4,528 hold buffers, 8.41% of the
+cell area, SLVT 1.02% (pass); ``make own-utilization-top`` 52.15% (pass);
+``make own-skew-schedule``::
+
+    FAIL sram_lead: 16 sinks, worst u_win5_1.u_sram.u_macro/clk at -64.4 ps from the mean of 138 references (spread 33.1 ps), target -80 within 15 ps
+
+and ``make own-port-windows``::
+
+    FAIL port windows: 2683 of 4827 port delays short of [0, 4] ns: input core_rst_n on core_clk: [-0.0118, 3.9882] ns; ...
+    mean clock arrival core_clk 0.4639 ns
+
+``make own-flat-timing`` had reached func setup +7.5 ps and hold +14.7 ps at SS
+for core_clk, and ``make own-scan-top`` had not started.

@@ -53,19 +53,19 @@ runs of both levels on cd8b624.
 | top setup after the clock tree | slack at least 0 | on the partition of cd8b624: -42.5 ps, hold -9.18 ps (miss; later stages repair); epoch settle partition: -59.3 ps, hold +10.0 ps | `make top-cts` |
 | top global route | no overflow | on the partition of cd8b624: 0; epoch settle partition: 0; seventh route: 0, with keep-outs beside the M7 straps and at the partitions' side edges (third route 6,756) | `make top-grt` |
 | top setup and hold before detailed routing | slack at least 0 | on the partition of cd8b624: setup -60.1 ps, hold -15.4 ps at global-route parasitics before the route stage's repair, setup 0 and hold -3.22 ps (`u_port0/xbi_valid`) after it, with 1,245 hold buffers (miss); epoch settle partition: -6.15 ps and +14.4 ps after the repair, with 11 hold buffers (miss); seventh route: -10.6 and -16.9 ps (closed by the ECO stage) | `make top-route` |
-| top partition clock pins | 320 ps (split of the 595 ps) | on the epoch settle partition (third build, with the M6 short): latest 302.0 ps (308.8 ps flat); seventh route: latest 313.2 ps (318.6 ps flat) | `make own-clock-tree-top` |
-| top clock skew | 65 ps share at the top (100 ps flat) | on the epoch settle partition (third build, with the M6 short): 54.6 ps over 4,614 registers and the 8 partitions; seventh route: 62.1 ps over 4,614 registers and the 8 partitions | `make own-clock-tree-top` |
-| top detailed route | no violation, within M7 | on the epoch settle partition (third build): 6 violations against the edge keep-outs after 20 passes, 5 after the ECO's first round, and after the second round 2 shorts on M6 at u_port3's east edge (miss; sign-off's routing check fails); seventh route: within M7; 5 violations, all in the edge keep-outs, then 0 after each later ECO round; sign-off's routing check passes | `make top-final`, `make top-eco`, `signoff run` (routing) |
-| top setup and hold, routed | slack at least 0 | on the epoch settle partition (third build, sign-off on 093d477): setup +8.6 ps at SS, hold +3.2 ps at FF (+12.2 at SS), both modes; seventh route after the ECO: setup +14.0 ps at SS, hold +7.6 ps at FF (+22.4 at SS, +14.3 at TT), both modes | `signoff run --record` whole |
-| top ECO at sign-off's extraction | slack at least 0, no slew over 0.32 ns, flat hold met | on the epoch settle partition (third build): first round hold -1.87 to +5.09 ps with 13 hold buffers; second round (views 10% early) -2.93 to +8.01 ps with 274 hold buffers; 2 pins over the slew limit after it (miss); seventh route: first round: setup -8.4 to +13.9 ps, 148 hold buffers, 2 slew nets split; second round (hold alone): -4.6 to +7.5 ps at FF; third (views 10% early): flat hold -1.1 to +2.5 ps at FF | `make top-eco` |
-| top IR drop | its 2.5% share of 3% | on the epoch settle partition (third build): 1.41% on VDD, 1.80% on VSS; seventh route: 1.95% (13.7 mV), power 285.3 mW | `signoff run` (ir) |
-| top sign-off | SIGNOFF PASS | on the epoch settle partition (third build, 093d477): not passed, routing, lvs, drc, electrical and sdc fail (M6 short, 2 slew pins, port 0's shift windows against core_clk's mean: a 'tool:' row); seventh route: SIGNOFF PASS, 29 checks pass (slack, electrical, routing, lvs, drc, ir, levels, gatesim and mutants among them) | `signoff run --record` whole |
-| shift-mode port windows, top | 40% of the 10 ns period from the mean clock arrival | fourth build before its ECO (df6f908): 0 of 4,827 port delays short of [0, 4] ns; sign-off's sdc item judges port 0's transmit ports against core_clk's mean (a 'tool:' row) | `make own-port-windows` |
-| flat insertion and skew | 595 ps, 100 ps | on the epoch settle partition (third build, with the M6 short): 499.0 ps, 65.8 ps; seventh route: 514.5 ps, 62.1 ps | `make own-clock-tree-flat` |
+| top partition clock pins | 320 ps (split of the 595 ps) | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): latest 310.0 ps (317.7 ps flat); seventh route: latest 313.2 ps (318.6 ps flat) | `make own-clock-tree-top` |
+| top clock skew | 65 ps share at the top (100 ps flat) | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): 53.7 ps over 4,614 registers and the 8 partitions; seventh route: 62.1 ps | `make own-clock-tree-top` |
+| top detailed route | no violation, within M7 | on the partition of cd8b624: 6 violations against the partitions' edges after 20 passes, 6 after the ECO's first round, 7 in the router's report after the second round's route (M2 shorts and an M6 spacing against the obstructions at the partitions' edges, the keep-outs then taken out); sign-off's routing, lvs and drc checks pass; epoch settle partition (third build): an M6 short at u_port3's east edge after the second round (miss) | `make top-final`, `make top-eco`, `signoff run` (routing) |
+| top setup and hold, routed | slack at least 0 | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): setup +5.95 ps at SS, hold +3.53 ps at FF (+14.7 at SS), both modes (slack check passes, 36 of 36 items); seventh route after the ECO: setup +14.0 ps at SS, hold +7.6 ps at FF | `signoff run --record` whole |
+| top ECO at sign-off's extraction | slack at least 0, no slew over 0.32 ns, flat hold met | on the partition of cd8b624: first round setup met, hold -5.55 to +5.02 ps with 19 hold buffers and 8 slew buffers; second round (views 10% early) hold -9.36 to +6.25 ps with 194 hold buffers, then 147 buffers on 80 nets for slew, one net left within 5% of the limit, setup +1.95 ps; epoch settle partition (third build): second round 274 hold buffers, 2 pins over the slew limit after it (miss); seventh route: flat hold -1.1 to +2.5 ps at FF after its third round | `make top-eco` |
+| top IR drop | its 2.5% share of 3% | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): 1.37% on VDD (9.56 mV), 1.80% on VSS (12.6 mV); seventh route: 1.95% (13.7 mV) | `signoff run` (ir) |
+| top sign-off | SIGNOFF PASS | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): not finished when these figures were written; every check that had ended passed (routing, lvs, drc, slack, ir, gatesim, mutants and 15 more) except electrical, open on its pending row (one pin 0.7 ps over the slew limit at FF); sdc and the level checks still running. Epoch settle partition (093d477): not passed; seventh route: SIGNOFF PASS | `signoff run --record` whole |
+| shift-mode port windows, top | 40% of the 10 ns period from the mean clock arrival | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): 2,683 of 4,827 port delays short of [0, 4] ns, core_clk's by 11.8 ps (miss; own check); sign-off's sdc items still judge port 0's transmit ports against core_clk's mean (0.4146 ns on the routed top before the ECO; 'tool:' rows) | `make own-port-windows` |
+| flat insertion and skew | 595 ps, 100 ps | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): 513.1 ps, 69.1 ps; seventh route: 514.5 ps, 62.1 ps | `make own-clock-tree-flat` |
 | flat timing | slack at least 0, within the views' error of sign-off | on the epoch settle partition (third build, with the M6 short), setup +10.6 ps and hold +12.2 ps at SS, hold +3.2 ps at FF, shift hold +3.2 ps at FF; seventh route: setup +15.1 ps and hold +12.1 ps at SS, hold +2.5 ps at FF, shift hold +5.7 ps at FF | `make own-flat-timing` |
-| skew schedule | SRAM lead of 80 ps within 15 ps | on the epoch settle partition (third build, with the M6 short): worst -93.7 ps (`u_win2_0`), 13.7 ps off; seventh route: worst -68.1 ps (`u_win0_1`), 11.9 ps off | `make own-skew-schedule` |
-| hold buffers, top | under 10% of cell area | on the epoch settle partition (third build, with the M6 short): 7.75% (4,104); seventh route: 7.69% (4,077) | `make own-cell-shares-top` |
-| SLVT cells, top | at most 25% | on the epoch settle partition (third build, with the M6 short): 1.06%; seventh route: 1.04% | `make own-cell-shares-top` |
+| skew schedule | SRAM lead of 80 ps within 15 ps | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): worst -64.4 ps (`u_win5_1`), 15.6 ps off (miss); seventh route: worst -68.1 ps, 11.9 ps off | `make own-skew-schedule` |
+| hold buffers, top | under 10% of cell area | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): 8.41% (4,528); seventh route: 7.69% (4,077) | `make own-cell-shares-top` |
+| SLVT cells, top | at most 25% | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): 1.02%; seventh route: 1.04% | `make own-cell-shares-top` |
 | four-state reset simulation | no control output unknown | 0 unknown of 51 | `make own-xreset` |
 | scan shift, top | every chain flushes | on the epoch settle partition (third build, with the M6 short): 52 of 52 chains (74,798 stages); seventh route: 52 of 52 chains (74,622 stages) | `make own-scan-top` |
 
@@ -79,28 +79,35 @@ in 1 h 47 min; its whole `signoff run --record` gave SIGNOFF PASS (setup
 +8.9 ps at SS, hold +2.4 ps at FF, both modes), and its own checks pass
 ([the NAK on UP record](runs/nak_up.rst)).
 
-The top is not signed off. It has not been built to the end on these views.
-The last top built to the end is the third build on the epoch settle partition
-(RTL of d5fc05c), whose whole `signoff run --record` on 093d477 failed five
-checks (SIGNOFF FAIL, 24 passed; setup +8.6 ps at SS and hold +3.2 ps at FF
-passed):
+The top is not signed off. It has been built on these views through its ECO's
+two rounds (`make top-eco`, with the keep-outs kept until the last round's
+route and the hold round's slew repair), and its whole `signoff run --record`
+on a clean clone of 9ccd52b had not ended when this was written. Every check
+that had ended passed, routing, lvs, drc, slack (setup +5.95 ps at SS, hold
++3.53 ps at FF, both modes), ir (1.37% on VDD, 1.80% on VSS), gatesim and
+mutants among them, except electrical, which is open on its pending row:
 
-- routing, lvs and drc: the ECO's second round routed without the partitions'
-  edge keep-outs and left a short on M6 at u_port3's east edge. The ECO now
-  keeps the keep-outs until the last round's route (6ea3797).
-- electrical: two pins over the 0.32 ns slew limit at SS after the hold round
-  (`_17877_/Y` 0.344 ns, `_18387_/Y` 0.339 ns). The hold round now repairs slew
-  before and after its hold repair (df6f908, 6e1a877); run alone on the fourth
-  build's round-1 database, it left no pin within 5% of the limit, and it has
-  not been routed.
-- sdc in shift mode: sign-off judges the windows of port 0's transmit ports
-  (`p0_tx_rst_n`, `scan_in[4]` and 131 outputs) against core_clk's mean
-  arrival (0.451 ns at SS), since p0_tx_clk reaches no register of the top,
-  only its partition, and `at_mean_arrival` then gives no reference pin; ports
-  1 to 7, and port 0 in func mode, pass with the same constraint form. These
-  are 'tool:' rows in `signoff/pending`, and `make own-port-windows` stands in
-  (0 of 4,827 shift-mode port delays short of [0, 4] ns on the fourth build's
-  routed top, 16 short on its bad input).
+- electrical: `u_mgmt.answer_data[147]$_DFF_P_/SE` reads 0.3207 ns at FF in both
+  modes against 0.32 ns, on the scan-enable net `net18225` (33 loads, one a
+  partition pin), which the hold round's slew repair leaves as it is because
+  it splits no net with a load on a block. The M6 short and the two slew pins
+  of the earlier sign-off (093d477) are gone.
+- sdc in shift mode, run alone on the routed top before the ECO: sign-off still
+  judges port 0's transmit ports against core_clk's mean arrival (0.4146 ns at
+  SS), since p0_tx_clk reaches no register of the top, only its partition, and
+  `at_mean_arrival` then gives no reference pin; ports 1 to 7, and port 0 in
+  func mode, pass with the same constraint form. These stay 'tool:' rows. The
+  own check that stood in for them, `make own-port-windows`, now fails on the
+  ECO's database: 2,683 of 4,827 delays short, core_clk's by 11.8 ps (the
+  reference register that `at_mean_arrival` chose lies 11.8 ps before the mean
+  that the check measures with sign-off's extraction). Its cause has not been
+  traced, so no own check stands in for the two items at present.
+
+The own checks on the ECO's database: the top's clock tree (partition pins
+310.0 ps, skew 53.7 ps), flat insertion and skew (513.1 ps, 69.1 ps), cell
+shares (hold buffers 8.41%, SLVT 1.02%) and utilization pass; the skew
+schedule misses (worst SRAM lead -64.4 ps, 15.6 ps off against 15); flat timing
+and scan shift of the top had not ended.
 
 `signoff/pending` lists these items with their figures, and also
 `PCS_FIFO_DEPTH` 4 (Open, below). The ECO stages of both levels
@@ -126,10 +133,11 @@ four-state reset; the Integration notes.
 
 Open:
 
-- The top on the partition of cd8b624: its flow, its ECO with the keep-outs
-  kept and the hold round's slew repair, its sign-off, the top's and flat own
-  checks, and the hand-off. `make signoff` has not run whole since the customer's
-  report on 58cf63d. From an empty build folder the partition takes about
+- The top on the partition of cd8b624: the end of its sign-off (sdc and the
+  level checks), the slew pin on `net18225` (an ECO that splits it), the skew
+  schedule's 15.6 ps, own-port-windows' 11.8 ps, flat timing and scan shift of
+  the top, and the hand-off. `make signoff` has not run whole as one command
+  since the customer's report on 58cf63d; its parts ran as described above. From an empty build folder the partition takes about
   1 h 50 min to its views, the top about 2 h 30 min to the end of its flow, the
   ECO's two rounds about 2 h and the top's sign-off about 51 min.
 - `PCS_FIFO_DEPTH` 4, accepted by the specification but not built, does not hold
