@@ -223,14 +223,14 @@ Top sign-off
 ------------
 
 ``signoff run signoff/ltl_top.toml --record -j 14`` on a clean clone of
-9ccd52b, started at the end of the ECO. When this record was written, 47 minutes
-in, it had not ended; its checks so far::
+9ccd52b, started at the end of the ECO, took 50 minutes::
 
-    PASS size, equiv, structure, crossings, design, placement, rtl, grid, parasitics
     OPEN  electrical   11 of 13 items passed
     PASS  slack        36 of 36 items passed
-    PASS corners, coverage, bench (31 of 31), power, macros, gatesim (24 of 24)
     PASS  lvs 7 of 7, ir 2 of 2, mutants 2 of 2, routing 6 of 6, drc 3 of 3
+    sdc open input_delay/shift: p0_tx_rst_n, scan_in[4]: [-0.4639, 3.536] ns against the mean clock arrival at SS
+    sdc open output_delay/shift: p0_ptx_data[0], ... and 128 more: [0.4639, 4.464] ns
+    SIGNOFF OPEN ltl_top (not signed off): 26 passed; open: electrical, sdc
 
 From its reports: setup +5.95 ps at SS and hold +3.53 ps at FF (+14.7 ps at SS)
 in both modes; IR drop 1.37% on VDD (9.56 mV) and 1.80% on VSS (12.6 mV); the
@@ -252,5 +252,7 @@ and ``make own-port-windows``::
     FAIL port windows: 2683 of 4827 port delays short of [0, 4] ns: input core_rst_n on core_clk: [-0.0118, 3.9882] ns; ...
     mean clock arrival core_clk 0.4639 ns
 
-``make own-flat-timing`` had reached func setup +7.5 ps and hold +14.7 ps at SS
-for core_clk, and ``make own-scan-top`` had not started.
+``make own-flat-timing`` read func setup +7.5 ps and hold +14.7 ps at SS for
+core_clk, then ``FAIL func_fast_core_clk_hold: WNS -1.7 ps, TNS -1.7 ps over 1
+endpoints``; the rest of it had not ended, and ``make own-scan-top`` had not
+started, when this record was written.

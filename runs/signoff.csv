@@ -24,16 +24,16 @@ ltl_top,bench_onevc_payload_gbps,92.93
 ltl_top,bench_payload_gbps,92.94
 ltl_top,bench_steady_from_ns,2368.2
 ltl_top,bench_steady_to_ns,6368.2
-ltl_top,cell_area_um2,3863.67
+ltl_top,cell_area_um2,3928.83
 ltl_top,core_area_um2,202814
 ltl_top,die_area_um2,207717
 ltl_top,excepted_endpoints,4622
 ltl_top,exceptions,2
-ltl_top,hold_slack_ns,0.003173
+ltl_top,hold_slack_ns,0.003534
 ltl_top,max_delays_ns,10
 ltl_top,period_ns,0.941
-ltl_top,power_mw,275.218
-ltl_top,setup_slack_ns,0.008603
+ltl_top,power_mw,275.065
+ltl_top,setup_slack_ns,0.005951
 ltl_top,synth_cells,16277
 ltl_top,timed_endpoints,42974
-ltl_top,wire_length_um,1.11431e+06
+ltl_top,wire_length_um,1.11238e+06

@@ -18,13 +18,12 @@ Figures are from the runs named beside them; the runs table is
 the RTL of cd8b624 (flow of 23ee5d0, from an empty build folder at eight
 threads), its own checks and its whole `signoff run --record` on 23ee5d0
 (SIGNOFF PASS, recorded in runs/signoff.csv): see [the NAK on UP
-record](runs/nak_up.rst). The top has not yet been built on this partition.
-Its rows give the last top built to the end, the third build on the partition
-of the epoch settle layout (RTL of d5fc05c, which differs from cd8b624 only in
-the receive checker's NAK condition; top signed off on 093d477, not passed: see
-[the epoch settle record](runs/epoch_settle.rst)), and the seventh route, on the
-partition RTL of c23b4ce (SIGNOFF PASS, superseded: see [the seventh route
-record](runs/ltl_top/seventh_route.rst)). Bench figures are from the
+record](runs/nak_up.rst). The top's rows marked "on the partition of cd8b624" are of the top built on
+these views through its ECO and its whole `signoff run --record` on 9ccd52b
+(SIGNOFF OPEN); the others are of the third build on the epoch settle
+partition (RTL of d5fc05c; [the epoch settle record](runs/epoch_settle.rst))
+and of the seventh route (partition RTL of c23b4ce, superseded; [the seventh
+route record](runs/ltl_top/seventh_route.rst)). Bench figures are from the
 partition's whole sign-off, and coverage and mutant figures from the function
 runs of both levels on cd8b624.
 
@@ -59,10 +58,10 @@ runs of both levels on cd8b624.
 | top setup and hold, routed | slack at least 0 | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): setup +5.95 ps at SS, hold +3.53 ps at FF (+14.7 at SS), both modes (slack check passes, 36 of 36 items); seventh route after the ECO: setup +14.0 ps at SS, hold +7.6 ps at FF | `signoff run --record` whole |
 | top ECO at sign-off's extraction | slack at least 0, no slew over 0.32 ns, flat hold met | on the partition of cd8b624: first round setup met, hold -5.55 to +5.02 ps with 19 hold buffers and 8 slew buffers; second round (views 10% early) hold -9.36 to +6.25 ps with 194 hold buffers, then 147 buffers on 80 nets for slew, one net left within 5% of the limit, setup +1.95 ps; epoch settle partition (third build): second round 274 hold buffers, 2 pins over the slew limit after it (miss); seventh route: flat hold -1.1 to +2.5 ps at FF after its third round | `make top-eco` |
 | top IR drop | its 2.5% share of 3% | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): 1.37% on VDD (9.56 mV), 1.80% on VSS (12.6 mV); seventh route: 1.95% (13.7 mV) | `signoff run` (ir) |
-| top sign-off | SIGNOFF PASS | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): not finished when these figures were written; every check that had ended passed (routing, lvs, drc, slack, ir, gatesim, mutants and 15 more) except electrical, open on its pending row (one pin 0.7 ps over the slew limit at FF); sdc and the level checks still running. Epoch settle partition (093d477): not passed; seventh route: SIGNOFF PASS | `signoff run --record` whole |
-| shift-mode port windows, top | 40% of the 10 ns period from the mean clock arrival | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): 2,683 of 4,827 port delays short of [0, 4] ns, core_clk's by 11.8 ps (miss; own check); sign-off's sdc items still judge port 0's transmit ports against core_clk's mean (0.4146 ns on the routed top before the ECO; 'tool:' rows) | `make own-port-windows` |
+| top sign-off | SIGNOFF PASS | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): SIGNOFF OPEN, 26 checks pass (routing, lvs, drc, slack, ir, levels, gatesim and mutants among them); open on their pending rows: electrical (one pin 0.7 ps over the slew limit at FF) and sdc (port 0's shift windows against core_clk's mean, 'tool:' rows); power 275.1 mW. Epoch settle partition (093d477): not passed; seventh route: SIGNOFF PASS | `signoff run --record` whole |
+| shift-mode port windows, top | 40% of the 10 ns period from the mean clock arrival | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): own check 2,683 of 4,827 port delays short of [0, 4] ns, core_clk's by 11.8 ps (miss), where sign-off's sdc check passes every core_clk delay; sign-off judges port 0's transmit ports against core_clk's mean (0.4639 ns; 'tool:' rows) | `make own-port-windows` |
 | flat insertion and skew | 595 ps, 100 ps | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): 513.1 ps, 69.1 ps; seventh route: 514.5 ps, 62.1 ps | `make own-clock-tree-flat` |
-| flat timing | slack at least 0, within the views' error of sign-off | on the epoch settle partition (third build, with the M6 short), setup +10.6 ps and hold +12.2 ps at SS, hold +3.2 ps at FF, shift hold +3.2 ps at FF; seventh route: setup +15.1 ps and hold +12.1 ps at SS, hold +2.5 ps at FF, shift hold +5.7 ps at FF | `make own-flat-timing` |
+| flat timing | slack at least 0, within the views' error of sign-off | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): func setup +7.5 ps and hold +14.7 ps at SS for core_clk, hold -1.7 ps at FF on 1 endpoint (miss; the rest of the check had not ended); seventh route: setup +15.1 ps, hold +2.5 ps at FF | `make own-flat-timing` |
 | skew schedule | SRAM lead of 80 ps within 15 ps | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): worst -64.4 ps (`u_win5_1`), 15.6 ps off (miss); seventh route: worst -68.1 ps, 11.9 ps off | `make own-skew-schedule` |
 | hold buffers, top | under 10% of cell area | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): 8.41% (4,528); seventh route: 7.69% (4,077) | `make own-cell-shares-top` |
 | SLVT cells, top | at most 25% | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): 1.02%; seventh route: 1.04% | `make own-cell-shares-top` |
@@ -82,32 +81,32 @@ in 1 h 47 min; its whole `signoff run --record` gave SIGNOFF PASS (setup
 The top is not signed off. It has been built on these views through its ECO's
 two rounds (`make top-eco`, with the keep-outs kept until the last round's
 route and the hold round's slew repair), and its whole `signoff run --record`
-on a clean clone of 9ccd52b had not ended when this was written. Every check
-that had ended passed, routing, lvs, drc, slack (setup +5.95 ps at SS, hold
-+3.53 ps at FF, both modes), ir (1.37% on VDD, 1.80% on VSS), gatesim and
-mutants among them, except electrical, which is open on its pending row:
+on a clean clone of 9ccd52b gave SIGNOFF OPEN: 26 checks pass, routing, lvs,
+drc, levels, slack (setup +5.95 ps at SS, hold +3.53 ps at FF, both modes), ir
+(1.37% on VDD, 1.80% on VSS), gatesim and mutants among them, and two are open
+on their pending rows:
 
 - electrical: `u_mgmt.answer_data[147]$_DFF_P_/SE` reads 0.3207 ns at FF in both
   modes against 0.32 ns, on the scan-enable net `net18225` (33 loads, one a
   partition pin), which the hold round's slew repair leaves as it is because
   it splits no net with a load on a block. The M6 short and the two slew pins
   of the earlier sign-off (093d477) are gone.
-- sdc in shift mode, run alone on the routed top before the ECO: sign-off still
-  judges port 0's transmit ports against core_clk's mean arrival (0.4146 ns at
-  SS), since p0_tx_clk reaches no register of the top, only its partition, and
+- sdc in shift mode: sign-off still judges port 0's transmit ports against
+  core_clk's mean arrival (0.4639 ns at SS after the ECO, 0.4146 ns before it), since p0_tx_clk reaches no register of the top, only its partition, and
   `at_mean_arrival` then gives no reference pin; ports 1 to 7, and port 0 in
   func mode, pass with the same constraint form. These stay 'tool:' rows. The
   own check that stood in for them, `make own-port-windows`, now fails on the
-  ECO's database: 2,683 of 4,827 delays short, core_clk's by 11.8 ps (the
-  reference register that `at_mean_arrival` chose lies 11.8 ps before the mean
-  that the check measures with sign-off's extraction). Its cause has not been
-  traced, so no own check stands in for the two items at present.
+  ECO's database: 2,683 of 4,827 delays short, core_clk's by 11.8 ps, where
+  sign-off's own sdc check passes every core_clk delay against the same mean
+  (0.4639 ns). The check's fault has not been traced, so no own check stands in
+  for the two items at present.
 
 The own checks on the ECO's database: the top's clock tree (partition pins
 310.0 ps, skew 53.7 ps), flat insertion and skew (513.1 ps, 69.1 ps), cell
 shares (hold buffers 8.41%, SLVT 1.02%) and utilization pass; the skew
-schedule misses (worst SRAM lead -64.4 ps, 15.6 ps off against 15); flat timing
-and scan shift of the top had not ended.
+schedule misses (worst SRAM lead -64.4 ps, 15.6 ps off against 15); flat
+timing misses hold at FF by 1.7 ps on one core_clk endpoint (the rest of that
+check had not ended); scan shift of the top has not run.
 
 `signoff/pending` lists these items with their figures, and also
 `PCS_FIFO_DEPTH` 4 (Open, below). The ECO stages of both levels
@@ -133,10 +132,9 @@ four-state reset; the Integration notes.
 
 Open:
 
-- The top on the partition of cd8b624: the end of its sign-off (sdc and the
-  level checks), the slew pin on `net18225` (an ECO that splits it), the skew
-  schedule's 15.6 ps, own-port-windows' 11.8 ps, flat timing and scan shift of
-  the top, and the hand-off. `make signoff` has not run whole as one command
+- The top on the partition of cd8b624: the slew pin on `net18225` (an ECO that splits it), the skew
+  schedule's 15.6 ps, flat hold at FF (-1.7 ps), own-port-windows' 11.8 ps,
+  the rest of flat timing, scan shift of the top, and the hand-off. `make signoff` has not run whole as one command
   since the customer's report on 58cf63d; its parts ran as described above. From an empty build folder the partition takes about
   1 h 50 min to its views, the top about 2 h 30 min to the end of its flow, the
   ECO's two rounds about 2 h and the top's sign-off about 51 min.
