@@ -252,7 +252,10 @@ and ``make own-port-windows``::
     FAIL port windows: 2683 of 4827 port delays short of [0, 4] ns: input core_rst_n on core_clk: [-0.0118, 3.9882] ns; ...
     mean clock arrival core_clk 0.4639 ns
 
-``make own-flat-timing`` read func setup +7.5 ps and hold +14.7 ps at SS for
-core_clk, then ``FAIL func_fast_core_clk_hold: WNS -1.7 ps, TNS -1.7 ps over 1
-endpoints``; the rest of it had not ended, and ``make own-scan-top`` had not
-started, when this record was written.
+``make own-flat-timing`` passed every clock and corner but one (core_clk setup
++7.5 ps and hold +14.7 ps at SS)::
+
+    FAIL func_fast_core_clk_hold: WNS -1.7 ps, TNS -1.7 ps over 1 endpoints
+    FAIL shift_fast_core_clk_hold: WNS -1.7 ps, TNS -1.7 ps over 1 endpoints
+
+and ``make own-scan-top`` passed: 52 of 52 chains (74,798 stages).

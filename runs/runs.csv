@@ -103,3 +103,5 @@ ltl_top,epoch settle fourth build ECO second round on df6f908 (stopped in its se
 ltl_top,epoch settle fourth build hold round alone with 6e1a877 (274 hold buffers; 160 buffers on 86 nets for slew; no pin within 5% of the limit; not routed),c23b4ce,ECO round 2 repair only,8.35,,8.01,,,,runs/epoch_settle.rst
 ltl_port,NAK on UP layout from an empty folder: whole sign-off with --record on 23ee5d0,cd8b624,sign-off (SIGNOFF PASS: 26 checks passed),8.9,0,2.4,0,0,6268.9,runs/nak_up.rst
 ltl_top,NAK on UP top after its ECO: whole sign-off with --record on 9ccd52b (electrical slew 1 pin at FF and sdc tool rows open),c23b4ce,sign-off (SIGNOFF OPEN: 26 checks passed),5.95,0,3.53,0,0,3928.8,runs/nak_up.rst
+ltl_top,NAK on UP top flow final report (flow's own extraction; 6 route violations at the partitions' edges),c23b4ce,final,-81.9,-6065.3,,0,6,,runs/nak_up.rst
+ltl_top,NAK on UP top routed before the ECO: signoff --only sdc (port 0 shift transmit windows against core_clk's mean 0.4146 ns; tool rows),c23b4ce,sdc only (SIGNOFF PARTIAL: sdc 34 of 36 items),,,,,,,runs/nak_up.rst

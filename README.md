@@ -61,12 +61,12 @@ runs of both levels on cd8b624.
 | top sign-off | SIGNOFF PASS | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): SIGNOFF OPEN, 26 checks pass (routing, lvs, drc, slack, ir, levels, gatesim and mutants among them); open on their pending rows: electrical (one pin 0.7 ps over the slew limit at FF) and sdc (port 0's shift windows against core_clk's mean, 'tool:' rows); power 275.1 mW. Epoch settle partition (093d477): not passed; seventh route: SIGNOFF PASS | `signoff run --record` whole |
 | shift-mode port windows, top | 40% of the 10 ns period from the mean clock arrival | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): own check 2,683 of 4,827 port delays short of [0, 4] ns, core_clk's by 11.8 ps (miss), where sign-off's sdc check passes every core_clk delay; sign-off judges port 0's transmit ports against core_clk's mean (0.4639 ns; 'tool:' rows) | `make own-port-windows` |
 | flat insertion and skew | 595 ps, 100 ps | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): 513.1 ps, 69.1 ps; seventh route: 514.5 ps, 62.1 ps | `make own-clock-tree-flat` |
-| flat timing | slack at least 0, within the views' error of sign-off | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): func setup +7.5 ps and hold +14.7 ps at SS for core_clk, hold -1.7 ps at FF on 1 endpoint (miss; the rest of the check had not ended); seventh route: setup +15.1 ps, hold +2.5 ps at FF | `make own-flat-timing` |
+| flat timing | slack at least 0, within the views' error of sign-off | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): setup +7.5 ps and hold +14.7 ps at SS, hold -1.7 ps at FF on 1 core_clk endpoint in both modes (miss; every other clock and corner passes); seventh route: setup +15.1 ps, hold +2.5 ps at FF | `make own-flat-timing` |
 | skew schedule | SRAM lead of 80 ps within 15 ps | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): worst -64.4 ps (`u_win5_1`), 15.6 ps off (miss); seventh route: worst -68.1 ps, 11.9 ps off | `make own-skew-schedule` |
 | hold buffers, top | under 10% of cell area | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): 8.41% (4,528); seventh route: 7.69% (4,077) | `make own-cell-shares-top` |
 | SLVT cells, top | at most 25% | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): 1.02%; seventh route: 1.04% | `make own-cell-shares-top` |
 | four-state reset simulation | no control output unknown | 0 unknown of 51 | `make own-xreset` |
-| scan shift, top | every chain flushes | on the epoch settle partition (third build, with the M6 short): 52 of 52 chains (74,798 stages); seventh route: 52 of 52 chains (74,622 stages) | `make own-scan-top` |
+| scan shift, top | every chain flushes | on the partition of cd8b624 (after the ECO, sign-off on 9ccd52b): 52 of 52 chains (74,798 stages); seventh route: 52 of 52 chains (74,622 stages) | `make own-scan-top` |
 
 ## Status
 
@@ -98,15 +98,16 @@ on their pending rows:
   own check that stood in for them, `make own-port-windows`, now fails on the
   ECO's database: 2,683 of 4,827 delays short, core_clk's by 11.8 ps, where
   sign-off's own sdc check passes every core_clk delay against the same mean
-  (0.4639 ns). The check's fault has not been traced, so no own check stands in
+  (0.4639 ns). The difference has not been traced, so no own check stands in
   for the two items at present.
 
 The own checks on the ECO's database: the top's clock tree (partition pins
 310.0 ps, skew 53.7 ps), flat insertion and skew (513.1 ps, 69.1 ps), cell
 shares (hold buffers 8.41%, SLVT 1.02%) and utilization pass; the skew
 schedule misses (worst SRAM lead -64.4 ps, 15.6 ps off against 15); flat
-timing misses hold at FF by 1.7 ps on one core_clk endpoint (the rest of that
-check had not ended); scan shift of the top has not run.
+timing misses hold at FF by 1.7 ps on one core_clk endpoint in both modes and
+passes every other clock and corner; scan shift of the top passes (52 of 52
+chains).
 
 `signoff/pending` lists these items with their figures, and also
 `PCS_FIFO_DEPTH` 4 (Open, below). The ECO stages of both levels
@@ -134,7 +135,7 @@ Open:
 
 - The top on the partition of cd8b624: the slew pin on `net18225` (an ECO that splits it), the skew
   schedule's 15.6 ps, flat hold at FF (-1.7 ps), own-port-windows' 11.8 ps,
-  the rest of flat timing, scan shift of the top, and the hand-off. `make signoff` has not run whole as one command
+  and the hand-off. `make signoff` has not run whole as one command
   since the customer's report on 58cf63d; its parts ran as described above. From an empty build folder the partition takes about
   1 h 50 min to its views, the top about 2 h 30 min to the end of its flow, the
   ECO's two rounds about 2 h and the top's sign-off about 51 min.
